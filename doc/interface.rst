@@ -453,8 +453,7 @@ Device look-up and STP affiliation
 
 Before an SSP or SMP OPEN, the lane looks up the frame's device index at the tracker. The tracker returns the
 device's SAS address and rate, and refuses an invalid entry. Before an STP OPEN, the lane claims the device's
-affiliation at the tracker, which grants it only when the entry is valid, its protocol is STP and no other
-lane holds it. A refused claim is repeated every 64 core_clk cycles until it is granted or the timeout
+affiliation at the tracker, which grants it only when the entry is valid and no other lane holds it. A refused claim is repeated every 64 core_clk cycles until it is granted or the timeout
 expires.
 
 A lane holds at most one affiliation. It keeps it across connections until one of these happens: an STP
@@ -948,11 +947,11 @@ entry by writing its state.
    * - look-up (lane)
      - Granted when the entry is valid. Returns the address and rate
    * - claim (lane)
-     - Granted when the entry is valid, its protocol is STP, and its affiliation is not current or is
-       already the requesting lane's. A grant writes bits 5 to 15 with the lane and its generation count.
+     - Granted when the entry is valid and its affiliation is not current or is already the requesting
+       lane's. A grant writes bits 5 to 15 with the lane and its generation count.
        Returns the address and rate
    * - release (lane)
-     - When the affiliation is current and the lane's own, clears bit 5. Otherwise no change
+     - Granted, and bit 5 cleared, when the affiliation is current and the lane's own. Otherwise no change
    * - read address, read state (register)
      - Copies the entry's address or state word into the staging register
    * - write address, write state (register)
@@ -1130,8 +1129,11 @@ and SATA frames are paused by HOLD. rxb_valid is high for at most one cycle in t
 descriptor bits 31:0 and dword 1 bits 63:32. The transmit buffer presents a frame only under the rule of
 `Transmit stream (s_axis)`_.
 
-aff_req, aff_op and aff_dev are held stable until aff_ack, and aff_req is low for at least one cycle after
-it. aff_grant, aff_addr and aff_rate are valid in the aff_ack cycle only.
+aff_req, aff_op and aff_dev are held stable until aff_ack. In the cycle after aff_ack the lane either drops
+aff_req or presents a new request. aff_grant, aff_addr and aff_rate are one bus shared by the four lanes and
+are valid only in the cycle of that lane's aff_ack. aff_addr is zero when the entry is not valid. aff_op 3 is
+served as a look-up. A request still waiting when the lane's link_up falls is cancelled without an answer
+and has no effect.
 
 rxb_credit_req is held until rxb_credit_ack and is low for at least one cycle after it. The buffer acknowledges
 when its free room, less its reservations, is at least 66 words. Each SSP or SMP frame delivered on ``rxb_`` uses
