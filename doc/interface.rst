@@ -582,7 +582,8 @@ Connection rate
 The connection rate is taken from the OPEN that the lane sent or accepted. When it is d codes slower than the
 lane's rate, the lane sends one dword other than ALIGN in the first slot of every group of 2^d transmit
 slots and ALIGN in the other slots of the group. This runs from the slot after OPEN_ACCEPT is sent or
-received until CLOSE or BREAK has been sent.
+received until CLOSE or BREAK has been sent. The fill ALIGNs replace the pair at the start of each block of
+256 slots while it runs.
 
 HOLD and HOLDA
 ~~~~~~~~~~~~~~
@@ -594,7 +595,10 @@ The receive buffer raises its watermark (rxb_hold) while its free room, counting
 below 32 words of 128 bits. While a FIS is being received and the watermark is raised, the lane sends HOLD
 until the watermark falls, then R_IP. The first HOLD appears on phy_txL at most 10 tx_clk cycles after the
 first core_clk edge at which u_laneL.rxb_hold is 1, at full rate. At a lower rate the bound is 10 transmit
-slots. The lane's own receive FIFO raises HOLD in the same way.
+slots, and in a connection d codes slower than the lane 10 groups of 2^d slots. The lane's own receive FIFO
+raises HOLD in the same way. The watermark leaves 128 dwords of room, enough for the 10 dwords of this
+bound, the 20 dwords the remote end may send after HOLD, the lane's receive path and 40 dwords of round
+trip through the SerDes and the channel.
 
 When the remote end sends HOLD while the lane is sending a FIS, the lane sends at most 20 further FIS dwords
 (data or CRC) after the HOLD arrives on phy_rxL, and then sends HOLDA until the remote end sends something

@@ -1,0 +1,228 @@
+#!/usr/bin/env python3
+"""Reference model self-test"""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import credit
+import frames
+import hold
+import primitives
+from crc import sas_crc, sata_crc
+from scrambler import Scrambler, scramble
+from tracker import Tracker, state_word, OP_LOOK_UP, OP_CLAIM, OP_RELEASE
+
+failures = []
+
+
+def check(name, condition):
+    print(("pass  " if condition else "FAIL  ") + name)
+    if not condition:
+        failures.append(name)
+
+
+# Scrambler and CRC worked values
+def test_scrambler_and_crc():
+    check("scrambler first dwords", Scrambler().sequence(4) == [0xC2D2768D, 0x1F26B368, 0xA508436C, 0x3452D354])
+    identify = [0x00EC8027, 0, 0, 0, 0]
+    check("SATA CRC of the example FIS", sata_crc(identify) == 0x0BFF3CFC)
+    check("scrambled example FIS", scramble(identify + [sata_crc(identify)]) ==
+          [0xC23EF6AA, 0x1F26B368, 0xA508436C, 0x3452D354, 0x8A559502, 0xB0E582E7])
+    check("SAS CRC of six zero dwords", sas_crc([0] * 6) == 0x045383C5)
+
+
+# Primitive table
+def test_primitives():
+    check("ALIGN dword", primitives.dword("ALIGN") == 0x7B4A4ABC)
+    check("HOLD dword", primitives.dword("HOLD") == 0xD5D5AA7C)
+    names = all(primitives.classify(primitives.dword(name), 1) == name for name in primitives.CODES)
+    check("every primitive classifies to itself", names)
+    check("OPEN_REJECT with a reason", primitives.classify(primitives.open_reject(5), 1) == "OPEN_REJECT")
+    check("OPEN_REJECT with an unknown reason is invalid", primitives.classify(primitives.open_reject(9), 1) == "INVALID")
+    check("unknown K28.5 dword is invalid", primitives.classify(0x505050BC, 1) == "INVALID")
+    check("k other than 0001 is invalid", primitives.classify(primitives.dword("SYNC"), 0b0011) == "INVALID")
+    check("ALIGN and NOTIFY are deletable", primitives.is_deletable(primitives.dword("NOTIFY"), 1))
+
+
+# Frame round trips and error statuses
+def test_frames():
+    generator = random.Random(7)
+    for protocol in (frames.PROTOCOL_SSP, frames.PROTOCOL_SMP, frames.PROTOCOL_STP, frames.PROTOCOL_SATA):
+        payload = [generator.getrandbits(32) for _ in range(frames.LARGEST_DWORDS[protocol])]
+        wire = frames.build_frame(protocol, payload)
+        check("largest frame round trip, protocol %d" % protocol,
+              frames.check_frame(protocol, wire) == (payload, frames.STATUS_GOOD))
+    payload = [generator.getrandbits(32) for _ in range(10)]
+    wire = frames.build_frame(frames.PROTOCOL_SSP, payload)
+    with_align = wire[:4] + [(primitives.dword("ALIGN"), 1)] * 2 + wire[4:]
+    check("ALIGN inside a frame is skipped", frames.check_frame(frames.PROTOCOL_SSP, with_align)[1] == frames.STATUS_GOOD)
+    corrupted = list(wire)
+    corrupted[3] = (corrupted[3][0] ^ 0x100, 0)
+    check("flipped bit gives CRC error", frames.check_frame(frames.PROTOCOL_SSP, corrupted)[1] == frames.STATUS_CRC_ERROR)
+    invalid = wire[:3] + [(0x12345678, 0b0100)] + wire[3:]
+    check("invalid character gives protocol error",
+          frames.check_frame(frames.PROTOCOL_SSP, invalid)[1] == frames.STATUS_PROTOCOL_ERROR)
+    long_payload = [0] * (frames.LARGEST_DWORDS[frames.PROTOCOL_SSP] + 1)
+    check("over-long frame gives protocol error",
+          frames.check_frame(frames.PROTOCOL_SSP, frames.build_frame(frames.PROTOCOL_SSP, long_payload))[1]
+          == frames.STATUS_PROTOCOL_ERROR)
+    sata_wire = frames.build_frame(frames.PROTOCOL_SATA, payload)
+    check("SATA framing uses SATA_SOF", primitives.classify(*sata_wire[0]) == "SATA_SOF")
+    check("SAS CRC differs from SATA CRC", sas_crc(payload) != sata_crc(payload))
+
+
+# OPEN address frame, collisions and incoming answers
+def test_open():
+    destination = 0x5000C50012345678
+    source = 0x500605B000000100
+    dwords = frames.open_frame_dwords(frames.PROTOCOL_STP, 0, 7, destination, source)
+    check("OPEN example dwords", dwords == [0x00070CB1, 0x00C50050, 0x78563412, 0xB0050650, 0x00010000, 0, 0xE6AA989E])
+    wire = frames.build_open(frames.PROTOCOL_STP, 0, 7, destination, source)
+    check("OPEN example scrambled", [data for data, _ in wire[1:-1]] ==
+          [0xC2D57A3C, 0x1FE3B338, 0xDD5E777E, 0x8457D504, 0x8A549502, 0xBB1ABE1B, 0x1CFC2FA3])
+    fields = frames.parse_open(wire)
+    check("OPEN parses back", fields is not None and fields["destination"] == destination
+          and fields["source"] == source and fields["protocol_field"] == 3 and fields["rate_field"] == 0xC)
+    corrupted = list(wire)
+    corrupted[2] = (corrupted[2][0] ^ 1, 0)
+    check("OPEN with a bad CRC is ignored", frames.parse_open(corrupted) is None)
+    check("collision, higher incoming wins", frames.lane_gives_way(0x10, 0x20))
+    check("collision, lower incoming loses", not frames.lane_gives_way(0x20, 0x10))
+    check("collision, equal addresses give way", frames.lane_gives_way(0x20, 0x20))
+
+    own = 0x500605B000000200
+    incoming = frames.parse_open(frames.build_open(frames.PROTOCOL_SSP, 1, 0, own, destination))
+    answer = lambda **change: frames.answer_incoming_open(
+        dict(incoming, **change.get("fields", {})), change.get("own", own), change.get("lane_rate", 0),
+        change.get("native", False), change.get("affiliated", None), change.get("credit", True))
+    check("incoming SSP with credit accepted", answer() == "accept")
+    check("incoming SSP without credit gets retry", answer(credit=False) == 2)
+    check("wrong destination", answer(own=own + 1) == 1)
+    check("incoming SMP not supported", answer(fields={"protocol_field": 1}) == 3)
+    check("native SATA lane rejects OPEN", answer(native=True) == 3)
+    check("rate faster than the lane", answer(lane_rate=2) == 4)
+    check("1.5G rate field", answer(fields={"rate_field": 0x8}) == 4)
+    check("STP from another device busy", answer(fields={"protocol_field": 3}, affiliated=source) == 5)
+    check("STP from the affiliated device", answer(fields={"protocol_field": 3}, affiliated=destination) == "accept")
+
+
+# Tracker operations
+def test_tracker():
+    tracker = Tracker()
+    tracker.reset()
+    check("cleared entry refuses a look-up", tracker.lane_request(0, OP_LOOK_UP, 9) == (False, 0, 0))
+    tracker.staging = 0x5000C50000000009
+    tracker.register_command(9, 1)
+    tracker.staging = state_word(1, 2, 2)
+    tracker.register_command(9, 3)
+    check("look-up returns address and rate", tracker.lane_request(1, OP_LOOK_UP, 9) == (True, 0x5000C50000000009, 2))
+    check("lane 2 claims", tracker.lane_request(2, OP_CLAIM, 9)[0])
+    check("lane 3 refused", not tracker.lane_request(3, OP_CLAIM, 9)[0])
+    check("owner claims again", tracker.lane_request(2, OP_CLAIM, 9)[0])
+    check("release by another lane refused", not tracker.lane_request(3, OP_RELEASE, 9)[0])
+    tracker.link_down(2)
+    check("stale affiliation reads free", tracker.current_owner(9) is None)
+    check("lane 3 claims after link down", tracker.lane_request(3, OP_CLAIM, 9)[0])
+    check("stale owner's release has no effect", not tracker.lane_request(2, OP_RELEASE, 9)[0])
+    check("owner releases", tracker.lane_request(3, OP_RELEASE, 9)[0] and tracker.current_owner(9) is None)
+    tracker.lane_request(1, OP_CLAIM, 9)
+    tracker.register_command(9, 2)
+    check("register read sees the whole entry", tracker.staging == state_word(1, 2, 2, 1, 1, 0))
+    tracker.staging = state_word(1, 2, 2)
+    tracker.register_command(9, 3)
+    check("register write frees the entry", tracker.current_owner(9) is None)
+    for _ in range(256):
+        tracker.link_down(0)
+    check("generation wraps after 256 link downs", tracker.generations[0] == 0)
+
+
+# Host credit over many odd-length frames, and link-down discard
+def test_credit():
+    check("largest SSP frame uses 66 words", credit.frame_words(1 + 131) == 66)
+    check("one-beat payload frame uses one word", credit.frame_words(2) == 1)
+    check("three-beat frame uses two words", credit.frame_words(3) == 2)
+    host = credit.HostCredit()
+    buffer = credit.TransmitBuffer()
+    generator = random.Random(3)
+    sent_frames = 0
+    length = 0
+    for cycle in range(60000):
+        if buffer.frames and generator.random() < 0.02:
+            buffer.send_frame()
+        for _ in range(buffer.take_pulses()):
+            host.credit_pulse()
+        if host.beat_index == 0 and cycle > 50000:
+            continue
+        if host.can_send():
+            if host.beat_index == 0:
+                length = generator.choice([2, 3, 131, 132, 67])
+            last = host.beat_index == length - 1
+            buffer.accept_beat(host.beat_index, last)
+            host.send_beat(last)
+            sent_frames += int(last)
+    while buffer.frames:
+        buffer.send_frame()
+    for _ in range(buffer.take_pulses()):
+        host.credit_pulse()
+    check("credit balances after %d odd and even frames" % sent_frames,
+          sent_frames > 100 and host.words == credit.START_WORDS)
+
+    host = credit.HostCredit()
+    buffer = credit.TransmitBuffer()
+
+    def send(index, last):
+        for _ in range(buffer.take_pulses()):
+            host.credit_pulse()
+        buffer.accept_beat(index, last)
+        host.send_beat(last)
+
+    for index in range(3 * 131 + 60):
+        send(index % 131, index % 131 == 130)
+    buffer.link_down()
+    for index in range(60, 131):
+        send(index, index == 130)
+    for index in range(5):
+        send(index, index == 4)
+    for _ in range(buffer.take_pulses()):
+        host.credit_pulse()
+    check("link down returns every word", host.words == credit.START_WORDS and buffer.held_words() == 0)
+    check("link down discards four frames", buffer.discarded == 4)
+    check("steering drops the frame after link down", buffer.steering_drops == 1)
+
+
+# Receive reservations and watermark
+def test_receive_buffer():
+    receive = credit.ReceiveBuffer()
+    check("first reservation", receive.request_reservation())
+    check("second reservation", receive.request_reservation())
+    receive.store_frame(66, True)
+    check("SSP frame uses its reservation", receive.reservations == 1)
+    check("third reservation", receive.request_reservation())
+    check("fourth reservation refused", not receive.request_reservation())
+    check("no hold with reservations below the watermark", not receive.hold())
+    receive.store_frame(40, False)
+    check("hold once free room is under the watermark", receive.hold())
+
+
+# HOLD bound arithmetic
+def test_hold():
+    check("full rate latency is 7 cycles", hold.hold_latency(0) == 7)
+    every = all(hold.hold_bound_met(rate, fill) for rate in range(4) for fill in range(4 - rate))
+    check("HOLD bound met at every rate and connection rate", every)
+    after = hold.dwords_after_watermark(hold.RECEIVE_PATH_DWORDS, hold.ROUND_TRIP_DWORDS)
+    check("watermark reserve covers %d dwords" % after, after <= hold.RESERVE_DWORDS)
+
+
+for test in (test_scrambler_and_crc, test_primitives, test_frames, test_open, test_tracker, test_credit,
+             test_receive_buffer, test_hold):
+    print("== " + test.__name__[5:].replace("_", " "))
+    try:
+        test()
+    except AssertionError as error:
+        check("%s raised %s" % (test.__name__, error), False)
+
+print("%d failed" % len(failures) if failures else "all passed")
+sys.exit(1 if failures else 0)
