@@ -1,0 +1,25 @@
+// Two-flop synchronizer
+
+module spl_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] first_stage;
+
+  // Use only for bits that change independently, or for a code that moves one bit at a time
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      first_stage <= '0;
+      data_out <= '0;
+    end else begin
+      first_stage <= data_in;
+      data_out <= first_stage;
+    end
+  end
+
+endmodule
