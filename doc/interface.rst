@@ -792,7 +792,12 @@ cycles once the tracker clear has ended).
      - TRK_GEN
      - RO
      - 0
-     - Bits 8L+7:8L: generation count of lane L
+     - Bits 15:0 generation count of lane 0, bits 31:16 of lane 1
+   * - 0x030
+     - TRK_GEN_HI
+     - RO
+     - 0
+     - Bits 15:0 generation count of lane 2, bits 31:16 of lane 3
 
 Lane L's registers are at 0x100 + 0x40 x L plus the offset below.
 
@@ -931,16 +936,16 @@ state word, written and read whole through the staging register.
      - affiliated
    * - 7:6
      - owner lane of the affiliation
-   * - 15:8
+   * - 23:8
      - owner's generation count when the affiliation was claimed
-   * - 63:16
-     - zero. Stored as written
+   * - 63:24
+     - zero
 
-An affiliation is current when bit 5 is 1 and bits 15:8 equal the owner lane's present generation count. An
-entry whose affiliation is not current reads as free to every lane. Each lane's generation count is 8 bits,
-is 0 after core reset and advances by one each time that lane's link_up falls. Because the count wraps, an
-affiliation left by a lane that has since lost its link 256 times reads as current again. Clear such an
-entry by writing its state.
+An affiliation is current when bit 5 is 1 and bits 23:8 equal the owner lane's present generation count. An
+entry whose affiliation is not current reads as free to every lane. Each lane's generation count is 16 bits,
+is 0 after core reset and advances by one each time that lane's link_up falls. After each fall the tracker
+sweeps all 256 entries through its pipeline and clears every affiliation that is not current. The sweep ends
+within 6,200 core_clk cycles of the last fall, long before a count can wrap.
 
 .. list-table:: Operations
    :header-rows: 1
@@ -952,14 +957,20 @@ entry by writing its state.
      - Granted when the entry is valid. Returns the address and rate
    * - claim (lane)
      - Granted when the entry is valid and its affiliation is not current or is already the requesting
-       lane's. A grant writes bits 5 to 15 with the lane and its generation count.
+       lane's. A grant writes bits 23:5 with the lane and its generation count.
        Returns the address and rate
    * - release (lane)
      - Granted, and bit 5 cleared, when the affiliation is current and the lane's own. Otherwise no change
-   * - read address, read state (register)
-     - Copies the entry's address or state word into the staging register
-   * - write address, write state (register)
-     - Writes the staging register into the entry's address or state word
+   * - read address (register)
+     - Copies the entry's address into the staging register
+   * - read state (register)
+     - Copies the entry's state word into the staging register, with bits 23:5 zero when the affiliation
+       is not current
+   * - write address (register)
+     - Writes the staging register into the entry's address
+   * - write state (register)
+     - Writes staging bits 4:0 (valid, protocol, rate) into the entry and keeps its affiliation bits.
+       Only lanes change an affiliation
 
 After core reset the tracker writes 0 into all 256 state words, taking 256 core_clk cycles, and serves no
 request until it is done. The address words are not cleared, so write a device's address before you set its
@@ -970,7 +981,8 @@ Where requests meet
 
 The tracker serves the four lanes and the register port through one read-modify-write pipeline. Each
 operation is atomic and sees the result of every operation accepted before it, whatever the device index.
-When requests wait at the same time, the order in which they are accepted is free.
+Requests are accepted in round-robin order over lanes 0 to 3, the register port and the sweep, and take
+effect in the order accepted. Which of two simultaneous requests is accepted first is free.
 
 .. list-table::
    :header-rows: 1
@@ -985,8 +997,8 @@ When requests wait at the same time, the order in which they are accepted is fre
      - The lane's operation sees the entry either wholly before or wholly after the register write, never
        part of it. A connection already open keeps the address it was opened with
    * - A register state write over an entry a lane holds
-     - The written value stands. A later release by that lane changes nothing unless the written value
-       names it as the current owner
+     - Valid, protocol and rate change, and the affiliation stays with the lane until it releases it. Clearing
+       valid makes later look-ups and claims fail, but not the lane's release
    * - A lane's link goes down while it holds an affiliation
      - The affiliation reads as free from the first tracker operation accepted after link_up falls
    * - OPEN collision

@@ -131,12 +131,22 @@ def test_tracker():
     tracker.lane_request(1, OP_CLAIM, 9)
     tracker.register_command(9, 2)
     check("register read sees the whole entry", tracker.staging == state_word(1, 2, 2, 1, 1, 0))
+    tracker.staging = state_word(0, 2, 1)
+    tracker.register_command(9, 3)
+    check("register write keeps the affiliation", tracker.current_owner(9) == 1)
+    check("invalid entry refuses a claim", not tracker.lane_request(2, OP_CLAIM, 9)[0])
+    check("owner still releases an invalid entry", tracker.lane_request(1, OP_RELEASE, 9)[0])
     tracker.staging = state_word(1, 2, 2)
     tracker.register_command(9, 3)
-    check("register write frees the entry", tracker.current_owner(9) is None)
-    for _ in range(256):
-        tracker.link_down(0)
-    check("generation wraps after 256 link downs", tracker.generations[0] == 0)
+    tracker.lane_request(0, OP_CLAIM, 9)
+    tracker.link_down(0)
+    tracker.register_command(9, 2)
+    check("register read hides a stale affiliation", tracker.staging == state_word(1, 2, 2))
+    tracker.sweep()
+    check("sweep clears the stale affiliation", tracker.states[9] == state_word(1, 2, 2))
+    for _ in range(65536):
+        tracker.link_down(3)
+    check("16-bit generation wraps only after 65,536 falls", tracker.generations[3] == 0)
 
 
 # Host credit over many odd-length frames, and link-down discard

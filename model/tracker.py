@@ -8,9 +8,13 @@ OP_CLAIM = 1
 OP_RELEASE = 2
 
 
+AFFILIATION_MASK = 0xFFFFE0
+GENERATION_MASK = 0xFFFF
+
+
 def state_word(valid, protocol, rate, affiliated=0, owner=0, generation=0):
     return (valid & 1) | (protocol & 3) << 1 | (rate & 3) << 3 | (affiliated & 1) << 5 \
-        | (owner & 3) << 6 | (generation & 0xFF) << 8
+        | (owner & 3) << 6 | (generation & GENERATION_MASK) << 8
 
 
 def state_fields(word):
@@ -20,7 +24,7 @@ def state_fields(word):
         "rate": (word >> 3) & 3,
         "affiliated": (word >> 5) & 1,
         "owner": (word >> 6) & 3,
-        "generation": (word >> 8) & 0xFF,
+        "generation": (word >> 8) & GENERATION_MASK,
     }
 
 
@@ -39,7 +43,13 @@ class Tracker:
         self.generations = [0] * LANES
 
     def link_down(self, lane):
-        self.generations[lane] = (self.generations[lane] + 1) & 0xFF
+        self.generations[lane] = (self.generations[lane] + 1) & GENERATION_MASK
+
+    # Clear every affiliation that is no longer current
+    def sweep(self):
+        for device in range(DEVICES):
+            if self.current_owner(device) is None:
+                self.states[device] &= ~AFFILIATION_MASK
 
     def current_owner(self, device):
         fields = state_fields(self.states[device])
@@ -56,7 +66,7 @@ class Tracker:
         if op == OP_CLAIM:
             grant = bool(fields["valid"]) and owner in (None, lane)
             if grant:
-                self.states[device] = (word & ~0xFFE0) | 1 << 5 | lane << 6 | self.generations[lane] << 8
+                self.states[device] = (word & ~AFFILIATION_MASK) | 1 << 5 | lane << 6 | self.generations[lane] << 8
         elif op == OP_RELEASE:
             grant = owner == lane
             if grant:
@@ -72,6 +82,7 @@ class Tracker:
         elif op == 1:
             self.addresses[device] = self.staging
         elif op == 2:
-            self.staging = self.states[device]
+            word = self.states[device]
+            self.staging = word if self.current_owner(device) is not None else word & ~AFFILIATION_MASK
         else:
-            self.states[device] = self.staging
+            self.states[device] = (self.states[device] & AFFILIATION_MASK) | (self.staging & 0x1F)
