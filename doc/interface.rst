@@ -603,7 +603,8 @@ trip through the SerDes and the channel.
 When the remote end sends HOLD while the lane is sending a FIS, the lane sends at most 20 further FIS dwords
 (data or CRC) after the HOLD arrives on phy_rxL, and then sends HOLDA until the remote end sends something
 other than HOLD. It then continues the FIS. When the lane runs out of FIS dwords in the middle of a FIS, it
-sends HOLD until more are available.
+sends HOLD until more are available, and when the remote end does the same while the lane receives a FIS,
+the lane answers HOLDA.
 
 Failures
 ~~~~~~~~

@@ -1,0 +1,427 @@
+Ecrins-SPL specification
+========================
+
+Ecrins-SPL is one quad of a SAS and SATA initiator link and port layer, built in ASAP7 to close at 1.2 GHz on
+core_clk at the SS corner (0.63 V, 100 C). A storage controller uses four quads for its 16 ports. Each quad
+sits between a four-lane SerDes to the south and the protocol engine to the north. It moves one dword per
+lane per cycle each way (2.4 GB/s a lane) and 64 bits per core_clk cycle each way at the host.
+
+The behaviour at the ports and registers is specified in the interface document (Ecrins-SPL interface). This
+document covers the design behind it: levels and units, data flow, clocking, floorplan, power, scan,
+sizing and verification.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - cell ceiling
+   * - top
+     - ecrins_spl
+     - 1
+     - 15,000 of its own, and ten SRAMs
+     - 30,000
+   * - lane partition
+     - spl_lane
+     - u_lane0 to u_lane3
+     - 24,000
+     - 48,000
+
+About 111,000 cells are placed in all. The lane is a hardened partition placed four times, with no parameter
+override. Its number comes from the tied input lane_id[1:0].
+
+Units and data flow
+-------------------
+
+Each lane has three parts, one per clock domain.
+
+.. list-table:: Lane units
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - unit
+     - clock
+     - function
+   * - receive path
+     - rx_clk
+     - Input register, elastic buffer that drops ALIGN and NOTIFY, primitive decode to a registered class with
+       CONT handling, descrambler, CRC-32 check, write side of the receive frame FIFO, and the link_ok
+       register of phy_rx_ready
+   * - link and port layer
+     - core_clk, gated
+     - OPEN and CLOSE, collisions, SSP credit and ACK/NAK, SMP reservation, STP affiliation requests, SATA
+       framing and R_RDY flow control, switching between SAS frames and tunnelled FISes, status pulses
+   * - transmit path
+     - tx_clk
+     - Read side of the transmit frame FIFO, primitive insertion (ALIGN pairs, rate fill, CONT), CRC-32,
+       scrambler, and an output register whose multiplexer selects HOLD or HOLDA directly
+   * - link-state chain and clock gate
+     - core_clk, ungated
+     - Synchronizer of link_ok, four delay stages, the lane clock gate and the lane core reset register
+
+The link and port layer serves a receive dword on even core_clk cycles and a transmit dword on odd ones, so
+that a 1.2 GHz core keeps up with a 600 MHz dword stream each way. Its next connection and credit state is
+computed in one cycle from the registered primitive class, with one-hot states and counters compared
+against registered thresholds. The two frame FIFOs are flop based and cross rx_clk to core_clk and core_clk
+to tx_clk. Their pointers use the middle 2N codes of a Gray sequence, so that every step, the wrap included,
+changes one bit at any even depth N.
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 26 74
+
+   * - unit
+     - function
+   * - receive buffer (four)
+     - Writes dwords into its 256x128 SRAM four at a time, keeps frame boundaries and status, grants
+       reservations, raises the watermark, and closes a frame with the aborted status on link down
+   * - transmit buffer (four)
+     - Takes host beats two at a time into its 256x128 SRAM, feeds the lane dwords, returns credit per word,
+       and discards everything on link down
+   * - host receive arbiter
+     - Interleaves the lanes on m_axis in chunks of one SRAM word, forwarding chunks as they arrive
+   * - host transmit steering
+     - Sends each s_axis beat to the lane that tdest names, and drops and counts frames for a lane that is down
+   * - affiliation tracker
+     - 256 device entries in two 256x64 SRAMs, one read-modify-write pipeline shared by four lanes, the
+       register port and the stale-affiliation sweep
+   * - register block
+     - Register port, lane configuration, counters, interrupt and the 64-bit tracker staging register
+   * - clock and reset unit
+     - Buffer-region clock gate and its enable, and the top's reset synchronizers
+
+Received dwords flow from phy_rxL through the lane's receive path and receive FIFO to the link layer, which
+passes frame dwords on ``rxb_`` to the receive buffer. The arbiter reads the buffer onto m_axis. Host beats flow
+from s_axis through the steering into the transmit buffer, to the lane on ``txb_``, through the link layer and the
+transmit FIFO to the transmit path and phy_txL. Requests to the tracker go on ``aff_``, configuration on ``cfg_``,
+and events on ``sts_``.
+
+The host receive stream carries the sum of four lanes. With maximum SSP frames, the framing, credit and ACK
+primitives leave at most 7.85 bytes per cycle, against the specification's goal of 7.6, so the arbiter and
+the SRAM ports must run without bubbles.
+
+Protocol references
+~~~~~~~~~~~~~~~~~~~
+
+The link layer follows the SATA link layer's division of work: framing with start and end primitives,
+HOLD in both directions for flow control, CRC and scrambling of every frame dword (Design Choices for FPGA
+based SoCs When Adding a SATA Storage, section 2.2, Link layer). The CRC is computed before scrambling, so
+the SerDes's own CRC cannot be used (An Open-Source SATA Core for Virtex-4 FPGAs, section III.A, Physical
+Layer Design). The link is up only when the SerDes reports the out-of-band sequence and speed negotiation
+complete and the dwords aligned (SATA Host IP on Xilinx Kintex UltraScale+: Implementation, sections 3 and
+4), which phy_rxL_ready carries. The polynomials, seeds, bit order and inversion are stated in the interface
+document.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - reaches
+   * - core_clk
+     - 833 ps
+     - chip PLL, north edge
+     - every lane and the top
+   * - tx_clk
+     - 1667 ps
+     - SerDes transmit PLL, south edge, spread spectrum
+     - the transmit path of all four lanes
+   * - rx_clk0 to rx_clk3
+     - 1667 ps
+     - recovered by lane L, south edge
+     - the receive path of lane L
+
+The clocks are asynchronous to each other. Every crossing is bounded with set_max_delay
+-ignore_clock_latency and set_false_path -hold, and clock groups are never used, because a group removes the
+bound. Setup uncertainty is 25 ps on core_clk and 50 ps on the others, and hold uncertainty 10 ps, in both
+modes.
+
+Each domain has its own reset, asserted asynchronously and released through a two-flop reset synchronizer.
+Every other register resets synchronously, because ASAP7 has no scan flop with an asynchronous reset. A
+dual-clock FIFO is reset as one unit: each side's reset, and the lane's link-down reset, is carried through
+a reset synchronizer into the other side, and neither side moves data until both are out of reset. tx_rst_n
+serves all four lanes, so each lane derives a transmit-path reset of its own from its link-down reset.
+
+The link-state chain is the link_ok register (rx_clk), a two-flop synchronizer into core_clk, and four delay
+stages. cfg_enable and the synchronized transmit reset are combined in the delay stages. The last stage is
+the lane gate's enable and link_up. The lane core reset is a gated register set while either end of the
+chain shows the link down, so on link down the reset is asserted while the gate stays open four more cycles,
+and on link up the gate opens before the reset is released. core_rst_n presets the chain to 1 and sets the
+reset register, so a lane whose link is down at reset is reset and then closes its gate through the normal
+sequence.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+   * - func
+     - 0
+     - 0
+     - at their periods
+   * - shift
+     - 1
+     - 1
+     - every clock at 10 ns
+
+In shift mode test_mode holds every clock gate open and every reset synchronizer released.
+
+Clock plan
+~~~~~~~~~~
+
+core_clk enters at the centre of the north edge and feeds a planned trunk, an H-tree on M6 and M7 with double
+width and spacing, to four equal taps at the lane clock pins and to taps in the top. Each lane clock pin sits
+at the centre of the lane's north edge. From the clock pin at (277.5, 158) to lane 0's pin at (70.5, 58) the
+path is 207 um across and about 100 um down, about 300 um. Trunk buffers and the five clock gates are LVT,
+and each gate drives at most 12 fF.
+
+Each lane has one gate, beside its core_clk pin, closed while its link is down. Only the link-state chain
+stays on the ungated side. The buffer region (the eight frame buffers and their controllers) has one gate,
+closed only when every link is down and every buffer is empty. The tracker, register block, host stream logic
+and the buffer gate's enable are ungated.
+
+.. list-table:: Clock budgets
+   :header-rows: 1
+
+   * - segment
+     - budget
+     - target
+   * - core_clk port to each lane clock pin
+     - 175 ps, the four within 15 ps
+     -
+   * - port to each gate output
+     - 230 ps
+     - 260 ps
+   * - gate output to its sinks
+     - 320 ps
+     -
+   * - port to any core_clk sink
+     - 555 ps
+     - 595 ps
+   * - skew over all core_clk sinks, both levels
+     - 80 ps
+     - 100 ps
+   * - tx_clk port to any sink, and skew
+     - 550 ps, 80 ps
+     - 595 ps, 100 ps
+   * - rx_clkL port to any sink, and skew
+     - 310 ps, 60 ps
+     - 350 ps, 80 ps
+
+The core_clk figures add up as 230 ps to the gate output plus 320 ps below it, about 550 ps, within the 555 ps
+budget and 40 ps inside the target. An RVT trunk was estimated at 258 to 262 ps to the gate output, 271 to
+277 ps with the 5% derate, which is why the trunk is LVT.
+
+A gate enable is launched by a leaf flop at about 555 ps and checked at the gate's clock pin at about 180 ps
+of the next cycle. With the 5% derate the window is 833 + 171 - 583 ps, less 70 ps of enable setup and
+25 ps of uncertainty, or about 326 ps. After about 70 ps of clock-to-output about 250 ps are left for the
+wire, so each enable comes straight from the chain's last flop, placed beside its gate.
+
+The fakeram inputs need 50 ps of hold at every corner. The SRAM clock pins are placed about 50 ps ahead of
+their controllers' flops, inside the skew target, so that their 1,252 inputs (data, address, write and chip
+enables) need few hold buffers. The buffers that remain are counted in the top's size.
+
+Floorplan
+---------
+
+A lane of 24,000 cells has about 4,200 um2 of cells once scan, the clock tree and repair are in. At 58%
+utilisation that needs about 7,240 um2, planned as 130 by 55 um (204 rows of 0.27 um, 55.08 um). The
+outline is set from the first synthesis so that utilisation is 58%.
+
+.. list-table:: Outline, from the south edge
+   :header-rows: 1
+
+   * - band
+     - height
+     - content
+   * - port strip
+     - 3 um
+     - rows for the top's buffers on the SerDes ports
+   * - lanes
+     - 55 um
+     - u_lane0 to u_lane3 from west to east, in SerDes order
+   * - spine channel
+     - 8 um
+     - core_clk and tx_clk spines
+   * - buffer band
+     - 84 um
+     - each lane's two SRAMs and their controllers above that lane, tracker SRAMs at the centre
+   * - north strip
+     - 8 um
+     - host stream and register port buffers, pin access
+   * - total
+     - 158 um
+     -
+
+The width is four lanes of 130 um, three channels of 8 um and two edge margins of 5.5 um, which is 555 um.
+The outline is therefore about 555 by 158 um, 3.5 to 1, and 87,700 um2. Channels stay at 12 um or less.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - size
+     - count
+     - place
+   * - receive frame buffer
+     - fakeram_256x128
+     - 16.72 x 84 um
+     - 4
+     - west end of its lane's column, mirrored so its pins face east
+   * - transmit frame buffer
+     - fakeram_256x128
+     - 16.72 x 84 um
+     - 4
+     - east end of its lane's column, pins facing west
+   * - tracker address and state
+     - fakeram_256x64
+     - 16.72 x 42 um
+     - 2
+     - stacked at the centre of the buffer band, between lanes 1 and 2
+
+The SRAMs stand upright, because their 84 um height fills the buffer band and their pins lie on one long
+edge on M4. Each pair of buffer SRAMs leaves 85 to 88 um between them for the two buffer controllers of its lane. Lane 1's transmit buffer and lane 2's receive buffer sit 8 um in from the centre to leave room for the
+tracker pair. The buffer band is sparsely used, because the aspect ratio and the SRAM height set it.
+
+The SerDes buses and the rx and tx clocks are on the south edge in lane order from west to east. The host
+streams, the register port and core_clk are on the north edge, centred. Each top port meets a buffer before
+any lane pin. A lane has ``phy_rx_`` and ``phy_tx_`` on its south edge and every other port on its north edge.
+
+Power
+-----
+
+Each lane has M1 and M2 rails and straps up to M5, and its supply pins are its M5 straps. The top has an M6
+and M7 mesh over everything, M5 straps over the SRAMs to reach their M4 supply pins, and M6 straps over the
+lanes at a pitch of 12 um or less that connect down to the lanes' M5. The lane's own drop analysis feeds its
+M5 straps only where those M6 straps cross them, so that the drop along M5 is counted at the lane level.
+
+Static drop is held to 1% inside a lane and 2% in the top, 3% together, because the drops of the two levels
+add. The SRAMs count 3 mW each for the eight 256x128 and 1.5 mW each for the two 256x64, 27 mW in all.
+
+Scan
+----
+
+Each level swaps its flops for scan flops after the floorplan and stitches chains by location after global
+placement. A chain never crosses a clock domain.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - level
+     - scan_in and scan_out bits
+     - chains
+   * - spl_lane
+     - [5:0]
+     - [3:0] core_clk, [4] tx_clk, [5] rx_clk
+   * - ecrins_spl
+     - [8:0]
+     - [3:0] core_clk, [4] tx_clk, [8:5] rx_clk0 to rx_clk3
+
+At the top, top chain i of core_clk runs through the top's own core_clk segment i and chain i of every lane,
+with a lockup latch at each join. The tx_clk chain runs through the top's tx_clk flops and the four lanes'
+tx_clk chains. Each lane's rx_clk chain keeps a port pair of its own with the top's rx_clkL flops. scan_en
+gets a buffer tree.
+
+HOLD budget
+-----------
+
+A receive buffer passing its watermark must put HOLD on the transmit bus within 10 tx_clk cycles, because the
+watermark leaves room for no more. The request bypasses the link layer and the transmit FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - tx_clk cycles
+   * - watermark register in the receive buffer, counting every dword accepted, the assembly register
+       included, then the lane's rxb_hold input
+     - 0.5 (one core_clk cycle)
+   * - qualifier register in the lane (an STP or SATA FIS is being received)
+     - 0.5
+   * - two-flop synchronizer into tx_clk, with up to one cycle of phase
+     - 3
+   * - HOLD selected into the output register
+     - 1
+   * - the second dword of an ALIGN pair already begun
+     - up to 2
+   * - total
+     - 7, within 10
+
+At a lower rate the same path is held to 10 slots, because the reserve is counted in dwords. At quarter rate
+the path is ready within 2 slots, waits at most one slot, and may meet an ALIGN pair, 5 slots in all. In a
+rate-filled connection the fill ALIGNs replace the pair and the bound is counted in groups of slots. The
+lane's receive FIFO has a watermark of its own, which reaches HOLD through its own synchronizer from rx_clk.
+
+A HOLD received from the remote end is synchronized from the receive path straight into tx_clk. The transmit
+path then stops reading its FIFO and sends HOLDA within SATA's 20 dwords, which the FIFO's depth alone would
+exceed.
+
+The watermark leaves 32 words (128 dwords) of room. The dwords that can arrive after it is raised are 10 for
+the HOLD path, 20 that the remote end may send after HOLD, up to 56 in the lane's receive path (the FIFO at
+its largest depth of 48 and the pipeline) and 40 for the round trip through the SerDes and the channel,
+126 dwords in all.
+
+Sizing
+------
+
+FRAME_FIFO_DEPTH is the depth of both frame FIFOs of a lane and the knob that moves the lane's size most. It
+is planned at 32 and may be set, by its default value only, to any even value from 24 to 48. Below 24 a lane
+cannot hold full rate. The receive FIFO must absorb the backlog of a centre-spread spectrum half-period on
+rx_clk, about 12 dwords at 2,300 ppm, and the round trip of its pointers through the two synchronizers. An
+entry holds about 36 bits, so each step of
+two entries changes the lane by roughly 250 cells (an estimate, across both FIFOs). The depth is set at the
+first synthesis to bring the lane nearest 24,000 cells.
+
+Verification
+------------
+
+The link protocol is model-checked before the link layer's RTL, in two Murphi models run by make model. Their
+results and the decisions they forced are in the protocol check document. A
+Python reference model follows the interface document and has a self-test (python3 model/selftest.py). The
+frame FIFO has a unit test at every even depth from 24 to 48.
+
+The top-level testbench is written from the interface document alone, by someone other than the RTL's author,
+and tests the lanes where they stand. It has at most twelve runs.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - content
+   * - workload
+     - Maximum-size SSP frames both ways on all four lanes. Prints FIGURE host_bytes_per_cycle (the lower
+       direction's bytes per core_clk cycle at the host streams, goal 7.6) and gives the activity for power
+   * - sata_hold
+     - Native SATA with HOLD both ways, the 10-cycle HOLD and 20-dword HOLDA bounds asserted, watermark
+       crossings aligned with ALIGN insertion
+   * - stp
+     - STP through an expander model, affiliation, two lanes on one device, owner link loss
+   * - smp
+     - SMP with m_axis stalled and the receive buffer nearly full
+   * - errors
+     - CRC errors, NAK, R_ERR, OPEN_REJECT reasons, invalid characters, BREAK, timeouts, OPEN collisions
+   * - link_updown
+     - Link down mid-frame in each direction, then clean frames and full credit, reset order at the gate
+   * - resets
+     - Each reset alone in mid-traffic, with a register access and a host beat in the first cycle after it
+   * - stall
+     - One lane held by HOLD or credit while the others keep full rate
+   * - quarter_rate
+     - Native SATA at quarter rate and an STP connection slower than the link, with rate fill
+   * - reg_race
+     - Register writes of tracker entries racing lane claims and look-ups on the same device
+   * - spread
+     - rx_clk with centre-spread spectrum at full rate
