@@ -149,9 +149,10 @@ Register port hold rule
 You start an access by raising reg_req with reg_we, reg_addr and reg_wdata. Hold all four stable until
 reg_ack is 1 for one cycle, then drive reg_req low for at least one cycle before the next access. reg_rdata
 is valid in the reg_ack cycle of a read. A request that is present during core reset is served after the
-reset and the tracker clear end. A write interrupted by core_rst_n may or may not have taken effect before
-the reset, and it is performed again after the reset, so every register that a write can reach must be
-safe to write twice.
+reset and the tracker clear end. A write interrupted by core_rst_n is performed after the reset, and it may
+also have taken effect before it. Because the reset clears the staging register, a TRK_CMD write served
+after a reset uses zeros, so after a core reset you write the staging register again before you repeat a
+tracker write.
 
 Dword bus and primitives
 ------------------------
@@ -439,7 +440,9 @@ Frame sizes
      - 8,196 bytes (2,049 dwords)
 
 A received frame longer than its largest size is ended with the protocol-error status, and the rest of it up
-to its EOF is discarded.
+to its EOF is discarded. A frame with no dword besides its CRC, or a start primitive followed by another start
+primitive, is delivered as one dword with the protocol-error status. Every start primitive therefore yields
+exactly one frame on the host stream.
 
 Connections
 -----------
@@ -677,7 +680,8 @@ at least one payload beat. The CRC is never on the host streams.
    * - 15:8
      - device index (tracker entry)
    * - 16
-     - close: end the connection after this frame (transmit only), and for STP also release the affiliation
+     - close: end the connection after this frame, and for STP also release the affiliation (transmit only,
+       ignored for SMP and native SATA)
    * - 63:17, 7:2
      - zero
 
