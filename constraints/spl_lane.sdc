@@ -1,0 +1,106 @@
+# Lane constraints
+
+set mode func
+if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
+if {[info exists ::MODE]} { set mode $::MODE }
+
+# Periods by mode
+if {$mode eq "shift"} {
+    set core_period 10000
+    set tx_period 10000
+    set rx_period 10000
+} else {
+    set core_period 833
+    set tx_period 1667
+    set rx_period 1667
+}
+
+# Clocks
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name tx_clk -period $tx_period [get_ports tx_clk]
+create_clock -name rx_clk -period $rx_period [get_ports rx_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -setup 50 [get_clocks {tx_clk rx_clk}]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold the test controls per mode, which opens every clock gate and reset synchronizer in shift
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Neighbour drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set tx [at_mean_arrival tx_clk]
+set rx [at_mean_arrival rx_clk]
+
+# SerDes receive bus
+set_input_delay {*}$rx -max 790 [get_ports phy_rx_*]
+set_input_delay {*}$rx -min 0 [get_ports phy_rx_*]
+
+# SerDes transmit bus
+set_output_delay {*}$tx -max 870 [get_ports phy_tx_*]
+set_output_delay {*}$tx -min 0 [get_ports phy_tx_*]
+
+# Buffer, tracker and register block interfaces on core_clk
+set north_inputs [get_ports -filter "direction == input" {rxb_* txb_* aff_* cfg_* lane_id*}]
+set north_outputs [get_ports -filter "direction == output" {rxb_* txb_* aff_* sts_* link_up}]
+set_input_delay {*}$core -max 400 $north_inputs
+set_input_delay {*}$core -min 0 $north_inputs
+set_output_delay {*}$core -max 400 $north_outputs
+set_output_delay {*}$core -min 0 $north_outputs
+
+# Scan chains, each on its own clock
+set scan_share [expr {0.4 * $core_period}]
+set_input_delay {*}$core -max $scan_share [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay {*}$core -max $scan_share [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set scan_share [expr {0.4 * $tx_period}]
+set_input_delay {*}$tx -max $scan_share [get_ports {scan_in[4]}]
+set_input_delay {*}$tx -min 0 [get_ports {scan_in[4]}]
+set_output_delay {*}$tx -max $scan_share [get_ports {scan_out[4]}]
+set_output_delay {*}$tx -min 0 [get_ports {scan_out[4]}]
+set scan_share [expr {0.4 * $rx_period}]
+set_input_delay {*}$rx -max $scan_share [get_ports {scan_in[5]}]
+set_input_delay {*}$rx -min 0 [get_ports {scan_in[5]}]
+set_output_delay {*}$rx -max $scan_share [get_ports {scan_out[5]}]
+set_output_delay {*}$rx -min 0 [get_ports {scan_out[5]}]
+
+# Resets
+# The resets are asynchronous to every clock and only reach reset synchronizers, so bound their wires to one period of their domain
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $tx_period -from [get_ports tx_rst_n]
+set_max_delay -ignore_clock_latency $rx_period -from [get_ports rx_rst_n]
+# An asynchronous reset has no hold relation to any clock
+set_false_path -hold -from [get_ports {core_rst_n tx_rst_n rx_rst_n}]
+
+# Clock domain crossings
+# Gray pointers and synchronized flags cross between the asynchronous clocks, so bound each crossing to the shorter period of its two clocks
+set_max_delay -ignore_clock_latency [expr {min($rx_period, $core_period)}] -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency [expr {min($rx_period, $core_period)}] -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_max_delay -ignore_clock_latency [expr {min($tx_period, $core_period)}] -from [get_clocks core_clk] -to [get_clocks tx_clk]
+set_max_delay -ignore_clock_latency [expr {min($tx_period, $core_period)}] -from [get_clocks tx_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency [expr {min($rx_period, $tx_period)}] -from [get_clocks rx_clk] -to [get_clocks tx_clk]
+# The clocks are asynchronous, so a crossing has no hold relation
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
+set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks tx_clk]
