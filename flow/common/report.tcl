@@ -1,0 +1,61 @@
+# Placement report
+
+set block [ord::get_db_block]
+set reports [file join $::env(BUILD_DIR) reports]
+file mkdir $reports
+
+# Count cells and area, taps apart
+set cells 0
+set flops 0
+set area 0.0
+set taps 0
+set tap_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $size}]
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        incr taps
+        set tap_area [expr {$tap_area + $size}]
+    } else {
+        incr cells
+        set area [expr {$area + $size}]
+        if {[$master isSequential]} { incr flops }
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set utilisation [expr {100.0 * ($area + $tap_area + $macro_area) / $core_area}]
+
+# Time the placed design at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+
+# Sum the failing endpoints of each path group
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -format end -slack_max 0 -digits 1 > $reports/failing.txt
+set summary [open $reports/summary.txt w]
+set worst [worst_slack -max]
+set total [total_negative_slack -max]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set group_worst 0.0
+    set group_total 0.0
+    set group_count 0
+    foreach pin [all_registers -clock $name -data_pins] {
+        set slack [get_property $pin slack_max]
+        if {$slack < 0} {
+            set group_total [expr {$group_total + $slack}]
+            incr group_count
+            if {$slack < $group_worst} { set group_worst $slack }
+        }
+    }
+    puts $summary [format "%-10s WNS %8.1f ps  TNS %10.1f ps  failing register endpoints %d" $name $group_worst $group_total $group_count]
+}
+puts $summary [format "all        WNS %8.1f ps  TNS %10.1f ps" [expr {min(0, $worst)}] $total]
+puts $summary [format "cells %d  flops %d  taps %d  cell area %.1f um2  core %.1f um2  utilisation %.1f%%" $cells $flops $taps $area $core_area $utilisation]
+close $summary
+puts [read [open $reports/summary.txt]]

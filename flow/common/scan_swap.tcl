@@ -1,0 +1,48 @@
+# Scan flop swap
+
+source [file join [file dirname [info script]] open.tcl]
+open_stage 1_floorplan
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Find the scan enable net
+set enable_port [$block findBTerm scan_en]
+set enable_net [$enable_port getNet]
+if {$enable_net eq "NULL"} {
+    set enable_net [odb::dbNet_create $block scan_en]
+    $enable_port connect $enable_net
+}
+
+# Replace each plain flop by the scan flop of the same drive and threshold
+# SDFH keeps D, CLK and QN of DFFHQN, so the data connections move across unchanged.
+# Flops with an asynchronous reset have no scan twin and stay as they are.
+set swapped 0
+set kept 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $name -> drive threshold]} {
+        if {[[$inst getMaster] isSequential]} { incr kept }
+        continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$threshold]
+    set inst_name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            lappend connections [[$iterm getMTerm] getName] $net
+        }
+    }
+    set scan_inst [odb::dbInst_create $block $scan_master "${inst_name}__scan"]
+    odb::dbInst_destroy $inst
+    $scan_inst rename $inst_name
+    foreach {pin net} $connections {
+        [$scan_inst findITerm $pin] connect $net
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    incr swapped
+}
+puts "scan swap: $swapped flops replaced, $kept sequential cells kept"
+
+save_stage 2_scan
