@@ -4,7 +4,7 @@
 set site asap7sc7p5t
 set core_rows 204
 set core_sites 2408
-set core_margin 1.08
+set core_margin {0 0 0.108 0.108}
 set pin_layer M5
 set target_utilisation 58
 
