@@ -1,0 +1,44 @@
+// Top clock and reset unit
+
+module spl_clock_reset (
+  input  logic       core_clk,
+  input  logic       core_rst_n,
+  input  logic       test_mode,
+
+  input  logic [3:0] link_up,
+  input  logic [3:0] rx_buffer_empty,
+  input  logic [3:0] tx_buffer_empty,
+  input  logic       steering_busy,
+
+  output logic       core_reset_n,
+  output logic       buffer_clk
+);
+
+  logic buffer_clock_enable;
+
+  spl_reset_sync u_core_reset (
+    .clk           (core_clk),
+    .async_reset_n (core_rst_n),
+    .test_mode     (test_mode),
+    .reset_n       (core_reset_n)
+  );
+
+  // Close the buffer region only when every link is down, every buffer is empty and no beat is on its
+  // way to a transmit buffer. Reset opens it, so the buffers see their synchronous reset.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      buffer_clock_enable <= 1'b1;
+    end else begin
+      buffer_clock_enable <= (link_up != 4'd0) | (rx_buffer_empty != 4'hF) | (tx_buffer_empty != 4'hF) | steering_busy;
+    end
+  end
+
+  // Drive the gate straight from the enable flop
+  spl_clock_gate u_buffer_gate (
+    .clk         (core_clk),
+    .enable      (buffer_clock_enable),
+    .test_enable (test_mode),
+    .gated_clk   (buffer_clk)
+  );
+
+endmodule
