@@ -18,13 +18,13 @@ endef
 # Synthesis of a level: $(1) level, $(2) RTL files, $(3) black boxes
 define synth_rules
 $(BUILD)/$(1)/synth.sum: FORCE
-	$$(call content_sum,tools/synth.tcl constraints/$(1).sdc $(2))
+	$$(call content_sum,tools/synth.tcl constraints/$(1).sdc $(2) $(SYNTH_MACRO_LIBS_$(1)))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.sum
 	@mkdir -p $$(@D)
 	@printf '%s\n' $(abspath $(2)) > $$(@D)/sources.txt
 	@echo "synthesis of $(1)"
-	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_SDC=constraints/$(1).sdc \
+	SYNTH_LIBS="$(SLOW_LIBS) $(SYNTH_MACRO_LIBS_$(1))" SYNTH_SDC=constraints/$(1).sdc \
 		$(SYNTH) tools/synth.tcl $(1) $$(@D) $$(@D)/sources.txt $(3) > $(BUILD)/$(1)/synth.log 2>&1 \
 		|| (tail -40 $(BUILD)/$(1)/synth.log; exit 1)
 	@grep -E 'FLOW-040|^cells|^registers|^area|^worst|^total' $(BUILD)/$(1)/synth.log
