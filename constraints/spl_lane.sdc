@@ -42,7 +42,10 @@ if {$mode eq "shift"} {
 }
 
 # Neighbour drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view of the lane leaves the drivers out, because the top drives the lane's pins itself.
+if {![info exists ::writing_views] || !$::writing_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
