@@ -46,3 +46,37 @@ lane-floorplan-check: $(BUILD)/spl_lane/5_place/spl_lane.odb
 ci-lane-place: lane-place
 ci-lane-eq: lane-eqcheck
 ci-floorplan: lane-floorplan-check
+
+# Lane views for the top
+LANE_VIEWS := $(BUILD)/spl_lane/views/spl_lane.lef $(BUILD)/spl_lane/views/spl_lane_slow.lib
+$(LANE_VIEWS) &: $(BUILD)/spl_lane/5_place/spl_lane.odb flow/lane/views.tcl
+	DESIGN_NAME=spl_lane BUILD_DIR=$(BUILD)/spl_lane SDC_FILE=constraints/spl_lane.sdc LIB_FILES="$(SLOW_LIBS)" \
+		PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -log $(BUILD)/spl_lane/views.log flow/lane/views.tcl
+.PHONY: lane-views
+lane-views: $(LANE_VIEWS)
+
+# Quad stages, with the lanes as blocks
+TOP_SETTINGS := flow/top/settings.tcl
+TOP_PLACED_DEF := $(BUILD)/ecrins_spl/5_place/ecrins_spl.def
+TOP_EARLY_INPUT := $(BUILD)/ecrins_spl/synth/ecrins_spl.v
+SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+SYNTH_MACRO_LIBS_ecrins_spl := $(SRAM_LIBS)
+MACRO_LIBS_ecrins_spl := $(SRAM_LIBS) $(BUILD)/spl_lane/views/spl_lane_slow.lib
+MACRO_LEFS_ecrins_spl := $(SRAM_LEFS) $(BUILD)/spl_lane/views/spl_lane.lef
+$(eval $(call synth_rules,ecrins_spl,$(TOP_RTL),spl_lane))
+$(eval $(call stage_rules,ecrins_spl,1_floorplan,flow/top/floorplan.tcl,,$(TOP_SETTINGS) $(BUILD)/ecrins_spl/synth/ecrins_spl.v constraints/ecrins_spl.sdc $(LANE_VIEWS)))
+$(eval $(call stage_rules,ecrins_spl,2_scan,flow/common/scan_swap.tcl,1_floorplan,))
+$(eval $(call stage_rules,ecrins_spl,3_power,flow/top/power.tcl,2_scan,$(TOP_SETTINGS)))
+$(eval $(call stage_rules,ecrins_spl,4_global,flow/top/global_place.tcl,3_power,$(TOP_SETTINGS) constraints/ecrins_spl.sdc))
+$(eval $(call stage_rules,ecrins_spl,5_place,flow/top/place.tcl,4_global,$(TOP_SETTINGS) constraints/ecrins_spl.sdc flow/common/scan_stitch.tcl flow/common/report.tcl flow/common/checks.tcl))
+
+.PHONY: top-synth top-place top-floorplan-check
+top-synth: $(BUILD)/ecrins_spl/synth/ecrins_spl.v
+top-place: $(BUILD)/ecrins_spl/5_place/ecrins_spl.odb
+
+# Hold the placed quad to its floorplan and scan targets
+top-floorplan-check: $(BUILD)/ecrins_spl/5_place/ecrins_spl.odb
+	python3 scripts/check_floorplan.py --def $(TOP_PLACED_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS) \
+		$(BUILD)/spl_lane/views/spl_lane.lef --settings $(TOP_SETTINGS) --limits signoff/ecrins_spl.limits.toml \
+		--south 'phy_*' 'rx_clk*' tx_clk --north core_clk 'm_axis_*' 's_axis_*' 'reg_*'

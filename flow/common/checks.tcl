@@ -4,11 +4,21 @@ set block [ord::get_db_block]
 set failures {}
 
 # Every endpoint constrained
+# check_setup also lists pins that only a maximum delay bounds, such as the lanes' reset pins, so those with a slack pass.
 set report [file join $::env(BUILD_DIR) unconstrained.txt]
 check_setup -verbose -unconstrained_endpoints -no_clock > $report
-set text [string trim [read [open $report]]]
-if {$text ne ""} {
-    lappend failures "unconstrained endpoints or unclocked registers, see $report"
+set open_endpoints 0
+foreach line [split [read [open $report]] "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set object [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
+    set slack [get_property $object slack_max]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        incr open_endpoints
+        puts "checks: $name is not timed"
+    }
+}
+if {$open_endpoints} {
+    lappend failures "$open_endpoints unconstrained endpoints or unclocked registers, see $report"
 }
 
 # Every macro inside the die, on the grid and clear of the others

@@ -91,6 +91,11 @@ if {$unassigned} {
 # Split each domain into stripes of equal count, one chain a stripe
 set report {}
 dict for {port chains} $scan_chains {
+    # Leave a chain without flops of its own open, for the blocks' segments to join later
+    if {![dict exists $domains $port]} {
+        puts "scan stitch: no flops on $port, chains $chains stay open"
+        continue
+    }
     set flops [lsort -integer -index 1 [dict get $domains $port]]
     set count [llength $chains]
     set total [llength $flops]

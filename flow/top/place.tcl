@@ -1,0 +1,27 @@
+# Quad scan stitching and legal placement
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common open.tcl]
+open_stage 4_global
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Stitch the chains by location
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+
+# Buffer the ports and repair slew and load
+# test_mode and scan_en sit under case analysis, which buffer_ports passes over, so they get their buffers by name.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+foreach port {test_mode scan_en} {
+    insert_buffer -net [get_full_name [get_nets -of_objects [get_ports $port]]] -buffer_cell BUFx4_ASAP7_75t_R \
+        -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+repair_design
+
+# Legalize
+detailed_placement
+check_placement -verbose
+source [file join [file dirname [info script]] .. common checks.tcl]
+
+save_stage 5_place
+source [file join [file dirname [info script]] .. common report.tcl]

@@ -1,0 +1,50 @@
+# Quad layout settings
+
+# Floorplan
+set site asap7sc7p5t
+set core_rows 585
+set core_sites 10280
+set core_margin {0 0 0.108 0.108}
+set pin_layer M5
+set port_strip_rows 12
+set spine_channel_rows 30
+set lane_channel 8.0
+set lane_channel_max 12.0
+
+# Macros
+set macro_halo 2.0
+set sram_inset 4.0
+set sram_inset_centre 8.0
+set receive_buffers {*receive*buffer*%d*}
+set transmit_buffers {*transmit*buffer*%d*}
+set macro_orientations {*receive*buffer* MY *transmit*buffer* R0 *tracker* R0 u_lane* R0}
+
+# Tap cells
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_width 0.216
+set strap_spacing 0.144
+set strap_pitch 10.8
+set mesh_m6_width 0.288
+set mesh_m6_spacing 0.096
+set mesh_m6_pitch 10.8
+set mesh_m7_width 0.288
+set mesh_m7_spacing 0.096
+set mesh_m7_pitch 21.6
+set sram_strap_width 0.216
+set sram_strap_pitch 5.4
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Global placement
+set place_density 0.45
+
+# Scan chains
+set scan_chains {core_clk {0 1 2 3} tx_clk {4}}
+set sync_first_stages {*first_stage*}
