@@ -150,6 +150,9 @@ def read_def(path):
     return design
 
 
+DEF_ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MX": "FS", "MXR90": "FW", "MYR90": "FE"}
+
+
 class Checker:
     def __init__(self, design, macros, settings, limits):
         self.design = design
@@ -196,6 +199,8 @@ class Checker:
 
     # Utilisation of the core by cells, taps and macros
     def utilisation(self):
+        if "target_utilisation" not in self.settings:
+            return
         core = self.core()
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         area = 0.0
@@ -261,7 +266,7 @@ class Checker:
     # Macros upright, in the orientation that faces their pins to their controllers
     def macro_orientation(self):
         wanted = tcl_words(self.settings.get("macro_orientations", ""))
-        rules = dict(zip(wanted[0::2], wanted[1::2]))
+        rules = dict(zip(wanted[0::2], (DEF_ORIENTATIONS.get(orient, orient) for orient in wanted[1::2])))
         count = 0
         for name, component in self.design["components"].items():
             if not self.is_block(name):
@@ -275,6 +280,23 @@ class Checker:
                 if fnmatch.fnmatchcase(name, pattern) and component["orient"] != orient:
                     self.fail(f"macro {name} is {component['orient']}, not {orient}")
         self.note(f"{count} macros checked for orientation")
+
+    # Lanes along the south edge in order, with channels no wider than allowed
+    def lane_row(self):
+        if "lane_channel_max" not in self.settings:
+            return
+        lanes = sorted(name for name in self.design["components"] if re.fullmatch(r"u_lane\d", name))
+        boxes = [self.box(name) for name in lanes]
+        limit = float(self.settings["lane_channel_max"])
+        strip = float(self.settings["port_strip_rows"]) * 0.27 + 0.5
+        for name, box in zip(lanes, boxes):
+            if box[1] > strip:
+                self.fail(f"{name} is {box[1]:.2f} um above the south edge, beyond the port strip")
+        for (west, west_box), (east, east_box) in zip(zip(lanes, boxes), list(zip(lanes, boxes))[1:]):
+            channel = east_box[0] - west_box[2]
+            self.note(f"channel {west} to {east}: {channel:.2f} um")
+            if channel < 0 or channel > limit:
+                self.fail(f"channel between {west} and {east} is {channel:.2f} um, outside 0 to {limit} um")
 
     # Routing and supply layers within the level's limit
     def layers(self):
@@ -377,7 +399,11 @@ class Checker:
         avoid = tcl_words(self.settings.get("sync_first_stages", ""))
         scan_flops = {name for name, component in self.design["components"].items() if component["master"].startswith("SDFH")}
         on_chain = set()
+        ports = {self.clock_port(flop) for flop in scan_flops}
         for number, port in sorted(chains.items()):
+            if port not in ports:
+                self.note(f"chain {number}: no flops on {port}, left open")
+                continue
             start = self.design["pins"].get(f"scan_in[{number}]")
             if start is None:
                 self.fail(f"scan_in[{number}] is missing")
@@ -437,6 +463,7 @@ def main():
     checker.keep_outs()
     checker.pin_sides(args.south, args.north)
     checker.macro_orientation()
+    checker.lane_row()
     checker.layers()
     checker.chains()
     if checker.failures:
