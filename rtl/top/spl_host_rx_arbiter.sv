@@ -31,10 +31,10 @@ module spl_host_rx_arbiter (
   logic             write_index;
   logic             read_index;
   logic             second_beat;
-  logic [1:0]       next_lane;
+  logic [3:0]       priority_mask;
 
-  logic [3:0]       rotated_request;
-  logic [1:0]       rotated_pick;
+  logic [3:0]       masked_request;
+  logic [3:0]       grant;
   logic [1:0]       pick;
   logic             pop_any;
   logic             advance;
@@ -45,30 +45,31 @@ module spl_host_rx_arbiter (
   logic             finish_slot;
 
   // Pick the next lane round robin, from registered state only
-  assign rotated_request = 4'((head_valid >> next_lane) | (head_valid << (3'd4 - {1'b0, next_lane})));
+  assign masked_request = head_valid & priority_mask;
 
   always_comb begin
-    rotated_pick = 2'd0;
-    if (rotated_request[0]) begin
-      rotated_pick = 2'd0;
-    end else if (rotated_request[1]) begin
-      rotated_pick = 2'd1;
-    end else if (rotated_request[2]) begin
-      rotated_pick = 2'd2;
-    end else if (rotated_request[3]) begin
-      rotated_pick = 2'd3;
+    grant = 4'd0;
+    if (masked_request != 4'd0) begin
+      grant = masked_request & (~masked_request + 4'd1);
+    end else begin
+      grant = head_valid & (~head_valid + 4'd1);
     end
   end
 
-  assign pick = rotated_pick + next_lane;
-  assign pop_any = stream_enable & ~slot_valid[write_index] & (head_valid != 4'd0);
-
   always_comb begin
-    head_pop = 4'd0;
-    head_pop[pick] = pop_any;
+    pick = 2'd0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (grant[lane]) begin
+        pick = 2'(lane);
+      end
+    end
   end
 
+  assign pop_any = stream_enable & ~slot_valid[write_index] & (head_valid != 4'd0);
+  assign head_pop = grant & {4{pop_any}};
+
   // Take the popped word into the free slot
+
   always_ff @(posedge clk) begin
     if (pop_any) begin
       slot_data[write_index] <= head_data[pick];
@@ -93,12 +94,12 @@ module spl_host_rx_arbiter (
       write_index <= 1'b0;
       read_index <= 1'b0;
       second_beat <= 1'b0;
-      next_lane <= 2'd0;
+      priority_mask <= 4'hF;
     end else begin
       if (pop_any) begin
         slot_valid[write_index] <= 1'b1;
         write_index <= ~write_index;
-        next_lane <= pick + 2'd1;
+        priority_mask <= ~((grant << 1) - 4'd1);
       end
       if (finish_slot) begin
         slot_valid[read_index] <= 1'b0;
@@ -117,8 +118,10 @@ module spl_host_rx_arbiter (
       m_axis_tuser <= 1'b0;
       m_axis_tkeep <= 8'd0;
       m_axis_tid <= 2'd0;
+    end else if (advance & ~head_present) begin
+      m_axis_tvalid <= 1'b0;
     end else if (advance) begin
-      m_axis_tvalid <= head_present;
+      m_axis_tvalid <= 1'b1;
       m_axis_tid <= slot_lane[read_index];
       if (second_beat) begin
         m_axis_tlast <= head_is_last;
