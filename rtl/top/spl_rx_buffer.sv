@@ -89,6 +89,9 @@ module spl_rx_buffer (
   logic [1:0]   incoming_slot;
   logic         word_complete;
   logic         abort;
+  logic         abort_on_previous;
+  logic         abort_write;
+  logic [7:0]   end_address;
   logic         frame_end;
   logic         word_write;
   logic         end_in_first_word;
@@ -133,18 +136,24 @@ module spl_rx_buffer (
   assign abort = frame_open & ~link_up;
   assign frame_end = (accept & rxb_eof) | abort;
 
+  // End an aborted frame on its last written word when the assembly register is empty. Write one
+  // padding dword instead only when the reader has already taken that word without knowing it ended.
+  assign abort_on_previous = abort & (slot == 2'd0) & ~(claimed & (words_stored == 9'd0) & ~read_stage1);
+  assign abort_write = abort & ~abort_on_previous;
+
   // Keep one word for the end of a frame, so a frame is always closed in the memory
   assign new_frame = accept & rxb_sof;
   assign room_normal = words_stored < 9'd255;
   assign end_in_first_word = new_frame | first_in_assembly;
   assign dropped_now = frame_dropped & ~new_frame;
   assign write_allowed = ~dropped_now & (room_normal | (frame_end & ~end_in_first_word));
-  assign word_write = (word_complete | abort) & write_allowed;
+  assign word_write = (word_complete | abort_write) & write_allowed;
 
   // Build the end record
-  assign end_slot = abort ? ((slot == 2'd0) ? 2'd0 : slot - 2'd1) : incoming_slot;
+  assign end_slot = abort_on_previous ? 2'd3 : (abort ? ((slot == 2'd0) ? 2'd0 : slot - 2'd1) : incoming_slot);
+  assign end_address = abort_on_previous ? write_pointer - 8'd1 : write_pointer;
   assign end_bad = abort | (frame_bad & ~new_frame) | (accept & (rxb_status != 2'd0));
-  assign end_record = {1'b1, end_bad, end_slot, write_pointer};
+  assign end_record = {1'b1, end_bad, end_slot, end_address};
 
   // Place the dword in the assembly register and clear the unused slots at the end
   always_comb begin
@@ -167,7 +176,7 @@ module spl_rx_buffer (
       if (rxb_eof && first_in_assembly) begin
         assembly_next[63:32] = {20'd0, end_record};
       end
-    end else if (abort) begin
+    end else if (abort_write) begin
       for (int i = 0; i < 4; i++) begin
         if (2'(i) >= slot) begin
           assembly_next[32*i +: 32] = 32'd0;
