@@ -91,6 +91,7 @@ module spl_rx_buffer (
   logic         abort;
   logic         abort_on_previous;
   logic         abort_write;
+  logic         tail_hold;
   logic [7:0]   end_address;
   logic         frame_end;
   logic         word_write;
@@ -136,10 +137,9 @@ module spl_rx_buffer (
   assign abort = frame_open & ~link_up;
   assign frame_end = (accept & rxb_eof) | abort;
 
-  // End an aborted frame on its last written word when the assembly register is empty. Write one
-  // padding dword instead only when the reader has already taken that word without knowing it ended.
-  assign abort_on_previous = abort & (slot == 2'd0) & ~(claimed & (words_stored == 9'd0) & ~read_stage1);
-  assign abort_write = abort & ~abort_on_previous;
+  // End an aborted frame on its last written word when the assembly register is empty
+  assign abort_on_previous = abort & (slot == 2'd0);
+  assign abort_write = abort & (slot != 2'd0);
 
   // Keep one word for the end of a frame, so a frame is always closed in the memory
   assign new_frame = accept & rxb_sof;
@@ -191,7 +191,10 @@ module spl_rx_buffer (
   // Give writes the memory port and let reads wait
   assign write_now = word_write | rewrite_pending;
   assign head_free = ~head_valid | head_pop;
-  assign read_issue = ~write_now & (words_stored != 9'd0) & ~read_stage1 & ~read_stage2 & head_free;
+  // Keep the newest word of an open frame until the next one is written, so that a link down with
+  // an empty assembly register can still mark it as the frame's end
+  assign tail_hold = (words_stored == 9'd1) & frame_open & ~first_in_assembly & ~frame_dropped;
+  assign read_issue = ~write_now & (words_stored != 9'd0) & ~tail_hold & ~read_stage1 & ~read_stage2 & head_free;
   assign claim_now = read_issue & frame_open & ~first_in_assembly & ~claimed & (read_pointer == frame_first_address);
 
   always_ff @(posedge clk) begin
