@@ -137,7 +137,6 @@ package spl_pkg;
   // Transmit FIFO entry
   typedef struct packed {
     transmit_kind_t   kind;
-    logic             sof;
     logic             eof;
     frame_type_t      frame_type;
     logic             rate_change;

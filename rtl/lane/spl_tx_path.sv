@@ -1,0 +1,405 @@
+// Lane transmit path
+
+module spl_tx_path
+  import spl_pkg::*;
+#(
+  localparam int LEVEL_WIDTH = $clog2(FRAME_FIFO_DEPTH + 1)
+) (
+  input  logic                   tx_clk,
+  input  logic                   tx_rst_n,
+  input  logic                   core_clk,
+  input  logic                   core_reset_n,
+  input  logic                   link_reset_n,
+  input  logic                   test_mode,
+
+  input  logic [1:0]             cfg_rate,
+  input  logic                   transmit_valid,
+  output logic                   transmit_ready,
+  input  transmit_kind_t         transmit_kind,
+  input  logic                   transmit_eof,
+  input  frame_type_t            transmit_frame_type,
+  input  logic                   transmit_rate_change,
+  input  logic [1:0]             transmit_rate,
+  input  logic [31:0]            transmit_data,
+  output logic [LEVEL_WIDTH-1:0] transmit_level,
+
+  input  logic                   hold_request,
+  input  logic                   remote_hold,
+  input  logic                   receive_fifo_hold,
+  output logic                   frame_sent,
+  output logic                   hold_sent,
+
+  output logic [31:0]            phy_tx_data,
+  output logic [3:0]             phy_tx_k,
+  output logic                   phy_tx_valid
+);
+
+  typedef enum logic [1:0] {
+    SEND_IDLE,
+    SEND_DATA,
+    SEND_CRC,
+    SEND_END
+  } send_state_t;
+
+  logic            tx_reset_n;
+  logic            core_side_reset_n;
+  logic [1:0]      lane_rate;
+  logic            request_seen;
+  logic            fifo_hold_seen;
+  logic            remote_hold_seen;
+  logic            local_hold;
+
+  transmit_entry_t write_entry;
+  transmit_entry_t head;
+  logic            head_valid;
+  logic            pop;
+
+  logic [2:0]      rate_counter;
+  logic [2:0]      rate_mask;
+  logic            slot;
+  logic [7:0]      slot_count;
+  logic [1:0]      connection_rate;
+  logic [1:0]      fill_shift;
+  logic [2:0]      fill_mask;
+  logic            align_slot;
+  logic            real_slot;
+
+  send_state_t     state;
+  send_state_t     state_next;
+  frame_type_t     frame_type;
+  logic [31:0]     filler;
+  logic [31:0]     last_primitive;
+  logic [1:0]      run_count;
+  logic            cont_sent;
+  logic            frame_toggle;
+  logic            hold_toggle;
+  logic            frame_toggle_seen;
+  logic            hold_toggle_seen;
+  logic            frame_toggle_last;
+  logic            hold_toggle_last;
+
+  logic [31:0]     due_primitive;
+  logic            send_scrambled;
+  logic [31:0]     scrambled_value;
+  logic            start_frame;
+  logic            take_frame_data;
+  logic            set_filler;
+  logic            apply_rate;
+  logic            end_delimiter;
+  logic            repeating;
+  logic            send_cont;
+  logic            send_junk;
+  logic            end_run;
+  logic            scramble_slot;
+  logic [31:0]     frame_mask;
+  logic [31:0]     junk_mask;
+  logic [31:0]     remainder;
+  logic [31:0]     crc_dword;
+
+  // Reset the path with the shared transmit reset or on link down
+  spl_reset_sync u_tx_reset_sync (
+    .clk           (tx_clk),
+    .async_reset_n (tx_rst_n & link_reset_n),
+    .test_mode     (test_mode),
+    .reset_n       (tx_reset_n)
+  );
+
+  spl_reset_sync u_core_reset_sync (
+    .clk           (core_clk),
+    .async_reset_n (core_reset_n & link_reset_n & tx_rst_n),
+    .test_mode     (test_mode),
+    .reset_n       (core_side_reset_n)
+  );
+
+  // Bring the static rate and the HOLD requests into tx_clk
+  spl_sync #(
+    .WIDTH (2)
+  ) u_rate_sync (
+    .clk      (tx_clk),
+    .reset_n  (tx_reset_n),
+    .data_in  (cfg_rate),
+    .data_out (lane_rate)
+  );
+
+  spl_sync #(
+    .WIDTH (3)
+  ) u_hold_sync (
+    .clk      (tx_clk),
+    .reset_n  (tx_reset_n),
+    .data_in  ({hold_request, receive_fifo_hold, remote_hold}),
+    .data_out ({request_seen, fifo_hold_seen, remote_hold_seen})
+  );
+
+  assign local_hold = request_seen | fifo_hold_seen;
+
+  // Queue the link layer's entries
+  assign write_entry.kind = transmit_kind;
+  assign write_entry.eof = transmit_eof;
+  assign write_entry.frame_type = transmit_frame_type;
+  assign write_entry.rate_change = transmit_rate_change;
+  assign write_entry.rate = transmit_rate;
+  assign write_entry.data = transmit_data;
+
+  spl_frame_fifo #(
+    .WIDTH ($bits(transmit_entry_t))
+  ) u_transmit_fifo (
+    .test_mode     (test_mode),
+    .flush_n       (link_reset_n),
+    .write_clk     (core_clk),
+    .write_reset_n (core_reset_n),
+    .write_valid   (transmit_valid),
+    .write_ready   (transmit_ready),
+    .write_data    (write_entry),
+    .write_level   (transmit_level),
+    .read_clk      (tx_clk),
+    .read_reset_n  (tx_rst_n),
+    .read_valid    (head_valid),
+    .read_ready    (pop),
+    .read_data     (head)
+  );
+
+  // Pace the slots by the lane rate
+  assign rate_mask = {lane_rate == 2'd3, lane_rate[1], lane_rate != 2'd0};
+  assign slot = (rate_counter & rate_mask) == 3'd0;
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_reset_n) begin
+      rate_counter <= '0;
+      slot_count <= '0;
+    end else begin
+      rate_counter <= rate_counter + 1'b1;
+      if (slot) begin
+        slot_count <= slot_count + 1'b1;
+      end
+    end
+  end
+
+  // Fill all but the first slot of each group with ALIGN at a slower connection rate
+  assign fill_shift = (connection_rate > lane_rate) ? connection_rate - lane_rate : 2'd0;
+  assign fill_mask = {fill_shift == 2'd3, fill_shift[1], fill_shift != 2'd0};
+
+  // Send an ALIGN pair at the start of every 256 slots
+  assign align_slot = (slot_count[7:1] == 7'd0) | ((slot_count[2:0] & fill_mask) != 3'd0);
+  assign real_slot = slot & ~align_slot;
+
+  spl_scrambler u_frame_scrambler (
+    .clk     (tx_clk),
+    .reset_n (tx_reset_n),
+    .restart (start_frame),
+    .advance (scramble_slot),
+    .mask    (frame_mask)
+  );
+
+  spl_scrambler u_junk_scrambler (
+    .clk     (tx_clk),
+    .reset_n (tx_reset_n),
+    .restart (1'b0),
+    .advance (send_junk),
+    .mask    (junk_mask)
+  );
+
+  spl_crc32 u_crc (
+    .clk       (tx_clk),
+    .reset_n   (tx_reset_n),
+    .start     (start_frame),
+    .seed      ((head.frame_type == FRAME_SATA) ? CRC_SEED_SATA : CRC_SEED_SAS),
+    .advance   (take_frame_data),
+    .data      (head.data),
+    .remainder (remainder)
+  );
+
+  assign crc_dword = (frame_type == FRAME_SATA) ? remainder : ~remainder;
+
+  // Choose the dword due in a slot that is not an ALIGN slot
+  always_comb begin
+    due_primitive = filler;
+    send_scrambled = 1'b0;
+    scrambled_value = head.data;
+    start_frame = 1'b0;
+    take_frame_data = 1'b0;
+    set_filler = 1'b0;
+    apply_rate = 1'b0;
+    end_delimiter = 1'b0;
+    pop = 1'b0;
+    state_next = state;
+    case (state)
+      SEND_IDLE: begin
+        if (head_valid & (head.kind == TRANSMIT_FRAME)) begin
+          case (head.frame_type)
+            FRAME_ADDRESS: due_primitive = PRIMITIVE_SOAF;
+            FRAME_SATA:    due_primitive = PRIMITIVE_SATA_SOF;
+            default:       due_primitive = PRIMITIVE_SOF;
+          endcase
+          start_frame = real_slot;
+          state_next = SEND_DATA;
+        end else if (head_valid) begin
+          due_primitive = head.data;
+          set_filler = head.kind == TRANSMIT_IDLE;
+          apply_rate = real_slot & head.rate_change;
+          pop = real_slot;
+        end
+        if ((due_primitive == PRIMITIVE_R_IP) & local_hold) begin
+          due_primitive = PRIMITIVE_HOLD;
+        end else if ((due_primitive == PRIMITIVE_R_IP) & remote_hold_seen) begin
+          due_primitive = PRIMITIVE_HOLDA;
+        end
+      end
+      SEND_DATA: begin
+        if ((frame_type == FRAME_SATA) & remote_hold_seen) begin
+          due_primitive = PRIMITIVE_HOLDA;
+        end else if (head_valid & (head.kind == TRANSMIT_FRAME)) begin
+          send_scrambled = 1'b1;
+          take_frame_data = real_slot;
+          pop = real_slot;
+          if (head.eof) begin
+            state_next = SEND_CRC;
+          end
+        end else if (head_valid) begin
+          send_scrambled = 1'b1;
+          scrambled_value = crc_dword;
+          state_next = SEND_END;
+        end else if (frame_type == FRAME_SATA) begin
+          due_primitive = PRIMITIVE_HOLD;
+        end else begin
+          due_primitive = PRIMITIVE_ALIGN;
+        end
+      end
+      SEND_CRC: begin
+        send_scrambled = 1'b1;
+        scrambled_value = crc_dword;
+        state_next = SEND_END;
+      end
+      default: begin
+        case (frame_type)
+          FRAME_ADDRESS: due_primitive = PRIMITIVE_EOAF;
+          FRAME_SATA:    due_primitive = PRIMITIVE_SATA_EOF;
+          default:       due_primitive = PRIMITIVE_EOF;
+        endcase
+        end_delimiter = 1'b1;
+        state_next = SEND_IDLE;
+      end
+    endcase
+
+    // Close a CONT run with one more copy of its primitive before a frame dword, because the
+    // receiver discards every k = 0 dword after CONT until the next primitive
+    end_run = 1'b0;
+    if (send_scrambled & cont_sent) begin
+      end_run = 1'b1;
+      pop = 1'b0;
+      take_frame_data = 1'b0;
+      state_next = state;
+    end
+  end
+
+  // Replace the third and later copies of a SATA primitive with CONT and junk
+  assign scramble_slot = real_slot & send_scrambled & ~cont_sent;
+  assign repeating = (due_primitive[7:0] == K28_3) & (due_primitive == last_primitive) & (run_count == 2'd2);
+  assign send_cont = ~send_scrambled & repeating & ~cont_sent;
+  assign send_junk = real_slot & ~send_scrambled & repeating & cont_sent;
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_reset_n) begin
+      state <= SEND_IDLE;
+      frame_type <= FRAME_SAS;
+      filler <= PRIMITIVE_ALIGN;
+      connection_rate <= '0;
+      last_primitive <= '0;
+      run_count <= '0;
+      cont_sent <= 1'b0;
+      frame_toggle <= 1'b0;
+      hold_toggle <= 1'b0;
+    end else if (real_slot) begin
+      state <= state_next;
+      if (start_frame) begin
+        frame_type <= head.frame_type;
+      end
+      if (set_filler) begin
+        filler <= head.data;
+      end
+      if (apply_rate) begin
+        connection_rate <= head.rate;
+      end
+      if (end_delimiter & (frame_type != FRAME_ADDRESS)) begin
+        frame_toggle <= ~frame_toggle;
+      end
+      if (~send_scrambled & (due_primitive == PRIMITIVE_HOLD) & (last_primitive != PRIMITIVE_HOLD)) begin
+        hold_toggle <= ~hold_toggle;
+      end
+      if (end_run) begin
+        cont_sent <= 1'b0;
+      end else if (send_scrambled) begin
+        last_primitive <= '0;
+        run_count <= '0;
+        cont_sent <= 1'b0;
+      end else if (due_primitive == last_primitive) begin
+        if (run_count != 2'd2) begin
+          run_count <= run_count + 1'b1;
+        end
+        if (send_cont) begin
+          cont_sent <= 1'b1;
+        end
+      end else begin
+        last_primitive <= due_primitive;
+        run_count <= 2'd1;
+        cont_sent <= 1'b0;
+      end
+    end
+  end
+
+  // Register the bus, with HOLD and HOLDA already chosen above
+  always_ff @(posedge tx_clk) begin
+    if (!tx_reset_n) begin
+      phy_tx_valid <= 1'b0;
+      phy_tx_data <= '0;
+      phy_tx_k <= '0;
+    end else begin
+      phy_tx_valid <= slot;
+      if (slot) begin
+        if (align_slot) begin
+          phy_tx_data <= PRIMITIVE_ALIGN;
+          phy_tx_k <= PRIMITIVE_K;
+        end else if (end_run) begin
+          phy_tx_data <= last_primitive;
+          phy_tx_k <= PRIMITIVE_K;
+        end else if (send_scrambled) begin
+          phy_tx_data <= scrambled_value ^ frame_mask;
+          phy_tx_k <= 4'b0000;
+        end else if (send_junk) begin
+          phy_tx_data <= junk_mask;
+          phy_tx_k <= 4'b0000;
+        end else if (send_cont) begin
+          phy_tx_data <= PRIMITIVE_CONT;
+          phy_tx_k <= PRIMITIVE_K;
+        end else begin
+          phy_tx_data <= due_primitive;
+          phy_tx_k <= PRIMITIVE_K;
+        end
+      end
+    end
+  end
+
+  // Report sent frames and HOLD runs as core_clk pulses
+  spl_sync #(
+    .WIDTH (2)
+  ) u_event_sync (
+    .clk      (core_clk),
+    .reset_n  (core_side_reset_n),
+    .data_in  ({frame_toggle, hold_toggle}),
+    .data_out ({frame_toggle_seen, hold_toggle_seen})
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_side_reset_n) begin
+      frame_toggle_last <= 1'b0;
+      hold_toggle_last <= 1'b0;
+      frame_sent <= 1'b0;
+      hold_sent <= 1'b0;
+    end else begin
+      frame_toggle_last <= frame_toggle_seen;
+      hold_toggle_last <= hold_toggle_seen;
+      frame_sent <= frame_toggle_seen ^ frame_toggle_last;
+      hold_sent <= hold_toggle_seen ^ hold_toggle_last;
+    end
+  end
+
+endmodule
