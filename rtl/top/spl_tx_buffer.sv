@@ -82,11 +82,11 @@ module spl_tx_buffer (
   logic [1:0]   stage2_count;
 
   // Dwords waiting for the lane
-  logic [63:0]  hold_data;
-  logic [1:0]   hold_count;
-  logic         hold_position;
-  logic         hold_first;
-  logic         hold_last;
+  logic [63:0]  pending_data;
+  logic [1:0]   pending_count;
+  logic         pending_position;
+  logic         pending_first;
+  logic         pending_last;
 
   // Combinational terms
   logic         flush;
@@ -103,7 +103,7 @@ module spl_tx_buffer (
   logic         early_start;
   logic         frame_release;
   logic         write_now;
-  logic         hold_leaving;
+  logic         pending_leaving;
   logic         start_issue;
   logic         stream_issue;
   logic         read_issue;
@@ -114,7 +114,7 @@ module spl_tx_buffer (
   logic [63:0]  landing_data;
   logic         record_valid;
   logic         output_advance;
-  logic         output_from_hold;
+  logic         output_from_pending;
   logic         output_from_landing;
   logic         eof_taken;
 
@@ -291,11 +291,11 @@ module spl_tx_buffer (
     end
   end
 
-  // Read a half word only when the hold register will be free as it lands
-  assign hold_leaving = (hold_count == 2'd0) | ((hold_count == 2'd1) & output_advance);
+  // Read a half word only when the pending dwords will be gone as it lands
+  assign pending_leaving = (pending_count == 2'd0) | ((pending_count == 2'd1) & output_advance);
   assign start_issue = ~frame_reading & (frames_ready != 9'd0);
   assign stream_issue = frame_reading & ~first_wait & (~using_active | active_valid | (read_pointer != write_pointer));
-  assign read_issue = link_up & ~write_now & ~stage1_valid & ~stage2_valid & hold_leaving & (start_issue | stream_issue);
+  assign read_issue = link_up & ~write_now & ~stage1_valid & ~stage2_valid & pending_leaving & (start_issue | stream_issue);
   assign issue_end_address = using_active ? active_address : end_address;
   assign issue_end_slot = using_active ? active_slot : end_slot;
   assign issue_last = ~start_issue & (~using_active | active_valid)
@@ -374,43 +374,43 @@ module spl_tx_buffer (
 
   // Hand the lane one dword at a time, straight from the memory when nothing waits
   assign output_advance = ~txb_valid | txb_ready;
-  assign output_from_hold = output_advance & (hold_count != 2'd0);
-  assign output_from_landing = output_advance & (hold_count == 2'd0) & stage2_valid;
+  assign output_from_pending = output_advance & (pending_count != 2'd0);
+  assign output_from_landing = output_advance & (pending_count == 2'd0) & stage2_valid;
   assign eof_taken = txb_valid & txb_ready & txb_eof;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      hold_count <= 2'd0;
-      hold_position <= 1'b0;
-      hold_first <= 1'b0;
-      hold_last <= 1'b0;
+      pending_count <= 2'd0;
+      pending_position <= 1'b0;
+      pending_first <= 1'b0;
+      pending_last <= 1'b0;
       txb_valid <= 1'b0;
       txb_sof <= 1'b0;
       txb_eof <= 1'b0;
     end else if (flush) begin
-      hold_count <= 2'd0;
+      pending_count <= 2'd0;
       txb_valid <= 1'b0;
     end else begin
-      if (output_from_hold) begin
-        hold_count <= hold_count - 2'd1;
-        hold_position <= 1'b1;
+      if (output_from_pending) begin
+        pending_count <= pending_count - 2'd1;
+        pending_position <= 1'b1;
       end
       if (stage2_valid) begin
-        hold_first <= stage2_first;
-        hold_last <= stage2_last;
+        pending_first <= stage2_first;
+        pending_last <= stage2_last;
         if (output_from_landing) begin
-          hold_count <= stage2_count - 2'd1;
-          hold_position <= 1'b1;
+          pending_count <= stage2_count - 2'd1;
+          pending_position <= 1'b1;
         end else begin
-          hold_count <= stage2_count;
-          hold_position <= 1'b0;
+          pending_count <= stage2_count;
+          pending_position <= 1'b0;
         end
       end
 
-      if (output_from_hold) begin
+      if (output_from_pending) begin
         txb_valid <= 1'b1;
-        txb_sof <= hold_first & ~hold_position;
-        txb_eof <= hold_last & (hold_count == 2'd1);
+        txb_sof <= pending_first & ~pending_position;
+        txb_eof <= pending_last & (pending_count == 2'd1);
       end else if (output_from_landing) begin
         txb_valid <= 1'b1;
         txb_sof <= stage2_first;
@@ -423,10 +423,10 @@ module spl_tx_buffer (
 
   always_ff @(posedge clk) begin
     if (stage2_valid) begin
-      hold_data <= landing_data;
+      pending_data <= landing_data;
     end
-    if (output_from_hold) begin
-      txb_data <= hold_position ? hold_data[63:32] : hold_data[31:0];
+    if (output_from_pending) begin
+      txb_data <= pending_position ? pending_data[63:32] : pending_data[31:0];
     end else if (output_from_landing) begin
       txb_data <= landing_data[31:0];
     end
@@ -464,7 +464,7 @@ module spl_tx_buffer (
     end else begin
       empty <= ~frame_open & ~discarding & (words_held == 9'd0) & (frames_held == 9'd0)
              & (credit_due == 9'd0) & ~credit_return & (discard_due == 9'd0) & ~discard_frame
-             & ~txb_valid & (hold_count == 2'd0) & ~stage1_valid & ~stage2_valid & ~rewrite_pending;
+             & ~txb_valid & (pending_count == 2'd0) & ~stage1_valid & ~stage2_valid & ~rewrite_pending;
     end
   end
 
