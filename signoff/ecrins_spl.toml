@@ -1,0 +1,59 @@
+include = "signoff/ecrins_spl.limits.toml"
+design = "designs/ecrins_spl.json"
+
+[files]
+synth = "build/ecrins_spl/synth/ecrins_spl.v"
+def = "build/ecrins_spl/final/ecrins_spl.def"
+gds = "build/ecrins_spl/final/ecrins_spl.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ecrins_spl.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ecrins_spl.sdc"]
+vars = { MODE = "shift" }
+
+# Hardened lane, placed four times
+[[macro]]
+name = "spl_lane"
+lef = "build/spl_lane/views/spl_lane.lef"
+gds = "build/spl_lane/final/spl_lane.gds"
+lib = { slow = "build/spl_lane/views/spl_lane_slow.lib", typical = "build/spl_lane/views/spl_lane_typical.lib", fast = "build/spl_lane/views/spl_lane_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Scan shift keeps the functional port budgets, so no port is left unconstrained there
+[[timing.port]]
+name = "phy_rx*"
+modes = ["shift"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "phy_tx*"
+modes = ["shift"]
+output_ns = [0.0, 0.83]
+
+[[timing.port]]
+name = ["m_axis_*", "s_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.46]
+output_ns = [0.0, 0.46]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
