@@ -1,0 +1,527 @@
+// Quad testbench
+
+`timescale 1ns / 1ps
+
+module ecrins_spl_tb;
+  import bench_pkg::*;
+
+  // Register map
+  localparam bit [11:0] REG_ID           = 12'h000;
+  localparam bit [11:0] REG_IRQ_STATUS   = 12'h004;
+  localparam bit [11:0] REG_IRQ_ENABLE   = 12'h008;
+  localparam bit [11:0] REG_TIMEOUT      = 12'h00C;
+  localparam bit [11:0] REG_IDLE_CLOSE   = 12'h010;
+  localparam bit [11:0] REG_TRK_STAGE_LO = 12'h020;
+  localparam bit [11:0] REG_TRK_STAGE_HI = 12'h024;
+  localparam bit [11:0] REG_TRK_CMD      = 12'h028;
+  localparam bit [11:0] REG_TRK_GEN      = 12'h02C;
+  localparam bit [11:0] REG_TRK_GEN_HI   = 12'h030;
+  localparam bit [11:0] LANE_CTRL        = 12'h00;
+  localparam bit [11:0] LANE_SAS_LO      = 12'h04;
+  localparam bit [11:0] LANE_SAS_HI      = 12'h08;
+  localparam bit [11:0] LANE_STATUS      = 12'h0C;
+  localparam bit [11:0] LANE_FAIL        = 12'h10;
+  localparam bit [11:0] LANE_FRAME_RX    = 12'h14;
+  localparam bit [11:0] LANE_FRAME_TX    = 12'h18;
+  localparam bit [11:0] LANE_CRC_ERR     = 12'h1C;
+  localparam bit [11:0] LANE_OPEN_REJECT = 12'h20;
+  localparam bit [11:0] LANE_ABORT       = 12'h24;
+  localparam bit [11:0] LANE_HOLD_TX     = 12'h28;
+  localparam bit [11:0] LANE_INVALID     = 12'h2C;
+  localparam bit [11:0] LANE_STEER_DROP  = 12'h30;
+  localparam bit [11:0] LANE_TX_DISCARD  = 12'h34;
+  localparam bit [11:0] LANE_TX_LEVEL    = 12'h38;
+  localparam bit [11:0] LANE_RX_LEVEL    = 12'h3C;
+
+  // Tracker operations
+  localparam int TRK_READ_ADDRESS  = 0;
+  localparam int TRK_WRITE_ADDRESS = 1;
+  localparam int TRK_READ_STATE    = 2;
+  localparam int TRK_WRITE_STATE   = 3;
+
+  // Remote personalities
+  localparam int SAS_EXPANDER = 0;
+  localparam int SATA_DRIVE   = 1;
+
+  // Clocks and resets
+  wire core_clk;
+  wire tx_clk;
+  wire rx_clk0;
+  wire rx_clk1;
+  wire rx_clk2;
+  wire rx_clk3;
+  logic core_rst_n = 1'b0;
+  logic tx_rst_n = 1'b0;
+  logic rx_rst_n0 = 1'b0;
+  logic rx_rst_n1 = 1'b0;
+  logic rx_rst_n2 = 1'b0;
+  logic rx_rst_n3 = 1'b0;
+
+  bench_clock u_core_clock (.clock(core_clk));
+  bench_clock u_tx_clock (.clock(tx_clk));
+  bench_clock u_rx_clock0 (.clock(rx_clk0));
+  bench_clock u_rx_clock1 (.clock(rx_clk1));
+  bench_clock u_rx_clock2 (.clock(rx_clk2));
+  bench_clock u_rx_clock3 (.clock(rx_clk3));
+
+  // SerDes buses
+  logic [31:0] phy_rx0_data, phy_rx1_data, phy_rx2_data, phy_rx3_data;
+  logic [3:0]  phy_rx0_k, phy_rx1_k, phy_rx2_k, phy_rx3_k;
+  logic        phy_rx0_valid, phy_rx1_valid, phy_rx2_valid, phy_rx3_valid;
+  logic        phy_rx0_ready, phy_rx1_ready, phy_rx2_ready, phy_rx3_ready;
+  logic [31:0] phy_tx0_data, phy_tx1_data, phy_tx2_data, phy_tx3_data;
+  logic [3:0]  phy_tx0_k, phy_tx1_k, phy_tx2_k, phy_tx3_k;
+  logic        phy_tx0_valid, phy_tx1_valid, phy_tx2_valid, phy_tx3_valid;
+
+  // Host streams and register port
+  logic [63:0] m_axis_tdata;
+  logic [7:0]  m_axis_tkeep;
+  logic        m_axis_tlast;
+  logic [1:0]  m_axis_tid;
+  logic        m_axis_tuser;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready;
+  logic [63:0] s_axis_tdata;
+  logic [7:0]  s_axis_tkeep;
+  logic        s_axis_tlast;
+  logic [1:0]  s_axis_tdest;
+  logic        s_axis_tuser;
+  logic        s_axis_tvalid;
+  logic        s_axis_tready;
+  logic [3:0]  s_axis_credit;
+  logic        reg_req;
+  logic        reg_we;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        reg_irq;
+  logic [8:0]  scan_out;
+
+  // Design
+  ecrins_spl dut (
+    .core_clk       (core_clk),
+    .tx_clk         (tx_clk),
+    .rx_clk0        (rx_clk0),
+    .rx_clk1        (rx_clk1),
+    .rx_clk2        (rx_clk2),
+    .rx_clk3        (rx_clk3),
+    .core_rst_n     (core_rst_n),
+    .tx_rst_n       (tx_rst_n),
+    .rx_rst_n0      (rx_rst_n0),
+    .rx_rst_n1      (rx_rst_n1),
+    .rx_rst_n2      (rx_rst_n2),
+    .rx_rst_n3      (rx_rst_n3),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (9'h0),
+    .scan_out       (scan_out),
+    .phy_rx0_data   (phy_rx0_data),
+    .phy_rx0_k      (phy_rx0_k),
+    .phy_rx0_valid  (phy_rx0_valid),
+    .phy_rx0_ready  (phy_rx0_ready),
+    .phy_rx1_data   (phy_rx1_data),
+    .phy_rx1_k      (phy_rx1_k),
+    .phy_rx1_valid  (phy_rx1_valid),
+    .phy_rx1_ready  (phy_rx1_ready),
+    .phy_rx2_data   (phy_rx2_data),
+    .phy_rx2_k      (phy_rx2_k),
+    .phy_rx2_valid  (phy_rx2_valid),
+    .phy_rx2_ready  (phy_rx2_ready),
+    .phy_rx3_data   (phy_rx3_data),
+    .phy_rx3_k      (phy_rx3_k),
+    .phy_rx3_valid  (phy_rx3_valid),
+    .phy_rx3_ready  (phy_rx3_ready),
+    .phy_tx0_data   (phy_tx0_data),
+    .phy_tx0_k      (phy_tx0_k),
+    .phy_tx0_valid  (phy_tx0_valid),
+    .phy_tx1_data   (phy_tx1_data),
+    .phy_tx1_k      (phy_tx1_k),
+    .phy_tx1_valid  (phy_tx1_valid),
+    .phy_tx2_data   (phy_tx2_data),
+    .phy_tx2_k      (phy_tx2_k),
+    .phy_tx2_valid  (phy_tx2_valid),
+    .phy_tx3_data   (phy_tx3_data),
+    .phy_tx3_k      (phy_tx3_k),
+    .phy_tx3_valid  (phy_tx3_valid),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tkeep   (m_axis_tkeep),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tid     (m_axis_tid),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tdest   (s_axis_tdest),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_credit  (s_axis_credit),
+    .reg_req        (reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .reg_irq        (reg_irq)
+  );
+
+  // Remote ends
+  bench_remote u_remote0 (.rx_clock(rx_clk0), .tx_clock(tx_clk), .phy_rx_data(phy_rx0_data), .phy_rx_k(phy_rx0_k),
+                          .phy_rx_valid(phy_rx0_valid), .phy_rx_ready(phy_rx0_ready), .phy_tx_data(phy_tx0_data),
+                          .phy_tx_k(phy_tx0_k), .phy_tx_valid(phy_tx0_valid));
+  bench_remote u_remote1 (.rx_clock(rx_clk1), .tx_clock(tx_clk), .phy_rx_data(phy_rx1_data), .phy_rx_k(phy_rx1_k),
+                          .phy_rx_valid(phy_rx1_valid), .phy_rx_ready(phy_rx1_ready), .phy_tx_data(phy_tx1_data),
+                          .phy_tx_k(phy_tx1_k), .phy_tx_valid(phy_tx1_valid));
+  bench_remote u_remote2 (.rx_clock(rx_clk2), .tx_clock(tx_clk), .phy_rx_data(phy_rx2_data), .phy_rx_k(phy_rx2_k),
+                          .phy_rx_valid(phy_rx2_valid), .phy_rx_ready(phy_rx2_ready), .phy_tx_data(phy_tx2_data),
+                          .phy_tx_k(phy_tx2_k), .phy_tx_valid(phy_tx2_valid));
+  bench_remote u_remote3 (.rx_clock(rx_clk3), .tx_clock(tx_clk), .phy_rx_data(phy_rx3_data), .phy_rx_k(phy_rx3_k),
+                          .phy_rx_valid(phy_rx3_valid), .phy_rx_ready(phy_rx3_ready), .phy_tx_data(phy_tx3_data),
+                          .phy_tx_k(phy_tx3_k), .phy_tx_valid(phy_tx3_valid));
+
+  // Host and register models
+  bench_host_receive u_host_receive (.clock(core_clk), .tdata(m_axis_tdata), .tkeep(m_axis_tkeep),
+                                     .tlast(m_axis_tlast), .tid(m_axis_tid), .tuser(m_axis_tuser),
+                                     .tvalid(m_axis_tvalid), .tready(m_axis_tready));
+  bench_host_transmit u_host_transmit (.clock(core_clk), .tdata(s_axis_tdata), .tkeep(s_axis_tkeep),
+                                       .tlast(s_axis_tlast), .tdest(s_axis_tdest), .tuser(s_axis_tuser),
+                                       .tvalid(s_axis_tvalid), .tready(s_axis_tready), .credit(s_axis_credit));
+  bench_register_port u_register (.clock(core_clk), .reg_req(reg_req), .reg_we(reg_we), .reg_addr(reg_addr),
+                                  .reg_wdata(reg_wdata), .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_irq(reg_irq));
+
+  // Reach one remote end by a lane number held in a variable
+  `define REMOTE(L, STATEMENT) \
+    case (L) \
+      0: u_remote0.STATEMENT; \
+      1: u_remote1.STATEMENT; \
+      2: u_remote2.STATEMENT; \
+      default: u_remote3.STATEMENT; \
+    endcase
+
+  `define REMOTE_GET(L, TARGET, FIELD) \
+    case (L) \
+      0: TARGET = u_remote0.FIELD; \
+      1: TARGET = u_remote1.FIELD; \
+      2: TARGET = u_remote2.FIELD; \
+      default: TARGET = u_remote3.FIELD; \
+    endcase
+
+  // Run settings
+  string test_name = "workload";
+  real period_ns = 0.833;
+  int seed = 1;
+  realtime watchdog_ns = 60000.0;
+  realtime core_period;
+  realtime tx_period;
+
+  // Lane addresses and devices
+  function automatic bit [63:0] lane_address(int lane);
+    return 64'h5006_05B0_0000_0100 + 64'(lane);
+  endfunction
+
+  function automatic bit [63:0] device_sas_address(int device);
+    return 64'h5000_C500_1234_0000 + 64'(device) * 64'h0000_0001_0000_0011;
+  endfunction
+
+  // Wait for core clock edges
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Register helpers
+  task automatic reg_write(bit [11:0] address, bit [31:0] data);
+    u_register.write(address, data);
+  endtask
+
+  task automatic reg_read(bit [11:0] address, output bit [31:0] data);
+    u_register.read(address, data);
+  endtask
+
+  function automatic bit [11:0] lane_reg(int lane, bit [11:0] offset);
+    return 12'h100 + 12'(lane) * 12'h40 + offset;
+  endfunction
+
+  task automatic lane_read(int lane, bit [11:0] offset, output bit [31:0] data);
+    u_register.read(lane_reg(lane, offset), data);
+  endtask
+
+  // Write a whole tracker entry through the staging register
+  task automatic tracker_write(int device, bit [63:0] address, int protocol, int rate, bit valid);
+    reg_write(REG_TRK_STAGE_LO, address[31:0]);
+    reg_write(REG_TRK_STAGE_HI, address[63:32]);
+    reg_write(REG_TRK_CMD, {22'h0, 2'(TRK_WRITE_ADDRESS), 8'(device)});
+    reg_write(REG_TRK_STAGE_LO, {27'h0, 2'(rate), 2'(protocol), valid});
+    reg_write(REG_TRK_STAGE_HI, 32'h0);
+    reg_write(REG_TRK_CMD, {22'h0, 2'(TRK_WRITE_STATE), 8'(device)});
+  endtask
+
+  task automatic tracker_read(int device, int operation, output bit [63:0] value);
+    bit [31:0] low;
+    bit [31:0] high;
+    reg_write(REG_TRK_CMD, {22'h0, 2'(operation), 8'(device)});
+    reg_read(REG_TRK_STAGE_LO, low);
+    reg_read(REG_TRK_STAGE_HI, high);
+    value = {high, low};
+  endtask
+
+  // Add a device at the tracker and behind a lane's expander
+  task automatic add_device(int lane, int device, int protocol, int rate);
+    tracker_write(device, device_sas_address(device), protocol, rate, 1);
+    `REMOTE(lane, device_present[device] = 1)
+    `REMOTE(lane, device_address[device] = device_sas_address(device))
+    `REMOTE(lane, device_protocol[device] = protocol)
+    `REMOTE(lane, device_rate[device] = rate)
+  endtask
+
+  // Bring a lane up with its remote end
+  task automatic lane_setup(int lane, int personality, int rate);
+    bit sata;
+    sata = (personality == SATA_DRIVE);
+    `REMOTE(lane, personality = personality)
+    `REMOTE(lane, rate = rate)
+    `REMOTE(lane, initiator_address = lane_address(lane))
+    `REMOTE(lane, link_ready = 1)
+    reg_write(lane_reg(lane, LANE_CTRL), {28'h0, 2'(rate), sata, 1'b0});
+    reg_write(lane_reg(lane, LANE_SAS_LO), lane_address(lane)[31:0]);
+    reg_write(lane_reg(lane, LANE_SAS_HI), lane_address(lane)[63:32]);
+    reg_write(lane_reg(lane, LANE_CTRL), {28'h0, 2'(rate), sata, 1'b1});
+  endtask
+
+  // Wait until every listed lane reports link up
+  task automatic wait_link(bit [3:0] lanes, bit up, int limit);
+    bit [31:0] status;
+    bit [3:0] seen_state;
+    int waited;
+    waited = 0;
+    seen_state = 0;
+    while (seen_state != lanes && waited < limit) begin
+      for (int l = 0; l < 4; l++)
+        if (lanes[l]) begin
+          lane_read(l, LANE_STATUS, status);
+          seen_state[l] = (status[0] == up);
+        end
+      waited += 20;
+      cycles(10);
+    end
+    if (seen_state != lanes)
+      fail($sformatf("lanes %b did not report link %s (seen %b)", lanes, up ? "up" : "down", seen_state));
+  endtask
+
+  // Host frames
+  function automatic bench_frame host_frame(int lane, int protocol, int device, int length, bit close);
+    bench_frame frame;
+    frame = new(new_identity(), lane, protocol, device, length, 8'h10 + 8'(protocol));
+    frame.close = close;
+    u_host_transmit.send(frame);
+    return frame;
+  endfunction
+
+  function automatic bench_frame remote_frame(int lane, int device, int length, int kind_byte);
+    bench_frame frame;
+    frame = new(new_identity(), lane, PROTO_SSP, device, length, kind_byte);
+    `REMOTE(lane, outgoing.push_back(frame))
+    return frame;
+  endfunction
+
+  // Expected failure: the frame never reaches the remote end, and the lane records it
+  task automatic expect_failure(int lane, int device, int reason, int count);
+    bit [31:0] value;
+    lane_read(lane, LANE_FAIL, value);
+    check(value[7:0] == 8'(device) && value[15:8] == 8'(reason) && value[31:16] == 16'(count),
+          $sformatf("lane %0d: LANE_FAIL %08h, expected device %0d reason %02h count %0d", lane, value, device,
+                    reason, count));
+  endtask
+
+  // Counter check
+  task automatic expect_counter(int lane, bit [11:0] offset, int low, int high, string name);
+    bit [31:0] value;
+    lane_read(lane, offset, value);
+    check(int'(value[15:0]) >= low && int'(value[15:0]) <= high,
+          $sformatf("lane %0d: %s counter %0d, expected %0d to %0d", lane, name, value[15:0], low, high));
+  endtask
+
+  // Remaining scoreboard work
+  function automatic int pending_frames();
+    int total;
+    total = 0;
+    for (int l = 0; l < 4; l++) begin
+      total += to_host[l].size() + to_remote[l].size() + u_host_transmit.queue[l].size();
+      if (u_host_transmit.current[l] != null)
+        total++;
+    end
+    total += u_remote0.outgoing.size() + u_remote1.outgoing.size() + u_remote2.outgoing.size()
+             + u_remote3.outgoing.size();
+    return total;
+  endfunction
+
+  task automatic wait_drain(int limit, string what);
+    int waited;
+    waited = 0;
+    while (pending_frames() > 0 && waited < limit) begin
+      cycles(50);
+      waited += 50;
+    end
+    if (pending_frames() > 0) begin
+      fail($sformatf("%s: %0d frames still pending after %0d cycles", what, pending_frames(), limit));
+      for (int l = 0; l < 4; l++)
+        if (to_host[l].size() + to_remote[l].size() > 0)
+          $display("  lane %0d: %0d to host, %0d to remote, %0d in the host queue", l, to_host[l].size(),
+                   to_remote[l].size(), u_host_transmit.queue[l].size());
+    end else begin
+      note($sformatf("%s: every frame checked", what));
+    end
+  endtask
+
+  // Every lane's credit returned and its transmit level empty
+  task automatic check_credit_home(bit [3:0] lanes);
+    bit [31:0] level;
+    cycles(400);
+    for (int l = 0; l < 4; l++)
+      if (lanes[l]) begin
+        check(u_host_transmit.credit_words[l] == 256,
+              $sformatf("lane %0d: host holds %0d credit words after the traffic, expected 256", l,
+                        u_host_transmit.credit_words[l]));
+        lane_read(l, LANE_TX_LEVEL, level);
+        check(level[8:0] == 0, $sformatf("lane %0d: TX_LEVEL %0d after the traffic", l, level[8:0]));
+      end
+  endtask
+
+  // Start of every run: clocks, resets and the hold-off after core reset
+  task automatic start_run();
+    core_period = period_ns;
+    tx_period = 2.0 * period_ns + 0.001;
+    u_core_clock.period_ns = core_period;
+    u_tx_clock.period_ns = tx_period;
+    u_tx_clock.start_ns = 0.37;
+    u_rx_clock0.period_ns = 1.6675;
+    u_rx_clock0.start_ns = 0.11;
+    u_rx_clock1.period_ns = 1.6668;
+    u_rx_clock1.start_ns = 0.53;
+    u_rx_clock2.period_ns = 1.6681;
+    u_rx_clock2.start_ns = 0.91;
+    u_rx_clock3.period_ns = 1.6672;
+    u_rx_clock3.start_ns = 1.29;
+    #20;
+    tx_rst_n = 1'b1;
+    rx_rst_n0 = 1'b1;
+    rx_rst_n1 = 1'b1;
+    rx_rst_n2 = 1'b1;
+    rx_rst_n3 = 1'b1;
+    fork
+      begin
+        bit [31:0] identity;
+        reg_read(REG_ID, identity);
+        check(identity == 32'h53504C01, $sformatf("ID register reads %08h", identity));
+      end
+    join_none
+    #3.1;
+    core_rst_n = 1'b1;
+    release_hold_off();
+    cycles(2);
+    while (u_register.busy)
+      cycles(1);
+  endtask
+
+  // Models stop at core reset; afterwards the register port may take up to the tracker clear to answer
+  task automatic release_hold_off();
+    u_register.slow_until = $realtime + 280.0 * core_period;
+    u_host_receive.in_reset = 0;
+    u_host_transmit.in_reset = 0;
+    u_register.in_reset = 0;
+  endtask
+
+  // Nothing moves on the host and register ports during core reset
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      if (s_axis_tready === 1'b1)
+        fail("s_axis_tready during core reset");
+      if (m_axis_tvalid === 1'b1)
+        fail("m_axis_tvalid during core reset");
+      if (s_axis_credit !== 4'h0)
+        fail("s_axis_credit during core reset");
+      if (reg_ack === 1'b1)
+        fail("reg_ack during core reset");
+      if (reg_irq === 1'b1)
+        fail("reg_irq during core reset");
+    end
+  end
+
+  // Transmit buses stay quiet while a lane is down
+  bit [3:0] lane_expected_down = 4'h0;
+
+  always @(posedge tx_clk) begin
+    if (lane_expected_down[0] && phy_tx0_valid === 1'b1)
+      fail("lane 0 transmits while its link is down");
+    if (lane_expected_down[1] && phy_tx1_valid === 1'b1)
+      fail("lane 1 transmits while its link is down");
+    if (lane_expected_down[2] && phy_tx2_valid === 1'b1)
+      fail("lane 2 transmits while its link is down");
+    if (lane_expected_down[3] && phy_tx3_valid === 1'b1)
+      fail("lane 3 transmits while its link is down");
+  end
+
+  // Known values on every control output once the core is out of reset
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (^{m_axis_tvalid, s_axis_tready, s_axis_credit, reg_ack, reg_irq} === 1'bx)
+        fail("unknown control output on the host or register ports");
+      if (m_axis_tvalid === 1'b1 && ^{m_axis_tlast, m_axis_tid, m_axis_tuser, m_axis_tkeep} === 1'bx)
+        fail("unknown m_axis sideband with tvalid");
+    end
+  end
+
+  // Include the runs
+  `include "bench_runs.svh"
+
+  // Verdict
+  task automatic finish_run();
+    $display("bench: %0d frames to the host and %0d to the remote ends checked, %0d aborted, %0d lost as allowed",
+             frames_checked_to_host, frames_checked_to_remote, frames_aborted, frames_lost);
+    $display("bench: %0d checks, %0d errors", check_count, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  // Run selection
+  initial begin
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    void'($urandom(seed));
+    self_check();
+    $display("bench: run %s, core_clk %0.3f ns, seed %0d", test_name, period_ns, seed);
+    start_run();
+    case (test_name)
+      "workload": run_workload();
+      "sata_hold": run_sata_hold();
+      "stp": run_stp();
+      "smp": run_smp();
+      "errors": run_errors();
+      "link_updown": run_link_updown();
+      "resets": run_resets();
+      "stall": run_stall();
+      "quarter_rate": run_quarter_rate();
+      "reg_race": run_reg_race();
+      "spread": run_spread();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
