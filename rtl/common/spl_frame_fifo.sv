@@ -79,7 +79,8 @@ module spl_frame_fifo
   logic                     load;
   logic [COUNT_WIDTH-1:0]   read_count;
   logic [COUNT_WIDTH-1:0]   read_code;
-  logic [ADDRESS_WIDTH-1:0] read_address;
+  logic [DEPTH-1:0]         read_select;
+  logic [WIDTH-1:0]         selected;
   logic [COUNT_WIDTH-1:0]   write_code_seen;
 
   logic [WIDTH-1:0] storage [DEPTH];
@@ -203,19 +204,23 @@ module spl_frame_fifo
   assign available = read_code != write_code_seen;
   assign load = available & read_active & write_active_seen & (~read_loaded | read_ready);
 
+  // Select the entry with a one-hot pointer to keep the read multiplexer shallow
   always_ff @(posedge read_clk) begin
     if (!read_side_reset_n) begin
       read_count <= FIRST;
       read_code <= '0;
-      read_address <= '0;
+      read_select <= DEPTH'(1);
     end else if (load) begin
       read_count <= following(read_count);
       read_code <= crossing_code(following(read_count));
-      if (read_address == LAST_ADDRESS) begin
-        read_address <= '0;
-      end else begin
-        read_address <= read_address + 1'b1;
-      end
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+    end
+  end
+
+  always_comb begin
+    selected = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      selected = selected | (storage[i] & {WIDTH{read_select[i]}});
     end
   end
 
@@ -225,7 +230,7 @@ module spl_frame_fifo
       read_data <= '0;
     end else if (load) begin
       read_loaded <= 1'b1;
-      read_data <= storage[read_address];
+      read_data <= selected;
     end else if (read_ready) begin
       read_loaded <= 1'b0;
     end
