@@ -69,7 +69,7 @@ module spl_frame_fifo
   logic [COUNT_WIDTH-1:0]   read_code_seen;
   logic [COUNT_WIDTH-1:0]   read_count_seen;
   logic [COUNT_WIDTH:0]     difference;
-  logic [COUNT_WIDTH:0]     occupancy;
+  logic [LEVEL_WIDTH-1:0]   occupancy;
   logic                     full;
 
   logic                     read_active;
@@ -188,7 +188,7 @@ module spl_frame_fifo
 
   // Convert the read code one cycle after it arrives, then count the level
   assign difference = {1'b0, write_count} - {1'b0, read_count_seen};
-  assign occupancy = difference[COUNT_WIDTH] ? difference + SPAN : difference;
+  assign occupancy = LEVEL_WIDTH'(difference[COUNT_WIDTH] ? difference + SPAN : difference);
 
   always_ff @(posedge write_clk) begin
     if (!write_side_reset_n) begin
@@ -196,7 +196,7 @@ module spl_frame_fifo
       write_level <= '0;
     end else begin
       read_count_seen <= count_from_code(read_code_seen);
-      write_level <= occupancy[LEVEL_WIDTH-1:0];
+      write_level <= occupancy;
     end
   end
 
