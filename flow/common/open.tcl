@@ -43,3 +43,53 @@ proc port_names {patterns} {
     }
     return [lsort -unique $names]
 }
+
+# Fix a cell on the row site nearest a place given in microns
+proc fix_cell_near {inst x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax]} continue
+        set distance [expr {abs([$box yMin] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $row]
+        }
+    }
+    if {$best eq ""} {
+        error "no row reaches [$inst getName] at $x $y"
+    }
+    set row [lindex $best 1]
+    set box [$row getBBox]
+    set step [[$row getSite] getWidth]
+    set column [expr {min(max(($x - [$box xMin]) / $step, 0), [$row getSiteCount] - [[$inst getMaster] getWidth] / $step)}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {[$box xMin] + $column * $step}] [$box yMin]
+    $inst setPlacementStatus FIRM
+    puts "fixed [$inst getName] at [ord::dbu_to_microns [expr {[$box xMin] + $column * $step}]] [ord::dbu_to_microns [$box yMin]]"
+}
+
+# Fix a clock gate at a place, and the flop that drives its enable beside it
+# The enable may pass one inverter, because the kit's scan flops have only an inverted output.
+proc fix_gate_and_enable {gate x y} {
+    fix_cell_near $gate $x $y
+    set net [[$gate findITerm ENA] getNet]
+    for {set step 0} {$step < 2 && $net ne "NULL"} {incr step} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} return
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} {
+            fix_cell_near $inst [expr {$x - 2.0}] $y
+            return
+        }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { lappend inputs $iterm }
+        }
+        if {[llength $inputs] != 1} return
+        set net [[lindex $inputs 0] getNet]
+    }
+}

@@ -34,6 +34,9 @@ foreach inst [$block getInsts] {
             lappend connections [[$iterm getMTerm] getName] $net
         }
     }
+    set status [$inst getPlacementStatus]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
     set scan_inst [odb::dbInst_create $block $scan_master "${inst_name}__scan"]
     odb::dbInst_destroy $inst
     $scan_inst rename $inst_name
@@ -41,6 +44,11 @@ foreach inst [$block getInsts] {
         [$scan_inst findITerm $pin] connect $net
     }
     [$scan_inst findITerm SE] connect $enable_net
+    if {$status ne "NONE"} {
+        $scan_inst setOrient $orient
+        $scan_inst setLocation {*}$location
+        $scan_inst setPlacementStatus $status
+    }
     incr swapped
 }
 puts "scan swap: $swapped flops replaced, $kept sequential cells kept"

@@ -43,6 +43,18 @@ set_io_pin_constraint -pin_names [port_names {phy_tx_*}] -region bottom:[expr {0
 # Place the pins
 place_pins -hor_layers M4 -ver_layers $pin_layer
 
+# Fix the lane's clock gate beside the core_clk pin, with its enable flop next to it
+# The enable leaves its flop late in the tree and meets the gate early in it, so the two stay together.
+set block [ord::get_db_block]
+set clock_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_x [ord::dbu_to_microns [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]]
+set pin_y [ord::dbu_to_microns [$clock_pin yMin]]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        fix_gate_and_enable $inst $pin_x [expr {$pin_y - 1.5}]
+    }
+}
+
 # Insert tap and end cells
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 

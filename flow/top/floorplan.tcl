@@ -86,6 +86,15 @@ foreach tracker $trackers {
     set y [expr {$y + [ord::dbu_to_microns [[$tracker getMaster] getHeight]]}]
 }
 
+# Fix the buffer region's clock gate at the centre of the spine channel, with its enable flop beside it
+# The trunk taps the gate there on its way between the lanes and the buffer band.
+set spine_y [expr {$lane_y + $lane_height + $spine_channel_rows * $row_height / 2}]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        fix_gate_and_enable $inst [expr {$width / 2}] $spine_y
+    }
+}
+
 # Put each lane's SerDes pins under it, receive west and transmit east, with its recovered clock
 foreach x $columns index {0 1 2 3} {
     set_io_pin_constraint -pin_names [port_names [list phy_rx${index}_* rx_rst_n$index]] \

@@ -15,9 +15,9 @@ set lane_channel_max 12.0
 set macro_halo 2.0
 set sram_inset 4.0
 set sram_inset_centre 8.0
-set receive_buffers {*receive*buffer*%d*}
-set transmit_buffers {*transmit*buffer*%d*}
-set macro_orientations {*receive*buffer* MY *transmit*buffer* R0 *tracker* R0 u_lane* R0}
+set receive_buffers {*rx_buffer%d.*}
+set transmit_buffers {*tx_buffer%d.*}
+set macro_orientations {*rx_buffer* MY *tx_buffer* R0 *tracker* R0 u_lane* R0}
 
 # Tap cells
 set tap_cell TAPCELL_ASAP7_75t_R
