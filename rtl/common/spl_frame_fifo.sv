@@ -26,11 +26,9 @@ module spl_frame_fifo
 
   // Pointer positions run over the middle 2 x DEPTH codes of a Gray sequence
   localparam int COUNT_WIDTH = $clog2(2 * DEPTH);
-  localparam int ADDRESS_WIDTH = $clog2(DEPTH);
   localparam logic [COUNT_WIDTH-1:0] FIRST = COUNT_WIDTH'((1 << (COUNT_WIDTH - 1)) - DEPTH);
   localparam logic [COUNT_WIDTH-1:0] LAST = COUNT_WIDTH'((1 << (COUNT_WIDTH - 1)) + DEPTH - 1);
   localparam logic [COUNT_WIDTH-1:0] FIRST_CODE = FIRST ^ (FIRST >> 1);
-  localparam logic [ADDRESS_WIDTH-1:0] LAST_ADDRESS = ADDRESS_WIDTH'(DEPTH - 1);
   localparam logic [COUNT_WIDTH:0] SPAN = (COUNT_WIDTH + 1)'(2 * DEPTH);
 
   function automatic logic [COUNT_WIDTH-1:0] following(input logic [COUNT_WIDTH-1:0] count);
@@ -62,15 +60,15 @@ module spl_frame_fifo
   logic                     write_active;
   logic                     read_active_seen;
   logic                     write_accept;
-  logic                     write_last;
   logic [COUNT_WIDTH-1:0]   write_count;
   logic [COUNT_WIDTH-1:0]   write_code;
-  logic [ADDRESS_WIDTH-1:0] write_address;
+  logic [DEPTH-1:0]         write_select;
   logic [COUNT_WIDTH-1:0]   read_code_seen;
   logic [COUNT_WIDTH-1:0]   read_count_seen;
   logic [COUNT_WIDTH:0]     difference;
   logic [LEVEL_WIDTH-1:0]   occupancy;
   logic                     full;
+  logic                     room;
 
   logic                     read_active;
   logic                     read_loaded;
@@ -152,10 +150,9 @@ module spl_frame_fifo
     .data_out (write_code_seen)
   );
 
-  // Judge fullness from the last level and the write made since
-  assign full = (write_level == LEVEL_WIDTH'(DEPTH)) | ((write_level == LEVEL_WIDTH'(DEPTH - 1)) & write_last);
   // Drop ready with the reset itself, which asserts ahead of the next edge
-  assign write_ready = write_side_reset_n & write_active & read_active_seen & ~full;
+  assign room = write_active & read_active_seen & ~full;
+  assign write_ready = write_side_reset_n & room;
   assign write_accept = write_valid & write_ready;
 
   // Advance the write pointer
@@ -163,26 +160,21 @@ module spl_frame_fifo
     if (!write_side_reset_n) begin
       write_count <= FIRST;
       write_code <= '0;
-      write_address <= '0;
-      write_last <= 1'b0;
-    end else begin
-      write_last <= write_accept;
-      if (write_accept) begin
-        write_count <= following(write_count);
-        write_code <= crossing_code(following(write_count));
-        if (write_address == LAST_ADDRESS) begin
-          write_address <= '0;
-        end else begin
-          write_address <= write_address + 1'b1;
-        end
-      end
+      write_select <= DEPTH'(1);
+    end else if (write_accept) begin
+      write_count <= following(write_count);
+      write_code <= crossing_code(following(write_count));
+      write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
     end
   end
 
-  // Store the entry
+  // Store into the free entry at the pointer whenever there is room, so that write_valid
+  // reaches only the pointer and not the enables of every storage flop
   always_ff @(posedge write_clk) begin
-    if (write_accept) begin
-      storage[write_address] <= write_data;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (room & write_select[i]) begin
+        storage[i] <= write_data;
+      end
     end
   end
 
@@ -190,13 +182,16 @@ module spl_frame_fifo
   assign difference = {1'b0, write_count} - {1'b0, read_count_seen};
   assign occupancy = LEVEL_WIDTH'(difference[COUNT_WIDTH] ? difference + SPAN : difference);
 
+  // Judge fullness from the new level and the write made in the same cycle
   always_ff @(posedge write_clk) begin
     if (!write_side_reset_n) begin
       read_count_seen <= FIRST;
       write_level <= '0;
+      full <= 1'b0;
     end else begin
       read_count_seen <= count_from_code(read_code_seen);
       write_level <= occupancy;
+      full <= (occupancy == LEVEL_WIDTH'(DEPTH)) | ((occupancy == LEVEL_WIDTH'(DEPTH - 1)) & write_accept);
     end
   end
 
