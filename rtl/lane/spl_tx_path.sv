@@ -247,17 +247,13 @@ module spl_tx_path
       SEND_DATA: begin
         if ((frame_type == FRAME_SATA) & remote_hold_seen) begin
           due_primitive = PRIMITIVE_HOLDA;
-        end else if (head_valid & (head.kind == TRANSMIT_FRAME)) begin
+        end else if (head_valid) begin
           send_scrambled = 1'b1;
           take_frame_data = real_slot;
           pop = real_slot;
           if (head.eof) begin
             state_next = SEND_CRC;
           end
-        end else if (head_valid) begin
-          send_scrambled = 1'b1;
-          scrambled_value = crc_dword;
-          state_next = SEND_END;
         end else if (frame_type == FRAME_SATA) begin
           due_primitive = PRIMITIVE_HOLD;
         end else begin
