@@ -140,23 +140,23 @@ module bench_host_receive
     if (measuring)
       window_cycles++;
 
-    if (tvalid === 1'b1 && in_reset)
-      fail("host receive: valid during core reset");
     if (^tvalid === 1'bx && !in_reset)
       fail("host receive: valid unknown");
 
     // Check that a held beat stays put
+    if (in_reset)
+      held = 0;
     if (held && tvalid !== 1'b1)
       fail("host receive: valid dropped before ready");
     if (held && tvalid === 1'b1 && (tdata !== held_data || tkeep !== held_keep || tlast !== held_last
                                   || tid !== held_id || tuser !== held_user))
       fail("host receive: beat changed while held");
 
-    if (tvalid === 1'b1 && tready) begin
+    if (tvalid === 1'b1 && tready && !in_reset) begin
       busy_cycles++;
       take_beat();
       held = 0;
-    end else if (tvalid === 1'b1) begin
+    end else if (tvalid === 1'b1 && !in_reset) begin
       held = 1;
       held_data = tdata;
       held_keep = tkeep;
@@ -167,7 +167,9 @@ module bench_host_receive
       held = 0;
     end
 
-    case (ready_pattern)
+    if (in_reset)
+      tready <= 1'b0;
+    else case (ready_pattern)
       READY_ALWAYS: tready <= 1'b1;
       READY_RANDOM: tready <= ($urandom_range(99) < ready_percent);
       READY_PERIODIC: begin

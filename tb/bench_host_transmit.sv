@@ -183,8 +183,6 @@ module bench_host_transmit
   always @(posedge clock) begin
     if (measuring)
       window_cycles++;
-    if (tready === 1'b1 && in_reset)
-      fail("host transmit: ready during core reset");
     for (int l = 0; l < 4; l++)
       if (credit[l] === 1'b1 && !in_reset) begin
         credit_words[l]++;

@@ -268,7 +268,10 @@ module bench_remote
   task automatic start_frame(bit [31:0] words[$], int kind);
     bit [31:0] crc;
     frame_words = words;
-    crc = frame_crc(kind != 2, words);
+    for (int i = 0; i < oversize_next_frame; i++)
+      frame_words.push_back(pattern_word(7, i));
+    oversize_next_frame = 0;
+    crc = frame_crc(kind != 2, frame_words);
     if (corrupt_next_crc && kind != 1) begin
       crc = ~crc;
       corrupt_next_crc = 0;
@@ -277,9 +280,6 @@ module bench_remote
       crc = ~crc;
       open_bad_crc = 0;
     end
-    for (int i = 0; i < oversize_next_frame; i++)
-      frame_words.push_back(pattern_word(7, i));
-    oversize_next_frame = 0;
     frame_words.push_back(crc);
     invalid_at = -1;
     if (invalid_in_next_frame && kind != 1) begin
@@ -323,6 +323,12 @@ module bench_remote
     end
   endfunction
 
+  // SATA framing runs on a native link and inside an STP connection until it ends
+  function automatic bit sata_framing();
+    return personality == SATA_DRIVE || (connection_protocol == PROTO_STP && link_state != LINK_IDLE
+                                         && link_state != LINK_OPEN_SENT && link_state != LINK_ANSWERING);
+  endfunction
+
   // Decode one dword of the design's transmit stream
   task automatic consume(bit [31:0] data, bit [3:0] k);
     bit [31:0] plain;
@@ -340,7 +346,7 @@ module bench_remote
     // Primitives
     if (k == 4'b0001) begin
       if (data == PRIM_CONT) begin
-        if (!(personality == SATA_DRIVE || (link_state == LINK_CONNECTED && connection_protocol == PROTO_STP)))
+        if (!sata_framing())
           fail($sformatf("lane %0d: design sent CONT outside SATA framing", lane));
         rx_cont_active = 1;
         return;
@@ -379,8 +385,7 @@ module bench_remote
             fail($sformatf("lane %0d: design sent %s inside a SAS frame", lane, primitive_name(data)));
           if (rx_in_frame && rx_frame_kind == 2 && data != PRIM_HOLD && data != PRIM_HOLDA)
             fail($sformatf("lane %0d: design sent %s inside a FIS", lane, primitive_name(data)));
-          if (is_sata_primitive(data, k) && personality != SATA_DRIVE
-              && !(link_state == LINK_CONNECTED && connection_protocol == PROTO_STP))
+          if (is_sata_primitive(data, k) && !sata_framing())
             fail($sformatf("lane %0d: design sent %s outside SATA framing", lane, primitive_name(data)));
           if (data == PRIM_HOLDA && holda_counting) begin
             if (holda_count > max_dwords_after_hold)
@@ -919,10 +924,8 @@ module bench_remote
     // Address frame in progress
     if (frame_active && frame_kind_out == 1) begin
       frame_next(data, k, finished);
-      if (finished) begin
-        link_state = LINK_OPEN_SENT;
+      if (finished && link_state == LINK_OPEN_SENT)
         wait_count = 0;
-      end
       return;
     end
 
@@ -994,6 +997,8 @@ module bench_remote
       LINK_CLOSING: begin
         if (primitive_queue.size() > 0)
           data = primitive_queue.pop_front();
+        else if (close_received)
+          end_connection();
         wait_count++;
       end
       LINK_BREAKING: begin
@@ -1015,6 +1020,12 @@ module bench_remote
     bit crc_ok;
 
     // Take the design's frames and primitives
+    if (paused) begin
+      rx_frame_words.delete();
+      rx_frame_kinds.delete();
+      rx_frame_crc_ok.delete();
+      rx_events.delete();
+    end
     while (rx_frame_words.size() > 0) begin
       body = rx_frame_words.pop_front();
       kind = rx_frame_kinds.pop_front();

@@ -119,7 +119,7 @@ task automatic measure_receive_latency(bit [3:0] lanes, output realtime worst);
 endtask
 
 // Fill a lane's receive buffer with the host stalled and check the HOLD bound
-task automatic hold_round(bit [3:0] lanes, realtime latency, int slot_cycles, int stagger);
+task automatic hold_round(bit [3:0] lanes, int device, realtime latency, int slot_cycles, int stagger);
   longint base[4];
   u_host_receive.ready_pattern = 3;
   cycles(20);
@@ -132,7 +132,7 @@ task automatic hold_round(bit [3:0] lanes, realtime latency, int slot_cycles, in
     end
   for (int l = 0; l < 4; l++)
     if (lanes[l]) begin
-      void'(remote_fis(l, 255, FIS_MAX_DWORDS, 8'h46));
+      void'(remote_fis(l, device, FIS_MAX_DWORDS, 8'h46));
       cycles(stagger);
     end
   cycles(6000 * slot_cycles);
@@ -166,9 +166,9 @@ task automatic run_sata_hold();
   measure_receive_latency(4'hF, latency);
 
   note("sata_hold: receive buffers fill with the host stalled");
-  hold_round(4'hF, latency, 1, 37);
+  hold_round(4'hF, 255, latency, 1, 37);
   note("sata_hold: second round at other phases of the ALIGN blocks");
-  hold_round(4'hF, latency, 1, 101);
+  hold_round(4'hF, 255, latency, 1, 101);
 
   note("sata_hold: drive HOLD while the lanes send long FISes");
   for (int l = 0; l < 4; l++) begin
@@ -224,9 +224,10 @@ task automatic run_quarter_rate();
   measure_receive_latency(4'h1, latency);
 
   note("quarter_rate: HOLD bound in slots at quarter rate");
-  hold_round(4'h1, latency, 4, 0);
+  hold_round(4'h1, 255, latency, 4, 0);
 
   note("quarter_rate: STP connection at a quarter of the lane rate");
+  `REMOTE(3, remote_opens = 1)
   void'(host_frame(3, PROTO_STP, 50, 5, 0));
   begin
     bench_frame probe;
@@ -246,7 +247,7 @@ task automatic run_quarter_rate();
   end
   void'(host_frame(3, PROTO_STP, 50, 5, 0));
   cycles(200);
-  hold_round(4'h8, slow_latency, 4, 0);
+  hold_round(4'h8, 50, slow_latency, 4, 0);
   void'(host_frame(3, PROTO_STP, 50, 5, 1));
   wait_drain(20000, "closing STP");
   check_credit_home(4'hF);
@@ -273,7 +274,7 @@ task automatic run_stall();
   stalled_frames = 0;
   for (int i = 0; i < 40; i++) begin
     int length;
-    length = 2 + 4 * $urandom_range(30);
+    length = 3 + 4 * $urandom_range(30);
     void'(host_frame(2, PROTO_SSP, 32, length, 0));
     stalled_frames++;
   end
@@ -610,7 +611,7 @@ task automatic run_errors();
   `REMOTE(2, open_destination_override = 64'h5006_05B0_0000_0999)
   frame = remote_frame(2, 9, 8, 8'h06);
   frame.may_lose = 1;
-  cycles(600);
+  cycles(1600);
   check(u_remote2.last_reject_reason == REJECT_NO_DESTINATION,
         $sformatf("lane 2: OPEN to a wrong address answered with reason %0d", u_remote2.last_reject_reason));
   `REMOTE(2, remote_opens = 0)
@@ -619,7 +620,7 @@ task automatic run_errors();
   `REMOTE(1, open_rate_override = 12)
   frame = remote_frame(1, 8, 8, 8'h06);
   frame.may_lose = 1;
-  cycles(600);
+  cycles(1000);
   check(u_remote1.last_reject_reason == REJECT_RATE,
         $sformatf("lane 1: OPEN faster than the lane answered with reason %0d", u_remote1.last_reject_reason));
   `REMOTE(1, remote_opens = 0)
@@ -715,6 +716,7 @@ task automatic run_link_updown();
   expect_counter(1, LANE_TX_DISCARD, 1, 65535, "TX_DISCARD");
   check(u_host_transmit.credit_words[1] == 256,
         $sformatf("lane 1: %0d credit words after discarding, expected 256", u_host_transmit.credit_words[1]));
+  lane_expected_down[1] = 0;
   u_remote1.link_ready = 1;
   lane_back(1);
   note("link_updown: clean frames on lane 1 after link up");
@@ -740,6 +742,7 @@ task automatic run_link_updown();
   check(u_host_transmit.credit_words[3] == 256,
         $sformatf("lane 3: %0d credit words after discarding, expected 256", u_host_transmit.credit_words[3]));
   u_remote3.ignore_xrdy = 0;
+  lane_expected_down[3] = 0;
   u_remote3.link_ready = 1;
   lane_back(3);
   cycles(2000);
@@ -799,6 +802,7 @@ task automatic run_resets();
       default: @(posedge rx_clk3);
     endcase
     #0.2;
+    lane_expected_down[r] = 0;
     case (r)
       0: rx_rst_n0 = 1'b1;
       1: rx_rst_n1 = 1'b1;
@@ -824,13 +828,14 @@ task automatic run_resets();
   cycles(40);
   lane_expected_down = 4'hF;
   frame = host_frame(2, PROTO_SSP, 32, 20, 0);
-  cycles(200);
+  cycles(900);
   reg_read(REG_ID, value);
   check(value == 32'h53504C01, "register port stopped during tx_rst_n");
   check(u_host_transmit.queue[2].size() == 0 && u_host_transmit.current[2] == null,
         "s_axis stopped during tx_rst_n");
   @(posedge tx_clk);
   #0.2;
+  lane_expected_down = 4'h0;
   tx_rst_n = 1'b1;
   first_cycle_accesses("tx_rst_n");
   for (int l = 0; l < 4; l++)

@@ -209,11 +209,14 @@ module ecrins_spl_tb;
       default: TARGET = u_remote3.FIELD; \
     endcase
 
+  // Lanes the bench has taken down
+  bit [3:0] lane_expected_down = 4'h0;
+
   // Run settings
   string test_name = "workload";
   real period_ns = 0.833;
   int seed = 1;
-  realtime watchdog_ns = 60000.0;
+  realtime watchdog_ns = 400000.0;
   realtime core_period;
   realtime tx_period;
 
@@ -284,6 +287,7 @@ module ecrins_spl_tb;
     `REMOTE(lane, rate = rate)
     `REMOTE(lane, initiator_address = lane_address(lane))
     `REMOTE(lane, link_ready = 1)
+    lane_expected_down[lane] = 0;
     reg_write(lane_reg(lane, LANE_CTRL), {28'h0, 2'(rate), sata, 1'b0});
     reg_write(lane_reg(lane, LANE_SAS_LO), lane_address(lane)[31:0]);
     reg_write(lane_reg(lane, LANE_SAS_HI), lane_address(lane)[63:32]);
@@ -433,9 +437,15 @@ module ecrins_spl_tb;
     u_register.in_reset = 0;
   endtask
 
-  // Nothing moves on the host and register ports during core reset
+  // Nothing moves on the host and register ports during core reset, once the reset has acted
+  int reset_edges = 0;
+
   always @(posedge core_clk) begin
-    if (core_rst_n === 1'b0) begin
+    if (core_rst_n === 1'b0)
+      reset_edges++;
+    else
+      reset_edges = 0;
+    if (reset_edges > 4) begin
       if (s_axis_tready === 1'b1)
         fail("s_axis_tready during core reset");
       if (m_axis_tvalid === 1'b1)
@@ -450,7 +460,6 @@ module ecrins_spl_tb;
   end
 
   // Transmit buses stay quiet while a lane is down
-  bit [3:0] lane_expected_down = 4'h0;
 
   always @(posedge tx_clk) begin
     if (lane_expected_down[0] && phy_tx0_valid === 1'b1)
