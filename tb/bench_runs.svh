@@ -119,8 +119,9 @@ task automatic measure_receive_latency(bit [3:0] lanes, output realtime worst);
 endtask
 
 // Fill a lane's receive buffer with the host stalled and check the HOLD bound
-task automatic hold_round(bit [3:0] lanes, int device, realtime latency, int slot_cycles, int stagger);
+task automatic hold_round(bit [3:0] lanes, int device, realtime latency, int slot_cycles, int stagger, int length);
   longint base[4];
+  bit all_held;
   u_host_receive.ready_pattern = 3;
   cycles(20);
   for (int l = 0; l < 4; l++)
@@ -132,10 +133,23 @@ task automatic hold_round(bit [3:0] lanes, int device, realtime latency, int slo
     end
   for (int l = 0; l < 4; l++)
     if (lanes[l]) begin
-      void'(remote_fis(l, device, FIS_MAX_DWORDS, 8'h46));
+      void'(remote_fis(l, device, length, 8'h46));
       cycles(stagger);
     end
-  cycles(6000 * slot_cycles);
+
+  // Wait for every lane's HOLD, keep the host stalled a little longer, then drain
+  all_held = 0;
+  for (int waited = 0; waited < 4000 * slot_cycles && !all_held; waited += 20) begin
+    cycles(20);
+    all_held = 1;
+    for (int l = 0; l < 4; l++)
+      if (lanes[l]) begin
+        bit seen_hold;
+        `REMOTE_GET(l, seen_hold, design_hold_seen)
+        all_held &= seen_hold;
+      end
+  end
+  cycles(300 * slot_cycles);
   for (int l = 0; l < 4; l++)
     if (lanes[l]) begin
       bit seen_hold;
@@ -143,7 +157,7 @@ task automatic hold_round(bit [3:0] lanes, int device, realtime latency, int slo
       check(seen_hold, $sformatf("lane %0d: no HOLD while its receive buffer was full", l));
     end
   u_host_receive.ready_pattern = 1;
-  wait_drain(40000 * slot_cycles, "HOLD round");
+  wait_drain(12000 * slot_cycles, "HOLD round");
   for (int l = 0; l < 4; l++)
     `REMOTE(l, hold_threshold = -1)
   u_host_receive.ready_pattern = 0;
@@ -165,10 +179,15 @@ task automatic run_sata_hold();
   wait_drain(8000, "short FISes");
   measure_receive_latency(4'hF, latency);
 
-  note("sata_hold: receive buffers fill with the host stalled");
-  hold_round(4'hF, 255, latency, 1, 37);
-  note("sata_hold: second round at other phases of the ALIGN blocks");
-  hold_round(4'hF, 255, latency, 1, 101);
+  note("sata_hold: receive buffers fill with the host stalled, at four phases of the ALIGN blocks");
+  for (int round = 0; round < 4; round++)
+    hold_round(4'hF, 255, latency, 1, 23 + 61 * round, 1100 + 37 * round);
+  for (int l = 0; l < 4; l++) begin
+    realtime worst;
+    `REMOTE_GET(l, worst, hold_latency_worst)
+    note($sformatf("lane %0d: HOLD at most %0.3f ns after the threshold dword, %0.3f ns of it the receive path", l,
+                   worst, latency));
+  end
 
   note("sata_hold: drive HOLD while the lanes send long FISes");
   for (int l = 0; l < 4; l++) begin
@@ -224,7 +243,7 @@ task automatic run_quarter_rate();
   measure_receive_latency(4'h1, latency);
 
   note("quarter_rate: HOLD bound in slots at quarter rate");
-  hold_round(4'h1, 255, latency, 4, 0);
+  hold_round(4'h1, 255, latency, 4, 0, 1200);
 
   note("quarter_rate: STP connection at a quarter of the lane rate");
   `REMOTE(3, remote_opens = 1)
@@ -247,7 +266,7 @@ task automatic run_quarter_rate();
   end
   void'(host_frame(3, PROTO_STP, 50, 5, 0));
   cycles(200);
-  hold_round(4'h8, 50, slow_latency, 4, 0);
+  hold_round(4'h8, 50, slow_latency, 4, 0, 1200);
   void'(host_frame(3, PROTO_STP, 50, 5, 1));
   wait_drain(20000, "closing STP");
   check_credit_home(4'hF);
