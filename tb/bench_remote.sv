@@ -182,6 +182,7 @@ module bench_remote
   bit [3:0] last_sent_k = 4'h0;
   int repeat_count = 0;
   bit junk_active = 0;
+  bit plain_next = 0;
   bit [15:0] junk_scrambler = 16'h1234;
 
   // Return to an idle link, as after link up
@@ -651,6 +652,10 @@ module bench_remote
           hold_timer++;
           if (hold_timer >= hold_send_slots)
             hold_done = 1;
+        end else if (junk_active) begin
+          // End a CONT run with its primitive once more, since the receiver drops data after CONT
+          data = last_sent;
+          plain_next = 1;
         end else begin
           if (seen == PRIM_HOLD)
             holda_wait++;
@@ -1075,6 +1080,14 @@ module bench_remote
     bit repeatable;
     if (k == 4'b0001 && is_deletable(data, k))
       return;
+    if (plain_next) begin
+      plain_next = 0;
+      repeat_count = 0;
+      junk_active = 0;
+      last_sent = data;
+      last_sent_k = k;
+      return;
+    end
     repeatable = use_cont && k == 4'b0001 && data[7:0] == 8'h7C && data != PRIM_SATA_SOF && data != PRIM_SATA_EOF;
     if (repeatable && last_sent_k == 4'b0001 && data == last_sent)
       repeat_count++;
@@ -1109,8 +1122,7 @@ module bench_remote
     rate_count = (rate_count + 1) % (1 << rate);
     if (rate_count == 0 && link_ready && $urandom_range(99) < receive_valid_percent) begin
       produce(data, k);
-      // Keep CONT out of the remote's own FIS, so data never follows junk directly
-      if (!frame_active && (personality == SATA_DRIVE || (link_state == LINK_CONNECTED && connection_protocol == PROTO_STP)))
+      if (personality == SATA_DRIVE || (link_state == LINK_CONNECTED && connection_protocol == PROTO_STP))
         shape(data, k);
       else
         repeat_count = 0;
