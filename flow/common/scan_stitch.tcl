@@ -30,7 +30,7 @@ proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_out"]
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_[string map {[ _ ] {}} $pin]_scan"]
         $iterm connect $net
     }
     return $net
@@ -88,21 +88,59 @@ if {$unassigned} {
     error "scan stitch: $unassigned scan flops are on no chain's clock"
 }
 
+# Drop a constant net that a reconnection left without loads, with its tie cell
+proc drop_if_unread {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} return
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+    }
+    foreach iterm [$net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+}
+
+# Join a chain to a block's segment through a lockup latch on the chain's clock
+# The latch opens while the clock is low, so the block's first flop cannot see the new bit in the cycle it leaves.
+proc join_block {net lane segment clock_port} {
+    set block [ord::get_db_block]
+    set input [$lane findITerm "scan_in\[$segment\]"]
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::lockup_latch] "[$lane getName]_lockup_$segment"]
+    set latch_out [odb::dbNet_create $block "[$lane getName]_lockup_${segment}_out"]
+    [$latch findITerm D] connect $net
+    [$latch findITerm CLK] connect [[$block findBTerm $clock_port] getNet]
+    [$latch findITerm Q] connect $latch_out
+    set box [$input getBBox]
+    $latch setLocation [$box xMin] [expr {[$box yMin] - 2000}]
+    $latch setPlacementStatus PLACED
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect $latch_out
+    drop_if_unread $old_net
+    return [output_net $lane "scan_out\[$segment\]"]
+}
+
 # Split each domain into stripes of equal count, one chain a stripe
 set report {}
 dict for {port chains} $scan_chains {
-    # Leave a chain without flops of its own open, for the blocks' segments to join later
-    if {![dict exists $domains $port]} {
-        puts "scan stitch: no flops on $port, chains $chains stay open"
-        continue
+    set flops {}
+    if {[dict exists $domains $port]} {
+        set flops [lsort -integer -index 1 [dict get $domains $port]]
     }
-    set flops [lsort -integer -index 1 [dict get $domains $port]]
     set count [llength $chains]
     set total [llength $flops]
     for {set i 0} {$i < $count} {incr i} {
         set first [expr {$i * $total / $count}]
         set last [expr {($i + 1) * $total / $count - 1}]
         set order [stripe_order [lrange $flops $first $last]]
+        set chain [lindex $chains $i]
+        set segments {}
+        if {[info exists block_segments] && [dict exists $block_segments $chain]} {
+            set segments [dict get $block_segments $chain]
+        }
+        if {![llength $order] && ![llength $segments]} {
+            error "scan stitch: chain $chain on $port has neither flops nor block segments"
+        }
 
         # Keep a synchronizer's first stage off the end of the chain
         set end [expr {[llength $order] - 1}]
@@ -115,37 +153,43 @@ dict for {port chains} $scan_chains {
             if {!$hit} break
             incr end -1
         }
-        if {$end < [llength $order] - 1} {
+        if {$end >= 0 && $end < [llength $order] - 1} {
             set tail [lindex $order $end]
             set order [lreplace $order $end $end]
             lappend order $tail
         }
 
-        # Connect scan_in, each flop to the next, and scan_out
-        set chain [lindex $chains $i]
+        # Connect scan_in, each flop to the next, the blocks' segments in order, and scan_out
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         foreach inst $order {
             [$inst findITerm SI] connect $net
             set net [output_net $inst QN]
         }
+        set path [lmap inst $order {$inst getName}]
+        if {[llength $segments]} {
+            set segment [lindex $segments 0]
+            foreach lane_name [lrange $segments 1 end] {
+                set lane [$block findInst $lane_name]
+                if {[llength $path]} {
+                    set net [join_block $net $lane $segment $port]
+                } else {
+                    set input [$lane findITerm "scan_in\[$segment\]"]
+                    set old_net [$input getNet]
+                    $input disconnect
+                    $input connect $net
+                    drop_if_unread $old_net
+                    set net [output_net $lane "scan_out\[$segment\]"]
+                }
+                lappend path "$lane_name/$segment"
+            }
+        }
         set out_port [$block findBTerm "scan_out\[$chain\]"]
         set old_net [$out_port getNet]
         $out_port disconnect
         $out_port connect $net
-        if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-            set loads 0
-            foreach iterm [$old_net getITerms] {
-                if {[$iterm isInputSignal]} { incr loads }
-            }
-            if {!$loads} {
-                foreach iterm [$old_net getITerms] {
-                    odb::dbInst_destroy [$iterm getInst]
-                }
-                odb::dbNet_destroy $old_net
-            }
-        }
-        puts "scan stitch: chain $chain on $port, [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
-        lappend report [list $chain $port [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
+        drop_if_unread $old_net
+        puts "scan stitch: chain $chain on $port, [llength $order] flops and [expr {max(0, [llength $segments] - 1)}] block segments, [lindex $path 0] to [lindex $path end]"
+        lappend report [list $chain $port [llength $order] [lindex $path 0] [lindex $path end]]
     }
 }
 

@@ -18,8 +18,9 @@ foreach port {test_mode scan_en} {
 }
 repair_design
 
-# Legalize
+# Legalize, and connect the supplies of the cells added since the grid
 detailed_placement
+global_connect
 check_placement -verbose
 source [file join [file dirname [info script]] .. common checks.tcl]
 

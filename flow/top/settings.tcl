@@ -46,5 +46,17 @@ set clock_layers M4-M7
 set place_density 0.45
 
 # Scan chains
-set scan_chains {core_clk {0 1 2 3} tx_clk {4}}
+set scan_chains {core_clk {0 1 2 3} tx_clk {4} rx_clk0 {5} rx_clk1 {6} rx_clk2 {7} rx_clk3 {8}}
+set block_segments {
+    0 {0 u_lane0 u_lane1 u_lane2 u_lane3}
+    1 {1 u_lane0 u_lane1 u_lane2 u_lane3}
+    2 {2 u_lane0 u_lane1 u_lane2 u_lane3}
+    3 {3 u_lane0 u_lane1 u_lane2 u_lane3}
+    4 {4 u_lane0 u_lane1 u_lane2 u_lane3}
+    5 {5 u_lane0}
+    6 {5 u_lane1}
+    7 {5 u_lane2}
+    8 {5 u_lane3}
+}
+set lockup_latch DLLx1_ASAP7_75t_R
 set sync_first_stages {*first_stage*}
