@@ -38,14 +38,28 @@ def tcl_words(text):
 
 
 def read_settings(path):
+    """Variables of a settings file, with braced values over several lines."""
     settings = {}
+    pending = None
     for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
-        if match:
-            value = match.group(2)
-            if value.startswith("{") and value.endswith("}"):
-                value = value[1:-1]
-            settings[match.group(1)] = value
+        if pending:
+            name, value = pending
+            value += " " + line.strip()
+            if value.count("{") > value.count("}"):
+                pending = (name, value)
+                continue
+            pending = None
+        else:
+            match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
+            if not match:
+                continue
+            name, value = match.groups()
+            if value.count("{") > value.count("}"):
+                pending = (name, value)
+                continue
+        if value.startswith("{") and value.endswith("}"):
+            value = value[1:-1]
+        settings[name] = value
     return settings
 
 
@@ -379,8 +393,14 @@ class Checker:
                     if pin in pins:
                         found.append(("PIN", pin))
                     continue
-                if pin in pins:
+                if (pin == "SI" and "SI" in pins) or (self.is_block(component) and pin.startswith("scan_in[")):
                     found.append((component, pin))
+                    continue
+                if self.design["components"][component]["master"].startswith("DLL") and pin == "D":
+                    next_net = self.pin_net.get((component, "Q"))
+                    if next_net:
+                        todo.append(next_net)
+                        self.latches.append(component)
                     continue
                 output = self.is_buffer(component)
                 if output and self.master(component)["pins"][pin]["direction"] == "INPUT":
@@ -399,44 +419,56 @@ class Checker:
         avoid = tcl_words(self.settings.get("sync_first_stages", ""))
         scan_flops = {name for name, component in self.design["components"].items() if component["master"].startswith("SDFH")}
         on_chain = set()
-        ports = {self.clock_port(flop) for flop in scan_flops}
+        blocks = tcl_words(self.settings.get("block_segments", ""))
+        self.segments = {}
+        for number, words in zip(blocks[0::2], blocks[1::2]):
+            words = tcl_words(words)
+            self.segments[int(number)] = [f"{lane}/{words[0]}" for lane in words[1:]]
         for number, port in sorted(chains.items()):
-            if port not in ports:
-                self.note(f"chain {number}: no flops on {port}, left open")
-                continue
             start = self.design["pins"].get(f"scan_in[{number}]")
             if start is None:
                 self.fail(f"scan_in[{number}] is missing")
                 continue
             net = start["net"]
             flops = []
+            segments = []
+            self.latches = []
             end_reached = False
-            for _ in range(len(scan_flops) + 1):
+            for _ in range(len(scan_flops) + 64):
                 loads = self.follow(net, {"SI", f"scan_out[{number}]"})
-                flop_loads = [load for load in loads if load[0] != "PIN"]
-                if ("PIN", f"scan_out[{number}]") in loads and not flop_loads:
+                inner = [load for load in loads if load[0] != "PIN"]
+                if ("PIN", f"scan_out[{number}]") in loads and not inner:
                     end_reached = True
                     break
-                if len(flop_loads) != 1:
+                if len(inner) != 1:
                     self.fail(f"chain {number} branches or breaks after {len(flops)} flops")
                     break
-                flop = flop_loads[0][0]
-                if flop in on_chain:
-                    self.fail(f"chain {number} meets {flop} a second time")
+                component, pin = inner[0]
+                if pin.startswith("scan_in["):
+                    segments.append(f"{component}/{pin[8:-1]}")
+                    net = self.pin_net.get((component, "scan_out[" + pin[8:]))
+                    continue
+                if component in on_chain:
+                    self.fail(f"chain {number} meets {component} a second time")
                     break
-                flops.append(flop)
-                on_chain.add(flop)
-                net = self.pin_net.get((flop, "QN"))
+                flops.append(component)
+                on_chain.add(component)
+                net = self.pin_net.get((component, "QN"))
             if not end_reached:
                 self.fail(f"chain {number} does not reach scan_out[{number}]")
             clocks = defaultdict(int)
             for flop in flops:
                 clocks[self.clock_port(flop)] += 1
-            if set(clocks) != {port}:
-                self.fail(f"chain {number} should hold {port} flops only, holds {dict(clocks)}")
+            for latch in self.latches:
+                clocks[self.clock_port(latch)] += 1
+            if clocks and set(clocks) != {port}:
+                self.fail(f"chain {number} should hold {port} flops and latches only, holds {dict(clocks)}")
+            wanted_segments = self.segments.get(number, [])
+            if segments != wanted_segments:
+                self.fail(f"chain {number} passes blocks {segments}, not {wanted_segments}")
             if flops and any(fnmatch.fnmatchcase(flops[-1], pattern) for pattern in avoid):
                 self.fail(f"chain {number} ends on a synchronizer's first stage, {flops[-1]}")
-            self.note(f"chain {number}: {len(flops)} flops on {port}")
+            self.note(f"chain {number}: {len(flops)} flops on {port}" + (f", then {' '.join(segments)}" if segments else ""))
         missing = scan_flops - on_chain
         if missing:
             self.fail(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
