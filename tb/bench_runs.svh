@@ -100,6 +100,7 @@ task automatic run_workload();
   check(figure >= 7.6, $sformatf("host stream throughput %0.3f bytes per cycle is below 7.6", figure));
   wait_drain(20000, "workload");
   check_credit_home(4'hF);
+  audit_lanes(4'hF, 1);
 endtask
 
 // Receive latency from the wire to the host stream, measured on a short FIS per lane
@@ -216,6 +217,7 @@ task automatic run_sata_hold();
   for (int l = 0; l < 4; l++)
     expect_counter(l, LANE_HOLD_TX, 2, 65535, "HOLD_TX");
   check_credit_home(4'hF);
+  audit_lanes(4'hF, 1);
 endtask
 
 // Native SATA at quarter rate and an STP connection slower than the link
@@ -270,6 +272,7 @@ task automatic run_quarter_rate();
   void'(host_frame(3, PROTO_STP, 50, 5, 1));
   wait_drain(20000, "closing STP");
   check_credit_home(4'hF);
+  audit_lanes(4'hF, 1);
 endtask
 
 // SSP traffic on three lanes while one lane is held without credit
@@ -338,6 +341,7 @@ task automatic run_stall();
   wait_drain(30000, "watermark in SSP");
   u_host_receive.ready_pattern = 0;
   check_credit_home(4'hF);
+  audit_lanes(4'hF, 1);
 endtask
 
 // Centre-spread receive clocks at full rate
@@ -377,6 +381,7 @@ task automatic run_spread();
   measure_streams(4'h7, frame_count, receive_rate, transmit_rate);
   wait_drain(40000, "spread");
   check_credit_home(4'hF);
+  audit_lanes(4'hF, 1);
 endtask
 
 // STP through an expander: affiliation, two lanes on one device, owner link loss
@@ -464,6 +469,7 @@ task automatic run_stp();
   void'(host_frame(0, PROTO_STP, 5, 5, 1));
   wait_drain(8000, "closing STP");
   check_credit_home(4'h3);
+  audit_lanes(4'h3, 0);
 endtask
 
 // SMP with the host stalled and the receive buffer nearly full
@@ -513,6 +519,7 @@ task automatic run_smp();
   check(smp_open_at > released_at, "lane 2: SMP OPEN sent while the receive buffer had no room");
   `REMOTE(2, remote_opens = 0)
   check_credit_home(4'h4);
+  audit_lanes(4'h4, 1);
 endtask
 
 // Error handling: CRC, NAK, R_ERR, OPEN_REJECT, invalid characters, BREAK, timeouts, collisions
@@ -618,6 +625,11 @@ task automatic run_errors();
   frame.expect_fail = 1;
   cycles(200);
   expect_counter(2, LANE_STEER_DROP, 1, 1, "STEER_DROP");
+  reg_write(lane_reg(2, LANE_STEER_DROP), 32'h1234);
+  expect_counter(2, LANE_STEER_DROP, 0, 0, "STEER_DROP after its clear");
+  reg_write(lane_reg(0, LANE_FAIL), 32'h0);
+  lane_read(0, LANE_FAIL, value);
+  check(value == 0, $sformatf("lane 0: LANE_FAIL %08h after its clear", value));
 
   note("errors: OPEN with a bad CRC, to a wrong address, and faster than the lane");
   `REMOTE(2, remote_opens = 1)
@@ -679,6 +691,7 @@ task automatic run_errors();
   void'(host_frame(3, PROTO_SATA, 0, 9, 0));
   wait_drain(8000, "SATA after the errors");
   check_credit_home(4'hF);
+  audit_lanes(4'hF, 0);
 endtask
 
 // Take one lane down as its link or a reset would, keeping the scoreboard honest
@@ -770,6 +783,7 @@ task automatic run_link_updown();
   void'(remote_fis(3, 255, 30, 8'h34));
   wait_drain(10000, "lane 3 after link up");
   check_credit_home(4'hF);
+  audit_lanes(4'hF, 0);
 endtask
 
 // Each reset alone in mid-traffic, with accesses in the first cycle after it
@@ -919,6 +933,7 @@ task automatic run_resets();
   traffic_round(4'hF, 2);
   wait_drain(30000, "clean frames after core_rst_n");
   check_credit_home(4'hF);
+  audit_lanes(4'hF, 0);
 endtask
 
 // Register writes of tracker entries racing lane look-ups and claims on the same device
@@ -991,4 +1006,5 @@ task automatic run_reg_race();
   tracker_read(22, TRK_READ_STATE, value);
   check(value[5] == 0, $sformatf("device 22 still affiliated after every close: %016h", value));
   check_credit_home(4'hF);
+  audit_lanes(4'hF, 1);
 endtask

@@ -393,6 +393,40 @@ module ecrins_spl_tb;
       end
   endtask
 
+  // Lane counters and levels against what the bench saw; exact only for runs without failures
+  task automatic audit_lanes(bit [3:0] lanes, bit exact);
+    bit [31:0] value;
+    int sent;
+    int received;
+    int rejects;
+    int holds;
+    for (int l = 0; l < 4; l++)
+      if (lanes[l]) begin
+        `REMOTE_GET(l, sent, frames_sent)
+        `REMOTE_GET(l, received, frames_received)
+        `REMOTE_GET(l, rejects, opens_rejected)
+        `REMOTE_GET(l, holds, design_holds)
+        lane_read(l, LANE_RX_LEVEL, value);
+        check(value[8:0] == 0, $sformatf("lane %0d: RX_LEVEL %0d after the traffic", l, value[8:0]));
+        lane_read(l, LANE_STATUS, value);
+        check(value[0] == 1 && (value[7:4] == 4'd1 || value[7:4] == 4'd7),
+              $sformatf("lane %0d: LANE_STATUS %08h after the traffic, expected link up and idle", l, value));
+        if (exact) begin
+          expect_counter(l, LANE_FRAME_TX, received % 65536, received % 65536, "FRAME_TX");
+          expect_counter(l, LANE_FRAME_RX, sent % 65536, sent % 65536, "FRAME_RX");
+          expect_counter(l, LANE_OPEN_REJECT, rejects, rejects, "OPEN_REJECT");
+          expect_counter(l, LANE_HOLD_TX, holds, holds, "HOLD_TX");
+          expect_counter(l, LANE_CRC_ERR, 0, 0, "CRC_ERR");
+          expect_counter(l, LANE_ABORT, 0, 0, "ABORT");
+          expect_counter(l, LANE_INVALID, 0, 0, "INVALID");
+          expect_counter(l, LANE_STEER_DROP, 0, 0, "STEER_DROP");
+          expect_counter(l, LANE_TX_DISCARD, 0, 0, "TX_DISCARD");
+          lane_read(l, LANE_FAIL, value);
+          check(value == 0, $sformatf("lane %0d: LANE_FAIL %08h in a run without failures", l, value));
+        end
+      end
+  endtask
+
   // Start of every run: clocks, resets and the hold-off after core reset
   task automatic start_run();
     core_period = period_ns;
