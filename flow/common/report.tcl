@@ -35,27 +35,27 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 
-# Sum the failing endpoints of each path group
+# Sum the failing endpoints of each path group, outputs and bounded crossings included
 report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -format end -slack_max 0 -digits 1 > $reports/failing.txt
-set summary [open $reports/summary.txt w]
-set worst [worst_slack -max]
-set total [total_negative_slack -max]
+set groups {}
 foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set group_worst 0.0
-    set group_total 0.0
-    set group_count 0
-    foreach pin [all_registers -clock $name -data_pins] {
-        set slack [get_property $pin slack_max]
-        if {$slack < 0} {
-            set group_total [expr {$group_total + $slack}]
-            incr group_count
-            if {$slack < $group_worst} { set group_worst $slack }
-        }
-    }
-    puts $summary [format "%-10s WNS %8.1f ps  TNS %10.1f ps  failing register endpoints %d" $name $group_worst $group_total $group_count]
+    dict set groups [get_name $clock] {0.0 0.0 0}
 }
-puts $summary [format "all        WNS %8.1f ps  TNS %10.1f ps" [expr {min(0, $worst)}] $total]
+set group ""
+foreach line [split [read [open $reports/failing.txt]] "\n"] {
+    if {[regexp {group (\S+)} $line -> group]} continue
+    if {$group ne "" && [regexp {(-?[0-9.]+) \(VIOLATED\)} $line -> slack]} {
+        if {![dict exists $groups $group]} { dict set groups $group {0.0 0.0 0} }
+        lassign [dict get $groups $group] worst total count
+        dict set groups $group [list [expr {min($worst, $slack)}] [expr {$total + $slack}] [expr {$count + 1}]]
+    }
+}
+set summary [open $reports/summary.txt w]
+dict for {group figures} $groups {
+    lassign $figures worst total count
+    puts $summary [format "%-12s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" $group $worst $total $count]
+}
+puts $summary [format "%-12s WNS %8.1f ps  TNS %10.1f ps" all [expr {min(0, [worst_slack -max])}] [total_negative_slack -max]]
 puts $summary [format "cells %d  flops %d  taps %d  cell area %.1f um2  core %.1f um2  utilisation %.1f%%" $cells $flops $taps $area $core_area $utilisation]
 close $summary
 puts [read [open $reports/summary.txt]]
