@@ -11,6 +11,7 @@ set area 0.0
 set taps 0
 set tap_area 0.0
 set macro_area 0.0
+set thresholds {R 0 L 0 SL 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set size [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
@@ -22,6 +23,8 @@ foreach inst [$block getInsts] {
     } else {
         incr cells
         set area [expr {$area + $size}]
+        regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> threshold
+        dict incr thresholds $threshold
         if {[$master isSequential]} { incr flops }
     }
 }
@@ -57,5 +60,7 @@ dict for {group figures} $groups {
 }
 puts $summary [format "%-12s WNS %8.1f ps  TNS %10.1f ps" all [expr {min(0, [worst_slack -max])}] [total_negative_slack -max]]
 puts $summary [format "cells %d  flops %d  taps %d  cell area %.1f um2  core %.1f um2  utilisation %.1f%%" $cells $flops $taps $area $core_area $utilisation]
+puts $summary [format "threshold mix: RVT %d, LVT %d, SLVT %d (%.1f%% of cells)" [dict get $thresholds R] [dict get $thresholds L] \
+    [dict get $thresholds SL] [expr {100.0 * [dict get $thresholds SL] / max(1, $cells)}]]
 close $summary
 puts [read [open $reports/summary.txt]]
