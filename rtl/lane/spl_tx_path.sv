@@ -312,6 +312,9 @@ module spl_tx_path
       if (set_filler) begin
         filler <= head.data;
       end
+      if (end_delimiter & (frame_type == FRAME_SATA)) begin
+        filler <= PRIMITIVE_WTRM;
+      end
       if (apply_rate) begin
         connection_rate <= head.rate;
       end
