@@ -171,6 +171,8 @@ module bench_host_transmit
         window_bytes += (tkeep == 8'hFF) ? 8 : 4;
     end
     beats_sent++;
+    if (interleave_words)
+      lane_priority = lane;
     if (tlast) begin
       current[lane] = null;
       lane_priority = lane;

@@ -368,8 +368,10 @@ task automatic run_spread();
   end
   ssp_lanes(4'h7);
   lane_setup(3, SATA_DRIVE, 0);
+  `REMOTE(3, receive_valid_percent = 93)
   wait_link(4'h8, 1, 4000);
-  note("spread: frames both ways with the receive clocks spread");
+  u_host_transmit.interleave_words = 1;
+  note("spread: frames both ways with the receive clocks spread, host beats interleaved by word");
   for (int i = 0; i < frame_count; i++) begin
     for (int l = 0; l < 3; l++) begin
       void'(host_frame(l, PROTO_SSP, 16 * l, SSP_MAX_DWORDS, 0));
