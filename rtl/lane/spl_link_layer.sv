@@ -1,0 +1,1370 @@
+// Lane link and port layer
+
+module spl_link_layer
+  import spl_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset_n,
+
+  input  logic             cfg_sata,
+  input  logic [1:0]       cfg_rate,
+  input  logic [63:0]      cfg_sas_addr,
+  input  logic [23:0]      cfg_timeout,
+  input  logic [15:0]      cfg_idle_close,
+
+  input  logic             receive_valid,
+  output logic             receive_ready,
+  input  logic             receive_data_valid,
+  input  logic             receive_sof,
+  input  logic             receive_eof,
+  input  frame_status_t    receive_status,
+  input  frame_type_t      receive_frame_type,
+  input  logic [31:0]      receive_data,
+  input  primitive_class_t receive_class,
+  input  logic [2:0]       receive_reject_reason,
+  output logic             receive_smp,
+
+  output logic             transmit_valid,
+  input  logic             transmit_ready,
+  output transmit_kind_t   transmit_kind,
+  output logic             transmit_eof,
+  output frame_type_t      transmit_frame_type,
+  output logic             transmit_rate_change,
+  output logic [1:0]       transmit_rate,
+  output logic [31:0]      transmit_data,
+  output logic             hold_request,
+
+  output logic             rxb_valid,
+  output logic [31:0]      rxb_data,
+  output logic             rxb_sof,
+  output logic             rxb_eof,
+  output logic [1:0]       rxb_status,
+  output logic [1:0]       rxb_proto,
+  output logic [7:0]       rxb_dev,
+  input  logic             rxb_hold,
+  output logic             rxb_credit_req,
+  input  logic             rxb_credit_ack,
+  output logic             rxb_credit_release,
+
+  input  logic             txb_valid,
+  output logic             txb_ready,
+  input  logic [31:0]      txb_data,
+  input  logic             txb_sof,
+  input  logic             txb_eof,
+
+  output logic             aff_req,
+  output logic [1:0]       aff_op,
+  output logic [7:0]       aff_dev,
+  input  logic             aff_ack,
+  input  logic             aff_grant,
+  input  logic [63:0]      aff_addr,
+  input  logic [1:0]       aff_rate,
+
+  output logic [3:0]       sts_state,
+  output logic             sts_frame_rx,
+  output logic             sts_crc_err,
+  output logic             sts_open_reject,
+  output logic             sts_abort,
+  output logic             sts_invalid,
+  output logic             sts_fail,
+  output logic [7:0]       sts_fail_reason,
+  output logic [7:0]       sts_fail_dev
+);
+
+  // Connection states, one-hot
+  localparam int IDLE       = 0;
+  localparam int TRACKER    = 1;
+  localparam int CLAIM_WAIT = 2;
+  localparam int RESERVE    = 3;
+  localparam int OPEN_SEND  = 4;
+  localparam int OPEN_WAIT  = 5;
+  localparam int ANSWER     = 6;
+  localparam int CONNECTED  = 7;
+  localparam int CLOSING    = 8;
+  localparam int BREAKING   = 9;
+  localparam int SATA       = 10;
+  localparam int STATES     = 11;
+
+  // SATA framing states, one-hot
+  localparam int FRAMING_IDLE     = 0;
+  localparam int FRAMING_REQUEST  = 1;
+  localparam int FRAMING_SENDING  = 2;
+  localparam int FRAMING_STATUS   = 3;
+  localparam int FRAMING_OFFER    = 4;
+  localparam int FRAMING_READY    = 5;
+  localparam int FRAMING_RECEIVE  = 6;
+  localparam int FRAMING_END      = 7;
+  localparam int FRAMINGS         = 8;
+
+  // Host frame states, one-hot
+  localparam int HOST_EMPTY   = 0;
+  localparam int HOST_SECOND  = 1;
+  localparam int HOST_READY   = 2;
+  localparam int HOST_SENDING = 3;
+  localparam int HOST_DISCARD = 4;
+  localparam int HOSTS        = 5;
+
+  // Tracker operations
+  localparam logic [1:0] OPERATION_LOOKUP  = 2'd0;
+  localparam logic [1:0] OPERATION_CLAIM   = 2'd1;
+  localparam logic [1:0] OPERATION_RELEASE = 2'd2;
+
+  // Failure reasons beyond the OPEN_REJECT codes
+  localparam logic [7:0] FAIL_INVALID_ENTRY = 8'h10;
+  localparam logic [7:0] FAIL_TIMEOUT       = 8'h11;
+  localparam logic [7:0] FAIL_NAK           = 8'h12;
+  localparam logic [7:0] FAIL_R_ERR         = 8'h13;
+  localparam logic [7:0] FAIL_BREAK         = 8'h14;
+  localparam logic [7:0] FAIL_CLAIM         = 8'h15;
+  localparam logic [7:0] FAIL_PROTOCOL      = 8'h16;
+
+  logic [STATES-1:0]   state;
+  logic [STATES-1:0]   state_next;
+  logic [FRAMINGS-1:0] framing;
+  logic [FRAMINGS-1:0] framing_next;
+  logic [HOSTS-1:0]    host;
+  logic [HOSTS-1:0]    host_next;
+
+  // Turn, received entry and its events
+  logic        receive_turn;
+  logic        take;
+  logic        got_open_accept;
+  logic        got_open_reject;
+  logic        got_close;
+  logic        got_done;
+  logic        got_rrdy;
+  logic        got_ack;
+  logic        got_nak;
+  logic        got_break;
+  logic        got_x_rdy;
+  logic        got_r_rdy;
+  logic        got_r_ok;
+  logic        got_r_err;
+  logic        got_sync;
+  logic        got_frame_start;
+  logic        got_frame_end;
+  logic        frame_good;
+
+  // Host descriptor
+  protocol_t   host_protocol;
+  logic [7:0]  host_device;
+  logic        host_close;
+  logic        take_host_dword;
+  logic        host_sas_frame;
+  logic        host_mismatch;
+  logic        host_served;
+
+  // Connection
+  protocol_t   connection_protocol;
+  logic [7:0]  connection_device;
+  logic        connection_outgoing;
+  logic [1:0]  connection_rate;
+  logic        rate_active;
+  logic        done_sent;
+  logic        done_received;
+  logic        close_due;
+  logic        close_received;
+  logic        smp_request_sent;
+  logic        smp_response_done;
+  logic        close_requested;
+  logic        connection_end;
+  logic        framing_active;
+  logic        stp_connection;
+  logic        ssp_connection;
+  logic        smp_connection;
+
+  // Destination of the next OPEN
+  logic [63:0] destination_address;
+  logic [1:0]  destination_rate;
+  logic [1:0]  tracker_operation;
+  logic        tracker_invalid;
+
+  // Affiliation
+  logic        affiliated;
+  logic [7:0]  affiliated_device;
+  logic [63:0] affiliated_address;
+  logic [1:0]  affiliated_rate;
+  logic        release_armed;
+  logic        release_due;
+  logic        fis_close;
+
+  // Incoming OPEN
+  logic        open_valid;
+  logic [7:0]  open_reject_reason;
+  logic        open_stp;
+  logic [1:0]  open_rate;
+  logic        open_source_wins;
+  logic        open_pending;
+  logic [7:0]  answer_reason;
+  logic        answer_stp;
+  logic [1:0]  answer_rate;
+
+  // SSP credit both ways
+  logic [3:0]  transmit_credit;
+  logic [3:0]  unanswered;
+  logic [1:0]  reservations_held;
+  logic [1:0]  credit_outstanding;
+  logic [1:0]  reservations_needed;
+  logic        give_rrdy;
+  logic        return_reservation;
+  logic        receiving_sas_frame;
+  logic        ssp_frame_start;
+  logic        smp_frame_start;
+  logic [2:0]  held_next;
+  logic [2:0]  outstanding_next;
+
+  // Pending transmit entries
+  logic        break_pending;
+  logic        answer_pending;
+  logic        answer_accept;
+  logic        done_pending;
+  logic        close_pending;
+  logic        close_written;
+  logic [1:0]  rrdy_pending;
+  logic [2:0]  reply_count;
+  logic [3:0]  reply_nak;
+  logic [2:0]  reply_count_next;
+  logic [3:0]  reply_nak_next;
+  logic        reply_push;
+  logic [2:0]  address_index;
+  logic [31:0] address_dword;
+  logic        frame_open;
+  logic [31:0] filler_wanted;
+  logic [31:0] filler_sent;
+  logic [1:0]  rate_sent;
+  logic [1:0]  rate_wanted;
+  logic        frame_status_good;
+
+  // Transmit write selection
+  logic        transmit_turn;
+  logic        stream_turn;
+  logic        open_turn;
+  logic        write_stream;
+  logic        write_address;
+  logic        write_break;
+  logic        write_answer;
+  logic        write_reply;
+  logic        write_rrdy;
+  logic        write_done;
+  logic        write_close;
+  logic        write_filler;
+  logic        stream_dword;
+  logic        stream_end;
+
+  // Timers
+  logic [23:0] answer_timer;
+  logic        answer_expired;
+  logic        timer_restart;
+  logic [15:0] idle_timer;
+  logic        idle_expired;
+  logic        claim_retry;
+  logic        idle_restart;
+
+  // Failures
+  logic        fail_event;
+  logic        discard_host;
+  logic [7:0]  fail_reason_next;
+  logic [3:0]  fail_count_next;
+  logic [3:0]  fail_count;
+
+  // Delivery
+  logic        delivering;
+  logic        deliver;
+
+  // Take a received entry on every other cycle, transmit on the others
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      receive_turn <= 1'b0;
+    end else begin
+      receive_turn <= ~receive_turn;
+    end
+  end
+
+  assign transmit_turn = ~receive_turn;
+  assign receive_ready = receive_turn;
+  assign take = receive_turn & receive_valid;
+
+  // Decode the registered class of the entry
+  assign got_open_accept = take & (receive_class == CLASS_OPEN_ACCEPT);
+  assign got_open_reject = take & (receive_class == CLASS_OPEN_REJECT);
+  assign got_close       = take & (receive_class == CLASS_CLOSE);
+  assign got_done        = take & (receive_class == CLASS_DONE);
+  assign got_rrdy        = take & (receive_class == CLASS_RRDY);
+  assign got_ack         = take & (receive_class == CLASS_ACK);
+  assign got_nak         = take & (receive_class == CLASS_NAK);
+  assign got_break       = take & (receive_class == CLASS_BREAK);
+  assign got_x_rdy       = take & (receive_class == CLASS_X_RDY);
+  assign got_r_rdy       = take & (receive_class == CLASS_R_RDY);
+  assign got_r_ok        = take & (receive_class == CLASS_R_OK);
+  assign got_r_err       = take & (receive_class == CLASS_R_ERR);
+  assign got_sync        = take & (receive_class == CLASS_SYNC);
+  assign got_frame_start = take & receive_data_valid & receive_sof & (receive_frame_type != FRAME_ADDRESS);
+  assign got_frame_end   = take & receive_data_valid & receive_eof & (receive_frame_type != FRAME_ADDRESS);
+  assign frame_good      = receive_status == STATUS_GOOD;
+
+  assign ssp_connection = connection_protocol == PROTOCOL_SSP;
+  assign smp_connection = connection_protocol == PROTOCOL_SMP;
+  assign stp_connection = connection_protocol == PROTOCOL_STP;
+  assign framing_active = state[SATA] | (state[CONNECTED] & stp_connection);
+
+  // Check the host frame against the lane and the open connection
+  assign host_sas_frame = host_protocol != PROTOCOL_SATA;
+  assign host_mismatch = cfg_sata ? host_sas_frame : ~host_sas_frame;
+  assign host_served = host[HOST_READY]
+                     & (state[SATA]
+                        | (state[CONNECTED]
+                           & (host_protocol == connection_protocol)
+                           & (host_device == connection_device)
+                           & (connection_outgoing | stp_connection)
+                           & ~close_requested
+                           & ~(smp_connection & smp_request_sent)));
+
+  // Decode incoming OPEN address frames
+  spl_open_decode u_open_decode (
+    .clk                (clk),
+    .reset_n            (reset_n),
+    .take               (take),
+    .data_valid         (receive_data_valid),
+    .sof                (receive_sof),
+    .eof                (receive_eof),
+    .status             (receive_status),
+    .frame_type         (receive_frame_type),
+    .data               (receive_data),
+    .own_address        (cfg_sas_addr),
+    .affiliated         (affiliated),
+    .affiliated_address (affiliated_address),
+    .lane_rate          (cfg_rate),
+    .sata_mode          (cfg_sata),
+    .open_valid         (open_valid),
+    .reject_reason      (open_reject_reason),
+    .open_stp           (open_stp),
+    .open_rate          (open_rate),
+    .source_wins        (open_source_wins)
+  );
+
+  // Choose the next connection state from the registered entry
+  always_comb begin
+    state_next = state;
+    fail_event = 1'b0;
+    discard_host = 1'b0;
+    fail_reason_next = FAIL_TIMEOUT;
+    fail_count_next = 4'd1;
+    timer_restart = 1'b0;
+
+    if (state[IDLE]) begin
+      if (cfg_sata) begin
+        state_next = '0;
+        state_next[SATA] = 1'b1;
+      end else if (open_pending) begin
+        state_next = '0;
+        state_next[ANSWER] = 1'b1;
+      end else if (release_due) begin
+        state_next = '0;
+        state_next[TRACKER] = 1'b1;
+      end else if (host[HOST_READY] & host_mismatch) begin
+        fail_event = 1'b1;
+        discard_host = 1'b1;
+        fail_reason_next = FAIL_PROTOCOL;
+      end else if (host[HOST_READY] & (host_protocol == PROTOCOL_STP) & affiliated
+                   & (affiliated_device == host_device)) begin
+        state_next = '0;
+        state_next[OPEN_SEND] = 1'b1;
+      end else if (host[HOST_READY] & (host_protocol == PROTOCOL_STP) & release_armed) begin
+        // A FIS for another device waits until the armed release is done
+        state_next = state;
+      end else if (host[HOST_READY]) begin
+        state_next = '0;
+        state_next[TRACKER] = 1'b1;
+      end
+      timer_restart = 1'b1;
+    end
+
+    if (state[TRACKER] & aff_ack) begin
+      state_next = '0;
+      if (tracker_operation == OPERATION_RELEASE) begin
+        state_next[IDLE] = 1'b1;
+      end else if ((tracker_operation == OPERATION_LOOKUP) & ~aff_grant) begin
+        state_next[IDLE] = 1'b1;
+        fail_event = 1'b1;
+        discard_host = 1'b1;
+        fail_reason_next = FAIL_INVALID_ENTRY;
+      end else if (~aff_grant & tracker_invalid) begin
+        state_next[IDLE] = 1'b1;
+        fail_event = 1'b1;
+        discard_host = 1'b1;
+        fail_reason_next = FAIL_INVALID_ENTRY;
+      end else if (~aff_grant & answer_expired) begin
+        state_next[IDLE] = 1'b1;
+        fail_event = 1'b1;
+        discard_host = 1'b1;
+        fail_reason_next = FAIL_CLAIM;
+      end else if (~aff_grant) begin
+        state_next[CLAIM_WAIT] = 1'b1;
+      end else if (open_pending) begin
+        state_next[ANSWER] = 1'b1;
+      end else if (host_protocol == PROTOCOL_SMP) begin
+        state_next[RESERVE] = 1'b1;
+      end else begin
+        state_next[OPEN_SEND] = 1'b1;
+      end
+    end
+
+    if (state[CLAIM_WAIT]) begin
+      if (open_pending) begin
+        state_next = '0;
+        state_next[ANSWER] = 1'b1;
+      end else if (claim_retry) begin
+        state_next = '0;
+        state_next[TRACKER] = 1'b1;
+      end
+    end
+
+    if (state[RESERVE]) begin
+      if (open_pending) begin
+        state_next = '0;
+        state_next[ANSWER] = 1'b1;
+      end else if (reservations_held != 2'd0) begin
+        state_next = '0;
+        state_next[OPEN_SEND] = 1'b1;
+      end
+    end
+
+    if (state[OPEN_SEND] & write_address & (address_index == 3'd5)) begin
+      state_next = '0;
+      state_next[OPEN_WAIT] = 1'b1;
+      timer_restart = 1'b1;
+    end
+
+    if (state[OPEN_WAIT]) begin
+      if (got_open_accept) begin
+        state_next = '0;
+        state_next[CONNECTED] = 1'b1;
+        timer_restart = 1'b1;
+      end else if (got_open_reject) begin
+        state_next = '0;
+        state_next[IDLE] = 1'b1;
+        fail_event = 1'b1;
+        discard_host = 1'b1;
+        fail_reason_next = {5'd0, receive_reject_reason};
+      end else if (got_break) begin
+        state_next = '0;
+        state_next[BREAKING] = 1'b1;
+        fail_event = 1'b1;
+        discard_host = 1'b1;
+        fail_reason_next = FAIL_BREAK;
+      end else if (open_pending & open_source_wins) begin
+        state_next = '0;
+        state_next[ANSWER] = 1'b1;
+      end else if (answer_expired) begin
+        state_next = '0;
+        state_next[BREAKING] = 1'b1;
+        fail_event = 1'b1;
+        discard_host = 1'b1;
+        fail_reason_next = FAIL_TIMEOUT;
+      end
+    end
+
+    if (state[ANSWER] & ~answer_pending) begin
+      if (answer_reason != 8'h00) begin
+        state_next = '0;
+        state_next[IDLE] = 1'b1;
+      end else if (answer_stp | (reservations_held != 2'd0)) begin
+        state_next = '0;
+        state_next[CONNECTED] = 1'b1;
+        timer_restart = 1'b1;
+      end else if (answer_expired) begin
+        state_next = '0;
+        state_next[IDLE] = 1'b1;
+      end
+    end
+
+    if (state[CONNECTED]) begin
+      if (got_break) begin
+        state_next = '0;
+        state_next[BREAKING] = 1'b1;
+        fail_event = unanswered != 4'd0;
+        fail_reason_next = FAIL_BREAK;
+        fail_count_next = unanswered;
+      end else if (answer_expired & ~host[HOST_SENDING]
+                   & ((unanswered != 4'd0) | done_sent
+                      | framing[FRAMING_REQUEST] | framing[FRAMING_STATUS]
+                      | (smp_connection & smp_request_sent))) begin
+        state_next = '0;
+        state_next[BREAKING] = 1'b1;
+        fail_event = (unanswered != 4'd0) | framing[FRAMING_REQUEST] | framing[FRAMING_STATUS]
+                   | (smp_connection & smp_request_sent);
+        fail_count_next = (unanswered != 4'd0) ? unanswered : 4'd1;
+        fail_reason_next = FAIL_TIMEOUT;
+        discard_host = framing[FRAMING_REQUEST];
+      end else if (close_due) begin
+        state_next = '0;
+        state_next[CLOSING] = 1'b1;
+        timer_restart = 1'b1;
+      end
+    end
+
+    if (state[CLOSING]) begin
+      if (got_break) begin
+        state_next = '0;
+        state_next[BREAKING] = 1'b1;
+      end else if (close_written & (close_received | got_close)) begin
+        state_next = '0;
+        state_next[IDLE] = 1'b1;
+      end else if (answer_expired) begin
+        state_next = '0;
+        state_next[BREAKING] = 1'b1;
+      end
+    end
+
+    if (state[BREAKING] & ~break_pending & ~host[HOST_SENDING]) begin
+      state_next = '0;
+      state_next[IDLE] = 1'b1;
+    end
+
+    if (state[SATA]) begin
+      if (~cfg_sata) begin
+        state_next = '0;
+        state_next[IDLE] = 1'b1;
+      end else if (host[HOST_READY] & host_mismatch) begin
+        fail_event = 1'b1;
+        discard_host = 1'b1;
+        fail_reason_next = FAIL_PROTOCOL;
+      end else if (answer_expired & (framing[FRAMING_REQUEST] | framing[FRAMING_STATUS])) begin
+        fail_event = 1'b1;
+        discard_host = framing[FRAMING_REQUEST];
+        fail_reason_next = FAIL_TIMEOUT;
+      end
+    end
+
+    // Keep the claim timer running across refused claims
+    if ((state_next != state)
+        & ~(state[TRACKER] & state_next[CLAIM_WAIT])
+        & ~(state[CLAIM_WAIT] & state_next[TRACKER])) begin
+      timer_restart = 1'b1;
+    end
+  end
+
+  // Close the connection once DONE has gone both ways, and SMP after its response
+  assign close_due = (done_sent & done_received) | close_received | got_close
+                   | (smp_connection & smp_response_done);
+
+  assign connection_end = state[CLOSING] & close_written & (close_received | got_close);
+
+  // Choose the next SATA framing state
+  always_comb begin
+    framing_next = framing;
+    if (!framing_active) begin
+      framing_next = '0;
+      framing_next[FRAMING_IDLE] = 1'b1;
+    end else begin
+      if (framing[FRAMING_IDLE]) begin
+        if (got_x_rdy) begin
+          framing_next = '0;
+          framing_next[FRAMING_OFFER] = 1'b1;
+        end else if (host_served & ~host_mismatch & ~done_sent) begin
+          framing_next = '0;
+          framing_next[FRAMING_REQUEST] = 1'b1;
+        end
+      end
+      if (framing[FRAMING_REQUEST]) begin
+        if (got_x_rdy) begin
+          framing_next = '0;
+          framing_next[FRAMING_OFFER] = 1'b1;
+        end else if (got_r_rdy) begin
+          framing_next = '0;
+          framing_next[FRAMING_SENDING] = 1'b1;
+        end else if (answer_expired & state[SATA]) begin
+          framing_next = '0;
+          framing_next[FRAMING_IDLE] = 1'b1;
+        end
+      end
+      if (framing[FRAMING_SENDING] & stream_end) begin
+        framing_next = '0;
+        framing_next[FRAMING_STATUS] = 1'b1;
+      end
+      if (framing[FRAMING_STATUS]) begin
+        if (got_r_ok | got_r_err | (answer_expired & state[SATA])) begin
+          framing_next = '0;
+          framing_next[FRAMING_IDLE] = 1'b1;
+        end
+      end
+      if (framing[FRAMING_OFFER]) begin
+        if (got_sync) begin
+          framing_next = '0;
+          framing_next[FRAMING_IDLE] = 1'b1;
+        end else if (~hold_request & ~rxb_hold) begin
+          framing_next = '0;
+          framing_next[FRAMING_READY] = 1'b1;
+        end
+      end
+      if (framing[FRAMING_READY]) begin
+        if (got_frame_start & got_frame_end) begin
+          framing_next = '0;
+          framing_next[FRAMING_END] = 1'b1;
+        end else if (got_frame_start) begin
+          framing_next = '0;
+          framing_next[FRAMING_RECEIVE] = 1'b1;
+        end else if (got_sync) begin
+          framing_next = '0;
+          framing_next[FRAMING_IDLE] = 1'b1;
+        end
+      end
+      if (framing[FRAMING_RECEIVE] & got_frame_end) begin
+        framing_next = '0;
+        framing_next[FRAMING_END] = 1'b1;
+      end
+      if (framing[FRAMING_END]) begin
+        if (got_x_rdy) begin
+          framing_next = '0;
+          framing_next[FRAMING_OFFER] = 1'b1;
+        end else if (take & (receive_class != CLASS_NONE) & (receive_class != CLASS_WTRM)
+                     & (receive_class != CLASS_HOLD) & (receive_class != CLASS_HOLDA)) begin
+          framing_next = '0;
+          framing_next[FRAMING_IDLE] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Choose the next host frame state
+  assign take_host_dword = transmit_turn & txb_ready & txb_valid;
+  assign stream_dword = host[HOST_SENDING] & take_host_dword;
+  assign stream_end = stream_dword & txb_eof;
+
+  always_comb begin
+    host_next = host;
+    if (host[HOST_EMPTY] & take_host_dword & txb_sof) begin
+      host_next = '0;
+      host_next[HOST_SECOND] = 1'b1;
+    end
+    if (host[HOST_SECOND] & take_host_dword) begin
+      host_next = '0;
+      host_next[HOST_READY] = 1'b1;
+    end
+    if (host[HOST_READY]) begin
+      if (discard_host) begin
+        host_next = '0;
+        host_next[HOST_DISCARD] = 1'b1;
+      end else if (framing[FRAMING_SENDING]
+                   | (state[CONNECTED] & host_served & ssp_connection & ~done_sent & ~close_due
+                      & (transmit_credit != 4'd0) & (unanswered < 4'd8))
+                   | (state[CONNECTED] & host_served & smp_connection)) begin
+        host_next = '0;
+        host_next[HOST_SENDING] = 1'b1;
+      end
+    end
+    if (stream_end | (host[HOST_DISCARD] & take_host_dword & txb_eof)) begin
+      host_next = '0;
+      host_next[HOST_EMPTY] = 1'b1;
+    end
+  end
+
+  // Keep the states
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      state <= '0;
+      state[IDLE] <= 1'b1;
+      framing <= '0;
+      framing[FRAMING_IDLE] <= 1'b1;
+      host <= '0;
+      host[HOST_EMPTY] <= 1'b1;
+    end else begin
+      state <= state_next;
+      framing <= framing_next;
+      host <= host_next;
+    end
+  end
+
+  // Read the two descriptor dwords of each host frame
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      host_protocol <= PROTOCOL_SSP;
+      host_device <= '0;
+      host_close <= 1'b0;
+    end else if (host[HOST_EMPTY] & take_host_dword & txb_sof) begin
+      host_protocol <= protocol_t'(txb_data[1:0]);
+      host_device <= txb_data[15:8];
+      host_close <= txb_data[16];
+    end
+  end
+
+  // Ask the transmit buffer for a dword only in the cycle before a transmit turn
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      txb_ready <= 1'b0;
+    end else begin
+      txb_ready <= receive_turn
+                 & (host[HOST_EMPTY] | host[HOST_SECOND] | host[HOST_DISCARD]
+                    | (host[HOST_SENDING] & transmit_ready & ~stream_end));
+    end
+  end
+
+  // Ask the tracker, holding the request until its answer
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      aff_req <= 1'b0;
+      aff_op <= OPERATION_LOOKUP;
+      aff_dev <= '0;
+      tracker_operation <= OPERATION_LOOKUP;
+    end else if (aff_ack) begin
+      aff_req <= 1'b0;
+    end else if (~state[TRACKER] & state_next[TRACKER]) begin
+      aff_req <= 1'b1;
+      if (release_due | (affiliated & (host_protocol == PROTOCOL_STP) & ~release_armed
+                         & (affiliated_device != host_device))) begin
+        aff_op <= OPERATION_RELEASE;
+        aff_dev <= affiliated_device;
+        tracker_operation <= OPERATION_RELEASE;
+      end else if (host_protocol == PROTOCOL_STP) begin
+        aff_op <= OPERATION_CLAIM;
+        aff_dev <= host_device;
+        tracker_operation <= OPERATION_CLAIM;
+      end else begin
+        aff_op <= OPERATION_LOOKUP;
+        aff_dev <= host_device;
+        tracker_operation <= OPERATION_LOOKUP;
+      end
+    end
+  end
+
+  assign tracker_invalid = aff_addr == 64'd0;
+
+  // Keep the answer of the tracker
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      destination_address <= '0;
+      destination_rate <= '0;
+      affiliated <= 1'b0;
+      affiliated_device <= '0;
+      affiliated_address <= '0;
+      affiliated_rate <= '0;
+    end else begin
+      if (state[TRACKER] & aff_ack & aff_grant & (tracker_operation != OPERATION_RELEASE)) begin
+        destination_address <= aff_addr;
+        destination_rate <= (aff_rate > cfg_rate) ? aff_rate : cfg_rate;
+      end
+      if (state[TRACKER] & aff_ack & aff_grant & (tracker_operation == OPERATION_CLAIM)) begin
+        affiliated <= 1'b1;
+        affiliated_device <= host_device;
+        affiliated_address <= aff_addr;
+        affiliated_rate <= (aff_rate > cfg_rate) ? aff_rate : cfg_rate;
+      end
+      if (state[TRACKER] & aff_ack & (tracker_operation == OPERATION_RELEASE)) begin
+        affiliated <= 1'b0;
+      end
+      if (state[IDLE] & host[HOST_READY] & (host_protocol == PROTOCOL_STP) & affiliated
+          & (affiliated_device == host_device)) begin
+        destination_address <= affiliated_address;
+        destination_rate <= affiliated_rate;
+      end
+    end
+  end
+
+  // Keep the affiliation after a close-bit FIS until the device's next FIS has arrived
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fis_close <= 1'b0;
+      release_armed <= 1'b0;
+      release_due <= 1'b0;
+    end else begin
+      if (framing[FRAMING_REQUEST] & got_r_rdy) begin
+        fis_close <= host_close & stp_connection;
+      end
+      if (framing[FRAMING_STATUS] & (got_r_ok | got_r_err) & fis_close) begin
+        release_armed <= 1'b1;
+      end
+      if (release_armed & framing_next[FRAMING_END] & ~framing[FRAMING_END]) begin
+        release_armed <= 1'b0;
+        release_due <= 1'b1;
+      end
+      if (discard_host & host_close & (host_protocol == PROTOCOL_STP) & affiliated
+          & ~release_armed) begin
+        release_due <= 1'b1;
+      end
+      if (state[TRACKER] & aff_ack & (tracker_operation == OPERATION_RELEASE)) begin
+        release_due <= 1'b0;
+      end
+    end
+  end
+
+  // Hold an incoming OPEN until the connection state takes it
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      open_pending <= 1'b0;
+      answer_reason <= '0;
+      answer_stp <= 1'b0;
+      answer_rate <= '0;
+    end else begin
+      if (open_valid & (state[IDLE] | state[TRACKER] | state[CLAIM_WAIT] | state[RESERVE]
+                        | state[OPEN_SEND] | state[OPEN_WAIT])) begin
+        open_pending <= 1'b1;
+        answer_reason <= open_reject_reason;
+        answer_stp <= open_stp;
+        answer_rate <= open_rate;
+      end else if (state_next[ANSWER] | (state[OPEN_WAIT] & ~open_source_wins)
+                   | ~(state[IDLE] | state[TRACKER] | state[CLAIM_WAIT] | state[RESERVE]
+                       | state[OPEN_SEND] | state[OPEN_WAIT])) begin
+        open_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Open, track and end the connection
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      connection_protocol <= PROTOCOL_SSP;
+      connection_device <= 8'hFF;
+      connection_outgoing <= 1'b0;
+      connection_rate <= '0;
+      rate_active <= 1'b0;
+      done_sent <= 1'b0;
+      done_received <= 1'b0;
+      close_received <= 1'b0;
+      smp_request_sent <= 1'b0;
+      smp_response_done <= 1'b0;
+      close_requested <= 1'b0;
+      receive_smp <= 1'b0;
+    end else begin
+      if (state[IDLE] & ~cfg_sata) begin
+        connection_protocol <= host_protocol;
+        connection_device <= host_device;
+        connection_outgoing <= 1'b1;
+        done_sent <= 1'b0;
+        done_received <= 1'b0;
+        close_received <= 1'b0;
+        smp_request_sent <= 1'b0;
+        smp_response_done <= 1'b0;
+        close_requested <= 1'b0;
+      end
+      if (stream_end & host_close & (ssp_connection | stp_connection) & state[CONNECTED]) begin
+        close_requested <= 1'b1;
+      end
+      if (deliver & receive_eof & smp_connection) begin
+        smp_response_done <= 1'b1;
+      end
+      if (state[SATA]) begin
+        connection_protocol <= PROTOCOL_SATA;
+        connection_device <= 8'hFF;
+      end
+      if (state_next[ANSWER] & ~state[ANSWER]) begin
+        connection_protocol <= answer_stp ? PROTOCOL_STP : PROTOCOL_SSP;
+        connection_device <= answer_stp ? affiliated_device : 8'hFF;
+        connection_outgoing <= 1'b0;
+        connection_rate <= answer_rate;
+      end
+      if (state_next[OPEN_SEND] & ~state[OPEN_SEND]) begin
+        connection_protocol <= host_protocol;
+        connection_device <= host_device;
+        connection_outgoing <= 1'b1;
+      end
+      if (state[OPEN_SEND]) begin
+        connection_rate <= destination_rate;
+      end
+      receive_smp <= smp_connection & (state[OPEN_WAIT] | state[CONNECTED] | state[CLOSING]);
+      if (state[OPEN_WAIT] & got_open_accept) begin
+        rate_active <= 1'b1;
+      end
+      if (write_answer & answer_accept) begin
+        rate_active <= 1'b1;
+      end
+      if (write_close | write_break) begin
+        rate_active <= 1'b0;
+      end
+      if (write_done) begin
+        done_sent <= 1'b1;
+      end
+      if (state[CONNECTED] & got_done) begin
+        done_received <= 1'b1;
+      end
+      if ((state[CONNECTED] | state[CLOSING]) & got_close) begin
+        close_received <= 1'b1;
+      end
+      if (smp_connection & stream_end) begin
+        smp_request_sent <= 1'b1;
+      end
+      if (state[IDLE] | state[BREAKING]) begin
+        close_received <= 1'b0;
+      end
+    end
+  end
+
+  // Count SSP credit both ways
+  always_comb begin
+    reservations_needed = 2'd0;
+    if ((state[CONNECTED] | state[ANSWER]) & ssp_connection & ~done_received) begin
+      reservations_needed = 2'd2;
+    end
+    if ((state[RESERVE] | state[OPEN_SEND] | state[OPEN_WAIT] | state[CONNECTED])
+        & smp_connection & connection_outgoing) begin
+      reservations_needed = 2'd1;
+    end
+  end
+
+  assign give_rrdy = state[CONNECTED] & ssp_connection & ~done_received & ~done_sent
+                   & (reservations_held != 2'd0) & (credit_outstanding != 2'd2)
+                   & (rrdy_pending == 2'd0);
+  assign return_reservation = ~give_rrdy & (reservations_held != 2'd0)
+                            & ({1'b0, reservations_held} + {1'b0, credit_outstanding}
+                               > {1'b0, reservations_needed});
+  assign receiving_sas_frame = state[CONNECTED] & (ssp_connection | smp_connection);
+
+  assign ssp_frame_start = got_frame_start & receiving_sas_frame & ssp_connection;
+  assign smp_frame_start = got_frame_start & receiving_sas_frame & smp_connection;
+
+  always_comb begin
+    held_next = {1'b0, reservations_held} + {2'd0, rxb_credit_ack};
+    outstanding_next = {1'b0, credit_outstanding};
+    if (give_rrdy) begin
+      held_next = held_next - 3'd1;
+      outstanding_next = outstanding_next + 3'd1;
+    end else if (return_reservation) begin
+      held_next = held_next - 3'd1;
+    end else if (smp_frame_start & (reservations_held != 2'd0)) begin
+      held_next = held_next - 3'd1;
+    end
+    if (ssp_frame_start & (credit_outstanding != 2'd0)) begin
+      outstanding_next = outstanding_next - 3'd1;
+    end
+    if (connection_end | (state_next[BREAKING] & ~state[BREAKING])) begin
+      held_next = held_next + outstanding_next;
+      outstanding_next = 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      transmit_credit <= '0;
+      unanswered <= '0;
+      reservations_held <= '0;
+      credit_outstanding <= '0;
+      rxb_credit_req <= 1'b0;
+      rxb_credit_release <= 1'b0;
+    end else begin
+      if (~state[CONNECTED]) begin
+        transmit_credit <= '0;
+      end else if (host[HOST_READY] & host_next[HOST_SENDING] & ssp_connection) begin
+        transmit_credit <= transmit_credit - 1'b1 + {3'd0, got_rrdy & ~done_sent};
+      end else if (got_rrdy & ~done_sent & (transmit_credit != 4'hF)) begin
+        transmit_credit <= transmit_credit + 1'b1;
+      end
+
+      if (state_next[BREAKING] | state[IDLE]) begin
+        unanswered <= '0;
+      end else if (host[HOST_READY] & host_next[HOST_SENDING] & ssp_connection) begin
+        unanswered <= unanswered + 1'b1;
+      end else if ((got_ack | got_nak) & (unanswered != 4'd0)) begin
+        unanswered <= unanswered - 1'b1;
+      end
+
+      if (rxb_credit_ack) begin
+        rxb_credit_req <= 1'b0;
+      end else if (~rxb_credit_req & ~rxb_credit_release
+                   & ({1'b0, reservations_held} + {1'b0, credit_outstanding}
+                      < {1'b0, reservations_needed})) begin
+        rxb_credit_req <= 1'b1;
+      end
+
+      rxb_credit_release <= return_reservation;
+      reservations_held <= held_next[1:0];
+      credit_outstanding <= outstanding_next[1:0];
+    end
+  end
+
+  // Queue the primitives the connection owes the remote end
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      break_pending <= 1'b0;
+      answer_pending <= 1'b0;
+      answer_accept <= 1'b0;
+      done_pending <= 1'b0;
+      close_pending <= 1'b0;
+      close_written <= 1'b0;
+      rrdy_pending <= '0;
+      reply_count <= '0;
+      reply_nak <= '0;
+    end else begin
+      if (state_next[BREAKING] & ~state[BREAKING]) begin
+        break_pending <= 1'b1;
+      end else if (write_break) begin
+        break_pending <= 1'b0;
+      end
+
+      if (state_next[ANSWER] & ~state[ANSWER]) begin
+        answer_pending <= answer_reason != 8'h00;
+        answer_accept <= 1'b0;
+      end else if (state[ANSWER] & ~answer_pending & (answer_reason == 8'h00)
+                   & (answer_stp | (reservations_held != 2'd0))) begin
+        answer_pending <= 1'b1;
+        answer_accept <= 1'b1;
+      end else if (state[ANSWER] & ~answer_pending & (answer_reason == 8'h00) & answer_expired) begin
+        answer_pending <= 1'b1;
+        answer_accept <= 1'b0;
+      end else if (write_answer) begin
+        answer_pending <= 1'b0;
+      end
+
+      if (state[CONNECTED] & ~done_sent & ~done_pending & ~state_next[BREAKING]
+          & (ssp_connection | stp_connection)
+          & (unanswered == 4'd0) & ~host[HOST_SENDING] & (rrdy_pending == 2'd0)
+          & ~(stp_connection & ~framing[FRAMING_IDLE])
+          & ~(ssp_connection & delivering)
+          & (close_requested
+             | (host[HOST_READY] & ~host_served)
+             | (done_received & ~host_served)
+             | idle_expired)) begin
+        done_pending <= 1'b1;
+      end else if (write_done) begin
+        done_pending <= 1'b0;
+      end
+
+      if (~state[CLOSING] & state_next[CLOSING]) begin
+        close_pending <= 1'b1;
+        close_written <= 1'b0;
+      end else if (write_close) begin
+        close_pending <= 1'b0;
+        close_written <= 1'b1;
+      end else if (state[IDLE]) begin
+        close_written <= 1'b0;
+      end
+
+      if (~state[CONNECTED]) begin
+        rrdy_pending <= '0;
+      end else if (give_rrdy) begin
+        rrdy_pending <= rrdy_pending + 1'b1 - {1'b0, write_rrdy};
+      end else if (write_rrdy) begin
+        rrdy_pending <= rrdy_pending - 1'b1;
+      end
+
+      if (~state[CONNECTED] & ~state[CLOSING]) begin
+        reply_count <= '0;
+        reply_nak <= '0;
+      end else begin
+        reply_count <= reply_count_next;
+        reply_nak <= reply_nak_next;
+      end
+    end
+  end
+
+  // Answer received SSP frames in order, ACK or NAK
+  assign reply_push = deliver & receive_eof & ssp_connection & (receive_frame_type == FRAME_SAS);
+
+  always_comb begin
+    reply_nak_next = reply_nak;
+    reply_count_next = reply_count;
+    if (write_reply) begin
+      reply_nak_next = {1'b0, reply_nak[3:1]};
+      reply_count_next = reply_count - 3'd1;
+    end
+    if (reply_push & (reply_count_next != 3'd4)) begin
+      reply_nak_next[reply_count_next[1:0]] = ~frame_good;
+      reply_count_next = reply_count_next + 3'd1;
+    end
+  end
+
+  // Pick one transmit entry per transmit turn
+  assign stream_turn = txb_ready & host[HOST_SENDING];
+  assign open_turn = transmit_turn & transmit_ready & ~stream_turn & ~frame_open & ~state[OPEN_SEND];
+  assign write_stream  = stream_dword;
+  assign write_address = transmit_turn & transmit_ready & ~stream_turn & state[OPEN_SEND];
+  assign write_break   = open_turn
+                       & break_pending;
+  assign write_answer  = open_turn
+                       & ~break_pending & answer_pending;
+  assign write_reply   = open_turn
+                       & ~break_pending & ~answer_pending & (reply_count != 3'd0);
+  assign write_rrdy    = open_turn
+                       & ~break_pending & ~answer_pending & (reply_count == 3'd0)
+                       & (rrdy_pending != 2'd0);
+  assign write_done    = open_turn
+                       & ~break_pending & ~answer_pending & (reply_count == 3'd0)
+                       & (rrdy_pending == 2'd0) & done_pending;
+  assign write_close   = open_turn
+                       & ~break_pending & ~answer_pending & (reply_count == 3'd0)
+                       & (rrdy_pending == 2'd0) & ~done_pending & close_pending;
+  assign write_filler  = open_turn
+                       & ~break_pending & ~answer_pending & (reply_count == 3'd0)
+                       & (rrdy_pending == 2'd0) & ~done_pending & ~close_pending
+                       & ((filler_wanted != filler_sent) | (rate_wanted != rate_sent));
+
+  // Build the six OPEN address frame dwords
+  always_comb begin
+    case (address_index)
+      3'd0: address_dword = {8'h00, host_device, 4'h0, 4'hC - {2'b00, destination_rate},
+                             1'b1, (host_protocol == PROTOCOL_SMP) ? 3'd1
+                                 : (host_protocol == PROTOCOL_STP) ? 3'd3 : 3'd2, 4'h1};
+      3'd1: address_dword = {destination_address[39:32], destination_address[47:40],
+                             destination_address[55:48], destination_address[63:56]};
+      3'd2: address_dword = {destination_address[7:0], destination_address[15:8],
+                             destination_address[23:16], destination_address[31:24]};
+      3'd3: address_dword = {cfg_sas_addr[39:32], cfg_sas_addr[47:40],
+                             cfg_sas_addr[55:48], cfg_sas_addr[63:56]};
+      3'd4: address_dword = {cfg_sas_addr[7:0], cfg_sas_addr[15:8],
+                             cfg_sas_addr[23:16], cfg_sas_addr[31:24]};
+      default: address_dword = 32'h00000000;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      address_index <= '0;
+    end else if (~state[OPEN_SEND]) begin
+      address_index <= '0;
+    end else if (write_address) begin
+      address_index <= address_index + 1'b1;
+    end
+  end
+
+  // Track whether a frame is open in the transmit FIFO
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      frame_open <= 1'b0;
+    end else if (stream_end | (write_address & (address_index == 3'd5))) begin
+      frame_open <= 1'b0;
+    end else if (write_stream | write_address) begin
+      frame_open <= 1'b1;
+    end
+  end
+
+  // Choose the filler the transmitter repeats when nothing else is due
+  always_comb begin
+    filler_wanted = PRIMITIVE_ALIGN;
+    if (framing_active) begin
+      filler_wanted = PRIMITIVE_SYNC;
+      if (framing[FRAMING_REQUEST]) begin
+        filler_wanted = PRIMITIVE_X_RDY;
+      end
+      if (framing[FRAMING_SENDING]) begin
+        filler_wanted = filler_sent;
+      end
+      if (framing[FRAMING_STATUS]) begin
+        filler_wanted = PRIMITIVE_WTRM;
+      end
+      if (framing[FRAMING_READY]) begin
+        filler_wanted = PRIMITIVE_R_RDY;
+      end
+      if (framing[FRAMING_RECEIVE]) begin
+        filler_wanted = PRIMITIVE_R_IP;
+      end
+      if (framing[FRAMING_END]) begin
+        filler_wanted = frame_status_good ? PRIMITIVE_R_OK : PRIMITIVE_R_ERR;
+      end
+    end
+    rate_wanted = rate_active ? connection_rate : cfg_rate;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      frame_status_good <= 1'b1;
+    end else if (got_frame_end) begin
+      frame_status_good <= frame_good;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      filler_sent <= PRIMITIVE_ALIGN;
+      rate_sent <= '0;
+    end else begin
+      if (write_filler) begin
+        filler_sent <= filler_wanted;
+      end
+      if (write_filler | write_break | write_answer | write_reply | write_rrdy | write_done | write_close) begin
+        rate_sent <= transmit_rate;
+      end
+    end
+  end
+
+  // Drive the transmit entry
+  always_comb begin
+    transmit_valid = 1'b0;
+    transmit_kind = TRANSMIT_PRIMITIVE;
+    transmit_eof = 1'b0;
+    transmit_frame_type = FRAME_SAS;
+    transmit_rate_change = 1'b1;
+    transmit_rate = rate_wanted;
+    transmit_data = PRIMITIVE_ALIGN;
+    if (write_stream) begin
+      transmit_valid = 1'b1;
+      transmit_kind = TRANSMIT_FRAME;
+      transmit_eof = txb_eof;
+      transmit_frame_type = (host_protocol == PROTOCOL_STP) | (host_protocol == PROTOCOL_SATA)
+                          ? FRAME_SATA : FRAME_SAS;
+      transmit_rate_change = 1'b0;
+      transmit_data = txb_data;
+    end else if (write_address) begin
+      transmit_valid = 1'b1;
+      transmit_kind = TRANSMIT_FRAME;
+      transmit_eof = address_index == 3'd5;
+      transmit_frame_type = FRAME_ADDRESS;
+      transmit_rate_change = 1'b0;
+      transmit_data = address_dword;
+    end else if (write_break) begin
+      transmit_valid = 1'b1;
+      transmit_rate = cfg_rate;
+      transmit_data = PRIMITIVE_BREAK;
+    end else if (write_answer) begin
+      transmit_valid = 1'b1;
+      if (answer_accept) begin
+        transmit_rate = connection_rate;
+        transmit_data = PRIMITIVE_OPEN_ACCEPT;
+      end else begin
+        transmit_rate = cfg_rate;
+        transmit_data = PRIMITIVE_OPEN_REJECT
+                      | {(answer_reason == 8'h00) ? REJECT_RETRY : answer_reason, 24'h000000};
+      end
+    end else if (write_reply) begin
+      transmit_valid = 1'b1;
+      transmit_data = reply_nak[0] ? PRIMITIVE_NAK : PRIMITIVE_ACK;
+    end else if (write_rrdy) begin
+      transmit_valid = 1'b1;
+      transmit_data = PRIMITIVE_RRDY;
+    end else if (write_done) begin
+      transmit_valid = 1'b1;
+      transmit_data = PRIMITIVE_DONE;
+    end else if (write_close) begin
+      transmit_valid = 1'b1;
+      transmit_rate = cfg_rate;
+      transmit_data = PRIMITIVE_CLOSE;
+    end else if (write_filler) begin
+      transmit_valid = 1'b1;
+      transmit_kind = TRANSMIT_IDLE;
+      transmit_data = filler_wanted;
+    end
+  end
+
+  // Raise HOLD from the buffer watermark only while a FIS arrives
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hold_request <= 1'b0;
+    end else begin
+      hold_request <= rxb_hold & (framing[FRAMING_READY] | framing[FRAMING_RECEIVE]);
+    end
+  end
+
+  // Count time waiting for an answer and time without frames
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      answer_timer <= '0;
+      answer_expired <= 1'b0;
+      idle_timer <= '0;
+      idle_expired <= 1'b0;
+      claim_retry <= 1'b0;
+    end else begin
+      if (timer_restart | (framing_next != framing) | got_ack | got_nak | got_rrdy
+          | got_frame_start | got_frame_end | stream_end | write_done | write_close) begin
+        answer_timer <= '0;
+        answer_expired <= 1'b0;
+      end else begin
+        if (answer_timer != 24'hFFFFFF) begin
+          answer_timer <= answer_timer + 1'b1;
+        end
+        answer_expired <= answer_timer >= cfg_timeout;
+      end
+      if (idle_restart) begin
+        idle_timer <= '0;
+        idle_expired <= 1'b0;
+        claim_retry <= 1'b0;
+      end else begin
+        if (idle_timer != 16'hFFFF) begin
+          idle_timer <= idle_timer + 1'b1;
+        end
+        idle_expired <= idle_timer >= cfg_idle_close;
+        claim_retry <= idle_timer[5:0] == 6'd62;
+      end
+    end
+  end
+
+  assign idle_restart = (state_next != state) | got_frame_start | got_frame_end | stream_dword;
+
+  // Report failed frames one pulse at a time
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fail_count <= '0;
+      sts_fail <= 1'b0;
+      sts_fail_reason <= '0;
+      sts_fail_dev <= '0;
+    end else begin
+      sts_fail <= 1'b0;
+      if (fail_event) begin
+        fail_count <= fail_count + fail_count_next;
+        sts_fail_reason <= fail_reason_next;
+        sts_fail_dev <= (state[CONNECTED] | state[CLOSING]) ? connection_device : host_device;
+      end else if (fail_count != 4'd0) begin
+        fail_count <= fail_count - 1'b1;
+        sts_fail <= 1'b1;
+      end
+      if (framing[FRAMING_STATUS] & got_r_err) begin
+        fail_count <= fail_count + 1'b1;
+        sts_fail_reason <= FAIL_R_ERR;
+        sts_fail_dev <= connection_device;
+      end
+      if (got_nak & (unanswered != 4'd0)) begin
+        fail_count <= fail_count + 1'b1;
+        sts_fail_reason <= FAIL_NAK;
+        sts_fail_dev <= connection_device;
+      end
+    end
+  end
+
+  // Deliver frames of the open connection to the receive buffer
+  assign deliver = take & receive_data_valid & (receive_frame_type != FRAME_ADDRESS)
+                 & (delivering
+                    | (receive_sof
+                       & (((receive_frame_type == FRAME_SAS) & state[CONNECTED]
+                           & (ssp_connection | smp_connection))
+                          | ((receive_frame_type == FRAME_SATA) & framing[FRAMING_READY]))));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      delivering <= 1'b0;
+      rxb_valid <= 1'b0;
+      rxb_data <= '0;
+      rxb_sof <= 1'b0;
+      rxb_eof <= 1'b0;
+      rxb_status <= '0;
+      rxb_proto <= '0;
+      rxb_dev <= 8'hFF;
+      sts_frame_rx <= 1'b0;
+      sts_crc_err <= 1'b0;
+      sts_open_reject <= 1'b0;
+      sts_abort <= 1'b0;
+      sts_invalid <= 1'b0;
+      sts_state <= '0;
+    end else begin
+      if (deliver & receive_eof) begin
+        delivering <= 1'b0;
+      end else if (deliver) begin
+        delivering <= 1'b1;
+      end
+      rxb_valid <= deliver;
+      rxb_data <= receive_data;
+      rxb_sof <= receive_sof;
+      rxb_eof <= receive_eof;
+      rxb_status <= receive_status;
+      rxb_proto <= connection_protocol;
+      rxb_dev <= connection_device;
+      sts_frame_rx <= deliver & receive_eof;
+      sts_crc_err <= take & receive_data_valid & receive_eof & (receive_status == STATUS_CRC_ERROR);
+      sts_open_reject <= state[OPEN_WAIT] & got_open_reject;
+      sts_abort <= deliver & receive_eof
+                 & ((receive_status == STATUS_ABORTED) | (receive_status == STATUS_PROTOCOL_ERROR));
+      sts_invalid <= take & (receive_class == CLASS_INVALID);
+      if (state[SATA]) begin
+        sts_state <= 4'd7;
+      end else if (state[BREAKING]) begin
+        sts_state <= 4'd6;
+      end else if (state[CLOSING] | state[CONNECTED] & done_sent) begin
+        sts_state <= 4'd5;
+      end else if (state[CONNECTED]) begin
+        sts_state <= 4'd4;
+      end else if (state[OPEN_SEND] | state[OPEN_WAIT] | state[ANSWER]) begin
+        sts_state <= 4'd3;
+      end else if (state[TRACKER] | state[CLAIM_WAIT] | state[RESERVE]) begin
+        sts_state <= 4'd2;
+      end else begin
+        sts_state <= 4'd1;
+      end
+    end
+  end
+
+endmodule
