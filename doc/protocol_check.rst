@@ -203,3 +203,220 @@ Counterexamples as tests
      - OPEN_REJECT(02) at the timeout, and RX_LEVEL returns to 0 once m_axis drains
    * - X_RDY collision inside an STP connection
      - The lane receives first, then sends its FIS. Both FISes are delivered once and in order
+
+Tracker model
+-------------
+
+The tracker model (model/murphi/tracker.m) follows the RTL of the affiliation tracker register by register.
+One rule is one core_clk cycle. In it, at most one of the requesters changes its request, and then every
+register of the tracker takes its next value at the clock edge. Requests are held until they are answered,
+so requests still meet at the arbiter in every order.
+
+The model holds all of the tracker's tables: the state and address SRAMs, each lane's generation count and
+sampled link_up, the flags of requests already accepted, the round-robin pointer, the sweep's counter and
+pointer, and the counter of the clear after reset. The pipeline has the RTL's five steps.
+
+.. list-table:: Pipeline
+   :header-rows: 1
+   :widths: 16 84
+
+   * - step
+     - what happens in its cycle
+   * - accept
+     - The round robin (lanes, register port, sweep) picks the first waiting request after the last one
+       accepted. It is accepted unless it must stall
+   * - read
+     - Both SRAMs are read at the request's device
+   * - capture
+     - The SRAM outputs are captured into the modify step's registers
+   * - modify
+     - The affiliation is judged current or not against the owner's present count, and the answer and the
+       new state word are decided. A lane request whose link_up fell on the way is cancelled here
+   * - write
+     - The new word is written, and the answer is on aff_ack or reaches the register block
+
+The plan states stalls and no bypasses, and the model has exactly these two. A request waits while a write to
+its device is in the read or the capture step, so that it reads the SRAM after that write. No request is
+accepted while the modify step holds a write, because each SRAM has one port and that write uses it in the
+next cycle. The first request in round-robin order waits out its own stall and is not passed by later ones.
+
+A lane looks up or claims either device, and releases a device it holds. It loses its link in three steps
+that may be any number of cycles apart: its reset clears its request and what it holds, then link_up falls,
+then link_up rises once the tracker has sampled the low level. The register port writes a state word (valid
+0 or 1) or an address word (0 or 1). valid stands for every configuration bit of the state word.
+
+.. list-table:: Sizes
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - size
+     - value
+     - reason
+   * - lanes
+     - 2
+     - the smallest number that can claim one device
+   * - requesters
+     - 4
+     - two lanes, the register port and the sweep
+   * - devices
+     - 2 or 1
+     - two devices show a request passing a write to another device
+   * - generation count
+     - 2 bits
+     - stale counts of two earlier links can be stored at once
+   * - address and configuration values
+     - 2
+     - a lost write reads the other value
+
+Two configurations run. The first has two devices, and neither lane loses its link. The second has one device,
+and both lanes lose their links at any time. Link loss with two devices is left out, because it ran past 34
+million states without finishing in five minutes.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - property
+     - how the model checks it
+   * - ownership
+     - No device is held by two lanes. A current affiliation belongs to a lane that holds it, or is being
+       answered its claim, or is between its reset and the tracker's sample of its link_up fall. A release by
+       the holder is always granted
+   * - data
+     - Every word read in the modify step equals the last word written to that device, counting the write
+       in the write step. So no write is lost and no read sees an old word. A register write moves a whole
+       64-bit word in one pass, so no entry is seen half written
+   * - order
+     - Operations take effect in the order in which they are accepted. Every answer matches the operation and
+       device of the request that is waiting for it
+   * - deadlock
+     - The request chosen by the round robin waits at most 3 cycles. Every requester is chosen within one
+       round, so every request is answered
+   * - sweep
+     - Once the sweep has passed every entry after the last link_up fall, no stale affiliation is stored
+   * - reach
+     - Covers for a granted claim, a claim refused for another owner, a stale affiliation claimed by the other
+       lane, a register state write over a held entry, a stall behind a write to the same device, a request
+       passing a write to another device, the SRAM port held for a write, a request cancelled by a link_up
+       fall, an answer reaching a lane in reset and the sweep clearing a stale affiliation
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - states
+     - rules fired
+     - time, 4 threads
+     - result
+   * - two devices
+     - 789,859
+     - 1,984,019
+     - 42 s
+     - no error, every cover reached
+   * - one device, link loss
+     - 1,647,753
+     - 7,361,483
+     - 44 s
+     - no error, every cover reached
+
+Each design choice below was also flipped, one at a time, and ``make model`` requires the model to stop on
+the error named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - choice flipped
+     - error found
+   * - no stall for a write in the capture step
+     - address read misses an earlier write (a look-up after a register address write)
+   * - a register state write replaces the whole word
+     - release of a held affiliation refused
+   * - no cancel on a link_up fall
+     - answer for a request the lane has not made
+   * - link_up may fall faster than the sweep passes
+     - no affiliation without its lane (a stale affiliation reads as current again)
+
+Decisions
+~~~~~~~~~
+
+The decisions below are stated in the interface document (Ecrins-SPL interface), which is the authority.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - decision
+   * - A register state write over an entry that lane 0 holds, with bit 5 clear
+     - Lane 0 still holds the device, its release is refused and another lane's claim is granted, so two
+       lanes hold it. A state write takes bits 4:0 (valid, protocol, rate) from the staging register and
+       keeps the affiliation bits. Only lanes change an affiliation
+   * - A claim is in the pipeline when its lane's link goes down, and the lane comes up and claims again
+     - The old answer was taken for the new request. A lane request whose lane's link_up falls before its
+       modify step is cancelled with no answer and no effect
+   * - A claim reaches the modify step after the lane's reset but before its link_up fall
+     - It is granted with the old count, which is stale once link_up falls. The answer reaches a lane in
+       reset, which ignores it
+   * - The owner's link goes down as often as its count has values
+     - The count comes back to the value stored with an old affiliation, which reads as current again, and the
+       device stays refused to every other lane. After each link_up fall the tracker sweeps all entries through
+       the pipeline, one request of the sweep in each round of the round robin, and clears each affiliation
+       that is not current. See the bound below
+   * - A look-up follows a register address write to the same device by one or two cycles
+     - It read the old address. The stall covers the read and the capture steps, and the single SRAM port
+       holds off every request for the cycle before a write
+   * - Requests wait while the first one in round-robin order stalls
+     - The first one waits and the others are not accepted before it, so no request is passed indefinitely.
+       A register command is answered within 40 cycles of its request once the clear has ended
+   * - A register read command between the staging writes and a write command
+     - A read command replaces the staging register. Write the staging register after the last read command
+       and before the write command
+
+The sweep needs 256 accepted sweep requests after the last link_up fall. In the worst case the sweep gets one
+request in each round of six acceptances, and an acceptance comes at most 4 cycles after the previous one (2
+cycles of stall, one for the SRAM port, one to accept), so the sweep ends within 6,144 cycles plus the
+pipeline, about 6,200 cycles. link_up is a register, so it falls at most once every 2 cycles, which is fewer
+than 3,100 falls in that time. The generation count has 16 bits and returns to a value only after 65,536
+falls, so no stale affiliation can read as current. The model uses 2-bit counts and lets link_up fall only
+when the next count value is not stored, which is what this bound gives the RTL.
+
+Left out
+~~~~~~~~
+
+The tracker model leaves out register reads, which take the look-up path through the pipeline and write
+nothing, lanes 2 and 3, whose requests enter the same round robin, link loss with two devices, and the
+protocol and rate fields, for which valid stands. The address words start at a known value, while the SRAM
+powers up unknown. The 16-bit bound above is argued, not checked. The delay of the lane's link-state chain
+is left free, so any number of cycles can pass between a lane's reset and its link_up fall.
+
+Counterexamples as tests
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - expected at the ports
+   * - Two lanes send an STP frame for one device at the same time
+     - Exactly one claim is granted. The other lane's frame waits, and fails with reason 0x15 if the first
+       keeps the affiliation past the timeout
+   * - A register state write (valid, protocol, rate) to a device that a lane holds, then an STP frame for
+       it on another lane
+     - TRK read state shows the affiliation unchanged. The other lane's claim is refused until the owner
+       releases
+   * - The register port writes a device's address, then at once an SSP frame for that device
+     - The OPEN carries the new address, over a range of delays between the write and the frame
+   * - A lane's link goes down while its STP frame is waiting for its claim, and comes up again
+     - No affiliation is left for that lane. A new STP frame for the device on another lane is granted, and
+       so is one on the same lane
+   * - The owner of a device loses its link without a release
+     - Another lane's claim is granted at once, and TRK read state shows bits 23:5 zero once the sweep has
+       passed, within 6,200 cycles of the link_up fall
