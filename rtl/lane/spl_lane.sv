@@ -98,6 +98,7 @@ module spl_lane
   logic [1:0]       transmit_rate;
   logic [31:0]      transmit_data;
   logic             hold_request;
+  logic [$clog2(FRAME_FIFO_DEPTH + 1)-1:0] transmit_level;
 
   // Scan chains are stitched after placement
   assign scan_out = 6'b000000;
@@ -151,6 +152,7 @@ module spl_lane
     .cfg_sas_addr          (cfg_sas_addr),
     .cfg_timeout           (cfg_timeout),
     .cfg_idle_close        (cfg_idle_close),
+    .transmit_level        (transmit_level),
     .receive_valid         (receive_valid),
     .receive_ready         (receive_ready),
     .receive_data_valid    (receive_data_valid),
@@ -221,7 +223,7 @@ module spl_lane
     .transmit_rate_change (transmit_rate_change),
     .transmit_rate        (transmit_rate),
     .transmit_data        (transmit_data),
-    .transmit_level       (),
+    .transmit_level       (transmit_level),
     .hold_request         (hold_request),
     .remote_hold          (remote_hold),
     .receive_fifo_hold    (receive_fifo_hold),

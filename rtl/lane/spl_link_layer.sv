@@ -2,7 +2,9 @@
 
 module spl_link_layer
   import spl_pkg::*;
-(
+#(
+  localparam int LEVEL_WIDTH = $clog2(FRAME_FIFO_DEPTH + 1)
+) (
   input  logic             clk,
   input  logic             reset_n,
 
@@ -11,6 +13,7 @@ module spl_link_layer
   input  logic [63:0]      cfg_sas_addr,
   input  logic [23:0]      cfg_timeout,
   input  logic [15:0]      cfg_idle_close,
+  input  logic [LEVEL_WIDTH-1:0] transmit_level,
 
   input  logic             receive_valid,
   output logic             receive_ready,
@@ -117,6 +120,24 @@ module spl_link_layer
   localparam logic [7:0] FAIL_BREAK         = 8'h14;
   localparam logic [7:0] FAIL_CLAIM         = 8'h15;
   localparam logic [7:0] FAIL_PROTOCOL      = 8'h16;
+
+  // Boundary registers
+  logic                lane_sata;
+  logic [1:0]          lane_rate;
+  logic [63:0]         lane_sas_addr;
+  logic [23:0]         lane_timeout;
+  logic [15:0]         lane_idle_close;
+  logic                tracker_answer;
+  logic                tracker_grant;
+  logic [63:0]         tracker_addr;
+  logic [1:0]          tracker_rate;
+  logic                reservation_granted;
+  logic                buffer_hold;
+  logic                host_dword_valid;
+  logic [31:0]         host_dword_data;
+  logic                host_dword_sof;
+  logic                host_dword_eof;
+  logic                transmit_room;
 
   logic [STATES-1:0]   state;
   logic [STATES-1:0]   state_next;
@@ -237,7 +258,6 @@ module spl_link_layer
 
   // Transmit write selection
   logic        transmit_turn;
-  logic        stream_turn;
   logic        open_turn;
   logic        write_stream;
   logic        write_address;
@@ -254,7 +274,12 @@ module spl_link_layer
   // Timers
   logic [23:0] answer_timer;
   logic        answer_expired;
+  logic        answer_timeout;
   logic        timer_restart;
+  logic        timer_event;
+  logic [STATES-1:0]   state_previous;
+  logic [FRAMINGS-1:0] framing_previous;
+  logic        state_changed;
   logic [15:0] idle_timer;
   logic        idle_expired;
   logic        claim_retry;
@@ -270,6 +295,52 @@ module spl_link_layer
   // Delivery
   logic        delivering;
   logic        deliver;
+
+  // Register the static configuration and the answers of the top
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lane_sata <= 1'b0;
+      lane_rate <= '0;
+      lane_sas_addr <= '0;
+      lane_timeout <= '0;
+      lane_idle_close <= '0;
+      tracker_answer <= 1'b0;
+      tracker_grant <= 1'b0;
+      tracker_addr <= '0;
+      tracker_rate <= '0;
+      reservation_granted <= 1'b0;
+      buffer_hold <= 1'b0;
+      transmit_room <= 1'b0;
+    end else begin
+      lane_sata <= cfg_sata;
+      lane_rate <= cfg_rate;
+      lane_sas_addr <= cfg_sas_addr;
+      lane_timeout <= cfg_timeout;
+      lane_idle_close <= cfg_idle_close;
+      tracker_answer <= aff_ack;
+      tracker_grant <= aff_grant;
+      tracker_addr <= aff_addr;
+      tracker_rate <= aff_rate;
+      reservation_granted <= rxb_credit_ack;
+      buffer_hold <= rxb_hold;
+      transmit_room <= transmit_level < LEVEL_WIDTH'(FRAME_FIFO_DEPTH - 4);
+    end
+  end
+
+  // Stage each host dword taken from the transmit buffer
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      host_dword_valid <= 1'b0;
+      host_dword_data <= '0;
+      host_dword_sof <= 1'b0;
+      host_dword_eof <= 1'b0;
+    end else begin
+      host_dword_valid <= txb_valid & txb_ready;
+      host_dword_data <= txb_data;
+      host_dword_sof <= txb_sof;
+      host_dword_eof <= txb_eof;
+    end
+  end
 
   // Take a received entry on every other cycle, transmit on the others
   always_ff @(posedge clk) begin
@@ -309,7 +380,7 @@ module spl_link_layer
 
   // Check the host frame against the lane and the open connection
   assign host_sas_frame = host_protocol != PROTOCOL_SATA;
-  assign host_mismatch = cfg_sata ? host_sas_frame : ~host_sas_frame;
+  assign host_mismatch = lane_sata ? host_sas_frame : ~host_sas_frame;
   assign host_served = host[HOST_READY]
                      & (state[SATA]
                         | (state[CONNECTED]
@@ -330,11 +401,11 @@ module spl_link_layer
     .status             (receive_status),
     .frame_type         (receive_frame_type),
     .data               (receive_data),
-    .own_address        (cfg_sas_addr),
+    .own_address        (lane_sas_addr),
     .affiliated         (affiliated),
     .affiliated_address (affiliated_address),
-    .lane_rate          (cfg_rate),
-    .sata_mode          (cfg_sata),
+    .lane_rate          (lane_rate),
+    .sata_mode          (lane_sata),
     .open_valid         (open_valid),
     .reject_reason      (open_reject_reason),
     .open_stp           (open_stp),
@@ -349,10 +420,9 @@ module spl_link_layer
     discard_host = 1'b0;
     fail_reason_next = FAIL_TIMEOUT;
     fail_count_next = 4'd1;
-    timer_restart = 1'b0;
 
     if (state[IDLE]) begin
-      if (cfg_sata) begin
+      if (lane_sata) begin
         state_next = '0;
         state_next[SATA] = 1'b1;
       end else if (open_pending) begin
@@ -376,29 +446,28 @@ module spl_link_layer
         state_next = '0;
         state_next[TRACKER] = 1'b1;
       end
-      timer_restart = 1'b1;
     end
 
-    if (state[TRACKER] & aff_ack) begin
+    if (state[TRACKER] & tracker_answer) begin
       state_next = '0;
       if (tracker_operation == OPERATION_RELEASE) begin
         state_next[IDLE] = 1'b1;
-      end else if ((tracker_operation == OPERATION_LOOKUP) & ~aff_grant) begin
+      end else if ((tracker_operation == OPERATION_LOOKUP) & ~tracker_grant) begin
         state_next[IDLE] = 1'b1;
         fail_event = 1'b1;
         discard_host = 1'b1;
         fail_reason_next = FAIL_INVALID_ENTRY;
-      end else if (~aff_grant & tracker_invalid) begin
+      end else if (~tracker_grant & tracker_invalid) begin
         state_next[IDLE] = 1'b1;
         fail_event = 1'b1;
         discard_host = 1'b1;
         fail_reason_next = FAIL_INVALID_ENTRY;
-      end else if (~aff_grant & answer_expired) begin
+      end else if (~tracker_grant & answer_timeout) begin
         state_next[IDLE] = 1'b1;
         fail_event = 1'b1;
         discard_host = 1'b1;
         fail_reason_next = FAIL_CLAIM;
-      end else if (~aff_grant) begin
+      end else if (~tracker_grant) begin
         state_next[CLAIM_WAIT] = 1'b1;
       end else if (open_pending) begin
         state_next[ANSWER] = 1'b1;
@@ -432,15 +501,13 @@ module spl_link_layer
     if (state[OPEN_SEND] & write_address & (address_index == 3'd5)) begin
       state_next = '0;
       state_next[OPEN_WAIT] = 1'b1;
-      timer_restart = 1'b1;
     end
 
     if (state[OPEN_WAIT]) begin
       if (got_open_accept) begin
         state_next = '0;
         state_next[CONNECTED] = 1'b1;
-        timer_restart = 1'b1;
-      end else if (got_open_reject) begin
+        end else if (got_open_reject) begin
         state_next = '0;
         state_next[IDLE] = 1'b1;
         fail_event = 1'b1;
@@ -455,7 +522,7 @@ module spl_link_layer
       end else if (open_pending & open_source_wins) begin
         state_next = '0;
         state_next[ANSWER] = 1'b1;
-      end else if (answer_expired) begin
+      end else if (answer_timeout) begin
         state_next = '0;
         state_next[BREAKING] = 1'b1;
         fail_event = 1'b1;
@@ -471,8 +538,7 @@ module spl_link_layer
       end else if (answer_stp | (reservations_held != 2'd0)) begin
         state_next = '0;
         state_next[CONNECTED] = 1'b1;
-        timer_restart = 1'b1;
-      end else if (answer_expired) begin
+        end else if (answer_timeout) begin
         state_next = '0;
         state_next[IDLE] = 1'b1;
       end
@@ -485,7 +551,7 @@ module spl_link_layer
         fail_event = unanswered != 4'd0;
         fail_reason_next = FAIL_BREAK;
         fail_count_next = unanswered;
-      end else if (answer_expired & ~host[HOST_SENDING]
+      end else if (answer_timeout & ~host[HOST_SENDING]
                    & ((unanswered != 4'd0) | done_sent
                       | framing[FRAMING_REQUEST] | framing[FRAMING_STATUS]
                       | (smp_connection & smp_request_sent))) begin
@@ -499,8 +565,7 @@ module spl_link_layer
       end else if (close_due) begin
         state_next = '0;
         state_next[CLOSING] = 1'b1;
-        timer_restart = 1'b1;
-      end
+        end
     end
 
     if (state[CLOSING]) begin
@@ -510,7 +575,7 @@ module spl_link_layer
       end else if (close_written & (close_received | got_close)) begin
         state_next = '0;
         state_next[IDLE] = 1'b1;
-      end else if (answer_expired) begin
+      end else if (answer_timeout) begin
         state_next = '0;
         state_next[BREAKING] = 1'b1;
       end
@@ -522,26 +587,20 @@ module spl_link_layer
     end
 
     if (state[SATA]) begin
-      if (~cfg_sata) begin
+      if (~lane_sata) begin
         state_next = '0;
         state_next[IDLE] = 1'b1;
       end else if (host[HOST_READY] & host_mismatch) begin
         fail_event = 1'b1;
         discard_host = 1'b1;
         fail_reason_next = FAIL_PROTOCOL;
-      end else if (answer_expired & (framing[FRAMING_REQUEST] | framing[FRAMING_STATUS])) begin
+      end else if (answer_timeout & (framing[FRAMING_REQUEST] | framing[FRAMING_STATUS])) begin
         fail_event = 1'b1;
         discard_host = framing[FRAMING_REQUEST];
         fail_reason_next = FAIL_TIMEOUT;
       end
     end
 
-    // Keep the claim timer running across refused claims
-    if ((state_next != state)
-        & ~(state[TRACKER] & state_next[CLAIM_WAIT])
-        & ~(state[CLAIM_WAIT] & state_next[TRACKER])) begin
-      timer_restart = 1'b1;
-    end
   end
 
   // Close the connection once DONE has gone both ways, and SMP after its response
@@ -573,7 +632,7 @@ module spl_link_layer
         end else if (got_r_rdy) begin
           framing_next = '0;
           framing_next[FRAMING_SENDING] = 1'b1;
-        end else if (answer_expired & state[SATA]) begin
+        end else if (answer_timeout & state[SATA]) begin
           framing_next = '0;
           framing_next[FRAMING_IDLE] = 1'b1;
         end
@@ -583,7 +642,7 @@ module spl_link_layer
         framing_next[FRAMING_STATUS] = 1'b1;
       end
       if (framing[FRAMING_STATUS]) begin
-        if (got_r_ok | got_r_err | (answer_expired & state[SATA])) begin
+        if (got_r_ok | got_r_err | (answer_timeout & state[SATA])) begin
           framing_next = '0;
           framing_next[FRAMING_IDLE] = 1'b1;
         end
@@ -592,7 +651,7 @@ module spl_link_layer
         if (got_sync) begin
           framing_next = '0;
           framing_next[FRAMING_IDLE] = 1'b1;
-        end else if (~hold_request & ~rxb_hold) begin
+        end else if (~hold_request & ~buffer_hold) begin
           framing_next = '0;
           framing_next[FRAMING_READY] = 1'b1;
         end
@@ -627,13 +686,13 @@ module spl_link_layer
   end
 
   // Choose the next host frame state
-  assign take_host_dword = transmit_turn & txb_ready & txb_valid;
+  assign take_host_dword = host_dword_valid;
   assign stream_dword = host[HOST_SENDING] & take_host_dword;
-  assign stream_end = stream_dword & txb_eof;
+  assign stream_end = stream_dword & host_dword_eof;
 
   always_comb begin
     host_next = host;
-    if (host[HOST_EMPTY] & take_host_dword & txb_sof) begin
+    if (host[HOST_EMPTY] & take_host_dword & host_dword_sof) begin
       host_next = '0;
       host_next[HOST_SECOND] = 1'b1;
     end
@@ -653,7 +712,7 @@ module spl_link_layer
         host_next[HOST_SENDING] = 1'b1;
       end
     end
-    if (stream_end | (host[HOST_DISCARD] & take_host_dword & txb_eof)) begin
+    if (stream_end | (host[HOST_DISCARD] & take_host_dword & host_dword_eof)) begin
       host_next = '0;
       host_next[HOST_EMPTY] = 1'b1;
     end
@@ -681,21 +740,22 @@ module spl_link_layer
       host_protocol <= PROTOCOL_SSP;
       host_device <= '0;
       host_close <= 1'b0;
-    end else if (host[HOST_EMPTY] & take_host_dword & txb_sof) begin
-      host_protocol <= protocol_t'(txb_data[1:0]);
-      host_device <= txb_data[15:8];
-      host_close <= txb_data[16];
+    end else if (host[HOST_EMPTY] & take_host_dword & host_dword_sof) begin
+      host_protocol <= protocol_t'(host_dword_data[1:0]);
+      host_device <= host_dword_data[15:8];
+      host_close <= host_dword_data[16];
     end
   end
 
-  // Ask the transmit buffer for a dword only in the cycle before a transmit turn
+  // Ask the transmit buffer for a dword only in the cycle before a transmit turn, and write it
+  // to the transmit FIFO in the receive turn after, so that it never meets a primitive
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       txb_ready <= 1'b0;
     end else begin
       txb_ready <= receive_turn
-                 & (host[HOST_EMPTY] | host[HOST_SECOND] | host[HOST_DISCARD]
-                    | (host[HOST_SENDING] & transmit_ready & ~stream_end));
+                 & (host_next[HOST_EMPTY] | host_next[HOST_SECOND] | host_next[HOST_DISCARD]
+                    | (host_next[HOST_SENDING] & transmit_room & ~stream_end));
     end
   end
 
@@ -727,7 +787,7 @@ module spl_link_layer
     end
   end
 
-  assign tracker_invalid = aff_addr == 64'd0;
+  assign tracker_invalid = tracker_addr == 64'd0;
 
   // Keep the answer of the tracker
   always_ff @(posedge clk) begin
@@ -739,17 +799,17 @@ module spl_link_layer
       affiliated_address <= '0;
       affiliated_rate <= '0;
     end else begin
-      if (state[TRACKER] & aff_ack & aff_grant & (tracker_operation != OPERATION_RELEASE)) begin
-        destination_address <= aff_addr;
-        destination_rate <= (aff_rate > cfg_rate) ? aff_rate : cfg_rate;
+      if (state[TRACKER] & tracker_answer & tracker_grant & (tracker_operation != OPERATION_RELEASE)) begin
+        destination_address <= tracker_addr;
+        destination_rate <= (tracker_rate > lane_rate) ? tracker_rate : lane_rate;
       end
-      if (state[TRACKER] & aff_ack & aff_grant & (tracker_operation == OPERATION_CLAIM)) begin
+      if (state[TRACKER] & tracker_answer & tracker_grant & (tracker_operation == OPERATION_CLAIM)) begin
         affiliated <= 1'b1;
         affiliated_device <= host_device;
-        affiliated_address <= aff_addr;
-        affiliated_rate <= (aff_rate > cfg_rate) ? aff_rate : cfg_rate;
+        affiliated_address <= tracker_addr;
+        affiliated_rate <= (tracker_rate > lane_rate) ? tracker_rate : lane_rate;
       end
-      if (state[TRACKER] & aff_ack & (tracker_operation == OPERATION_RELEASE)) begin
+      if (state[TRACKER] & tracker_answer & (tracker_operation == OPERATION_RELEASE)) begin
         affiliated <= 1'b0;
       end
       if (state[IDLE] & host[HOST_READY] & (host_protocol == PROTOCOL_STP) & affiliated
@@ -781,7 +841,7 @@ module spl_link_layer
           & ~release_armed) begin
         release_due <= 1'b1;
       end
-      if (state[TRACKER] & aff_ack & (tracker_operation == OPERATION_RELEASE)) begin
+      if (state[TRACKER] & tracker_answer & (tracker_operation == OPERATION_RELEASE)) begin
         release_due <= 1'b0;
       end
     end
@@ -825,7 +885,7 @@ module spl_link_layer
       close_requested <= 1'b0;
       receive_smp <= 1'b0;
     end else begin
-      if (state[IDLE] & ~cfg_sata) begin
+      if (state[IDLE] & ~lane_sata) begin
         connection_protocol <= host_protocol;
         connection_device <= host_device;
         connection_outgoing <= 1'b1;
@@ -912,7 +972,7 @@ module spl_link_layer
   assign smp_frame_start = got_frame_start & receiving_sas_frame & smp_connection;
 
   always_comb begin
-    held_next = {1'b0, reservations_held} + {2'd0, rxb_credit_ack};
+    held_next = {1'b0, reservations_held} + {2'd0, reservation_granted};
     outstanding_next = {1'b0, credit_outstanding};
     if (give_rrdy) begin
       held_next = held_next - 3'd1;
@@ -958,7 +1018,7 @@ module spl_link_layer
 
       if (rxb_credit_ack) begin
         rxb_credit_req <= 1'b0;
-      end else if (~rxb_credit_req & ~rxb_credit_release
+      end else if (~rxb_credit_req & ~rxb_credit_release & ~reservation_granted
                    & ({1'b0, reservations_held} + {1'b0, credit_outstanding}
                       < {1'b0, reservations_needed})) begin
         rxb_credit_req <= 1'b1;
@@ -996,7 +1056,7 @@ module spl_link_layer
                    & (answer_stp | (reservations_held != 2'd0))) begin
         answer_pending <= 1'b1;
         answer_accept <= 1'b1;
-      end else if (state[ANSWER] & ~answer_pending & (answer_reason == 8'h00) & answer_expired) begin
+      end else if (state[ANSWER] & ~answer_pending & (answer_reason == 8'h00) & answer_timeout) begin
         answer_pending <= 1'b1;
         answer_accept <= 1'b0;
       end else if (write_answer) begin
@@ -1062,10 +1122,9 @@ module spl_link_layer
   end
 
   // Pick one transmit entry per transmit turn
-  assign stream_turn = txb_ready & host[HOST_SENDING];
-  assign open_turn = transmit_turn & transmit_ready & ~stream_turn & ~frame_open & ~state[OPEN_SEND];
+  assign open_turn = transmit_turn & transmit_ready & ~frame_open & ~state[OPEN_SEND];
   assign write_stream  = stream_dword;
-  assign write_address = transmit_turn & transmit_ready & ~stream_turn & state[OPEN_SEND];
+  assign write_address = transmit_turn & transmit_ready & state[OPEN_SEND];
   assign write_break   = open_turn
                        & break_pending;
   assign write_answer  = open_turn
@@ -1096,10 +1155,10 @@ module spl_link_layer
                              destination_address[55:48], destination_address[63:56]};
       3'd2: address_dword = {destination_address[7:0], destination_address[15:8],
                              destination_address[23:16], destination_address[31:24]};
-      3'd3: address_dword = {cfg_sas_addr[39:32], cfg_sas_addr[47:40],
-                             cfg_sas_addr[55:48], cfg_sas_addr[63:56]};
-      3'd4: address_dword = {cfg_sas_addr[7:0], cfg_sas_addr[15:8],
-                             cfg_sas_addr[23:16], cfg_sas_addr[31:24]};
+      3'd3: address_dword = {lane_sas_addr[39:32], lane_sas_addr[47:40],
+                             lane_sas_addr[55:48], lane_sas_addr[63:56]};
+      3'd4: address_dword = {lane_sas_addr[7:0], lane_sas_addr[15:8],
+                             lane_sas_addr[23:16], lane_sas_addr[31:24]};
       default: address_dword = 32'h00000000;
     endcase
   end
@@ -1149,7 +1208,7 @@ module spl_link_layer
         filler_wanted = frame_status_good ? PRIMITIVE_R_OK : PRIMITIVE_R_ERR;
       end
     end
-    rate_wanted = rate_active ? connection_rate : cfg_rate;
+    rate_wanted = rate_active ? connection_rate : lane_rate;
   end
 
   always_ff @(posedge clk) begin
@@ -1186,11 +1245,11 @@ module spl_link_layer
     if (write_stream) begin
       transmit_valid = 1'b1;
       transmit_kind = TRANSMIT_FRAME;
-      transmit_eof = txb_eof;
+      transmit_eof = host_dword_eof;
       transmit_frame_type = (host_protocol == PROTOCOL_STP) | (host_protocol == PROTOCOL_SATA)
                           ? FRAME_SATA : FRAME_SAS;
       transmit_rate_change = 1'b0;
-      transmit_data = txb_data;
+      transmit_data = host_dword_data;
     end else if (write_address) begin
       transmit_valid = 1'b1;
       transmit_kind = TRANSMIT_FRAME;
@@ -1200,7 +1259,7 @@ module spl_link_layer
       transmit_data = address_dword;
     end else if (write_break) begin
       transmit_valid = 1'b1;
-      transmit_rate = cfg_rate;
+      transmit_rate = lane_rate;
       transmit_data = PRIMITIVE_BREAK;
     end else if (write_answer) begin
       transmit_valid = 1'b1;
@@ -1208,7 +1267,7 @@ module spl_link_layer
         transmit_rate = connection_rate;
         transmit_data = PRIMITIVE_OPEN_ACCEPT;
       end else begin
-        transmit_rate = cfg_rate;
+        transmit_rate = lane_rate;
         transmit_data = PRIMITIVE_OPEN_REJECT
                       | {(answer_reason == 8'h00) ? REJECT_RETRY : answer_reason, 24'h000000};
       end
@@ -1223,7 +1282,7 @@ module spl_link_layer
       transmit_data = PRIMITIVE_DONE;
     end else if (write_close) begin
       transmit_valid = 1'b1;
-      transmit_rate = cfg_rate;
+      transmit_rate = lane_rate;
       transmit_data = PRIMITIVE_CLOSE;
     end else if (write_filler) begin
       transmit_valid = 1'b1;
@@ -1242,6 +1301,28 @@ module spl_link_layer
   end
 
   // Count time waiting for an answer and time without frames
+  // The timers restart a cycle after the state changes, and a stale expiry is masked in that cycle.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      state_previous <= '0;
+      framing_previous <= '0;
+      timer_event <= 1'b0;
+    end else begin
+      state_previous <= state;
+      framing_previous <= framing;
+      timer_event <= got_ack | got_nak | got_rrdy | got_frame_start | got_frame_end | stream_end
+                   | write_done | write_close;
+    end
+  end
+
+  assign state_changed = state != state_previous;
+  assign timer_restart = (state_changed
+                          & ~(state_previous[TRACKER] & state[CLAIM_WAIT])
+                          & ~(state_previous[CLAIM_WAIT] & state[TRACKER]))
+                       | (framing != framing_previous) | timer_event | state[IDLE];
+  assign answer_timeout = answer_expired & ~timer_restart;
+  assign idle_restart = state_changed | timer_event | stream_dword;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       answer_timer <= '0;
@@ -1250,15 +1331,14 @@ module spl_link_layer
       idle_expired <= 1'b0;
       claim_retry <= 1'b0;
     end else begin
-      if (timer_restart | (framing_next != framing) | got_ack | got_nak | got_rrdy
-          | got_frame_start | got_frame_end | stream_end | write_done | write_close) begin
+      if (timer_restart) begin
         answer_timer <= '0;
         answer_expired <= 1'b0;
       end else begin
         if (answer_timer != 24'hFFFFFF) begin
           answer_timer <= answer_timer + 1'b1;
         end
-        answer_expired <= answer_timer >= cfg_timeout;
+        answer_expired <= answer_timer >= lane_timeout;
       end
       if (idle_restart) begin
         idle_timer <= '0;
@@ -1268,13 +1348,11 @@ module spl_link_layer
         if (idle_timer != 16'hFFFF) begin
           idle_timer <= idle_timer + 1'b1;
         end
-        idle_expired <= idle_timer >= cfg_idle_close;
+        idle_expired <= idle_timer >= lane_idle_close;
         claim_retry <= idle_timer[5:0] == 6'd62;
       end
     end
   end
-
-  assign idle_restart = (state_next != state) | got_frame_start | got_frame_end | stream_dword;
 
   // Report failed frames one pulse at a time
   always_ff @(posedge clk) begin
