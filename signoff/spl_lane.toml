@@ -43,3 +43,10 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func", "shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# Scan flops and chains are added after floorplan and stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched by location after global placement"
