@@ -960,7 +960,7 @@ module spl_link_layer
     end
   end
 
-  assign give_rrdy = state[CONNECTED] & ssp_connection & ~done_received & ~done_sent
+  assign give_rrdy = state[CONNECTED] & ssp_connection & ~done_received
                    & (reservations_held != 2'd0) & (credit_outstanding != 2'd2)
                    & (rrdy_pending == 2'd0);
   assign return_reservation = ~give_rrdy & (reservations_held != 2'd0)
