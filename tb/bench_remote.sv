@@ -548,6 +548,8 @@ module bench_remote
     end
     frames_received++;
     connection_idle = 0;
+    if (personality == SAS_EXPANDER && done_received && connection_protocol != PROTO_SMP)
+      fail($sformatf("lane %0d: design sent a frame after its DONE", lane));
     if (kind == 0 && connection_protocol == PROTO_SSP) begin
       if (credit_given <= 0)
         fail($sformatf("lane %0d: design sent an SSP frame without RRDY credit", lane));
@@ -846,8 +848,14 @@ module bench_remote
         end
       end
       LINK_CONNECTED, LINK_CLOSING: begin
+        if (connection_protocol == PROTO_SMP && (data == PRIM_RRDY || data == PRIM_ACK || data == PRIM_NAK))
+          fail($sformatf("lane %0d: design sent %s in an SMP connection", lane, primitive_name(data)));
         case (data)
-          PRIM_RRDY: credit_from_initiator++;
+          PRIM_RRDY: begin
+            credit_from_initiator++;
+            if (credit_from_initiator > 2 && connection_protocol == PROTO_SSP)
+              fail($sformatf("lane %0d: design holds out %0d receive credits", lane, credit_from_initiator));
+          end
           PRIM_ACK, PRIM_NAK: begin
             if (sent_unanswered.size() == 0) begin
               fail($sformatf("lane %0d: %s with no frame outstanding", lane, primitive_name(data)));
@@ -866,6 +874,11 @@ module bench_remote
             end
           end
           PRIM_DONE: begin
+            foreach (primitive_queue[i])
+              if (primitive_queue[i] == PRIM_ACK || primitive_queue[i] == PRIM_NAK)
+                fail($sformatf("lane %0d: design sent DONE before its frames were answered", lane));
+            if (connection_protocol == PROTO_STP && sata_state >= SATA_RECV_RRDY && sata_state <= SATA_RECV_END)
+              fail($sformatf("lane %0d: design sent DONE while a FIS was in flight", lane));
             if (done_received)
               ;
             else if (connection_protocol == PROTO_SMP)

@@ -83,6 +83,7 @@ task automatic run_workload();
   real transmit_rate;
   real figure;
   frame_count = 16;
+  check_register_defaults();
   for (int l = 0; l < 4; l++) begin
     `REMOTE(l, remote_opens = 0)
     `REMOTE(l, rrdy_initial = 4)
@@ -916,6 +917,10 @@ task automatic run_resets();
   check(value == 32'h0000_0F0F, $sformatf("IRQ_ENABLE %08h after the write held across core reset", value));
   cycles(100);
   expect_counter(0, LANE_STEER_DROP, 1, 1, "STEER_DROP");
+  reg_write(lane_reg(0, LANE_STEER_DROP), 32'h0);
+  reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+  reg_write(REG_IRQ_ENABLE, 32'h0);
+  check_register_defaults();
   cycles(3000);
   check(phy_tx2_valid !== 1'b1, "lane 2 transmits with no drive after core reset");
   for (int l = 0; l < 4; l++)

@@ -292,6 +292,13 @@ module ecrins_spl_tb;
     reg_write(lane_reg(lane, LANE_SAS_LO), lane_address(lane)[31:0]);
     reg_write(lane_reg(lane, LANE_SAS_HI), lane_address(lane)[63:32]);
     reg_write(lane_reg(lane, LANE_CTRL), {28'h0, 2'(rate), sata, 1'b1});
+    begin
+      bit [31:0] value;
+      lane_read(lane, LANE_CTRL, value);
+      check(value[3:0] == {2'(rate), sata, 1'b1}, $sformatf("lane %0d: LANE_CTRL reads %08h", lane, value));
+      lane_read(lane, LANE_SAS_HI, value);
+      check(value == lane_address(lane)[63:32], $sformatf("lane %0d: LANE_SAS_HI reads %08h", lane, value));
+    end
   endtask
 
   // Wait until every listed lane reports link up
@@ -425,6 +432,41 @@ module ecrins_spl_tb;
           check(value == 0, $sformatf("lane %0d: LANE_FAIL %08h in a run without failures", l, value));
         end
       end
+  endtask
+
+  // Register values after core reset, an unmapped address and read-back
+  task automatic check_register_defaults();
+    bit [31:0] value;
+    bit [11:0] addresses[$];
+    bit [31:0] defaults[$];
+    addresses = '{REG_ID, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_TIMEOUT, REG_IDLE_CLOSE, REG_TRK_STAGE_LO, REG_TRK_STAGE_HI,
+                  REG_TRK_CMD};
+    defaults = '{32'h53504C01, 32'h0, 32'h0, 32'h00001000, 32'h00000100, 32'h0, 32'h0, 32'h0};
+    foreach (addresses[i]) begin
+      reg_read(addresses[i], value);
+      check(value == defaults[i], $sformatf("register %03h reads %08h after reset, expected %08h", addresses[i], value,
+                                            defaults[i]));
+    end
+    // A lane that was never up may count the fall of its preset link-state chain once
+    reg_read(REG_TRK_GEN, value);
+    check(value[15:0] <= 1 && value[31:16] <= 1, $sformatf("TRK_GEN reads %08h after reset", value));
+    reg_read(REG_TRK_GEN_HI, value);
+    check(value[15:0] <= 1 && value[31:16] <= 1, $sformatf("TRK_GEN_HI reads %08h after reset", value));
+    for (int l = 0; l < 4; l++)
+      for (int offset = 0; offset < 64; offset += 4) begin
+        reg_read(lane_reg(l, 12'(offset)), value);
+        check(value == 0, $sformatf("lane %0d register %02h reads %08h after reset", l, offset, value));
+      end
+    reg_write(12'hFFC, 32'hFFFF_FFFF);
+    reg_read(12'hFFC, value);
+    check(value == 0, $sformatf("unmapped register reads %08h", value));
+    reg_write(REG_TRK_CMD, 32'h0000_02FE);
+    reg_read(REG_TRK_CMD, value);
+    check(value == 32'h0000_02FE, $sformatf("TRK_CMD reads %08h after a write of 000002FE", value));
+    reg_write(REG_IDLE_CLOSE, 32'h0000_5A5A);
+    reg_read(REG_IDLE_CLOSE, value);
+    check(value[15:0] == 16'h5A5A, $sformatf("IDLE_CLOSE reads %08h after a write of 00005A5A", value));
+    reg_write(REG_IDLE_CLOSE, 32'h0000_0100);
   endtask
 
   // Start of every run: clocks, resets and the hold-off after core reset
