@@ -82,18 +82,18 @@ set_input_delay {*}$core -min 0 $register_inputs
 set_output_delay {*}$core -max 460 $register_outputs
 set_output_delay {*}$core -min 0 $register_outputs
 
-# Scan chains, each on its own clock
-set scan_share [expr {0.4 * $core_period}]
+# Scan chains, each on its own clock, a tenth of its period outside
+set scan_share [expr {0.1 * $core_period}]
 set_input_delay {*}$core -max $scan_share [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$core -max $scan_share [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set scan_share [expr {0.4 * $tx_period}]
+set scan_share [expr {0.1 * $tx_period}]
 set_input_delay {*}$tx -max $scan_share [get_ports {scan_in[4]}]
 set_input_delay {*}$tx -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$tx -max $scan_share [get_ports {scan_out[4]}]
 set_output_delay {*}$tx -min 0 [get_ports {scan_out[4]}]
-set scan_share [expr {0.4 * $rx_period}]
+set scan_share [expr {0.1 * $rx_period}]
 foreach lane {0 1 2 3} {
     set rx [at_mean_arrival rx_clk$lane]
     set_input_delay {*}$rx -max $scan_share [get_ports "scan_in\[[expr {5 + $lane}]\]"]
@@ -101,6 +101,18 @@ foreach lane {0 1 2 3} {
     set_output_delay {*}$rx -max $scan_share [get_ports "scan_out\[[expr {5 + $lane}]\]"]
     set_output_delay {*}$rx -min 0 [get_ports "scan_out\[[expr {5 + $lane}]\]"]
 }
+
+# Scan paths through the lanes in func mode
+# scan_en is 0 in func, so a lane's scan inputs reach only scan muxes that ignore them; the lane's view cannot see that case.
+if {$mode eq "func"} {
+    set_false_path -through [get_pins u_lane*/scan_in*]
+}
+
+# Clock domain crossings
+# The register block's rate setting crosses into each lane's tx_clk synchronizer, so it is bounded to one core_clk period
+set_max_delay -ignore_clock_latency [expr {min($core_period, $tx_period)}] -from [get_clocks core_clk] -to [get_clocks tx_clk]
+# The clocks are asynchronous, so a crossing has no hold relation
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
 
 # Resets
 # The resets are asynchronous to every clock and only reach reset synchronizers, so bound their wires to one period of their domain

@@ -69,18 +69,18 @@ set_input_delay {*}$core -min 0 $north_inputs
 set_output_delay {*}$core -max 400 $north_outputs
 set_output_delay {*}$core -min 0 $north_outputs
 
-# Scan chains, each on its own clock
-set scan_share [expr {0.4 * $core_period}]
+# Scan chains, each on its own clock, a tenth of its period outside
+set scan_share [expr {0.1 * $core_period}]
 set_input_delay {*}$core -max $scan_share [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$core -max $scan_share [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set scan_share [expr {0.4 * $tx_period}]
+set scan_share [expr {0.1 * $tx_period}]
 set_input_delay {*}$tx -max $scan_share [get_ports {scan_in[4]}]
 set_input_delay {*}$tx -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$tx -max $scan_share [get_ports {scan_out[4]}]
 set_output_delay {*}$tx -min 0 [get_ports {scan_out[4]}]
-set scan_share [expr {0.4 * $rx_period}]
+set scan_share [expr {0.1 * $rx_period}]
 set_input_delay {*}$rx -max $scan_share [get_ports {scan_in[5]}]
 set_input_delay {*}$rx -min 0 [get_ports {scan_in[5]}]
 set_output_delay {*}$rx -max $scan_share [get_ports {scan_out[5]}]
