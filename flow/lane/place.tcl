@@ -18,6 +18,9 @@ foreach port {test_mode scan_en} {
 }
 repair_design
 
+# Repair setup by sizing, buffering and threshold swaps
+repair_timing -setup
+
 # Legalize, and connect the supplies of the cells added since the grid
 detailed_placement
 global_connect
