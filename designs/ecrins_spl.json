@@ -19,10 +19,12 @@
     "rtl/lane/spl_rx_path.sv",
     "rtl/lane/spl_scrambler.sv",
     "rtl/lane/spl_tx_path.sv",
+    "rtl/top/ecrins_spl.sv",
     "rtl/top/spl_aff_tracker.sv",
     "rtl/top/spl_clock_reset.sv",
     "rtl/top/spl_host_rx_arbiter.sv",
     "rtl/top/spl_host_tx_steering.sv",
+    "rtl/top/spl_reg_block.sv",
     "rtl/top/spl_rx_buffer.sv",
     "rtl/top/spl_tx_buffer.sv"
   ],

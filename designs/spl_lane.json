@@ -58,10 +58,12 @@
   "bench": {
     "top": "ecrins_spl_tb",
     "files": [
+      "rtl/top/ecrins_spl.sv",
       "rtl/top/spl_aff_tracker.sv",
       "rtl/top/spl_clock_reset.sv",
       "rtl/top/spl_host_rx_arbiter.sv",
       "rtl/top/spl_host_tx_steering.sv",
+      "rtl/top/spl_reg_block.sv",
       "rtl/top/spl_rx_buffer.sv",
       "rtl/top/spl_tx_buffer.sv",
       "tb/bench_pkg.sv",
