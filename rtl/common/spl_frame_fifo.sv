@@ -56,6 +56,8 @@ module spl_frame_fifo
   logic combined_reset_n;
   logic write_side_reset_n;
   logic read_side_reset_n;
+  logic write_handshake_reset_n;
+  logic read_handshake_reset_n;
 
   logic                     write_active;
   logic                     read_active_seen;
@@ -98,6 +100,21 @@ module spl_frame_fifo
     .async_reset_n (combined_reset_n),
     .test_mode     (test_mode),
     .reset_n       (read_side_reset_n)
+  );
+
+  // Gate the handshakes from copies of the synchronizers, so that the reset trees stay off those paths
+  spl_reset_sync u_write_handshake_reset_sync (
+    .clk           (write_clk),
+    .async_reset_n (combined_reset_n),
+    .test_mode     (test_mode),
+    .reset_n       (write_handshake_reset_n)
+  );
+
+  spl_reset_sync u_read_handshake_reset_sync (
+    .clk           (read_clk),
+    .async_reset_n (combined_reset_n),
+    .test_mode     (test_mode),
+    .reset_n       (read_handshake_reset_n)
   );
 
   // Announce each side out of reset to the other
@@ -152,7 +169,7 @@ module spl_frame_fifo
 
   // Drop ready with the reset itself, which asserts ahead of the next edge
   assign room = write_active & read_active_seen & ~full;
-  assign write_ready = write_side_reset_n & room;
+  assign write_ready = write_handshake_reset_n & room;
   assign write_accept = write_valid & write_ready;
 
   // Advance the write pointer
@@ -232,6 +249,6 @@ module spl_frame_fifo
   end
 
   // Withdraw the entry as soon as the reset asserts
-  assign read_valid = read_loaded & read_side_reset_n;
+  assign read_valid = read_loaded & read_handshake_reset_n;
 
 endmodule

@@ -64,6 +64,24 @@ module spl_tx_path
   logic            align_slot;
   logic            real_slot;
 
+  typedef enum logic [2:0] {
+    DUE_FILLER,
+    DUE_HEAD,
+    DUE_HOLD,
+    DUE_HOLDA,
+    DUE_START,
+    DUE_END,
+    DUE_ALIGN
+  } due_source_t;
+
+  typedef enum logic [2:0] {
+    SEND_ALIGN,
+    SEND_PRIMITIVE,
+    SEND_CONT,
+    SEND_JUNK,
+    SEND_SCRAMBLED
+  } send_kind_t;
+
   send_state_t     state;
   send_state_t     state_next;
   frame_type_t     frame_type;
@@ -78,7 +96,19 @@ module spl_tx_path
   logic            frame_toggle_last;
   logic            hold_toggle_last;
 
+  due_source_t     due_source;
   logic [31:0]     due_primitive;
+  logic            due_same;
+  logic            due_sata;
+  logic [31:0]     start_primitive;
+  logic [31:0]     end_primitive;
+  logic            filler_same;
+  logic            head_same;
+  logic            last_is_hold;
+  logic            last_is_holda;
+  logic            filler_sata;
+  logic            head_sata;
+  logic            filler_receiving;
   logic            send_scrambled;
   logic [31:0]     scrambled_value;
   logic            start_frame;
@@ -92,6 +122,10 @@ module spl_tx_path
   logic            end_run;
   logic            scramble_slot;
   logic [31:0]     frame_mask;
+  logic            stage_valid;
+  send_kind_t      stage_kind;
+  logic [31:0]     stage_primitive;
+  logic [31:0]     stage_scrambled;
   logic [31:0]     junk_mask;
   logic [31:0]     remainder;
   logic [31:0]     crc_dword;
@@ -210,9 +244,32 @@ module spl_tx_path
 
   assign crc_dword = (frame_type == FRAME_SATA) ? remainder : ~remainder;
 
-  // Choose the dword due in a slot that is not an ALIGN slot
+  // Compare every candidate with the last primitive alongside the choice, not after it
+  // HOLD and HOLDA replace R_IP only as the filler, whose flag is registered when it is set
+  assign filler_same = filler == last_primitive;
+  assign head_same = head.data == last_primitive;
+  assign last_is_hold = last_primitive == PRIMITIVE_HOLD;
+  assign last_is_holda = last_primitive == PRIMITIVE_HOLDA;
+  assign filler_sata = filler[7:0] == K28_3;
+  assign head_sata = head.data[7:0] == K28_3;
+
+  // Name the delimiters
   always_comb begin
-    due_primitive = filler;
+    case (head.frame_type)
+      FRAME_ADDRESS: start_primitive = PRIMITIVE_SOAF;
+      FRAME_SATA:    start_primitive = PRIMITIVE_SATA_SOF;
+      default:       start_primitive = PRIMITIVE_SOF;
+    endcase
+    case (frame_type)
+      FRAME_ADDRESS: end_primitive = PRIMITIVE_EOAF;
+      FRAME_SATA:    end_primitive = PRIMITIVE_SATA_EOF;
+      default:       end_primitive = PRIMITIVE_EOF;
+    endcase
+  end
+
+  // Choose the source of the dword due in a slot that is not an ALIGN slot
+  always_comb begin
+    due_source = DUE_FILLER;
     send_scrambled = 1'b0;
     scrambled_value = head.data;
     start_frame = 1'b0;
@@ -225,28 +282,23 @@ module spl_tx_path
     case (state)
       SEND_IDLE: begin
         if (head_valid & (head.kind == TRANSMIT_FRAME)) begin
-          case (head.frame_type)
-            FRAME_ADDRESS: due_primitive = PRIMITIVE_SOAF;
-            FRAME_SATA:    due_primitive = PRIMITIVE_SATA_SOF;
-            default:       due_primitive = PRIMITIVE_SOF;
-          endcase
+          due_source = DUE_START;
           start_frame = real_slot;
           state_next = SEND_DATA;
         end else if (head_valid) begin
-          due_primitive = head.data;
+          due_source = DUE_HEAD;
           set_filler = head.kind == TRANSMIT_IDLE;
           apply_rate = real_slot & head.rate_change;
           pop = real_slot;
-        end
-        if ((due_primitive == PRIMITIVE_R_IP) & local_hold) begin
-          due_primitive = PRIMITIVE_HOLD;
-        end else if ((due_primitive == PRIMITIVE_R_IP) & remote_hold_seen) begin
-          due_primitive = PRIMITIVE_HOLDA;
+        end else if (filler_receiving & local_hold) begin
+          due_source = DUE_HOLD;
+        end else if (filler_receiving & remote_hold_seen) begin
+          due_source = DUE_HOLDA;
         end
       end
       SEND_DATA: begin
         if ((frame_type == FRAME_SATA) & remote_hold_seen) begin
-          due_primitive = PRIMITIVE_HOLDA;
+          due_source = DUE_HOLDA;
         end else if (head_valid) begin
           send_scrambled = 1'b1;
           take_frame_data = real_slot;
@@ -255,9 +307,9 @@ module spl_tx_path
             state_next = SEND_CRC;
           end
         end else if (frame_type == FRAME_SATA) begin
-          due_primitive = PRIMITIVE_HOLD;
+          due_source = DUE_HOLD;
         end else begin
-          due_primitive = PRIMITIVE_ALIGN;
+          due_source = DUE_ALIGN;
         end
       end
       SEND_CRC: begin
@@ -266,11 +318,7 @@ module spl_tx_path
         state_next = SEND_END;
       end
       default: begin
-        case (frame_type)
-          FRAME_ADDRESS: due_primitive = PRIMITIVE_EOAF;
-          FRAME_SATA:    due_primitive = PRIMITIVE_SATA_EOF;
-          default:       due_primitive = PRIMITIVE_EOF;
-        endcase
+        due_source = DUE_END;
         end_delimiter = 1'b1;
         state_next = SEND_IDLE;
       end
@@ -287,9 +335,50 @@ module spl_tx_path
     end
   end
 
+  // Select the due primitive and what is known of it
+  always_comb begin
+    case (due_source)
+      DUE_HEAD: begin
+        due_primitive = head.data;
+        due_same = head_same;
+        due_sata = head_sata;
+      end
+      DUE_HOLD: begin
+        due_primitive = PRIMITIVE_HOLD;
+        due_same = last_is_hold;
+        due_sata = 1'b1;
+      end
+      DUE_HOLDA: begin
+        due_primitive = PRIMITIVE_HOLDA;
+        due_same = last_is_holda;
+        due_sata = 1'b1;
+      end
+      DUE_START: begin
+        due_primitive = start_primitive;
+        due_same = 1'b0;
+        due_sata = 1'b0;
+      end
+      DUE_END: begin
+        due_primitive = end_primitive;
+        due_same = 1'b0;
+        due_sata = 1'b0;
+      end
+      DUE_ALIGN: begin
+        due_primitive = PRIMITIVE_ALIGN;
+        due_same = 1'b0;
+        due_sata = 1'b0;
+      end
+      default: begin
+        due_primitive = filler;
+        due_same = filler_same;
+        due_sata = filler_sata;
+      end
+    endcase
+  end
+
   // Replace the third and later copies of a SATA primitive with CONT and junk
   assign scramble_slot = real_slot & send_scrambled & ~cont_sent;
-  assign repeating = (due_primitive[7:0] == K28_3) & (due_primitive == last_primitive) & (run_count == 2'd2);
+  assign repeating = due_sata & due_same & (run_count == 2'd2);
   assign send_cont = ~send_scrambled & repeating & ~cont_sent;
   assign send_junk = real_slot & ~send_scrambled & repeating & cont_sent;
 
@@ -298,6 +387,7 @@ module spl_tx_path
       state <= SEND_IDLE;
       frame_type <= FRAME_SAS;
       filler <= PRIMITIVE_ALIGN;
+      filler_receiving <= 1'b0;
       connection_rate <= '0;
       last_primitive <= '0;
       run_count <= '0;
@@ -311,9 +401,11 @@ module spl_tx_path
       end
       if (set_filler) begin
         filler <= head.data;
+        filler_receiving <= head.data == PRIMITIVE_R_IP;
       end
       if (end_delimiter & (frame_type == FRAME_SATA)) begin
         filler <= PRIMITIVE_WTRM;
+        filler_receiving <= 1'b0;
       end
       if (apply_rate) begin
         connection_rate <= head.rate;
@@ -321,7 +413,7 @@ module spl_tx_path
       if (end_delimiter & (frame_type != FRAME_ADDRESS)) begin
         frame_toggle <= ~frame_toggle;
       end
-      if (~send_scrambled & (due_primitive == PRIMITIVE_HOLD) & (last_primitive != PRIMITIVE_HOLD)) begin
+      if (~send_scrambled & (due_source == DUE_HOLD) & ~last_is_hold) begin
         hold_toggle <= ~hold_toggle;
       end
       if (end_run) begin
@@ -330,49 +422,83 @@ module spl_tx_path
         last_primitive <= '0;
         run_count <= '0;
         cont_sent <= 1'b0;
-      end else if (due_primitive == last_primitive) begin
-        if (run_count != 2'd2) begin
-          run_count <= run_count + 1'b1;
-        end
-        if (send_cont) begin
-          cont_sent <= 1'b1;
-        end
       end else begin
         last_primitive <= due_primitive;
-        run_count <= 2'd1;
-        cont_sent <= 1'b0;
+        if (due_same) begin
+          if (run_count != 2'd2) begin
+            run_count <= run_count + 1'b1;
+          end
+          if (send_cont) begin
+            cont_sent <= 1'b1;
+          end
+        end else begin
+          run_count <= 2'd1;
+          cont_sent <= 1'b0;
+        end
       end
     end
   end
 
-  // Register the bus, with HOLD and HOLDA already chosen above
+  // Hold the slot's choice for one cycle, so that the bus register only selects among flops
+  always_ff @(posedge tx_clk) begin
+    if (!tx_reset_n) begin
+      stage_valid <= 1'b0;
+      stage_kind <= SEND_ALIGN;
+      stage_primitive <= '0;
+      stage_scrambled <= '0;
+    end else begin
+      stage_valid <= slot;
+      if (slot) begin
+        if (align_slot) begin
+          stage_kind <= SEND_ALIGN;
+        end else if (end_run) begin
+          stage_kind <= SEND_PRIMITIVE;
+        end else if (send_scrambled) begin
+          stage_kind <= SEND_SCRAMBLED;
+        end else if (send_junk) begin
+          stage_kind <= SEND_JUNK;
+        end else if (send_cont) begin
+          stage_kind <= SEND_CONT;
+        end else begin
+          stage_kind <= SEND_PRIMITIVE;
+        end
+        stage_primitive <= end_run ? last_primitive : due_primitive;
+        stage_scrambled <= scrambled_value ^ frame_mask;
+      end
+    end
+  end
+
+  // Register the bus
   always_ff @(posedge tx_clk) begin
     if (!tx_reset_n) begin
       phy_tx_valid <= 1'b0;
       phy_tx_data <= '0;
       phy_tx_k <= '0;
     end else begin
-      phy_tx_valid <= slot;
-      if (slot) begin
-        if (align_slot) begin
-          phy_tx_data <= PRIMITIVE_ALIGN;
-          phy_tx_k <= PRIMITIVE_K;
-        end else if (end_run) begin
-          phy_tx_data <= last_primitive;
-          phy_tx_k <= PRIMITIVE_K;
-        end else if (send_scrambled) begin
-          phy_tx_data <= scrambled_value ^ frame_mask;
-          phy_tx_k <= 4'b0000;
-        end else if (send_junk) begin
-          phy_tx_data <= junk_mask;
-          phy_tx_k <= 4'b0000;
-        end else if (send_cont) begin
-          phy_tx_data <= PRIMITIVE_CONT;
-          phy_tx_k <= PRIMITIVE_K;
-        end else begin
-          phy_tx_data <= due_primitive;
-          phy_tx_k <= PRIMITIVE_K;
-        end
+      phy_tx_valid <= stage_valid;
+      if (stage_valid) begin
+        case (stage_kind)
+          SEND_ALIGN: begin
+            phy_tx_data <= PRIMITIVE_ALIGN;
+            phy_tx_k <= PRIMITIVE_K;
+          end
+          SEND_CONT: begin
+            phy_tx_data <= PRIMITIVE_CONT;
+            phy_tx_k <= PRIMITIVE_K;
+          end
+          SEND_JUNK: begin
+            phy_tx_data <= junk_mask;
+            phy_tx_k <= 4'b0000;
+          end
+          SEND_SCRAMBLED: begin
+            phy_tx_data <= stage_scrambled;
+            phy_tx_k <= 4'b0000;
+          end
+          default: begin
+            phy_tx_data <= stage_primitive;
+            phy_tx_k <= PRIMITIVE_K;
+          end
+        endcase
       end
     end
   end
