@@ -104,6 +104,7 @@ foreach lane {0 1 2 3} {
 
 # Scan paths through the lanes in func mode
 # scan_en is 0 in func, so a lane's scan inputs reach only scan muxes that ignore them; the lane's view cannot see that case.
+# The lane's equivalence check, with scan_en held at 0 against RTL whose scan inputs drive nothing, proves it.
 if {$mode eq "func"} {
     set_false_path -through [get_pins u_lane*/scan_in*]
 }

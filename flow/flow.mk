@@ -4,12 +4,14 @@
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 THRESHOLDS ?= R L
-slow_libs = $(foreach t,$(1),$(LIB_DIR)/asap7sc7p5t_SEQ_$(t)VT_SS_nldm_220123.lib \
-	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(t)VT_SS_nldm_220122.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(t)VT_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_AO_$(t)VT_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_OA_$(t)VT_SS_nldm_211120.lib.gz)
-SLOW_LIBS := $(call slow_libs,$(THRESHOLDS))
+corner_libs = $(foreach t,$(1),$(LIB_DIR)/asap7sc7p5t_SEQ_$(t)VT_$(2)_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(t)VT_$(2)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(t)VT_$(2)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(t)VT_$(2)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(t)VT_$(2)_nldm_211120.lib.gz)
+SLOW_LIBS := $(call corner_libs,$(THRESHOLDS),SS)
+TYPICAL_LIBS := $(call corner_libs,$(THRESHOLDS),TT)
+FAST_LIBS := $(call corner_libs,$(THRESHOLDS),FF)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEFS := $(foreach t,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef)
 
@@ -47,11 +49,14 @@ ci-lane-place: lane-place
 ci-lane-eq: lane-eqcheck
 ci-floorplan: lane-floorplan-check
 
-# Lane views for the top
-LANE_VIEWS := $(BUILD)/spl_lane/views/spl_lane.lef $(BUILD)/spl_lane/views/spl_lane_slow.lib
-$(LANE_VIEWS) &: $(BUILD)/spl_lane/5_place/spl_lane.odb flow/lane/views.tcl
-	DESIGN_NAME=spl_lane BUILD_DIR=$(BUILD)/spl_lane SDC_FILE=constraints/spl_lane.sdc LIB_FILES="$(SLOW_LIBS)" \
-		PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -log $(BUILD)/spl_lane/views.log flow/lane/views.tcl
+# Lane views for the top, one session a corner
+LANE_VIEWS := $(BUILD)/spl_lane/views/spl_lane.lef $(foreach corner,slow typical fast,$(BUILD)/spl_lane/views/spl_lane_$(corner).lib)
+$(LANE_VIEWS) &: $(BUILD)/spl_lane/5_place/spl_lane.odb flow/lane/views.tcl constraints/spl_lane.sdc
+	for corner in slow typical fast; do \
+		case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+		DESIGN_NAME=spl_lane BUILD_DIR=$(BUILD)/spl_lane SDC_FILE=constraints/spl_lane.sdc LIB_FILES="$$libs" VIEW_CORNER=$$corner \
+			PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -log $(BUILD)/spl_lane/views_$$corner.log flow/lane/views.tcl || exit 1; \
+	done
 .PHONY: lane-views
 lane-views: $(LANE_VIEWS)
 

@@ -7,8 +7,12 @@ set folder [file join $::env(BUILD_DIR) views]
 file mkdir $folder
 
 # Block every lane layer, so that the top crosses the lane on M6 and above only
-write_abstract_lef -bloat_occupied_layers [file join $folder $::env(DESIGN_NAME).lef]
+if {$::env(VIEW_CORNER) eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers [file join $folder $::env(DESIGN_NAME).lef]
+}
 
-# Time the view at the slow corner
+# Time the view at this session's corner alone
+# With several corners loaded, every view would take the slow corner's clock to output.
 estimate_parasitics -placement
-write_timing_model -library_name $::env(DESIGN_NAME)_slow [file join $folder $::env(DESIGN_NAME)_slow.lib]
+set name $::env(DESIGN_NAME)_$::env(VIEW_CORNER)
+write_timing_model -library_name $name [file join $folder $name.lib]
