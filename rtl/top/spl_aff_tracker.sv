@@ -356,7 +356,16 @@ module spl_aff_tracker (
   assign entry_affiliated = modify_state[5];
   assign entry_owner = modify_state[7:6];
   assign entry_generation = modify_state[23:8];
-  assign entry_current = entry_affiliated && entry_generation == generation[entry_owner];
+  // Compare with every lane's count in parallel, then select the owner's
+  logic [3:0]  generation_match;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      generation_match[lane] = entry_generation == generation[lane];
+    end
+  end
+
+  assign entry_current = entry_affiliated && generation_match[entry_owner];
   assign modify_lane = modify_source[1:0];
   assign modify_from_lane = !modify_source[2];
   assign modify_cancelled = modify_from_lane && (modify_cancel || link_fall[modify_lane]);
