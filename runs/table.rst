@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C), with scan flops, clock gates, 5% derates and
+the specification's uncertainty, and with ideal clocks because no clock tree is built yet. Hold, global-route
+overflow and DRC are not measured before routing, so those columns are empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - design and flow
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - lane_place_1
+     - spl_lane
+     - 44b8b24
+     - placement
+     - -158.5
+     - -22,954
+     -
+     -
+     -
+     - 2,901
+     - lane_place_1.rst
+   * - lane_place_2
+     - spl_lane
+     - 6a17a6a, flow 8f09a95
+     - placement
+     - 0.0
+     - 0
+     -
+     -
+     -
+     - 3,028
+     - lane_place_1.rst
+   * - quad_place_1
+     - ecrins_spl
+     - 6a17a6a
+     - placement
+     - -399.2
+     - -40,454
+     -
+     -
+     -
+     - 4,939
+     - quad_place_1.rst
+   * - quad_place_2
+     - ecrins_spl
+     - 6a17a6a, flow 31c078a
+     - placement
+     - 0.0
+     - 0
+     -
+     -
+     -
+     - 5,130
+     - quad_place_1.rst
