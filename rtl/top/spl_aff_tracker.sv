@@ -299,6 +299,9 @@ module spl_aff_tracker (
   assign address_write_enable = write_valid && write_to_address;
   assign address_address = write_valid ? write_device : read_device;
 
+  // Acceptance holds off a read in the cycle of a write, because each SRAM has a single port
+  read_write_exclusive: assert property (@(posedge clk) disable iff (!reset_n) !(read_valid && write_valid));
+
   // The register port holds the staging register until command_done, so the address word is written from it
   spl_sram_256x64 u_state_sram (
     .clk          (clk),
