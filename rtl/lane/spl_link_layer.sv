@@ -154,6 +154,8 @@ module spl_link_layer
   logic        got_close;
   logic        got_done;
   logic        got_rrdy;
+  logic        got_credit_blocked;
+  logic        credit_blocked;
   logic        got_ack;
   logic        got_nak;
   logic        got_break;
@@ -361,6 +363,7 @@ module spl_link_layer
   assign got_close       = take & (receive_class == CLASS_CLOSE);
   assign got_done        = take & (receive_class == CLASS_DONE);
   assign got_rrdy        = take & (receive_class == CLASS_RRDY);
+  assign got_credit_blocked = take & (receive_class == CLASS_CREDIT_BLOCKED);
   assign got_ack         = take & (receive_class == CLASS_ACK);
   assign got_nak         = take & (receive_class == CLASS_NAK);
   assign got_break       = take & (receive_class == CLASS_BREAK);
@@ -883,6 +886,7 @@ module spl_link_layer
       smp_request_sent <= 1'b0;
       smp_response_done <= 1'b0;
       close_requested <= 1'b0;
+      credit_blocked <= 1'b0;
       receive_smp <= 1'b0;
     end else begin
       if (state[IDLE] & ~lane_sata) begin
@@ -895,6 +899,10 @@ module spl_link_layer
         smp_request_sent <= 1'b0;
         smp_response_done <= 1'b0;
         close_requested <= 1'b0;
+        credit_blocked <= 1'b0;
+      end
+      if (state[CONNECTED] & got_credit_blocked) begin
+        credit_blocked <= 1'b1;
       end
       if (stream_end & host_close & (ssp_connection | stp_connection) & state[CONNECTED]) begin
         close_requested <= 1'b1;
@@ -1071,6 +1079,7 @@ module spl_link_layer
           & (close_requested
              | (host[HOST_READY] & ~host_served)
              | (done_received & ~host_served)
+             | (credit_blocked & (transmit_credit == 4'd0))
              | idle_expired)) begin
         done_pending <= 1'b1;
       end else if (write_done) begin
