@@ -394,7 +394,10 @@ The tracker model leaves out register reads, which take the look-up path through
 nothing, lanes 2 and 3, whose requests enter the same round robin, link loss with two devices, and the
 protocol and rate fields, for which valid stands. The address words start at a known value, while the SRAM
 powers up unknown. The 16-bit bound above is argued, not checked. The delay of the lane's link-state chain
-is left free, so any number of cycles can pass between a lane's reset and its link_up fall.
+is left free, so any number of cycles can pass between a lane's reset and its link_up fall. The RTL registers
+each lane's request, and link_up twice, at the tracker's edge. The model's lanes stand for those registers,
+which is why the RTL frees a lane's accepted request one cycle after its answer rather than in the cycle of
+the answer.
 
 Counterexamples as tests
 ~~~~~~~~~~~~~~~~~~~~~~~~
