@@ -90,7 +90,7 @@ argument (test=workload and so on), and flow runs by the step that measures them
    * - DR-12
      - The HOLD count left out an ALIGN pair in progress and the wait for a transmit slot.
      - lesser
-     - The request bypasses the link layer and transmit FIFO, 7 cycles at full rate with the qualifier.
+     - The request bypasses the link layer and transmit FIFO, 8 cycles at full rate with the qualifier.
      - test=sata_hold, test=quarter_rate
      - test not yet written
    * - DR-13
@@ -184,7 +184,7 @@ argument (test=workload and so on), and flow runs by the step that measures them
    * - R2-4
      - The receive watermark can put HOLD into an outgoing SSP frame.
      - serious
-     - The HOLD request is qualified in a core_clk register with an STP or SATA frame being received, 7 of
+     - The HOLD request is qualified in a core_clk register with an STP or SATA frame being received, 8 of
        10 cycles.
      - test=stall (SSP receive with m_axis stalled, no HOLD in SAS asserted)
      - test not yet written

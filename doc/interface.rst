@@ -320,6 +320,10 @@ slot after its reset ends. When it has nothing else to send it sends ALIGN in SA
 framing (native SATA, and inside an STP connection). In SATA framing, when the same primitive would be sent
 in more than two slots in a row, it is sent twice, then CONT, then scrambled junk dwords until a different
 dword is due. Junk content is not specified and must not be checked. ALIGN pairs do not break a CONT run.
+Because a receiver discards every k = 0 dword after CONT, a CONT run that a frame dword follows (a FIS resumed
+after HOLD or HOLDA) ends with one more copy of the run's primitive, for example HOLDA, HOLDA, CONT, junk,
+HOLDA, then the next FIS dword. The lane ends its own runs this way and expects the remote end to do the
+same.
 
 Scrambler and CRC
 -----------------
@@ -333,7 +337,9 @@ The scrambler is a 16-bit Galois register for x^16 + x^15 + x^13 + x^4 + 1. For 
 out is state[15], then state becomes (state << 1) & 0xFFFF, XORed with 0xA011 when the bit out was 1.
 A dword is 32 output bits, the first in bit 0. The state is set to 0xFFFF at every SOF, SATA_SOF and SOAF,
 and the first dword after it (the first frame dword) is XORed with the first output. The scrambler advances
-only on scrambled dwords, so primitives inside a frame (ALIGN, HOLD, HOLDA, CONT) do not advance it.
+only on frame dwords, so primitives inside a frame (ALIGN, HOLD, HOLDA, CONT) do not advance it. Junk is
+taken from a second register of the same kind that runs freely and is never reseeded, so junk does not
+advance the frame scrambler, and a receiver neither descrambles nor counts it.
 
 The CRC is CRC-32 with polynomial 0x04C11DB7, not reflected. Each dword is taken as the 32-bit value
 {b3, b2, b1, b0} (phy data[31:0]) and fed bit 31 first. For each bit, the feedback is remainder[31] XOR the
@@ -417,7 +423,8 @@ SATA FIS framing
 A FIS is sent as SATA_SOF, the FIS dwords, the CRC dword and SATA_EOF, in a handshake of primitives
 (Design Choices for FPGA based SoCs When Adding a SATA Storage, section 2.2, Link layer).
 
-1. The transmitter sends X_RDY until it receives R_RDY.
+1. The transmitter sends X_RDY until it receives R_RDY. The lane, as receiver, answers X_RDY with R_RDY only
+   while its receive buffer is below the watermark (see `HOLD and HOLDA`_), in STP as in native SATA.
 2. It sends SATA_SOF, the FIS dwords, the CRC and SATA_EOF. The receiver sends R_IP from SATA_SOF onward.
 3. The transmitter sends WTRM until it receives R_OK (good CRC) or R_ERR (bad CRC or protocol error).
 4. Both ends return to SYNC.
@@ -456,13 +463,26 @@ Device look-up and STP affiliation
 
 Before an SSP or SMP OPEN, the lane looks up the frame's device index at the tracker. The tracker returns the
 device's SAS address and rate, and refuses an invalid entry. Before an STP OPEN, the lane claims the device's
-affiliation at the tracker, which grants it only when the entry is valid and no other lane holds it. A refused claim is repeated every 64 core_clk cycles until it is granted or the timeout
-expires.
+affiliation at the tracker, which grants it only when the entry is valid and no other lane holds it. A
+refused claim is repeated every 64 core_clk cycles until it is granted or the timeout expires.
 
-A lane holds at most one affiliation. It keeps it across connections until one of these happens: an STP
-frame with the close bit has been sent and its connection closed, the host sends an STP frame for another
-device (the lane releases the first affiliation before claiming the second), or the lane's link goes down.
-A lane that loses its link loses its affiliation without a release, because its generation count advances.
+A lane holds at most one affiliation and keeps it across connections. A drive usually closes the connection
+before it answers a FIS, and opens a new one for its answer, which only the affiliated lane accepts. The
+lane therefore releases the affiliation in one of these ways:
+
+- After an STP FIS with the close bit has been answered with R_OK or R_ERR, the lane keeps the affiliation
+  until it has received the device's next FIS, in the same connection or in one that the device opens. It
+  releases the affiliation when the connection that carried that FIS ends.
+- A close-bit STP frame that fails releases the affiliation at once.
+- When the host sends an STP frame for another device, the lane releases the first affiliation and then
+  claims the second. While a release waits for the device's FIS, the frame for the other device waits too.
+- When the lane's link goes down, the affiliation is lost without a release, because the lane's generation
+  count advances.
+
+Set the close bit only on a FIS after which exactly one FIS from the device is still due. Send a frame for
+another device on the same lane only after such a close-bit FIS has been answered, or when no FIS from the
+first device is due. A FIS that the device sends after the release is refused with OPEN_REJECT(05) on every
+lane and is lost.
 
 Opening a connection
 ~~~~~~~~~~~~~~~~~~~~
@@ -521,7 +541,8 @@ as follows, in this order of checks.
 
 A connection serves the host frames of its protocol and device. An STP connection, opened by either end,
 serves the affiliated device, and an incoming SSP connection serves no host frame. Frames received in a
-connection carry its device index on the host stream, and 0xFF in an incoming SSP connection.
+connection carry its protocol and device index on the host stream, and device index 0xFF in an incoming SSP
+connection.
 
 SSP
 ~~~
@@ -530,13 +551,15 @@ In an SSP connection the lane sends a frame only against credit. Each RRDY recei
 credit, and each frame sent uses one. The credit starts at 0 when the connection opens. The lane may send
 further frames before the ACK or NAK of earlier ones, up to eight unanswered frames. ACK and NAK answer the
 frames in the order sent. A NAK makes that frame fail with reason 0x12. After CREDIT_BLOCKED the lane expects
-no further RRDY in that connection.
+no further RRDY in that connection. An RRDY received after the lane has sent DONE, also while its CLOSE is
+outstanding, is ignored, because the target's RRDY can cross the lane's DONE.
 
 The lane gives credit to the target in the same way. For each reservation of room for one largest frame
 that the receive buffer grants, the lane sends one RRDY, and it holds up to two such credits at a time. Each
 SSP frame received uses one credit, and the lane asks for a new reservation after it. The lane answers each
 received frame with ACK when its CRC is good and NAK otherwise. Every received frame, good or bad, is
-delivered to the host.
+delivered to the host. A credit that the target leaves unused when it sends DONE stays unused, and its
+reservation is returned when the connection ends.
 
 SMP
 ~~~
@@ -557,8 +580,8 @@ Native SATA
 ~~~~~~~~~~~
 
 A lane that runs native SATA exchanges FISes with SATA framing as soon as its link is up, idling with SYNC.
-It does not use the tracker. Collisions of X_RDY are resolved as in STP. The lane answers X_RDY with R_RDY
-only while the receive buffer is below its watermark. Received FISes carry device index 0xFF.
+It does not use the tracker. Collisions of X_RDY are resolved as in STP. Received FISes carry device index
+0xFF.
 
 Closing a connection
 ~~~~~~~~~~~~~~~~~~~~
@@ -585,8 +608,8 @@ Connection rate
 The connection rate is taken from the OPEN that the lane sent or accepted. When it is d codes slower than the
 lane's rate, the lane sends one dword other than ALIGN in the first slot of every group of 2^d transmit
 slots and ALIGN in the other slots of the group. This runs from the slot after OPEN_ACCEPT is sent or
-received until CLOSE or BREAK has been sent. The fill ALIGNs replace the pair at the start of each block of
-256 slots while it runs.
+received until CLOSE or BREAK has been sent. The groups are counted from the start of each block of 256
+slots, so the first group of a block begins with the ALIGN pair and carries no other dword.
 
 HOLD and HOLDA
 ~~~~~~~~~~~~~~
@@ -596,7 +619,9 @@ reservation alone.
 
 The receive buffer raises its watermark (rxb_hold) while its free room, counting reservations as used, is
 below 32 words of 128 bits. While a FIS is being received and the watermark is raised, the lane sends HOLD
-until the watermark falls, then R_IP. The first HOLD appears on phy_txL at most 10 tx_clk cycles after the
+until the watermark falls, then R_IP. HOLD or HOLDA takes the place of R_IP, and when both are due the lane
+sends HOLD. The lane raises HOLD as soon as the watermark is seen, whatever its transmit side is doing. The
+first HOLD appears on phy_txL at most 10 tx_clk cycles after the
 first core_clk edge at which u_laneL.rxb_hold is 1, at full rate. At a lower rate the bound is 10 transmit
 slots, and in a connection d codes slower than the lane 10 groups of 2^d slots. The lane's own receive FIFO
 raises HOLD in the same way. The watermark leaves 128 dwords of room, enough for the 10 dwords of this
@@ -608,6 +633,9 @@ When the remote end sends HOLD while the lane is sending a FIS, the lane sends a
 other than HOLD. It then continues the FIS. When the lane runs out of FIS dwords in the middle of a FIS, it
 sends HOLD until more are available, and when the remote end does the same while the lane receives a FIS,
 the lane answers HOLDA.
+
+A HOLD or R_IP that arrives after the lane has sent SATA_EOF is ignored, and so is a HOLDA that arrives
+after the lane has gone back from HOLD to R_IP. Both can cross the lane's own change on the link.
 
 Failures
 ~~~~~~~~
@@ -680,7 +708,8 @@ at least one payload beat. The CRC is never on the host streams.
    * - 15:8
      - device index (tracker entry)
    * - 16
-     - close: end the connection after this frame, and for STP also release the affiliation (transmit only,
+     - close: end the connection after this frame, and for STP release the affiliation once the device's next
+       FIS has arrived (transmit only,
        ignored for SMP and native SATA)
    * - 63:17, 7:2
      - zero
@@ -694,8 +723,9 @@ every beat, and a frame's beats arrive in order for
 its lane, so you reassemble frames per tid. m_axis_tuser is 1 on the last beat of a bad frame (CRC error,
 aborted or protocol error) and 0 on every other beat. Frames are forwarded as they arrive, so a frame's
 descriptor can appear before its end is received. The standard valid and ready handshake applies, and
-m_axis_tready may be held low for any time. The receive descriptor carries the protocol and device index,
-with bit 16 zero.
+m_axis_tready may be held low for any time. The receive descriptor carries the protocol of the connection
+or lane that the frame arrived in (2 for a FIS in an STP connection, 3 on a native-SATA lane) and the device
+index, with bit 16 zero.
 
 Transmit stream (s_axis)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -760,8 +790,9 @@ cycles once the tracker clear has ended).
      - IRQ_STATUS
      - W1C
      - 0
-     - Bit L: link_up of lane L changed. Bit 4+L: a frame of lane L failed. Bit 8+L: lane L delivered a bad
-       frame. Bit 12+L: frames of lane L were discarded on link down or dropped by the steering
+     - Bit L: link_up of lane L changed. Bit 4+L: a frame of lane L failed. Bit 8+L: lane L passed a frame
+       with a bad status to its receive buffer. Bit 12+L: frames of lane L were discarded on link down or
+       dropped by the steering
    * - 0x008
      - IRQ_ENABLE
      - RW
@@ -803,6 +834,9 @@ cycles once the tracker clear has ended).
      - RO
      - 0
      - Bits 15:0 generation count of lane 2, bits 31:16 of lane 3
+
+IRQ_STATUS reads 0 when the register port first answers after core reset. Only changes of link_up after the
+tracker clear has ended set bit L, so a lane that is down at reset sets no bit.
 
 Lane L's registers are at 0x100 + 0x40 x L plus the offset below.
 
@@ -977,6 +1011,9 @@ within 6,200 core_clk cycles of the last fall, long before a count can wrap.
      - Writes staging bits 4:0 (valid, protocol, rate) into the entry and keeps its affiliation bits.
        Only lanes change an affiliation
 
+A read command replaces the whole staging register. Write the staging register after the last read command
+and before the write command that uses it.
+
 After core reset the tracker writes 0 into all 256 state words, taking 256 core_clk cycles, and serves no
 request until it is done. The address words are not cleared, so write a device's address before you set its
 valid bit.
@@ -986,8 +1023,10 @@ Where requests meet
 
 The tracker serves the four lanes and the register port through one read-modify-write pipeline. Each
 operation is atomic and sees the result of every operation accepted before it, whatever the device index.
-Requests are accepted in round-robin order over lanes 0 to 3, the register port and the sweep, and take
-effect in the order accepted. Which of two simultaneous requests is accepted first is free.
+Requests are accepted in round-robin order over lanes 0 to 3, the register port and the sweep, starting
+after the requester last accepted, and take effect in the order accepted. A request that must wait for a
+write to its own device is not passed by the requests after it. Which of two simultaneous requests is
+accepted first depends on the round-robin position, which you cannot see at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -998,6 +1037,14 @@ effect in the order accepted. Which of two simultaneous requests is accepted fir
    * - Two lanes claim one STP device
      - Exactly one is granted. Which one is free. The other repeats its claim and fails with reason 0x15 if
        the first keeps the affiliation past the timeout
+   * - The device closes before answering a close-bit FIS
+     - The lane keeps the affiliation, accepts the device's OPEN with its FIS, delivers the FIS and releases
+       when that connection ends. Another lane's claim in the gap is refused
+   * - The device opens on a lane without the affiliation
+     - That lane answers OPEN_REJECT(05), and the device reaches the owner
+   * - A lane's STP OPEN meets the device opening on another lane of a wide port
+     - The expander refuses the lane's OPEN, and the frame fails with reason 0x05 or 0x02 like any refused
+       OPEN. You send it again
    * - A lane and the register port on one entry
      - The lane's operation sees the entry either wholly before or wholly after the register write, never
        part of it. A connection already open keeps the address it was opened with
@@ -1154,11 +1201,14 @@ aff_req, aff_op and aff_dev are held stable until aff_ack. In the cycle after af
 aff_req or presents a new request. aff_grant, aff_addr and aff_rate are one bus shared by the four lanes and
 are valid only in the cycle of that lane's aff_ack. aff_addr is zero when the entry is not valid. aff_op 3 is
 served as a look-up. A request still waiting when the lane's link_up falls is cancelled without an answer
-and has no effect.
+and has no effect. A claim that the tracker serves after the lane's reset but before its link_up falls is
+granted with the old generation count, so it is stale once link_up falls, and the lane ignores aff_ack while
+it is in reset.
 
 rxb_credit_req is held until rxb_credit_ack and is low for at least one cycle after it. The buffer acknowledges
 when its free room, less its reservations, is at least 66 words. Each SSP or SMP frame delivered on ``rxb_`` uses
-one reservation. STP and native SATA frames use none.
+one reservation. STP and native SATA frames use none. A reservation granted after its need has gone (an
+incoming SSP OPEN already refused at the timeout) is returned at once with rxb_credit_release.
 
 The ``cfg_`` inputs are static while a connection is open. The ``sts_`` pulses are one core_clk cycle each and may
 occur in any cycle.

@@ -352,21 +352,24 @@ watermark leaves room for no more. The request bypasses the link layer and the t
      - 0.5
    * - two-flop synchronizer into tx_clk, with up to one cycle of phase
      - 3
+   * - slot decision register of the transmit path
+     - 1
    * - HOLD selected into the output register
      - 1
    * - the second dword of an ALIGN pair already begun
      - up to 2
    * - total
-     - 7, within 10
+     - 8, within 10
 
 At a lower rate the same path is held to 10 slots, because the reserve is counted in dwords. At quarter rate
 the path is ready within 2 slots, waits at most one slot, and may meet an ALIGN pair, 5 slots in all. In a
-rate-filled connection the fill ALIGNs replace the pair and the bound is counted in groups of slots. The
+rate-filled connection the bound is counted in groups of slots, and the first group of each block of 256
+slots, which carries the ALIGN pair and nothing else, can add one group. The
 lane's receive FIFO has a watermark of its own, which reaches HOLD through its own synchronizer from rx_clk.
 
 A HOLD received from the remote end is synchronized from the receive path straight into tx_clk. The transmit
 path then stops reading its FIFO and sends HOLDA within SATA's 20 dwords, which the FIFO's depth alone would
-exceed.
+exceed. At full rate the FIS stops about 7 dwords after the HOLD arrives.
 
 The watermark leaves 32 words (128 dwords) of room. The dwords that can arrive after it is raised are 10 for
 the HOLD path, 20 that the remote end may send after HOLD, up to 56 in the lane's receive path (the FIFO at

@@ -1,7 +1,7 @@
 """Frame building and checking"""
 
 from crc import sas_crc, sata_crc
-from primitives import dword, classify
+from primitives import DELETABLE, dword, classify
 from scrambler import Scrambler
 
 PROTOCOL_SSP = 0
@@ -50,6 +50,34 @@ def build_frame(protocol, dwords):
         wire.append((value ^ scrambler.next_dword(), 0))
     wire.append((dword(end), 1))
     return wire
+
+
+# Pause a frame before wire position index with a CONT run of the given primitive
+def pause_frame(wire, index, primitive, junk_dwords, junk_seed=0x1234, close_run=True):
+    junk = Scrambler(junk_seed)
+    run = [(dword(primitive), 1)] * 2 + [(dword("CONT"), 1)]
+    run += [(junk.next_dword(), 0) for _ in range(junk_dwords)]
+    if close_run:
+        run.append((dword(primitive), 1))
+    return wire[:index] + run + wire[index:]
+
+
+# Drop deletable primitives and the junk after CONT, as the receive path does
+def receive_filter(wire):
+    kept = []
+    after_cont = False
+    for data, k in wire:
+        name = classify(data, k)
+        if name in DELETABLE:
+            continue
+        if name == "CONT":
+            after_cont = True
+            continue
+        if name == "DATA" and after_cont:
+            continue
+        after_cont = False
+        kept.append((data, k))
+    return kept
 
 
 # Check one frame's wire dwords, deletable primitives already dropped

@@ -8,6 +8,7 @@ PATH_STEPS = [
     ("watermark register, one core_clk cycle", 0.5),
     ("frame-received qualifier, one core_clk cycle", 0.5),
     ("two-flop synchronizer with phase", 3.0),
+    ("slot decision register", 1.0),
     ("HOLD selected into the output register", 1.0),
 ]
 ALIGN_PAIR_SLOTS = 2
@@ -22,7 +23,9 @@ def hold_latency(rate_code, fill_codes=0):
     cycles_per_slot = 2 ** (rate_code + fill_codes)
     ready_slots = -(-path_cycles() // cycles_per_slot)
     slot_wait = 0 if cycles_per_slot == 1 else 1
-    align_slots = ALIGN_PAIR_SLOTS if fill_codes == 0 else 0
+
+    # The first group of a 256-slot block carries the ALIGN pair and nothing else
+    align_slots = ALIGN_PAIR_SLOTS if fill_codes == 0 else 1
     return int(ready_slots + slot_wait + align_slots)
 
 

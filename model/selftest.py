@@ -70,6 +70,12 @@ def test_frames():
           frames.check_frame(frames.PROTOCOL_SSP, frames.build_frame(frames.PROTOCOL_SSP, long_payload))[1]
           == frames.STATUS_PROTOCOL_ERROR)
     sata_wire = frames.build_frame(frames.PROTOCOL_SATA, payload)
+    paused = frames.pause_frame(sata_wire, 5, "HOLDA", 6)
+    check("FIS resumed after HOLDA, CONT and junk",
+          frames.check_frame(frames.PROTOCOL_SATA, frames.receive_filter(paused)) == (payload, frames.STATUS_GOOD))
+    unclosed = frames.pause_frame(sata_wire, 5, "HOLDA", 6, close_run=False)
+    check("CONT run without its closing primitive loses FIS dwords",
+          frames.check_frame(frames.PROTOCOL_SATA, frames.receive_filter(unclosed))[1] != frames.STATUS_GOOD)
     check("SATA framing uses SATA_SOF", primitives.classify(*sata_wire[0]) == "SATA_SOF")
     check("SAS CRC differs from SATA CRC", sas_crc(payload) != sata_crc(payload))
 
@@ -219,7 +225,7 @@ def test_receive_buffer():
 
 # HOLD bound arithmetic
 def test_hold():
-    check("full rate latency is 7 cycles", hold.hold_latency(0) == 7)
+    check("full rate latency is 8 cycles", hold.hold_latency(0) == 8)
     every = all(hold.hold_bound_met(rate, fill) for rate in range(4) for fill in range(4 - rate))
     check("HOLD bound met at every rate and connection rate", every)
     after = hold.dwords_after_watermark(hold.RECEIVE_PATH_DWORDS, hold.ROUND_TRIP_DWORDS)
