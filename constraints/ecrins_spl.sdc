@@ -116,13 +116,17 @@ set_max_delay -ignore_clock_latency [expr {min($core_period, $tx_period)}] -from
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
 
 # Resets
-# The resets are asynchronous to every clock and only reach reset synchronizers, so bound their wires to one period of their domain
+# Each reset is asynchronous to every clock and reaches only reset synchronizers, so its wire is bounded to one period of its domain
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+# tx_rst_n is bounded like the other resets
 set_max_delay -ignore_clock_latency $tx_period -from [get_ports tx_rst_n]
+# rx_rst_n0 to rx_rst_n3 are bounded like the other resets
 set_max_delay -ignore_clock_latency $rx_period -from [get_ports rx_rst_n*]
 # The lanes take their resets straight to their own synchronizers, so one period of its domain bounds the top's share of each
 set_max_delay -ignore_clock_latency $core_period -to [get_pins u_lane*/core_rst_n]
+# The lanes' tx_rst_n pins are bounded like their core_rst_n pins
 set_max_delay -ignore_clock_latency $tx_period -to [get_pins u_lane*/tx_rst_n]
+# The lanes' rx_rst_n pins are bounded like their core_rst_n pins
 set_max_delay -ignore_clock_latency $rx_period -to [get_pins u_lane*/rx_rst_n]
 # An asynchronous reset has no hold relation to any clock
 set_false_path -hold -from [get_ports {core_rst_n tx_rst_n rx_rst_n*}]

@@ -87,23 +87,43 @@ set_output_delay {*}$rx -max $scan_share [get_ports {scan_out[5]}]
 set_output_delay {*}$rx -min 0 [get_ports {scan_out[5]}]
 
 # Resets
-# The resets are asynchronous to every clock and only reach reset synchronizers, so bound their wires to one period of their domain
+# Each reset is asynchronous to every clock and reaches only reset synchronizers, so its wire is bounded to one period of its domain
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+# tx_rst_n also reaches the rx_clk synchronizer of the link state, which the tx_clk period bounds too
 set_max_delay -ignore_clock_latency $tx_period -from [get_ports tx_rst_n]
+# rx_rst_n is bounded like the other resets
 set_max_delay -ignore_clock_latency $rx_period -from [get_ports rx_rst_n]
 # An asynchronous reset has no hold relation to any clock
 set_false_path -hold -from [get_ports {core_rst_n tx_rst_n rx_rst_n}]
 
 # Clock domain crossings
-# Gray pointers and synchronized flags cross between the asynchronous clocks, so bound each crossing to the shorter period of its two clocks
-set_max_delay -ignore_clock_latency [expr {min($rx_period, $core_period)}] -from [get_clocks rx_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency [expr {min($rx_period, $core_period)}] -from [get_clocks core_clk] -to [get_clocks rx_clk]
-set_max_delay -ignore_clock_latency [expr {min($tx_period, $core_period)}] -from [get_clocks core_clk] -to [get_clocks tx_clk]
-set_max_delay -ignore_clock_latency [expr {min($tx_period, $core_period)}] -from [get_clocks tx_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency [expr {min($rx_period, $tx_period)}] -from [get_clocks rx_clk] -to [get_clocks tx_clk]
-# The clocks are asynchronous, so a crossing has no hold relation
+# Each crossing is a Gray pointer, a two-flop synchronizer or a FIFO word read once its pointer has crossed,
+# so each is bounded to the shorter period of its two clocks and has no hold relation.
+set rx_core [expr {min($rx_period, $core_period)}]
+set tx_core [expr {min($tx_period, $core_period)}]
+set rx_tx [expr {min($rx_period, $tx_period)}]
+
+# Receive FIFO write pointer, its words and the link state, rx_clk into core_clk
+set_max_delay -ignore_clock_latency $rx_core -from [get_clocks rx_clk] -to [get_clocks core_clk]
+# Asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+
+# Receive FIFO read pointer, the SMP setting and the link reset, core_clk into rx_clk
+set_max_delay -ignore_clock_latency $rx_core -from [get_clocks core_clk] -to [get_clocks rx_clk]
+# Asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+
+# Transmit FIFO write pointer and words, the rate, the HOLD request and the link reset, core_clk into tx_clk
+set_max_delay -ignore_clock_latency $tx_core -from [get_clocks core_clk] -to [get_clocks tx_clk]
+# Asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
+
+# Transmit FIFO read pointer and the sent-frame and HOLD events, tx_clk into core_clk
+set_max_delay -ignore_clock_latency $tx_core -from [get_clocks tx_clk] -to [get_clocks core_clk]
+# Asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
+
+# Remote HOLD and the receive FIFO watermark, rx_clk into tx_clk
+set_max_delay -ignore_clock_latency $rx_tx -from [get_clocks rx_clk] -to [get_clocks tx_clk]
+# Asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks tx_clk]
