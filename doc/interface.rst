@@ -158,8 +158,8 @@ Dword bus and primitives
 ------------------------
 
 Each lane's SerDes buses carry one dword per cycle at full rate. At a lower rate, set by the lane's rate
-field, phy_txL_valid is high in one cycle of every 2, 4 or 8, evenly spaced, and each such cycle is a
-transmit slot. The receive path takes a dword in every cycle in which phy_rxL_valid is 1, whatever the rate
+field, phy_txL_valid is high in one cycle of every 2, 4 or 8, evenly spaced from the first slot after
+link up, and each such cycle is a transmit slot. The receive path takes a dword in every cycle in which phy_rxL_valid is 1, whatever the rate
 field, so the SerDes may mark received dwords in any pattern.
 
 .. list-table:: Rate field (cfg_rate)
@@ -607,8 +607,10 @@ Connection rate
 
 The connection rate is taken from the OPEN that the lane sent or accepted. When it is d codes slower than the
 lane's rate, the lane sends one dword other than ALIGN in the first slot of every group of 2^d transmit
-slots and ALIGN in the other slots of the group. This runs from the slot after OPEN_ACCEPT is sent or
-received until CLOSE or BREAK has been sent. The groups are counted from the start of each block of 256
+slots and ALIGN in the other slots of the group. The fill starts with the slot after the lane sends
+OPEN_ACCEPT. After an OPEN_ACCEPT that the lane receives, it starts no later than the first dword other than
+ALIGN that the lane sends, so the lane sends only ALIGN until the fill has started. The fill ends when CLOSE
+or BREAK has been sent. The groups are counted from the start of each block of 256
 slots, so the first group of a block begins with the ALIGN pair and carries no other dword.
 
 HOLD and HOLDA
