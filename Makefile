@@ -30,7 +30,7 @@ ci-rtl:
 	done
 
 # Hold each level's constraints to the limits before routing
-ci-early: lane-place top-synth
+ci-early: lane-place lane-views top-synth
 	$(SIGNOFF) run signoff/spl_lane.toml --early $(LANE_PLACED_DEF) --out build/signoff/spl_lane.early
 	$(SIGNOFF) run signoff/ecrins_spl.toml --early $(TOP_EARLY_INPUT) --out build/signoff/ecrins_spl.early
 

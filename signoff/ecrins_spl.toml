@@ -55,8 +55,8 @@ output_ns = [0.0, 0.46]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "shift"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
 
 # Scan flops and chains are added after floorplan and stitched after global placement
 [[inserted]]
@@ -64,3 +64,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched by location after global placement"
+
+# Lockup latches where the lanes' scan segments join the quad's chains
+[[allow]]
+what = "latch"
+names = ["u_lane*_lockup_*"]
+reason = "a lockup latch at each join of two chain segments holds the data for half a cycle of clock skew between the levels"

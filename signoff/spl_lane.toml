@@ -41,8 +41,8 @@ output_ns = [0.0, 0.40]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "shift"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
 
 # Scan flops and chains are added after floorplan and stitched after global placement
 [[inserted]]
