@@ -54,6 +54,7 @@ module spl_tx_path
   logic            head_valid;
   logic            pop;
 
+  logic [1:0]      rate_settled;
   logic [2:0]      rate_counter;
   logic [2:0]      rate_mask;
   logic            slot;
@@ -192,16 +193,20 @@ module spl_tx_path
     .read_data     (head)
   );
 
-  // Pace the slots by the lane rate
+  // Pace the slots by the lane rate, from the cycle its synchronizer has filled after reset
   assign rate_mask = {lane_rate == 2'd3, lane_rate[1], lane_rate != 2'd0};
-  assign slot = (rate_counter & rate_mask) == 3'd0;
+  assign slot = rate_settled[1] & ((rate_counter & rate_mask) == 3'd0);
 
   always_ff @(posedge tx_clk) begin
     if (!tx_reset_n) begin
+      rate_settled <= '0;
       rate_counter <= '0;
       slot_count <= '0;
     end else begin
-      rate_counter <= rate_counter + 1'b1;
+      rate_settled <= {rate_settled[0], 1'b1};
+      if (rate_settled[1]) begin
+        rate_counter <= rate_counter + 1'b1;
+      end
       if (slot) begin
         slot_count <= slot_count + 1'b1;
       end
