@@ -57,6 +57,7 @@ module spl_tx_buffer (
 
   // Accounting
   logic [8:0]   words_held;
+  logic [8:0]   words_unread;
   logic [8:0]   credit_due;
   logic [8:0]   frames_held;
   logic [8:0]   discard_due;
@@ -294,7 +295,7 @@ module spl_tx_buffer (
   // Read a half word only when the pending dwords will be gone as it lands
   assign pending_leaving = (pending_count == 2'd0) | ((pending_count == 2'd1) & output_advance);
   assign start_issue = ~frame_reading & (frames_ready != 9'd0);
-  assign stream_issue = frame_reading & ~first_wait & (~using_active | active_valid | (read_pointer != write_pointer));
+  assign stream_issue = frame_reading & ~first_wait & (~using_active | active_valid | (words_unread != 9'd0));
   assign read_issue = link_up & ~write_now & ~stage1_valid & ~stage2_valid & pending_leaving & (start_issue | stream_issue);
   assign issue_end_address = using_active ? active_address : end_address;
   assign issue_end_slot = using_active ? active_slot : end_slot;
@@ -429,6 +430,18 @@ module spl_tx_buffer (
       txb_data <= pending_position ? pending_data[63:32] : pending_data[31:0];
     end else if (output_from_landing) begin
       txb_data <= landing_data[31:0];
+    end
+  end
+
+  // Count the words written and not yet read, since the pointers meet both when the memory is empty and
+  // when a long FIS fills it
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      words_unread <= 9'd0;
+    end else if (flush) begin
+      words_unread <= 9'd0;
+    end else begin
+      words_unread <= words_unread + {8'd0, word_write} - {8'd0, word_freed};
     end
   end
 
