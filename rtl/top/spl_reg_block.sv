@@ -225,7 +225,6 @@ module spl_reg_block (
   logic [3:0][7:0] fail_device;
   logic [3:0]      bad_frame_event;
 
-  // Start the link_up samples at 1, as the lanes' link-state chains are preset open by core reset
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       link_up_sampled <= 4'hF;
@@ -308,7 +307,8 @@ module spl_reg_block (
     end
   end
 
-  assign irq_event = {discard_or_drop, bad_frame_event, fail_event, link_up_sampled ^ link_up_previous};
+  // Ignore events until the tracker clear ends, so that the lanes' link_up falls after reset set nothing
+  assign irq_event = tracker_ready ? {discard_or_drop, bad_frame_event, fail_event, link_up_sampled ^ link_up_previous} : 16'd0;
   assign irq_clear = (plain_write && request_address == ADDRESS_IRQ_STATUS) ? request_data[15:0] : 16'd0;
 
   always_ff @(posedge clk) begin
