@@ -138,11 +138,12 @@ module ecrins_spl (
 
   // Buffer signals
   logic [3:0]        head_valid;
-  logic [3:0][127:0] head_data;
-  logic [3:0]        head_last;
-  logic [3:0][1:0]   head_last_slot;
-  logic [3:0]        head_bad;
-  logic [3:0]        head_pop;
+  logic [3:0][63:0]  head_beat;
+  logic [3:0]        head_beat_last;
+  logic [3:0]        head_beat_upper;
+  logic [3:0]        head_beat_bad;
+  logic [3:0]        head_second;
+  logic [3:0]        head_take;
   logic [3:0][8:0]   receive_level;
   logic [3:0]        receive_empty;
   logic [3:0]        beat_valid;
@@ -455,11 +456,12 @@ module ecrins_spl (
     .rxb_credit_ack     (rxb_credit_ack[0]),
     .rxb_credit_release (rxb_credit_release[0]),
     .head_valid         (head_valid[0]),
-    .head_data          (head_data[0]),
-    .head_last          (head_last[0]),
-    .head_last_slot     (head_last_slot[0]),
-    .head_bad           (head_bad[0]),
-    .head_pop           (head_pop[0]),
+    .head_beat          (head_beat[0]),
+    .head_beat_last     (head_beat_last[0]),
+    .head_beat_upper    (head_beat_upper[0]),
+    .head_beat_bad      (head_beat_bad[0]),
+    .head_second        (head_second[0]),
+    .head_take          (head_take[0]),
     .level_words        (receive_level[0]),
     .empty              (receive_empty[0])
   );
@@ -481,11 +483,12 @@ module ecrins_spl (
     .rxb_credit_ack     (rxb_credit_ack[1]),
     .rxb_credit_release (rxb_credit_release[1]),
     .head_valid         (head_valid[1]),
-    .head_data          (head_data[1]),
-    .head_last          (head_last[1]),
-    .head_last_slot     (head_last_slot[1]),
-    .head_bad           (head_bad[1]),
-    .head_pop           (head_pop[1]),
+    .head_beat          (head_beat[1]),
+    .head_beat_last     (head_beat_last[1]),
+    .head_beat_upper    (head_beat_upper[1]),
+    .head_beat_bad      (head_beat_bad[1]),
+    .head_second        (head_second[1]),
+    .head_take          (head_take[1]),
     .level_words        (receive_level[1]),
     .empty              (receive_empty[1])
   );
@@ -507,11 +510,12 @@ module ecrins_spl (
     .rxb_credit_ack     (rxb_credit_ack[2]),
     .rxb_credit_release (rxb_credit_release[2]),
     .head_valid         (head_valid[2]),
-    .head_data          (head_data[2]),
-    .head_last          (head_last[2]),
-    .head_last_slot     (head_last_slot[2]),
-    .head_bad           (head_bad[2]),
-    .head_pop           (head_pop[2]),
+    .head_beat          (head_beat[2]),
+    .head_beat_last     (head_beat_last[2]),
+    .head_beat_upper    (head_beat_upper[2]),
+    .head_beat_bad      (head_beat_bad[2]),
+    .head_second        (head_second[2]),
+    .head_take          (head_take[2]),
     .level_words        (receive_level[2]),
     .empty              (receive_empty[2])
   );
@@ -533,11 +537,12 @@ module ecrins_spl (
     .rxb_credit_ack     (rxb_credit_ack[3]),
     .rxb_credit_release (rxb_credit_release[3]),
     .head_valid         (head_valid[3]),
-    .head_data          (head_data[3]),
-    .head_last          (head_last[3]),
-    .head_last_slot     (head_last_slot[3]),
-    .head_bad           (head_bad[3]),
-    .head_pop           (head_pop[3]),
+    .head_beat          (head_beat[3]),
+    .head_beat_last     (head_beat_last[3]),
+    .head_beat_upper    (head_beat_upper[3]),
+    .head_beat_bad      (head_beat_bad[3]),
+    .head_second        (head_second[3]),
+    .head_take          (head_take[3]),
     .level_words        (receive_level[3]),
     .empty              (receive_empty[3])
   );
@@ -620,22 +625,23 @@ module ecrins_spl (
 
   // Host receive stream
   spl_host_rx_arbiter u_host_rx_arbiter (
-    .clk            (core_clk),
-    .reset_n        (core_reset_n),
-    .stream_enable  (tracker_ready),
-    .head_valid     (head_valid),
-    .head_data      (head_data),
-    .head_last      (head_last),
-    .head_last_slot (head_last_slot),
-    .head_bad       (head_bad),
-    .head_pop       (head_pop),
-    .m_axis_tdata   (m_axis_tdata),
-    .m_axis_tkeep   (m_axis_tkeep),
-    .m_axis_tlast   (m_axis_tlast),
-    .m_axis_tid     (m_axis_tid),
-    .m_axis_tuser   (m_axis_tuser),
-    .m_axis_tvalid  (m_axis_tvalid),
-    .m_axis_tready  (m_axis_tready)
+    .clk             (core_clk),
+    .reset_n         (core_reset_n),
+    .stream_enable   (tracker_ready),
+    .head_valid      (head_valid),
+    .head_beat       (head_beat),
+    .head_beat_last  (head_beat_last),
+    .head_beat_upper (head_beat_upper),
+    .head_beat_bad   (head_beat_bad),
+    .head_second     (head_second),
+    .head_take       (head_take),
+    .m_axis_tdata    (m_axis_tdata),
+    .m_axis_tkeep    (m_axis_tkeep),
+    .m_axis_tlast    (m_axis_tlast),
+    .m_axis_tid      (m_axis_tid),
+    .m_axis_tuser    (m_axis_tuser),
+    .m_axis_tvalid   (m_axis_tvalid),
+    .m_axis_tready   (m_axis_tready)
   );
 
   // Host transmit stream

@@ -1,24 +1,25 @@
 // Host receive arbiter
 
 module spl_host_rx_arbiter (
-  input  logic              clk,
-  input  logic              reset_n,
-  input  logic              stream_enable,
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             stream_enable,
 
-  input  logic [3:0]        head_valid,
-  input  logic [3:0][127:0] head_data,
-  input  logic [3:0]        head_last,
-  input  logic [3:0][1:0]   head_last_slot,
-  input  logic [3:0]        head_bad,
-  output logic [3:0]        head_pop,
+  input  logic [3:0]       head_valid,
+  input  logic [3:0][63:0] head_beat,
+  input  logic [3:0]       head_beat_last,
+  input  logic [3:0]       head_beat_upper,
+  input  logic [3:0]       head_beat_bad,
+  input  logic [3:0]       head_second,
+  output logic [3:0]       head_take,
 
-  output logic [63:0]       m_axis_tdata,
-  output logic [7:0]        m_axis_tkeep,
-  output logic              m_axis_tlast,
-  output logic [1:0]        m_axis_tid,
-  output logic              m_axis_tuser,
-  output logic              m_axis_tvalid,
-  input  logic              m_axis_tready
+  output logic [63:0]      m_axis_tdata,
+  output logic [7:0]       m_axis_tkeep,
+  output logic             m_axis_tlast,
+  output logic [1:0]       m_axis_tid,
+  output logic             m_axis_tuser,
+  output logic             m_axis_tvalid,
+  input  logic             m_axis_tready
 );
 
   // Word in progress
@@ -26,10 +27,10 @@ module spl_host_rx_arbiter (
   logic [1:0]        word_lane;
   logic [3:0]        priority_mask;
 
-  // Skid register, so that m_axis_tready reaches no decision that pops a lane
+  // Skid register, so that m_axis_tready reaches no decision that takes a beat from a lane
   logic              skid_valid;
   logic [63:0]       skid_data;
-  logic [7:0]        skid_keep;
+  logic              skid_upper;
   logic              skid_last;
   logic              skid_user;
   logic [1:0]        skid_lane;
@@ -40,13 +41,7 @@ module spl_host_rx_arbiter (
   logic              start_word;
   logic              produce;
   logic [1:0]        beat_lane;
-  logic              beat_is_last;
-  logic [1:0]        beat_end_slot;
-  logic              single_beat;
-  logic [63:0]       beat_data;
-  logic [7:0]        beat_keep;
-  logic              beat_last;
-  logic              beat_user;
+  logic              beat_final;
   logic              output_free;
 
   // Pick the next lane round robin, from registered state only
@@ -70,31 +65,15 @@ module spl_host_rx_arbiter (
     end
   end
 
-  // Send a word as two beats from its lane's head register, then pop it
+  // Take both beats of a word from its lane before moving on
   assign start_word = ~in_word & stream_enable & (head_valid != 4'd0);
   assign produce = ~skid_valid & (in_word | start_word);
   assign beat_lane = in_word ? word_lane : pick;
-  assign beat_is_last = head_last[beat_lane];
-  assign beat_end_slot = head_last_slot[beat_lane];
-  assign single_beat = beat_is_last & ~beat_end_slot[1];
+  assign beat_final = head_second[beat_lane] | head_beat_last[beat_lane];
 
   always_comb begin
-    head_pop = 4'd0;
-    head_pop[beat_lane] = produce & (in_word | single_beat);
-  end
-
-  // Build the beat
-  always_comb begin
-    if (in_word) begin
-      beat_data = head_data[beat_lane][127:64];
-      beat_keep = (beat_is_last & (beat_end_slot == 2'd2)) ? 8'h0F : 8'hFF;
-      beat_last = beat_is_last;
-    end else begin
-      beat_data = head_data[beat_lane][63:0];
-      beat_keep = (beat_is_last & (beat_end_slot == 2'd0)) ? 8'h0F : 8'hFF;
-      beat_last = single_beat;
-    end
-    beat_user = beat_last & head_bad[beat_lane];
+    head_take = 4'd0;
+    head_take[beat_lane] = produce;
   end
 
   always_ff @(posedge clk) begin
@@ -103,7 +82,7 @@ module spl_host_rx_arbiter (
       word_lane <= 2'd0;
       priority_mask <= 4'hF;
     end else if (produce) begin
-      in_word <= ~in_word & ~single_beat;
+      in_word <= ~beat_final;
       word_lane <= beat_lane;
       if (start_word) begin
         priority_mask <= ~((grant << 1) - 4'd1);
@@ -126,10 +105,10 @@ module spl_host_rx_arbiter (
 
   always_ff @(posedge clk) begin
     if (produce & ~output_free) begin
-      skid_data <= beat_data;
-      skid_keep <= beat_keep;
-      skid_last <= beat_last;
-      skid_user <= beat_user;
+      skid_data <= head_beat[beat_lane];
+      skid_upper <= head_beat_upper[beat_lane];
+      skid_last <= head_beat_last[beat_lane];
+      skid_user <= head_beat_bad[beat_lane];
       skid_lane <= beat_lane;
     end
   end
@@ -143,15 +122,15 @@ module spl_host_rx_arbiter (
       m_axis_tid <= 2'd0;
     end else if (output_free & skid_valid) begin
       m_axis_tvalid <= 1'b1;
-      m_axis_tkeep <= skid_keep;
+      m_axis_tkeep <= skid_upper ? 8'hFF : 8'h0F;
       m_axis_tlast <= skid_last;
       m_axis_tuser <= skid_user;
       m_axis_tid <= skid_lane;
     end else if (output_free & produce) begin
       m_axis_tvalid <= 1'b1;
-      m_axis_tkeep <= beat_keep;
-      m_axis_tlast <= beat_last;
-      m_axis_tuser <= beat_user;
+      m_axis_tkeep <= head_beat_upper[beat_lane] ? 8'hFF : 8'h0F;
+      m_axis_tlast <= head_beat_last[beat_lane];
+      m_axis_tuser <= head_beat_bad[beat_lane];
       m_axis_tid <= beat_lane;
     end else if (output_free) begin
       m_axis_tvalid <= 1'b0;
@@ -160,7 +139,7 @@ module spl_host_rx_arbiter (
 
   always_ff @(posedge clk) begin
     if (output_free) begin
-      m_axis_tdata <= skid_valid ? skid_data : beat_data;
+      m_axis_tdata <= skid_valid ? skid_data : head_beat[beat_lane];
     end
   end
 

@@ -18,11 +18,12 @@ module spl_rx_buffer (
   input  logic         rxb_credit_release,
 
   output logic         head_valid,
-  output logic [127:0] head_data,
-  output logic         head_last,
-  output logic [1:0]   head_last_slot,
-  output logic         head_bad,
-  input  logic         head_pop,
+  output logic [63:0]  head_beat,
+  output logic         head_beat_last,
+  output logic         head_beat_upper,
+  output logic         head_beat_bad,
+  output logic         head_second,
+  input  logic         head_take,
 
   output logic [8:0]   level_words,
   output logic         empty
@@ -63,6 +64,14 @@ module spl_rx_buffer (
   logic [7:0]   active_address;
   logic [1:0]   active_slot;
   logic         active_bad;
+
+  // Head word, sent as two beats
+  logic [127:0] head_data;
+  logic         head_last;
+  logic [1:0]   head_last_slot;
+  logic         head_bad;
+  logic         head_single;
+  logic         head_pop;
 
   // Read side
   logic [7:0]   read_pointer;
@@ -351,18 +360,31 @@ module spl_rx_buffer (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_valid <= 1'b0;
+      head_second <= 1'b0;
       head_last <= 1'b0;
       head_last_slot <= 2'd0;
       head_bad <= 1'b0;
     end else if (read_stage2) begin
       head_valid <= 1'b1;
+      head_second <= 1'b0;
       head_last <= capture_last;
       head_last_slot <= capture_last ? capture_slot : 2'd3;
       head_bad <= capture_last & capture_bad;
     end else if (head_pop) begin
       head_valid <= 1'b0;
+      head_second <= 1'b0;
+    end else if (head_take) begin
+      head_second <= 1'b1;
     end
   end
+
+  // Present the head word one beat at a time, so only 64 bits cross to the arbiter
+  assign head_single = head_last & ~head_last_slot[1];
+  assign head_pop = head_take & (head_second | head_single);
+  assign head_beat = head_second ? head_data[127:64] : head_data[63:0];
+  assign head_beat_last = head_last & (head_second | head_single);
+  assign head_beat_upper = head_second ? ~(head_last & (head_last_slot == 2'd2)) : ~(head_last & (head_last_slot == 2'd0));
+  assign head_beat_bad = head_bad & head_beat_last;
 
   // Clear the end record from the descriptor before it leaves
   always_ff @(posedge clk) begin
