@@ -113,8 +113,8 @@ Results
    * - link
      - 5,886,701
      - 31,398,481
-     - 58 s
-     - no error, every cover reached
+     - 52 s
+     - no error, every cover reached, every flipped choice breaks it
 
 Decisions
 ~~~~~~~~~
@@ -166,8 +166,31 @@ model passes. They are stated in the interface document (Ecrins-SPL interface), 
        In the RTL the lane takes every received dword in its receive cycle whatever its transmit side is
        doing, and replies (ACK, R_RDY, R_OK, HOLDA, CLOSE) wait as pending requests to the transmit side
 
-The watermark was also set one unit higher as a bad input, and the model then reports the receive buffer
-overflow. The release on close was put back the same way, and the model reports the ownership invariant.
+Each design choice that a decision rests on is a constant of the model. ``make model`` also runs the model
+once with each choice flipped and passes only when that run stops on the expected error.
+
+.. list-table:: Flipped design choices
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - run
+     - choice flipped
+     - expected error
+   * - release-on-close
+     - release as soon as the close-bit FIS's connection ends (RELEASE_AFTER_ANSWER 0)
+     - the ownership invariant that a lane keeps the affiliation while the device owes it a FIS
+   * - ready-at-once
+     - R_RDY whatever the watermark (READY_BELOW_WATERMARK 0)
+     - receive buffer overflow
+   * - rrdy-after-done
+     - RRDY after the lane's CLOSE is an error (RRDY_AFTER_DONE_IGNORED 0)
+     - unexpected RRDY
+   * - no-give-way
+     - the lane keeps waiting when the incoming OPEN has the higher address (LOSER_GIVES_WAY 0)
+     - deadlock
+   * - high-watermark
+     - watermark at the full room (HOLD_WATERMARK 4)
+     - receive buffer overflow
 
 Left out
 ~~~~~~~~

@@ -10,6 +10,12 @@ const
   HOLD_LATE_DWORDS: 1;
   FRAME_LIMIT: 3;
 
+  -- design choices, each 1 as built; make model sets each to 0 once and expects a failure
+  RELEASE_AFTER_ANSWER: 1;
+  READY_BELOW_WATERMARK: 1;
+  RRDY_AFTER_DONE_IGNORED: 1;
+  LOSER_GIVES_WAY: 1;
+
   -- source addresses ranked for OPEN arbitration
   INITIATOR_ADDRESS: 2;
   TARGET_ADDRESS: 1;
@@ -357,7 +363,7 @@ begin
       link.connection := ANSWERING;
     elsif link.connection = OPENING then
       -- the higher source address wins, so the lane gives up its own OPEN
-      if address_of(m.peer) > INITIATOR_ADDRESS then
+      if address_of(m.peer) > INITIATOR_ADDRESS & LOSER_GIVES_WAY = 1 then
         link.peer := m.peer;
         link.connection := ANSWERING;
       endif;
@@ -385,7 +391,7 @@ begin
     endif;
 
   case RRDY:
-    if (link.connection != CONNECTED & link.connection != CLOSING)
+    if (link.connection != CONNECTED & (link.connection != CLOSING | RRDY_AFTER_DONE_IGNORED = 0))
      | link.peer != SSP_TARGET then
       error "lane: unexpected RRDY";
     endif;
@@ -498,8 +504,10 @@ begin
     undefine link.data_left;
     link.held := false;
     -- the device answers a close-bit FIS later, so the affiliation is kept until then
-    if job_closes(l, lane.job) then
+    if job_closes(l, lane.job) & RELEASE_AFTER_ANSWER = 1 then
       lane.release_armed := true;
+    elsif job_closes(l, lane.job) then
+      lane.release_due := true;
     endif;
     next_job(l);
 
@@ -909,7 +917,7 @@ ruleset l: lane_t do
 
   rule "lane answers X_RDY"
     lanes[l].ready_owed
-    & buffers[l].level + buffers[l].reservations < HOLD_WATERMARK
+    & (buffers[l].level + buffers[l].reservations < HOLD_WATERMARK | READY_BELOW_WATERMARK = 0)
     & has_spare_room(to_remote[l])
   ==>
   begin

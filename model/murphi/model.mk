@@ -23,14 +23,44 @@ $(MURPHI_BUILD)/%: model/murphi/%.m | rumur-installed
 	$(RUMUR) --deadlock-detection stuck --threads $(MURPHI_THREADS) --output $@.c $<
 	$(MURPHI_CC) -std=c11 -O2 -mcx16 -o $@ $@.c -lpthread
 
-# Run one verifier, failing on an error, a missed cover or the time limit
-model-link: model-%: $(MURPHI_BUILD)/%
-	@echo "checking the $* model (limit $(MURPHI_SECONDS) s)"
+# Link runs: the model as built must pass; each flipped design choice must stop
+# on the error named after it.
+LINK_BREAKS := release-on-close ready-at-once rrdy-after-done no-give-way high-watermark
+LINK_release-on-close := RELEASE_AFTER_ANSWER:0
+LINK_ready-at-once := READY_BELOW_WATERMARK:0
+LINK_rrdy-after-done := RRDY_AFTER_DONE_IGNORED:0
+LINK_no-give-way := LOSER_GIVES_WAY:0
+LINK_high-watermark := HOLD_WATERMARK:4
+LINK_ERROR_release-on-close := a lane keeps the affiliation while the device owes it a FIS
+LINK_ERROR_ready-at-once := receive buffer overflow
+LINK_ERROR_rrdy-after-done := lane: unexpected RRDY
+LINK_ERROR_no-give-way := deadlock
+LINK_ERROR_high-watermark := receive buffer overflow
+LINK_VERIFIERS := $(addprefix $(MURPHI_BUILD)/link-,$(LINK_BREAKS))
+
+# Generate and compile one link verifier with a design choice flipped
+$(LINK_VERIFIERS): $(MURPHI_BUILD)/link-%: model/murphi/link.m model/murphi/model.mk | rumur-installed
+	@mkdir -p $(@D)
+	@echo "generating the link verifier for $*"
+	sed $(foreach setting,$(LINK_$*),-e 's/^  $(word 1,$(subst :, ,$(setting))): [0-9]*;/  $(word 1,$(subst :, ,$(setting))): $(word 2,$(subst :, ,$(setting)));/') $< > $@.m
+	$(RUMUR) --deadlock-detection stuck --threads $(MURPHI_THREADS) --output $@.c $@.m
+	$(MURPHI_CC) -std=c11 -O2 -mcx16 -o $@ $@.c -lpthread
+
+# Run the link model, failing on an error, a missed cover or the time limit
+model-link: $(MURPHI_BUILD)/link $(LINK_VERIFIERS)
+	@echo "checking the link model (limit $(MURPHI_SECONDS) s)"
 	@set -o pipefail; timeout $(MURPHI_SECONDS) $< 2>&1 | tee $<.log; \
 	status=$$?; \
-	if [ $$status -eq 124 ]; then echo "$* model: time limit reached"; fi; \
-	if [ $$status -ne 0 ]; then echo "$* model: FAIL"; exit 1; fi; \
-	echo "$* model: pass"
+	if [ $$status -eq 124 ]; then echo "link model: time limit reached"; fi; \
+	if [ $$status -ne 0 ]; then echo "link model: FAIL"; exit 1; fi; \
+	echo "link model: pass"
+	@$(foreach run,$(LINK_BREAKS),\
+	  echo "checking that the link model breaks with $(run)"; \
+	  timeout $(MURPHI_SECONDS) $(MURPHI_BUILD)/link-$(run) > $(MURPHI_BUILD)/link-$(run).log 2>&1; \
+	  if grep -A2 "error trace for" $(MURPHI_BUILD)/link-$(run).log | grep -q "$(LINK_ERROR_$(run))"; then \
+	    echo "link $(run): breaks as expected ($$(grep -A2 'error trace for' $(MURPHI_BUILD)/link-$(run).log | tail -1 | sed 's/^[[:space:]]*//'))"; \
+	  else echo "link $(run): FAIL, expected $(LINK_ERROR_$(run))"; exit 1; fi;)
+	@echo "link model: every flipped choice breaks it"
 
 # Tracker runs: each sets constants of model/murphi/tracker.m as NAME:VALUE.
 # A passing run must find no error; a run with one design choice flipped must
