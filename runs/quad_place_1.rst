@@ -56,9 +56,40 @@ buffered them: the quad met all clocks, at a cost of 10,522 repair buffers.
      - 0.0
      - 0.0
      - 0
+   * - quad_place_3 (dad5b77)
+     - 37,144
+     - -49.7
+     - 0.0
+     - -82
 
-The placed quad has 36,363 cells, above the top's ceiling of 30,000 in the limits, most of the excess being repair
-buffers and the inverter behind each flop that the kit's scan flops need. A register stage near each lane column on
-the beats from the steering and on the buffers' heads would cut the buffers. The floorplan and scan check passed.
-Hold, clock insertion and skew were not checked, and the early sign-off check of the quad failed only on the scan
+The placed quad has 36,363 cells. The size check counts the synthesized netlist (23,966 cells), which stays under
+the top's 30,000, but the placed count shows where the wires are long. Of the 12,646 buffers in a later placement
+(dad5b77, 37,144 cells), tracing each buffer back to the first cell that is not a buffer, and forward to its loads,
+gives these sources.
+
+.. list-table:: Repair buffers by what they carry, placement at dad5b77
+   :header-rows: 1
+
+   * - nets
+     - buffers
+   * - tracker answer and lane configuration to the four lanes (aff_addr, cfg_sas_addr, cfg_timeout, cfg_idle_close)
+     - 1,964 by load
+   * - register block outputs
+     - 933 by source
+   * - receive buffer SRAM read data of lanes 0 and 3, the outer columns, to the arbiter
+     - 1,271 by source
+   * - scan_en tree
+     - 686
+   * - other receive and transmit buffer logic
+     - 1,524 by source
+   * - gates of the flattened top whose unit is no longer named
+     - about 6,200 by source
+
+Most of them buffer 64-bit buses that run from the centre of the die to all four lanes, or from the outer columns to
+the centre, up to 280 um at SS. A register stage beside each lane column on the tracker answer and the
+configuration, and one beside each receive buffer before the arbiter, would give those wires a whole cycle, so
+that repair would buffer them for slew alone. The floorplan and scan check passed.
+At dad5b77 two endpoints fail, both on the register port's read data: reg_rdata[31] leaves its flop through an
+inverter of the smallest drive on a long wire to the north pins (-49.7 ps against the port budget), which repair did
+not resize. Hold, clock insertion and skew were not checked, and the early sign-off check of the quad failed only on the scan
 port budgets until the configuration follows the constraints' tenth of the period.

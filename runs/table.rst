@@ -63,3 +63,25 @@ overflow and DRC are not measured before routing, so those columns are empty.
      -
      - 5,130
      - quad_place_1.rst
+   * - quad_place_3
+     - ecrins_spl
+     - dad5b77, flow 2d5146d
+     - placement
+     - -49.7
+     - -82
+     -
+     -
+     -
+     - 5,236
+     - quad_place_1.rst
+   * - lane_place_3
+     - spl_lane
+     - dad5b77, flow 2d5146d
+     - placement
+     - 0.0
+     - 0
+     -
+     -
+     -
+     - 3,053
+     - lane_place_1.rst
