@@ -86,11 +86,10 @@ top-floorplan-check: $(BUILD)/ecrins_spl/5_place/ecrins_spl.odb
 		$(BUILD)/spl_lane/views/spl_lane.lef --settings $(TOP_SETTINGS) --limits signoff/ecrins_spl.limits.toml \
 		--south 'phy_*' 'rx_clk*' tx_clk --north core_clk 'm_axis_*' 's_axis_*' 'reg_*'
 
-# Pictures of the placed levels, drawn by the open tools
-PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+# Pictures of the placed levels for the documents
 .PHONY: pictures
 pictures: $(BUILD)/ecrins_spl/5_place/ecrins_spl.odb
-	PICTURE_LEFS="$(TECH_LEF) $(SC_LEFS)" PICTURE_DEF=$(LANE_PLACED_DEF) PICTURE_RESOLUTION=0.1 \
-		PICTURE_FILE=$(BUILD)/pictures/spl_lane.png $(PICTURE) scripts/layout_picture.tcl
-	PICTURE_LEFS="$(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS) $(BUILD)/spl_lane/views/spl_lane.lef" PICTURE_DEF=$(TOP_PLACED_DEF) \
-		PICTURE_RESOLUTION=0.4 PICTURE_FILE=$(BUILD)/pictures/ecrins_spl.png $(PICTURE) scripts/layout_picture.tcl
+	@mkdir -p doc/images
+	python3 scripts/layout_picture.py --def $(LANE_PLACED_DEF) --lef $(TECH_LEF) $(SC_LEFS) --out doc/images/spl_lane_placed.png
+	python3 scripts/layout_picture.py --def $(TOP_PLACED_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS) \
+		$(BUILD)/spl_lane/views/spl_lane.lef --out doc/images/ecrins_spl_placed.png
