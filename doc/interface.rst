@@ -876,7 +876,8 @@ Lane L's registers are at 0x100 + 0x40 x L plus the offset below.
      - RO, CNT
      - 0
      - Bits 7:0 device index and bits 15:8 reason of the latest failure, bits 31:16 number of failures
-       (stops at 0xFFFF). A write of any value clears the whole register
+       (stops at 0xFFFF). The device index is the one in the failed frame's descriptor, in native SATA too.
+       A write of any value clears the whole register
    * - 0x14
      - FRAME_RX
      - CNT
@@ -906,7 +907,8 @@ Lane L's registers are at 0x100 + 0x40 x L plus the offset below.
      - HOLD_TX
      - CNT
      - 0
-     - Runs of HOLD sent
+     - Runs of HOLD sent on phy_txL. A run goes on through ALIGN, CONT and junk, and ends at any other
+       dword
    * - 0x2C
      - INVALID
      - CNT
