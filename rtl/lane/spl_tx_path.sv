@@ -60,6 +60,8 @@ module spl_tx_path
   logic            slot;
   logic [7:0]      slot_count;
   logic [1:0]      connection_rate;
+  logic            rate_ahead;
+  logic [1:0]      slot_rate;
   logic [1:0]      fill_shift;
   logic [2:0]      fill_mask;
   logic            align_slot;
@@ -214,7 +216,11 @@ module spl_tx_path
   end
 
   // Fill all but the first slot of each group with ALIGN at a slower connection rate
-  assign fill_shift = (connection_rate > lane_rate) ? connection_rate - lane_rate : 2'd0;
+  // An entry that slows the connection is itself held to the slower grid, one that speeds it up is not.
+  assign rate_ahead = (state == SEND_IDLE) & head_valid & (head.kind != TRANSMIT_FRAME) & head.rate_change
+                    & (head.rate > connection_rate);
+  assign slot_rate = rate_ahead ? head.rate : connection_rate;
+  assign fill_shift = (slot_rate > lane_rate) ? slot_rate - lane_rate : 2'd0;
   assign fill_mask = {fill_shift == 2'd3, fill_shift[1], fill_shift != 2'd0};
 
   // Send an ALIGN pair at the start of every 256 slots
