@@ -68,9 +68,11 @@ module bench_host_receive
     end
   end
 
-  // Forget partial frames after a core reset
+  // Forget partial frames at a core reset, since the stream logic restarts
   task automatic clear();
     for (int l = 0; l < 4; l++) begin
+      if (descriptor_seen[l])
+        frames_aborted++;
       words[l].delete();
       descriptor_seen[l] = 0;
     end

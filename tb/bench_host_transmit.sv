@@ -109,8 +109,9 @@ module bench_host_transmit
 
   // Choose a lane: finish a frame unless interleaving, then round robin
   function automatic int choose_lane();
-    if (active_lane >= 0 && !interleave_words && current[active_lane] != null)
-      return lane_can_send(active_lane) ? active_lane : -1;
+    // Finish a frame unless its lane has run out of credit; beats of lanes may interleave anywhere
+    if (active_lane >= 0 && !interleave_words && current[active_lane] != null && lane_can_send(active_lane))
+      return active_lane;
     if (active_lane >= 0 && interleave_words && current[active_lane] != null && beat_index[active_lane] % 2 == 1)
       return active_lane;
     for (int i = 1; i <= 4; i++) begin

@@ -210,6 +210,16 @@ package bench_pkg;
     return x;
   endfunction
 
+  // Frame identities start high enough to stand out in a wave
+  int next_identity = 16'h0100;
+
+  function automatic int new_identity();
+    next_identity++;
+    if (next_identity > 16'hFFF0)
+      next_identity = 16'h0100;
+    return next_identity;
+  endfunction
+
   // One frame of the scoreboard
   class bench_frame;
     int identity;
@@ -226,22 +236,23 @@ package bench_pkg;
     realtime sent_at;
     realtime first_beat_at;
 
-    function new(int identity, int lane, int protocol, int device, int length, int kind_byte);
-      this.identity = identity;
-      this.lane = lane;
-      this.protocol = protocol;
-      this.device = device;
-      this.close = 0;
-      this.bad_expected = 0;
-      this.may_lose = 0;
-      this.may_abort = 0;
-      this.expect_fail = 0;
-      this.answer_free = 0;
-      this.first_beat_at = 0.0;
+    // Take the identity inside: an identity passed as a call in the argument list of new reads 0 in Verilator
+    function new(int frame_lane, int frame_protocol, int frame_device, int length, int kind_byte);
+      identity = new_identity();
+      lane = frame_lane;
+      protocol = frame_protocol;
+      device = frame_device;
+      close = 0;
+      bad_expected = 0;
+      may_lose = 0;
+      may_abort = 0;
+      expect_fail = 0;
+      answer_free = 0;
+      first_beat_at = 0.0;
       for (int i = 0; i < length; i++)
         words.push_back(pattern_word(identity, i));
       if (length > 0)
-        words[0] = {16'(identity), 4'(lane), 4'(protocol), 8'(kind_byte)};
+        words[0] = {16'(identity), 4'(frame_lane), 4'(frame_protocol), 8'(kind_byte)};
     endfunction
 
     function string describe();
@@ -249,16 +260,6 @@ package bench_pkg;
                        identity, lane, protocol, device, words.size());
     endfunction
   endclass
-
-  // Frame identities start high enough to stand out in a wave
-  int next_identity = 16'h0100;
-
-  function automatic int new_identity();
-    next_identity++;
-    if (next_identity > 16'hFFF0)
-      next_identity = 16'h0100;
-    return next_identity;
-  endfunction
 
   // Expected frames per lane and direction
   bench_frame to_host[4][$];

@@ -17,6 +17,8 @@ module bench_register_port
 
   int ack_limit = 3000;
   bit busy = 0;
+  int next_ticket = 0;
+  int now_serving = 0;
   bit in_reset = 1;
   longint accesses = 0;
   logic [31:0] last_rdata;
@@ -46,6 +48,7 @@ module bench_register_port
   bit [31:0] request_data;
   bit [31:0] answer;
   int waited = 0;
+  int waited_in_reset = 0;
 
   always @(posedge clock) begin
     if (reg_req === 1'b1 && reg_ack === 1'b1) begin
@@ -55,12 +58,15 @@ module bench_register_port
       done = 1;
     end else if (reg_req === 1'b1) begin
       waited++;
+      if (in_reset)
+        waited_in_reset++;
       if (waited == ack_limit)
         fail($sformatf("register port: no acknowledge for %s %03h after %0d cycles", request_write ? "write" : "read",
                        request_address, waited));
     end else if (start) begin
       start = 0;
       waited = 0;
+      waited_in_reset = 0;
       reg_req <= 1'b1;
       reg_we <= request_write;
       reg_addr <= request_address;
@@ -71,8 +77,12 @@ module bench_register_port
   // One access: hold the request until its acknowledge, then leave a gap
   task automatic access(input bit write, input bit [11:0] address, input bit [31:0] data, output bit [31:0] result);
     int bound;
-    while (busy)
-      @(posedge clock);
+    int ticket;
+
+    // Serve callers in turn, since several processes may share the port
+    ticket = next_ticket;
+    next_ticket++;
+    wait (now_serving == ticket);
     busy = 1;
     request_write = write;
     request_address = address;
@@ -81,8 +91,8 @@ module bench_register_port
     start = 1;
     wait (done);
     bound = (write && address == 12'h028) ? 64 : 8;
-    if (in_reset || $realtime < slow_until)
-      bound = 280;
+    if (in_reset || $realtime < slow_until || waited_in_reset > 0)
+      bound = 280 + waited_in_reset;
     if (waited > bound)
       fail($sformatf("register port: %s %03h acknowledged after %0d cycles, bound %0d", write ? "write" : "read",
                      address, waited, bound));
@@ -91,6 +101,7 @@ module bench_register_port
     accesses++;
     @(posedge clock);
     busy = 0;
+    now_serving++;
   endtask
 
   task automatic write(input bit [11:0] address, input bit [31:0] data);

@@ -94,9 +94,10 @@ module bench_remote
   bit design_hold_seen = 0;
   realtime hold_latency_worst = 0.0;
 
-  // Frames to the initiator and SMP responses
+  // Frames to the initiator, SMP responses, and FISes sent only in answer to a FIS from the lane
   bench_frame outgoing[$];
   bench_frame smp_responses[$];
+  bench_frame answers[$];
 
   // Statistics
   int frames_received = 0;
@@ -109,6 +110,7 @@ module bench_remote
   int naks_received = 0;
   int acks_received = 0;
   int design_holds = 0;
+  int design_hold_dwords = 0;
   int holds_sent = 0;
   int max_dwords_after_hold = 0;
   int connections = 0;
@@ -393,6 +395,8 @@ module bench_remote
               max_dwords_after_hold = holda_count;
             holda_counting = 0;
           end
+          if (data == PRIM_HOLD)
+            design_hold_dwords++;
           if (data == PRIM_HOLD && seen != PRIM_HOLD)
             take_design_hold();
           seen = data;
@@ -430,8 +434,12 @@ module bench_remote
   // Sample the design's transmit bus
   int tx_valid_gap = 0;
   bit tx_valid_seen = 0;
+  bit trace = 0;
 
   always @(posedge tx_clock) begin
+    if (trace && phy_tx_valid === 1'b1)
+      $display("%0.3f ns lane %0d design  %08h %b %s", $realtime, lane, phy_tx_data, phy_tx_k,
+               phy_tx_k == 4'b0001 ? primitive_name(phy_tx_data) : "");
     if (phy_tx_valid === 1'b1) begin
       if (tx_valid_seen && link_ready && !paused && tx_valid_gap != (1 << rate))
         fail($sformatf("lane %0d: design transmit slots %0d cycles apart at rate %0d", lane, tx_valid_gap, rate));
@@ -580,6 +588,8 @@ module bench_remote
     protocol = (personality == SATA_DRIVE) ? PROTO_SATA : connection_protocol;
     match_frame(TO_REMOTE, lane, protocol, (personality == SATA_DRIVE) ? -1 : connection_device, body, 0);
     frames_checked_to_remote++;
+    if (kind == 2 && answers.size() > 0)
+      outgoing.push_back(answers.pop_front());
   endtask
 
   // Device index the host sees for a frame sent now
@@ -596,6 +606,8 @@ module bench_remote
     frame_current = frame;
     frame.sent_at = $realtime;
     frame.device = host_device();
+    if (kind == 2)
+      frame.protocol = (personality == SATA_DRIVE) ? PROTO_SATA : PROTO_STP;
     if (corrupt_next_crc || invalid_in_next_frame || oversize_next_frame > 0)
       frame.bad_expected = 1;
     to_host[lane].push_back(frame);
@@ -684,7 +696,7 @@ module bench_remote
       end
       SATA_SEND_SYNC: begin
         data = PRIM_SYNC;
-        if (seen == PRIM_SYNC)
+        if (seen == PRIM_SYNC || seen == PRIM_X_RDY)
           sata_state = SATA_IDLE;
       end
       SATA_RECV_RRDY: begin
@@ -718,7 +730,8 @@ module bench_remote
       end
       SATA_RECV_END: begin
         data = (sata_frame_crc_ok && !answer_r_err) ? PRIM_R_OK : PRIM_R_ERR;
-        if (seen == PRIM_SYNC) begin
+        // The lane may show SYNC for a single slot before its next X_RDY
+        if (seen == PRIM_SYNC || seen == PRIM_X_RDY) begin
           sata_state = SATA_IDLE;
           sata_frame_done = 0;
           data = PRIM_SYNC;
@@ -1143,6 +1156,9 @@ module bench_remote
       phy_rx_data <= data;
       phy_rx_k <= k;
       rx_slots++;
+      if (trace)
+        $display("%0.3f ns lane %0d remote  %08h %b %s", $realtime, lane, data, k,
+                 k == 4'b0001 ? primitive_name(data) : "");
     end else begin
       phy_rx_valid <= 1'b0;
       phy_rx_data <= 32'h0;

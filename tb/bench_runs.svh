@@ -16,8 +16,16 @@
 // Remote frame of a given protocol and byte 0
 function automatic bench_frame remote_fis(int lane, int device, int length, int fis_type);
   bench_frame frame;
-  frame = new(new_identity(), lane, PROTO_SATA, device, length, fis_type);
+  frame = new(lane, PROTO_SATA, device, length, fis_type);
   `REMOTE(lane, outgoing.push_back(frame))
+  return frame;
+endfunction
+
+// A FIS the device sends once it has received the lane's next FIS
+function automatic bench_frame answer_fis(int lane, int device, int length);
+  bench_frame frame;
+  frame = new(lane, PROTO_STP, device, length, 8'h34);
+  `REMOTE(lane, answers.push_back(frame))
   return frame;
 endfunction
 
@@ -271,6 +279,7 @@ task automatic run_quarter_rate();
   cycles(200);
   hold_round(4'h8, 50, slow_latency, 4, 0, 1200);
   void'(host_frame(3, PROTO_STP, 50, 5, 1));
+  void'(answer_fis(3, 50, 5));
   wait_drain(20000, "closing STP");
   check_credit_home(4'hF);
   audit_lanes(4'hF, 1);
@@ -292,7 +301,7 @@ task automatic run_stall();
   `REMOTE(2, stop_credit = 1)
   ssp_lanes(4'hF);
 
-  // Odd-beat frames for the stalled lane until its credit is spent
+  // Odd-beat frames for the stalled lane until its credit is spent, then the others stream
   note("stall: lane 2 gets no credit, lanes 0, 1 and 3 stream");
   stalled_frames = 0;
   for (int i = 0; i < 40; i++) begin
@@ -301,6 +310,7 @@ task automatic run_stall();
     void'(host_frame(2, PROTO_SSP, 32, length, 0));
     stalled_frames++;
   end
+  `WAIT_FOR(u_host_transmit.credit_words[2] <= 1, 20000, "lane 2's credit to run out")
   for (int i = 0; i < frame_count; i++)
     for (int l = 0; l < 4; l++)
       if (l != 2) begin
@@ -332,6 +342,7 @@ task automatic run_stall();
 
   // Host stalled while short SSP frames arrive and the lane sends: no HOLD in SAS
   note("stall: receive buffer past its watermark in an SSP connection");
+  `REMOTE(0, remote_opens = 1)
   u_host_receive.ready_pattern = 3;
   for (int i = 0; i < 30; i++) begin
     void'(remote_frame(0, 0, 24, 8'h06));
@@ -421,6 +432,7 @@ task automatic run_stp();
   void'(host_frame(1, PROTO_STP, 5, 5, 0));
   cycles(200);
   void'(host_frame(0, PROTO_STP, 5, 7, 1));
+  void'(answer_fis(0, 5, 5));
   wait_drain(20000, "handover");
   cycles(600);
   tracker_read(5, TRK_READ_STATE, state);
@@ -470,7 +482,11 @@ task automatic run_stp();
   `REMOTE(1, link_ready = 1)
   wait_link(4'h2, 1, 4000);
   void'(host_frame(0, PROTO_STP, 5, 5, 1));
+  void'(answer_fis(0, 5, 6));
   wait_drain(8000, "closing STP");
+  cycles(600);
+  tracker_read(5, TRK_READ_STATE, state);
+  check(state[5] == 0, $sformatf("device 5 state %016h after the closing FIS and its answer", state));
   check_credit_home(4'h3);
   audit_lanes(4'h3, 0);
 endtask
@@ -487,11 +503,11 @@ task automatic run_smp();
   wait_link(4'h4, 1, 4000);
 
   note("smp: request and response");
-  frame = new(new_identity(), 2, PROTO_SMP, 9, 258, 8'h41);
+  frame = new(2, PROTO_SMP, 9, 258, 8'h41);
   u_remote2.smp_responses.push_back(frame);
   void'(host_frame(2, PROTO_SMP, 9, 8, 0));
   wait_drain(8000, "SMP exchange");
-  frame = new(new_identity(), 2, PROTO_SMP, 9, 7, 8'h41);
+  frame = new(2, PROTO_SMP, 9, 7, 8'h41);
   u_remote2.smp_responses.push_back(frame);
   void'(host_frame(2, PROTO_SMP, 9, 9, 1));
   wait_drain(8000, "SMP exchange with the close bit");
@@ -511,7 +527,7 @@ task automatic run_smp();
     void'(remote_frame(2, 12, SSP_MAX_DWORDS, 8'h06));
   `WAIT_FOR(u_remote2.frames_sent >= 5, 30000, "the target's frames")
   cycles(1000);
-  frame = new(new_identity(), 2, PROTO_SMP, 9, 258, 8'h41);
+  frame = new(2, PROTO_SMP, 9, 258, 8'h41);
   u_remote2.smp_responses.push_back(frame);
   void'(host_frame(2, PROTO_SMP, 9, 8, 0));
   cycles(4000);
@@ -892,6 +908,7 @@ task automatic run_resets();
   u_host_receive.in_reset = 1;
   u_host_transmit.in_reset = 1;
   u_register.in_reset = 1;
+  u_host_receive.clear();
   fork
     reg_write(REG_IRQ_ENABLE, 32'h0000_0F0F);
   join_none
@@ -944,12 +961,14 @@ task automatic run_resets();
 endtask
 
 // Register writes of tracker entries racing lane look-ups and claims on the same device
+bit stop_writes = 0;
+bit writes_stopped = 0;
+int write_rounds = 0;
+
 task automatic run_reg_race();
   bit [63:0] first_address;
   bit [63:0] second_address;
   bit [63:0] value;
-  bit stop_writes;
-  int rounds;
   first_address = 64'h5000_C500_AAAA_0014;
   second_address = 64'h5000_C5FF_5555_FF14;
   reg_write(REG_TIMEOUT, 32'd40000);
@@ -972,9 +991,11 @@ task automatic run_reg_race();
   for (int i = 0; i < 24; i++) begin
     void'(host_frame(0, PROTO_SSP, 20, 6 + i, 1));
     void'(host_frame(1, PROTO_STP, 21, 5 + i, 1));
+    void'(answer_fis(1, 21, 5));
   end
   stop_writes = 0;
-  rounds = 0;
+  writes_stopped = 0;
+  write_rounds = 0;
   fork
     begin
       while (!stop_writes) begin
@@ -994,22 +1015,26 @@ task automatic run_reg_race();
         check(value[4:0] == {2'd0, 2'(PROTO_STP), 1'b1} && value[63:24] == 0
               && (value[5] == 0 ? value[23:6] == 0 : value[7:6] == 2'd1),
               $sformatf("device 21 state reads %016h", value));
-        rounds++;
+        write_rounds++;
       end
+      writes_stopped = 1;
     end
   join_none
   wait_drain(60000, "frames racing register writes");
   stop_writes = 1;
-  cycles(200);
-  note($sformatf("reg_race: %0d rounds of register writes during the frames", rounds));
-  check(rounds >= 3, "reg_race: too few register writes overlapped the frames");
+  wait (writes_stopped);
+  note($sformatf("reg_race: %0d rounds of register writes during the frames", write_rounds));
+  check(write_rounds >= 3, "reg_race: too few register writes overlapped the frames");
 
   note("reg_race: two lanes claim one device at once");
   for (int i = 0; i < 4; i++) begin
     void'(host_frame(2, PROTO_STP, 22, 9, 1));
+    void'(answer_fis(2, 22, 5));
     void'(host_frame(3, PROTO_STP, 22, 11, 1));
+    void'(answer_fis(3, 22, 5));
   end
   wait_drain(60000, "two lanes on one device");
+  cycles(1000);
   tracker_read(22, TRK_READ_STATE, value);
   check(value[5] == 0, $sformatf("device 22 still affiliated after every close: %016h", value));
   check_credit_home(4'hF);

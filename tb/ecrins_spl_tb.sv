@@ -216,6 +216,7 @@ module ecrins_spl_tb;
   string test_name = "workload";
   real period_ns = 0.833;
   int seed = 1;
+  int trace_lane = -1;
   realtime watchdog_ns = 400000.0;
   realtime core_period;
   realtime tx_period;
@@ -324,7 +325,7 @@ module ecrins_spl_tb;
   // Host frames
   function automatic bench_frame host_frame(int lane, int protocol, int device, int length, bit close);
     bench_frame frame;
-    frame = new(new_identity(), lane, protocol, device, length, 8'h10 + 8'(protocol));
+    frame = new(lane, protocol, device, length, 8'h10 + 8'(protocol));
     frame.close = close;
     u_host_transmit.send(frame);
     return frame;
@@ -332,7 +333,7 @@ module ecrins_spl_tb;
 
   function automatic bench_frame remote_frame(int lane, int device, int length, int kind_byte);
     bench_frame frame;
-    frame = new(new_identity(), lane, PROTO_SSP, device, length, kind_byte);
+    frame = new(lane, PROTO_SSP, device, length, kind_byte);
     `REMOTE(lane, outgoing.push_back(frame))
     return frame;
   endfunction
@@ -377,10 +378,14 @@ module ecrins_spl_tb;
     end
     if (pending_frames() > 0) begin
       fail($sformatf("%s: %0d frames still pending after %0d cycles", what, pending_frames(), limit));
-      for (int l = 0; l < 4; l++)
-        if (to_host[l].size() + to_remote[l].size() > 0)
-          $display("  lane %0d: %0d to host, %0d to remote, %0d in the host queue", l, to_host[l].size(),
-                   to_remote[l].size(), u_host_transmit.queue[l].size());
+      for (int l = 0; l < 4; l++) begin
+        int waiting;
+        `REMOTE_GET(l, waiting, outgoing.size())
+        $display("  lane %0d: %0d to host, %0d to remote, %0d in the host queue, %0d credit words, beat %0d of a frame, %0d at the remote end",
+                 l, to_host[l].size(), to_remote[l].size(), u_host_transmit.queue[l].size(),
+                 u_host_transmit.credit_words[l], (u_host_transmit.current[l] == null) ? -1 : u_host_transmit.beat_index[l],
+                 waiting);
+      end
     end else begin
       note($sformatf("%s: every frame checked", what));
     end
@@ -407,12 +412,14 @@ module ecrins_spl_tb;
     int received;
     int rejects;
     int holds;
+    int hold_dwords;
     for (int l = 0; l < 4; l++)
       if (lanes[l]) begin
         `REMOTE_GET(l, sent, frames_sent)
         `REMOTE_GET(l, received, frames_received)
         `REMOTE_GET(l, rejects, opens_rejected)
         `REMOTE_GET(l, holds, design_holds)
+        `REMOTE_GET(l, hold_dwords, design_hold_dwords)
         lane_read(l, LANE_RX_LEVEL, value);
         check(value[8:0] == 0, $sformatf("lane %0d: RX_LEVEL %0d after the traffic", l, value[8:0]));
         lane_read(l, LANE_STATUS, value);
@@ -422,7 +429,8 @@ module ecrins_spl_tb;
           expect_counter(l, LANE_FRAME_TX, received % 65536, received % 65536, "FRAME_TX");
           expect_counter(l, LANE_FRAME_RX, sent % 65536, sent % 65536, "FRAME_RX");
           expect_counter(l, LANE_OPEN_REJECT, rejects, rejects, "OPEN_REJECT");
-          expect_counter(l, LANE_HOLD_TX, holds, holds, "HOLD_TX");
+          // Runs split by ALIGN pairs or ended by a repeated HOLD may count apart, so the bound is a range
+          expect_counter(l, LANE_HOLD_TX, holds, (hold_dwords > holds) ? hold_dwords : holds, "HOLD_TX");
           expect_counter(l, LANE_CRC_ERR, 0, 0, "CRC_ERR");
           expect_counter(l, LANE_ABORT, 0, 0, "ABORT");
           expect_counter(l, LANE_INVALID, 0, 0, "INVALID");
@@ -447,7 +455,7 @@ module ecrins_spl_tb;
       check(value == defaults[i], $sformatf("register %03h reads %08h after reset, expected %08h", addresses[i], value,
                                             defaults[i]));
     end
-    // A lane that was never up may count the fall of its preset link-state chain once
+    // A lane down at reset may count the fall of its preset link-state chain once
     reg_read(REG_TRK_GEN, value);
     check(value[15:0] <= 1 && value[31:16] <= 1, $sformatf("TRK_GEN reads %08h after reset", value));
     reg_read(REG_TRK_GEN_HI, value);
@@ -580,6 +588,40 @@ module ecrins_spl_tb;
     finish_run();
   end
 
+  // Each run in an initial block of its own, so that no single process holds every run
+  bit run_started = 0;
+  bit run_done = 0;
+
+  `define RUN_BLOCK(NAME, TASK) \
+    initial begin \
+      wait (run_started); \
+      if (test_name == NAME) begin \
+        TASK(); \
+        run_done = 1; \
+      end \
+    end
+
+  `RUN_BLOCK("workload", run_workload)
+  `RUN_BLOCK("sata_hold", run_sata_hold)
+  `RUN_BLOCK("stp", run_stp)
+  `RUN_BLOCK("smp", run_smp)
+  `RUN_BLOCK("errors", run_errors)
+  `RUN_BLOCK("link_updown", run_link_updown)
+  `RUN_BLOCK("resets", run_resets)
+  `RUN_BLOCK("stall", run_stall)
+  `RUN_BLOCK("quarter_rate", run_quarter_rate)
+  `RUN_BLOCK("reg_race", run_reg_race)
+  `RUN_BLOCK("spread", run_spread)
+
+  initial begin
+    wait (run_started);
+    if (!(test_name inside {"workload", "sata_hold", "stp", "smp", "errors", "link_updown", "resets", "stall",
+                             "quarter_rate", "reg_race", "spread"})) begin
+      fail($sformatf("unknown run %s", test_name));
+      run_done = 1;
+    end
+  end
+
   // Run selection
   initial begin
     if ($value$plusargs("test=%s", test_name))
@@ -590,22 +632,16 @@ module ecrins_spl_tb;
       ;
     void'($urandom(seed));
     self_check();
+    u_remote0.lane = 0;
+    u_remote1.lane = 1;
+    u_remote2.lane = 2;
+    u_remote3.lane = 3;
+    if ($value$plusargs("trace=%d", trace_lane))
+      `REMOTE(trace_lane, trace = 1)
     $display("bench: run %s, core_clk %0.3f ns, seed %0d", test_name, period_ns, seed);
     start_run();
-    case (test_name)
-      "workload": run_workload();
-      "sata_hold": run_sata_hold();
-      "stp": run_stp();
-      "smp": run_smp();
-      "errors": run_errors();
-      "link_updown": run_link_updown();
-      "resets": run_resets();
-      "stall": run_stall();
-      "quarter_rate": run_quarter_rate();
-      "reg_race": run_reg_race();
-      "spread": run_spread();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    run_started = 1;
+    wait (run_done);
     finish_run();
   end
 

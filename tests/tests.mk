@@ -20,7 +20,7 @@ BENCH_FILES := tb/bench_pkg.sv tb/bench_clock.sv tb/bench_remote.sv tb/bench_hos
   tb/bench_host_transmit.sv tb/bench_register_port.sv tb/ecrins_spl_tb.sv
 
 # Memory models with a plain write, for runs outside sign-off
-BENCH_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+BENCH_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_L.sv
 
 BENCH_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
   -Itb -j $(BENCH_JOBS)
