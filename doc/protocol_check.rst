@@ -237,7 +237,7 @@ so requests still meet at the arbiter in every order.
 
 The model holds all of the tracker's tables: the state and address SRAMs, each lane's generation count and
 sampled link_up, the flags of requests already accepted, the round-robin pointer, the sweep's counter and
-pointer, and the counter of the clear after reset. The pipeline has the RTL's five steps.
+pointer, and the counter of the clear after reset. The pipeline has the RTL's six steps.
 
 .. list-table:: Pipeline
    :header-rows: 1
@@ -256,7 +256,10 @@ pointer, and the counter of the clear after reset. The pipeline has the RTL's fi
      - The affiliation is judged current or not against the owner's present count, and the answer and the
        new state word are decided. A lane request whose link_up fell on the way is cancelled here
    * - write
-     - The new word is written, and the answer is on aff_ack or reaches the register block
+     - The new word is written, and the answer reaches the register block or is copied toward its lane
+   * - answer
+     - A lane's answer is on aff_ack, from registers beside that lane. An answer whose lane's link_up fell
+       in the cycle before is dropped
 
 The plan states stalls and no bypasses, and the model has exactly these two. A request waits while a write to
 its device is in the read or the capture step, so that it reads the SRAM after that write. No request is
@@ -338,14 +341,14 @@ Results
      - time, 4 threads
      - result
    * - two devices
-     - 789,859
-     - 1,984,019
-     - 42 s
+     - 1,164,547
+     - 2,533,491
+     - 63 s
      - no error, every cover reached
    * - one device, link loss
-     - 1,647,753
-     - 7,361,483
-     - 44 s
+     - 2,134,537
+     - 9,286,859
+     - 57 s
      - no error, every cover reached
 
 Each design choice below was also flipped, one at a time, and ``make model`` requires the model to stop on
@@ -361,7 +364,7 @@ the error named.
      - address read misses an earlier write (a look-up after a register address write)
    * - a register state write replaces the whole word
      - release of a held affiliation refused
-   * - no cancel on a link_up fall
+   * - no cancel on a link_up fall, in the modify step and the answer copy
      - answer for a request the lane has not made
    * - link_up may fall faster than the sweep passes
      - no affiliation without its lane (a stale affiliation reads as current again)
@@ -383,7 +386,9 @@ The decisions below are stated in the interface document (Ecrins-SPL interface),
        keeps the affiliation bits. Only lanes change an affiliation
    * - A claim is in the pipeline when its lane's link goes down, and the lane comes up and claims again
      - The old answer was taken for the new request. A lane request whose lane's link_up falls before its
-       modify step is cancelled with no answer and no effect
+       modify step is cancelled with no answer and no effect. An answer whose lane's link_up falls while it
+       is copied beside the lane is dropped too, because without that the model finds the same fault one
+       step later
    * - A claim reaches the modify step after the lane's reset but before its link_up fall
      - It is granted with the old count, which is stale once link_up falls. The answer reaches a lane in
        reset, which ignores it

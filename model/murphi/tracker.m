@@ -104,6 +104,7 @@ var
   stage_modify: request_t;
   stage_write: write_t;
   response: response_t;
+  answer: response_t;
   taken: array [source_t] of boolean;
   priority: source_t;
   blocked: block_t;
@@ -417,6 +418,7 @@ begin
   idle_request(stage_modify);
   idle_write(stage_write);
   idle_response(response);
+  idle_response(answer);
   for source: source_t do
     taken[source] := false;
   end;
@@ -446,6 +448,7 @@ var
   next_modify: request_t;
   next_write: write_t;
   next_response: response_t;
+  next_answer: response_t;
   chosen: source_t;
   found: boolean;
   source: source_t;
@@ -470,39 +473,51 @@ begin
     fall[lane] := link_sampled[lane] & !link_up(lane);
   end;
 
-  -- Deliver the response registered at the last edge
+  -- Deliver the lane answer registered beside the lane at the last edge
   answer_in_reset := false;
+  if answer.valid then
+    source := answer.source;
+    device := answer.device;
+    if lanes[source].link = UP then
+      if !lanes[source].request
+         | lanes[source].operation != answer.operation
+         | lanes[source].device != device then
+        error "answer for a request the lane has not made";
+      end;
+      if answer.operation = CLAIM & answer.grant then
+        lanes[source].holds[device] := true;
+      end;
+      if answer.operation = RELEASE then
+        if !answer.grant then
+          error "release of a held affiliation refused";
+        end;
+        lanes[source].holds[device] := false;
+      end;
+      lane_idle(lanes[source]);
+    else
+      answer_in_reset := true;
+    end;
+    taken[source] := false;
+  end;
+
+  -- Deliver a register answer, and copy a lane answer beside its lane unless its link_up falls
+  idle_response(next_answer);
   if response.valid then
     source := response.source;
-    device := response.device;
     if is_lane(source) then
-      if lanes[source].link = UP then
-        if !lanes[source].request
-           | lanes[source].operation != response.operation
-           | lanes[source].device != device then
-          error "answer for a request the lane has not made";
-        end;
-        if response.operation = CLAIM & response.grant then
-          lanes[source].holds[device] := true;
-        end;
-        if response.operation = RELEASE then
-          if !response.grant then
-            error "release of a held affiliation refused";
-          end;
-          lanes[source].holds[device] := false;
-        end;
-        lane_idle(lanes[source]);
+      if fall[source] & CANCEL_ON_FALL = 1 then
+        taken[source] := false;
       else
-        answer_in_reset := true;
+        next_answer := response;
       end;
     else
       if !host.request | host.operation != response.operation
-         | host.device != device then
+         | host.device != response.device then
         error "answer for a register access not made";
       end;
       host_idle();
+      taken[source] := false;
     end;
-    taken[source] := false;
   end;
   cover "an answer reaches a lane in reset" answer_in_reset | LANES_LOSING_LINK = 0;
 
@@ -708,6 +723,7 @@ begin
   stage_modify := next_modify;
   stage_write := next_write;
   response := next_response;
+  answer := next_answer;
 end;
 end;
 
@@ -736,6 +752,11 @@ begin
   end;
   if lanes[entry.owner].link = DOWN & link_sampled[entry.owner] then
     return true;
+  end;
+  if answer.valid then
+    if answer.source = entry.owner & answer.operation = CLAIM & answer.device = device then
+      return true;
+    end;
   end;
   if response.valid then
     return response.source = entry.owner & response.operation = CLAIM

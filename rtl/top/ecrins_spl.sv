@@ -114,15 +114,15 @@ module ecrins_spl (
   logic [3:0][1:0]   aff_op;
   logic [3:0][7:0]   aff_dev;
   logic [3:0]        aff_ack;
-  logic              aff_grant;
-  logic [63:0]       aff_addr;
-  logic [1:0]        aff_rate;
+  logic [3:0]        aff_grant;
+  logic [3:0][63:0]  aff_addr;
+  logic [3:0][1:0]   aff_rate;
   logic [3:0]        cfg_enable;
   logic [3:0]        cfg_sata;
   logic [3:0][1:0]   cfg_rate;
   logic [3:0][63:0]  cfg_sas_addr;
-  logic [23:0]       cfg_timeout;
-  logic [15:0]       cfg_idle_close;
+  logic [3:0][23:0]  cfg_timeout;
+  logic [3:0][15:0]  cfg_idle_close;
   logic [3:0][3:0]   sts_state;
   logic [3:0]        sts_frame_rx;
   logic [3:0]        sts_frame_tx;
@@ -208,15 +208,15 @@ module ecrins_spl (
     .aff_op             (aff_op[0]),
     .aff_dev            (aff_dev[0]),
     .aff_ack            (aff_ack[0]),
-    .aff_grant          (aff_grant),
-    .aff_addr           (aff_addr),
-    .aff_rate           (aff_rate),
+    .aff_grant          (aff_grant[0]),
+    .aff_addr           (aff_addr[0]),
+    .aff_rate           (aff_rate[0]),
     .cfg_enable         (cfg_enable[0]),
     .cfg_sata           (cfg_sata[0]),
     .cfg_rate           (cfg_rate[0]),
     .cfg_sas_addr       (cfg_sas_addr[0]),
-    .cfg_timeout        (cfg_timeout),
-    .cfg_idle_close     (cfg_idle_close),
+    .cfg_timeout        (cfg_timeout[0]),
+    .cfg_idle_close     (cfg_idle_close[0]),
     .sts_state          (sts_state[0]),
     .sts_frame_rx       (sts_frame_rx[0]),
     .sts_frame_tx       (sts_frame_tx[0]),
@@ -271,15 +271,15 @@ module ecrins_spl (
     .aff_op             (aff_op[1]),
     .aff_dev            (aff_dev[1]),
     .aff_ack            (aff_ack[1]),
-    .aff_grant          (aff_grant),
-    .aff_addr           (aff_addr),
-    .aff_rate           (aff_rate),
+    .aff_grant          (aff_grant[1]),
+    .aff_addr           (aff_addr[1]),
+    .aff_rate           (aff_rate[1]),
     .cfg_enable         (cfg_enable[1]),
     .cfg_sata           (cfg_sata[1]),
     .cfg_rate           (cfg_rate[1]),
     .cfg_sas_addr       (cfg_sas_addr[1]),
-    .cfg_timeout        (cfg_timeout),
-    .cfg_idle_close     (cfg_idle_close),
+    .cfg_timeout        (cfg_timeout[1]),
+    .cfg_idle_close     (cfg_idle_close[1]),
     .sts_state          (sts_state[1]),
     .sts_frame_rx       (sts_frame_rx[1]),
     .sts_frame_tx       (sts_frame_tx[1]),
@@ -334,15 +334,15 @@ module ecrins_spl (
     .aff_op             (aff_op[2]),
     .aff_dev            (aff_dev[2]),
     .aff_ack            (aff_ack[2]),
-    .aff_grant          (aff_grant),
-    .aff_addr           (aff_addr),
-    .aff_rate           (aff_rate),
+    .aff_grant          (aff_grant[2]),
+    .aff_addr           (aff_addr[2]),
+    .aff_rate           (aff_rate[2]),
     .cfg_enable         (cfg_enable[2]),
     .cfg_sata           (cfg_sata[2]),
     .cfg_rate           (cfg_rate[2]),
     .cfg_sas_addr       (cfg_sas_addr[2]),
-    .cfg_timeout        (cfg_timeout),
-    .cfg_idle_close     (cfg_idle_close),
+    .cfg_timeout        (cfg_timeout[2]),
+    .cfg_idle_close     (cfg_idle_close[2]),
     .sts_state          (sts_state[2]),
     .sts_frame_rx       (sts_frame_rx[2]),
     .sts_frame_tx       (sts_frame_tx[2]),
@@ -397,15 +397,15 @@ module ecrins_spl (
     .aff_op             (aff_op[3]),
     .aff_dev            (aff_dev[3]),
     .aff_ack            (aff_ack[3]),
-    .aff_grant          (aff_grant),
-    .aff_addr           (aff_addr),
-    .aff_rate           (aff_rate),
+    .aff_grant          (aff_grant[3]),
+    .aff_addr           (aff_addr[3]),
+    .aff_rate           (aff_rate[3]),
     .cfg_enable         (cfg_enable[3]),
     .cfg_sata           (cfg_sata[3]),
     .cfg_rate           (cfg_rate[3]),
     .cfg_sas_addr       (cfg_sas_addr[3]),
-    .cfg_timeout        (cfg_timeout),
-    .cfg_idle_close     (cfg_idle_close),
+    .cfg_timeout        (cfg_timeout[3]),
+    .cfg_idle_close     (cfg_idle_close[3]),
     .sts_state          (sts_state[3]),
     .sts_frame_rx       (sts_frame_rx[3]),
     .sts_frame_tx       (sts_frame_tx[3]),

@@ -10,9 +10,9 @@ module spl_aff_tracker (
   input  logic [3:0][1:0]   aff_op,
   input  logic [3:0][7:0]   aff_dev,
   output logic [3:0]        aff_ack,
-  output logic              aff_grant,
-  output logic [63:0]       aff_addr,
-  output logic [1:0]        aff_rate,
+  output logic [3:0]        aff_grant,
+  output logic [3:0][63:0]  aff_addr,
+  output logic [3:0][1:0]   aff_rate,
 
   // Register block
   input  logic              command_valid,
@@ -420,31 +420,27 @@ module spl_aff_tracker (
   end
 
   // Answer the requester
+  logic [3:0]  response_ack;
+  logic        response_grant;
+  logic [1:0]  response_rate;
   logic [63:0] response_data;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      aff_ack <= 4'd0;
+      response_ack <= 4'd0;
       command_done <= 1'b0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        aff_ack[lane] <= modify_valid && modify_from_lane && modify_lane == 2'(lane) && !modify_cancelled;
+        response_ack[lane] <= modify_valid && modify_from_lane && modify_lane == 2'(lane) && !modify_cancelled;
       end
       command_done <= modify_valid && modify_source == SOURCE_REGISTER;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      aff_grant <= 1'b0;
-    end else if (modify_valid) begin
-      aff_grant <= grant;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (modify_valid) begin
-      aff_rate <= modify_state[4:3];
+      response_grant <= grant;
+      response_rate <= modify_state[4:3];
       if (modify_operation == OPERATION_READ_STATE) begin
         response_data <= {40'd0, effective_state};
       end else if (modify_operation == OPERATION_READ_ADDRESS || entry_valid) begin
@@ -455,8 +451,23 @@ module spl_aff_tracker (
     end
   end
 
-  assign aff_addr = response_data;
   assign command_read_data = response_data;
+
+  // Copy each lane's answer into registers beside that lane, which take the cross-die wire a whole cycle.
+  // An answer whose lane's link_up falls on the way is dropped, so it can never meet a new request.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!reset_n) begin
+        aff_ack[lane] <= 1'b0;
+        aff_grant[lane] <= 1'b0;
+      end else begin
+        aff_ack[lane] <= response_ack[lane] && !link_fall[lane];
+        aff_grant[lane] <= response_grant;
+      end
+      aff_addr[lane] <= response_data;
+      aff_rate[lane] <= response_rate;
+    end
+  end
 
   // Release requesters one cycle after their answer
   logic [3:0] answered;
@@ -477,7 +488,8 @@ module spl_aff_tracker (
       for (int lane = 0; lane < 4; lane++) begin
         if (issue && chosen[lane]) begin
           lane_taken[lane] <= 1'b1;
-        end else if (answered[lane] || (modify_valid && modify_cancelled && modify_lane == 2'(lane))) begin
+        end else if (answered[lane] || (response_ack[lane] && link_fall[lane])
+                     || (modify_valid && modify_cancelled && modify_lane == 2'(lane))) begin
           lane_taken[lane] <= 1'b0;
         end
       end

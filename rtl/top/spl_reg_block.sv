@@ -28,8 +28,8 @@ module spl_reg_block (
   output logic [3:0]        cfg_sata,
   output logic [3:0][1:0]   cfg_rate,
   output logic [3:0][63:0]  cfg_sas_addr,
-  output logic [23:0]       cfg_timeout,
-  output logic [15:0]       cfg_idle_close,
+  output logic [3:0][23:0]  cfg_timeout,
+  output logic [3:0][15:0]  cfg_idle_close,
 
   // Lane status and events
   input  logic [3:0]        link_up,
@@ -164,21 +164,23 @@ module spl_reg_block (
 
   // Global configuration
   logic [15:0] irq_enable;
+  logic [23:0] timeout;
+  logic [15:0] idle_close;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       irq_enable <= 16'd0;
-      cfg_timeout <= 24'h001000;
-      cfg_idle_close <= 16'h0100;
+      timeout <= 24'h001000;
+      idle_close <= 16'h0100;
     end else if (plain_write) begin
       if (request_address == ADDRESS_IRQ_ENABLE) begin
         irq_enable <= request_data[15:0];
       end
       if (request_address == ADDRESS_TIMEOUT) begin
-        cfg_timeout <= request_data[23:0];
+        timeout <= request_data[23:0];
       end
       if (request_address == ADDRESS_IDLE_CLOSE) begin
-        cfg_idle_close <= request_data[15:0];
+        idle_close <= request_data[15:0];
       end
     end
   end
@@ -192,6 +194,32 @@ module spl_reg_block (
     end
   end
 
+  logic [3:0][3:0]  lane_control;
+  logic [3:0][63:0] lane_sas_address;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!reset_n) begin
+        lane_control[lane] <= 4'd0;
+        lane_sas_address[lane] <= 64'd0;
+      end else if (lane_write[lane]) begin
+        if (access_offset == OFFSET_LANE_CTRL) begin
+          lane_control[lane] <= request_data[3:0];
+        end
+        if (access_offset == OFFSET_LANE_SAS_LO) begin
+          lane_sas_address[lane][31:0] <= request_data;
+        end
+        if (access_offset == OFFSET_LANE_SAS_HI) begin
+          lane_sas_address[lane][63:32] <= request_data;
+        end
+      end
+    end
+  end
+
+  // Copy the configuration into registers beside each lane, which take the cross-die wire a whole cycle
+  logic [3:0][23:0] lane_timeout;
+  logic [3:0][15:0] lane_idle_close;
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       if (!reset_n) begin
@@ -199,21 +227,21 @@ module spl_reg_block (
         cfg_sata[lane] <= 1'b0;
         cfg_rate[lane] <= 2'd0;
         cfg_sas_addr[lane] <= 64'd0;
-      end else if (lane_write[lane]) begin
-        if (access_offset == OFFSET_LANE_CTRL) begin
-          cfg_enable[lane] <= request_data[0];
-          cfg_sata[lane] <= request_data[1];
-          cfg_rate[lane] <= request_data[3:2];
-        end
-        if (access_offset == OFFSET_LANE_SAS_LO) begin
-          cfg_sas_addr[lane][31:0] <= request_data;
-        end
-        if (access_offset == OFFSET_LANE_SAS_HI) begin
-          cfg_sas_addr[lane][63:32] <= request_data;
-        end
+        lane_timeout[lane] <= 24'h001000;
+        lane_idle_close[lane] <= 16'h0100;
+      end else begin
+        cfg_enable[lane] <= lane_control[lane][0];
+        cfg_sata[lane] <= lane_control[lane][1];
+        cfg_rate[lane] <= lane_control[lane][3:2];
+        cfg_sas_addr[lane] <= lane_sas_address[lane];
+        lane_timeout[lane] <= timeout;
+        lane_idle_close[lane] <= idle_close;
       end
     end
   end
+
+  assign cfg_timeout = lane_timeout;
+  assign cfg_idle_close = lane_idle_close;
 
   // Register lane events at the boundary
   logic [3:0]      link_up_sampled;
@@ -331,8 +359,8 @@ module spl_reg_block (
         ADDRESS_ID:           read_value = BLOCK_ID;
         ADDRESS_IRQ_STATUS:   read_value = {16'd0, irq_status};
         ADDRESS_IRQ_ENABLE:   read_value = {16'd0, irq_enable};
-        ADDRESS_TIMEOUT:      read_value = {8'd0, cfg_timeout};
-        ADDRESS_IDLE_CLOSE:   read_value = {16'd0, cfg_idle_close};
+        ADDRESS_TIMEOUT:      read_value = {8'd0, timeout};
+        ADDRESS_IDLE_CLOSE:   read_value = {16'd0, idle_close};
         ADDRESS_TRK_STAGE_LO: read_value = staging[31:0];
         ADDRESS_TRK_STAGE_HI: read_value = staging[63:32];
         ADDRESS_TRK_CMD:      read_value = {22'd0, command_register};
@@ -342,9 +370,9 @@ module spl_reg_block (
       endcase
     end else if (lane_access) begin
       case (access_offset)
-        OFFSET_LANE_CTRL:   read_value = {28'd0, cfg_rate[access_lane], cfg_sata[access_lane], cfg_enable[access_lane]};
-        OFFSET_LANE_SAS_LO: read_value = cfg_sas_addr[access_lane][31:0];
-        OFFSET_LANE_SAS_HI: read_value = cfg_sas_addr[access_lane][63:32];
+        OFFSET_LANE_CTRL:   read_value = {28'd0, lane_control[access_lane]};
+        OFFSET_LANE_SAS_LO: read_value = lane_sas_address[access_lane][31:0];
+        OFFSET_LANE_SAS_HI: read_value = lane_sas_address[access_lane][63:32];
         OFFSET_LANE_STATUS: read_value = {24'd0, lane_state[access_lane], 3'd0, link_up_sampled[access_lane]};
         OFFSET_LANE_FAIL:   read_value = lane_fail[access_lane];
         OFFSET_TX_LEVEL:    read_value = {23'd0, tx_level[access_lane]};
