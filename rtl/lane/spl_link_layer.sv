@@ -210,6 +210,8 @@ module spl_link_layer
   logic        release_armed;
   logic        release_due;
   logic        fis_close;
+  logic        remote_ending;
+  logic [7:0]  sent_device;
 
   // Incoming OPEN
   logic        open_valid;
@@ -623,7 +625,7 @@ module spl_link_layer
         if (got_x_rdy) begin
           framing_next = '0;
           framing_next[FRAMING_OFFER] = 1'b1;
-        end else if (host_served & ~host_mismatch & ~done_sent) begin
+        end else if (host_served & ~host_mismatch & ~done_sent & ~remote_ending) begin
           framing_next = '0;
           framing_next[FRAMING_REQUEST] = 1'b1;
         end
@@ -820,6 +822,27 @@ module spl_link_layer
         destination_address <= affiliated_address;
         destination_rate <= affiliated_rate;
       end
+    end
+  end
+
+  // After a FIS, ask to transmit again only once the remote end has gone back to SYNC, since a
+  // device ending a reception waits for SYNC and may miss a single one before X_RDY
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      remote_ending <= 1'b0;
+    end else if (framing[FRAMING_STATUS] & framing_next[FRAMING_IDLE]) begin
+      remote_ending <= 1'b1;
+    end else if (got_sync | got_x_rdy | ~framing_active) begin
+      remote_ending <= 1'b0;
+    end
+  end
+
+  // Keep the device index of the frame last sent for its failure report
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sent_device <= '0;
+    end else if (host[HOST_READY] & host_next[HOST_SENDING]) begin
+      sent_device <= host_device;
     end
   end
 
@@ -1375,7 +1398,7 @@ module spl_link_layer
       if (fail_event) begin
         fail_count <= fail_count + fail_count_next;
         sts_fail_reason <= fail_reason_next;
-        sts_fail_dev <= (state[CONNECTED] | state[CLOSING]) ? connection_device : host_device;
+        sts_fail_dev <= discard_host ? host_device : sent_device;
       end else if (fail_count != 4'd0) begin
         fail_count <= fail_count - 1'b1;
         sts_fail <= 1'b1;
@@ -1383,12 +1406,12 @@ module spl_link_layer
       if (framing[FRAMING_STATUS] & got_r_err) begin
         fail_count <= fail_count + 1'b1;
         sts_fail_reason <= FAIL_R_ERR;
-        sts_fail_dev <= connection_device;
+        sts_fail_dev <= sent_device;
       end
       if (got_nak & (unanswered != 4'd0)) begin
         fail_count <= fail_count + 1'b1;
         sts_fail_reason <= FAIL_NAK;
-        sts_fail_dev <= connection_device;
+        sts_fail_dev <= sent_device;
       end
     end
   end
