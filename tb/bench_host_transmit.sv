@@ -27,6 +27,7 @@ module bench_host_transmit
   bit in_reset = 1;
   bit link_down[4];
   int lane_priority = 0;
+  int trace_lane = -1;
 
   // Credit in 128-bit words
   int credit_words[4];
@@ -172,6 +173,9 @@ module bench_host_transmit
         window_bytes += (tkeep == 8'hFF) ? 8 : 4;
     end
     beats_sent++;
+    if (lane == trace_lane)
+      $display("%0.3f ns lane %0d host beat %0d of frame %0d, last %b, credit %0d", $realtime, lane, beat_index[lane],
+               frame.identity, tlast, credit_words[lane]);
     if (interleave_words)
       lane_priority = lane;
     if (tlast) begin

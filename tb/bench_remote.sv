@@ -111,6 +111,7 @@ module bench_remote
   int acks_received = 0;
   int design_holds = 0;
   int design_hold_dwords = 0;
+  bit hold_run_open = 0;
   int holds_sent = 0;
   int max_dwords_after_hold = 0;
   int connections = 0;
@@ -360,6 +361,7 @@ module bench_remote
           if (rx_in_frame)
             fail($sformatf("lane %0d: design started a frame inside a frame", lane));
           rx_in_frame = 1;
+          seen = data;
           rx_frame_kind = (data == PRIM_SOAF) ? 1 : (data == PRIM_SATA_SOF) ? 2 : 0;
           rx_scrambler = SCRAMBLER_SEED;
           rx_words.delete();
@@ -371,6 +373,7 @@ module bench_remote
             if ((data == PRIM_EOAF) != (rx_frame_kind == 1) || (data == PRIM_SATA_EOF) != (rx_frame_kind == 2))
               fail($sformatf("lane %0d: frame of kind %0d ended by %s", lane, rx_frame_kind, primitive_name(data)));
             rx_in_frame = 0;
+            seen = data;
             holda_counting = 0;
             crc_ok = 0;
             body = rx_words;
@@ -397,8 +400,9 @@ module bench_remote
           end
           if (data == PRIM_HOLD)
             design_hold_dwords++;
-          if (data == PRIM_HOLD && seen != PRIM_HOLD)
+          if (data == PRIM_HOLD && !hold_run_open)
             take_design_hold();
+          hold_run_open = (data == PRIM_HOLD);
           seen = data;
           rx_events.push_back(data);
         end
@@ -406,8 +410,11 @@ module bench_remote
       return;
     end
 
-    // Data dwords
-    if (rx_cont_active || !rx_in_frame)
+    // Data dwords; a frame dword ends a HOLD run
+    if (rx_cont_active)
+      return;
+    hold_run_open = 0;
+    if (!rx_in_frame)
       return;
     plain = data ^ scramble_next(rx_scrambler);
     rx_words.push_back(plain);
@@ -696,7 +703,7 @@ module bench_remote
       end
       SATA_SEND_SYNC: begin
         data = PRIM_SYNC;
-        if (seen == PRIM_SYNC || seen == PRIM_X_RDY)
+        if (seen != PRIM_R_OK && seen != PRIM_R_ERR)
           sata_state = SATA_IDLE;
       end
       SATA_RECV_RRDY: begin
@@ -730,8 +737,8 @@ module bench_remote
       end
       SATA_RECV_END: begin
         data = (sata_frame_crc_ok && !answer_r_err) ? PRIM_R_OK : PRIM_R_ERR;
-        // The lane may show SYNC for a single slot before its next X_RDY
-        if (seen == PRIM_SYNC || seen == PRIM_X_RDY) begin
+        // The lane leaves WTRM once it has the answer, and may show SYNC for a single slot only
+        if (seen != PRIM_WTRM && seen != PRIM_SATA_EOF) begin
           sata_state = SATA_IDLE;
           sata_frame_done = 0;
           data = PRIM_SYNC;
@@ -890,7 +897,7 @@ module bench_remote
             foreach (primitive_queue[i])
               if (primitive_queue[i] == PRIM_ACK || primitive_queue[i] == PRIM_NAK)
                 fail($sformatf("lane %0d: design sent DONE before its frames were answered", lane));
-            if (connection_protocol == PROTO_STP && sata_state >= SATA_RECV_RRDY && sata_state <= SATA_RECV_END)
+            if (connection_protocol == PROTO_STP && (sata_state == SATA_RECV_RRDY || sata_state == SATA_RECV_DATA))
               fail($sformatf("lane %0d: design sent DONE while a FIS was in flight", lane));
             if (done_received)
               ;

@@ -412,14 +412,12 @@ module ecrins_spl_tb;
     int received;
     int rejects;
     int holds;
-    int hold_dwords;
     for (int l = 0; l < 4; l++)
       if (lanes[l]) begin
         `REMOTE_GET(l, sent, frames_sent)
         `REMOTE_GET(l, received, frames_received)
         `REMOTE_GET(l, rejects, opens_rejected)
         `REMOTE_GET(l, holds, design_holds)
-        `REMOTE_GET(l, hold_dwords, design_hold_dwords)
         lane_read(l, LANE_RX_LEVEL, value);
         check(value[8:0] == 0, $sformatf("lane %0d: RX_LEVEL %0d after the traffic", l, value[8:0]));
         lane_read(l, LANE_STATUS, value);
@@ -429,8 +427,7 @@ module ecrins_spl_tb;
           expect_counter(l, LANE_FRAME_TX, received % 65536, received % 65536, "FRAME_TX");
           expect_counter(l, LANE_FRAME_RX, sent % 65536, sent % 65536, "FRAME_RX");
           expect_counter(l, LANE_OPEN_REJECT, rejects, rejects, "OPEN_REJECT");
-          // Runs split by ALIGN pairs or ended by a repeated HOLD may count apart, so the bound is a range
-          expect_counter(l, LANE_HOLD_TX, holds, (hold_dwords > holds) ? hold_dwords : holds, "HOLD_TX");
+          expect_counter(l, LANE_HOLD_TX, holds, holds, "HOLD_TX");
           expect_counter(l, LANE_CRC_ERR, 0, 0, "CRC_ERR");
           expect_counter(l, LANE_ABORT, 0, 0, "ABORT");
           expect_counter(l, LANE_INVALID, 0, 0, "INVALID");
@@ -636,8 +633,10 @@ module ecrins_spl_tb;
     u_remote1.lane = 1;
     u_remote2.lane = 2;
     u_remote3.lane = 3;
-    if ($value$plusargs("trace=%d", trace_lane))
+    if ($value$plusargs("trace=%d", trace_lane)) begin
       `REMOTE(trace_lane, trace = 1)
+      u_host_transmit.trace_lane = trace_lane;
+    end
     $display("bench: run %s, core_clk %0.3f ns, seed %0d", test_name, period_ns, seed);
     start_run();
     run_started = 1;
