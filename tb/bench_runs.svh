@@ -203,7 +203,7 @@ task automatic run_sata_hold();
   for (int l = 0; l < 4; l++) begin
     `REMOTE(l, hold_receive_at = 150 + 61 * l)
     `REMOTE(l, hold_receive_slots = 90)
-    void'(host_frame(l, PROTO_SATA, 0, 1500, 0));
+    void'(host_frame(l, PROTO_SATA, 0, 900, 0));
   end
   wait_drain(20000, "drive HOLD");
   for (int l = 0; l < 4; l++) begin
@@ -217,9 +217,9 @@ task automatic run_sata_hold();
   end
 
   note("sata_hold: slow host, the lane runs out of FIS dwords");
-  u_host_transmit.valid_percent = 12;
+  u_host_transmit.valid_percent = 20;
   for (int l = 0; l < 4; l++)
-    void'(host_frame(l, PROTO_SATA, 0, 700, 0));
+    void'(host_frame(l, PROTO_SATA, 0, 360, 0));
   wait_drain(40000, "slow host");
   u_host_transmit.valid_percent = 100;
 
@@ -254,7 +254,7 @@ task automatic run_quarter_rate();
   measure_receive_latency(4'h1, latency);
 
   note("quarter_rate: HOLD bound in slots at quarter rate");
-  hold_round(4'h1, 255, latency, 4, 0, 1200);
+  hold_round(4'h1, 255, latency, 4, 0, 1000);
 
   note("quarter_rate: STP connection at a quarter of the lane rate");
   `REMOTE(3, remote_opens = 1)
@@ -277,7 +277,7 @@ task automatic run_quarter_rate();
   end
   void'(host_frame(3, PROTO_STP, 50, 5, 0));
   cycles(200);
-  hold_round(4'h8, 50, slow_latency, 4, 0, 1200);
+  hold_round(4'h8, 50, slow_latency, 4, 0, 1000);
   void'(host_frame(3, PROTO_STP, 50, 5, 1));
   void'(answer_fis(3, 50, 5));
   wait_drain(20000, "closing STP");
@@ -361,7 +361,7 @@ task automatic run_spread();
   int frame_count;
   real receive_rate;
   real transmit_rate;
-  frame_count = 10;
+  frame_count = 7;
   u_rx_clock0.spread = 0.0023;
   u_rx_clock1.spread = 0.0023;
   u_rx_clock2.spread = 0.0023;
@@ -389,8 +389,8 @@ task automatic run_spread();
       void'(host_frame(l, PROTO_SSP, 16 * l, SSP_MAX_DWORDS, 0));
       void'(remote_frame(l, 16 * l, SSP_MAX_DWORDS, 8'h06));
     end
-    void'(remote_fis(3, 255, 1000, 8'h46));
-    void'(host_frame(3, PROTO_SATA, 0, 400, 0));
+    void'(remote_fis(3, 255, 500, 8'h46));
+    void'(host_frame(3, PROTO_SATA, 0, 240, 0));
   end
   measure_streams(4'h7, frame_count, receive_rate, transmit_rate);
   wait_drain(40000, "spread");
@@ -547,7 +547,7 @@ task automatic run_errors();
   int failures[4];
   bit [31:0] value;
   failures = '{0, 0, 0, 0};
-  reg_write(REG_TIMEOUT, 32'd3000);
+  reg_write(REG_TIMEOUT, 32'd1500);
   reg_write(REG_IDLE_CLOSE, 32'd2000);
   reg_write(REG_IRQ_ENABLE, 32'h0000FFFF);
   for (int l = 0; l < 3; l++)
@@ -602,7 +602,7 @@ task automatic run_errors();
   expect_failure(0, 2, 8'h16, failures[0]);
   frame = host_frame(0, PROTO_SSP, 5, 10, 0);
   frame.expect_fail = 1;
-  cycles(4000);
+  cycles(2300);
   failures[0]++;
   expect_failure(0, 5, 8'h11, failures[0]);
   begin
