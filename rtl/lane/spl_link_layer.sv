@@ -173,6 +173,9 @@ module spl_link_layer
   logic [7:0]  host_device;
   logic        host_close;
   logic        take_host_dword;
+  logic        ssp_frame_begin;
+  logic        smp_frame_begin;
+  logic        frame_begin;
   logic        host_sas_frame;
   logic        host_mismatch;
   logic        host_served;
@@ -190,7 +193,6 @@ module spl_link_layer
   logic        smp_request_sent;
   logic        smp_response_done;
   logic        close_requested;
-  logic        connection_end;
   logic        framing_active;
   logic        stp_connection;
   logic        ssp_connection;
@@ -235,8 +237,12 @@ module spl_link_layer
   logic        receiving_sas_frame;
   logic        ssp_frame_start;
   logic        smp_frame_start;
-  logic [2:0]  held_next;
-  logic [2:0]  outstanding_next;
+  logic [1:0]  held_next;
+  logic [1:0]  outstanding_next;
+  logic        held_decrement;
+  logic        outstanding_decrement;
+  logic        credit_fold;
+  logic [1:0]  reservations_wanted;
 
   // Pending transmit entries
   logic        break_pending;
@@ -276,7 +282,9 @@ module spl_link_layer
   logic        stream_end;
 
   // Timers
-  logic [23:0] answer_timer;
+  logic [11:0] answer_timer_low;
+  logic [11:0] answer_timer_high;
+  logic        answer_low_wraps;
   logic        answer_expired;
   logic        answer_timeout;
   logic        timer_restart;
@@ -284,7 +292,9 @@ module spl_link_layer
   logic [STATES-1:0]   state_previous;
   logic [FRAMINGS-1:0] framing_previous;
   logic        state_changed;
-  logic [15:0] idle_timer;
+  logic [7:0]  idle_timer_low;
+  logic [7:0]  idle_timer_high;
+  logic        idle_low_wraps;
   logic        idle_expired;
   logic        claim_retry;
   logic        idle_restart;
@@ -536,7 +546,7 @@ module spl_link_layer
       end
     end
 
-    if (state[ANSWER] & ~answer_pending) begin
+    if (state[ANSWER] & state_previous[ANSWER] & ~answer_pending) begin
       if (answer_reason != 8'h00) begin
         state_next = '0;
         state_next[IDLE] = 1'b1;
@@ -612,7 +622,6 @@ module spl_link_layer
   assign close_due = (done_sent & done_received) | close_received | got_close
                    | (smp_connection & smp_response_done);
 
-  assign connection_end = state[CLOSING] & close_written & (close_received | got_close);
 
   // Choose the next SATA framing state
   always_comb begin
@@ -695,6 +704,12 @@ module spl_link_layer
   assign stream_dword = host[HOST_SENDING] & take_host_dword;
   assign stream_end = stream_dword & host_dword_eof;
 
+  // Start a host frame from registered state alone, so that credit and counts stay short
+  assign ssp_frame_begin = host[HOST_READY] & state[CONNECTED] & ssp_connection & host_served
+                         & ~done_sent & ~close_due & (transmit_credit != 4'd0) & (unanswered < 4'd8);
+  assign smp_frame_begin = host[HOST_READY] & state[CONNECTED] & smp_connection & host_served;
+  assign frame_begin = ssp_frame_begin | smp_frame_begin | (host[HOST_READY] & framing[FRAMING_SENDING]);
+
   always_comb begin
     host_next = host;
     if (host[HOST_EMPTY] & take_host_dword & host_dword_sof) begin
@@ -709,10 +724,7 @@ module spl_link_layer
       if (discard_host) begin
         host_next = '0;
         host_next[HOST_DISCARD] = 1'b1;
-      end else if (framing[FRAMING_SENDING]
-                   | (state[CONNECTED] & host_served & ssp_connection & ~done_sent & ~close_due
-                      & (transmit_credit != 4'd0) & (unanswered < 4'd8))
-                   | (state[CONNECTED] & host_served & smp_connection)) begin
+      end else if (frame_begin) begin
         host_next = '0;
         host_next[HOST_SENDING] = 1'b1;
       end
@@ -804,9 +816,12 @@ module spl_link_layer
       affiliated_address <= '0;
       affiliated_rate <= '0;
     end else begin
-      if (state[TRACKER] & tracker_answer & tracker_grant & (tracker_operation != OPERATION_RELEASE)) begin
+      if (tracker_answer) begin
         destination_address <= tracker_addr;
         destination_rate <= (tracker_rate > lane_rate) ? tracker_rate : lane_rate;
+      end else if (state[IDLE]) begin
+        destination_address <= affiliated_address;
+        destination_rate <= affiliated_rate;
       end
       if (state[TRACKER] & tracker_answer & tracker_grant & (tracker_operation == OPERATION_CLAIM)) begin
         affiliated <= 1'b1;
@@ -817,11 +832,6 @@ module spl_link_layer
       if (state[TRACKER] & tracker_answer & (tracker_operation == OPERATION_RELEASE)) begin
         affiliated <= 1'b0;
       end
-      if (state[IDLE] & host[HOST_READY] & (host_protocol == PROTOCOL_STP) & affiliated
-          & (affiliated_device == host_device)) begin
-        destination_address <= affiliated_address;
-        destination_rate <= affiliated_rate;
-      end
     end
   end
 
@@ -830,7 +840,7 @@ module spl_link_layer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       remote_ending <= 1'b0;
-    end else if (framing[FRAMING_STATUS] & framing_next[FRAMING_IDLE]) begin
+    end else if (framing[FRAMING_STATUS] & (got_r_ok | got_r_err)) begin
       remote_ending <= 1'b1;
     end else if (got_sync | got_x_rdy | ~framing_active) begin
       remote_ending <= 1'b0;
@@ -841,7 +851,7 @@ module spl_link_layer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sent_device <= '0;
-    end else if (host[HOST_READY] & host_next[HOST_SENDING]) begin
+    end else if (frame_begin) begin
       sent_device <= host_device;
     end
   end
@@ -859,12 +869,12 @@ module spl_link_layer
       if (framing[FRAMING_STATUS] & (got_r_ok | got_r_err) & fis_close) begin
         release_armed <= 1'b1;
       end
-      if (release_armed & framing_next[FRAMING_END] & ~framing[FRAMING_END]) begin
+      if (release_armed & framing[FRAMING_END]) begin
         release_armed <= 1'b0;
         release_due <= 1'b1;
       end
-      if (discard_host & host_close & (host_protocol == PROTOCOL_STP) & affiliated
-          & ~release_armed) begin
+      if (host[HOST_DISCARD] & host_close & (host_protocol == PROTOCOL_STP) & affiliated
+          & ~release_armed & ~release_due) begin
         release_due <= 1'b1;
       end
       if (state[TRACKER] & tracker_answer & (tracker_operation == OPERATION_RELEASE)) begin
@@ -937,16 +947,11 @@ module spl_link_layer
         connection_protocol <= PROTOCOL_SATA;
         connection_device <= 8'hFF;
       end
-      if (state_next[ANSWER] & ~state[ANSWER]) begin
+      if (state[ANSWER] & ~state_previous[ANSWER]) begin
         connection_protocol <= answer_stp ? PROTOCOL_STP : PROTOCOL_SSP;
         connection_device <= answer_stp ? affiliated_device : 8'hFF;
         connection_outgoing <= 1'b0;
         connection_rate <= answer_rate;
-      end
-      if (state_next[OPEN_SEND] & ~state[OPEN_SEND]) begin
-        connection_protocol <= host_protocol;
-        connection_device <= host_device;
-        connection_outgoing <= 1'b1;
       end
       if (state[OPEN_SEND]) begin
         connection_rate <= destination_rate;
@@ -994,31 +999,36 @@ module spl_link_layer
   assign give_rrdy = state[CONNECTED] & ssp_connection & ~done_received
                    & (reservations_held != 2'd0) & (credit_outstanding != 2'd2)
                    & (rrdy_pending == 2'd0);
-  assign return_reservation = ~give_rrdy & (reservations_held != 2'd0)
+  assign return_reservation = ~give_rrdy & ~credit_fold & (reservations_held != 2'd0)
                             & ({1'b0, reservations_held} + {1'b0, credit_outstanding}
-                               > {1'b0, reservations_needed});
+                               > {1'b0, reservations_wanted});
   assign receiving_sas_frame = state[CONNECTED] & (ssp_connection | smp_connection);
 
   assign ssp_frame_start = got_frame_start & receiving_sas_frame & ssp_connection;
   assign smp_frame_start = got_frame_start & receiving_sas_frame & smp_connection;
 
+  // Fold the RRDY left unused into the held reservations in the cycle after the connection ends
+  assign credit_fold = (state_previous[CONNECTED] | state_previous[CLOSING]) & (state[IDLE] | state[BREAKING]);
+  assign held_decrement = give_rrdy | return_reservation | (smp_frame_start & (reservations_held != 2'd0));
+  assign outstanding_decrement = ssp_frame_start & (credit_outstanding != 2'd0);
+
   always_comb begin
-    held_next = {1'b0, reservations_held} + {2'd0, reservation_granted};
-    outstanding_next = {1'b0, credit_outstanding};
-    if (give_rrdy) begin
-      held_next = held_next - 3'd1;
-      outstanding_next = outstanding_next + 3'd1;
-    end else if (return_reservation) begin
-      held_next = held_next - 3'd1;
-    end else if (smp_frame_start & (reservations_held != 2'd0)) begin
-      held_next = held_next - 3'd1;
-    end
-    if (ssp_frame_start & (credit_outstanding != 2'd0)) begin
-      outstanding_next = outstanding_next - 3'd1;
-    end
-    if (connection_end | (state_next[BREAKING] & ~state[BREAKING])) begin
-      held_next = held_next + outstanding_next;
-      outstanding_next = 3'd0;
+    held_next = reservations_held;
+    outstanding_next = credit_outstanding;
+    if (credit_fold) begin
+      held_next = reservations_held + credit_outstanding + {1'b0, reservation_granted};
+      outstanding_next = 2'd0;
+    end else begin
+      if (reservation_granted & ~held_decrement) begin
+        held_next = reservations_held + 2'd1;
+      end else if (~reservation_granted & held_decrement) begin
+        held_next = reservations_held - 2'd1;
+      end
+      if (give_rrdy & ~outstanding_decrement) begin
+        outstanding_next = credit_outstanding + 2'd1;
+      end else if (~give_rrdy & outstanding_decrement) begin
+        outstanding_next = credit_outstanding - 2'd1;
+      end
     end
   end
 
@@ -1028,12 +1038,13 @@ module spl_link_layer
       unanswered <= '0;
       reservations_held <= '0;
       credit_outstanding <= '0;
+      reservations_wanted <= '0;
       rxb_credit_req <= 1'b0;
       rxb_credit_release <= 1'b0;
     end else begin
       if (~state[CONNECTED]) begin
         transmit_credit <= '0;
-      end else if (host[HOST_READY] & host_next[HOST_SENDING] & ssp_connection) begin
+      end else if (ssp_frame_begin) begin
         transmit_credit <= transmit_credit - 1'b1 + {3'd0, got_rrdy & ~done_sent};
       end else if (got_rrdy & ~done_sent & (transmit_credit != 4'hF)) begin
         transmit_credit <= transmit_credit + 1'b1;
@@ -1041,7 +1052,7 @@ module spl_link_layer
 
       if (state_next[BREAKING] | state[IDLE]) begin
         unanswered <= '0;
-      end else if (host[HOST_READY] & host_next[HOST_SENDING] & ssp_connection) begin
+      end else if (ssp_frame_begin) begin
         unanswered <= unanswered + 1'b1;
       end else if ((got_ack | got_nak) & (unanswered != 4'd0)) begin
         unanswered <= unanswered - 1'b1;
@@ -1051,13 +1062,14 @@ module spl_link_layer
         rxb_credit_req <= 1'b0;
       end else if (~rxb_credit_req & ~rxb_credit_release & ~reservation_granted
                    & ({1'b0, reservations_held} + {1'b0, credit_outstanding}
-                      < {1'b0, reservations_needed})) begin
+                      < {1'b0, reservations_wanted})) begin
         rxb_credit_req <= 1'b1;
       end
 
       rxb_credit_release <= return_reservation;
-      reservations_held <= held_next[1:0];
-      credit_outstanding <= outstanding_next[1:0];
+      reservations_held <= held_next;
+      credit_outstanding <= outstanding_next;
+      reservations_wanted <= reservations_needed;
     end
   end
 
@@ -1080,7 +1092,8 @@ module spl_link_layer
         break_pending <= 1'b0;
       end
 
-      if (state_next[ANSWER] & ~state[ANSWER]) begin
+      // Answer in the first cycle in ANSWER with a reject, or later with the decision
+      if (state[ANSWER] & ~state_previous[ANSWER]) begin
         answer_pending <= answer_reason != 8'h00;
         answer_accept <= 1'b0;
       end else if (state[ANSWER] & ~answer_pending & (answer_reason == 8'h00)
@@ -1334,6 +1347,7 @@ module spl_link_layer
 
   // Count time waiting for an answer and time without frames
   // The timers restart a cycle after the state changes, and a stale expiry is masked in that cycle.
+  // An expiry is held until the restart, so a timer may wrap.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state_previous <= '0;
@@ -1355,33 +1369,42 @@ module spl_link_layer
   assign answer_timeout = answer_expired & ~timer_restart;
   assign idle_restart = state_changed | timer_event | stream_dword;
 
+  // Split each timer, with the carry into the upper half registered a cycle ahead
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      answer_timer <= '0;
+      answer_timer_low <= '0;
+      answer_timer_high <= '0;
+      answer_low_wraps <= 1'b0;
       answer_expired <= 1'b0;
-      idle_timer <= '0;
+      idle_timer_low <= '0;
+      idle_timer_high <= '0;
+      idle_low_wraps <= 1'b0;
       idle_expired <= 1'b0;
       claim_retry <= 1'b0;
     end else begin
       if (timer_restart) begin
-        answer_timer <= '0;
+        answer_timer_low <= '0;
+        answer_timer_high <= '0;
+        answer_low_wraps <= 1'b0;
         answer_expired <= 1'b0;
       end else begin
-        if (answer_timer != 24'hFFFFFF) begin
-          answer_timer <= answer_timer + 1'b1;
-        end
-        answer_expired <= answer_timer >= lane_timeout;
+        answer_timer_low <= answer_timer_low + 1'b1;
+        answer_timer_high <= answer_timer_high + {11'd0, answer_low_wraps};
+        answer_low_wraps <= answer_timer_low == 12'hFFE;
+        answer_expired <= answer_expired | ({answer_timer_high, answer_timer_low} >= lane_timeout);
       end
       if (idle_restart) begin
-        idle_timer <= '0;
+        idle_timer_low <= '0;
+        idle_timer_high <= '0;
+        idle_low_wraps <= 1'b0;
         idle_expired <= 1'b0;
         claim_retry <= 1'b0;
       end else begin
-        if (idle_timer != 16'hFFFF) begin
-          idle_timer <= idle_timer + 1'b1;
-        end
-        idle_expired <= idle_timer >= lane_idle_close;
-        claim_retry <= idle_timer[5:0] == 6'd62;
+        idle_timer_low <= idle_timer_low + 1'b1;
+        idle_timer_high <= idle_timer_high + {7'd0, idle_low_wraps};
+        idle_low_wraps <= idle_timer_low == 8'hFE;
+        idle_expired <= idle_expired | ({idle_timer_high, idle_timer_low} >= lane_idle_close);
+        claim_retry <= idle_timer_low[5:0] == 6'd62;
       end
     end
   end

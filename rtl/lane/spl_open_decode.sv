@@ -36,7 +36,9 @@ module spl_open_decode
   logic        complete;
 
   logic        destination_match;
-  logic        source_at_least_own;
+  logic        source_high_greater;
+  logic        source_high_equal;
+  logic        source_low_at_least;
   logic        source_is_affiliated;
   logic        protocol_ssp;
   logic        protocol_stp;
@@ -93,7 +95,9 @@ module spl_open_decode
     if (!reset_n) begin
       compared <= 1'b0;
       destination_match <= 1'b0;
-      source_at_least_own <= 1'b0;
+      source_high_greater <= 1'b0;
+      source_high_equal <= 1'b0;
+      source_low_at_least <= 1'b0;
       source_is_affiliated <= 1'b0;
       protocol_ssp <= 1'b0;
       protocol_stp <= 1'b0;
@@ -102,7 +106,9 @@ module spl_open_decode
     end else begin
       compared <= complete & (open_frame_type == 4'h1);
       destination_match <= destination == own_address;
-      source_at_least_own <= source >= own_address;
+      source_high_greater <= source[63:32] > own_address[63:32];
+      source_high_equal <= source[63:32] == own_address[63:32];
+      source_low_at_least <= source[31:0] >= own_address[31:0];
       source_is_affiliated <= affiliated & (source == affiliated_address);
       protocol_ssp <= open_protocol == 3'd2;
       protocol_stp <= open_protocol == 3'd3;
@@ -121,7 +127,7 @@ module spl_open_decode
     end else begin
       open_valid <= compared;
       open_stp <= protocol_stp;
-      source_wins <= source_at_least_own;
+      source_wins <= source_high_greater | (source_high_equal & source_low_at_least);
       if (!destination_match) begin
         reject_reason <= REJECT_NO_DESTINATION;
       end else if (!(protocol_ssp | protocol_stp) | sata_mode) begin
