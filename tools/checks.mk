@@ -1,0 +1,15 @@
+# Tool lines of the project's own checks
+
+CHECK_SIM := poppy sim --threads 4
+
+# Write a database's netlist: $(1) database, $(2) netlist
+define write_netlist
+	@mkdir -p $(dir $(2))
+	DATABASE=$(1) NETLIST=$(2) taskset -c $(CHECK_CPUS) $(PNR) -log $(2).log scripts/write_netlist.tcl
+endef
+
+# Simulate from unknown state: $(1) top, $(2) files, $(3) argument file, $(4) log
+# The log's last line decides, so the exit status is not passed on.
+define simulate_netlist
+	-taskset -c $(CHECK_CPUS) $(CHECK_SIM) --cache $(CHECKS_DIR)/sim_cache --top $(1) $(2) -f $(3) > $(4) 2>&1
+endef
