@@ -132,7 +132,7 @@ argument (test=workload and so on), and flow runs by the step that measures them
    * - DR-19
      - 130 by 55 um gives 58.7%, and the die width left no edge margin.
      - lesser
-     - Outline set from the first synthesis, planned at about 555 by 158 um with 5.5 um edge margins.
+     - Outline set from synthesis, 555.3 by 160.65 um with 5.2 um edge margins and lanes 57.78 um tall.
      - flow run: utilisation and channel check of the placed design
      - not yet run
    * - DR-20

@@ -427,8 +427,9 @@ A FIS is sent as SATA_SOF, the FIS dwords, the CRC dword and SATA_EOF, in a hand
    while its receive buffer is below the watermark (see `HOLD and HOLDA`_), in STP as in native SATA.
 2. It sends SATA_SOF, the FIS dwords, the CRC and SATA_EOF. The receiver sends R_IP from SATA_SOF onward.
 3. The transmitter sends WTRM until it receives R_OK (good CRC) or R_ERR (bad CRC or protocol error).
-4. Both ends return to SYNC. A transmitter with another FIS may send X_RDY after a single SYNC, so the
-   receiver acts on every primitive it receives, however short.
+4. Both ends return to SYNC. The lane, as transmitter, sends SYNC until the remote end sends SYNC or X_RDY
+   before it sends X_RDY for another FIS. A remote transmitter may send X_RDY after a single SYNC, so the
+   lane, as receiver, acts on every primitive it receives, however short.
 
 While a frame is in flight, either end can pause it with HOLD (see `HOLD and HOLDA`_).
 

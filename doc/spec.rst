@@ -182,7 +182,7 @@ Clock plan
 
 core_clk enters at the centre of the north edge and feeds a planned trunk, an H-tree on M6 and M7 with double
 width and spacing, to four equal taps at the lane clock pins and to taps in the top. Each lane clock pin sits
-at the centre of the lane's north edge. From the clock pin at (277.5, 158) to lane 0's pin at (70.5, 58) the
+at the centre of the lane's north edge. From the clock pin at (277.7, 160.7) to lane 0's pin at (70.3, 61) the
 path is 207 um across and about 100 um down, about 300 um. Trunk buffers and the five clock gates are LVT,
 and each gate drives at most 12 fF.
 
@@ -236,8 +236,11 @@ Floorplan
 ---------
 
 A lane of 24,000 cells has about 4,200 um2 of cells once scan, the clock tree and repair are in. At 58%
-utilisation that needs about 7,240 um2, planned as 130 by 55 um (204 rows of 0.27 um, 55.08 um). The
-outline is set from the first synthesis so that utilisation is 58%.
+utilisation that needs about 7,240 um2, planned as 130 by 55 um. The outline is set from synthesis so that
+utilisation is 58%. With FRAME_FIFO_DEPTH at 48 the lane synthesizes to 23,016 cells, which fill 53.9% of a
+core of 130.032 by 57.78 um (2,408 sites by 214 rows of 0.27 um) at placement, and about 58% once the clock
+tree and hold repair are in. The lane is therefore 130.248 by 57.78 um, with 0.108 um at its west and east
+edges so that the rails stop short of the edge and the supply pins stay on M5.
 
 .. list-table:: Outline, from the south edge
    :header-rows: 1
@@ -246,26 +249,27 @@ outline is set from the first synthesis so that utilisation is 58%.
      - height
      - content
    * - port strip
-     - 3 um
+     - 3.24 um
      - rows for the top's buffers on the SerDes ports
    * - lanes
-     - 55 um
+     - 57.78 um
      - u_lane0 to u_lane3 from west to east, in SerDes order
    * - spine channel
-     - 8 um
+     - 8.1 um
      - core_clk and tx_clk spines
    * - buffer band
      - 84 um
      - each lane's two SRAMs and their controllers above that lane, tracker SRAMs at the centre
    * - north strip
-     - 8 um
+     - 7.53 um
      - host stream and register port buffers, pin access
    * - total
-     - 158 um
+     - 160.65 um (595 rows)
      -
 
-The width is four lanes of 130 um, three channels of 8 um and two edge margins of 5.5 um, which is 555 um.
-The outline is therefore about 555 by 158 um, 3.5 to 1, and 87,700 um2. Channels stay at 12 um or less.
+The width is four lanes of 130.248 um, three channels of 7.99 um and two edge margins of 5.18 um, which is
+555.336 um. The outline is therefore 555.336 by 160.65 um, 3.46 to 1, and 89,215 um2. Channels stay at
+12 um or less.
 
 .. list-table:: Macros
    :header-rows: 1
@@ -380,12 +384,12 @@ Sizing
 ------
 
 FRAME_FIFO_DEPTH is the depth of both frame FIFOs of a lane and the knob that moves the lane's size most. It
-is planned at 32 and may be set, by its default value only, to any even value from 24 to 48. Below 24 a lane
-cannot hold full rate. The receive FIFO must absorb the backlog of a centre-spread spectrum half-period on
-rx_clk, about 12 dwords at 2,300 ppm, and the round trip of its pointers through the two synchronizers. An
-entry holds about 36 bits, so each step of
-two entries changes the lane by roughly 250 cells (an estimate, across both FIFOs). The depth is set at the
-first synthesis to bring the lane nearest 24,000 cells.
+may be set, by its default value only, to any even value from 24 to 48. Below 24 a lane cannot hold full
+rate. The receive FIFO must absorb the backlog of a centre-spread spectrum half-period on rx_clk, about 12
+dwords at 2,300 ppm, and the round trip of its pointers through the two synchronizers. A receive entry holds
+47 bits and a transmit entry 40, so each step of two entries changes the lane by about 325 cells. The depth
+was planned at 32, where the lane synthesized to about 15,800 cells against the planned 24,000, and is set
+to 48, the value that brings the lane nearest 24,000 (23,016 cells).
 
 Verification
 ------------
