@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed against the requirements alone, and each finding was worked through a concrete case.
 A second review added six cases (R2-1 to R2-6). Every fix below is part of the specification and the
-interface document. The last column is updated as tests and runs pass. Bench runs are named by their test
-argument (test=workload and so on), and flow runs by the step that measures them.
+interface document. Bench runs are named by their test argument (test=workload and so on), and flow runs by
+the step that measures them. The last column gives the result on the RTL at c256f56. All eleven bench runs
+pass under the simulator from random register contents, in four-state simulation, and in the sign-off bench
+check. The frame FIFO test, both Murphi models and the model self-test pass.
 
 .. list-table::
    :header-rows: 1
@@ -23,142 +25,144 @@ argument (test=workload and so on), and flow runs by the step that measures them
      - Each FIFO is reset as one unit, each side's reset is synchronized into the other, and neither side
        moves data until both are out of reset.
      - test=resets
-     - test not yet written
+     - passes
    * - DR-2
      - A transmit frame cut by link down is joined to the next frame, and reserved receive room is never
        returned.
      - serious
      - Link down is signalled to both buffers, which abort or discard and return credit and reservations.
      - test=link_updown
-     - test not yet written
+     - passes
    * - DR-3
      - A device stays affiliated to a lane that lost its link, and the state SRAM is unknown after power-up.
      - serious
      - 256-entry clear after core reset with ports held off, per-lane generation counts, and a sweep of stale
        affiliations.
      - test=stp, tracker model, model self-test, four-state simulation
-     - model self-test passes, bench test not yet written
+     - passes: test=stp, both tracker model configurations, model self-test, four-state bench
    * - DR-4
      - At depth 24 the Gray wrap from 47 to 0 changes three bits, so the other side can read a wrong
        pointer.
      - serious
      - Pointers use the middle 2N codes of a Gray sequence at any even depth.
      - tests/fifo at every even depth from 24 to 48
-     - test not yet written
+     - passes at all 13 depths
    * - DR-5
      - A 64-bit tracker entry written in two halves can be used torn by an OPEN between the writes.
      - serious
      - 64-bit staging register, so each entry is written and read whole in one pipeline pass.
      - test=reg_race
-     - test not yet written
+     - passes
    * - DR-6
      - One stalled lane drops s_axis_tready and starves or deadlocks the other three.
      - serious
      - Per-lane credit on s_axis_credit, and tready never drops for one lane.
      - test=stall
-     - test not yet written
+     - passes
    * - DR-7
      - At a lower rate nothing marks which tx_clk cycles carry a dword.
      - serious
      - phy_txL_valid and phy_rxL_valid with a per-lane rate field.
      - test=quarter_rate
-     - test not yet written
+     - passes
    * - DR-8
      - A drive's HOLD reaches the transmit path only through its FIFO, so 32 or more dwords follow it.
      - serious
      - The received HOLD is synchronized straight into tx_clk and HOLDA follows within 20 dwords.
      - test=sata_hold
-     - test not yet written
+     - passes, at most 7 FIS dwords after the remote HOLD
    * - DR-9
      - An SMP response arrives with no room reserved and is lost when m_axis is stalled.
      - serious
      - SMP is opened only after the receive buffer reserves room for the largest response.
      - test=smp
-     - test not yet written
+     - passes
    * - DR-10
      - An RVT trunk misses the 260 ps gate-output target for the outer lanes.
      - serious
      - LVT trunk and gates, 12 fF per gate, budgets of 175 ps to the lane pin and 230 ps to the gate output.
      - flow run: first clock tree, trunk measurement
-     - not yet run
+     - not run, no clock tree of the quad yet
    * - DR-11
      - The lane's gate-enable register was an ungated sink, which the requirements do not allow.
      - serious
      - The enable is the last stage of the link-state chain, and the lane reset is a gated register.
      - test=link_updown, ungated-sink listing of the placed lane
-     - not yet run
+     - test=link_updown passes, sink listing not run
    * - DR-12
      - The HOLD count left out an ALIGN pair in progress and the wait for a transmit slot.
      - lesser
      - The request bypasses the link layer and transmit FIFO, 8 cycles at full rate with the qualifier.
      - test=sata_hold, test=quarter_rate
-     - test not yet written
+     - passes, first HOLD at most 6.9 ns after the threshold dword
    * - DR-13
      - The gate-enable window was overstated at 430 ps.
      - lesser
      - Window corrected to about 250 ps, with the enable straight from the flop.
      - flow run: clock tree timing of the enables
-     - not yet run
+     - not run
    * - DR-14
      - The buffer-region gate had no close condition.
      - lesser
      - It closes only when every link is down and every buffer is empty.
      - test=link_updown
-     - test not yet written
+     - passes
    * - DR-15
      - Centre-spread spectrum on rx_clk builds about 12 dwords of backlog in the receive FIFO.
      - lesser
      - Depth and watermark account for it.
      - test=spread
-     - test not yet written
+     - passes
    * - DR-16
      - With maximum SSP frames the host receive stream can carry at most 7.85 bytes per cycle.
      - lesser
      - The arbiter forwards chunks as they arrive.
      - test=workload (FIGURE host_bytes_per_cycle)
-     - test not yet written
+     - passes, 7.787 bytes per cycle against 7.6
    * - DR-17
      - Unused credit was not returned at close, and the tracker pipeline's stall or bypass was unstated.
      - lesser
      - Both stated, reservations returned at the end of every connection.
      - test=smp, test=stp, tracker model
-     - test not yet written
+     - passes: test=smp, test=stp, tracker model
    * - DR-18
      - A held register request could be written twice.
      - lesser
      - One request answered by one reg_ack pulse, with the hold rule of R2-6.
      - test=reg_race
-     - test not yet written
+     - passes
    * - DR-19
      - 130 by 55 um gives 58.7%, and the die width left no edge margin.
      - lesser
      - Outline set from synthesis, 555.3 by 160.65 um with 5.2 um edge margins and lanes 57.78 um tall.
      - flow run: utilisation and channel check of the placed design
-     - not yet run
+     - placed lane at 56.5% before the clock tree on the 55.08 um outline, floorplan check passes; the 57.78
+       um outline is not yet run
    * - DR-20
      - The ten SRAMs' 1,252 inputs need about 6,300 hold buffers if fixed by buffering alone.
      - lesser
      - SRAM clock pins about 50 ps early within the skew target, remaining buffers counted in the top.
      - flow run: hold repair count after the top's clock tree
-     - not yet run
+     - not run
    * - DR-21
      - set_max_delay -datapath_only is not the timer's option.
      - lesser
      - -ignore_clock_latency with set_false_path -hold.
      - flow run: constraint check through global placement
-     - not yet run
+     - fails: early sign-off on the first placements passes the constrained and exceptions checks, and fails
+       the SDC check on the scan port budgets, which have since changed
    * - DR-22
      - The drop along a lane's M5 straps between the top's M6 connections was counted at neither level.
      - lesser
      - M6 straps over the lanes at 12 um or less, and the lane's analysis fed only at those crossings.
      - flow run: static drop at both levels
-     - not yet run
+     - not run
    * - DR-23
      - A watermark that ignores the four-dword assembly register adds 3 cycles to the HOLD path.
      - lesser
      - The watermark counts every dword accepted.
      - test=sata_hold
-     - test not yet written
+     - passes
    * - R2-1
      - A lane whose link is down at core reset gets no clock edge, so it is never reset and may claim a
        device.
@@ -166,38 +170,38 @@ argument (test=workload and so on), and flow runs by the step that measures them
      - core_rst_n presets the link-state chain and the buffer-gate enable open and sets the lane reset
        register, then the normal link-down sequence closes the gate.
      - test=resets (core reset with lane 2 down), four-state simulation
-     - test not yet written
+     - passes
    * - R2-2
      - Frames queued before a link loss are sent to the next drive attached, and their credit is lost.
      - serious
      - On link down every queued frame and the rest of an arriving one are discarded, with credit returned
        for each word, the steering's drops included.
      - test=link_updown, model self-test
-     - model self-test passes, bench test not yet written
+     - passes, model self-test passes
    * - R2-3
      - Frames with an odd number of beats gain the host one beat of credit each until the buffer overflows.
      - serious
      - Credit counted in 128-bit words on both sides, a lone last beat spends a whole word, 256 words after
        core reset.
      - test=stall (many odd frames, then a full stalled lane), model self-test
-     - model self-test passes, bench test not yet written
+     - passes, model self-test passes
    * - R2-4
      - The receive watermark can put HOLD into an outgoing SSP frame.
      - serious
      - The HOLD request is qualified in a core_clk register with an STP or SATA frame being received, 8 of
        10 cycles.
      - test=stall (SSP receive with m_axis stalled, no HOLD in SAS asserted)
-     - test not yet written
+     - passes
    * - R2-5
      - A connection slower than the link gets no rate matching and overruns the expander.
      - serious
      - Connection rate per connection from the OPEN, and ALIGN fill of the unused slots.
      - test=quarter_rate (STP to a slower device), HOLD bound at that rate
-     - test not yet written
+     - passes
    * - R2-6
      - A one-cycle register request during reset is lost and the requester hangs.
      - serious
      - reg_req and its fields are held until reg_ack, a request during reset is served after it, and an
        interrupted write may be performed again.
      - test=resets (request in the first cycle after release and across core reset)
-     - test not yet written
+     - passes
