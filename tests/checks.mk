@@ -8,9 +8,9 @@ KIT_CELL_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE
 SRAM_MODELS := $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram_256x64.v
 SCAN_FILES := tests/scan/scan_shift_check.sv tests/scan/sequential_cells.v $(CHECKS_DIR)/cells/combinational.v
 
-.PHONY: checks scan-check lane-scan-check quad-scan-check
+.PHONY: checks scan-check lane-scan-check quad-scan-check reset-states-check
 
-checks: scan-check
+checks: scan-check reset-states-check
 
 # Kit logic cells under every threshold's names, copied at run time
 # The kit ships its models for one threshold only, and the netlists mix three.
@@ -63,5 +63,17 @@ quad-scan-check: $(CHECKS_DIR)/ecrins_spl/scan.args $(SCAN_FILES) tests/scan/qua
 	@echo "quad-scan-check: PASS"
 
 scan-check: lane-scan-check quad-scan-check
+
+# Check that no control output of the quad is unknown after each reset, from unknown state
+RESET_STATES_LOG := $(CHECKS_DIR)/reset_states/rtl.log
+reset-states-check: tests/xprop/reset_states_tb.sv tests/scan/sequential_cells.v $(TOP_RTL)
+	@mkdir -p $(dir $(RESET_STATES_LOG))
+	@echo "reset-states-check: every reset alone on the RTL, data inputs unknown"
+	$(call simulate_rtl,reset_states_tb,tests/xprop/reset_states_tb.sv tests/scan/sequential_cells.v $(SRAM_MODELS) \
+	  $(TOP_RTL),$(RESET_STATES_LOG))
+	@grep '^reset states:' $(RESET_STATES_LOG)
+	@tail -n 1 $(RESET_STATES_LOG) | grep -qx 'RESET STATES PASS' \
+	  || { echo "reset-states-check: FAIL, see $(RESET_STATES_LOG)"; exit 1; }
+	@echo "reset-states-check: PASS"
 
 include tools/checks.mk
