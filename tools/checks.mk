@@ -13,3 +13,8 @@ endef
 define simulate_netlist
 	-taskset -c $(CHECK_CPUS) $(CHECK_SIM) --cache $(CHECKS_DIR)/sim_cache --top $(1) $(2) -f $(3) > $(4) 2>&1
 endef
+
+# Simulate RTL in four states: $(1) top, $(2) files, $(3) log
+define simulate_rtl
+	-taskset -c $(CHECK_CPUS) $(CHECK_SIM) --cache $(CHECKS_DIR)/sim_cache --top $(1) $(2) > $(3) 2>&1
+endef
