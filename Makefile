@@ -12,6 +12,7 @@ include flow/flow.mk
 include tests/tests.mk
 include tools/bench.mk
 include model/murphi/model.mk
+include tests/checks.mk
 
 .PHONY: help ci ci-rtl ci-mutants ci-early signoff clean
 
