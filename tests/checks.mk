@@ -8,9 +8,9 @@ KIT_CELL_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE
 SRAM_MODELS := $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram_256x64.v
 SCAN_FILES := tests/scan/scan_shift_check.sv tests/scan/sequential_cells.v $(CHECKS_DIR)/cells/combinational.v
 
-.PHONY: checks scan-check lane-scan-check quad-scan-check reset-states-check
+.PHONY: checks scan-check lane-scan-check quad-scan-check reset-states-check clock-targets
 
-checks: scan-check reset-states-check
+checks: scan-check reset-states-check clock-targets
 
 # Kit logic cells under every threshold's names, copied at run time
 # The kit ships its models for one threshold only, and the netlists mix three.
@@ -75,5 +75,27 @@ reset-states-check: tests/xprop/reset_states_tb.sv tests/scan/sequential_cells.v
 	@tail -n 1 $(RESET_STATES_LOG) | grep -qx 'RESET STATES PASS' \
 	  || { echo "reset-states-check: FAIL, see $(RESET_STATES_LOG)"; exit 1; }
 	@echo "reset-states-check: PASS"
+
+# Clock latencies of each level at the slow corner, from the database with its tree
+# Wires are estimated from placement unless CLOCK_SPEF_<level> names extracted parasitics.
+CLOCK_STAGE ?= 6_cts
+CLOCK_LIBS := $(call corner_libs,R L SL,SS)
+CLOCK_LIBS_spl_lane := $(CLOCK_LIBS)
+CLOCK_LIBS_ecrins_spl := $(CLOCK_LIBS) $(SRAM_LIBS) $(BUILD)/spl_lane/views/spl_lane_slow.lib
+define clock_latency_rule
+$(CHECKS_DIR)/$(1)/clock_latencies_$(CLOCK_STAGE).txt: $(BUILD)/$(1)/$(CLOCK_STAGE)/$(1).odb scripts/clock_latencies.tcl \
+		constraints/$(1).sdc $(filter $(BUILD)/%,$(CLOCK_LIBS_$(1)))
+	@echo "checks: clock latencies of $(1) at $(CLOCK_STAGE)"
+	$$(call clock_latencies,$$<,constraints/$(1).sdc,$(CLOCK_LIBS_$(1)),$$@,$(CLOCK_SPEF_$(1)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call clock_latency_rule,$(level))))
+
+# Judge insertion, skew, trunk, lane pins, gating and the SLVT share over both levels
+# Only the link-state synchronizer and its delay stages stay ahead of the lane's gate.
+clock-targets: $(foreach level,$(LEVELS),$(CHECKS_DIR)/$(level)/clock_latencies_$(CLOCK_STAGE).txt) scripts/clock_targets.py
+	python3 scripts/clock_targets.py --lane $(CHECKS_DIR)/spl_lane/clock_latencies_$(CLOCK_STAGE).txt \
+	  --top $(CHECKS_DIR)/ecrins_spl/clock_latencies_$(CLOCK_STAGE).txt \
+	  --ungated 'u_link_state.u_down_sync.*' 'u_link_state.link_delay*' \
+	  --results $(CHECKS_DIR)/clock_targets_$(CLOCK_STAGE).txt
 
 include tools/checks.mk
