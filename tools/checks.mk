@@ -18,3 +18,10 @@ endef
 define simulate_rtl
 	-taskset -c $(CHECK_CPUS) $(CHECK_SIM) --cache $(CHECKS_DIR)/sim_cache --top $(1) $(2) > $(3) 2>&1
 endef
+
+# Clock latencies of a level: $(1) database, $(2) constraints, $(3) libraries, $(4) output, $(5) parasitics or nothing
+define clock_latencies
+	@mkdir -p $(dir $(4))
+	DATABASE=$(1) SDC_FILE=$(2) LIB_FILES="$(3)" PLATFORM_DIR=$(PLATFORM_DIR) LATENCIES=$(4) SPEF=$(5) \
+	  taskset -c $(CHECK_CPUS) $(PNR) -log $(4).log scripts/clock_latencies.tcl
+endef
