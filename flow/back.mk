@@ -1,0 +1,39 @@
+# Clock trees, routing and finishing after placement
+
+GDS_CELLS := $(foreach t,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KLAYOUT_PYTHON ?= python3
+FAST_MACRO_LIBS_ecrins_spl := $(SRAM_LIBS) $(BUILD)/spl_lane/views/spl_lane_fast.lib
+BACK_COMMON := flow/common/open.tcl flow/common/corners.tcl
+
+# One stage at the slow and fast corners: $(1) level, $(2) stage, $(3) script, $(4) previous stage, $(5) other inputs
+define back_stage_rules
+$(BUILD)/$(1)/$(2).sum: FORCE $(5) $(BUILD)/$(1)/$(4)/$(1).odb
+	$$(call content_sum,$(3) $(5) $(BACK_COMMON) $(BUILD)/$(1)/$(4)/$(1).odb)
+
+$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2).sum
+	@echo "stage $(2) of $(1)"
+	@mkdir -p $$(@D)
+	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1).sdc \
+		LIB_FILES="$(SLOW_LIBS) $(MACRO_LIBS_$(1))" FAST_LIB_FILES="$(FAST_LIBS) $(FAST_MACRO_LIBS_$(1))" \
+		PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -log $(BUILD)/$(1)/$(2).log $(3)
+endef
+
+# Stream the finished level with its cells' layouts: $(1) level, $(2) other LEFs, $(3) other layouts
+define gds_rules
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/8_finish/$(1).odb flow/common/merge_gds.py $(3)
+	@echo "layout stream of $(1)"
+	$(KLAYOUT_PYTHON) flow/common/merge_gds.py --def $(BUILD)/$(1)/final/$(1).def --lyt $(KLAYOUT_TECH) \
+		--lef $(TECH_LEF) $(SC_LEFS) $(2) --gds $(GDS_CELLS) $(3) --allow-empty 'fakeram.*' --out $$@
+endef
+
+# Lane
+$(eval $(call back_stage_rules,spl_lane,6_cts,flow/lane/cts.tcl,5_place,$(LANE_SETTINGS) constraints/spl_lane.sdc))
+$(eval $(call back_stage_rules,spl_lane,7_route,flow/lane/route.tcl,6_cts,$(LANE_SETTINGS) constraints/spl_lane.sdc))
+$(eval $(call back_stage_rules,spl_lane,8_finish,flow/lane/finish.tcl,7_route,$(LANE_SETTINGS) constraints/spl_lane.sdc))
+$(eval $(call gds_rules,spl_lane,,))
+
+.PHONY: lane-cts lane-route lane-finish
+lane-cts: $(BUILD)/spl_lane/6_cts/spl_lane.odb
+lane-route: $(BUILD)/spl_lane/7_route/spl_lane.odb
+lane-finish: $(BUILD)/spl_lane/final/spl_lane.gds
