@@ -602,10 +602,7 @@ module spl_link_layer
     end
 
     if (state[SATA]) begin
-      if (~lane_sata) begin
-        state_next = '0;
-        state_next[IDLE] = 1'b1;
-      end else if (host[HOST_READY] & host_mismatch) begin
+      if (host[HOST_READY] & host_mismatch) begin
         fail_event = 1'b1;
         discard_host = 1'b1;
         fail_reason_next = FAIL_PROTOCOL;
