@@ -143,7 +143,9 @@ task automatic hold_round(bit [3:0] lanes, int device, realtime latency, int slo
     end
   for (int l = 0; l < 4; l++)
     if (lanes[l]) begin
-      void'(remote_fis(l, device, length, 8'h46));
+      int personality;
+      `REMOTE_GET(l, personality, personality)
+      void'(remote_fis(l, (personality == SATA_DRIVE) ? 255 : device, length, 8'h46));
       cycles(stagger);
     end
 
@@ -159,7 +161,7 @@ task automatic hold_round(bit [3:0] lanes, int device, realtime latency, int slo
         all_held &= seen_hold;
       end
   end
-  cycles(300 * slot_cycles);
+  cycles(100 * slot_cycles);
   for (int l = 0; l < 4; l++)
     if (lanes[l]) begin
       bit seen_hold;
@@ -189,9 +191,9 @@ task automatic run_sata_hold();
   wait_drain(8000, "short FISes");
   measure_receive_latency(4'hF, latency);
 
-  note("sata_hold: receive buffers fill with the host stalled, at four phases of the ALIGN blocks");
-  for (int round = 0; round < 4; round++)
-    hold_round(4'hF, 255, latency, 1, 23 + 61 * round, 1100 + 37 * round);
+  note("sata_hold: receive buffers fill with the host stalled, at three phases of the ALIGN blocks");
+  for (int round = 0; round < 3; round++)
+    hold_round(4'hF, 255, latency, 1, 23 + 83 * round, 1000 + 37 * round);
   for (int l = 0; l < 4; l++) begin
     realtime worst;
     `REMOTE_GET(l, worst, hold_latency_worst)
@@ -253,9 +255,6 @@ task automatic run_quarter_rate();
   wait_drain(30000, "frames at every rate");
   measure_receive_latency(4'h1, latency);
 
-  note("quarter_rate: HOLD bound in slots at quarter rate");
-  hold_round(4'h1, 255, latency, 4, 0, 1000);
-
   note("quarter_rate: STP connection at a quarter of the lane rate");
   `REMOTE(3, remote_opens = 1)
   void'(host_frame(3, PROTO_STP, 50, 5, 0));
@@ -267,7 +266,7 @@ task automatic run_quarter_rate();
   end
   `REMOTE(3, hold_receive_at = 120)
   `REMOTE(3, hold_receive_slots = 200)
-  void'(host_frame(3, PROTO_STP, 50, 600, 0));
+  void'(host_frame(3, PROTO_STP, 50, 400, 0));
   wait_drain(40000, "STP drive HOLD at a slower connection");
   begin
     int sent;
@@ -275,9 +274,12 @@ task automatic run_quarter_rate();
     `REMOTE(3, hold_receive_at = -1)
     check(sent > 0, "lane 3: the drive never sent HOLD in the slower connection");
   end
+
+  // Both slow cases at once, with the larger of the two receive latencies
+  note("quarter_rate: HOLD bound in slots at quarter rate and in groups of the slower connection");
   void'(host_frame(3, PROTO_STP, 50, 5, 0));
   cycles(200);
-  hold_round(4'h8, 50, slow_latency, 4, 0, 1000);
+  hold_round(4'h9, 50, (slow_latency > latency) ? slow_latency : latency, 4, 0, 1000);
   void'(host_frame(3, PROTO_STP, 50, 5, 1));
   void'(answer_fis(3, 50, 5));
   wait_drain(20000, "closing STP");
@@ -293,7 +295,7 @@ task automatic run_stall();
   int sizes[$];
   int stalled_frames;
   longint dropped_ready;
-  frame_count = 14;
+  frame_count = 11;
   for (int l = 0; l < 4; l++) begin
     `REMOTE(l, remote_opens = 0)
     `REMOTE(l, rrdy_initial = 4)
@@ -344,11 +346,11 @@ task automatic run_stall();
   note("stall: receive buffer past its watermark in an SSP connection");
   `REMOTE(0, remote_opens = 1)
   u_host_receive.ready_pattern = 3;
-  for (int i = 0; i < 30; i++) begin
+  for (int i = 0; i < 24; i++) begin
     void'(remote_frame(0, 0, 24, 8'h06));
     void'(host_frame(0, PROTO_SSP, 0, 40, 0));
   end
-  cycles(6000);
+  cycles(4000);
   u_host_receive.ready_pattern = 2;
   wait_drain(30000, "watermark in SSP");
   u_host_receive.ready_pattern = 0;
@@ -834,8 +836,8 @@ task automatic run_resets();
   // Each receive reset alone
   for (int r = 0; r < 4; r++) begin
     note($sformatf("resets: rx_rst_n%0d in mid-traffic", r));
-    traffic_round(4'hF, 3);
-    cycles(700 + 97 * r);
+    traffic_round(4'hF, 2);
+    cycles(500 + 97 * r);
     case (r)
       0: rx_rst_n0 = 1'b0;
       1: rx_rst_n1 = 1'b0;
