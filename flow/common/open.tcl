@@ -93,3 +93,18 @@ proc fix_gate_and_enable {gate x y} {
         set net [[lindex $inputs 0] getNet]
     }
 }
+
+# Edge intervals for place_pins -exclude that keep pins clear of straps reaching the north and south edges
+# Each strap pair is a VDD strap centred at the core's west edge plus the offset, then a VSS strap, repeated at the pitch.
+proc strap_exclusions {offset pitch width spacing clearance} {
+    set block [ord::get_db_block]
+    set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
+    set x [expr {[ord::dbu_to_microns [[$block getCoreArea] xMin]] + $offset - $width / 2.0}]
+    set exclusions {}
+    for {} {$x < $die_width} {set x [expr {$x + $pitch}]} {
+        set low [expr {max(0.0, $x - $clearance)}]
+        set high [expr {min($die_width, $x + 2 * $width + $spacing + $clearance)}]
+        lappend exclusions -exclude top:$low-$high -exclude bottom:$low-$high
+    }
+    return $exclusions
+}

@@ -40,8 +40,9 @@ set_io_pin_constraint -pin_names rx_clk -region bottom:[expr {0.24 * $width}]-[e
 set_io_pin_constraint -pin_names [port_names {phy_rx_*}] -region bottom:[expr {0.02 * $width}]-[expr {0.48 * $width}]
 set_io_pin_constraint -pin_names [port_names {phy_tx_*}] -region bottom:[expr {0.52 * $width}]-[expr {0.98 * $width}]
 
-# Place the pins
-place_pins -hor_layers M4 -ver_layers $pin_layer
+# Place the pins clear of the M5 straps, which reach both edges once the grid is built
+set exclusions [strap_exclusions $strap_offset $strap_pitch $strap_width $strap_spacing 0.2]
+place_pins -hor_layers M4 -ver_layers $pin_layer {*}$exclusions
 
 # Fix the lane's clock gate beside the core_clk pin, with its enable flop next to it
 # The enable leaves its flop late in the tree and meets the gate early in it, so the two stay together.

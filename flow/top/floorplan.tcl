@@ -114,7 +114,10 @@ set_io_pin_constraint -pin_names [port_names {m_axis_*}] -region top:[expr {0.30
 set_io_pin_constraint -pin_names [port_names {s_axis_*}] -region top:[expr {0.52 * $width}]-[expr {0.70 * $width}]
 set_io_pin_constraint -pin_names [port_names {reg_* core_rst_n test_mode scan_en scan_in* scan_out*}] \
     -region top:[expr {0.40 * $width}]-[expr {0.60 * $width}]
-place_pins -hor_layers M4 -ver_layers $pin_layer
+
+# Place the pins clear of the top's M5 straps, which reach both edges once the grid is built
+set exclusions [strap_exclusions $strap_offset $strap_pitch $strap_width $strap_spacing 0.2]
+place_pins -hor_layers M4 -ver_layers $pin_layer {*}$exclusions
 
 # Insert tap and end cells, cutting rows around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -15,7 +15,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name quad -pins M7
 add_pdn_stripe -grid quad -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid quad -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid quad -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset 2.7
+add_pdn_stripe -grid quad -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid quad -layer M6 -width $mesh_m6_width -spacing $mesh_m6_spacing -pitch $mesh_m6_pitch -offset 2.7
 add_pdn_stripe -grid quad -layer M7 -width $mesh_m7_width -spacing $mesh_m7_spacing -pitch $mesh_m7_pitch -offset 5.4
 add_pdn_connect -grid quad -layers {M1 M2}

@@ -2,7 +2,7 @@
 
 # Floorplan
 set site asap7sc7p5t
-set core_rows 585
+set core_rows 595
 set core_sites 10280
 set core_margin {0 0 0.108 0.108}
 set pin_layer M5
@@ -29,6 +29,7 @@ set rail_pitch 0.54
 set strap_width 0.216
 set strap_spacing 0.144
 set strap_pitch 10.8
+set strap_offset 2.7
 set mesh_m6_width 0.288
 set mesh_m6_spacing 0.096
 set mesh_m6_pitch 10.8
