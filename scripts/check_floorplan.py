@@ -121,7 +121,7 @@ def def_statements(path, section):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set()}
+    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "special_shapes": []}
     for line in open(path):
         words = line.split()
         if words[:1] == ["UNITS"]:
@@ -141,10 +141,12 @@ def read_def(path):
                 component.update(placed=True, x=float(words[at + 2]), y=float(words[at + 3]), orient=words[at + 5])
         design["components"][name] = component
     for words in def_statements(path, "PINS"):
-        pin = {"net": words[words.index("NET") + 1] if "NET" in words else words[1], "layers": set()}
+        pin = {"net": words[words.index("NET") + 1] if "NET" in words else words[1], "layers": set(), "shapes": []}
         for i, word in enumerate(words):
             if word == "LAYER":
                 pin["layers"].add(words[i + 1])
+                if words[i + 2] == "(":
+                    pin["shapes"].append((words[i + 1], *(float(words[i + k]) for k in (3, 4, 7, 8))))
             elif word in ("PLACED", "FIXED"):
                 pin["x"], pin["y"] = float(words[i + 2]), float(words[i + 3])
             elif word == "USE":
@@ -153,7 +155,22 @@ def read_def(path):
     for words in def_statements(path, "SPECIALNETS"):
         for i, word in enumerate(words):
             if word in ("ROUTED", "NEW", "FIXED"):
-                design["special_layers"].add(words[i + 1])
+                layer, width = words[i + 1], float(words[i + 2])
+                design["special_layers"].add(layer)
+                points = []
+                at = i + 3
+                while at < len(words) and words[at] not in ("NEW", "ROUTED", "FIXED"):
+                    if words[at] == "(" and at + 3 < len(words) and words[at + 3] == ")":
+                        x, y = words[at + 1], words[at + 2]
+                        last = points[-1] if points else (0.0, 0.0)
+                        points.append((last[0] if x == "*" else float(x), last[1] if y == "*" else float(y)))
+                        at += 4
+                    else:
+                        at += 1
+                if len(points) == 2:
+                    (x0, y0), (x1, y1) = points
+                    half = width / 2
+                    design["special_shapes"].append((layer, min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))
     for words in def_statements(path, "NETS"):
         connections = []
         i = 2
@@ -255,6 +272,25 @@ class Checker:
         if in_halo:
             self.fail(f"{in_halo} cells lie within {halo} um of a macro")
         self.note(f"keep-outs: core edge and {halo} um macro halo checked")
+
+        # Signal pins clear of the supply straps on their layer
+        clearance = 0.1 * self.units
+        straps = defaultdict(list)
+        for layer, *rect in self.design["special_shapes"]:
+            straps[layer].append(rect)
+        touching = []
+        for name, pin in self.design["pins"].items():
+            if pin.get("use") in ("POWER", "GROUND") or "x" not in pin:
+                continue
+            for layer, x0, y0, x1, y1 in pin["shapes"]:
+                box = (pin["x"] + min(x0, -x1), pin["y"] + min(y0, -y1), pin["x"] + max(x1, -x0), pin["y"] + max(y1, -y0))
+                for sx0, sy0, sx1, sy1 in straps.get(layer, []):
+                    if box[0] < sx1 + clearance and sx0 - clearance < box[2] and box[1] < sy1 + clearance and sy0 - clearance < box[3]:
+                        touching.append(name)
+                        break
+        if touching:
+            self.fail(f"{len(touching)} pins lie within 0.1 um of a supply strap, such as {', '.join(sorted(touching)[:4])}")
+        self.note("pins checked against the supply straps")
 
     # Pins on the sides that the data flow gives them
     def pin_sides(self, south, north):
