@@ -8,9 +8,9 @@ KIT_CELL_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE
 SRAM_MODELS := $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram_256x64.v
 SCAN_FILES := tests/scan/scan_shift_check.sv tests/scan/sequential_cells.v $(CHECKS_DIR)/cells/combinational.v
 
-.PHONY: checks scan-check lane-scan-check quad-scan-check reset-states-check clock-targets
+.PHONY: checks scan-check lane-scan-check quad-scan-check reset-states-check clock-targets flat-timing
 
-checks: scan-check reset-states-check clock-targets
+checks: scan-check reset-states-check clock-targets flat-timing
 
 # Kit logic cells under every threshold's names, copied at run time
 # The kit ships its models for one threshold only, and the netlists mix three.
@@ -97,5 +97,39 @@ clock-targets: $(foreach level,$(LEVELS),$(CHECKS_DIR)/$(level)/clock_latencies_
 	  --top $(CHECKS_DIR)/ecrins_spl/clock_latencies_$(CLOCK_STAGE).txt \
 	  --ungated 'u_link_state.u_down_sync.*' 'u_link_state.link_delay*' \
 	  --results $(CHECKS_DIR)/clock_targets_$(CLOCK_STAGE).txt
+
+# Netlist and parasitics of each finished level, unless FLAT_NETLIST_<level> and FLAT_SPEF_<level> name others
+FLAT_STAGE ?= 8_finish
+define flat_input_rule
+FLAT_NETLIST_$(1) ?= $(CHECKS_DIR)/$(1)/$(FLAT_STAGE)_extracted.v
+FLAT_SPEF_$(1) ?= $(CHECKS_DIR)/$(1)/$(FLAT_STAGE).spef
+$(CHECKS_DIR)/$(1)/$(FLAT_STAGE)_extracted.v $(CHECKS_DIR)/$(1)/$(FLAT_STAGE).spef &: \
+		$(BUILD)/$(1)/$(FLAT_STAGE)/$(1).odb scripts/extract_level.tcl
+	@echo "checks: parasitics of $(1) at $(FLAT_STAGE)"
+	$$(call extract_level,$$<,$(CHECKS_DIR)/$(1)/$(FLAT_STAGE)_extracted.v,$(CHECKS_DIR)/$(1)/$(FLAT_STAGE).spef)
+endef
+$(foreach level,$(LEVELS),$(eval $(call flat_input_rule,$(level))))
+
+# Time the quad flat, each lane by its own netlist and parasitics, in both modes at both corners
+FLAT_LIBS_slow := $(call corner_libs,R L SL,SS) $(SRAM_LIBS)
+FLAT_LIBS_fast := $(call corner_libs,R L SL,FF) $(SRAM_LIBS)
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+FLAT_INPUTS = $(foreach level,$(LEVELS),$(FLAT_NETLIST_$(level)) $(FLAT_SPEF_$(level))) scripts/flat_timing.tcl \
+  constraints/ecrins_spl.sdc constraints/spl_lane.sdc
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(CHECKS_DIR)/flat
+	@for run in $(FLAT_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  echo "flat-timing: $$mode mode at the $$corner corner"; \
+	  case $$corner in slow) libs="$(FLAT_LIBS_slow)";; fast) libs="$(FLAT_LIBS_fast)";; esac; \
+	  $(call flat_timing_run,$$mode,$$corner,$$libs,$(CHECKS_DIR)/flat/$$run) \
+	  grep '^flat timing: .* setup WNS' $(CHECKS_DIR)/flat/$$run.log \
+	    || { echo "flat-timing: $$run did not finish"; grep -m 1 '^Error' $(CHECKS_DIR)/flat/$$run.log; }; \
+	done
+	@failed=0; for run in $(FLAT_RUNS); do \
+	  grep -qx "FLAT TIMING PASS $${run%_*} $${run#*_}" $(CHECKS_DIR)/flat/$$run.log || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "flat-timing: FAIL, $$failed of 4 runs, reports in $(CHECKS_DIR)/flat"; exit 1; fi
+	@echo "flat-timing: PASS"
 
 include tools/checks.mk
