@@ -25,3 +25,17 @@ define clock_latencies
 	DATABASE=$(1) SDC_FILE=$(2) LIB_FILES="$(3)" PLATFORM_DIR=$(PLATFORM_DIR) LATENCIES=$(4) SPEF=$(5) \
 	  taskset -c $(CHECK_CPUS) $(PNR) -log $(4).log scripts/clock_latencies.tcl
 endef
+
+# Extract a routed level: $(1) database, $(2) netlist, $(3) parasitics
+define extract_level
+	DATABASE=$(1) NETLIST=$(2) SPEF=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  taskset -c $(CHECK_CPUS) $(PNR) -log $(3).log scripts/extract_level.tcl
+endef
+
+# One flat timing run, as a shell command ending in a semicolon: $(1) mode, $(2) corner, $(3) libraries, $(4) output stem
+define flat_timing_run
+TOP_NETLIST=$(FLAT_NETLIST_ecrins_spl) LANE_NETLIST=$(FLAT_NETLIST_spl_lane) TOP_SPEF=$(FLAT_SPEF_ecrins_spl) \
+	  LANE_SPEF=$(FLAT_SPEF_spl_lane) LIB_FILES="$(3)" SDC_FILE=constraints/ecrins_spl.sdc \
+	  LANE_SDC_FILE=constraints/spl_lane.sdc MODE=$(1) CORNER=$(2) REPORT=$(4).txt \
+	  taskset -c $(CHECK_CPUS) $(PNR) -log $(4).log scripts/flat_timing.tcl > /dev/null 2>&1;
+endef
