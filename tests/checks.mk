@@ -98,17 +98,9 @@ clock-targets: $(foreach level,$(LEVELS),$(CHECKS_DIR)/$(level)/clock_latencies_
 	  --ungated 'u_link_state.u_down_sync.*' 'u_link_state.link_delay*' \
 	  --results $(CHECKS_DIR)/clock_targets_$(CLOCK_STAGE).txt
 
-# Netlist and parasitics of each finished level, unless FLAT_NETLIST_<level> and FLAT_SPEF_<level> name others
-FLAT_STAGE ?= 8_finish
-define flat_input_rule
-FLAT_NETLIST_$(1) ?= $(CHECKS_DIR)/$(1)/$(FLAT_STAGE)_extracted.v
-FLAT_SPEF_$(1) ?= $(CHECKS_DIR)/$(1)/$(FLAT_STAGE).spef
-$(CHECKS_DIR)/$(1)/$(FLAT_STAGE)_extracted.v $(CHECKS_DIR)/$(1)/$(FLAT_STAGE).spef &: \
-		$(BUILD)/$(1)/$(FLAT_STAGE)/$(1).odb scripts/extract_level.tcl
-	@echo "checks: parasitics of $(1) at $(FLAT_STAGE)"
-	$$(call extract_level,$$<,$(CHECKS_DIR)/$(1)/$(FLAT_STAGE)_extracted.v,$(CHECKS_DIR)/$(1)/$(FLAT_STAGE).spef)
-endef
-$(foreach level,$(LEVELS),$(eval $(call flat_input_rule,$(level))))
+# The flow's netlist and parasitics of each finished level, unless FLAT_NETLIST_<level> and FLAT_SPEF_<level> name others
+$(foreach level,$(LEVELS),$(eval FLAT_NETLIST_$(level) ?= $(BUILD)/$(level)/final/$(level).v))
+$(foreach level,$(LEVELS),$(eval FLAT_SPEF_$(level) ?= $(BUILD)/$(level)/final/$(level).spef))
 
 # Time the quad flat, each lane by its own netlist and parasitics, in both modes at both corners
 FLAT_LIBS_slow := $(call corner_libs,R L SL,SS) $(SRAM_LIBS)
