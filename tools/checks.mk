@@ -26,12 +26,6 @@ define clock_latencies
 	  taskset -c $(CHECK_CPUS) $(PNR) -log $(4).log scripts/clock_latencies.tcl
 endef
 
-# Extract a routed level: $(1) database, $(2) netlist, $(3) parasitics
-define extract_level
-	DATABASE=$(1) NETLIST=$(2) SPEF=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  taskset -c $(CHECK_CPUS) $(PNR) -log $(3).log scripts/extract_level.tcl
-endef
-
 # One flat timing run, as a shell command ending in a semicolon: $(1) mode, $(2) corner, $(3) libraries, $(4) output stem
 define flat_timing_run
 TOP_NETLIST=$(FLAT_NETLIST_ecrins_spl) LANE_NETLIST=$(FLAT_NETLIST_spl_lane) TOP_SPEF=$(FLAT_SPEF_ecrins_spl) \
