@@ -49,9 +49,9 @@ ci-lane-place: lane-place
 ci-lane-eq: lane-eqcheck
 ci-floorplan: lane-floorplan-check
 
-# Lane views for the top, one session a corner
+# Lane views for the top from the routed lane, one session a corner
 LANE_VIEWS := $(BUILD)/spl_lane/views/spl_lane.lef $(foreach corner,slow typical fast,$(BUILD)/spl_lane/views/spl_lane_$(corner).lib)
-$(LANE_VIEWS) &: $(BUILD)/spl_lane/5_place/spl_lane.odb flow/lane/views.tcl constraints/spl_lane.sdc
+$(LANE_VIEWS) &: $(BUILD)/spl_lane/final/spl_lane.gds flow/lane/views.tcl constraints/spl_lane.sdc
 	for corner in slow typical fast; do \
 		case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
 		DESIGN_NAME=spl_lane BUILD_DIR=$(BUILD)/spl_lane SDC_FILE=constraints/spl_lane.sdc LIB_FILES="$$libs" VIEW_CORNER=$$corner \
@@ -93,3 +93,6 @@ pictures: $(BUILD)/ecrins_spl/5_place/ecrins_spl.odb
 	python3 scripts/layout_picture.py --def $(LANE_PLACED_DEF) --lef $(TECH_LEF) $(SC_LEFS) --out doc/images/spl_lane_placed.png
 	python3 scripts/layout_picture.py --def $(TOP_PLACED_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS) \
 		$(BUILD)/spl_lane/views/spl_lane.lef --out doc/images/ecrins_spl_placed.png
+
+# Clock trees, routing and finishing, which the lane views need
+include flow/back.mk

@@ -1,8 +1,12 @@
 # Lane abstract and timing view
 
 source [file join [file dirname [info script]] .. common open.tcl]
+
+# Read the routed lane with its built tree and extracted wires
 set ::writing_views 1
-open_stage 5_place
+set ::clock_tree_built 1
+open_stage final
+read_spef [file join $::env(BUILD_DIR) final $::env(DESIGN_NAME).spef]
 set folder [file join $::env(BUILD_DIR) views]
 file mkdir $folder
 
@@ -13,6 +17,5 @@ if {$::env(VIEW_CORNER) eq "slow"} {
 
 # Time the view at this session's corner alone
 # With several corners loaded, every view would take the slow corner's clock to output.
-estimate_parasitics -placement
 set name $::env(DESIGN_NAME)_$::env(VIEW_CORNER)
 write_timing_model -library_name $name [file join $folder $name.lib]
