@@ -594,6 +594,7 @@ R_OK or R_ERR), no frame is being received, and one of these holds:
 - it has sent a frame whose descriptor has the close bit set,
 - the next frame from the host needs another connection,
 - it has received DONE and has no frame queued for this connection,
+- it has received CREDIT_BLOCKED and has no credit left (a frame still queued goes in a new connection),
 - neither end has sent a frame for the idle-close time.
 
 After DONE it sends no more frames. Once DONE has been both sent and received, it sends CLOSE, and the
