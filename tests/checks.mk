@@ -8,9 +8,10 @@ KIT_CELL_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE
 SRAM_MODELS := $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram_256x64.v
 SCAN_FILES := tests/scan/scan_shift_check.sv tests/scan/sequential_cells.v $(CHECKS_DIR)/cells/combinational.v
 
-.PHONY: checks scan-check lane-scan-check quad-scan-check reset-states-check clock-targets flat-timing
+.PHONY: checks scan-check lane-scan-check quad-scan-check reset-states-check reset-states-netlist-check clock-targets \
+  flat-timing
 
-checks: scan-check reset-states-check clock-targets flat-timing
+checks: scan-check reset-states-check reset-states-netlist-check clock-targets flat-timing
 
 # Kit logic cells under every threshold's names, copied at run time
 # The kit ships its models for one threshold only, and the netlists mix three.
@@ -75,6 +76,20 @@ reset-states-check: tests/xprop/reset_states_tb.sv tests/scan/sequential_cells.v
 	@tail -n 1 $(RESET_STATES_LOG) | grep -qx 'RESET STATES PASS' \
 	  || { echo "reset-states-check: FAIL, see $(RESET_STATES_LOG)"; exit 1; }
 	@echo "reset-states-check: PASS"
+
+# The same check on the synthesized netlists, the lanes by their own
+RESET_STATES_NETLIST_LOG := $(CHECKS_DIR)/reset_states/netlist.log
+RESET_STATES_NETLISTS := $(BUILD)/ecrins_spl/synth/ecrins_spl.v $(BUILD)/spl_lane/synth/spl_lane.v
+reset-states-netlist-check: tests/xprop/reset_states_tb.sv tests/scan/sequential_cells.v $(CHECKS_DIR)/cells/combinational.v \
+		$(RESET_STATES_NETLISTS)
+	@mkdir -p $(dir $(RESET_STATES_NETLIST_LOG))
+	@echo "reset-states-netlist-check: every reset alone on the synthesized netlists, data inputs unknown"
+	$(call simulate_rtl,reset_states_tb,tests/xprop/reset_states_tb.sv tests/scan/sequential_cells.v \
+	  $(CHECKS_DIR)/cells/combinational.v $(SRAM_MODELS) $(RESET_STATES_NETLISTS),$(RESET_STATES_NETLIST_LOG))
+	@grep '^reset states:' $(RESET_STATES_NETLIST_LOG)
+	@tail -n 1 $(RESET_STATES_NETLIST_LOG) | grep -qx 'RESET STATES PASS' \
+	  || { echo "reset-states-netlist-check: FAIL, see $(RESET_STATES_NETLIST_LOG)"; exit 1; }
+	@echo "reset-states-netlist-check: PASS"
 
 # Clock latencies of each level at the slow corner, from the database with its tree
 # Wires are estimated from placement unless CLOCK_SPEF_<level> names extracted parasitics.

@@ -52,7 +52,7 @@ module name (Q, D, CLK); \
   reg state; \
   always @(D or CLK) \
     if (CLK === 1'b0) state <= D; \
-    else if (CLK !== 1'b1 && state !== D) state <= 1'bx; \
+    else if (CLK !== 1'b1) state <= 1'bx; \
   assign #`OUTPUT_DELAY Q = state; \
 endmodule
 
@@ -64,7 +64,7 @@ module name (Q, D, CLK); \
   reg state; \
   always @(D or CLK) \
     if (CLK === 1'b1) state <= D; \
-    else if (CLK !== 1'b0 && state !== D) state <= 1'bx; \
+    else if (CLK !== 1'b0) state <= 1'bx; \
   assign #`OUTPUT_DELAY Q = state; \
 endmodule
 
@@ -76,7 +76,7 @@ module name (GCLK, ENA, SE, CLK); \
   reg enable; \
   always @(ENA or SE or CLK) \
     if (CLK === 1'b0) enable <= ENA | SE; \
-    else if (CLK !== 1'b1 && enable !== (ENA | SE)) enable <= 1'bx; \
+    else if (CLK !== 1'b1) enable <= 1'bx; \
   assign GCLK = CLK & enable; \
 endmodule
 
