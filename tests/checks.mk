@@ -2,7 +2,7 @@
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_CPUS ?= 8-11
-CHECK_STAGE ?= 5_place
+CHECK_STAGE ?= final
 KIT_VERILOG := $(PLATFORM_DIR)/verilog
 KIT_CELL_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020
 SRAM_MODELS := $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram_256x64.v
@@ -34,33 +34,33 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call netlist_rule,$(level))))
 
 # Trace each level's chains for the lengths and inversions that the shift must show
-$(CHECKS_DIR)/spl_lane/scan.args: $(CHECKS_DIR)/spl_lane/$(CHECK_STAGE).v scripts/scan_chains.py scripts/verilog_netlist.py
-	python3 scripts/scan_chains.py --top spl_lane --plusargs $@.partial --table $(@D)/scan_chains.json $<
+$(CHECKS_DIR)/spl_lane/scan_$(CHECK_STAGE).args: $(CHECKS_DIR)/spl_lane/$(CHECK_STAGE).v scripts/scan_chains.py scripts/verilog_netlist.py
+	python3 scripts/scan_chains.py --top spl_lane --plusargs $@.partial --table $(@D)/scan_chains_$(CHECK_STAGE).json $<
 	@mv $@.partial $@
 
-$(CHECKS_DIR)/ecrins_spl/scan.args: $(CHECKS_DIR)/ecrins_spl/$(CHECK_STAGE).v $(CHECKS_DIR)/spl_lane/$(CHECK_STAGE).v \
+$(CHECKS_DIR)/ecrins_spl/scan_$(CHECK_STAGE).args: $(CHECKS_DIR)/ecrins_spl/$(CHECK_STAGE).v $(CHECKS_DIR)/spl_lane/$(CHECK_STAGE).v \
 		scripts/scan_chains.py scripts/verilog_netlist.py
-	python3 scripts/scan_chains.py --top ecrins_spl --plusargs $@.partial --table $(@D)/scan_chains.json \
+	python3 scripts/scan_chains.py --top ecrins_spl --plusargs $@.partial --table $(@D)/scan_chains_$(CHECK_STAGE).json \
 	  $(CHECKS_DIR)/ecrins_spl/$(CHECK_STAGE).v $(CHECKS_DIR)/spl_lane/$(CHECK_STAGE).v
 	@mv $@.partial $@
 
 # Shift a random pattern through every chain in shift mode
-lane-scan-check: $(CHECKS_DIR)/spl_lane/scan.args $(SCAN_FILES) tests/scan/lane_shift_tb.sv
+lane-scan-check: $(CHECKS_DIR)/spl_lane/scan_$(CHECK_STAGE).args $(SCAN_FILES) tests/scan/lane_shift_tb.sv
 	@echo "lane-scan-check: shifting every lane chain"
 	$(call simulate_netlist,lane_shift_tb,tests/scan/lane_shift_tb.sv $(SCAN_FILES) \
-	  $(CHECKS_DIR)/spl_lane/$(CHECK_STAGE).v,$<,$(CHECKS_DIR)/spl_lane/scan_shift.log)
-	@grep '^scan shift: chain' $(CHECKS_DIR)/spl_lane/scan_shift.log
-	@tail -n 1 $(CHECKS_DIR)/spl_lane/scan_shift.log | grep -qx 'SCAN PASS' \
-	  || { echo "lane-scan-check: FAIL, see $(CHECKS_DIR)/spl_lane/scan_shift.log"; exit 1; }
+	  $(CHECKS_DIR)/spl_lane/$(CHECK_STAGE).v,$<,$(CHECKS_DIR)/spl_lane/scan_shift_$(CHECK_STAGE).log)
+	@grep '^scan shift: chain' $(CHECKS_DIR)/spl_lane/scan_shift_$(CHECK_STAGE).log
+	@tail -n 1 $(CHECKS_DIR)/spl_lane/scan_shift_$(CHECK_STAGE).log | grep -qx 'SCAN PASS' \
+	  || { echo "lane-scan-check: FAIL, see $(CHECKS_DIR)/spl_lane/scan_shift_$(CHECK_STAGE).log"; exit 1; }
 	@echo "lane-scan-check: PASS"
 
-quad-scan-check: $(CHECKS_DIR)/ecrins_spl/scan.args $(SCAN_FILES) tests/scan/quad_shift_tb.sv
+quad-scan-check: $(CHECKS_DIR)/ecrins_spl/scan_$(CHECK_STAGE).args $(SCAN_FILES) tests/scan/quad_shift_tb.sv
 	@echo "quad-scan-check: shifting every quad chain through the lanes"
 	$(call simulate_netlist,quad_shift_tb,tests/scan/quad_shift_tb.sv $(SCAN_FILES) $(SRAM_MODELS) \
-	  $(CHECKS_DIR)/ecrins_spl/$(CHECK_STAGE).v $(CHECKS_DIR)/spl_lane/$(CHECK_STAGE).v,$<,$(CHECKS_DIR)/ecrins_spl/scan_shift.log)
-	@grep '^scan shift: chain' $(CHECKS_DIR)/ecrins_spl/scan_shift.log
-	@tail -n 1 $(CHECKS_DIR)/ecrins_spl/scan_shift.log | grep -qx 'SCAN PASS' \
-	  || { echo "quad-scan-check: FAIL, see $(CHECKS_DIR)/ecrins_spl/scan_shift.log"; exit 1; }
+	  $(CHECKS_DIR)/ecrins_spl/$(CHECK_STAGE).v $(CHECKS_DIR)/spl_lane/$(CHECK_STAGE).v,$<,$(CHECKS_DIR)/ecrins_spl/scan_shift_$(CHECK_STAGE).log)
+	@grep '^scan shift: chain' $(CHECKS_DIR)/ecrins_spl/scan_shift_$(CHECK_STAGE).log
+	@tail -n 1 $(CHECKS_DIR)/ecrins_spl/scan_shift_$(CHECK_STAGE).log | grep -qx 'SCAN PASS' \
+	  || { echo "quad-scan-check: FAIL, see $(CHECKS_DIR)/ecrins_spl/scan_shift_$(CHECK_STAGE).log"; exit 1; }
 	@echo "quad-scan-check: PASS"
 
 scan-check: lane-scan-check quad-scan-check
