@@ -92,8 +92,9 @@ reset-states-netlist-check: tests/xprop/reset_states_tb.sv tests/scan/sequential
 	@echo "reset-states-netlist-check: PASS"
 
 # Clock latencies of each level at the slow corner, from the database with its tree
-# Wires are estimated from placement unless CLOCK_SPEF_<level> names extracted parasitics.
-CLOCK_STAGE ?= 6_cts
+# The finished levels are read with the flow's parasitics, other stages with wires estimated from placement.
+CLOCK_STAGE ?= final
+$(foreach level,$(LEVELS),$(eval CLOCK_SPEF_$(level) ?= $(if $(filter final,$(CLOCK_STAGE)),$(BUILD)/$(level)/final/$(level).spef)))
 CLOCK_LIBS := $(call corner_libs,R L SL,SS)
 CLOCK_LIBS_spl_lane := $(CLOCK_LIBS)
 CLOCK_LIBS_ecrins_spl := $(CLOCK_LIBS) $(SRAM_LIBS) $(BUILD)/spl_lane/views/spl_lane_slow.lib
