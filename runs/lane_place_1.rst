@@ -69,3 +69,10 @@ placement stage, the lane met all three clocks.
 Both placements passed the floorplan and scan check, the equivalence check of the placed netlist against the RTL
 and the early sign-off checks of the constraints. Hold, clock insertion and skew were not checked, because no
 clock tree is built at this stage.
+
+At FRAME_FIFO_DEPTH 48 the lane synthesized to 23,016 cells and filled 56.5% of the 130 by 55 um core at placement,
+before the clock tree and hold repair, so the core grew to 214 rows (130.032 by 57.78 um). At bab3714 it places 24,696
+cells at 53.3%, with all three clocks met, and the early sign-off checks of placement, constraints and exceptions
+pass. The first detailed routing shorted pins to the M5 straps at the north edge, because the pins were placed before
+the grid. The floorplan now keeps each strap pair and 0.2 um beside it free of pins, and the floorplan check fails on
+any signal pin within 0.1 um of a strap.

@@ -85,3 +85,25 @@ overflow and DRC are not measured before routing, so those columns are empty.
      -
      - 3,053
      - lane_place_1.rst
+   * - lane_place_4
+     - spl_lane
+     - bab3714, flow 2c4d36d (214 rows)
+     - placement
+     - 0.0
+     - 0
+     -
+     -
+     -
+     - 3,973
+     - lane_place_1.rst
+   * - quad_place_4
+     - ecrins_spl
+     - bab3714, flow 2c4d36d (595 rows)
+     - placement
+     - 0.0
+     - 0
+     -
+     -
+     -
+     - 5,457
+     - quad_place_1.rst
