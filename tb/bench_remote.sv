@@ -79,6 +79,13 @@ module bench_remote
   int open_protocol_override = -1;
   int open_rate_override = -1;
   bit collide_open = 0;
+  bit break_on_open[256];
+  bit withhold_ack = 0;
+  bit withhold_done = 0;
+  bit withhold_close = 0;
+  bit withhold_status = 0;
+  int false_offer = 0;
+  bit empty_next_fis = 0;
   bit expect_no_answer = 0;
   bit unknown_destination_is_error = 0;
   bit ignore_xrdy = 0;
@@ -285,6 +292,10 @@ module bench_remote
       open_bad_crc = 0;
     end
     frame_words.push_back(crc);
+    if (empty_next_fis && kind == 2) begin
+      frame_words.delete();
+      empty_next_fis = 0;
+    end
     invalid_at = -1;
     if (invalid_in_next_frame && kind != 1) begin
       invalid_at = words.size() / 2;
@@ -569,7 +580,8 @@ module bench_remote
       if (credit_given <= 0)
         fail($sformatf("lane %0d: design sent an SSP frame without RRDY credit", lane));
       credit_given--;
-      primitive_queue.push_back((nak_count > 0 || !crc_ok) ? PRIM_NAK : PRIM_ACK);
+      if (!withhold_ack)
+        primitive_queue.push_back((nak_count > 0 || !crc_ok) ? PRIM_NAK : PRIM_ACK);
       if (nak_count > 0)
         nak_count--;
       if (!stop_credit) begin
@@ -615,7 +627,7 @@ module bench_remote
     frame.device = host_device();
     if (kind == 2)
       frame.protocol = (personality == SATA_DRIVE) ? PROTO_SATA : PROTO_STP;
-    if (corrupt_next_crc || invalid_in_next_frame || oversize_next_frame > 0)
+    if (corrupt_next_crc || invalid_in_next_frame || oversize_next_frame > 0 || (empty_next_fis && kind == 2))
       frame.bad_expected = 1;
     to_host[lane].push_back(frame);
     frames_sent++;
@@ -645,6 +657,15 @@ module bench_remote
           receive_dwords = 0;
           hold_done = 0;
           data = PRIM_R_RDY;
+        end else if (false_offer != 0) begin
+          data = PRIM_X_RDY;
+          if (false_offer > 0)
+            false_offer--;
+          if (false_offer == 0 || (false_offer < 0 && seen == PRIM_R_RDY)) begin
+            false_offer = 0;
+            sata_state = SATA_SEND_SYNC;
+            data = PRIM_SYNC;
+          end
         end else if (outgoing_ready() && !done_sent && !break_now) begin
           sata_state = SATA_SEND_XRDY;
           data = PRIM_X_RDY;
@@ -714,7 +735,14 @@ module bench_remote
         end
       end
       SATA_RECV_DATA: begin
-        if (sata_frame_done) begin
+        if (sata_frame_done && withhold_status) begin
+          data = PRIM_R_IP;
+          if (seen == PRIM_SYNC || seen == PRIM_X_RDY) begin
+            sata_state = SATA_IDLE;
+            sata_frame_done = 0;
+            withhold_status = 0;
+          end
+        end else if (sata_frame_done) begin
           sata_state = SATA_RECV_END;
           data = (sata_frame_crc_ok && !answer_r_err) ? PRIM_R_OK : PRIM_R_ERR;
         end else if (hold_receive_at >= 0 && !hold_done && rx_words.size() >= hold_receive_at) begin
@@ -771,7 +799,7 @@ module bench_remote
     end
 
     // Both DONEs: CLOSE
-    if (done_sent && done_received && !close_sent) begin
+    if (done_sent && done_received && !close_sent && !withhold_close) begin
       data = PRIM_CLOSE;
       close_sent = 1;
       link_state = close_received ? LINK_IDLE : LINK_CLOSING;
@@ -789,7 +817,7 @@ module bench_remote
           sent_unanswered.push_back(outgoing[0]);
           send_frame(outgoing.pop_front(), 0);
           frame_next(data, k, finished);
-        end else if (!done_sent && awaiting_ack == 0 && !rx_in_frame
+        end else if (!done_sent && !withhold_done && awaiting_ack == 0 && !rx_in_frame
                      && (!outgoing_ready() || (done_received && credit_from_initiator == 0 && connection_idle > 64))
                      && (done_received || connection_from_remote)) begin
           data = PRIM_DONE;
@@ -807,7 +835,8 @@ module bench_remote
         end
       end
       PROTO_STP: begin
-        if (done_received && !done_sent && sata_state == SATA_IDLE && !frame_active && !outgoing_ready()) begin
+        if (done_received && !done_sent && !withhold_done && sata_state == SATA_IDLE && !frame_active
+            && !outgoing_ready()) begin
           data = PRIM_DONE;
           done_sent = 1;
         end else begin
@@ -992,7 +1021,7 @@ module bench_remote
       end
       LINK_OPEN_SENT: begin
         wait_count++;
-        if (wait_count > answer_limit || (expect_no_answer && wait_count > 1500)) begin
+        if (wait_count > answer_limit || (expect_no_answer && wait_count > 700)) begin
           if (!expect_no_answer)
             fail($sformatf("lane %0d: no answer to the remote OPEN", lane));
           else
@@ -1007,6 +1036,12 @@ module bench_remote
       LINK_ANSWERING: begin
         if (connection_device >= 0 && no_answer[connection_device]) begin
           data = PRIM_ALIGN;
+        end else if (connection_device >= 0 && break_on_open[connection_device] && answer_countdown == 0) begin
+          data = PRIM_BREAK;
+          link_state = LINK_BREAKING;
+          primitive_queue.delete();
+          connection_device = -1;
+          connection_ratio = 1;
         end else if (answer_countdown > 0) begin
           answer_countdown--;
           data = PRIM_AIP;
@@ -1182,6 +1217,7 @@ module bench_remote
       device_present[d] = 0;
       reject_reason[d] = 0;
       no_answer[d] = 0;
+      break_on_open[d] = 0;
       device_protocol[d] = PROTO_SSP;
       device_rate[d] = 0;
       device_address[d] = 64'h0;

@@ -413,6 +413,10 @@ task automatic run_stp();
   add_device(0, 5, PROTO_STP, 0);
   add_device(1, 5, PROTO_STP, 0);
   add_device(1, 6, PROTO_STP, 0);
+  add_device(1, 7, PROTO_SSP, 0);
+  u_remote0.device_present[6] = 1;
+  u_remote0.device_address[6] = device_sas_address(6);
+  u_remote0.device_protocol[6] = PROTO_STP;
   wait_link(4'h3, 1, 4000);
 
   note("stp: lane 0 claims device 5 and exchanges FISes");
@@ -423,11 +427,28 @@ task automatic run_stp();
   tracker_read(5, TRK_READ_STATE, state);
   check(state[5] == 1 && state[7:6] == 2'd0, $sformatf("device 5 state %016h, expected an affiliation of lane 0", state));
 
-  note("stp: lane 1 is refused while lane 0 holds device 5");
+  note("stp: a refused close-bit FIS releases at once, then lane 0 claims device 5 again");
+  u_remote0.reject_reason[5] = REJECT_RETRY;
+  frame = host_frame(0, PROTO_STP, 5, 5, 1);
+  frame.expect_fail = 1;
+  cycles(600);
+  expect_failure(0, 5, REJECT_RETRY, 1);
+  tracker_read(5, TRK_READ_STATE, state);
+  check(state[5] == 0, $sformatf("device 5 state %016h after a failed close-bit FIS", state));
+  u_remote0.reject_reason[5] = 0;
+  void'(host_frame(0, PROTO_STP, 5, 6, 0));
+  wait_drain(8000, "claim again");
+
+  note("stp: lane 1 is refused while lane 0 holds device 5, and takes an SSP OPEN while it retries");
   frame = host_frame(1, PROTO_STP, 5, 5, 0);
   frame.expect_fail = 1;
-  cycles(3500);
+  cycles(300);
+  `REMOTE(1, remote_opens = 1)
+  void'(remote_frame(1, 7, 12, 8'h06));
+  cycles(3200);
+  `REMOTE(1, remote_opens = 0)
   expect_failure(1, 5, 8'h15, 1);
+  wait_drain(8000, "incoming SSP during the claim retries");
 
   note("stp: lane 0 releases with the close bit and lane 1 takes over");
   reg_write(REG_TIMEOUT, 32'd20000);
@@ -483,12 +504,23 @@ task automatic run_stp();
   lane_expected_down[1] = 0;
   `REMOTE(1, link_ready = 1)
   wait_link(4'h2, 1, 4000);
+  note("stp: a FIS for another device waits for the answer to a close-bit FIS");
   void'(host_frame(0, PROTO_STP, 5, 5, 1));
   void'(answer_fis(0, 5, 6));
-  wait_drain(8000, "closing STP");
+  void'(host_frame(0, PROTO_STP, 6, 8, 1));
+  void'(answer_fis(0, 6, 4));
+  wait_drain(12000, "closing STP and the next device");
   cycles(600);
   tracker_read(5, TRK_READ_STATE, state);
   check(state[5] == 0, $sformatf("device 5 state %016h after the closing FIS and its answer", state));
+  tracker_read(6, TRK_READ_STATE, state);
+  check(state[5] == 0, $sformatf("device 6 state %016h after the closing FIS and its answer", state));
+
+  note("stp: claim of an invalid entry");
+  frame = host_frame(0, PROTO_STP, 201, 5, 0);
+  frame.expect_fail = 1;
+  cycles(400);
+  expect_failure(0, 201, 8'h10, 2);
   check_credit_home(4'h3);
   audit_lanes(4'h3, 0);
 endtask
@@ -549,7 +581,7 @@ task automatic run_errors();
   int failures[4];
   bit [31:0] value;
   failures = '{0, 0, 0, 0};
-  reg_write(REG_TIMEOUT, 32'd1500);
+  reg_write(REG_TIMEOUT, 32'd800);
   reg_write(REG_IDLE_CLOSE, 32'd2000);
   reg_write(REG_IRQ_ENABLE, 32'h0000FFFF);
   for (int l = 0; l < 3; l++)
@@ -558,8 +590,9 @@ task automatic run_errors();
   lane_setup(1, SAS_EXPANDER, 1);
   lane_setup(2, SAS_EXPANDER, 0);
   lane_setup(3, SATA_DRIVE, 0);
-  for (int d = 1; d <= 5; d++)
+  for (int d = 1; d <= 6; d++)
     add_device(0, d, PROTO_SSP, 0);
+  `REMOTE(0, break_on_open[6] = 1)
   `REMOTE(0, reject_reason[4] = REJECT_RETRY)
   `REMOTE(0, no_answer[5] = 1)
   add_device(1, 8, PROTO_SSP, 1);
@@ -604,7 +637,7 @@ task automatic run_errors();
   expect_failure(0, 2, 8'h16, failures[0]);
   frame = host_frame(0, PROTO_SSP, 5, 10, 0);
   frame.expect_fail = 1;
-  cycles(2300);
+  cycles(1400);
   failures[0]++;
   expect_failure(0, 5, 8'h11, failures[0]);
   begin
@@ -651,6 +684,54 @@ task automatic run_errors();
   reg_write(lane_reg(0, LANE_FAIL), 32'h0);
   lane_read(0, LANE_FAIL, value);
   check(value == 0, $sformatf("lane 0: LANE_FAIL %08h after its clear", value));
+  failures[0] = 0;
+
+  note("errors: BREAK answering the OPEN, a missing ACK, DONE and CLOSE");
+  frame = host_frame(0, PROTO_SSP, 6, 10, 0);
+  frame.expect_fail = 1;
+  cycles(500);
+  failures[0]++;
+  expect_failure(0, 6, 8'h14, failures[0]);
+  `REMOTE(0, withhold_ack = 1)
+  void'(host_frame(0, PROTO_SSP, 1, 10, 0));
+  cycles(1400);
+  failures[0]++;
+  expect_failure(0, 1, 8'h11, failures[0]);
+  `REMOTE(0, withhold_ack = 0)
+  begin
+    int breaks_before;
+    int breaks_after;
+    `REMOTE_GET(0, breaks_before, breaks_received)
+    `REMOTE(0, withhold_done = 1)
+    void'(host_frame(0, PROTO_SSP, 2, 10, 1));
+    cycles(1400);
+    `REMOTE(0, withhold_done = 0)
+    `REMOTE(0, withhold_close = 1)
+    void'(host_frame(0, PROTO_SSP, 3, 10, 1));
+    cycles(1400);
+    `REMOTE(0, withhold_close = 0)
+    `REMOTE_GET(0, breaks_after, breaks_received)
+    check(breaks_after >= breaks_before + 2,
+          $sformatf("lane 0: %0d BREAKs for a missing DONE and a missing CLOSE", breaks_after - breaks_before));
+  end
+  void'(host_frame(0, PROTO_SSP, 3, 12, 1));
+  wait_drain(8000, "after the missing answers");
+
+  note("errors: CREDIT_BLOCKED from the target");
+  `REMOTE(1, stop_credit = 1)
+  void'(host_frame(1, PROTO_SSP, 8, 20, 0));
+  cycles(300);
+  begin
+    int closed_before;
+    int closed_after;
+    `REMOTE_GET(1, closed_before, connections)
+    `REMOTE(1, send_credit_blocked = 1)
+    cycles(1200);
+    `REMOTE_GET(1, closed_after, connections)
+    check(closed_after > closed_before, "lane 1: connection still open after CREDIT_BLOCKED");
+  end
+  `REMOTE(1, stop_credit = 0)
+  wait_drain(8000, "after CREDIT_BLOCKED");
 
   note("errors: OPEN with a bad CRC, to a wrong address, and faster than the lane");
   `REMOTE(2, remote_opens = 1)
@@ -658,7 +739,7 @@ task automatic run_errors();
   `REMOTE(2, expect_no_answer = 1)
   frame = remote_frame(2, 9, 8, 8'h06);
   frame.may_lose = 1;
-  cycles(4000);
+  cycles(1900);
   expect_counter(2, LANE_CRC_ERR, 1, 1, "CRC_ERR");
   `REMOTE(2, open_destination_override = 64'h5006_05B0_0000_0999)
   frame = remote_frame(2, 9, 8, 8'h06);
@@ -711,6 +792,31 @@ task automatic run_errors();
   expect_failure(3, 1, 8'h16, failures[3]);
   void'(host_frame(3, PROTO_SATA, 0, 9, 0));
   wait_drain(8000, "SATA after the errors");
+
+  note("errors: drive silent after X_RDY and after SATA_EOF, offers withdrawn, one-dword and empty FISes");
+  `REMOTE(3, ignore_xrdy = 1)
+  frame = host_frame(3, PROTO_SATA, 0, 7, 0);
+  frame.expect_fail = 1;
+  cycles(1400);
+  `REMOTE(3, ignore_xrdy = 0)
+  failures[3]++;
+  expect_failure(3, 0, 8'h11, failures[3]);
+  `REMOTE(3, withhold_status = 1)
+  void'(host_frame(3, PROTO_SATA, 0, 7, 0));
+  cycles(1400);
+  failures[3]++;
+  expect_failure(3, 0, 8'h11, failures[3]);
+  `REMOTE(3, false_offer = 6)
+  cycles(100);
+  `REMOTE(3, false_offer = -1)
+  cycles(200);
+  void'(remote_fis(3, 255, 1, 8'h34));
+  `REMOTE(3, empty_next_fis = 1)
+  frame = remote_fis(3, 255, 1, 8'h34);
+  frame.answer_free = 1;
+  void'(remote_fis(3, 255, 3, 8'h34));
+  void'(host_frame(3, PROTO_SATA, 0, 1, 0));
+  wait_drain(8000, "short FISes");
   check_credit_home(4'hF);
   audit_lanes(4'hF, 0);
 endtask
