@@ -5,8 +5,6 @@
     "rtl/common/spl_clock_gate.sv",
     "rtl/common/spl_frame_fifo.sv",
     "rtl/common/spl_reset_sync.sv",
-    "rtl/common/spl_sram_256x128.sv",
-    "rtl/common/spl_sram_256x64.sv",
     "rtl/common/spl_sync.sv",
     "rtl/lane/spl_crc32.sv",
     "rtl/lane/spl_elastic_buffer.sv",
@@ -19,6 +17,8 @@
     "rtl/lane/spl_rx_path.sv",
     "rtl/lane/spl_scrambler.sv",
     "rtl/lane/spl_tx_path.sv",
+    "rtl/common/spl_sram_256x128.sv",
+    "rtl/common/spl_sram_256x64.sv",
     "rtl/top/ecrins_spl.sv",
     "rtl/top/spl_aff_tracker.sv",
     "rtl/top/spl_clock_reset.sv",

@@ -5,8 +5,6 @@
     "rtl/common/spl_clock_gate.sv",
     "rtl/common/spl_frame_fifo.sv",
     "rtl/common/spl_reset_sync.sv",
-    "rtl/common/spl_sram_256x128.sv",
-    "rtl/common/spl_sram_256x64.sv",
     "rtl/common/spl_sync.sv",
     "rtl/lane/spl_crc32.sv",
     "rtl/lane/spl_elastic_buffer.sv",
@@ -58,6 +56,8 @@
   "bench": {
     "top": "ecrins_spl_tb",
     "files": [
+      "rtl/common/spl_sram_256x128.sv",
+      "rtl/common/spl_sram_256x64.sv",
       "rtl/top/ecrins_spl.sv",
       "rtl/top/spl_aff_tracker.sv",
       "rtl/top/spl_clock_reset.sv",

@@ -77,8 +77,10 @@ def design(top, files, clocks, resets, bench_entry, macros, goal):
 
 def main():
     common = sources("rtl/common")
+    memories = [name for name in common if name.startswith("rtl/common/spl_sram_")]
+    common = [name for name in common if name not in memories]
     lane = sources("rtl/lane")
-    top = sources("rtl/top")
+    top = memories + sources("rtl/top")
 
     # Lane, tested where it stands by the quad's bench
     lane_design = design(

@@ -16,6 +16,13 @@ name = "shift"
 sdc = ["constraints/spl_lane.sdc"]
 vars = { MODE = "shift" }
 
+# The quad's SRAMs, for the bench that tests the lane where it stands
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
