@@ -9,7 +9,6 @@ SIGNOFF ?= signoff
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/back.mk
 include tests/tests.mk
 include tools/bench.mk
 include model/murphi/model.mk
