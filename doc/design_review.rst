@@ -39,7 +39,8 @@ check. The frame FIFO test, both Murphi models and the model self-test pass.
      - 256-entry clear after core reset with ports held off, per-lane generation counts, and a sweep of stale
        affiliations.
      - test=stp, tracker model, model self-test, four-state simulation
-     - passes: test=stp, both tracker model configurations, model self-test, four-state bench
+     - passes: test=stp, both tracker model configurations, model self-test, four-state bench and reset-state
+       simulation
    * - DR-4
      - At depth 24 the Gray wrap from 47 to 0 changes three bits, so the other side can read a wrong
        pointer.
@@ -136,8 +137,8 @@ check. The frame FIFO test, both Murphi models and the model self-test pass.
      - lesser
      - Outline set from synthesis, 555.3 by 160.65 um with 5.2 um edge margins and lanes 57.78 um tall.
      - flow run: utilisation and channel check of the placed design
-     - placed lane at 56.5% before the clock tree on the 55.08 um outline, floorplan check passes; the 57.78
-       um outline is not yet run
+     - floorplan check passes on the 130.248 by 57.78 um lane at 53.3% placed; utilisation after the clock
+       tree and routing not yet measured
    * - DR-20
      - The ten SRAMs' 1,252 inputs need about 6,300 hold buffers if fixed by buffering alone.
      - lesser
@@ -149,8 +150,7 @@ check. The frame FIFO test, both Murphi models and the model self-test pass.
      - lesser
      - -ignore_clock_latency with set_false_path -hold.
      - flow run: constraint check through global placement
-     - fails: early sign-off on the first placements passes the constrained and exceptions checks, and fails
-       the SDC check on the scan port budgets, which have since changed
+     - passes: early sign-off constraint, exception and SDC checks on both placed levels
    * - DR-22
      - The drop along a lane's M5 straps between the top's M6 connections was counted at neither level.
      - lesser
@@ -170,7 +170,7 @@ check. The frame FIFO test, both Murphi models and the model self-test pass.
      - core_rst_n presets the link-state chain and the buffer-gate enable open and sets the lane reset
        register, then the normal link-down sequence closes the gate.
      - test=resets (core reset with lane 2 down), four-state simulation
-     - passes
+     - passes, and the four-state reset-state simulation passes
    * - R2-2
      - Frames queued before a link loss are sent to the next drive attached, and their credit is lost.
      - serious
