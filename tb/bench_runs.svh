@@ -129,7 +129,8 @@ task automatic measure_receive_latency(bit [3:0] lanes, output realtime worst);
 endtask
 
 // Fill a lane's receive buffer with the host stalled and check the HOLD bound
-task automatic hold_round(bit [3:0] lanes, int device, realtime latency, int slot_cycles, int stagger, int length);
+task automatic hold_round(bit [3:0] lanes, int device, realtime latency, int slot_cycles, int stagger, int length,
+                          int drain_pattern = 1);
   longint base[4];
   bit all_held;
   u_host_receive.ready_pattern = 3;
@@ -168,7 +169,7 @@ task automatic hold_round(bit [3:0] lanes, int device, realtime latency, int slo
       `REMOTE_GET(l, seen_hold, design_hold_seen)
       check(seen_hold, $sformatf("lane %0d: no HOLD while its receive buffer was full", l));
     end
-  u_host_receive.ready_pattern = 1;
+  u_host_receive.ready_pattern = drain_pattern;
   wait_drain(12000 * slot_cycles, "HOLD round");
   for (int l = 0; l < 4; l++)
     `REMOTE(l, hold_threshold = -1)
@@ -193,13 +194,36 @@ task automatic run_sata_hold();
 
   note("sata_hold: receive buffers fill with the host stalled, at three phases of the ALIGN blocks");
   for (int round = 0; round < 3; round++)
-    hold_round(4'hF, 255, latency, 1, 23 + 83 * round, 1000 + 37 * round);
+    hold_round(4'hF, 255, latency, 1, 23 + 83 * round, 1000 + 37 * round, (round == 0) ? 1 : 0);
   for (int l = 0; l < 4; l++) begin
     realtime worst;
     `REMOTE_GET(l, worst, hold_latency_worst)
     note($sformatf("lane %0d: HOLD at most %0.3f ns after the threshold dword, %0.3f ns of it the receive path", l,
                    worst, latency));
   end
+
+  // Short FISes with the host stalled: past the watermark the lane must leave X_RDY unanswered
+  note("sata_hold: short FISes fill lane 2's receive buffer, then X_RDY waits for room");
+  u_host_receive.ready_pattern = 3;
+  for (int i = 0; i < 56; i++)
+    void'(remote_fis(2, 255, 22, 8'h34));
+  begin
+    int sent_before;
+    int last_count;
+    last_count = -1;
+    for (int waited = 0; waited < 12000 && last_count != u_remote2.frames_sent; waited += 400) begin
+      last_count = u_remote2.frames_sent;
+      cycles(400);
+    end
+    sent_before = u_remote2.frames_sent;
+    cycles(1500);
+    check(u_remote2.frames_sent == sent_before && u_remote2.sata_state == 1,
+          $sformatf("lane 2: R_RDY given with the receive buffer past its watermark (%0d FISes sent, %0d before)",
+                    u_remote2.frames_sent, sent_before));
+    note($sformatf("lane 2: %0d short FISes held in the receive buffer", sent_before));
+  end
+  u_host_receive.ready_pattern = 0;
+  wait_drain(12000, "short FISes past the watermark");
 
   note("sata_hold: drive HOLD while the lanes send long FISes");
   for (int l = 0; l < 4; l++) begin
