@@ -13,10 +13,11 @@ proc read_corner_libraries {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4_ASAP7* *DFFLQx4_ASAP7*}
 }
 
-# Open a saved stage at both corners
-proc open_stage_corners {name} {
+# Open a saved stage at both corners, with the clocks propagated once the tree is built
+proc open_stage_corners {name {tree_built 0}} {
     read_db [file join $::env(BUILD_DIR) $name $::env(DESIGN_NAME).odb]
     read_corner_libraries
+    set ::clock_tree_built $tree_built
     read_constraints
     set_clock_wires
 }

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] .. common corners.tcl]
-open_stage_corners 7_route
+open_stage_corners 7_route 1
 
 # Fill the gaps in the rows, each threshold's implant with its own fillers
 # Plain fillers only, because decap cells added after routing can break spacing to the wires.

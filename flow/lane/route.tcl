@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] .. common corners.tcl]
-open_stage_corners 6_cts
+open_stage_corners 6_cts 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports [file join $::env(BUILD_DIR) reports]
 file mkdir $reports
