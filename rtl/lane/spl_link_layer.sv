@@ -176,6 +176,7 @@ module spl_link_layer
   logic        ssp_frame_begin;
   logic        smp_frame_begin;
   logic        frame_begin;
+  logic        fis_request;
   logic        host_sas_frame;
   logic        host_mismatch;
   logic        host_served;
@@ -631,7 +632,7 @@ module spl_link_layer
         if (got_x_rdy) begin
           framing_next = '0;
           framing_next[FRAMING_OFFER] = 1'b1;
-        end else if (host_served & ~host_mismatch & ~done_sent & ~remote_ending) begin
+        end else if (fis_request) begin
           framing_next = '0;
           framing_next[FRAMING_REQUEST] = 1'b1;
         end
@@ -702,8 +703,12 @@ module spl_link_layer
   assign stream_end = stream_dword & host_dword_eof;
 
   // Start a host frame from registered state alone, so that credit and counts stay short
+  // A frame never starts while DONE waits to be written, and DONE is never queued as one starts
   assign ssp_frame_begin = host[HOST_READY] & state[CONNECTED] & ssp_connection & host_served
-                         & ~done_sent & ~close_due & (transmit_credit != 4'd0) & (unanswered < 4'd8);
+                         & ~done_sent & ~done_pending & ~close_due & (transmit_credit != 4'd0)
+                         & (unanswered < 4'd8);
+  assign fis_request = framing_active & framing[FRAMING_IDLE] & ~got_x_rdy & host_served & ~host_mismatch
+                     & ~done_sent & ~done_pending & ~remote_ending;
   assign smp_frame_begin = host[HOST_READY] & state[CONNECTED] & smp_connection & host_served;
   assign frame_begin = ssp_frame_begin | smp_frame_begin | (host[HOST_READY] & framing[FRAMING_SENDING]);
 
@@ -1105,6 +1110,7 @@ module spl_link_layer
       end
 
       if (state[CONNECTED] & ~done_sent & ~done_pending & ~state_next[BREAKING]
+          & ~frame_begin & ~fis_request
           & (ssp_connection | stp_connection)
           & (unanswered == 4'd0) & ~host[HOST_SENDING] & (rrdy_pending == 2'd0)
           & ~(stp_connection & ~framing[FRAMING_IDLE])
