@@ -22,7 +22,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} [file join $final $::env(DESIGN_N
 
 # Extract and time the finished lane
 # Extraction refuses a layout with shorts, which then leaves the SPEF out and times the global routes.
-if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
+if {[catch {extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
     puts "finish: no extraction, $message"
     estimate_parasitics -global_routing
 } else {

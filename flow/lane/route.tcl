@@ -54,7 +54,7 @@ save_stage 7_route
 # Time the extracted routes
 # Extraction refuses shorts, so a route with violations is timed on its global routes and finished for sign-off to judge.
 if {$router_violations == 0} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
     puts "route: timing read on the global routes because of the violations left"
     estimate_parasitics -global_routing
