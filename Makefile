@@ -14,7 +14,7 @@ include tools/bench.mk
 include model/murphi/model.mk
 include tests/checks.mk
 
-.PHONY: help ci ci-rtl ci-mutants ci-early signoff clean
+.PHONY: help ci ci-rtl ci-early signoff clean
 
 help:
 	@echo "make ci         checks run on every landing (RTL sign-off groups, unit tests, lane placement, equivalence, early checks)"
@@ -23,20 +23,27 @@ help:
 	@echo "make model      protocol and tracker model checks (outside CI)"
 	@echo "make signoff    every level from a clean checkout, then the sign-off command"
 
-# Check the RTL, design files and bench at both levels
-ci-rtl:
-	@for level in $(LEVELS); do \
-	  echo "== sign-off lock, design, bench: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.rtl || exit 1; \
-	done
+# Check the RTL, design files, bench and mutants at each level
+RTL_GROUPS := lock,design,bench,mutants
+.PHONY: ci-rtl-lane ci-rtl-top
+ci-rtl: ci-rtl-lane ci-rtl-top
+ci-rtl-lane:
+	$(SIGNOFF) run signoff/spl_lane.toml --only $(RTL_GROUPS) -j 4 --out build/signoff/spl_lane.rtl
+ci-rtl-top:
+	$(SIGNOFF) run signoff/ecrins_spl.toml --only $(RTL_GROUPS) -j 4 --out build/signoff/ecrins_spl.rtl
 
 # Hold each level's constraints to the limits before routing
 ci-early: lane-place lane-views top-synth
 	$(SIGNOFF) run signoff/spl_lane.toml --early $(LANE_PLACED_DEF) --out build/signoff/spl_lane.early
 	$(SIGNOFF) run signoff/ecrins_spl.toml --early $(TOP_EARLY_INPUT) --out build/signoff/ecrins_spl.early
 
-ci: ci-rtl fifo-test ci-lane-place ci-lane-eq ci-floorplan ci-early
+# Run the landing checks four at a time
+.PHONY: ci-all
+ci:
+	$(MAKE) -j 4 --output-sync=target ci-all
 	@echo "CI PASS"
+
+ci-all: ci-rtl fifo-test ci-lane-place ci-lane-eq ci-floorplan ci-early
 
 clean:
 	rm -rf build/*
