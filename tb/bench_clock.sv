@@ -8,7 +8,7 @@ module bench_clock (
 
   // Period, start offset and centre-spread depth, set by the bench before time 0 ends
   realtime period_ns = 1.667;
-  realtime start_ns = 0.0;
+  realtime start_ns = 0.2;
   real spread = 0.0;
   realtime spread_cycle_ns = 4000.0;
   bit running = 1;

@@ -50,12 +50,23 @@ module ecrins_spl_tb;
   wire rx_clk1;
   wire rx_clk2;
   wire rx_clk3;
-  logic core_rst_n = 1'b0;
-  logic tx_rst_n = 1'b0;
-  logic rx_rst_n0 = 1'b0;
-  logic rx_rst_n1 = 1'b0;
-  logic rx_rst_n2 = 1'b0;
-  logic rx_rst_n3 = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic tx_rst_n = 1'b1;
+  logic rx_rst_n0 = 1'b1;
+  logic rx_rst_n1 = 1'b1;
+  logic rx_rst_n2 = 1'b1;
+  logic rx_rst_n3 = 1'b1;
+
+  // Assert every reset with an edge before the first clock edge, so the reset synchronizers clear at once
+  initial begin
+    #0.05;
+    core_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    rx_rst_n0 = 1'b0;
+    rx_rst_n1 = 1'b0;
+    rx_rst_n2 = 1'b0;
+    rx_rst_n3 = 1'b0;
+  end
 
   bench_clock u_core_clock (.clock(core_clk));
   bench_clock u_tx_clock (.clock(tx_clk));
@@ -479,6 +490,7 @@ module ecrins_spl_tb;
     core_period = period_ns;
     tx_period = 2.0 * period_ns + 0.001;
     u_core_clock.period_ns = core_period;
+    u_core_clock.start_ns = 0.2;
     u_tx_clock.period_ns = tx_period;
     u_tx_clock.start_ns = 0.37;
     u_rx_clock0.period_ns = 1.6675;
