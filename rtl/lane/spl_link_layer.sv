@@ -468,6 +468,11 @@ module spl_link_layer
       state_next = '0;
       if (tracker_operation == OPERATION_RELEASE) begin
         state_next[IDLE] = 1'b1;
+      end else if ((tracker_operation == OPERATION_LOOKUP) & ~tracker_grant) begin
+        state_next[IDLE] = 1'b1;
+        fail_event = 1'b1;
+        discard_host = 1'b1;
+        fail_reason_next = FAIL_INVALID_ENTRY;
       end else if (~tracker_grant & tracker_invalid) begin
         state_next[IDLE] = 1'b1;
         fail_event = 1'b1;
@@ -801,7 +806,6 @@ module spl_link_layer
     end
   end
 
-  // A refused look-up or claim of an entry that is not valid comes with a zero address
   assign tracker_invalid = tracker_addr == 64'd0;
 
   // Keep the answer of the tracker
@@ -1168,7 +1172,7 @@ module spl_link_layer
   // Pick one transmit entry per transmit turn
   assign open_turn = transmit_turn & transmit_ready & ~frame_open & ~state[OPEN_SEND];
   assign write_stream  = stream_dword;
-  assign write_address = transmit_ready & state[OPEN_SEND];
+  assign write_address = transmit_turn & transmit_ready & state[OPEN_SEND];
   assign write_break   = open_turn
                        & break_pending;
   assign write_answer  = open_turn
