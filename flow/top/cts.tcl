@@ -1,0 +1,197 @@
+# Quad core_clk trunk and clock trees
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common open.tcl]
+source [file join [file dirname [info script]] .. common corners.tcl]
+source [file join [file dirname [info script]] trunk_report.tcl]
+open_stage_corners 5_place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Make a trunk buffer, locked on the row nearest its place
+# Repair moves cells off sagging rails, so FIRM alone would let it shift onto its neighbour.
+proc trunk_buffer {name master x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    fix_cell_near $inst $x $y
+    $inst setPlacementStatus LOCKED
+    return $inst
+}
+
+# Find the lane clock pins and the buffer region's gate
+set lanes {}
+foreach index {0 1 2 3} {
+    lappend lanes [$block findInst u_lane$index]
+}
+set gate ""
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { set gate $inst }
+}
+if {$gate eq ""} {
+    error "cts: no buffer region gate"
+}
+set lane_pins [lmap lane $lanes { pin_centre [$lane findITerm core_clk] }]
+set gate_y [lindex [pin_centre [$gate findITerm CLK]] 1]
+set west_x [expr {([lindex $lane_pins 0 0] + [lindex $lane_pins 1 0]) / 2}]
+set east_x [expr {([lindex $lane_pins 2 0] + [lindex $lane_pins 3 0]) / 2}]
+set centre_x [expr {($west_x + $east_x) / 2}]
+set port_net [[$block findBTerm core_clk] getNet]
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y [ord::dbu_to_microns [$port_box yMin]]
+puts [format "cts: trunk from the pin at %.3f %.3f, centre %.3f, branches %.3f and %.3f, lane pins at %s" \
+    $port_x $port_y $centre_x $west_x $east_x [lmap pin $lane_pins { format %.3f [lindex $pin 0] }]]
+
+# Place the H-tree's buffers in LVT
+# The root sits under the north pin, the centre buffer in the spine channel beside the buffer region's gate, and one
+# branch buffer midway between each pair of lane pins, so that the four lane pins see equal wire.
+set channel_y [expr {$gate_y + 1.08}]
+set root [trunk_buffer core_clk_trunk_root_buffer BUFx12f_ASAP7_75t_L $port_x [expr {$port_y - 3.0}]]
+set centre [trunk_buffer core_clk_trunk_centre_buffer BUFx16f_ASAP7_75t_L $centre_x $channel_y]
+set west [trunk_buffer core_clk_trunk_west_buffer BUFx12f_ASAP7_75t_L $west_x $channel_y]
+set east [trunk_buffer core_clk_trunk_east_buffer BUFx12f_ASAP7_75t_L $east_x $channel_y]
+set top_tap [trunk_buffer core_clk_top_tap_buffer BUFx12f_ASAP7_75t_L $centre_x [expr {$channel_y + 1.08}]]
+
+# Move the sinks from the port to the taps
+# The SRAM clock pins stay off the trees until they are built, and then join them one level above their controllers.
+set root_net [odb::dbNet_create $block core_clk_trunk_root]
+set centre_net [odb::dbNet_create $block core_clk_trunk_centre]
+set west_net [odb::dbNet_create $block core_clk_trunk_west]
+set east_net [odb::dbNet_create $block core_clk_trunk_east]
+set top_net [odb::dbNet_create $block core_clk_top_tap]
+set gated_net [[$gate findITerm GCLK] getNet]
+set srams {}
+foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    $iterm disconnect
+    if {$inst eq [lindex $lanes 0] || $inst eq [lindex $lanes 1]} {
+        $iterm connect $west_net
+    } elseif {$inst eq [lindex $lanes 2] || $inst eq [lindex $lanes 3]} {
+        $iterm connect $east_net
+    } elseif {$inst eq $gate} {
+        $iterm connect $centre_net
+    } elseif {[string match fakeram* [[$inst getMaster] getName]]} {
+        lappend srams [list $iterm $top_net]
+    } else {
+        $iterm connect $top_net
+    }
+}
+foreach iterm [$gated_net getITerms] {
+    if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+        $iterm disconnect
+        lappend srams [list $iterm $gated_net]
+    }
+}
+[$root findITerm A] connect $port_net
+[$root findITerm Y] connect $root_net
+[$centre findITerm A] connect $root_net
+[$centre findITerm Y] connect $centre_net
+foreach buffer [list $west $east $top_tap] {
+    [$buffer findITerm A] connect $centre_net
+}
+[$west findITerm Y] connect $west_net
+[$east findITerm Y] connect $east_net
+[$top_tap findITerm Y] connect $top_net
+global_connect
+
+# Route the trunk at double width and spacing on M6 and M7
+set trunk_nets [list core_clk_trunk_root core_clk_trunk_centre core_clk_trunk_west core_clk_trunk_east]
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $net
+}
+source [file join [file dirname [info script]] .. .. tools back_net_layers.tcl]
+route_nets_on_layers $trunk_nets M6-M7
+set_dont_touch [concat $trunk_nets [lmap net $trunk_nets { string cat $net _buffer }] core_clk_top_tap_buffer]
+
+# Build the top's own trees below the taps, the gate and the other clocks' ports
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_nets [list core_clk_top_tap [$gated_net getName] tx_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 20 -max_sink_slew 70 -max_skew 40
+
+# Give each SRAM clock pin a buffer of its own, fed two levels above its controller's flops
+# The SRAM then takes its clock about one buffer ahead of the flops, so that its inputs meet their 50 ps of hold,
+# and its 25 fF pin loads no leaf of the tree.
+proc leaf_buffers {net} {
+    set leaves {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        set feeds_register 0
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential]} {
+                set feeds_register 1
+            } elseif {[string match BUF* [$master getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+        if {$feeds_register} {
+            lappend leaves $current
+        }
+    }
+    return $leaves
+}
+proc upstream_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return $net
+    }
+    return [[[$driver getInst] findITerm A] getNet]
+}
+foreach entry $srams {
+    lassign $entry iterm root_net
+    lassign [pin_centre $iterm] x y
+    set best ""
+    foreach leaf [leaf_buffers $root_net] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [pin_centre $driver] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $leaf]
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf buffer for [[$iterm getInst] getName]"
+    }
+    set feed [upstream_net [upstream_net [lindex $best 1]]]
+    set name [string map {. _} [[$iterm getInst] getName]]_clock_buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
+    set sram_box [[$iterm getInst] getBBox]
+    set sram_middle [ord::dbu_to_microns [expr {([$sram_box xMin] + [$sram_box xMax]) / 2}]]
+    set outward [expr {$x > $sram_middle ? $macro_halo + 1.0 : -$macro_halo - 1.0}]
+    fix_cell_near $buffer [expr {$x + $outward}] $y
+    $buffer setPlacementStatus LOCKED
+    [$buffer findITerm A] connect $feed
+    set sram_net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm Y] connect $sram_net
+    $iterm connect $sram_net
+    puts "cts: [[$iterm getInst] getName] clocked through $name from [$feed getName]"
+}
+global_connect
+
+# Time the built trees and repair setup, then hold at the fast corner
+read_constraints_after_tree
+estimate_parasitics -placement
+report_stage 6_cts_tree
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+
+# Legalize, and connect the supplies of the new cells
+detailed_placement
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 6_cts
+report_trunk 6_cts
+save_stage 6_cts
