@@ -33,7 +33,7 @@ ci-rtl-top:
 	$(SIGNOFF) run signoff/ecrins_spl.toml --only $(RTL_GROUPS) -j 4 --out build/signoff/ecrins_spl.rtl
 
 # Hold each level's constraints to the limits before routing
-ci-early: lane-place lane-views top-synth
+ci-early: lane-place lane-views top-place
 	$(SIGNOFF) run signoff/spl_lane.toml --early $(LANE_PLACED_DEF) --out build/signoff/spl_lane.early
 	$(SIGNOFF) run signoff/ecrins_spl.toml --early $(TOP_EARLY_INPUT) --out build/signoff/ecrins_spl.early
 

@@ -63,7 +63,7 @@ lane-views: $(LANE_VIEWS)
 # Quad stages, with the lanes as blocks
 TOP_SETTINGS := flow/top/settings.tcl
 TOP_PLACED_DEF := $(BUILD)/ecrins_spl/5_place/ecrins_spl.def
-TOP_EARLY_INPUT := $(BUILD)/ecrins_spl/synth/ecrins_spl.v
+TOP_EARLY_INPUT := $(TOP_PLACED_DEF)
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 SYNTH_MACRO_LIBS_ecrins_spl := $(SRAM_LIBS)
