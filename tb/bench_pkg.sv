@@ -210,6 +210,11 @@ package bench_pkg;
     return x;
   endfunction
 
+  // Faults the remote end builds into one of its frames
+  localparam int FAULT_NONE     = 0;
+  localparam int FAULT_CRC_ONLY = 1;
+  localparam int FAULT_SPLIT    = 2;
+
   // Frame identities start high enough to stand out in a wave
   int next_identity = 16'h0100;
 
@@ -233,6 +238,7 @@ package bench_pkg;
     bit may_abort;
     bit expect_fail;
     bit answer_free;
+    int fault;
     realtime sent_at;
     realtime first_beat_at;
 
@@ -248,6 +254,7 @@ package bench_pkg;
       may_abort = 0;
       expect_fail = 0;
       answer_free = 0;
+      fault = 0;
       first_beat_at = 0.0;
       for (int i = 0; i < length; i++)
         words.push_back(pattern_word(identity, i));

@@ -86,6 +86,8 @@ module bench_remote
   bit withhold_status = 0;
   int false_offer = 0;
   bit empty_next_fis = 0;
+  int split_at = -1;
+  bit awaiting_primitive = 1;
   bit expect_no_answer = 0;
   bit unknown_destination_is_error = 0;
   bit ignore_xrdy = 0;
@@ -216,6 +218,7 @@ module bench_remote
     sata_frame_done = 0;
     rx_in_frame = 0;
     rx_cont_active = 0;
+    awaiting_primitive = 1;
     rx_events.delete();
     rx_frame_words.delete();
     rx_frame_kinds.delete();
@@ -291,7 +294,14 @@ module bench_remote
       crc = ~crc;
       open_bad_crc = 0;
     end
+    if (frame_current != null && frame_current.fault == FAULT_CRC_ONLY && kind == 0) begin
+      frame_words.delete();
+      crc = frame_crc(1, frame_words);
+    end
     frame_words.push_back(crc);
+    split_at = -1;
+    if (frame_current != null && frame_current.fault == FAULT_SPLIT && kind == 0)
+      split_at = words.size() / 2;
     if (empty_next_fis && kind == 2) begin
       frame_words.delete();
       empty_next_fis = 0;
@@ -318,6 +328,10 @@ module bench_remote
       data = 32'h12345678;
       k = 4'b0011;
       invalid_at = -1;
+    end else if (frame_index == split_at) begin
+      data = PRIM_SAS_SOF;
+      tx_scrambler = SCRAMBLER_SEED;
+      split_at = -1;
     end else if (frame_index < frame_words.size()) begin
       data = frame_words[frame_index] ^ scramble_next(tx_scrambler);
       k = 4'b0000;
@@ -360,6 +374,7 @@ module bench_remote
 
     // Primitives
     if (k == 4'b0001) begin
+      awaiting_primitive = 0;
       if (data == PRIM_CONT) begin
         if (!sata_framing())
           fail($sformatf("lane %0d: design sent CONT outside SATA framing", lane));
@@ -421,12 +436,15 @@ module bench_remote
       return;
     end
 
-    // Data dwords; a frame dword ends a HOLD run
+    // Data dwords; a frame dword ends a HOLD run, and outside a frame only junk after CONT may appear
     if (rx_cont_active)
       return;
     hold_run_open = 0;
-    if (!rx_in_frame)
+    if (!rx_in_frame) begin
+      if (!awaiting_primitive)
+        fail($sformatf("lane %0d: design sent data %08h outside a frame and outside a CONT run", lane, data));
       return;
+    end
     plain = data ^ scramble_next(rx_scrambler);
     rx_words.push_back(plain);
     if (holda_counting) begin
@@ -627,11 +645,23 @@ module bench_remote
     frame.device = host_device();
     if (kind == 2)
       frame.protocol = (personality == SATA_DRIVE) ? PROTO_SATA : PROTO_STP;
-    if (corrupt_next_crc || invalid_in_next_frame || oversize_next_frame > 0 || (empty_next_fis && kind == 2))
+    if (corrupt_next_crc || invalid_in_next_frame || oversize_next_frame > 0 || (empty_next_fis && kind == 2)
+        || (frame.fault != FAULT_NONE && kind == 0)) begin
       frame.bad_expected = 1;
+      frame.answer_free = 1;
+    end
     to_host[lane].push_back(frame);
     frames_sent++;
     connection_idle = 0;
+    if (frame.fault == FAULT_SPLIT && kind == 0) begin
+      bench_frame rest;
+      rest = new(lane, frame.protocol, frame.device, 1, 8'h06);
+      rest.bad_expected = 1;
+      rest.answer_free = 1;
+      to_host[lane].push_back(rest);
+      sent_unanswered.push_back(rest);
+      awaiting_ack++;
+    end
     start_frame(frame.words, kind);
   endtask
 
@@ -811,7 +841,11 @@ module bench_remote
     connection_idle++;
     case (connection_protocol)
       PROTO_SSP: begin
-        if (outgoing_ready() && credit_from_initiator > 0 && !done_sent && awaiting_ack < 8) begin
+        if (outgoing_ready() && credit_from_initiator > ((outgoing[0].fault == FAULT_SPLIT) ? 1 : 0) && !done_sent
+            && awaiting_ack < 7) begin
+          // A frame cut by a second SOF counts as two frames against the lane's credit
+          if (outgoing[0].fault == FAULT_SPLIT)
+            credit_from_initiator--;
           credit_from_initiator--;
           awaiting_ack++;
           sent_unanswered.push_back(outgoing[0]);

@@ -29,6 +29,13 @@ function automatic bench_frame answer_fis(int lane, int device, int length);
   return frame;
 endfunction
 
+// Number of failures a lane has recorded so far
+task automatic failure_count(int lane, output int count);
+  bit [31:0] value;
+  lane_read(lane, LANE_FAIL, value);
+  count = int'(value[31:16]);
+endtask
+
 // Ratio of window bytes to window cycles
 function automatic real rate_of(longint bytes, longint window);
   if (window == 0)
@@ -263,6 +270,7 @@ task automatic run_quarter_rate();
   lane_setup(1, SATA_DRIVE, 3);
   lane_setup(2, SAS_EXPANDER, 1);
   add_device(2, 40, PROTO_SSP, 1);
+  add_device(2, 41, PROTO_SSP, 2);
   lane_setup(3, SAS_EXPANDER, 0);
   add_device(3, 50, PROTO_STP, 2);
   `REMOTE(3, remote_opens = 0)
@@ -277,6 +285,14 @@ task automatic run_quarter_rate();
   void'(remote_fis(1, 255, 21, 8'h34));
   void'(remote_frame(2, 40, 77, 8'h06));
   wait_drain(30000, "frames at every rate");
+
+  note("quarter_rate: connections slower than the half-rate lane 2, opened by either end");
+  void'(host_frame(2, PROTO_SSP, 41, 60, 1));
+  wait_drain(20000, "slower connection opened by the lane");
+  `REMOTE(2, remote_opens = 1)
+  void'(remote_frame(2, 41, 50, 8'h06));
+  wait_drain(20000, "slower connection opened by the target");
+  `REMOTE(2, remote_opens = 0)
   measure_receive_latency(4'h1, latency);
 
   note("quarter_rate: STP connection at a quarter of the lane rate");
@@ -445,7 +461,7 @@ task automatic run_stp();
 
   note("stp: lane 0 claims device 5 and exchanges FISes");
   void'(host_frame(0, PROTO_STP, 5, 5, 0));
-  void'(remote_fis(0, 5, 5, 8'h34));
+  void'(answer_fis(0, 5, 5));
   wait_drain(8000, "first STP exchange");
   cycles(600);
   tracker_read(5, TRK_READ_STATE, state);
@@ -569,6 +585,13 @@ task automatic run_smp();
   u_remote2.smp_responses.push_back(frame);
   void'(host_frame(2, PROTO_SMP, 9, 9, 1));
   wait_drain(8000, "SMP exchange with the close bit");
+  note("smp: two requests back to back, each in a connection of its own");
+  for (int i = 0; i < 2; i++) begin
+    frame = new(2, PROTO_SMP, 9, 11 + i, 8'h41);
+    u_remote2.smp_responses.push_back(frame);
+    void'(host_frame(2, PROTO_SMP, 9, 6 + i, 0));
+  end
+  wait_drain(8000, "SMP requests back to back");
 
   note("smp: an SMP OPEN from the expander is refused");
   frame = remote_frame(2, 9, 8, 8'h40);
@@ -633,6 +656,15 @@ task automatic run_errors();
   void'(remote_frame(0, 1, 31, 8'h06));
   wait_drain(8000, "bad CRC received");
   expect_counter(0, LANE_CRC_ERR, 1, 1, "CRC_ERR");
+
+  note("errors: a CRC-only frame, a one-dword frame and a frame cut by a second SOF");
+  frame = remote_frame(0, 1, 4, 8'h06);
+  frame.fault = FAULT_CRC_ONLY;
+  void'(remote_frame(0, 1, 1, 8'h06));
+  frame = remote_frame(0, 1, 40, 8'h06);
+  frame.fault = FAULT_SPLIT;
+  void'(remote_frame(0, 1, 9, 8'h06));
+  wait_drain(8000, "short and cut frames");
 
   note("errors: the target answers NAK");
   `REMOTE(0, nak_count = 1)
@@ -785,6 +817,39 @@ task automatic run_errors();
   void'(host_frame(1, PROTO_SSP, 8, 30, 1));
   wait_drain(8000, "half-rate lane");
 
+  note("errors: OPEN_REJECT reasons on lanes 1 and 2, and an OPEN to a wrong address on lane 0");
+  begin
+    int before1;
+    int before2;
+    failure_count(1, before1);
+    failure_count(2, before2);
+    tracker_write(12, device_sas_address(12), PROTO_SSP, 1, 1);
+    u_remote1.device_present[12] = 1;
+    u_remote1.device_address[12] = device_sas_address(12);
+    u_remote1.device_rate[12] = 1;
+    u_remote1.reject_reason[12] = REJECT_PROTOCOL;
+    tracker_write(11, device_sas_address(11), PROTO_SSP, 0, 1);
+    u_remote2.device_present[11] = 1;
+    u_remote2.device_address[11] = device_sas_address(11);
+    u_remote2.reject_reason[11] = REJECT_STP_BUSY;
+    frame = host_frame(1, PROTO_SSP, 12, 10, 0);
+    frame.expect_fail = 1;
+    frame = host_frame(2, PROTO_SSP, 11, 10, 0);
+    frame.expect_fail = 1;
+    cycles(900);
+    expect_failure(1, 12, REJECT_PROTOCOL, before1 + 1);
+    expect_failure(2, 11, REJECT_STP_BUSY, before2 + 1);
+  end
+  `REMOTE(0, remote_opens = 1)
+  `REMOTE(0, open_destination_override = 64'h5006_05B0_0000_0777)
+  frame = remote_frame(0, 2, 8, 8'h06);
+  frame.may_lose = 1;
+  cycles(900);
+  check(u_remote0.last_reject_reason == REJECT_NO_DESTINATION,
+        $sformatf("lane 0: OPEN to a wrong address answered with reason %0d", u_remote0.last_reject_reason));
+  `REMOTE(0, remote_opens = 0)
+  u_remote0.outgoing.delete();
+
   note("errors: OPEN collisions, won by the lane and by the target");
   `REMOTE(2, collide_open = 1)
   void'(remote_frame(2, 9, 14, 8'h06));
@@ -841,6 +906,9 @@ task automatic run_errors();
   void'(remote_fis(3, 255, 3, 8'h34));
   void'(host_frame(3, PROTO_SATA, 0, 1, 0));
   wait_drain(8000, "short FISes");
+  reg_read(REG_IRQ_STATUS, value);
+  check(value[11:8] == 4'b1100, $sformatf("IRQ_STATUS %08h: bad-frame bits should be set for lanes 2 and 3 only", value));
+  check(value[7:4] == 4'b1111, $sformatf("IRQ_STATUS %08h: every lane had a failed frame", value));
   check_credit_home(4'hF);
   audit_lanes(4'hF, 0);
 endtask

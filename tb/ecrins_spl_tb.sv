@@ -448,6 +448,10 @@ module ecrins_spl_tb;
           check(value == 0, $sformatf("lane %0d: LANE_FAIL %08h in a run without failures", l, value));
         end
       end
+    if (exact) begin
+      reg_read(REG_IRQ_STATUS, value);
+      check(value[15:4] == 0, $sformatf("IRQ_STATUS %08h in a run without failures or bad frames", value));
+    end
   endtask
 
   // Register values after core reset, an unmapped address and read-back
