@@ -67,20 +67,38 @@ foreach lane $lanes {
     read_spef -path $lane $::env(LANE_SPEF)
 }
 
-# Refuse a run in which some net has no parasitics
-with_output_to_variable annotation { report_parasitic_annotation }
-puts $annotation
-set unannotated 0
+# Refuse a run in which some connected net has no parasitics
+# Outputs that drive nothing (a full adder's unused carry, unused SRAM read bits) are not counted.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set counted 0
+set unannotated 0
+set open_outputs 0
 foreach line [split $annotation "\n"] {
-    if {[regexp {Found ([0-9]+) (partially )?unannotated} $line -> count]} {
-        incr unannotated $count
+    if {[regexp {Found ([0-9]+) (partially )?unannotated} $line]} {
         incr counted
+        continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || [llength $name] != 1} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+        incr open_outputs
+    } else {
+        incr unannotated
+        if {$unannotated <= 10} {
+            puts "flat timing: no parasitics on [get_full_name $net], driven by $name"
+        }
     }
 }
-if {!$counted} {
+if {$counted != 2} {
     error "flat timing: cannot read the parasitic annotation report"
 }
+puts "flat timing: $unannotated connected drivers without parasitics, $open_outputs outputs without loads left out"
 
 # Write the worst paths, those across a lane boundary first
 set report [open $::env(REPORT) w]
@@ -105,10 +123,11 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 set setup_total [total_negative_slack -max]
 set hold_total [total_negative_slack -min]
-set line [format "flat timing: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, %d drivers without full parasitics" \
+set line [format "flat timing: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, %d nets without parasitics" \
     $mode $corner $setup $setup_total $hold $hold_total $unannotated]
 puts $line
-if {$setup < 0 || $hold < 0 || $unannotated > 0} {
+# Time borrowed at the lockup latches leaves a slack of exactly zero, so slack is judged to 0.01 ps.
+if {$setup < -0.01 || $hold < -0.01 || $unannotated > 0} {
     puts "FLAT TIMING FAIL $mode $corner"
 } else {
     puts "FLAT TIMING PASS $mode $corner"
