@@ -11,7 +11,6 @@ module bench_clock (
   realtime start_ns = 0.2;
   real spread = 0.0;
   realtime spread_cycle_ns = 4000.0;
-  bit running = 1;
 
   realtime edge_time;
   realtime half;
@@ -29,8 +28,7 @@ module bench_clock (
       phase = (edge_time / spread_cycle_ns) - $floor(edge_time / spread_cycle_ns);
       triangle = (phase < 0.5) ? (4.0 * phase - 1.0) : (3.0 - 4.0 * phase);
       half = period_ns * (1.0 + spread * triangle) / 2.0;
-      if (running)
-        clock = 1'b1;
+      clock = 1'b1;
       cycles++;
       edge_time = edge_time + half;
       #(edge_time - $realtime);

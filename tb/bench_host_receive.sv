@@ -40,7 +40,6 @@ module bench_host_receive
   longint bad_frames[4];
   longint beats = 0;
   longint cycles = 0;
-  longint busy_cycles = 0;
 
   // Measurement window
   bit measuring = 0;
@@ -155,7 +154,6 @@ module bench_host_receive
       fail("host receive: beat changed while held");
 
     if (tvalid === 1'b1 && tready && !in_reset) begin
-      busy_cycles++;
       take_beat();
       held = 0;
     end else if (tvalid === 1'b1 && !in_reset) begin

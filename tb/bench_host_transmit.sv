@@ -37,11 +37,9 @@ module bench_host_transmit
   // Frame in progress per lane
   bench_frame current[4];
   int beat_index[4];
-  int beat_count[4];
   int active_lane = -1;
 
   // Counts
-  longint beats_sent = 0;
   longint frames_sent[4];
   longint payload_bytes[4];
   bit measuring = 0;
@@ -172,7 +170,6 @@ module bench_host_transmit
       if (measuring)
         window_bytes += (tkeep == 8'hFF) ? 8 : 4;
     end
-    beats_sent++;
     if (lane == trace_lane)
       $display("%0.3f ns lane %0d host beat %0d of frame %0d, last %b, credit %0d", $realtime, lane, beat_index[lane],
                frame.identity, tlast, credit_words[lane]);

@@ -21,7 +21,6 @@ module bench_register_port
   int now_serving = 0;
   bit in_reset = 1;
   longint accesses = 0;
-  logic [31:0] last_rdata;
   realtime slow_until = 0.0;
 
   initial begin
@@ -97,7 +96,6 @@ module bench_register_port
       fail($sformatf("register port: %s %03h acknowledged after %0d cycles, bound %0d", write ? "write" : "read",
                      address, waited, bound));
     result = answer;
-    last_rdata = answer;
     accesses++;
     @(posedge clock);
     busy = 0;

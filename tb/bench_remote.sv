@@ -111,26 +111,17 @@ module bench_remote
   // Statistics
   int frames_received = 0;
   int frames_sent = 0;
-  int opens_received = 0;
-  int opens_sent = 0;
   int opens_accepted = 0;
   int opens_rejected = 0;
-  int rejects_received = 0;
-  int naks_received = 0;
-  int acks_received = 0;
   int design_holds = 0;
-  int design_hold_dwords = 0;
   bit hold_run_open = 0;
   int holds_sent = 0;
+  int holdas_during_own_fis = 0;
   int max_dwords_after_hold = 0;
   int connections = 0;
   int breaks_received = 0;
-  int invalid_received = 0;
-  int last_open_device = -1;
-  bit [63:0] last_open_destination = 64'h0;
   int last_open_tag = -1;
   int last_reject_reason = 0;
-  longint rx_slots = 0;
 
   // Design stream decode
   bit rx_in_frame = 0;
@@ -186,7 +177,6 @@ module bench_remote
   int holda_wait = 0;
   int hold_timer = 0;
   bit hold_done = 0;
-  int receive_dwords = 0;
 
   // Output shaping
   longint slot_count = 0;
@@ -419,13 +409,13 @@ module bench_remote
             fail($sformatf("lane %0d: design sent %s inside a FIS", lane, primitive_name(data)));
           if (is_sata_primitive(data, k) && !sata_framing())
             fail($sformatf("lane %0d: design sent %s outside SATA framing", lane, primitive_name(data)));
+          if (data == PRIM_HOLDA && frame_active && frame_kind_out == 2)
+            holdas_during_own_fis++;
           if (data == PRIM_HOLDA && holda_counting) begin
             if (holda_count > max_dwords_after_hold)
               max_dwords_after_hold = holda_count;
             holda_counting = 0;
           end
-          if (data == PRIM_HOLD)
-            design_hold_dwords++;
           if (data == PRIM_HOLD && !hold_run_open)
             take_design_hold();
           hold_run_open = (data == PRIM_HOLD);
@@ -523,7 +513,6 @@ module bench_remote
 
     // OPEN address frames
     if (kind == 1) begin
-      opens_received++;
       if (personality == SATA_DRIVE)
         fail($sformatf("lane %0d: design sent an address frame on a native SATA link", lane));
       if (!crc_ok || body.size() != 6) begin
@@ -536,9 +525,7 @@ module bench_remote
       destination = frame_address(body, 4);
       source = frame_address(body, 12);
       device = find_device(destination);
-      last_open_destination = destination;
       last_open_tag = int'(frame_byte(body, 2));
-      last_open_device = device;
       check(frame_byte(body, 0)[7] == 1 && frame_byte(body, 0)[3:0] == 1,
             $sformatf("lane %0d: OPEN byte 0 is %02h", lane, frame_byte(body, 0)));
       check(source == initiator_address,
@@ -684,7 +671,6 @@ module bench_remote
         if (seen == PRIM_X_RDY && !ignore_xrdy && !(collide_xrdy && outgoing_ready())) begin
           sata_state = SATA_RECV_RRDY;
           sata_frame_done = 0;
-          receive_dwords = 0;
           hold_done = 0;
           data = PRIM_R_RDY;
         end else if (false_offer != 0) begin
@@ -922,7 +908,6 @@ module bench_remote
         end else if (data[23:0] == PRIM_OPEN_REJECT[23:0]) begin
           last_reject_reason = int'(data[31:24]);
           note($sformatf("lane %0d: design rejected the remote OPEN with reason %0d", lane, data[31:24]));
-          rejects_received++;
           link_state = LINK_IDLE;
           retry_wait = 400;
           if (outgoing.size() > 0 && outgoing[0].may_lose) begin
@@ -946,11 +931,9 @@ module bench_remote
               answered = sent_unanswered.pop_front();
               awaiting_ack--;
               if (data == PRIM_ACK) begin
-                acks_received++;
                 if (answered.bad_expected == 1 && !answered.answer_free)
                   fail($sformatf("lane %0d: design answered ACK to the bad %s", lane, answered.describe()));
               end else begin
-                naks_received++;
                 if (answered.bad_expected == 0 && !answered.answer_free)
                   fail($sformatf("lane %0d: design answered NAK to %s", lane, answered.describe()));
               end
@@ -1046,7 +1029,6 @@ module bench_remote
           open_protocol_override = -1;
           open_rate_override = -1;
           open_destination_override = 0;
-          opens_sent++;
           start_frame(open_words, 1);
           frame_next(data, k, finished);
           link_state = LINK_OPEN_SENT;
@@ -1231,7 +1213,6 @@ module bench_remote
       phy_rx_valid <= 1'b1;
       phy_rx_data <= data;
       phy_rx_k <= k;
-      rx_slots++;
       if (trace)
         $display("%0.3f ns lane %0d remote  %08h %b %s", $realtime, lane, data, k,
                  k == 4'b0001 ? primitive_name(data) : "");

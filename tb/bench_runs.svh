@@ -249,6 +249,20 @@ task automatic run_sata_hold();
     note($sformatf("lane %0d: at most %0d FIS dwords after the drive's HOLD", l, worst));
   end
 
+  note("sata_hold: the drive pauses its own FIS with HOLD");
+  for (int l = 0; l < 4; l++) begin
+    `REMOTE(l, hold_send_at = 40 + 17 * l)
+    `REMOTE(l, hold_send_slots = 30)
+    void'(remote_fis(l, 255, 160, 8'h46));
+  end
+  wait_drain(8000, "drive HOLD inside its own FIS");
+  for (int l = 0; l < 4; l++) begin
+    int answered;
+    `REMOTE(l, hold_send_at = -1)
+    `REMOTE_GET(l, answered, holdas_during_own_fis)
+    check(answered > 0, $sformatf("lane %0d: no HOLDA while the drive paused its FIS", l));
+  end
+
   note("sata_hold: slow host, the lane runs out of FIS dwords");
   u_host_transmit.valid_percent = 20;
   for (int l = 0; l < 4; l++)
