@@ -25,6 +25,9 @@ $(CHECKS_DIR)/cells/combinational.v:
 	@mv $@.partial $@
 	@echo "checks: kit logic cells in $@"
 
+# The finishing stage writes each level's final database, netlist and parasitics after its own database
+$(foreach level,$(LEVELS),$(eval $(foreach kind,odb v spef,$(BUILD)/$(level)/final/$(level).$(kind)): $(BUILD)/$(level)/8_finish/$(level).odb))
+
 # Netlist of each level at the checked stage
 define netlist_rule
 $(CHECKS_DIR)/$(1)/$(CHECK_STAGE).v: $(BUILD)/$(1)/$(CHECK_STAGE)/$(1).odb scripts/write_netlist.tcl
