@@ -377,7 +377,7 @@ exceed. At full rate the FIS stops about 7 dwords after the HOLD arrives.
 
 The watermark leaves 32 words (128 dwords) of room. The dwords that can arrive after it is raised are 10 for
 the HOLD path, 20 that the remote end may send after HOLD, up to 56 in the lane's receive path (the FIFO at
-its largest depth of 48 and the pipeline) and 40 for the round trip through the SerDes and the channel,
+its depth of 48 and the pipeline) and 40 for the round trip through the SerDes and the channel,
 126 dwords in all.
 
 Sizing
