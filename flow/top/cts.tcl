@@ -14,11 +14,37 @@ proc pin_centre {iterm} {
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Make a trunk buffer, locked on the row nearest its place
+# Move a fixed cell along its row, a site at a time either way, until it overlaps no other fixed cell
+proc clear_of_fixed {inst} {
+    set block [ord::get_db_block]
+    set step [[[lindex [$block getRows] 0] getSite] getWidth]
+    lassign [$inst getLocation] x0 y0
+    $inst setPlacementStatus PLACED
+    for {set try 0} {$try < 200} {incr try} {
+        set offset [expr {($try % 2 ? -1 : 1) * (($try + 1) / 2) * $step}]
+        $inst setLocation [expr {$x0 + $offset}] $y0
+        set box [$inst getBBox]
+        set clear 1
+        foreach other [$block getInsts] {
+            if {$other eq $inst || ![$other isFixed]} continue
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && \
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} return
+    }
+    error "cts: no free place for [$inst getName]"
+}
+
+# Make a trunk buffer, locked on the row nearest its place and clear of taps
 # Repair moves cells off sagging rails, so FIRM alone would let it shift onto its neighbour.
 proc trunk_buffer {name master x y} {
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
     fix_cell_near $inst $x $y
+    clear_of_fixed $inst
     $inst setPlacementStatus LOCKED
     return $inst
 }
@@ -107,7 +133,6 @@ foreach net $trunk_nets {
 }
 source [file join [file dirname [info script]] .. .. tools back_net_layers.tcl]
 route_nets_on_layers $trunk_nets M6-M7
-set_dont_touch [concat $trunk_nets [lmap net $trunk_nets { string cat $net _buffer }] core_clk_top_tap_buffer]
 
 # Build the top's own trees below the taps, the gate and the other clocks' ports
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -170,6 +195,7 @@ foreach entry $srams {
     set sram_middle [ord::dbu_to_microns [expr {([$sram_box xMin] + [$sram_box xMax]) / 2}]]
     set outward [expr {$x > $sram_middle ? $macro_halo + 1.0 : -$macro_halo - 1.0}]
     fix_cell_near $buffer [expr {$x + $outward}] $y
+    clear_of_fixed $buffer
     $buffer setPlacementStatus LOCKED
     [$buffer findITerm A] connect $feed
     set sram_net [odb::dbNet_create $block ${name}_net]
@@ -179,9 +205,53 @@ foreach entry $srams {
 }
 global_connect
 
-# Time the built trees and repair setup, then hold at the fast corner
+# Time the built trees
 read_constraints_after_tree
 estimate_parasitics -placement
+
+# Delay the top's own tap until its leaves meet those of the buffer region
+# The gated tree spans every buffer column and comes out deeper, and the lanes' registers lie as deep behind their pins,
+# so the shallower tree of the tracker, register block and host streams is brought down to them by a chain of buffers.
+proc leaf_arrival {net} {
+    set total 0.0
+    set count 0
+    foreach leaf [leaf_buffers $net] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set total [expr {$total + [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / max(1, $count)}]
+}
+set gated_arrival [leaf_arrival $gated_net]
+set top_arrival [leaf_arrival $top_net]
+puts [format "cts: leaves at %.1f ps below the buffer gate and %.1f ps below the top tap" $gated_arrival $top_arrival]
+set delay_steps 0
+while {$gated_arrival - $top_arrival > 20.0 && $delay_steps < 6} {
+    incr delay_steps
+    set delay [trunk_buffer core_clk_top_delay${delay_steps}_buffer BUFx4_ASAP7_75t_L \
+        [expr {$centre_x + 2.0 * $delay_steps}] [expr {$channel_y + 2.16}]]
+    set tap_input [$top_tap findITerm A]
+    set feed [$tap_input getNet]
+    $tap_input disconnect
+    [$delay findITerm A] connect $feed
+    set delay_net [odb::dbNet_create $block core_clk_top_delay$delay_steps]
+    [$delay findITerm Y] connect $delay_net
+    $tap_input connect $delay_net
+    estimate_parasitics -placement
+    set top_arrival [leaf_arrival $top_net]
+    puts [format "cts: %d delay buffers put the top tap's leaves at %.1f ps" $delay_steps $top_arrival]
+}
+global_connect
+
+# Keep repair off the trunk and the tap's delay chain
+set delay_cells {}
+for {set step 1} {$step <= $delay_steps} {incr step} {
+    lappend delay_cells core_clk_top_delay${step}_buffer core_clk_top_delay$step
+}
+set_dont_touch [concat $trunk_nets [lmap net $trunk_nets { string cat $net _buffer }] core_clk_top_tap_buffer $delay_cells]
+
+# Repair setup, then hold at the fast corner
 report_stage 6_cts_tree
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15

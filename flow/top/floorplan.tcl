@@ -77,13 +77,14 @@ foreach lane $lanes x $columns index {0 1 2 3} {
         -location [list [on_sites [expr {$x + $lane_width - $transmit_inset - $sram_width}]] $band_y] -orientation R0
 }
 
-# Stack the tracker SRAMs at the centre of the buffer band
+# Stack the tracker SRAMs at the centre of the buffer band, a few rows apart
+# Their pins reach the corners, so a wire to the upper SRAM's lowest pin needs room from the lower one's obstruction.
 set trackers [instances_of fakeram_256x64]
 set y $band_y
 foreach tracker $trackers {
     set tracker_width [ord::dbu_to_microns [[$tracker getMaster] getWidth]]
     place_macro -macro_name [$tracker getName] -location [list [on_sites [expr {($width - $tracker_width) / 2}]] $y] -orientation R0
-    set y [expr {$y + [ord::dbu_to_microns [[$tracker getMaster] getHeight]]}]
+    set y [expr {$y + [ord::dbu_to_microns [[$tracker getMaster] getHeight]] + $tracker_gap_rows * $row_height}]
 }
 
 # Fix the buffer region's clock gate at the centre of the spine channel, with its enable flop beside it

@@ -15,6 +15,7 @@ set lane_channel_max 12.0
 set macro_halo 2.0
 set sram_inset 4.0
 set sram_inset_centre 8.0
+set tracker_gap_rows 4
 set receive_buffers {*rx_buffer%d.*}
 set transmit_buffers {*tx_buffer%d.*}
 set macro_orientations {*rx_buffer* MY *tx_buffer* R0 *tracker* R0 u_lane* R0}
