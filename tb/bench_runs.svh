@@ -855,14 +855,17 @@ task automatic run_errors();
     expect_failure(2, 11, REJECT_STP_BUSY, before2 + 1);
   end
   `REMOTE(0, remote_opens = 1)
-  `REMOTE(0, open_destination_override = 64'h5006_05B0_0000_0777)
+  `REMOTE(0, open_destination_override = 64'h5106_05B0_0000_0100)
   frame = remote_frame(0, 2, 8, 8'h06);
   frame.may_lose = 1;
   cycles(900);
   check(u_remote0.last_reject_reason == REJECT_NO_DESTINATION,
         $sformatf("lane 0: OPEN to a wrong address answered with reason %0d", u_remote0.last_reject_reason));
-  `REMOTE(0, remote_opens = 0)
   u_remote0.outgoing.delete();
+  u_remote0.retry_wait = 0;
+  void'(remote_frame(0, 2, 8, 8'h06));
+  wait_drain(4000, "OPEN from a target to lane 0's own address");
+  `REMOTE(0, remote_opens = 0)
 
   note("errors: OPEN collisions, won by the lane and by the target");
   `REMOTE(2, collide_open = 1)
