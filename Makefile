@@ -45,5 +45,13 @@ ci:
 
 ci-all: ci-rtl fifo-test ci-lane-place ci-lane-eq ci-floorplan ci-early
 
+# Rebuild every level to GDS, then run sign-off at each level and the project's own checks
+signoff: lane-finish lane-views top-finish
+	@status=0; \
+	$(SIGNOFF) run signoff/spl_lane.toml -j 4 || status=1; \
+	$(SIGNOFF) run signoff/ecrins_spl.toml -j 4 || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf build/*
