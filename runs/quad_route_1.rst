@@ -65,4 +65,4 @@ quad_route_4 is extracted at the slow and fast corners, with its worst setup sla
 143.3, 143.1, 143.0 and 142.9 ps to the four lane clock pins at the slow corner with the late derate, and 115.3 ps
 to the buffer region gate's output. The hold repair after the tree added 3,609 buffers, most of them on the host
 and register port inputs and at the lane boundaries. The quad's own sign-off had not run on these layouts when
-this was written.
+this was written. quad_route_5 in the run table is the same flow built in the repository at ae9a852.

@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C), with scan flops, clock gates, 5% derates and
-the specification's uncertainty, and with ideal clocks because no clock tree is built yet. Hold, global-route
-overflow and DRC are not measured before routing, so those columns are empty.
+the specification's uncertainty. Placement rows use ideal clocks, because no clock tree is built yet, and leave hold,
+global-route overflow and DRC empty. From the clock tree on, clocks are propagated, hold is the worst slack in ps at
+the fast corner, and routed rows are timed on their extraction. DRC counts the router's violations.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +108,58 @@ overflow and DRC are not measured before routing, so those columns are empty.
      -
      - 5,457
      - quad_place_1.rst
+   * - lane_route_1
+     - spl_lane
+     - dad5b77, flow 1feb4f1
+     - detailed route
+     - 0.0
+     - 0
+     - 15.0
+     - 0
+     - 184
+     -
+     - lane_route_1.rst
+   * - lane_route_2
+     - spl_lane
+     - bab3714, flow 2cd991b
+     - GDS, whole sign-off
+     - 0.0
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 4,061
+     - lane_route_1.rst
+   * - quad_route_1
+     - ecrins_spl
+     - flow 5375eda (clean copy)
+     - clock tree
+     - -100.9
+     - -5,111
+     - -104.9
+     -
+     -
+     -
+     - quad_route_1.rst
+   * - quad_route_3
+     - ecrins_spl
+     - flow 0c12dfd (clean copy)
+     - GDS
+     - 0.0
+     - 0
+     - 2.8
+     - 0
+     - 1
+     -
+     - quad_route_1.rst
+   * - quad_route_5
+     - ecrins_spl
+     - ae9a852, flow ae9a852
+     - GDS, whole sign-off
+     - 0.0
+     - 0
+     - 9.7
+     - 0
+     - 0
+     -
+     - quad_route_1.rst
