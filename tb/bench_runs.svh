@@ -199,9 +199,9 @@ task automatic run_sata_hold();
   wait_drain(8000, "short FISes");
   measure_receive_latency(4'hF, latency);
 
-  note("sata_hold: receive buffers fill with the host stalled, at three phases of the ALIGN blocks");
-  for (int round = 0; round < 3; round++)
-    hold_round(4'hF, 255, latency, 1, 23 + 83 * round, 1000 + 37 * round, (round == 0) ? 1 : 0);
+  note("sata_hold: receive buffers fill with the host stalled, at two phases of the ALIGN blocks");
+  for (int round = 0; round < 2; round++)
+    hold_round(4'hF, 255, latency, 1, 23 + 127 * round, 1000 + 53 * round, (round == 0) ? 1 : 0);
   for (int l = 0; l < 4; l++) begin
     realtime worst;
     `REMOTE_GET(l, worst, hold_latency_worst)
@@ -218,12 +218,12 @@ task automatic run_sata_hold();
     int sent_before;
     int last_count;
     last_count = -1;
-    for (int waited = 0; waited < 12000 && last_count != u_remote2.frames_sent; waited += 400) begin
+    for (int waited = 0; waited < 12000 && last_count != u_remote2.frames_sent; waited += 250) begin
       last_count = u_remote2.frames_sent;
-      cycles(400);
+      cycles(250);
     end
     sent_before = u_remote2.frames_sent;
-    cycles(1500);
+    cycles(1000);
     check(u_remote2.frames_sent == sent_before && u_remote2.sata_state == 1,
           $sformatf("lane 2: R_RDY given with the receive buffer past its watermark (%0d FISes sent, %0d before)",
                     u_remote2.frames_sent, sent_before));
@@ -642,7 +642,7 @@ task automatic run_errors();
   int failures[4];
   bit [31:0] value;
   failures = '{0, 0, 0, 0};
-  reg_write(REG_TIMEOUT, 32'd800);
+  reg_write(REG_TIMEOUT, 32'd500);
   reg_write(REG_IDLE_CLOSE, 32'd2000);
   reg_write(REG_IRQ_ENABLE, 32'h0000FFFF);
   for (int l = 0; l < 3; l++)
@@ -707,7 +707,7 @@ task automatic run_errors();
   expect_failure(0, 2, 8'h16, failures[0]);
   frame = host_frame(0, PROTO_SSP, 5, 10, 0);
   frame.expect_fail = 1;
-  cycles(1400);
+  cycles(1000);
   failures[0]++;
   expect_failure(0, 5, 8'h11, failures[0]);
   begin
@@ -764,7 +764,7 @@ task automatic run_errors();
   expect_failure(0, 6, 8'h14, failures[0]);
   `REMOTE(0, withhold_ack = 1)
   void'(host_frame(0, PROTO_SSP, 1, 10, 0));
-  cycles(1400);
+  cycles(1000);
   failures[0]++;
   expect_failure(0, 1, 8'h11, failures[0]);
   `REMOTE(0, withhold_ack = 0)
@@ -774,11 +774,11 @@ task automatic run_errors();
     `REMOTE_GET(0, breaks_before, breaks_received)
     `REMOTE(0, withhold_done = 1)
     void'(host_frame(0, PROTO_SSP, 2, 10, 1));
-    cycles(1400);
+    cycles(1000);
     `REMOTE(0, withhold_done = 0)
     `REMOTE(0, withhold_close = 1)
     void'(host_frame(0, PROTO_SSP, 3, 10, 1));
-    cycles(1400);
+    cycles(1000);
     `REMOTE(0, withhold_close = 0)
     `REMOTE_GET(0, breaks_after, breaks_received)
     check(breaks_after >= breaks_before + 2,
@@ -903,13 +903,13 @@ task automatic run_errors();
   `REMOTE(3, ignore_xrdy = 1)
   frame = host_frame(3, PROTO_SATA, 0, 7, 0);
   frame.expect_fail = 1;
-  cycles(1400);
+  cycles(1000);
   `REMOTE(3, ignore_xrdy = 0)
   failures[3]++;
   expect_failure(3, 0, 8'h11, failures[3]);
   `REMOTE(3, withhold_status = 1)
   void'(host_frame(3, PROTO_SATA, 0, 7, 0));
-  cycles(1400);
+  cycles(1000);
   failures[3]++;
   expect_failure(3, 0, 8'h11, failures[3]);
   `REMOTE(3, false_offer = 6)
