@@ -57,3 +57,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched by location after global placement"
+
+# The lane's number is tied by the quad; the lane's function does not depend on its position
+[[allow]]
+what = "unread_input"
+names = ["lane_id"]
+reason = "kept as the integration handle of a lane placed four times; no behaviour depends on the position"
+
+# Crossings between core_clk, tx_clk and rx_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_rate"]
+to = ["u_tx_path.u_rate_sync.first_stage"]
+reason = "the lane rate is static while the lane is enabled, and each bit is synchronized on its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_layer.hold_request", "u_link_layer.receive_smp", "u_link_state.link_ok", "u_rx_path.receive_fifo_hold", "u_rx_path.u_primitive_decode.remote_hold", "u_rx_path.u_receive_fifo.read_code", "u_rx_path.u_receive_fifo.write_code", "u_tx_path.frame_toggle", "u_tx_path.hold_toggle", "u_tx_path.u_transmit_fifo.read_code", "u_tx_path.u_transmit_fifo.write_code"]
+reason = "single-bit levels and toggles, and frame FIFO pointer codes that change one bit a step"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "rx_rst_n", "tx_rst_n", "u_link_state.link_reset_n", "u_rx_path.u_receive_fifo.read_active", "u_rx_path.u_receive_fifo.write_active", "u_tx_path.u_transmit_fifo.read_active", "u_tx_path.u_transmit_fifo.write_active"]
+reason = "each reset and each FIFO side's active flag enters the other domains only through two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_path.u_transmit_fifo.storage"]
+to = ["u_tx_path.u_transmit_fifo.read_data"]
+reason = "transmit FIFO words are read only after the write pointer code has crossed through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_path.u_receive_fifo.storage"]
+to = ["u_rx_path.u_receive_fifo.read_data"]
+reason = "receive FIFO words are read only after the write pointer code has crossed through its synchronizer"
