@@ -488,6 +488,25 @@ module bench_remote
   int since_dword = 0;
   bit rate_checking = 0;
 
+  // In a connection at the lane's own rate, a frame carries no ALIGN beyond the pairs of the 256-slot blocks
+  int frame_window_slots = 0;
+  int frame_window_aligns = 0;
+
+  always @(posedge tx_clock) begin
+    if (phy_tx_valid === 1'b1 && link_ready && !paused) begin
+      frame_window_slots++;
+      if (rx_in_frame && connection_ratio == 1 && phy_tx_k == 4'b0001 && phy_tx_data == PRIM_ALIGN)
+        frame_window_aligns++;
+      if (frame_window_slots == 256) begin
+        if (frame_window_aligns > 4)
+          fail($sformatf("lane %0d: design sent %0d ALIGNs inside frames in 256 slots of a connection at the lane rate",
+                         lane, frame_window_aligns));
+        frame_window_slots = 0;
+        frame_window_aligns = 0;
+      end
+    end
+  end
+
   always @(posedge tx_clock) begin
     if (link_state != LINK_CONNECTED || connection_ratio == 1 || paused) begin
       rate_checking = 0;
