@@ -97,3 +97,12 @@ pictures: $(BUILD)/ecrins_spl/5_place/ecrins_spl.odb
 
 # Clock trees, routing and finishing, which the lane views need
 include flow/back.mk
+
+# Pictures of the finished levels' routing for the documents
+.PHONY: pictures-routed
+pictures-routed: $(BUILD)/ecrins_spl/final/ecrins_spl.gds
+	@mkdir -p doc/images
+	$(KLAYOUT_PYTHON) scripts/routed_picture.py --gds $(BUILD)/spl_lane/final/spl_lane.gds \
+		--lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out doc/images/spl_lane_routed.png
+	$(KLAYOUT_PYTHON) scripts/routed_picture.py --gds $(BUILD)/ecrins_spl/final/ecrins_spl.gds \
+		--lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --width 1400 --out doc/images/ecrins_spl_routed.png
