@@ -184,7 +184,8 @@ core_clk enters at the centre of the north edge and feeds a planned trunk, an H-
 width and spacing, to four equal taps at the lane clock pins and to taps in the top. Each lane clock pin sits
 at the centre of the lane's north edge. From the clock pin at (277.7, 160.7) to lane 0's pin at (70.3, 61) the
 path is 207 um across and about 100 um down, about 300 um. Trunk buffers and the five clock gates are LVT,
-and each gate drives at most 12 fF.
+and each gate drives at most 12 fF. The trunk as built, with its measured tap latencies, is described in the
+core_clk trunk document.
 
 Each lane has one gate, beside its core_clk pin, closed while its link is down. Only the link-state chain
 stays on the ungated side. The buffer region (the eight frame buffers and their controllers) has one gate,
