@@ -214,6 +214,7 @@ package bench_pkg;
   localparam int FAULT_NONE     = 0;
   localparam int FAULT_CRC_ONLY = 1;
   localparam int FAULT_SPLIT    = 2;
+  localparam int FAULT_BREAK    = 3;
 
   // Frame identities start high enough to stand out in a wave
   int next_identity = 16'h0100;

@@ -87,6 +87,7 @@ module bench_remote
   int false_offer = 0;
   bit empty_next_fis = 0;
   int split_at = -1;
+  int break_at = -1;
   bit awaiting_primitive = 1;
   bit expect_no_answer = 0;
   bit unknown_destination_is_error = 0;
@@ -292,6 +293,9 @@ module bench_remote
     split_at = -1;
     if (frame_current != null && frame_current.fault == FAULT_SPLIT && kind == 0)
       split_at = words.size() / 2;
+    break_at = -1;
+    if (frame_current != null && frame_current.fault == FAULT_BREAK && kind == 0)
+      break_at = words.size() / 2;
     if (empty_next_fis && kind == 2) begin
       frame_words.delete();
       empty_next_fis = 0;
@@ -318,6 +322,15 @@ module bench_remote
       data = 32'h12345678;
       k = 4'b0011;
       invalid_at = -1;
+    end else if (frame_index == break_at) begin
+      // Cut the frame with BREAK: the lane must deliver it aborted and answer BREAK
+      data = PRIM_BREAK;
+      break_at = -1;
+      frame_index = -1;
+      frame_active = 0;
+      frame_words.delete();
+      link_state = LINK_BREAKING;
+      primitive_queue.delete();
     end else if (frame_index == split_at) begin
       data = PRIM_SAS_SOF;
       tx_scrambler = SCRAMBLER_SEED;

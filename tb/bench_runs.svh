@@ -679,6 +679,23 @@ task automatic run_errors();
   frame.fault = FAULT_SPLIT;
   void'(remote_frame(0, 1, 9, 8'h06));
   wait_drain(8000, "short and cut frames");
+  begin
+    int breaks_before;
+    int breaks_after;
+    `REMOTE_GET(0, breaks_before, breaks_received)
+    void'(host_frame(0, PROTO_SSP, 1, 6, 0));
+    `WAIT_FOR(to_remote[0].size() == 0, 4000, "a frame to open lane 0's connection")
+    cycles(150);
+    frame = remote_frame(0, 1, 60, 8'h06);
+    frame.fault = FAULT_BREAK;
+    frame.may_abort = 1;
+    cycles(300);
+    `REMOTE_GET(0, breaks_after, breaks_received)
+    check(breaks_after > breaks_before, "lane 0: no BREAK answering a BREAK inside the target's frame");
+  end
+  void'(host_frame(0, PROTO_SSP, 1, 10, 0));
+  void'(remote_frame(0, 1, 11, 8'h06));
+  wait_drain(8000, "frames after a BREAK inside a frame");
 
   note("errors: the target answers NAK");
   `REMOTE(0, nak_count = 1)
