@@ -1004,6 +1004,12 @@ task automatic run_link_updown();
   lane_expected_down[1] = 0;
   u_remote1.link_ready = 1;
   lane_back(1);
+  note("link_updown: a target opens to lane 1 before any host frame after link up");
+  `REMOTE(1, remote_opens = 1)
+  void'(remote_frame(1, 16, 30, 8'h06));
+  void'(remote_frame(1, 16, 31, 8'h06));
+  wait_drain(6000, "target frames right after link up");
+  `REMOTE(1, remote_opens = 0)
   note("link_updown: clean frames on lane 1 after link up");
   for (int i = 0; i < 3; i++) begin
     void'(host_frame(1, PROTO_SSP, 16, SSP_MAX_DWORDS, 0));
