@@ -135,7 +135,7 @@ check. The frame FIFO test, both Murphi models and the model self-test pass.
    * - DR-19
      - 130 by 55 um gives 58.7%, and the die width left no edge margin.
      - lesser
-     - Outline set from synthesis, 555.3 by 160.65 um with 5.2 um edge margins and lanes 57.78 um tall.
+     - Outline set from synthesis, 555.3 by 157.14 um with 5.2 um edge margins and lanes 54.27 um tall.
      - flow run: utilisation and channel check of the placed design
      - floorplan check passes on the 130.248 by 57.78 um lane at 53.3% placed; utilisation after the clock
        tree and routing not yet measured

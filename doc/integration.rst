@@ -1,7 +1,7 @@
 Ecrins-SPL integration notes
 ============================
 
-Ecrins-SPL is one quad of a SAS and SATA initiator link and port layer, a hard block of 555.3 by 160.65 um
+Ecrins-SPL is one quad of a SAS and SATA initiator link and port layer, a hard block of 555.3 by 157.14 um
 in ASAP7 with four hardened lanes and ten SRAMs. The storage controller places four quads for its 16 ports,
 each between a four-lane SerDes on its south side and the protocol engine on its north side. These notes tell
 you what the block expects from its neighbours and what is delivered. The ports, registers and protocol are

@@ -182,7 +182,7 @@ Clock plan
 
 core_clk enters at the centre of the north edge and feeds a planned trunk, an H-tree on M6 and M7 with double
 width and spacing, to four equal taps at the lane clock pins and to taps in the top. Each lane clock pin sits
-at the centre of the lane's north edge. From the clock pin at (277.7, 160.7) to lane 0's pin at (70.3, 61) the
+at the centre of the lane's north edge. From the clock pin at (277.7, 157.1) to lane 0's pin at (70.3, 57.5) the
 path is 207 um across and about 100 um down, about 300 um. Trunk buffers and the five clock gates are LVT,
 and each gate drives at most 12 fF. The trunk as built, with its measured tap latencies, is described in the
 core_clk trunk document.
@@ -238,10 +238,11 @@ Floorplan
 
 A lane of 24,000 cells has about 4,200 um2 of cells once scan, the clock tree and repair are in. At 58%
 utilisation that needs about 7,240 um2, planned as 130 by 55 um. The outline is set from synthesis so that
-utilisation is 58%. With FRAME_FIFO_DEPTH at 48 the lane synthesizes to 23,016 cells, which fill 53.9% of a
-core of 130.032 by 57.78 um (2,408 sites by 214 rows of 0.27 um) at placement, and about 58% once the clock
-tree and hold repair are in. The lane is therefore 130.248 by 57.78 um, with 0.108 um at its west and east
-edges so that the rails stop short of the edge and the supply pins stay on M5.
+utilisation is 58%. With FRAME_FIFO_DEPTH at 48 the lane synthesizes to about 23,000 cells, and the finished
+lane has 4,066 um2 of cells, which fill 58.0% of a core of 130.032 by 54.27 um (2,408 sites by 201 rows of
+0.27 um). The lane is therefore 130.248 by 54.27 um, with 0.108 um at its west and east edges so that the
+rails stop short of the edge and the supply pins stay on M5. A first outline of 214 rows, set from the growth
+expected after placement, finished at only 54.4%.
 
 .. list-table:: Outline, from the south edge
    :header-rows: 1
@@ -253,7 +254,7 @@ edges so that the rails stop short of the edge and the supply pins stay on M5.
      - 3.24 um
      - rows for the top's buffers on the SerDes ports
    * - lanes
-     - 57.78 um
+     - 54.27 um
      - u_lane0 to u_lane3 from west to east, in SerDes order
    * - spine channel
      - 8.1 um
@@ -265,11 +266,11 @@ edges so that the rails stop short of the edge and the supply pins stay on M5.
      - 7.53 um
      - host stream and register port buffers, pin access
    * - total
-     - 160.65 um (595 rows)
+     - 157.14 um (582 rows)
      -
 
 The width is four lanes of 130.248 um, three channels of 7.99 um and two edge margins of 5.18 um, which is
-555.336 um. The outline is therefore 555.336 by 160.65 um, 3.46 to 1, and 89,215 um2. Channels stay at
+555.336 um. The outline is therefore 555.336 by 157.14 um, 3.53 to 1, and 87,265 um2. Channels stay at
 12 um or less.
 
 .. list-table:: Macros
