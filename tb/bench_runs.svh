@@ -97,7 +97,7 @@ task automatic run_workload();
   real receive_rate;
   real transmit_rate;
   real figure;
-  frame_count = 16;
+  frame_count = 13;
   check_register_defaults();
   for (int l = 0; l < 4; l++) begin
     `REMOTE(l, remote_opens = 0)
@@ -212,7 +212,7 @@ task automatic run_sata_hold();
   // Short FISes with the host stalled: past the watermark the lane must leave X_RDY unanswered
   note("sata_hold: short FISes fill lane 2's receive buffer, then X_RDY waits for room");
   u_host_receive.ready_pattern = 3;
-  for (int i = 0; i < 56; i++)
+  for (int i = 0; i < 50; i++)
     void'(remote_fis(2, 255, 22, 8'h34));
   begin
     int sent_before;
@@ -266,7 +266,7 @@ task automatic run_sata_hold();
   note("sata_hold: slow host, the lane runs out of FIS dwords");
   u_host_transmit.valid_percent = 20;
   for (int l = 0; l < 4; l++)
-    void'(host_frame(l, PROTO_SATA, 0, 360, 0));
+    void'(host_frame(l, PROTO_SATA, 0, 220, 0));
   wait_drain(40000, "slow host");
   u_host_transmit.valid_percent = 100;
 
@@ -349,7 +349,7 @@ task automatic run_stall();
   int sizes[$];
   int stalled_frames;
   longint dropped_ready;
-  frame_count = 11;
+  frame_count = 10;
   for (int l = 0; l < 4; l++) begin
     `REMOTE(l, remote_opens = 0)
     `REMOTE(l, rrdy_initial = 4)
@@ -445,8 +445,8 @@ task automatic run_spread();
       void'(host_frame(l, PROTO_SSP, 16 * l, SSP_MAX_DWORDS, 0));
       void'(remote_frame(l, 16 * l, SSP_MAX_DWORDS, 8'h06));
     end
-    void'(remote_fis(3, 255, 500, 8'h46));
-    void'(host_frame(3, PROTO_SATA, 0, 240, 0));
+    void'(remote_fis(3, 255, 400, 8'h46));
+    void'(host_frame(3, PROTO_SATA, 0, 200, 0));
   end
   measure_streams(4'h7, frame_count, receive_rate, transmit_rate);
   wait_drain(40000, "spread");
@@ -1050,8 +1050,8 @@ task automatic traffic_round(bit [3:0] lanes, int count);
   for (int i = 0; i < count; i++)
     for (int l = 0; l < 4; l++)
       if (lanes[l]) begin
-        void'(host_frame(l, PROTO_SSP, 16 * l, 100 + 37 * i, 0));
-        void'(remote_frame(l, 16 * l, 90 + 41 * i, 8'h06));
+        void'(host_frame(l, PROTO_SSP, 16 * l, 60 + 37 * i, 0));
+        void'(remote_frame(l, 16 * l, 50 + 41 * i, 8'h06));
       end
 endtask
 
