@@ -24,7 +24,7 @@ help:
 	@echo "make signoff    every level from a clean checkout, then the sign-off command"
 
 # Check the RTL, design files, bench and mutants at each level
-RTL_GROUPS := lock,design,bench,mutants
+RTL_GROUPS := lock,design,bench,coverage,mutants
 .PHONY: ci-rtl-lane ci-rtl-top
 ci-rtl: ci-rtl-lane ci-rtl-top
 ci-rtl-lane:

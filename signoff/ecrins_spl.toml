@@ -61,7 +61,7 @@ output_pct = [0.0, 10.0]
 # Scan flops and chains are added after floorplan and stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched by location after global placement"
 
@@ -70,3 +70,29 @@ reason = "scan flops are swapped in after the floorplan and chains stitched by l
 what = "latch"
 names = ["u_lane*_lockup_*"]
 reason = "a lockup latch at each join of two chain segments holds the data for half a cycle of clock skew between the levels"
+
+# Host transmit stream bits that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep[0]", "s_axis_tkeep[1]", "s_axis_tkeep[2]", "s_axis_tkeep[3]", "s_axis_tkeep[5]", "s_axis_tkeep[6]", "s_axis_tkeep[7]", "s_axis_tuser"]
+reason = "frames are whole dwords, so only tkeep[4] (the upper dword of a beat) carries information, and tuser must be 0"
+
+# Crossings at the quad
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_clock_reset.u_core_reset.first_stage", "u_clock_reset.u_core_reset.second_stage"]
+reason = "the quad's core reset is released through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "tx_rst_n", "rx_rst_n*"]
+to = ["u_lane*.core_rst_n", "u_lane*.tx_rst_n", "u_lane*.rx_rst_n"]
+reason = "each lane releases its resets through reset synchronizers of its own, which the lane's sign-off judges"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reg_block.cfg_rate"]
+to = ["u_lane*.cfg_rate"]
+reason = "the lane rate is static while the lane is enabled and is synchronized into tx_clk inside the lane, which the lane's sign-off judges"
