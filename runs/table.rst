@@ -163,3 +163,25 @@ the fast corner, and routed rows are timed on their extraction. DRC counts the r
      - 0
      -
      - quad_route_1.rst
+   * - lane_route_3
+     - spl_lane
+     - db24e7f (201 rows)
+     - GDS
+     - 0.0
+     - 0
+     - 12.8
+     - 0
+     - 0
+     - 4,066
+     - lane_route_2.rst
+   * - quad_route_6
+     - ecrins_spl
+     - db24e7f (582 rows)
+     - GDS
+     - 0.0
+     - 0
+     - 7.2
+     - 0
+     - 0
+     -
+     - quad_route_1.rst
