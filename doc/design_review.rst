@@ -4,9 +4,10 @@ Design review
 The plan was reviewed against the requirements alone, and each finding was worked through a concrete case.
 A second review added six cases (R2-1 to R2-6). Every fix below is part of the specification and the
 interface document. Bench runs are named by their test argument (test=workload and so on), and flow runs by
-the step that measures them. The last column gives the result on the RTL at c256f56. All eleven bench runs
-pass under the simulator from random register contents, in four-state simulation, and in the sign-off bench
-check. The frame FIFO test, both Murphi models and the model self-test pass.
+the step that measures them. The last column gives the result on the RTL at 85e7dd7 and on the layouts
+built from it. All eleven bench runs pass under the simulator from random, zero and all-ones register
+contents, in four-state simulation, and in the sign-off bench check. The frame FIFO test, both Murphi models
+and the model self-test pass.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +40,8 @@ check. The frame FIFO test, both Murphi models and the model self-test pass.
      - 256-entry clear after core reset with ports held off, per-lane generation counts, and a sweep of stale
        affiliations.
      - test=stp, tracker model, model self-test, four-state simulation
-     - passes: test=stp, both tracker model configurations, model self-test, four-state bench and reset-state
-       simulation
+     - passes: test=stp, both tracker model configurations, model self-test, four-state bench, and the
+       reset-state simulation of the RTL and the netlists
    * - DR-4
      - At depth 24 the Gray wrap from 47 to 0 changes three bits, so the other side can read a wrong
        pointer.
@@ -83,25 +84,29 @@ check. The frame FIFO test, both Murphi models and the model self-test pass.
      - serious
      - LVT trunk and gates, 12 fF per gate, budgets of 175 ps to the lane pin and 230 ps to the gate output.
      - flow run: first clock tree, trunk measurement
-     - not run, no clock tree of the quad yet
+     - passes on the finished quad before the outline change: 155.2 to 156.3 ps to the lane pins, 207.4 to
+       208.5 ps to the lane gate outputs, 110.3 ps to the buffer gate. The 201-row quad reads 153.0 to 160.1
+       ps to the lane pins and is not yet through the clock-target check
    * - DR-11
      - The lane's gate-enable register was an ungated sink, which the requirements do not allow.
      - serious
      - The enable is the last stage of the link-state chain, and the lane reset is a gated register.
      - test=link_updown, ungated-sink listing of the placed lane
-     - test=link_updown passes, sink listing not run
+     - passes: test=link_updown, and the clock-target check finds every lane core_clk sink behind the gate
+       except the six link-state stages
    * - DR-12
      - The HOLD count left out an ALIGN pair in progress and the wait for a transmit slot.
      - lesser
      - The request bypasses the link layer and transmit FIFO, 8 cycles at full rate with the qualifier.
      - test=sata_hold, test=quarter_rate
-     - passes, first HOLD at most 6.9 ns after the threshold dword
+     - passes
    * - DR-13
      - The gate-enable window was overstated at 430 ps.
      - lesser
      - Window corrected to about 250 ps, with the enable straight from the flop.
      - flow run: clock tree timing of the enables
-     - not run
+     - passes in the lane's whole sign-off before the outline change (slack, 36 of 36). The 201-row lane's
+       run is under way
    * - DR-14
      - The buffer-region gate had no close condition.
      - lesser
@@ -119,7 +124,7 @@ check. The frame FIFO test, both Murphi models and the model self-test pass.
      - lesser
      - The arbiter forwards chunks as they arrive.
      - test=workload (FIGURE host_bytes_per_cycle)
-     - passes, 7.787 bytes per cycle against 7.6
+     - passes, 7.784 bytes per cycle against 7.6
    * - DR-17
      - Unused credit was not returned at close, and the tracker pipeline's stall or bypass was unstated.
      - lesser
@@ -137,14 +142,16 @@ check. The frame FIFO test, both Murphi models and the model self-test pass.
      - lesser
      - Outline set from synthesis, 555.3 by 157.14 um with 5.2 um edge margins and lanes 54.27 um tall.
      - flow run: utilisation and channel check of the placed design
-     - floorplan check passes on the 130.248 by 57.78 um lane at 53.3% placed; utilisation after the clock
-       tree and routing not yet measured
+     - passes: the 201-row lane finishes at 58.0%, and both floorplan checks pass with 7.99 um channels
    * - DR-20
      - The ten SRAMs' 1,252 inputs need about 6,300 hold buffers if fixed by buffering alone.
      - lesser
      - SRAM clock pins about 50 ps early within the skew target, remaining buffers counted in the top.
      - flow run: hold repair count after the top's clock tree
-     - not run
+     - passes: hold is met at the slow and fast corners with 4,238 hold buffers in the 201-row quad (3,950
+       before the change), against the 6,300 estimate, and the core_clk skew over both levels is 61.7 ps.
+       The size check counts the synthesized netlist (26,653 top cells), so these buffers are not in it. With
+       them the top has about 30,900 cells against its ceiling of 30,000
    * - DR-21
      - set_max_delay -datapath_only is not the timer's option.
      - lesser
@@ -156,7 +163,8 @@ check. The frame FIFO test, both Murphi models and the model self-test pass.
      - lesser
      - M6 straps over the lanes at 12 um or less, and the lane's analysis fed only at those crossings.
      - flow run: static drop at both levels
-     - not run
+     - lane passes in its whole sign-off. The quad's static drop is not yet reported, its whole run is under
+       way
    * - DR-23
      - A watermark that ignores the four-dword assembly register adds 3 cycles to the HOLD path.
      - lesser
@@ -197,7 +205,7 @@ check. The frame FIFO test, both Murphi models and the model self-test pass.
      - serious
      - Connection rate per connection from the OPEN, and ALIGN fill of the unused slots.
      - test=quarter_rate (STP to a slower device), HOLD bound at that rate
-     - passes
+     - passes, with the fill checked in connections opened by either end
    * - R2-6
      - A one-cycle register request during reset is lost and the requester hangs.
      - serious
