@@ -18,6 +18,13 @@ foreach port {test_mode scan_en} {
 }
 repair_design
 
+# Repair the test controls' long wires with their case analysis lifted
+# Repair passes over constant nets, and test_mode crosses the die to every lane, whose pins then saw 350 ps slews
+# once routed, so these wires are cut at 150 um and held a third inside the limit.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 30 -max_wire_length 150
+read_constraints
+
 # Repair setup by sizing, buffering and threshold swaps
 repair_timing -setup
 
