@@ -23,23 +23,23 @@ two wires from it are equally long.
      - drives
    * - core_clk_trunk_root_buffer
      - BUFx12f, LVT
-     - 272.2, 157.7
+     - 272.2, 154.2
      - the centre buffer
    * - core_clk_trunk_centre_buffer
      - BUFx16f, LVT
-     - 278.9, 66.2
+     - 278.9, 62.9
      - both branch buffers, the buffer region's gate and the top tap
    * - core_clk_trunk_west_buffer
      - BUFx12f, LVT
-     - 140.6, 66.2
+     - 140.6, 62.9
      - u_lane0 and u_lane1 core_clk pins
    * - core_clk_trunk_east_buffer
      - BUFx12f, LVT
-     - 417.1, 66.2
+     - 417.1, 62.9
      - u_lane2 and u_lane3 core_clk pins
    * - core_clk_top_tap_buffer
-     - BUFx12f, LVT, after three BUFx4 delay buffers
-     - 278.9, 66.7
+     - BUFx12f, LVT, after four BUFx4 delay buffers
+     - 278.9, 63.2
      - the tree of the tracker, register block, host streams and the buffer gate's enable
 
 The trunk nets are marked so that timing repair leaves them alone, and the flow places the trunk buffers from
@@ -61,7 +61,7 @@ buffer on each input. No SRAM pin loads a leaf of the tree, because each pin is 
 Measured latencies
 ------------------
 
-The figures below come from the finished quad of run quad_route_5 (flow at ae9a852, lane finished at 2cd991b), at
+The figures below come from the finished quad of run quad_route_7 (flow at 8d048dd, with the 201-row lane), at
 the slow corner with extracted parasitics and the 5% late derate, as the project's clock target script
 (``make clock-targets``) measures them.
 
@@ -73,31 +73,31 @@ the slow corner with extracted parasitics and the 5% late derate, as the project
      - budget
      - target
    * - core_clk port to each lane clock pin
-     - 155.2 to 156.3 ps, spread 1.1 ps
+     - 150.3 to 160.1 ps, spread 9.8 ps
      - 175 ps, within 15 ps
      -
    * - port to the buffer region's gate output
-     - 110.3 ps
+     - 110.2 ps
      - 230 ps
      - 260 ps
    * - port to each lane gate's output
-     - 207.4 to 208.5 ps
+     - 201.8 to 211.7 ps
      - 230 ps
      - 260 ps
    * - port to the latest core_clk sink
-     - 371.6 ps
+     - 403.9 ps
      - 555 ps
      - 595 ps
    * - skew over all core_clk sinks, both levels
-     - 61.7 ps
+     - 72.3 ps
      - 80 ps
      - 100 ps
    * - tx_clk port to the latest sink, and skew
-     - 299.9 ps, 27.6 ps
+     - 288.8 ps, 25.4 ps
      - 550 ps, 80 ps
      - 595 ps, 100 ps
    * - rx_clkL port to the latest sink, and skew
-     - 157.9 ps, 7.9 ps
+     - 159.1 ps, 6.1 ps
      - 310 ps, 60 ps
      - 350 ps, 80 ps
 
