@@ -66,3 +66,38 @@ quad_route_4 is extracted at the slow and fast corners, with its worst setup sla
 to the buffer region gate's output. The hold repair after the tree added 3,609 buffers, most of them on the host
 and register port inputs and at the lane boundaries. The quad's own sign-off had not run on these layouts when
 this was written. quad_route_5 in the run table is the same flow built in the repository at ae9a852.
+
+The whole sign-off of quad_route_5 failed electrical on one net. test_mode reached the four lanes, the gates and
+the reset logic through one port buffer, because repair passes over nets under case analysis::
+
+    fail slew/func/SS: 10 pins over; worst u_lane3/test_mode 0.5815 ns (at most 0.3199), u_lane2/test_mode 0.537 ns
+
+Placement now repairs once more with the case analysis of test_mode and scan_en lifted, cutting wires at 150 um
+and keeping 30% of each slew limit in hand (8d048dd). Lifting it alone was not enough, since the routed wires read
+up to 366 ps where the placement estimate had passed. The quad around the 201-row lane (quad_route_7) then had no
+slew, load or fanout violation after routing.
+
+.. list-table:: The quad around the 201-row lane
+   :header-rows: 1
+
+   * - run
+     - change
+     - router violations
+     - worst hold slack (ps)
+     - slew violations
+     - lane pin spread (ps)
+     - core_clk skew (ps)
+   * - quad_route_6
+     - lane and quad band at 201 rows (db24e7f)
+     - 0
+     - 7.2
+     - 3
+     - 7.1
+     -
+   * - quad_route_7
+     - test control wires repaired (8d048dd)
+     - 0
+     - 11.3
+     - 0
+     - 9.8
+     - 72.3

@@ -185,3 +185,14 @@ the fast corner, and routed rows are timed on their extraction. DRC counts the r
      - 0
      -
      - quad_route_1.rst
+   * - quad_route_7
+     - ecrins_spl
+     - 8d048dd (582 rows)
+     - GDS
+     - 0.0
+     - 0
+     - 11.3
+     - 0
+     - 0
+     -
+     - quad_route_1.rst
