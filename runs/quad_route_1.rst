@@ -91,7 +91,7 @@ slew, load or fanout violation after routing.
      - lane and quad band at 201 rows (db24e7f)
      - 0
      - 7.2
-     - 3
+     - 2
      - 7.1
      -
    * - quad_route_7
