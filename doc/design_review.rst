@@ -84,9 +84,8 @@ and the model self-test pass.
      - serious
      - LVT trunk and gates, 12 fF per gate, budgets of 175 ps to the lane pin and 230 ps to the gate output.
      - flow run: first clock tree, trunk measurement
-     - passes on the finished quad before the outline change: 155.2 to 156.3 ps to the lane pins, 207.4 to
-       208.5 ps to the lane gate outputs, 110.3 ps to the buffer gate. The 201-row quad reads 153.0 to 160.1
-       ps to the lane pins and is not yet through the clock-target check
+     - passes on the 201-row quad at 8d048dd: 150.3 to 160.1 ps to the lane pins (spread 9.8 ps), 201.8 to
+       211.7 ps to the lane gate outputs, 110.2 ps to the buffer gate, all 20 clock targets met
    * - DR-11
      - The lane's gate-enable register was an ungated sink, which the requirements do not allow.
      - serious
@@ -105,8 +104,9 @@ and the model self-test pass.
      - lesser
      - Window corrected to about 250 ps, with the enable straight from the flop.
      - flow run: clock tree timing of the enables
-     - passes in the lane's whole sign-off before the outline change (slack, 36 of 36). The 201-row lane's
-       run is under way
+     - passes: every path meets setup, the gate enables included, in the quad's whole sign-off before the
+       outline change (slack, 39 of 39) and in the flat timing of the 201-row finals. The 201-row lane's
+       whole run is under way
    * - DR-14
      - The buffer-region gate had no close condition.
      - lesser
@@ -148,10 +148,10 @@ and the model self-test pass.
      - lesser
      - SRAM clock pins about 50 ps early within the skew target, remaining buffers counted in the top.
      - flow run: hold repair count after the top's clock tree
-     - passes: hold is met at the slow and fast corners with 4,238 hold buffers in the 201-row quad (3,950
-       before the change), against the 6,300 estimate, and the core_clk skew over both levels is 61.7 ps.
-       The size check counts the synthesized netlist (26,653 top cells), so these buffers are not in it. With
-       them the top has about 30,900 cells against its ceiling of 30,000
+     - passes: hold is met at the slow and fast corners with 4,354 hold buffers in the 201-row quad, against
+       the 6,300 estimate, and the core_clk skew over both levels is 72.3 ps. The size check counts the
+       synthesized netlist (26,653 top cells), so these buffers are not in it. With them the top has about
+       31,000 cells against its ceiling of 30,000
    * - DR-21
      - set_max_delay -datapath_only is not the timer's option.
      - lesser
@@ -163,8 +163,8 @@ and the model self-test pass.
      - lesser
      - M6 straps over the lanes at 12 um or less, and the lane's analysis fed only at those crossings.
      - flow run: static drop at both levels
-     - lane passes in its whole sign-off. The quad's static drop is not yet reported, its whole run is under
-       way
+     - passes: the lane in its whole sign-off, and the quad before the outline change with a worst VDD drop
+       of 12.5 mV (1.8% against 2%)
    * - DR-23
      - A watermark that ignores the four-dword assembly register adds 3 cycles to the HOLD path.
      - lesser
