@@ -55,9 +55,9 @@ Closed at this commit:
   simulation of the finished lane. Coverage is 98% of lines and branches.
 - Both levels are placed, clock-tree built, routed with no router violation and streamed to GDS. The core_clk trunk
   is the planned H-tree on M6 and M7 (`doc/trunk.rst`). Every clock target of the specification is met (table
-  above). The scan shift simulation passes through every chain of both levels, and no control output is unknown
-  after any reset in four-state simulation of the RTL and of the synthesized netlists. Flat timing across the
-  hierarchy passes in both modes at both corners (run on the 214-row layouts, see `runs/`).
+  above). No control output is unknown after any reset in four-state simulation of the RTL and of the
+  synthesized netlists. The scan shift simulation through every chain of both levels, and flat timing across the
+  hierarchy in both modes at both corners, pass on the 214-row layouts (see `runs/`).
 
 Open (each stands in `signoff/pending`):
 
@@ -87,7 +87,7 @@ It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutant
 FIFO's unit test at every even depth from 24 to 48, the lane's flow through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
 equivalence of that placed netlist with the RTL, the floorplan and scan check, and `signoff run --early` on both
-placed levels. It takes about 40 minutes on 15 cores.
+placed levels. It took 33 minutes on 15 cores shared with other runs.
 
 | target | what it does |
 |---|---|
