@@ -60,10 +60,10 @@ output_pct = [0.0, 10.0]
 
 # Scan flops and chains are added after floorplan and stitched after global placement
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chains stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and chains stitched by location after global placement, through the lanes' scan inputs, which the RTL ties to 0"
 
 # Lockup latches where the lanes' scan segments join the quad's chains
 [[allow]]
