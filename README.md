@@ -56,8 +56,9 @@ Closed at this commit:
 - Both levels are placed, clock-tree built, routed with no router violation and streamed to GDS. The core_clk trunk
   is the planned H-tree on M6 and M7 (`doc/trunk.rst`). Every clock target of the specification is met (table
   above). No control output is unknown after any reset in four-state simulation of the RTL and of the
-  synthesized netlists. The scan shift simulation through every chain of both levels, and flat timing across the
-  hierarchy in both modes at both corners, pass on the 214-row layouts (see `runs/`).
+  synthesized netlists. Flat timing across the hierarchy passes in both modes at both corners on the 201-row
+  layouts at 8d048dd (func, slow corner: setup 0 ps, where a lockup latch borrows, and hold +30.6 ps; fast corner:
+  +74.4 and +11.3 ps). The scan shift simulation passes through every chain of both levels on the 214-row layouts.
 
 Open (each stands in `signoff/pending`):
 
