@@ -46,8 +46,8 @@ endef
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the resolved folder with its inputs one below.
 comma := ,
 quoted_libs = $(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))
-define eqcheck_rules
-$(BUILD)/$(1)/eqcheck.done: $(BUILD)/$(1)/5_place/$(1).odb tools/eqcheck.yaml.in tools/eqcheck_netlist.tcl
+define equivalence_rules
+$(BUILD)/$(1)/equivalence.done: $(BUILD)/$(1)/5_place/$(1).odb tools/eqcheck.yaml.in tools/eqcheck_netlist.tcl
 	@echo "equivalence of the placed $(1) with its RTL"
 	rm -rf $(BUILD)/$(1)/eqcheck $$@
 	mkdir -p $(BUILD)/$(1)/eqcheck/in
@@ -62,3 +62,11 @@ $(BUILD)/$(1)/eqcheck.done: $(BUILD)/$(1)/5_place/$(1).odb tools/eqcheck.yaml.in
 		status=$$$$?; tail -3 run.log; exit $$$$status
 	touch $$@
 endef
+
+# Check that the team's tools are installed
+.PHONY: tools-present
+tools-present:
+	@for command in $(firstword $(SYNTH)) $(firstword $(PNR)) $(EQCHECK) $(POPPY); do \
+	  command -v $$command >/dev/null || { echo "tools: $$command is not installed"; exit 1; }; \
+	done
+	@echo "tools: synthesis, place and route, equivalence and simulation tools found"
