@@ -43,7 +43,7 @@ ci:
 	$(MAKE) -j 4 --output-sync=target ci-all
 	@echo "CI PASS"
 
-ci-all: ci-rtl fifo-test ci-lane-place ci-lane-eq ci-floorplan ci-early
+ci-all: tools-present ci-rtl fifo-test ci-lane-place ci-lane-eq ci-floorplan ci-early
 
 # Rebuild every level to GDS, then run sign-off at each level and the project's own checks
 signoff: lane-finish lane-views top-finish

@@ -31,12 +31,12 @@ $(eval $(call stage_rules,spl_lane,2_scan,flow/common/scan_swap.tcl,1_floorplan,
 $(eval $(call stage_rules,spl_lane,3_power,flow/lane/power.tcl,2_scan,$(LANE_SETTINGS)))
 $(eval $(call stage_rules,spl_lane,4_global,flow/lane/global_place.tcl,3_power,$(LANE_SETTINGS) constraints/spl_lane.sdc))
 $(eval $(call stage_rules,spl_lane,5_place,flow/lane/place.tcl,4_global,$(LANE_SETTINGS) constraints/spl_lane.sdc flow/common/scan_stitch.tcl flow/common/report.tcl flow/common/checks.tcl))
-$(eval $(call eqcheck_rules,spl_lane,$(LANE_RTL),core_clk$(comma) tx_clk$(comma) rx_clk))
+$(eval $(call equivalence_rules,spl_lane,$(LANE_RTL),core_clk$(comma) tx_clk$(comma) rx_clk))
 
-.PHONY: lane-synth lane-place lane-floorplan-check lane-eqcheck
+.PHONY: lane-synth lane-place lane-floorplan-check lane-equivalence
 lane-synth: $(BUILD)/spl_lane/synth/spl_lane.v
 lane-place: $(BUILD)/spl_lane/5_place/spl_lane.odb
-lane-eqcheck: $(BUILD)/spl_lane/eqcheck.done
+lane-equivalence: $(BUILD)/spl_lane/equivalence.done
 
 # Hold the placed lane to its floorplan and scan targets
 lane-floorplan-check: $(BUILD)/spl_lane/5_place/spl_lane.odb
@@ -46,7 +46,7 @@ lane-floorplan-check: $(BUILD)/spl_lane/5_place/spl_lane.odb
 # CI: the lane through placement, its equivalence, and its floorplan
 .PHONY: ci-lane-place ci-lane-eq ci-floorplan
 ci-lane-place: lane-place
-ci-lane-eq: lane-eqcheck
+ci-lane-eq: lane-equivalence
 ci-floorplan: lane-floorplan-check
 
 # Lane views for the top from the routed lane, one session a corner

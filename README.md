@@ -93,7 +93,7 @@ placed levels. It took 33 minutes on 15 cores shared with other runs.
 | target | what it does |
 |---|---|
 | `make bench` | every run of the top-level testbench |
-| `make bench-poppy` | the same runs in four-state simulation |
+| `make bench-four-state` | the same runs in four-state simulation |
 | `make fifo-test` | the frame FIFO at every even depth from 24 to 48 |
 | `make model` | the link and tracker Murphi models (outside CI, about 10 minutes) |
 | `make lane-place`, `make top-place` | each level through placement |
