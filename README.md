@@ -69,7 +69,8 @@ Open (each stands in `signoff/pending`):
   mutants. The quad's whole run on that outline failed structure, crossings and equiv, which the configuration at
   f74b3a9 settles, electrical on the test_mode net, which 8d048dd buffers, and rtl on three registers of the
   register block's read data that the proof left undecided. The whole runs on the 201-row outline
-  (spl_lane.full2, ecrins_spl.full2) were still running at this commit.
+  (spl_lane.full2, ecrins_spl.full2) were still running at this commit. The quad's drc on the 214-row layout was
+  still running too, and its windows showed markers on the grid's M5 to M6 vias in the buffer band (V5.M6.AUX.2).
 - The top's own cell count is well above its planned 15,000 (table above). About one cell in five is an inverter
   beside a flop, because the kit's scan flops have only an inverted output and every register keeps its polarity.
 - The locked `cells` settings are twice the planned sizes, so the size check does not hold either level to its
