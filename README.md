@@ -35,7 +35,7 @@ differ only in the quad's test_mode buffering. The RTL has not changed since 85e
 | lane utilisation | 58% | 58.0% finished, 56.6% placed | lane_route_3, make ci |
 | top channels | 12 um or less | 7.99 um | `make top-floorplan-check` |
 | SLVT share | 28% or less | 0% | quad_route_7 |
-| routing layers | lane M1 to M5, top up to M7 | held by the flow; the lane passes sign-off's routing check, the quad's check was still running | spl_lane.full, ecrins_spl.full |
+| routing layers | lane M1 to M5, top up to M7 | held; sign-off's routing check passes at both levels | spl_lane.full, ecrins_spl.full (214-row outline) |
 | static IR drop per rail | 1% lane, 2% top, 3% together | 0.19% lane, 1.8% top | spl_lane.full, ecrins_spl.full (214-row outline) |
 | lane cells | planned 24,000 | 23,016 synthesized at FRAME_FIFO_DEPTH 48, 24,602 placed | make ci at f74b3a9 |
 | top cells of its own | planned 15,000 | 26,653 synthesized, about 31,000 placed with 4,354 hold buffers | quad_route_7 |
@@ -64,15 +64,18 @@ Open (each stands in `signoff/pending`):
 
 - Mutants are under the bar at both levels: 24 of 30 caught in the lane and 21 of 30 in the quad, against 26. The
   control-logic draw passes at both levels. The survivors are listed with their causes in the pending list.
-- The lane's whole sign-off on the 214-row outline (spl_lane.full) failed only structure and crossings, both since
-  listed and passing on that layout, rtl, which compared a link-layer RTL that was reverted during the run, and
-  mutants. The quad's whole run on that outline failed structure, crossings and equiv, which the configuration at
-  f74b3a9 settles, electrical on the test_mode net, which 8d048dd buffers, and rtl on three registers of the
-  register block's read data that the proof left undecided. The whole runs on the 201-row outline
-  (spl_lane.full2, ecrins_spl.full2) were still running at this commit. The quad's drc on the 214-row layout was
-  still running too, and its windows showed markers on the grid's M5 to M6 vias in the buffer band (V5.M6.AUX.2).
-- The top's own cell count is well above its planned 15,000 (table above). About one cell in five is an inverter
-  beside a flop, because the kit's scan flops have only an inverted output and every register keeps its polarity.
+- The lane's whole sign-off on the 214-row outline (spl_lane.full) failed structure and crossings, both since listed
+  and passing on that layout, rtl, which compared a link-layer RTL that was reverted during the run, and mutants.
+  On the 201-row outline (spl_lane.full2) every check that had ended at this commit passed, drc and rtl included;
+  its mutants were still running.
+- The quad's whole run on the 214-row outline (ecrins_spl.full) passed slack in both modes at both corners, lvs,
+  routing, macros, static drop, bench and power. It failed structure, crossings, equiv and rtl on the configuration,
+  which f74b3a9 and cf64605 settle (rtl and equiv pass with that configuration on the 201-row quad), and electrical
+  on ten test_mode pins, which 8d048dd buffers. Its drc was still running at this commit, and its windows showed
+  markers on the grid's M5 to M6 vias in the buffer band (V5.M6.AUX.2). The run on the 201-row quad
+  (ecrins_spl.full2) was still in drc, timing and electrical.
+- The top's own cell count is well above its planned 15,000 (table above). Roughly one inverter stands beside each of its
+  6,590 flops, because the kit's scan flops have only an inverted output and every register keeps its polarity.
 - The locked `cells` settings are twice the planned sizes, so the size check does not hold either level to its
   plan. The project reports its counts against the plan instead.
 
