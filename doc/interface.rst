@@ -554,7 +554,9 @@ credit, and each frame sent uses one. The credit starts at 0 when the connection
 further frames before the ACK or NAK of earlier ones, up to eight unanswered frames. ACK and NAK answer the
 frames in the order sent. A NAK makes that frame fail with reason 0x12. After CREDIT_BLOCKED the lane expects
 no further RRDY in that connection. An RRDY received after the lane has sent DONE, also while its CLOSE is
-outstanding, is ignored, because the target's RRDY can cross the lane's DONE.
+outstanding, is ignored, because the target's RRDY can cross the lane's DONE. The target may send RRDY, ACK
+and NAK between the dwords of a frame of its own, and the lane acts on each of them there as it would between
+frames.
 
 The lane gives credit to the target in the same way. For each reservation of room for one largest frame
 that the receive buffer grants, the lane sends one RRDY, and it holds up to two such credits at a time. Each

@@ -71,6 +71,9 @@ module bench_remote
   int hold_send_slots = 0;
   bit answer_r_err = 0;
   bit break_now = 0;
+  int break_after_dwords = -1;
+  bit interleave_primitives = 0;
+  int frames_ignored = 0;
   bit collide_xrdy = 0;
   bit invalid_in_next_frame = 0;
   int oversize_next_frame = 0;
@@ -605,6 +608,13 @@ module bench_remote
     // Frames and FISes
     if (paused)
       return;
+
+    // Ignore a frame that the design finishes after the remote BREAK, as a receiver does until the answering BREAK
+    if (personality == SAS_EXPANDER && link_state == LINK_BREAKING && kind != 1) begin
+      frames_ignored++;
+      note($sformatf("lane %0d: frame of %0d dwords ignored after the remote BREAK", lane, body.size()));
+      return;
+    end
     if (personality == SAS_EXPANDER && link_state != LINK_CONNECTED && link_state != LINK_CLOSING) begin
       fail($sformatf("lane %0d: design sent a frame outside a connection", lane));
       return;
@@ -833,6 +843,15 @@ module bench_remote
 
     // Frame in progress first, then single primitives
     if (frame_active && connection_protocol != PROTO_STP) begin
+
+      // Put a queued ACK, NAK or RRDY between the frame's dwords
+      if (interleave_primitives && frame_kind_out == 0 && connection_protocol == PROTO_SSP && frame_index > 0
+          && frame_index < frame_words.size() && primitive_queue.size() > 0
+          && (primitive_queue[0] == PRIM_ACK || primitive_queue[0] == PRIM_NAK || primitive_queue[0] == PRIM_RRDY)
+          && frame_current != null && frame_current.fault == FAULT_NONE) begin
+        data = primitive_queue.pop_front();
+        return;
+      end
       frame_next(data, k, finished);
       return;
     end
@@ -1106,8 +1125,10 @@ module bench_remote
         end
       end
       LINK_CONNECTED: begin
-        if (break_now) begin
+        if (break_now || (break_after_dwords >= 0 && rx_in_frame && rx_frame_kind == 0
+                          && rx_words.size() >= break_after_dwords)) begin
           break_now = 0;
+          break_after_dwords = -1;
           data = PRIM_BREAK;
           link_state = LINK_BREAKING;
           wait_count = 0;

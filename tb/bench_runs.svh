@@ -102,6 +102,7 @@ task automatic run_workload();
   for (int l = 0; l < 4; l++) begin
     `REMOTE(l, remote_opens = 0)
     `REMOTE(l, rrdy_initial = 4)
+    `REMOTE(l, interleave_primitives = 1)
   end
   ssp_lanes(4'hF);
   note("workload: queue maximum-size frames both ways");
@@ -634,6 +635,53 @@ task automatic run_smp();
   `REMOTE(2, remote_opens = 0)
   check_credit_home(4'h4);
   audit_lanes(4'h4, 1);
+  every_link_lost();
+endtask
+
+// Take every link down while lane 0's transmit buffer holds FISes and lane 2 is idle
+task automatic every_link_lost();
+  bit [31:0] counts_before[4];
+  bit [31:0] counts_after[4];
+  bit [11:0] counters[4];
+  bit [31:0] level;
+  counters = '{LANE_FRAME_TX, LANE_FRAME_RX, LANE_HOLD_TX, LANE_ABORT};
+  note("smp: lane 0 queues FISes that its drive never takes");
+  lane_setup(0, SATA_DRIVE, 0);
+  u_remote0.ignore_xrdy = 1;
+  wait_link(4'h1, 1, 4000);
+  for (int i = 0; i < 2; i++)
+    void'(host_frame(0, PROTO_SATA, 0, 120, 0));
+  `WAIT_FOR(u_host_transmit.queue[0].size() == 0 && u_host_transmit.current[0] == null, 2000,
+            "lane 0's FISes to reach its transmit buffer")
+
+  // Read lane 2's counters, which must not move across a link loss with nothing in flight
+  foreach (counters[i])
+    lane_read(2, counters[i], counts_before[i]);
+  note("smp: lanes 0 and 2 lose their links, so every link is down");
+  u_remote0.link_ready = 0;
+  u_remote2.link_ready = 0;
+  lane_lost(0);
+  lane_lost(2);
+  cycles(40);
+  lane_expected_down = 4'h5;
+  wait_link(4'h5, 0, 2000);
+
+  // Wait for the discard, because the buffer clock must keep running while a buffer holds words
+  `WAIT_FOR(u_host_transmit.credit_words[0] == 256, 3000, "lane 0's credit with every link down")
+  lane_read(0, LANE_TX_LEVEL, level);
+  check(level[8:0] == 0, $sformatf("lane 0: TX_LEVEL %0d with every link down", level[8:0]));
+  expect_counter(0, LANE_TX_DISCARD, 2, 2, "TX_DISCARD");
+
+  // Bring lane 2 back, since a pulse left over from before the loss would show only once its clock runs again
+  u_remote2.link_ready = 1;
+  lane_back(2);
+  cycles(20);
+  foreach (counters[i]) begin
+    lane_read(2, counters[i], counts_after[i]);
+    check(counts_after[i] == counts_before[i], $sformatf("lane 2: counter %02h went from %0d to %0d across an idle link loss",
+                                                         counters[i], counts_before[i], counts_after[i]));
+  end
+  note($sformatf("smp: lane 2 had sent %0d frames before its link loss", counts_before[0]));
 endtask
 
 // Error handling: CRC, NAK, R_ERR, OPEN_REJECT, invalid characters, BREAK, timeouts, collisions
@@ -657,6 +705,7 @@ task automatic run_errors();
   `REMOTE(0, reject_reason[4] = REJECT_RETRY)
   `REMOTE(0, no_answer[5] = 1)
   add_device(1, 8, PROTO_SSP, 1);
+  add_device(1, 13, PROTO_SSP, 3);
   add_device(2, 9, PROTO_SSP, 0);
   tracker_write(10, 64'h5FFF_0000_0000_0010, PROTO_SSP, 0, 1);
   u_remote2.device_present[10] = 1;
@@ -820,7 +869,11 @@ task automatic run_errors();
   `REMOTE(1, stop_credit = 0)
   wait_drain(8000, "after CREDIT_BLOCKED");
 
+  // Clear lane 2's bad-frame bit, which an ignored OPEN with a bad CRC must not set again
   note("errors: OPEN with a bad CRC, to a wrong address, and faster than the lane");
+  reg_read(REG_IRQ_STATUS, value);
+  check(value[10] == 1, $sformatf("IRQ_STATUS %08h: lane 2 passed bad frames, bit 10 should be set", value));
+  reg_write(REG_IRQ_STATUS, 32'h0000_0400);
   `REMOTE(2, remote_opens = 1)
   `REMOTE(2, open_bad_crc = 1)
   `REMOTE(2, expect_no_answer = 1)
@@ -828,6 +881,8 @@ task automatic run_errors();
   frame.may_lose = 1;
   cycles(1900);
   expect_counter(2, LANE_CRC_ERR, 1, 1, "CRC_ERR");
+  reg_read(REG_IRQ_STATUS, value);
+  check(value[10] == 0, $sformatf("IRQ_STATUS %08h: bit 10 set by an OPEN with a bad CRC", value));
   `REMOTE(2, open_destination_override = 64'h5006_05B0_0000_0999)
   frame = remote_frame(2, 9, 8, 8'h06);
   frame.may_lose = 1;
@@ -847,6 +902,23 @@ task automatic run_errors();
   u_remote1.outgoing.delete();
   void'(host_frame(1, PROTO_SSP, 8, 30, 1));
   wait_drain(8000, "half-rate lane");
+
+  // Cut a frame of a slower connection with BREAK. Its tail keeps the transmit FIFO full, so the next OPEN waits
+  // for room and leaves late, and the timeout is raised for it.
+  note("errors: BREAK from the target inside a long frame of a slower connection, then a new connection");
+  begin
+    int failed;
+    failure_count(1, failed);
+    reg_write(REG_TIMEOUT, 32'd4000);
+    `REMOTE(1, break_after_dwords = 4)
+    frame = host_frame(1, PROTO_SSP, 13, 64, 0);
+    frame.expect_fail = 1;
+    void'(host_frame(1, PROTO_SSP, 8, 20, 1));
+    wait_drain(8000, "a new connection after a BREAK inside the lane's frame");
+    check(u_remote1.frames_ignored == 1, "lane 1: no frame went on after the remote BREAK");
+    expect_failure(1, 13, 8'h14, failed + 1);
+    reg_write(REG_TIMEOUT, 32'd500);
+  end
 
   note("errors: OPEN_REJECT reasons on lanes 1 and 2, and an OPEN to a wrong address on lane 0");
   begin
@@ -941,7 +1013,7 @@ task automatic run_errors();
   void'(host_frame(3, PROTO_SATA, 0, 1, 0));
   wait_drain(8000, "short FISes");
   reg_read(REG_IRQ_STATUS, value);
-  check(value[11:8] == 4'b1100, $sformatf("IRQ_STATUS %08h: bad-frame bits should be set for lanes 2 and 3 only", value));
+  check(value[11:8] == 4'b1000, $sformatf("IRQ_STATUS %08h: bad-frame bit should be set for lane 3 only", value));
   check(value[7:4] == 4'b1111, $sformatf("IRQ_STATUS %08h: every lane had a failed frame", value));
   check_credit_home(4'hF);
   audit_lanes(4'hF, 0);
@@ -1178,7 +1250,7 @@ task automatic run_resets();
   reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
   reg_write(REG_IRQ_ENABLE, 32'h0);
   check_register_defaults();
-  cycles(3000);
+  cycles(2000);
   check(phy_tx2_valid !== 1'b1, "lane 2 transmits with no drive after core reset");
   for (int l = 0; l < 4; l++)
     if (l != 2) begin
