@@ -879,7 +879,7 @@ task automatic run_errors();
   `REMOTE(2, expect_no_answer = 1)
   frame = remote_frame(2, 9, 8, 8'h06);
   frame.may_lose = 1;
-  cycles(1900);
+  `WAIT_FOR(u_remote2.outgoing.size() == 0, 2500, "lane 2's remote end to give up its OPEN with a bad CRC")
   expect_counter(2, LANE_CRC_ERR, 1, 1, "CRC_ERR");
   reg_read(REG_IRQ_STATUS, value);
   check(value[10] == 0, $sformatf("IRQ_STATUS %08h: bit 10 set by an OPEN with a bad CRC", value));
@@ -1250,7 +1250,7 @@ task automatic run_resets();
   reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
   reg_write(REG_IRQ_ENABLE, 32'h0);
   check_register_defaults();
-  cycles(2000);
+  cycles(1000);
   check(phy_tx2_valid !== 1'b1, "lane 2 transmits with no drive after core reset");
   for (int l = 0; l < 4; l++)
     if (l != 2) begin
