@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 LEVELS := spl_lane ecrins_spl
 SIGNOFF ?= signoff
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
@@ -46,10 +47,11 @@ ci:
 ci-all: tools-present ci-rtl fifo-test ci-lane-place ci-lane-eq ci-floorplan ci-early
 
 # Rebuild every level to GDS, then run sign-off at each level and the project's own checks
+# Pass SIGNOFF_FLAGS=--record to renew runs/signoff.csv from these runs.
 signoff: lane-finish lane-views top-finish
 	@status=0; \
-	$(SIGNOFF) run signoff/spl_lane.toml -j 4 || status=1; \
-	$(SIGNOFF) run signoff/ecrins_spl.toml -j 4 || status=1; \
+	$(SIGNOFF) run signoff/spl_lane.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/ecrins_spl.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
