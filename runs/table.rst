@@ -196,3 +196,14 @@ the fast corner, and routed rows are timed on their extraction. DRC counts the r
      - 0
      -
      - quad_route_1.rst
+   * - quad_signoff_2
+     - ecrins_spl
+     - 9d0ab04, empty build
+     - sign-off, all but mutants
+     - 0.0
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 5,800
+     - quad_signoff_2.rst
