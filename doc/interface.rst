@@ -541,6 +541,9 @@ as follows, in this order of checks.
      - OPEN_ACCEPT once the receive buffer has reserved room for one frame, or OPEN_REJECT(02) if it has not
        done so before the timeout
 
+When the receive buffer has room, the reservation for an SSP OPEN is made within the first 3 cycles of the
+timeout, so the OPEN is accepted at any TIMEOUT of 3 or more.
+
 A connection serves the host frames of its protocol and device. An STP connection, opened by either end,
 serves the affiliated device, and an incoming SSP connection serves no host frame. Frames received in a
 connection carry its protocol and device index on the host stream, and device index 0xFF in an incoming SSP

@@ -71,6 +71,12 @@ against registered thresholds. The two frame FIFOs are flop based and cross rx_c
 to tx_clk. Their pointers use the middle 2N codes of a Gray sequence, so that every step, the wrap included,
 changes one bit at any even depth N.
 
+An incoming SSP OPEN waits in the answer state for a reservation, which passes through five registers: the
+lane's wanted count, rxb_credit_req, the buffer's rxb_credit_ack, the lane's input register and its held
+count. With room in the receive buffer, the answer is therefore decided 5 cycles after the lane enters that
+state. The answer timer restarts in the first cycle and its expiry is registered, so a timeout ends the wait
+no earlier than TIMEOUT + 2 cycles after the entry, and the reservation wins at any TIMEOUT of 3 or more.
+
 .. list-table:: Top units
    :header-rows: 1
    :widths: 26 74

@@ -712,6 +712,29 @@ task automatic run_errors();
   u_remote2.device_address[10] = 64'h5FFF_0000_0000_0010;
   wait_link(4'hF, 1, 4000);
 
+  // A buffer with room reserves within 3 cycles of the timeout, so a TIMEOUT of 3 must not refuse the first OPEN
+  note("errors: lane 0's first connection after reset is a target's SSP OPEN, at a timeout of 3");
+  reg_write(REG_TIMEOUT, 32'd3);
+  `REMOTE(0, remote_opens = 1)
+  void'(remote_frame(0, 1, 8, 8'h06));
+  `WAIT_FOR(u_remote0.opens_accepted > 0 || u_remote0.last_reject_reason != 0, 1000, "lane 0's answer to the first OPEN")
+  check(u_remote0.opens_accepted == 1 && u_remote0.last_reject_reason == 0,
+        $sformatf("lane 0: first OPEN after reset answered with reason %0d at a timeout of 3, expected OPEN_ACCEPT",
+                  u_remote0.last_reject_reason));
+  `REMOTE(0, remote_opens = 0)
+  wait_drain(2000, "the target's frame in the first connection");
+  begin
+    bit [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      lane_read(0, LANE_STATUS, status);
+      polls++;
+    end while (status[7:4] != 4'd1 && polls < 50);
+    check(status[7:4] == 4'd1, $sformatf("lane 0: LANE_STATUS %08h after the first connection, expected idle", status));
+  end
+  reg_write(REG_TIMEOUT, 32'd500);
+
   note("errors: a received frame with a bad CRC is answered with NAK and delivered bad");
   void'(host_frame(0, PROTO_SSP, 1, 20, 0));
   `REMOTE(0, corrupt_next_crc = 1)
@@ -886,7 +909,7 @@ task automatic run_errors();
   `REMOTE(2, open_destination_override = 64'h5006_05B0_0000_0999)
   frame = remote_frame(2, 9, 8, 8'h06);
   frame.may_lose = 1;
-  cycles(1600);
+  `WAIT_FOR(u_remote2.outgoing.size() == 0, 1600, "lane 2's answer to an OPEN to a wrong address")
   check(u_remote2.last_reject_reason == REJECT_NO_DESTINATION,
         $sformatf("lane 2: OPEN to a wrong address answered with reason %0d", u_remote2.last_reject_reason));
   `REMOTE(2, remote_opens = 0)
