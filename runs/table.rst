@@ -207,3 +207,14 @@ the fast corner, and routed rows are timed on their extraction. DRC counts the r
      - 0
      - 5,800
      - quad_signoff_2.rst
+   * - lane_signoff_2
+     - spl_lane
+     - 47f03f4, clean checkout
+     - whole sign-off
+     - 36.6
+     - 0
+     - 11.5
+     - 0
+     - 0
+     - 4,066
+     - lane_signoff_2.rst
