@@ -1,4 +1,18 @@
 name,figure,value
+ecrins_spl,bench_host_bytes_per_cycle,7.784
+ecrins_spl,cell_area_um2,5799.82
+ecrins_spl,core_area_um2,87231.6
+ecrins_spl,die_area_um2,87265.5
+ecrins_spl,excepted_endpoints,134
+ecrins_spl,exceptions,14
+ecrins_spl,hold_slack_ns,0.010149
+ecrins_spl,max_delays_ns,12.5
+ecrins_spl,period_ns,0.833
+ecrins_spl,power_mw,117.876
+ecrins_spl,setup_slack_ns,0
+ecrins_spl,synth_cells,26653
+ecrins_spl,timed_endpoints,31399
+ecrins_spl,wire_length_um,510964
 spl_lane,bench_host_bytes_per_cycle,7.784
 spl_lane,cell_area_um2,4065.98
 spl_lane,core_area_um2,7056.84

@@ -218,3 +218,25 @@ the fast corner, and routed rows are timed on their extraction. DRC counts the r
      - 0
      - 4,066
      - lane_signoff_2.rst
+   * - lane_signoff_3
+     - spl_lane
+     - d8d772a, clean checkout
+     - whole sign-off, SIGNOFF PASS
+     - 36.6
+     - 0
+     - 11.5
+     - 0
+     - 0
+     - 4,066
+     - lane_signoff_3.rst
+   * - quad_signoff_3
+     - ecrins_spl
+     - 47f03f4, clean checkout
+     - whole sign-off, SIGNOFF OPEN
+     - 0.0
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 5,800
+     - quad_signoff_3.rst
