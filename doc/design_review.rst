@@ -104,9 +104,9 @@ and the model self-test pass.
      - lesser
      - Window corrected to about 250 ps, with the enable straight from the flop.
      - flow run: clock tree timing of the enables
-     - passes: every path meets setup, the gate enables included, in the quad's whole sign-off before the
-       outline change (slack, 39 of 39) and in the flat timing of the 201-row finals. The 201-row lane's
-       whole run is under way
+     - passes: every path meets setup, the gate enables included, in the whole sign-off of both levels
+       (lane_signoff_3, quad_signoff_3: slack 36 of 36 and 39 of 39) and in the flat timing of the same
+       layouts
    * - DR-14
      - The buffer-region gate had no close condition.
      - lesser
@@ -151,7 +151,7 @@ and the model self-test pass.
      - passes: hold is met at the slow and fast corners with 4,354 hold buffers in the 201-row quad, against
        the 6,300 estimate, and the core_clk skew over both levels is 72.3 ps. The size check counts the
        synthesized netlist (26,653 top cells), so these buffers are not in it. With them the top has about
-       31,000 cells against its ceiling of 30,000
+       31,000 cells against its ceiling of 30,000, or 42,828 with taps (quad_signoff_3)
    * - DR-21
      - set_max_delay -datapath_only is not the timer's option.
      - lesser
@@ -163,8 +163,8 @@ and the model self-test pass.
      - lesser
      - M6 straps over the lanes at 12 um or less, and the lane's analysis fed only at those crossings.
      - flow run: static drop at both levels
-     - passes: the lane in its whole sign-off, and the quad before the outline change with a worst VDD drop
-       of 12.5 mV (1.8% against 2%)
+     - passes: 0.17% in the lane's whole sign-off (lane_signoff_3) and 13.3 mV (1.89% against 2%) in the
+       quad's (quad_signoff_3)
    * - DR-23
      - A watermark that ignores the four-dword assembly register adds 3 cycles to the HOLD path.
      - lesser
