@@ -2,12 +2,13 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size 15,000 cells of the top's own; ceiling twice that
+# Planned size 15,000 cells of the top's own; the synthesized count may reach twice that and no more
 cells = 30000
 
 # Top share of the 3% static drop per rail
 [limits]
 ir_drop_pct = 2.0
+size_ratio = 1.0
 
 # The top routes on layers up to M7
 [routing]
@@ -93,3 +94,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_host_bytes_per_cycle"
 min = 7.6
+
+# Quad outline at RTL freeze: 555.336 by 157.14 um, about 3.5 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 87266

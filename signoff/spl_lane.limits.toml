@@ -2,12 +2,13 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size 24,000 cells; ceiling twice that
+# Planned size 24,000 cells; the synthesized count may reach twice that and no more
 cells = 48000
 
 # Lane share of the 3% static drop per rail
 [limits]
 ir_drop_pct = 1.0
+size_ratio = 1.0
 
 # Lanes route on M1 to M5 only
 [routing]
@@ -51,3 +52,8 @@ name = "rx_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.050]
+
+# Lane outline at RTL freeze: 130.248 by 54.27 um at 58% utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 7069
