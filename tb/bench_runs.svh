@@ -927,12 +927,11 @@ task automatic run_errors();
   wait_drain(8000, "half-rate lane");
 
   // Cut a frame of a slower connection with BREAK. Its tail keeps the transmit FIFO full, so the next OPEN waits
-  // for room and leaves late, and the timeout is raised for it.
+  // for room and leaves late; the answer timeout (500) counts only from the OPEN's EOAF on the wire.
   note("errors: BREAK from the target inside a long frame of a slower connection, then a new connection");
   begin
     int failed;
     failure_count(1, failed);
-    reg_write(REG_TIMEOUT, 32'd4000);
     `REMOTE(1, break_after_dwords = 4)
     frame = host_frame(1, PROTO_SSP, 13, 64, 0);
     frame.expect_fail = 1;
@@ -940,7 +939,6 @@ task automatic run_errors();
     wait_drain(8000, "a new connection after a BREAK inside the lane's frame");
     check(u_remote1.frames_ignored == 1, "lane 1: no frame went on after the remote BREAK");
     expect_failure(1, 13, 8'h14, failed + 1);
-    reg_write(REG_TIMEOUT, 32'd500);
   end
 
   note("errors: OPEN_REJECT reasons on lanes 1 and 2, and an OPEN to a wrong address on lane 0");

@@ -89,6 +89,7 @@ module spl_lane
   logic             remote_hold;
   logic             receive_fifo_hold;
 
+  logic             open_sent;
   logic             transmit_valid;
   logic             transmit_ready;
   transmit_kind_t   transmit_kind;
@@ -153,6 +154,7 @@ module spl_lane
     .cfg_timeout           (cfg_timeout),
     .cfg_idle_close        (cfg_idle_close),
     .transmit_level        (transmit_level),
+    .open_sent             (open_sent),
     .receive_valid         (receive_valid),
     .receive_ready         (receive_ready),
     .receive_data_valid    (receive_data_valid),
@@ -228,6 +230,7 @@ module spl_lane
     .remote_hold          (remote_hold),
     .receive_fifo_hold    (receive_fifo_hold),
     .frame_sent           (sts_frame_tx),
+    .address_sent         (open_sent),
     .hold_sent            (sts_hold_tx),
     .phy_tx_data          (phy_tx_data),
     .phy_tx_k             (phy_tx_k),

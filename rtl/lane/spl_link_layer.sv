@@ -14,6 +14,7 @@ module spl_link_layer
   input  logic [23:0]      cfg_timeout,
   input  logic [15:0]      cfg_idle_close,
   input  logic [LEVEL_WIDTH-1:0] transmit_level,
+  input  logic             open_sent,
 
   input  logic             receive_valid,
   output logic             receive_ready,
@@ -290,6 +291,7 @@ module spl_link_layer
   logic        answer_timeout;
   logic        timer_restart;
   logic        timer_event;
+  logic [1:0]  opens_queued;
   logic [STATES-1:0]   state_previous;
   logic [FRAMINGS-1:0] framing_previous;
   logic        state_changed;
@@ -1364,11 +1366,24 @@ module spl_link_layer
     end
   end
 
+  // Count OPENs written into the transmit FIFO whose EOAF has not yet been sent. While one waits there, the
+  // answer timer stays in restart, so the timeout counts from the cycle after the OPEN's EOAF is reported sent.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      opens_queued <= '0;
+    end else if ((write_address & (address_index == 3'd5)) & ~open_sent) begin
+      opens_queued <= opens_queued + {1'b0, opens_queued != 2'd3};
+    end else if (open_sent & ~(write_address & (address_index == 3'd5))) begin
+      opens_queued <= opens_queued - {1'b0, opens_queued != 2'd0};
+    end
+  end
+
   assign state_changed = state != state_previous;
   assign timer_restart = (state_changed
                           & ~(state_previous[TRACKER] & state[CLAIM_WAIT])
                           & ~(state_previous[CLAIM_WAIT] & state[TRACKER]))
-                       | (framing != framing_previous) | timer_event | state[IDLE];
+                       | (framing != framing_previous) | timer_event | state[IDLE]
+                       | (state[OPEN_WAIT] & (opens_queued != 2'd0));
   assign answer_timeout = answer_expired & ~timer_restart;
   assign idle_restart = state_changed | timer_event | stream_dword;
 

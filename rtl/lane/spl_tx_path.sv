@@ -27,6 +27,7 @@ module spl_tx_path
   input  logic                   remote_hold,
   input  logic                   receive_fifo_hold,
   output logic                   frame_sent,
+  output logic                   address_sent,
   output logic                   hold_sent,
 
   output logic [31:0]            phy_tx_data,
@@ -93,10 +94,13 @@ module spl_tx_path
   logic [1:0]      run_count;
   logic            cont_sent;
   logic            frame_toggle;
+  logic            address_toggle;
   logic            hold_toggle;
   logic            frame_toggle_seen;
+  logic            address_toggle_seen;
   logic            hold_toggle_seen;
   logic            frame_toggle_last;
+  logic            address_toggle_last;
   logic            hold_toggle_last;
 
   due_source_t     due_source;
@@ -404,6 +408,7 @@ module spl_tx_path
       run_count <= '0;
       cont_sent <= 1'b0;
       frame_toggle <= 1'b0;
+      address_toggle <= 1'b0;
       hold_toggle <= 1'b0;
     end else if (real_slot) begin
       state <= state_next;
@@ -423,6 +428,9 @@ module spl_tx_path
       end
       if (end_delimiter & (frame_type != FRAME_ADDRESS)) begin
         frame_toggle <= ~frame_toggle;
+      end
+      if (end_delimiter & (frame_type == FRAME_ADDRESS)) begin
+        address_toggle <= ~address_toggle;
       end
       if (~send_scrambled & (due_source == DUE_HOLD) & ~last_is_hold) begin
         hold_toggle <= ~hold_toggle;
@@ -514,26 +522,30 @@ module spl_tx_path
     end
   end
 
-  // Report sent frames and HOLD runs as core_clk pulses
+  // Report sent frames, sent address frames (their EOAF) and HOLD runs as core_clk pulses
   spl_sync #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_event_sync (
     .clk      (core_clk),
     .reset_n  (core_side_reset_n),
-    .data_in  ({frame_toggle, hold_toggle}),
-    .data_out ({frame_toggle_seen, hold_toggle_seen})
+    .data_in  ({frame_toggle, address_toggle, hold_toggle}),
+    .data_out ({frame_toggle_seen, address_toggle_seen, hold_toggle_seen})
   );
 
   always_ff @(posedge core_clk) begin
     if (!core_side_reset_n) begin
       frame_toggle_last <= 1'b0;
+      address_toggle_last <= 1'b0;
       hold_toggle_last <= 1'b0;
       frame_sent <= 1'b0;
+      address_sent <= 1'b0;
       hold_sent <= 1'b0;
     end else begin
       frame_toggle_last <= frame_toggle_seen;
+      address_toggle_last <= address_toggle_seen;
       hold_toggle_last <= hold_toggle_seen;
       frame_sent <= frame_toggle_seen ^ frame_toggle_last;
+      address_sent <= address_toggle_seen ^ address_toggle_last;
       hold_sent <= hold_toggle_seen ^ hold_toggle_last;
     end
   end
