@@ -7,6 +7,7 @@ SHELL := /bin/bash
 LEVELS := spl_lane ecrins_spl
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
@@ -47,11 +48,11 @@ ci:
 ci-all: tools-present ci-rtl fifo-test ci-lane-place ci-lane-eq ci-floorplan ci-early
 
 # Rebuild every level to GDS, then run sign-off at each level and the project's own checks
-# Pass SIGNOFF_FLAGS=--record to renew runs/signoff.csv from these runs.
+# Pass SIGNOFF_FLAGS=--record to renew runs/signoff.csv from these runs, and --release for the release bars.
 signoff: lane-finish lane-views top-finish
 	@status=0; \
-	$(SIGNOFF) run signoff/spl_lane.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/ecrins_spl.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/spl_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/ecrins_spl.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

@@ -24,7 +24,7 @@ Levels
    * - top
      - ecrins_spl
      - 1
-     - 15,000 of its own, and ten SRAMs
+     - 26,700 of its own, and ten SRAMs
      - 30,000
    * - lane partition
      - spl_lane
@@ -32,7 +32,9 @@ Levels
      - 24,000
      - 48,000
 
-About 111,000 cells are placed in all. The lane is a hardened partition placed four times, with no parameter
+The synthesized count of each level may reach its ceiling and no more. The top was first planned at 15,000
+cells of its own and is planned from its synthesis report (see `Sizing`_). About 142,000 cells are placed in
+all. The lane is a hardened partition placed four times, with no parameter
 override. Its number comes from the tied input lane_id[1:0].
 
 Units and data flow
@@ -397,7 +399,67 @@ rate. The receive FIFO must absorb the backlog of a centre-spread spectrum half-
 dwords at 2,300 ppm, and the round trip of its pointers through the two synchronizers. A receive entry holds
 47 bits and a transmit entry 40, so each step of two entries changes the lane by about 325 cells. The depth
 was planned at 32, where the lane synthesized to about 15,800 cells against the planned 24,000, and is set
-to 48, the value that brings the lane nearest 24,000 (23,016 cells).
+to 48, the value that brings the lane nearest 24,000 (23,099 cells).
+
+The top synthesizes to 26,653 cells of its own (`make top-synth`, counted by ``scripts/size_breakdown.py``,
+which gives each logic cell the unit of the nearest register or SRAM that it feeds).
+
+.. list-table:: Top cells by unit after synthesis
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - output inverters
+     - logic
+     - total
+   * - receive buffers (four)
+     - 1,916
+     - 1,789
+     - 3,341
+     - 7,046
+   * - transmit buffers (four)
+     - 1,844
+     - 1,648
+     - 4,381
+     - 7,873
+   * - affiliation tracker
+     - 673
+     - 636
+     - 1,148
+     - 2,457
+   * - register block
+     - 1,768
+     - 1,486
+     - 4,352
+     - 7,606
+   * - host receive arbiter
+     - 154
+     - 153
+     - 558
+     - 865
+   * - host transmit steering
+     - 232
+     - 181
+     - 327
+     - 740
+   * - clock and reset, glue
+     - 4
+     - 3
+     - 59
+     - 66
+   * - total
+     - 6,591
+     - 5,896
+     - 14,166
+     - 26,653
+
+The first estimate of 15,000 was low for two reasons. The flops and logic alone come to 20,757 cells, with
+about 2.1 logic cells for each register, most of them in the frame buffers' SRAM staging and the register
+block's per-lane counters and status. The estimate also left out the inverter beside most flops. Synthesis maps every
+register to a flop with only an inverted output (DFFHQN), because the kit's scan flop (SDFH) has only QN and
+the scan swap replaces one with the other in place, and every register keeps its polarity by name, so about
+5,900 inverters restore the true output. The placed top adds taps, the clock tree and hold buffers to these
+cells (see the run records).
 
 Verification
 ------------
