@@ -15,7 +15,11 @@ estimate_parasitics -global_routing
 report_stage 7_global_before_repair
 
 # Repair setup and hold on the global routes, rerouting the nets that change
+# The host receive data paths cross the die and lose about 60 ps from the tree's estimate to the global routes.
+# At the default price of area per period the repair stops short of them, so it is raised.
+source [file join [file dirname [info script]] .. .. tools repair_price.tcl]
 global_route -start_incremental
+set_repair_area_price 20
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
