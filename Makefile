@@ -11,6 +11,7 @@ SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tests/tests.mk
 include tools/bench.mk
 include model/murphi/model.mk
@@ -24,6 +25,7 @@ help:
 	@echo "make fifo-test  frame FIFO at every even depth from 24 to 48"
 	@echo "make model      protocol and tracker model checks (outside CI)"
 	@echo "make signoff    every level from a clean checkout, then the sign-off command"
+	@echo "make handoff    views of the finished lane and quad in build/handoff (handoff-check compares them with the layout)"
 
 # Check the RTL, design files, bench and mutants at each level
 RTL_GROUPS := lock,design,bench,coverage,mutants
