@@ -16,6 +16,7 @@ include tests/tests.mk
 include tools/bench.mk
 include model/murphi/model.mk
 include tests/checks.mk
+include tests/integration.mk
 
 .PHONY: help ci ci-rtl ci-early signoff clean
 

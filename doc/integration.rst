@@ -1,15 +1,203 @@
 Ecrins-SPL integration notes
 ============================
 
-Ecrins-SPL is one quad of a SAS and SATA initiator link and port layer, a hard block of 555.3 by 157.14 um
-in ASAP7 with four hardened lanes and ten SRAMs. The storage controller places four quads for its 16 ports,
-each between a four-lane SerDes on its south side and the protocol engine on its north side. These notes tell
-you what the block expects from its neighbours and what is delivered. The ports, registers and protocol are
-specified in the interface document (Ecrins-SPL interface), and the design in the specification
-(Ecrins-SPL specification).
+Ecrins-SPL is one quad of a SAS and SATA initiator link and port layer, a hard block of 555.336 by 157.14 um in
+ASAP7 with four hardened lanes and ten SRAMs. The storage controller places four quads for its 16 ports, each
+between a four-lane SerDes on its south side and the protocol engine on its north side. These notes give you what
+you need to place and connect the four quads. The ports, registers and protocol are specified in the interface
+document (Ecrins-SPL interface), and the design in the specification (Ecrins-SPL specification).
+
+Every figure below that was measured names its source. Most come from the finished quad built at e71baf2, whose
+trunk report gives the same figures as run quad_signoff_3. They will be renewed from the release run with
+``scripts/integration_figures.py`` (pin map, supply pins, scan chains and the flow's timing summary),
+``make trunk-latencies`` (clock arrivals) and ``make integration-check`` (the SerDes and quad timed together).
+
+Placement
+---------
+
+Place each quad in orientation R0, with its south edge against its SerDes and its north edge towards the
+protocol engine. Lane 0 is then at the west end and lane 3 at the east end, in the SerDes's lane order, and the
+SerDes abstract (below) faces the quad pin for pin. A mirrored quad would reverse the lane order against the
+SerDes, and the views do not cover that.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - item
+     - value
+   * - size
+     - 555.336 by 157.14 um (87,265 um2), origin at the south-west corner
+   * - lanes
+     - u_lane0 to u_lane3 at x 5.184, 143.424, 281.664 and 419.904 um, y 3.24 um, each 130.248 by 54.27 um
+   * - rows
+     - 582 rows of 0.27 um from the south edge to the north edge, 0.108 um inside the west and east edges
+   * - layers used by the quad
+     - M1 to M7 over the whole outline
+   * - abstract
+     - ``ecrins_spl.lef`` of the hand-off, which blocks M1 to M7 over the outline except the M5 pin windows
+
+The chip routes over a quad only on M8 and M9. No pin lies on the west or east edge. Two quads side by side
+have not been checked for DRC across their common edge, so leave a channel between neighbours unless the chip's
+DRC of the abutted pair is clean. The quad's DRC was run on the quad alone, so any halo around it is set by the
+chip's own rules.
+
+Pins
+----
+
+Every signal pin is a 0.024 by 0.084 um shape on M5 that touches the south or the north edge. The table gives the
+centre x of each pin, or the range of a bus, as measured on the finished quad built at e71baf2
+(``scripts/integration_figures.py``). The bits of a bus are not in bit order along the edge, so take the exact
+place of each bit from the hand-off abstract or from the SerDes abstract, which copies it.
+
+.. list-table:: South edge, M5, x in um
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+   * - rx_clk0 to rx_clk3
+     - in
+     - 1
+     - 36.492
+     - 174.732
+     - 312.972
+     - 451.212
+   * - phy_rxL_data
+     - in
+     - 32
+     - 38.988 to 51.084
+     - 177.228 to 189.324
+     - 315.372 to 327.756
+     - 453.708 to 465.804
+   * - phy_rxL_k
+     - in
+     - 4
+     - 51.948 to 53.004
+     - 190.188 to 191.244
+     - 328.428 to 329.484
+     - 466.668 to 467.916
+   * - phy_rxL_valid
+     - in
+     - 1
+     - 53.772
+     - 192.012
+     - 330.252
+     - 468.492
+   * - phy_rxL_ready
+     - in
+     - 1
+     - 61.836
+     - 200.076
+     - 338.316
+     - 476.556
+   * - rx_rst_n0 to rx_rst_n3
+     - in
+     - 1
+     - 67.212
+     - 205.932
+     - 344.172
+     - 482.412
+   * - phy_txL_valid
+     - out
+     - 1
+     - 88.620
+     - 226.860
+     - 365.100
+     - 503.340
+   * - phy_txL_data
+     - out
+     - 32
+     - 91.116 to 101.004
+     - 229.068 to 238.956
+     - 367.596 to 377.196
+     - 505.836 to 515.436
+   * - phy_txL_k
+     - out
+     - 4
+     - 98.412 to 101.772
+     - 236.652 to 240.012
+     - 374.892 to 378.252
+     - 513.132 to 516.492
+
+tx_clk (x 280.620 um) and tx_rst_n (x 279.372 um) sit on the south edge between lanes 1 and 2. The bit order
+along the edge differs slightly from lane to lane, because the pin placer sets each lane's pins on its own.
+
+.. list-table:: North edge, M5
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - x (um)
+   * - m_axis_tdata
+     - out
+     - 64
+     - 166.668 to 179.052
+   * - m_axis_tready, m_axis_tvalid, m_axis_tid, m_axis_tuser, m_axis_tkeep, m_axis_tlast
+     - in, out
+     - 1, 1, 2, 1, 8, 1
+     - 191.532 to 194.508
+   * - scan_in[8:5]
+     - in
+     - 4
+     - 222.156 to 222.444
+   * - reg_addr, reg_we, reg_req, reg_ack, reg_irq
+     - in, out
+     - 12, 1, 1, 1, 1
+     - 224.172 to 242.892
+   * - reg_wdata
+     - in
+     - 32
+     - 242.604 to 274.668
+   * - reg_rdata
+     - out
+     - 32
+     - 229.260 to 277.356
+   * - test_mode
+     - in
+     - 1
+     - 267.180
+   * - core_clk
+     - in
+     - 1
+     - 272.172
+   * - scan_out[8:0]
+     - out
+     - 9
+     - 275.820 to 281.964
+   * - scan_en
+     - in
+     - 1
+     - 280.332
+   * - s_axis_credit, s_axis_tdest, s_axis_tlast, s_axis_tready, s_axis_tvalid
+     - out, in
+     - 4, 2, 1, 1, 1
+     - 288.780 to 290.604
+   * - s_axis_tdata, s_axis_tkeep, s_axis_tuser
+     - in
+     - 64, 8, 1
+     - 289.164 to 388.716
+   * - core_rst_n
+     - in
+     - 1
+     - 293.772
+   * - scan_in[4:0]
+     - in
+     - 5
+     - 332.556 to 332.940
+
+Every port meets a buffer inside the quad before any lane pin.
 
 Clocks
 ------
+
+All clocks are asynchronous to each other, and the quad synchronizes every crossing itself. The insertion is
+given from the clock pin to the registers, latest at the slow corner with the 5% late derate and earliest at the
+fast corner with the 5% early derate.
 
 .. list-table::
    :header-rows: 1
@@ -18,55 +206,79 @@ Clocks
      - period
      - source
      - pin
-     - insertion and skew inside the block
+     - insertion, measured
+     - skew, measured
    * - core_clk
      - 833 ps
      - chip PLL
-     - north edge, centre
-     - at most 595 ps to every sink, skew 100 ps
+     - north, x 272.172 um
+     - 171.8 to 403.9 ps
+     - 72.3 ps at the slow corner
    * - tx_clk
      - 1667 ps
      - SerDes transmit PLL, spread spectrum allowed
-     - south edge
-     - at most 595 ps, skew 100 ps
+     - south, x 280.620 um
+     - latest 288.8 ps
+     - 25.4 ps
    * - rx_clk0 to rx_clk3
      - 1667 ps
      - recovered by SerDes lane L
-     - south edge, at lane L
-     - at most 350 ps, skew 80 ps
+     - south, with lane L
+     - latest 159.1 ps
+     - 6.1 ps
 
-All clocks are asynchronous to each other, and the block synchronizes every crossing itself. core_clk's
-insertion is capped so that you can balance it with the host-stream neighbours. Budgets on the ports count
-from the mean clock arrival at the port registers. In scan shift every clock runs at 10 ns.
+The core_clk figures come from ``make trunk-latencies`` on the finished quad built at e71baf2, read flat with its
+lanes' parasitics (the earliest sink is an SRAM clock pin, which the tree feeds one buffer ahead of its
+controller's flops). The tx_clk and rx_clk figures come from the clock target check (``make checks``) on the same
+layouts, at the slow corner.
+
+The host-stream and register neighbours balance their core_clk against the mean arrival at the quad's own
+flops, from which those port budgets count:
+
+.. list-table:: Mean core_clk arrival at the quad's own flops (6,590 flops, midway between early and late)
+   :header-rows: 1
+
+   * - corner
+     - mean arrival
+   * - slow
+     - 352.4 ps
+   * - fast
+     - 210.9 ps
+
+The quad has no flop of its own on tx_clk or rx_clk0 to rx_clk3, because every register of those domains is in a
+lane, so the SerDes budgets count from the clock edge at the quad's pin. Its core_clk trunk is described in the
+core_clk trunk document.
 
 Resets
 ------
 
-Each of core_rst_n, tx_rst_n and rx_rst_n0 to rx_rst_n3 is active low and may be asserted at any time,
-asynchronously. Release it synchronously or not, because the block synchronizes each release in its own
-domain. There is no required order between the resets. Assert all of them at power-up while the clocks run,
-for at least four cycles of the slowest clock.
-
-After core_rst_n is released, the host and register ports stay held off for at most 264 core_clk cycles while
-the tracker clears its entries. Every lane then starts disabled. The host must take its transmit credit as
-256 words per lane after each core reset. tx_rst_n takes all four lanes down while it is asserted, and
-rx_rst_nL takes lane L down. The interface document states what each reset alone does.
-
-Pins
-----
-
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - pins
-   * - south
-     - phy_rxL and phy_txL buses in lane order from west to east, rx_clk0 to rx_clk3 with their lanes,
-       tx_clk, tx_rst_n, rx_rst_n0 to rx_rst_n3
-   * - north, centred
-     - core_clk, core_rst_n, m_axis, s_axis, the register port, test_mode, scan_en, scan_in and scan_out
+   * - reset
+     - pin
+     - domain
+     - what it resets
+   * - core_rst_n
+     - north, x 293.772 um
+     - core_clk
+     - register block, tracker, frame buffers, host logic, every lane's core logic, and every lane's link
+   * - tx_rst_n
+     - south, x 279.372 um
+     - tx_clk
+     - transmit path and transmit FIFO of every lane, and every lane's link
+   * - rx_rst_n0 to rx_rst_n3
+     - south, with lane L
+     - rx_clkL
+     - receive path and receive FIFO of lane L, and lane L's link
 
-Every port meets a buffer inside the block before any lane pin. The block routes on layers up to M7.
+Each reset is active low, may be asserted at any time without regard to its clock, and is released inside the
+quad through a two-flop synchronizer of its own domain. The resets may be released in any order and at any time.
+A dual-clock FIFO is reset as one unit from either side, and neither side moves data until both sides are out of
+reset. At power-up, assert all of them while the clocks run and hold them for at least 16 tx_clk cycles, as the
+reset check does (a shorter pulse is not checked). After core_rst_n is released, the host and register ports
+stay held off for at most 264 core_clk cycles while the tracker clears. The interface document states what each
+reset alone does.
 
 Port budgets
 ------------
@@ -76,57 +288,192 @@ Port budgets
 
    * - ports
      - clock
-     - delay outside the block
-     - left inside the block
+     - delay outside the quad (max, min)
+     - counted from
    * - phy_rxL_* inputs
      - rx_clkL
-     - 750 ps (data valid at the pins 750 ps after the clock)
-     - 917 ps
+     - 750 ps, 0 ps (data valid 750 ps after the clock)
+     - the rx_clkL edge at the quad's pin
    * - phy_txL_* outputs
      - tx_clk
-     - 830 ps
-     - 837 ps
+     - 830 ps, 0 ps
+     - the tx_clk edge at the quad's pin
    * - m_axis_*, s_axis_*
      - core_clk
-     - 330 ps in and out
-     - 503 ps
+     - 330 ps, 0 ps, in and out
+     - the mean core_clk arrival at the quad's own flops
    * - reg_*
      - core_clk
-     - 460 ps in and out
-     - 373 ps
+     - 460 ps, 0 ps, in and out
+     - the mean core_clk arrival at the quad's own flops
+   * - scan_in, scan_out
+     - each chain's clock
+     - a tenth of the period
+     - as the ports of that clock
 
-The block assumes neighbour drivers of BUFx2_ASAP7_75t_R strength and at least 4 fF on each output.
+The constraints count each budget from the mean clock arrival at the quad's own registers, and use the clock
+edge at the pin where the quad has none. The neighbour's drivers are taken as BUFx2_ASAP7_75t_R, and each output
+as loaded with 4 fF. The clock uncertainty is 25 ps on core_clk and 50 ps on the other clocks for setup, and
+10 ps for hold.
 
-SerDes expectations
--------------------
-
-The SerDes does the out-of-band sequence, speed negotiation, block coding, FEC and dword alignment. It raises
-phy_rxL_ready only when lane L is aligned and drops it when the link is lost. It delivers one dword on each
-rx_clkL cycle with phy_rxL_valid at full rate, and marks the dwords in any pattern at a lower rate. The block
-drops ALIGN and NOTIFY itself, so the SerDes need not remove them.
-
-On transmit the block drives phy_txL_valid in one tx_clk cycle of every 1, 2, 4 or 8, as the lane's rate
-field sets, and inserts every ALIGN that SAS and SATA need. The SerDes must send each valid dword and nothing
-in the other cycles. The HOLD flow control assumes at most 40 dwords of round trip through the SerDes and the
-channel, from a dword on phy_txL to the answer on phy_rxL.
-
-Host expectations
+Supplies and grid
 -----------------
 
-Both host streams follow the valid and ready handshake of AXI4-Stream with 64-bit beats. The receive stream
-interleaves the four lanes by m_axis_tid, so the host must reassemble frames per lane. The transmit stream
-takes beats for any lane in any interleaving by s_axis_tdest, but the host may send a beat only against that
-lane's credit, counted in 128-bit words and returned on s_axis_credit. The register port needs reg_req and its
-fields held until reg_ack. The interface document gives every rule.
+.. list-table:: Supply pins (finished quad built at e71baf2)
+   :header-rows: 1
 
-Black-box PHY views
--------------------
+   * - net
+     - layer
+     - stripes
+     - width
+     - pitch
+     - centres
+   * - VDD
+     - M7
+     - 26
+     - 0.288 um
+     - 21.6 um
+     - x 5.892 to 545.892 um, full height
+   * - VSS
+     - M7
+     - 26
+     - 0.288 um
+     - 21.6 um
+     - x 5.508 to 545.508 um, full height
 
-The SerDes is outside the block. For chip timing and connectivity the project delivers black-box views of it:
-a Verilog module that carries the four lanes' phy ports, rx_clk0 to rx_clk3, tx_clk and the resets it drives,
-and a Liberty model that states the clocks it generates and the timing of its side of the phy buses to match
-the budgets above (its outputs valid 750 ps after rx_clkL, and its inputs needing 830 ps of the tx_clk
-cycle before the capturing edge).
+The supply is 0.63 V at the slow corner. Connect every M7 stripe to your M8 straps. The quad's static drop
+figures cover the quad alone (1.89% in the top in quad_signoff_3 and 0.17% in a lane in lane_signoff_2, against
+2%, 1% and 3% together), so the drop in your grid down to the M7 stripes comes on top of them. The quad draws
+about 118 mW at the bench's workload, lanes included (quad_signoff_3).
+
+Scan
+----
+
+test_mode and scan_en are both 0 in functional mode and both 1 in scan shift, where every clock runs at 10 ns.
+In shift, test_mode holds every clock gate open and every reset synchronizer released, so the resets may stay
+at any value. scan_en drives a buffer tree inside the quad. Each chain stays in one clock domain, and the
+core_clk chains and the tx_clk chain pass through the four lanes with a lockup latch at each join.
+
+.. list-table:: Chains (finished quad built at e71baf2, 30,504 flops)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - length
+     - lockup latches
+     - scan_out
+   * - 0
+     - core_clk
+     - 4,631
+     - 4
+     - inverted
+   * - 1
+     - core_clk
+     - 4,631
+     - 4
+     - inverted
+   * - 2
+     - core_clk
+     - 4,631
+     - 4
+     - inverted
+   * - 3
+     - core_clk
+     - 4,635
+     - 4
+     - inverted
+   * - 4
+     - tx_clk
+     - 1,552
+     - 3
+     - true
+   * - 5 to 8
+     - rx_clk0 to rx_clk3
+     - 2,606 each
+     - 0
+     - true
+
+A core_clk chain holds 1,647 flops of the quad's own and one segment of each lane, in order u_lane0 to u_lane3.
+The tx_clk chain holds the four lanes' tx_clk segments, and chain 5 + L is lane L's rx_clk segment. An inverted
+chain gives at scan_out the complement of the bit shifted in at scan_in. The figures come from the scan check
+(``make checks``), which shifts a random pattern through every chain of the finished netlist and passes. Only
+shift is timed and simulated, and capture is not.
+
+PHY views
+---------
+
+``views/phy/`` holds views of one four-lane SerDes, ``serdes_x4``, for chip timing and connectivity.
+``scripts/phy_views.py`` generates the Verilog, Liberty and LEF views from the quad's south pins (``make
+phy-views``), and ``serdes_x4.sdc`` is written by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - what it models
+   * - ``serdes_x4.v``
+     - A black box with the 38 ports that meet the quad's south edge, under the quad's names: rx_clk0 to
+       rx_clk3, tx_clk, rx_rst_n0 to rx_rst_n3, tx_rst_n and the phy_rxL buses as outputs, and the phy_txL
+       buses as inputs
+   * - ``serdes_x4.lib``
+     - The receive buses launched by rx_clkL at their pins, latest 750 ps and earliest 0 ps after the rising
+       edge, and the transmit buses taken by tx_clk with a setup of 830 ps and a hold of 0 ps, with 4 fF on
+       each input and output transitions near those of a BUFx2_ASAP7_75t_R
+   * - ``serdes_x4.lef``
+     - A block as wide as the quad and 120 um high, with its north-edge pins on M5 at the x of the quad's south
+       pins in SerDes order, and M1 to M7 blocked below a strip of 0.5 um along the north edge
+   * - ``serdes_x4.sdc``
+     - The clocks at the SerDes pins: tx_clk and rx_clk0 to rx_clk3 at 1667 ps, with the quad's uncertainties
+
+The views take the resets of the south edge (tx_rst_n and rx_rst_n0 to rx_rst_n3) as driven by the SerDes, for
+example from its PLL lock and its receivers' lock. If your reset controller drives them instead, leave those
+SerDes pins open. The Liberty arcs count from the SerDes's own clock pins, which abut the quad's clock pins, so
+they state the budgets exactly as the quad's constraints do. The views leave out the serial lines, the reference clock, the
+SerDes's configuration and status, its supplies and its real size, and they give the resets no timing. Spread
+spectrum on tx_clk and rx_clkL is not modelled. Replace them with the vendor's views, which must meet the same
+arcs, before chip sign-off.
+
+``make integration-check`` joins one quad and one SerDes pin to pin, reads the quad's hand-off Liberty model
+(``QUAD_LIB_slow`` and ``QUAD_LIB_fast``, by default the hand-off's ``ecrins_spl_slow.lib`` and
+``ecrins_spl_fast.lib``) with the SerDes model, and times every bit of the receive and transmit buses of each
+lane at the slow and fast corners, one session a corner. It fails on any negative slack, on a bus bit that is
+not timed, or on a missing model. On a development copy of the hand-off models, written from the finished quad
+built at e71baf2, it passes:
+
+.. list-table:: Worst slack over the four lanes (development copy of the hand-off models)
+   :header-rows: 1
+
+   * - bus
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - receive, phy_rxL into the quad
+     - 640.8 ps
+     - 94.0 ps
+     - 770.9 ps
+     - 19.0 ps
+   * - transmit, phy_txL into the SerDes
+     - 339.4 ps
+     - 390.9 ps
+     - 540.2 ps
+     - 213.9 ps
+
+Known limits
+------------
+
+The list below holds at e71baf2.
+
+- The quad is not signed off. Its sign-off is open on mutants (25 of 30 caught against 26), and the lane is
+  signed off.
+- The SRAMs are fakeram models with a typical view only, timed with a 10% derate in place of 5%. Figures that
+  rest on them are estimates.
+- The answer timeout of an incoming OPEN starts when the OPEN is queued in the lane's transmit FIFO, not when it
+  is sent. Behind a slow connection's frame a TIMEOUT of 500 cycles can expire before the OPEN leaves.
+- Only the functional and scan shift modes are constrained and timed. Scan capture is not.
+- The PHY views are stand-ins that carry the budgets, not a SerDes. Abutment of two quads, and of a quad with
+  the SerDes abstract, has not been checked for DRC.
+- The static drop of the chip grid above M7 is not in the quad's figures.
 
 Deliverables
 ------------
@@ -140,16 +487,13 @@ Deliverables
      - ecrins_spl with the four lanes merged, and spl_lane alone
    * - lane abstract and timing model
      - LEF and Liberty of spl_lane
-   * - top views
-     - LEF, Liberty, netlist and SPEF of ecrins_spl
+   * - quad views
+     - LEF, Liberty at three corners, netlist and SPEF of ecrins_spl
    * - constraints
      - SDC for func and shift at both levels
    * - PHY views
-     - the black-box SerDes views above
+     - the SerDes views above
    * - trunk plan
-     - one page with the core_clk trunk and its measured tap latencies
+     - the core_clk trunk document, with its measured tap latencies
    * - documents
      - the specification, the interface document, these notes, the design review and the protocol check
-
-make builds every view from a clean checkout with the installed tools. Figures that rest on an abstract or
-on a typical-only SRAM model are marked as estimates where they appear.
