@@ -39,44 +39,74 @@ for that pairing, but the folder is a development set and not a release. ``make 
 seconds from empty and 7.6 seconds when nothing had changed (the content sum), and ``make handoff-check -j3``
 1 minute 25 seconds. No layout stage ran.
 
+After the check's load was corrected (working tree of f93e6dd), ``make handoff`` found every file up to date
+(4.9 seconds), the three quad models were written again (24 seconds) and ``make handoff-check`` without -j
+passed all 20 checks in 42 seconds, rerunning only the six model checks. The figures marked after come from
+that run, those marked before from the first one.
+
 Checks
 ------
 
 ``scripts/check_handoff_model.py`` compares every setup, hold and clock-to-output arc of a model, at zero input
-and clock slew and at the SDC's 4 fF load, with the worst path of the routed level through the same port
+and clock slew, with the worst path of the routed level through the same port
 (``scripts/handoff_model_paths.tcl``, its SPEF, the same corner and the same SDC). Clock-to-output arcs are
-derated by the SDC's 5%, as a timer applies it to a model cell. The tolerance is 3 ps.
+derated by the SDC's 5%, as a timer applies it to a model cell, and read at the load that a timer puts on the
+model's output, which is the SDC's 4 fF plus the output pin's own capacitance in the model. The tolerance is 3 ps.
 ``scripts/check_handoff_lef.py`` matches the pins of each abstract with the DEF's PINS by name, layer and shape,
 to 1 nm. ``scripts/handoff_slacks.tcl`` times each routed level with the sign-off SDC (mode set) and with
 the hand-off SDC, in separate sessions. The second session takes the file only if every line is a plain SDC
 command that calls only object queries, and only if reading it gives no message. ``scripts/check_handoff_sdc.py``
 then compares the worst slack of each path group and the totals, to 1 ps.
 
-============== ========= ======== ======== =========== =========== =======
-Model          Arcs      Setup    Hold     Output      Output      Beyond
-               compared  (ps)     (ps)     late (ps)   early (ps)  3 ps
-============== ========= ======== ======== =========== =========== =======
-Quad, slow     2,180     -0.97    -0.13    -7.71       -7.62       18
-Quad, typical  2,180     -0.55    +0.09    -4.93       -5.24       6
-Quad, fast     2,180     +0.51    -0.10    -3.70       -3.83       4
-Lane, slow     1,560     -0.90    +0.13    -1.15       -1.39       0
-Lane, typical  1,560     +0.50    -0.12    -0.72       -0.89       0
-Lane, fast     1,560     +0.49    -0.09    -0.50       -0.60       0
-============== ========= ======== ======== =========== =========== =======
+============== ========= ======== ======== ================= ================= ===========
+Model          Arcs      Setup    Hold     Output late (ps)  Output early (ps) Beyond 3 ps
+               compared  (ps)     (ps)     before / after    before / after    before/after
+============== ========= ======== ======== ================= ================= ===========
+Quad, slow     2,180     -0.97    -0.13    -7.71 / +1.42     -7.62 / -0.77     18 / 0
+Quad, typical  2,180     -0.55    +0.09    -4.93 / +0.73     -5.24 / -0.62     6 / 0
+Quad, fast     2,180     +0.51    -0.10    -3.70 / +0.54     -3.83 / -0.25     4 / 0
+Lane, slow     1,560     -0.90    +0.13    -1.15 / +0.43     -1.39 / -0.17     0 / 0
+Lane, typical  1,560     +0.50    -0.12    -0.72 / +0.31     -0.89 / -0.15     0 / 0
+Lane, fast     1,560     +0.49    -0.09    -0.50 / +0.23     -0.60 / -0.12     0 / 0
+============== ========= ======== ======== ================= ================= ===========
 
 The figures are the largest differences, model less layout, and the last column counts the arcs beyond the
-tolerance. The quad's models fail on clock to output. Every arc beyond 3 ps belongs to one of five outputs whose
-port nets carry 1.1 to 2.7 fF of wire inside the quad (s_axis_credit[3], and reg_rdata[4], [7], [13] and [15]),
-against 0.06 fF on a clean output such as m_axis_tdata[0]::
+tolerance. Setup and hold did not change. The first run of ``make handoff-check`` failed the quad's models on clock to
+output. Every arc beyond 3 ps belonged to one of five outputs whose port nets carry 1.1 to 2.7 fF of wire inside
+the quad (s_axis_credit[3], and reg_rdata[4], [7], [13] and [15]), against 0.06 fF on a clean output such as
+s_axis_credit[2]::
 
     s_axis_credit[3]: clock to output max from core_clk rise, data rise: model 692.0 ps, layout 699.7 ps
-    Net s_axis_credit[3]
-     Wire capacitance: 2.721
 
-Because the difference follows that wire, the model's output tables most likely count only the load outside
-the quad and leave out the port net's own wire (2.7 fF and 2.7 ps on s_axis_credit[3]); this was not traced
-further. A quad model is then up to 7.7 ps early at the slow corner on these outputs, which is optimistic for
-setup at the level above. The lane's outputs stay within 1.4 ps. Not compared, and listed by the check: the reset inputs, which the layout bounds with
+The models were right and the check was not. The model session reads the SPEF, and the model writer times each
+output with the SDC loads set aside, so the port net's wire and its delay from driver to port are in the arc. It
+then gives the output pin that wire as its capacitance (2.7209 fF on s_axis_credit[3]) and starts the load axis
+of its tables there, so the axis is the whole net at the driver. A timer adds the pin's capacitance to the net it
+drives. The check read the tables at the SDC's 4 fF alone and so left out the wire that the layout counts. The
+two sessions below show it on s_axis_credit[3] at the slow corner with ``report_checks -fields {cap slew
+input_pin net}``. The first is the routed quad with its SPEF, the second a one-instance wrapper of the slow model
+with the same 4 fF load, derates and output delay::
+
+       6.721   46.084   41.217  697.066 ^ output14765/Y (BUFx2_ASAP7_75t_L)
+                                          s_axis_credit[3] (net)
+               46.532    2.674  699.740 ^ s_axis_credit[3] (out)
+
+       6.721   46.557  699.863  699.863 ^ u_quad/s_axis_credit[3] (ecrins_spl)
+                                          credit[3] (net)
+               46.557    0.000  699.863 ^ credit3 (out)
+
+``report_net`` gives 4.000 fF of pin and 2.721 fF of wire on the routed net, and 6.721 fF of pin and no wire on the
+wrapper's net.
+
+Both drivers see 6.721 fF and the arrivals agree within 0.13 ps. Read at 4 fF, the same table gives 692.0 ps.
+The check now adds each output pin's own capacitance (rise or fall, as the data edge) to the SDC load before it
+reads a table, and the tolerance stays at 3 ps. The five outputs then agree within 0.7 ps at every corner
+(-0.55 to +0.67 ps slow, -0.49 to +0.73 typical, -0.25 to +0.54 fast), and s_axis_credit[3] reads 699.9 ps
+against 699.7. ``flow/handoff/model.tcl`` is unchanged. Its three quad models were written again with ``make -W
+flow/handoff/model.tcl`` on the same build and came out byte for byte the same as before. The largest remaining
+difference is scan_out[4] from tx_clk (+1.42 ps, slow).
+
+Not compared, and listed by the check: the reset inputs, which the layout bounds with
 ``set_max_delay`` while the model gives them setup arcs, the lane's cfg_rate into tx_clk (also a path delay
 bound), and the quad's scan_in[4] to scan_in[8], which feed the lanes' scan inputs that the func constraints set
 false and which the model still constrains. The model writer warns that it leaves out exceptions with
@@ -104,7 +134,12 @@ Each check on a bad input
 
 - Model: in a copy of the quad's fast model, the setup table of reg_addr[0] against core_clk was raised by 10 ps.
   The check reported ``reg_addr[0]: setup from core_clk rise, data rise: model -75.5 ps, layout -85.5 ps`` and
-  failed. The typical model checked against the fast layout failed with 2,112 findings.
+  failed. The typical model checked against the fast layout failed with 2,112 findings, before and after the
+  load was corrected.
+- Model, output load: in a copy of the quad's slow model, the capacitance of s_axis_credit[3] (and its rise and
+  fall values and ranges) was set to 0, as in a model that leaves the port net's wire out. The corrected check
+  failed with four findings, the first ``s_axis_credit[3]: clock to output max from core_clk rise, data rise:
+  model 692.0 ps, layout 699.7 ps``.
 - Abstract: in a copy of the quad's abstract, core_clk's pin was moved by 0.2 um, reg_addr[0] was put on M4 and
   VSS was deleted. The check failed with four findings (VSS in the DEF only, both ends of the moved shape, and
   the layer). ``flow/handoff/lef_supply_pins.py`` on the same copy put VSS back on M7.
@@ -119,7 +154,7 @@ Not checked
 
 The GDS, SPEF and netlists are copied or written, not checked: no DRC, LVS, equivalence or sign-off run was made
 on the hand-off, and the netlists were only counted (the supply netlists hold the same cells plus 909 and 9,936
-tap cells). The models were compared at zero slew and the SDC's load only, not over their tables, and their pin
-capacitances, limits, clock tree arcs and pulse widths were not compared. The abstracts' obstructions were not
+tap cells). The models were compared at zero slew and at one load only (the SDC's load plus the output pin's capacitance),
+not over their tables. Their input pin capacitances, limits, clock tree arcs and pulse widths were not compared. The abstracts' obstructions were not
 compared with the layout. Models are written for the func mode only. The hand-off was not built from the main
 build, whose quad did not finish.

@@ -70,7 +70,7 @@ def interpolate(axis, values, point):
 
 
 def table_value(table, templates, load):
-    """A table at zero input and clock slew and at the port's load."""
+    """A table at zero input and clock slew and at the given output load."""
     template = templates.get(table["args"][0], {}) if table["args"] else {}
     variables = [template.get(f"variable_{n}") for n in (1, 2)]
     indexes = []
@@ -123,7 +123,10 @@ def model_arcs(path, loads, derates):
                 for data_edge in ("rise", "fall"):
                     table = tables.get(f"cell_{data_edge}")
                     if table:
-                        value = table_value(table, templates, loads.get(port, 0.0)) * derates[delay]
+                        # Add the pin's own capacitance to the SDC load, as a timer does on the model's output net.
+                        # The model puts the port net's wire inside the level there, and its tables count from it.
+                        own = float(pin["attrs"].get(f"{data_edge}_capacitance", pin["attrs"].get("capacitance", 0.0)))
+                        value = table_value(table, templates, loads.get(port, 0.0) + own) * derates[delay]
                         arcs[(port, clock, f"out_{delay}", edge, data_edge)] = value
                 continue
             if kind not in ("min_pulse_width", "minimum_period", "max_clock_tree_path", "min_clock_tree_path"):
