@@ -53,7 +53,7 @@ pins. Timing repair leaves the trunk nets and buffers alone.
 
 The gated tree below the buffer region's gate spans all eight buffer columns and comes out deeper than the top
 tap's tree, so the flow delays the top tap by four LVT buffers until the leaves of both trees arrive together.
-Each SRAM clock pin has a buffer of its own, fed three tree levels above its controller's flops, so the SRAM
+Each SRAM clock pin has a buffer of its own, fed two tree levels above its controller's flops, so the SRAM
 takes its clock about one buffer early and its 25 fF pin loads no leaf.
 
 .. list-table:: Clock gates

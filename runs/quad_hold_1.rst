@@ -51,8 +51,8 @@ The other classes do not come from the SRAM schedule:
 Fix
 ---
 
-flow/top/cts.tcl now feeds each SRAM's clock buffer three levels above the flops nearest its clock pin instead
-of two. The SRAM clocks then arrive at 168 to 202 ps at the fast corner, ahead of the gated tree's flops. Setup
+The fix tried feeds each SRAM's clock buffer three levels above the flops nearest its clock pin instead of two
+(flow/top/cts.tcl at c4495cf; taken back afterwards, see `On the final lane`_). The SRAM clocks then arrive at 168 to 202 ps at the fast corner, ahead of the gated tree's flops. Setup
 into the SRAMs kept at least 119 ps, and reads out of them at least 45 ps.
 
 The longer SRAM branches load the level-three nets (63.5 fF of wire on clknet_3_2_0__08127_, which feeds five
@@ -147,6 +147,50 @@ So the fix removes about 570 hold buffers (13%) and leaves the finished quad wit
 before. It is a proposal, not a closed change: the load that the SRAM branches put on the gated tree has to come
 off the tree's own nets without losing the common path that the SRAM shares with its flops.
 
+On the final lane
+-----------------
+
+The lane was rebuilt after the change to its answer timer, and the quad's route stage now repairs setup at a
+higher area price. On that design both clock plans were finished from the same placed quad, and their hold
+buffers were counted by the same script on the finished databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - SRAM feed two levels up
+     - SRAM feed three levels up
+   * - SRAM inputs
+     - 1,487
+     - 659
+   * - lane pins
+     - 752
+     - 752
+   * - scan paths
+     - 1,430
+     - 1,920
+   * - other
+     - 750
+     - 1,890
+   * - total
+     - 4,419
+     - 5,221
+   * - worst setup between flops, slow (ps)
+     - +25.4
+     - -8.4
+   * - worst hold, fast (ps)
+     - +11.5
+     - +12.6
+
+The three-level feed still removes most SRAM buffers, but the later gated tree costs more scan and port buffers
+than it saves, and the hold repair then put five buffers on the lane 0 receive path that missed setup by 8.4 ps.
+A scripted ECO that took back one of those buffers closed that path (+17.7 ps) without any hold loss, but the
+design would still carry 802 more hold buffers. The SRAM clock buffers therefore stay fed two levels above their
+flops, and the finished quad has 4,419 hold buffers, of which 1,487 serve SRAM inputs. Moving the SRAM clocks
+ahead without delaying the gated tree (a branch of their own from the buffer gate, or a shorter SRAM buffer
+chain) is the next step for this class, and the lane pin class needs the lane to budget its phy_rx hold from its
+rx_clk pin.
+
 The 0.0 ps setup slack
 ----------------------
 
@@ -167,4 +211,3 @@ Not checked
 - Shift mode was not timed. The flow repairs hold in func mode only, and the SI hops see the same clocks in shift.
 - The lane pin class needs a change in the lane (hold on the phy_rx inputs counted from its rx_clk pin), and the
   port and scan classes follow from the tree's skew and the derates. None of them was changed here.
-- The core_clk trunk document still says that the SRAM buffers are fed two levels above the flops.

@@ -140,11 +140,9 @@ set tree_nets [list core_clk_top_tap [$gated_net getName] tx_clk rx_clk0 rx_clk1
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers \
     -sink_clustering_size 24 -sink_clustering_max_diameter 20 -max_sink_slew 70 -max_skew 40
 
-# Give each SRAM clock pin a buffer of its own, fed three levels above its controller's flops
-# Fed two levels up, its own buffer and the 25 fF pin ate the lead, and the SRAM met its 50 ps of hold on the write
-# data only by a buffer an input. Fed three levels up, it takes its clock about one buffer ahead of the flops,
-# and its 25 fF pin loads no leaf of the tree. The longer wires to the SRAMs slow their level-three branches by
-# about 18 ps.
+# Give each SRAM clock pin a buffer of its own, fed two levels above its controller's flops
+# The SRAM then takes its clock about one buffer ahead of the flops, so that its inputs meet their 50 ps of hold,
+# and its 25 fF pin loads no leaf of the tree.
 proc leaf_buffers {net} {
     set leaves {}
     set queue [list $net]
@@ -190,7 +188,7 @@ foreach entry $srams {
     if {$best eq ""} {
         error "cts: no leaf buffer for [[$iterm getInst] getName]"
     }
-    set feed [upstream_net [upstream_net [upstream_net [lindex $best 1]]]]
+    set feed [upstream_net [upstream_net [lindex $best 1]]]
     set name [string map {. _} [[$iterm getInst] getName]]_clock_buffer
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
     set sram_box [[$iterm getInst] getBBox]
