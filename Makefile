@@ -17,6 +17,7 @@ include tools/bench.mk
 include model/murphi/model.mk
 include tests/checks.mk
 include tests/integration.mk
+include tests/faults.mk
 
 .PHONY: help ci ci-rtl ci-early signoff clean
 

@@ -1,0 +1,4 @@
+// Top netlist without instances
+
+module ecrins_spl;
+endmodule

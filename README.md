@@ -116,6 +116,7 @@ placed levels. It took 24 minutes at d8d772a on 15 cores shared with other runs.
 | `make lane-place`, `make top-place` | each level through placement |
 | `make lane-finish`, `make lane-views`, `make top-finish` | clock trees, routing, fill, GDS and the lane's views |
 | `make checks` | scan shift, four-state reset, clock target and flat timing checks |
+| `make check-faults` | each of the project's own checks on a bad input from `tests/cases`, passing only if every check fails with its own message (needs a finished build and `make handoff`) |
 | `make signoff` | every level from a clean checkout to GDS, sign-off at each level, then `make checks` |
 | `make pictures` | the layout pictures in `doc/images/` |
 
