@@ -14,4 +14,9 @@ module spl_clock_gate (
     .GCLK (gated_clk)
   );
 
+  // Check each edge against the enable latched in the low phase before it. Sampling on the falling
+  // edge sees the gated clock's high phase, and the first attempt checks the second edge only.
+  closed_gate_passes_no_edge: assert property (@(negedge clk) !(enable | test_enable) |=> !gated_clk);
+  open_gate_passes_every_edge: assert property (@(negedge clk) (enable | test_enable) |=> gated_clk);
+
 endmodule

@@ -65,6 +65,14 @@ module spl_link_state (
     .gated_clk   (gated_clk)
   );
 
+  // Check that the gate follows the link four cycles late, unless the core reset presets the chain
+  lane_gate_closes_on_link_down: assert property (@(negedge core_clk) disable iff (!core_rst_n | test_mode)
+    $past(~(~link_down_seen & cfg_enable) & core_reset_n, 4) & $past(core_reset_n, 3) & $past(core_reset_n, 2)
+      & $past(core_reset_n) |=> !gated_clk);
+  lane_gate_opens_on_link_up: assert property (@(negedge core_clk) disable iff (!core_rst_n | test_mode)
+    $past(~link_down_seen & cfg_enable & core_reset_n, 4) & $past(core_reset_n, 3) & $past(core_reset_n, 2)
+      & $past(core_reset_n) |=> gated_clk);
+
   // Release the core reset on the gated clock; core_rst_n asserts it at once
   spl_reset_sync u_core_reset (
     .clk           (gated_clk),

@@ -41,4 +41,12 @@ module spl_clock_reset (
     .gated_clk   (buffer_clk)
   );
 
+  // Check that the gate follows its condition one cycle late, and that reset opens it
+  buffer_gate_closes_when_idle: assert property (@(negedge core_clk) disable iff (!core_rst_n | test_mode)
+    $past(core_reset_n & (link_up == 4'd0) & (rx_buffer_empty == 4'hF) & (tx_buffer_empty == 4'hF)
+          & ~steering_busy) |=> !buffer_clk);
+  buffer_gate_opens_when_busy: assert property (@(negedge core_clk) disable iff (!core_rst_n | test_mode)
+    $past(~core_reset_n | (link_up != 4'd0) | (rx_buffer_empty != 4'hF) | (tx_buffer_empty != 4'hF)
+          | steering_busy) |=> buffer_clk);
+
 endmodule
