@@ -319,7 +319,8 @@ The transmitter sends two ALIGNs at the start of every block of 256 transmit slo
 slot after its reset ends. When it has nothing else to send it sends ALIGN in SAS operation and SYNC in SATA
 framing (native SATA, and inside an STP connection). In SATA framing, when the same primitive would be sent
 in more than two slots in a row, it is sent twice, then CONT, then scrambled junk dwords until a different
-dword is due. Junk content is not specified and must not be checked. ALIGN pairs do not break a CONT run.
+dword is due. A receiver must not depend on the junk content, which the Ecrins-SPL specification gives in
+section Junk after CONT. ALIGN pairs do not break a CONT run.
 Because a receiver discards every k = 0 dword after CONT, a CONT run that a frame dword follows (a FIS resumed
 after HOLD or HOLDA) ends with one more copy of the run's primitive, for example HOLDA, HOLDA, CONT, junk,
 HOLDA, then the next FIS dword. The lane ends its own runs this way and expects the remote end to do the
@@ -338,8 +339,8 @@ out is state[15], then state becomes (state << 1) & 0xFFFF, XORed with 0xA011 wh
 A dword is 32 output bits, the first in bit 0. The state is set to 0xFFFF at every SOF, SATA_SOF and SOAF,
 and the first dword after it (the first frame dword) is XORed with the first output. The scrambler advances
 only on frame dwords, so primitives inside a frame (ALIGN, HOLD, HOLDA, CONT) do not advance it. Junk is
-taken from a second register of the same kind that runs freely and is never reseeded, so junk does not
-advance the frame scrambler, and a receiver neither descrambles nor counts it.
+taken from a second register of the same kind, which frames never reseed, so junk does not advance the
+frame scrambler, and a receiver neither descrambles nor counts it.
 
 The CRC is CRC-32 with polynomial 0x04C11DB7, not reflected. Each dword is taken as the 32-bit value
 {b3, b2, b1, b0} (phy data[31:0]) and fed bit 31 first. For each bit, the feedback is remainder[31] XOR the
@@ -512,6 +513,12 @@ for the answer.
    * - BREAK
      - The frame fails with reason 0x14
 
+The timeout for an OPEN counts from the OPEN's EOAF on phy_txL, not from when the lane queued the frame, so an
+OPEN that waits behind a frame of a slower connection still gets its full time. When nothing answers, BREAK
+leaves phy_txL more than TIMEOUT + 12 and at most TIMEOUT + 14 + 3S core_clk cycles after the EOAF, where S is
+the lane's slot spacing in core_clk cycles (2 at full rate, 4 at half rate), with tx_clk at half the core_clk
+frequency.
+
 When an OPEN address frame arrives while the lane waits for the answer to its own, the two source addresses
 are compared as unsigned 64-bit numbers. When the incoming source address is higher, the lane gives way. It
 handles the incoming OPEN as if it were idle and sends its own OPEN again after that connection closes.
@@ -677,7 +684,8 @@ is set. A frame that fails is never retried by the block.
    * - 0x16
      - The frame's protocol does not match the lane (native SATA frame on a SAS lane or the reverse)
 
-In native SATA, a timeout returns the lane to SYNC instead of sending BREAK.
+In native SATA, a timeout returns the lane to SYNC instead of sending BREAK. The timeout of an OPEN counts from
+its EOAF (see `Opening a connection`_).
 
 Link down and link up
 ~~~~~~~~~~~~~~~~~~~~~
@@ -759,6 +767,32 @@ spends it. s_axis_credit[L] pulses once for each word returned. Every word you s
 once, whether the frame is sent, fails, is discarded on link down or is dropped by the steering, so a lane
 that is idle and empty has returned all 256 words.
 
+Credit timing
+~~~~~~~~~~~~~
+
+A word's pulse on s_axis_credit[L] comes 4 core_clk cycles after the transmit buffer frees the word, so you
+can size your credit loop on it. The buffer frees a word of a frame that the lane sends when it reads the
+word's second half for the lane, and it frees the words of a frame that it discards on link down at once.
+Pulses leave one per cycle, so when several words fall due together the later ones wait in order. At the
+ports the latency shows as follows, counted from the cycle of a beat's handshake (s_axis_tvalid and
+s_axis_tready both 1) to the cycle in which s_axis_credit[L] is 1, with no other pulse of the lane pending.
+
+.. list-table:: Credit latency at the ports
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - latency
+   * - a word that the steering drops, because lane L is down when the frame's descriptor arrives
+     - 3 cycles after the handshake of the word's first beat
+   * - a frame of one word (the descriptor and one payload beat) for lane L while the lane is up and idle
+       and its buffer is empty
+     - 10 cycles after the handshake of the last beat, or 11 when that handshake comes an odd number of
+       cycles after the reg_ack of the LANE_CTRL write that set enable, while the link has stayed up since
+
+The lane takes dwords from its transmit buffer only in every other core_clk cycle, in a phase that starts
+afresh each time the lane's link comes up, which is why the second case depends on that parity.
+
 Registers
 ---------
 
@@ -812,7 +846,8 @@ cycles once the tracker clear has ended).
      - TIMEOUT
      - RW
      - 0x00001000
-     - Bits 23:0: answer timeout in core_clk cycles (see `Failures`_ and `Closing a connection`_)
+     - Bits 23:0: answer timeout in core_clk cycles (see `Failures`_ and `Closing a connection`_). For an
+       OPEN it counts from the OPEN's EOAF (see `Opening a connection`_)
    * - 0x010
      - IDLE_CLOSE
      - RW

@@ -79,6 +79,19 @@ count. With room in the receive buffer, the answer is therefore decided 5 cycles
 state. The answer timer restarts in the first cycle and its expiry is registered, so a timeout ends the wait
 no earlier than TIMEOUT + 2 cycles after the entry, and the reservation wins at any TIMEOUT of 3 or more.
 
+The lane's own OPEN is timed from its EOAF on phy_txL, not from its entry into the transmit FIFO, where it can
+wait behind the tail of a frame of a slower connection. The transmit path reports the EOAF with a toggle that
+crosses into core_clk through a two-flop synchronizer and a pulse register, and the answer timer stays in
+restart while an OPEN written into the FIFO has not been reported. The BREAK that ends the wait then passes
+through the state register, a transmit turn, the FIFO's pointer synchronizer, its output register, the slot
+register and the bus register. With each synchronizer's phase of up to one cycle of its own clock, and tx_clk
+at half the core_clk frequency, BREAK leaves phy_txL more than TIMEOUT + 12 and at most TIMEOUT + 14 + 3S
+core_clk cycles after the EOAF. S is the slot spacing in core_clk cycles (2 at full rate, 4 at half rate), and
+the bound includes the wait for a slot and an ALIGN pair that falls due first. At full rate and a TIMEOUT of
+500 the window is 512 to 520 cycles. The testbench's errors run checks it on a full-rate lane with an empty FIFO
+(514.3 cycles) and on a half-rate lane behind the tail of a slower frame (516.3 cycles, window 512 to 526), and
+the reg_race run checks it on lanes 2 and 3 at full rate (512.3 cycles).
+
 .. list-table:: Top units
    :header-rows: 1
    :widths: 26 74
@@ -112,6 +125,22 @@ and events on ``sts_``.
 The host receive stream carries the sum of four lanes. With maximum SSP frames, the framing, credit and ACK
 primitives leave at most 7.85 bytes per cycle, against the specification's goal of 7.6, so the arbiter and
 the SRAM ports must run without bubbles.
+
+Junk after CONT
+~~~~~~~~~~~~~~~
+
+The transmit path takes the junk dwords that follow its CONT from a register of its own, of the same kind as
+the frame scrambler (Ecrins-SPL interface, section Scrambler and CRC). The register is held at 0xFFFF while the
+transmit path is in reset, which covers tx_rst_n and every link down of the lane, and frames never reseed it.
+It steps by one dword in each slot that carries junk, and the dword sent is the output of the state after that
+step. Junk dword n after a reset is therefore dword n of the scrambler sequence from 0xFFFF, where the first
+dword of that sequence is dword 0, so the first three junk dwords are 0x1F26B368, 0xA508436C and 0x3452D354.
+Slots that carry anything else, ALIGN pairs included, leave the register as it is, so the sequence runs on from
+one CONT run to the next until the next reset. The reference model produces the same sequence.
+
+The receive path discards every dword with k = 0 after CONT, whatever its value, also when it equals the data
+of a primitive. The testbench compares every k = 0 dword that a lane sends after CONT with this sequence, and
+its remote ends send junk in which every fifth dword carries the data of a primitive with k = 0.
 
 Protocol references
 ~~~~~~~~~~~~~~~~~~~
@@ -167,6 +196,37 @@ and on link up the gate opens before the reset is released. core_rst_n presets t
 reset register, so a lane whose link is down at reset is reset and then closes its gate through the normal
 sequence.
 
+Link state cycles
+~~~~~~~~~~~~~~~~~
+
+From cfg_enable on, the chain is synchronous to core_clk, so a change of the enable bit reaches link_up in a
+fixed number of cycles. LANE_STATUS bit 0 is link_up registered once in the register block, and a read takes
+its value in the cycle before its reg_ack. Cycles below are counted on core_clk from the edge at which reg_ack
+rises.
+
+.. list-table:: Link state after each event
+   :header-rows: 1
+   :widths: 26 36 38
+
+   * - event
+     - link_up
+     - seen at the register port
+   * - LANE_CTRL write that sets or clears enable, with phy_rxL_ready held at 1
+     - changes at the fifth edge after the write's reg_ack rises
+     - a LANE_STATUS read whose reg_ack rises 7 or more cycles after the write's shows the new level, an
+       earlier read the old one
+   * - core_rst_n released
+     - held at 1 until the lane's core reset synchronizer releases, then falls at the fourth edge after it,
+       because cfg_enable is 0 after reset
+     - inside the hold-off, so no read can see it. LANE_STATUS reads 0 after the hold-off until enable is set
+   * - phy_rxL_ready low, rx_rst_nL or tx_rst_n
+     - falls after the link_ok register and the two-flop synchronizer, within the bound of the interface
+       document
+     - no fixed cycle, because the synchronizer adds up to one cycle of phase
+
+The testbench checks the first row on every lane, with reads on both sides of the seventh cycle after the write
+for each direction, and the second row after its core reset in mid-traffic.
+
 .. list-table:: Modes
    :header-rows: 1
 
@@ -199,6 +259,22 @@ Each lane has one gate, beside its core_clk pin, closed while its link is down. 
 stays on the ungated side. The buffer region (the eight frame buffers and their controllers) has one gate,
 closed only when every link is down and every buffer is empty. The tracker, register block, host stream logic
 and the buffer gate's enable are ungated.
+
+Each gate latches its enable while core_clk is low, and the enable comes straight from a flop. A core_clk edge
+therefore passes a gate exactly when the gate's enable or test_mode was 1 in the cycle before that edge.
+
+- The lane gate's enable is the last of the four delay stages. When the first stage registers link down (the
+  synchronized link_ok low, or cfg_enable 0) at a core_clk edge, the gate passes the next three edges and holds
+  back the fourth and every later one. Once the first stage registers the link up again, edges pass from the
+  fourth edge after it. core_rst_n presets the stages to 1, which opens the gate from the second edge after
+  core_rst_n is asserted.
+- The buffer gate's enable register samples the closing condition: no lane link up, every receive and transmit
+  buffer empty and no beat in the host transmit steering. The edge after the one at which the register sees the
+  condition is held back, and edges pass again from the edge after the one at which it sees the condition end.
+  core_rst_n sets the register, so it opens this gate in the same way.
+
+Assertions in the gate and in both enable blocks check these rules at every edge of every testbench run.
+Synthesis ignores them.
 
 .. list-table:: Clock budgets
    :header-rows: 1
@@ -491,7 +567,8 @@ and tests the lanes where they stand. It has at most twelve runs.
    * - errors
      - CRC errors, NAK, R_ERR, OPEN_REJECT reasons, invalid characters, BREAK, timeouts, OPEN collisions
    * - link_updown
-     - Link down mid-frame in each direction, then clean frames and full credit, reset order at the gate
+     - Link down mid-frame in each direction, then clean frames and full credit, reset order at the gate, and
+       the exact cycles of link_up and of credit pulses around enable changes on every lane
    * - resets
      - Each reset alone in mid-traffic, with a register access and a host beat in the first cycle after it
    * - stall

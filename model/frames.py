@@ -62,6 +62,25 @@ def pause_frame(wire, index, primitive, junk_dwords, junk_seed=0x1234, close_run
     return wire[:index] + run + wire[index:]
 
 
+# Send primitives in consecutive slots as the lane does: the third copy of a SATA primitive becomes CONT and
+# later copies junk from the lane's junk source
+def lane_repeats(names, junk):
+    wire = []
+    previous = None
+    count = 0
+    for name in names:
+        value = dword(name)
+        count = count + 1 if value == previous else 1
+        previous = value
+        if value & 0xFF != 0x7C or count < 3:
+            wire.append((value, 1))
+        elif count == 3:
+            wire.append((dword("CONT"), 1))
+        else:
+            wire.append((junk.next_dword(), 0))
+    return wire
+
+
 # Drop deletable primitives and the junk after CONT, as the receive path does
 def receive_filter(wire):
     kept = []

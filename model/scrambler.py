@@ -28,6 +28,23 @@ class Scrambler:
         return [self.next_dword() for _ in range(count)]
 
 
+class JunkSource:
+    """Junk register of the transmit path, seeded at each reset of the path and stepped before every junk dword."""
+
+    def __init__(self):
+        self.restart()
+
+    def restart(self):
+        self.scrambler = Scrambler()
+        self.scrambler.next_dword()
+
+    def next_dword(self):
+        return self.scrambler.next_dword()
+
+    def sequence(self, count):
+        return [self.next_dword() for _ in range(count)]
+
+
 # Scramble a list of frame dwords from a fresh seed
 def scramble(dwords, seed=SEED):
     scrambler = Scrambler(seed)

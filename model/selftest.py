@@ -11,8 +11,9 @@ import credit
 import frames
 import hold
 import primitives
+import timeout
 from crc import sas_crc, sata_crc
-from scrambler import Scrambler, scramble
+from scrambler import JunkSource, Scrambler, scramble
 from tracker import Tracker, state_word, OP_LOOK_UP, OP_CLAIM, OP_RELEASE
 
 failures = []
@@ -32,6 +33,24 @@ def test_scrambler_and_crc():
     check("scrambled example FIS", scramble(identify + [sata_crc(identify)]) ==
           [0xC23EF6AA, 0x1F26B368, 0xA508436C, 0x3452D354, 0x8A559502, 0xB0E582E7])
     check("SAS CRC of six zero dwords", sas_crc([0] * 6) == 0x045383C5)
+
+
+# Junk after the lane's CONT, and junk that looks like primitives on receive
+def test_junk():
+    junk = JunkSource()
+    check("junk starts at the second scrambler dword", junk.sequence(3) == Scrambler().sequence(4)[1:])
+    junk.restart()
+    sync, x_rdy, cont = primitives.dword("SYNC"), primitives.dword("X_RDY"), primitives.dword("CONT")
+    wire = frames.lane_repeats(["SYNC"] * 5 + ["X_RDY"] * 4, junk)
+    check("SYNC run sent as two copies, CONT and junk",
+          wire[:5] == [(sync, 1), (sync, 1), (cont, 1), (0x1F26B368, 0), (0xA508436C, 0)])
+    check("next run continues the junk without a new seed",
+          wire[5:] == [(x_rdy, 1), (x_rdy, 1), (cont, 1), (0x3452D354, 0)])
+    check("SAS primitives are never replaced by CONT",
+          frames.lane_repeats(["ALIGN"] * 4, JunkSource()) == [(primitives.dword("ALIGN"), 1)] * 4)
+    lookalikes = [(primitives.dword(name), 0) for name in ("R_OK", "X_RDY", "CONT", "SATA_SOF")]
+    received = frames.receive_filter([(sync, 1), (sync, 1), (cont, 1)] + lookalikes + [(sync, 1)])
+    check("k = 0 dwords with primitive values after CONT are dropped", received == [(sync, 1)] * 3)
 
 
 # Primitive table
@@ -232,8 +251,23 @@ def test_hold():
     check("watermark reserve covers %d dwords" % after, after <= hold.RESERVE_DWORDS)
 
 
-for test in (test_scrambler_and_crc, test_primitives, test_frames, test_open, test_tracker, test_credit,
-             test_receive_buffer, test_hold):
+# Answer timeout of the lane's own OPEN, counted from its EOAF
+def test_open_timeout():
+    check("window at TIMEOUT 500, full rate", timeout.open_break_window(500) == (512, 520))
+    check("window at TIMEOUT 500, half rate", timeout.open_break_window(500, 1) == (512, 526))
+    check("window follows TIMEOUT", timeout.open_break_window(3) == (15, 23))
+    check("BREAK two tx_clk cycles after the earliest is inside", timeout.in_window(514.3, 500))
+    check("BREAK at the lower bound is outside", not timeout.in_window(512, 500))
+    check("BREAK past the upper bound is outside", not timeout.in_window(522.4, 500))
+
+    # Counted from the queueing, the timeout broke 498.3 cycles after the EOAF on an empty FIFO and 4.0 cycles after
+    # it behind a slow frame (testbench errors run on the RTL that timed the OPEN from its entry into the FIFO)
+    check("queueing rule misses the window on an empty FIFO", not timeout.in_window(498.3, 500))
+    check("queueing rule misses the window behind a slow frame", not timeout.in_window(4.0, 500, 1))
+
+
+for test in (test_scrambler_and_crc, test_junk, test_primitives, test_frames, test_open, test_tracker, test_credit,
+             test_receive_buffer, test_hold, test_open_timeout):
     print("== " + test.__name__[5:].replace("_", " "))
     try:
         test()

@@ -34,6 +34,13 @@ module bench_host_transmit
   longint credit_returned[4];
   longint words_spent[4];
 
+  // Edges of word-start beats and credit pulses, kept per lane while a run times them
+  longint edge_count = 0;
+  bit timing[4];
+  longint word_edges[4][$];
+  longint last_beat_edges[4][$];
+  longint credit_edges[4][$];
+
   // Frame in progress per lane
   bench_frame current[4];
   int beat_index[4];
@@ -62,6 +69,7 @@ module bench_host_transmit
       frames_sent[l] = 0;
       payload_bytes[l] = 0;
       link_down[l] = 0;
+      timing[l] = 0;
     end
   end
 
@@ -156,7 +164,11 @@ module bench_host_transmit
     if (beat_index[lane] % 2 == 0) begin
       credit_words[lane]--;
       words_spent[lane]++;
+      if (timing[lane])
+        word_edges[lane].push_back(edge_count);
     end
+    if (tlast && timing[lane])
+      last_beat_edges[lane].push_back(edge_count);
     if (beat_index[lane] == 0) begin
       frame.sent_at = $realtime;
       if (link_down[lane] || frame.expect_fail) begin
@@ -185,10 +197,13 @@ module bench_host_transmit
   endtask
 
   always @(posedge clock) begin
+    edge_count++;
     if (measuring)
       window_cycles++;
     for (int l = 0; l < 4; l++)
       if (credit[l] === 1'b1 && !in_reset) begin
+        if (timing[l])
+          credit_edges[l].push_back(edge_count);
         credit_words[l]++;
         credit_returned[l]++;
         if (credit_words[l] > CREDIT_START)

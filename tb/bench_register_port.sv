@@ -49,9 +49,15 @@ module bench_register_port
   int waited = 0;
   int waited_in_reset = 0;
 
+  // Count clock edges, so that a run can time an acknowledge to the cycle
+  longint edge_count = 0;
+  longint ack_edge = 0;
+
   always @(posedge clock) begin
+    edge_count++;
     if (reg_req === 1'b1 && reg_ack === 1'b1) begin
       answer = reg_rdata;
+      ack_edge = edge_count;
       reg_req <= 1'b0;
       reg_we <= 1'b0;
       done = 1;

@@ -190,6 +190,9 @@ module bench_remote
   bit junk_active = 0;
   bit plain_next = 0;
   bit [15:0] junk_scrambler = 16'h1234;
+  int junk_sent = 0;
+  localparam bit [31:0] JUNK_LOOKALIKES[12] = '{PRIM_R_OK, PRIM_X_RDY, PRIM_SATA_SOF, PRIM_HOLD, PRIM_SYNC, PRIM_CONT,
+                                                PRIM_R_ERR, PRIM_SATA_EOF, PRIM_ALIGN, PRIM_WTRM, PRIM_HOLDA, PRIM_BREAK};
 
   // Return to an idle link, as after link up
   task automatic reset_link_state();
@@ -478,6 +481,30 @@ module bench_remote
   bit tx_valid_seen = 0;
   bit trace = 0;
 
+  // Junk after the design's CONT follows its own register, seeded at every restart of its transmit path
+  bit [15:0] design_junk = SCRAMBLER_SEED;
+  bit design_junk_run = 0;
+  int junk_checked = 0;
+
+  task automatic check_junk(bit restarted);
+    bit [31:0] expected;
+    if (restarted) begin
+      design_junk = SCRAMBLER_SEED;
+      void'(scramble_next(design_junk));
+      design_junk_run = 0;
+    end
+    if (phy_tx_k == 4'b0001 && phy_tx_data == PRIM_CONT) begin
+      design_junk_run = 1;
+    end else if (phy_tx_k == 4'b0001 && !is_deletable(phy_tx_data, phy_tx_k)) begin
+      design_junk_run = 0;
+    end else if (phy_tx_k == 4'b0000 && design_junk_run) begin
+      expected = scramble_next(design_junk);
+      junk_checked++;
+      if (phy_tx_data != expected)
+        fail($sformatf("lane %0d: junk dword %08h after CONT, expected %08h", lane, phy_tx_data, expected));
+    end
+  endtask
+
   always @(posedge tx_clock) begin
     if (trace && phy_tx_valid === 1'b1)
       $display("%0.3f ns lane %0d design  %08h %b %s", $realtime, lane, phy_tx_data, phy_tx_k,
@@ -485,6 +512,8 @@ module bench_remote
     if (phy_tx_valid === 1'b1) begin
       if (tx_valid_seen && link_ready && !paused && tx_valid_gap != (1 << rate))
         fail($sformatf("lane %0d: design transmit slots %0d cycles apart at rate %0d", lane, tx_valid_gap, rate));
+      if (^phy_tx_data !== 1'bx && ^phy_tx_k !== 1'bx)
+        check_junk(!tx_valid_seen);
       tx_valid_seen = 1;
       tx_valid_gap = 1;
       if (^phy_tx_data === 1'bx || ^phy_tx_k === 1'bx)
@@ -1241,8 +1270,12 @@ module bench_remote
       data = PRIM_CONT;
       return;
     end
+    // Make every fifth junk dword look like a primitive, which the lane must still discard
     data = scramble_next(junk_scrambler);
     k = 4'b0000;
+    junk_sent++;
+    if (junk_sent % 5 == 3)
+      data = JUNK_LOOKALIKES[(junk_sent / 5) % $size(JUNK_LOOKALIKES)];
   endtask
 
   // Drive the receive bus

@@ -684,6 +684,49 @@ task automatic every_link_lost();
   note($sformatf("smp: lane 2 had sent %0d frames before its link loss", counts_before[0]));
 endtask
 
+// Time from an EOAF to the next BREAK on a lane's transmit bus, in core_clk cycles, for the last of a number of pairs
+task automatic eoaf_to_break(int lane, int pairs, int limit, output real delay);
+  realtime eoaf_at;
+  bit [31:0] data;
+  bit [3:0] k;
+  bit valid;
+  int found;
+  eoaf_at = -1.0;
+  delay = -1.0;
+  found = 0;
+  for (int t = 0; t < limit && found < pairs; t++) begin
+    @(posedge tx_clk);
+    case (lane)
+      0: {valid, k, data} = {phy_tx0_valid, phy_tx0_k, phy_tx0_data};
+      1: {valid, k, data} = {phy_tx1_valid, phy_tx1_k, phy_tx1_data};
+      2: {valid, k, data} = {phy_tx2_valid, phy_tx2_k, phy_tx2_data};
+      default: {valid, k, data} = {phy_tx3_valid, phy_tx3_k, phy_tx3_data};
+    endcase
+    if (valid && k == 4'b0001 && data == PRIM_EOAF) begin
+      eoaf_at = $realtime;
+    end else if (valid && k == 4'b0001 && data == PRIM_BREAK && eoaf_at >= 0.0) begin
+      delay = ($realtime - eoaf_at) / core_period;
+      eoaf_at = -1.0;
+      found++;
+    end
+  end
+  if (found < pairs)
+    delay = -1.0;
+endtask
+
+// Check the BREAK after an unanswered OPEN against its window (slot_cycles is the slot spacing in core_clk cycles)
+task automatic check_open_timeout(int lane, real delay, int timeout, int slot_cycles, string what);
+  real low;
+  real high;
+  low = real'(timeout + 12);
+  high = real'(timeout + 14 + 3 * slot_cycles);
+  note($sformatf("timeout: lane %0d %s, BREAK %0.1f core_clk cycles after the EOAF, window %0.0f to %0.0f", lane, what,
+                 delay, low, high));
+  check(delay > low - 0.1 && delay < high + 0.1,
+        $sformatf("lane %0d: %s, BREAK %0.1f cycles after the OPEN's EOAF, outside %0.0f to %0.0f", lane, what, delay,
+                  low, high));
+endtask
+
 // Error handling: CRC, NAK, R_ERR, OPEN_REJECT, invalid characters, BREAK, timeouts, collisions
 task automatic run_errors();
   bench_frame frame;
@@ -794,9 +837,16 @@ task automatic run_errors();
   cycles(400);
   failures[0]++;
   expect_failure(0, 2, 8'h16, failures[0]);
-  frame = host_frame(0, PROTO_SSP, 5, 10, 0);
-  frame.expect_fail = 1;
-  cycles(1000);
+  begin
+    real delay;
+    frame = host_frame(0, PROTO_SSP, 5, 10, 0);
+    frame.expect_fail = 1;
+    fork
+      eoaf_to_break(0, 1, 500, delay);
+      cycles(1000);
+    join
+    check_open_timeout(0, delay, 500, 2, "OPEN never answered");
+  end
   failures[0]++;
   expect_failure(0, 5, 8'h11, failures[0]);
   begin
@@ -928,17 +978,39 @@ task automatic run_errors();
 
   // Cut a frame of a slower connection with BREAK. Its tail keeps the transmit FIFO full, so the next OPEN waits
   // for room and leaves late; the answer timeout (500) counts only from the OPEN's EOAF on the wire.
-  note("errors: BREAK from the target inside a long frame of a slower connection, then a new connection");
+  // Leave that OPEN unanswered, so that its timeout is timed behind the tail, then open a new connection.
+  note("errors: BREAK inside a long frame of a slower connection, an unanswered OPEN, then a new connection");
   begin
     int failed;
+    real delay;
     failure_count(1, failed);
+    add_device(1, 14, PROTO_SSP, 1);
+    `REMOTE(1, no_answer[14] = 1)
     `REMOTE(1, break_after_dwords = 4)
     frame = host_frame(1, PROTO_SSP, 13, 64, 0);
     frame.expect_fail = 1;
+    frame = host_frame(1, PROTO_SSP, 14, 4, 0);
+    frame.expect_fail = 1;
     void'(host_frame(1, PROTO_SSP, 8, 20, 1));
-    wait_drain(8000, "a new connection after a BREAK inside the lane's frame");
+    fork
+      eoaf_to_break(1, 2, 3000, delay);
+      begin
+        int count;
+        int polls;
+        polls = 0;
+        do begin
+          cycles(20);
+          failure_count(1, count);
+          polls++;
+        end while (count == failed && polls < 100);
+        expect_failure(1, 13, 8'h14, failed + 1);
+        wait_drain(8000, "a new connection after a BREAK inside the lane's frame and an unanswered OPEN");
+      end
+    join
+    check_open_timeout(1, delay, 500, 4, "OPEN behind the tail of a slower frame");
     check(u_remote1.frames_ignored == 1, "lane 1: no frame went on after the remote BREAK");
-    expect_failure(1, 13, 8'h14, failed + 1);
+    expect_failure(1, 14, 8'h11, failed + 2);
+    `REMOTE(1, no_answer[14] = 0)
   end
 
   note("errors: OPEN_REJECT reasons on lanes 1 and 2, and an OPEN to a wrong address on lane 0");
@@ -1134,6 +1206,9 @@ task automatic run_link_updown();
   void'(host_frame(3, PROTO_SATA, 0, 30, 0));
   void'(remote_fis(3, 255, 30, 8'h34));
   wait_drain(10000, "lane 3 after link up");
+  note("link_updown: link_up and credit timing around enable changes on every lane");
+  for (int l = 0; l < 4; l++)
+    lane_timing(l, (l == 3) ? PROTO_SATA : PROTO_SSP, (l == 3) ? 0 : 16 * l);
   check_credit_home(4'hF);
   audit_lanes(4'hF, 0);
 endtask
@@ -1370,6 +1445,35 @@ task automatic run_reg_race();
   cycles(1000);
   tracker_read(22, TRK_READ_STATE, value);
   check(value[5] == 0, $sformatf("device 22 still affiliated after every close: %016h", value));
+
   check_credit_home(4'hF);
   audit_lanes(4'hF, 1);
+
+  // Time the answer timeout of an unanswered OPEN on lanes 2 and 3, as the errors run does on lanes 0 and 1
+  note("reg_race: an unanswered OPEN on lanes 2 and 3 at a timeout of 500");
+  reg_write(REG_TIMEOUT, 32'd500);
+  begin
+    bench_frame frame;
+    real delays[4];
+    int failed[4];
+    for (int l = 2; l < 4; l++) begin
+      add_device(l, 30 + l, PROTO_SSP, 0);
+      `REMOTE(l, no_answer[30 + l] = 1)
+      failure_count(l, failed[l]);
+      frame = host_frame(l, PROTO_SSP, 30 + l, 4, 0);
+      frame.expect_fail = 1;
+    end
+    fork
+      eoaf_to_break(2, 1, 1500, delays[2]);
+      eoaf_to_break(3, 1, 1500, delays[3]);
+    join
+    for (int l = 2; l < 4; l++) begin
+      check_open_timeout(l, delays[l], 500, 2, "OPEN never answered");
+      `REMOTE(l, no_answer[30 + l] = 0)
+    end
+    wait_drain(8000, "unanswered OPENs on lanes 2 and 3");
+    for (int l = 2; l < 4; l++)
+      expect_failure(l, 30 + l, 8'h11, failed[l] + 1);
+  end
+  check_credit_home(4'hC);
 endtask

@@ -579,6 +579,105 @@ module ecrins_spl_tb;
     end
   end
 
+  // Port timing of link_up and credit, in core_clk cycles between acknowledges, beats and pulses
+  localparam int LINK_CHANGE_READ   = 7;
+  localparam int DROP_CREDIT_CYCLES = 3;
+  localparam int SENT_CREDIT_CYCLES = 10;
+
+  // Wait for an edge at a chosen parity from a reference edge
+  task automatic align_edge(longint reference, int parity);
+    do begin
+      @(posedge core_clk);
+      #0.1;
+    end while ((u_host_transmit.edge_count - reference) % 2 != parity);
+  endtask
+
+  // Read LANE_STATUS until a read is late enough to show the change, checking every read
+  task automatic time_link_change(int lane, bit up, longint written);
+    bit [31:0] status;
+    longint after;
+    string change;
+    change = "cleared";
+    if (up)
+      change = "set";
+    do begin
+      lane_read(lane, LANE_STATUS, status);
+      after = u_register.ack_edge - written;
+      note($sformatf("TIMING lane %0d link_up %0d read %0d cycles after the enable write", lane, status[0], after));
+      check(status[0] == ((after >= LINK_CHANGE_READ) ? up : !up),
+            $sformatf("lane %0d: LANE_STATUS link_up %0d in a read acknowledged %0d cycles after enable was %s", lane,
+                      status[0], after, change));
+    end while (after < LINK_CHANGE_READ);
+  endtask
+
+  task automatic wait_credit(int lane, int count);
+    int waited;
+    waited = 0;
+    while (u_host_transmit.credit_edges[lane].size() < count && waited < 2000) begin
+      cycles(10);
+      waited += 10;
+    end
+    if (u_host_transmit.credit_edges[lane].size() < count)
+      fail($sformatf("lane %0d: %0d credit pulses of %0d expected", lane, u_host_transmit.credit_edges[lane].size(),
+                     count));
+  endtask
+
+  task automatic clear_timing(int lane);
+    u_host_transmit.word_edges[lane].delete();
+    u_host_transmit.last_beat_edges[lane].delete();
+    u_host_transmit.credit_edges[lane].delete();
+  endtask
+
+  // Toggle a lane's enable three times; time link_up, a dropped frame's credit and a sent word's credit
+  task automatic lane_timing(int lane, int protocol, int device);
+    bit [31:0] control;
+    longint written;
+    longint latency;
+    longint phase;
+    lane_read(lane, LANE_CTRL, control);
+    u_host_transmit.timing[lane] = 1;
+    for (int round = 0; round < 3; round++) begin
+      wait_drain(20000, $sformatf("lane %0d before timing round %0d", lane, round));
+
+      // Clear enable: link_up falls, and a frame sent now is dropped with its credit returned
+      reg_write(lane_reg(lane, LANE_CTRL), {control[31:1], 1'b0});
+      written = u_register.ack_edge;
+      lane_lost(lane);
+      cycles((round + 2) % 4);
+      time_link_change(lane, 0, written);
+      clear_timing(lane);
+      void'(host_frame(lane, protocol, device, 6, 0));
+      wait_credit(lane, 2);
+      foreach (u_host_transmit.credit_edges[lane][i]) begin
+        latency = u_host_transmit.credit_edges[lane][i] - u_host_transmit.word_edges[lane][i];
+        note($sformatf("TIMING lane %0d round %0d dropped word %0d credit latency %0d", lane, round, i, latency));
+        check(latency == DROP_CREDIT_CYCLES,
+              $sformatf("lane %0d: credit pulse %0d cycles after a dropped word, expected %0d", lane, latency,
+                        DROP_CREDIT_CYCLES));
+      end
+
+      // Set enable after a varied wait: link_up rises, then time one sent word's credit
+      cycles(3 + round);
+      reg_write(lane_reg(lane, LANE_CTRL), {control[31:1], 1'b1});
+      written = u_register.ack_edge;
+      cycles((round + 2) % 4);
+      time_link_change(lane, 1, written);
+      lane_back(lane);
+      clear_timing(lane);
+      align_edge(written, round % 2);
+      void'(host_frame(lane, protocol, device, 2, 0));
+      wait_credit(lane, 1);
+      latency = u_host_transmit.credit_edges[lane][0] - u_host_transmit.last_beat_edges[lane][0];
+      phase = (u_host_transmit.last_beat_edges[lane][0] - written) % 2;
+      note($sformatf("TIMING lane %0d round %0d sent word credit latency %0d phase %0d", lane, round, latency, phase));
+      check(latency == SENT_CREDIT_CYCLES + phase,
+            $sformatf("lane %0d: credit pulse %0d cycles after the last beat of a one-word frame, %0d cycles after enable",
+                      lane, latency, u_host_transmit.last_beat_edges[lane][0] - written));
+    end
+    u_host_transmit.timing[lane] = 0;
+    clear_timing(lane);
+  endtask
+
   // Include the runs
   `include "bench_runs.svh"
 
@@ -586,6 +685,8 @@ module ecrins_spl_tb;
   task automatic finish_run();
     $display("bench: %0d frames to the host and %0d to the remote ends checked, %0d aborted, %0d lost as allowed",
              frames_checked_to_host, frames_checked_to_remote, frames_aborted, frames_lost);
+    $display("bench: junk dwords after CONT checked on lanes 0 to 3: %0d %0d %0d %0d", u_remote0.junk_checked,
+             u_remote1.junk_checked, u_remote2.junk_checked, u_remote3.junk_checked);
     $display("bench: %0d checks, %0d errors", check_count, error_count);
     if (error_count == 0)
       $display("BENCH PASS");
