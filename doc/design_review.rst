@@ -213,3 +213,75 @@ and the model self-test pass.
        interrupted write may be performed again.
      - test=resets (request in the first cycle after release and across core reset)
      - passes
+
+Findings after RTL freeze
+-------------------------
+
+Two kinds of finding came after the RTL was frozen at 85e7dd7. A bench step found a fault in the answer timer,
+which is the one RTL change since (the timer now starts when the OPEN's EOAF leaves). The sign-off mutants check
+left five mutants of the quad alive, and each got a written rule and a test at the ports. A sixth row covers a
+mutant of the new timer term. Mutants are named by what they change, and the verdicts come from the sign-off
+mutants check of the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 26 18 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F-1
+     - The answer timeout of an OPEN starts when the OPEN is queued in the transmit FIFO. Behind the tail of a
+       slower connection's frame an OPEN waited about 700 cycles, so at a TIMEOUT of 500 the connection failed
+       with BREAK before its OPEN was sent.
+     - serious
+     - The transmit path reports each EOAF to core_clk, and the answer timer stays in restart while an OPEN
+       is queued. The window from EOAF to BREAK is in the specification and the reference model.
+     - test=errors (lane 0 with an empty FIFO, lane 1 behind a slow frame, both at TIMEOUT 500), test=reg_race
+       (lanes 2 and 3)
+     - passes; the errors run fails on the RTL before the fix
+   * - M-1
+     - The junk scrambler advances in every slot, so the dwords after CONT change.
+     - test gap
+     - The specification fixes the junk sequence after CONT, and the reference model produces it.
+     - every run that sends CONT compares each junk dword on every lane; the remote ends send junk that looks
+       like primitives
+     - caught
+   * - M-2
+     - A lane's clock gate enable is held at 1, so the lane's clock runs while its link is down.
+     - test gap
+     - The specification states when each gate passes an edge. Assertions in the gate and in the link-state
+       block check it at every edge of every run.
+     - every run (assertions fire on a copy with the enable tied to 1)
+     - not caught by the mutants check, whose mutant simulation leaves assertions out; nothing behind the gate
+       moves while it is in reset, so no port shows it
+   * - M-3
+     - The buffer region's clock gate enable is held at 1.
+     - test gap
+     - As M-2, with assertions in the clock and reset block.
+     - every run (as M-2)
+     - not caught by the mutants check, as M-2
+   * - M-4
+     - A lane's link-state chain is preset with its first stage low, so link_up falls one cycle earlier after
+       core reset.
+     - test gap
+     - The specification gives the cycle at which link_up changes after each event, as seen at the register
+       port.
+     - test=link_updown (enable changes on every lane, reads on both sides of the stated cycle)
+     - not caught: the one-cycle change lies inside the reset hold-off, where the register port does not
+       answer
+   * - M-5
+     - A lane's receive turn is not reset with the link, so its credit pulses come one cycle later.
+     - test gap
+     - The interface document gives the credit latency at the ports, with the turn phase that sets it.
+     - test=link_updown (exact credit latency on every lane)
+     - caught
+   * - M-6
+     - The new timer term loses its state qualifier, so an OPEN is timed from when it is queued again.
+     - test gap
+     - F-1's window.
+     - test=errors, test=reg_race (the window on all four lanes)
+     - caught
