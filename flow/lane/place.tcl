@@ -16,6 +16,10 @@ foreach port {test_mode scan_en} {
     insert_buffer -net [get_full_name [get_nets -of_objects [get_ports $port]]] -buffer_cell BUFx4_ASAP7_75t_R \
         -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
+
+# Keep repair off the nets between the ports and their buffers
+# Setup repair once split core_rst_n and tx_rst_n behind a new buffer and left a reset gate on the port itself.
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 repair_design
 
 # Repair setup by sizing, buffering and threshold swaps
