@@ -75,7 +75,7 @@ $(eval $(call stage_rules,ecrins_spl,1_floorplan,flow/top/floorplan.tcl,,$(TOP_S
 $(eval $(call stage_rules,ecrins_spl,2_scan,flow/common/scan_swap.tcl,1_floorplan,))
 $(eval $(call stage_rules,ecrins_spl,3_power,flow/top/power.tcl,2_scan,$(TOP_SETTINGS)))
 $(eval $(call stage_rules,ecrins_spl,4_global,flow/top/global_place.tcl,3_power,$(TOP_SETTINGS) constraints/ecrins_spl.sdc))
-$(eval $(call stage_rules,ecrins_spl,5_place,flow/top/place.tcl,4_global,$(TOP_SETTINGS) constraints/ecrins_spl.sdc flow/common/scan_stitch.tcl flow/common/report.tcl flow/common/checks.tcl))
+$(eval $(call stage_rules,ecrins_spl,5_place,flow/top/place.tcl,4_global,$(TOP_SETTINGS) constraints/ecrins_spl.sdc flow/common/scan_stitch.tcl flow/common/report.tcl flow/common/checks.tcl tools/repair_price.tcl))
 
 .PHONY: top-synth top-place top-floorplan-check
 top-synth: $(BUILD)/ecrins_spl/synth/ecrins_spl.v

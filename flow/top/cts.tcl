@@ -253,7 +253,9 @@ set_dont_touch [concat $trunk_nets [lmap net $trunk_nets { string cat $net _buff
 
 # Repair setup, then hold at the fast corner
 report_stage 6_cts_tree
-repair_timing -setup -setup_margin 10
+source [file join [file dirname [info script]] .. .. tools repair_price.tcl]
+set_repair_area_price 20
+repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 15
 
 # Legalize, and connect the supplies of the new cells
