@@ -191,6 +191,11 @@ ahead without delaying the gated tree (a branch of their own from the buffer gat
 chain) is the next step for this class, and the lane pin class needs the lane to budget its phy_rx hold from its
 rx_clk pin.
 
+The release build (release_1, a38bc33) repairs setup at placement and after the tree with a 40 ps margin at a
+higher area price, which the steering's paths into the transmit buffers needed. Counted the same way on its
+finished database with its extraction, it carries 4,719 hold buffers: 1,743 on SRAM inputs, 752 on lane pins,
+1,568 on scan paths and 656 elsewhere.
+
 The 0.0 ps setup slack
 ----------------------
 
