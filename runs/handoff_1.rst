@@ -28,6 +28,16 @@ for each corner on its own, so one file per corner is needed for the same slacks
 library name, so that the file reads at any corner. The quad's abstract and models are new; the lane's abstract
 and models are the flow's own views, copied.
 
+Release build
+-------------
+
+On the release build (release_1, a clean clone at a38bc33 after its `make signoff`), ``make handoff`` wrote the
+28 files, ``make handoff-check`` passed all 20 checks (``HANDOFF CHECK PASS, 20 checks``: every arc of the six
+models within 3 ps of the layout, both abstracts within 1 nm of their DEF, the twelve resolved SDC files with the
+same worst slacks as the sign-off constraints), ``make integration-check`` passed at both corners, and ``make
+check-faults`` caught each of its 9 bad inputs. The sections below record the development runs on an earlier
+build, where the checks were written and first seen to fail.
+
 What was run
 ------------
 

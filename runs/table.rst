@@ -240,3 +240,28 @@ the fast corner, and routed rows are timed on their extraction. DRC counts the r
      - 0
      - 5,800
      - quad_signoff_3.rst
+   * - lane_signoff_4
+     - spl_lane
+     - a38bc33, clean checkout (release_1)
+     - whole sign-off, SIGNOFF PASS
+     - 70.5
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 4,075
+     - lane_signoff_4.rst
+   * - quad_signoff_4
+     - ecrins_spl
+     - a38bc33, clean checkout (release_1)
+     - whole sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 6,015
+     - quad_signoff_4.rst
+
+Two records hold runs that are not rows of this table: quad_hold_1.rst counts the quad's hold buffers by endpoint
+class on the e71baf2 build, on the rebuilt lane and on release_1, and handoff_1.rst checks the hand-off views.
