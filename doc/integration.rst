@@ -7,10 +7,10 @@ between a four-lane SerDes on its south side and the protocol engine on its nort
 you need to place and connect the four quads. The ports, registers and protocol are specified in the interface
 document (Ecrins-SPL interface), and the design in the specification (Ecrins-SPL specification).
 
-Every figure below that was measured names its source. Most come from the finished quad built at e71baf2, whose
-trunk report gives the same figures as run quad_signoff_3. They will be renewed from the release run with
-``scripts/integration_figures.py`` (pin map, supply pins, scan chains and the flow's timing summary),
-``make trunk-latencies`` (clock arrivals) and ``make integration-check`` (the SerDes and quad timed together).
+Every figure below that was measured names its source. All of them come from the release build (release_1,
+a38bc33), taken from ``make integration-figures`` (pin map, supply pins and scan chains), ``make checks`` (scan
+chains and clock targets), ``make trunk-latencies`` (clock arrivals) and ``make integration-check`` (the SerDes
+and quad timed together).
 
 Placement
 ---------
@@ -45,9 +45,10 @@ Pins
 ----
 
 Every signal pin is a 0.024 by 0.084 um shape on M5 that touches the south or the north edge. The table gives the
-centre x of each pin, or the range of a bus, as measured on the finished quad built at e71baf2
-(``scripts/integration_figures.py``). The bits of a bus are not in bit order along the edge, so take the exact
-place of each bit from the hand-off abstract or from the SerDes abstract, which copies it.
+centre x of each pin, or the range of a bus, as read from the DEF of the release build (release_1, a38bc33) by
+``make integration-figures``. The bits of a bus are not in bit order along the edge, so take the exact place of
+each bit from the hand-off abstract or from the SerDes abstract, which ``make phy-views`` regenerates from the
+same DEF.
 
 .. list-table:: South edge, M5, x in um
    :header-rows: 1
@@ -69,61 +70,61 @@ place of each bit from the hand-off abstract or from the SerDes abstract, which 
    * - phy_rxL_data
      - in
      - 32
-     - 38.988 to 51.084
-     - 177.228 to 189.324
-     - 315.372 to 327.756
-     - 453.708 to 465.804
+     - 51.852 to 64.716
+     - 190.092 to 202.956
+     - 328.332 to 341.196
+     - 466.572 to 479.436
    * - phy_rxL_k
      - in
      - 4
-     - 51.948 to 53.004
-     - 190.188 to 191.244
-     - 328.428 to 329.484
-     - 466.668 to 467.916
+     - 64.812 to 66.060
+     - 203.052 to 204.300
+     - 341.292 to 342.540
+     - 479.532 to 480.780
    * - phy_rxL_valid
      - in
      - 1
-     - 53.772
-     - 192.012
-     - 330.252
-     - 468.492
+     - 66.252
+     - 204.492
+     - 342.732
+     - 480.972
    * - phy_rxL_ready
      - in
      - 1
-     - 61.836
-     - 200.076
-     - 338.316
-     - 476.556
+     - 66.540
+     - 204.780
+     - 343.020
+     - 481.260
    * - rx_rst_n0 to rx_rst_n3
      - in
      - 1
-     - 67.212
-     - 205.932
-     - 344.172
-     - 482.412
-   * - phy_txL_valid
-     - out
-     - 1
-     - 88.620
-     - 226.860
-     - 365.100
-     - 503.340
-   * - phy_txL_data
-     - out
-     - 32
-     - 91.116 to 101.004
-     - 229.068 to 238.956
-     - 367.596 to 377.196
-     - 505.836 to 515.436
+     - 66.732
+     - 204.972
+     - 343.212
+     - 481.452
    * - phy_txL_k
      - out
      - 4
-     - 98.412 to 101.772
-     - 236.652 to 240.012
-     - 374.892 to 378.252
-     - 513.132 to 516.492
+     - 105.324 to 118.956
+     - 243.564 to 257.196
+     - 381.804 to 395.436
+     - 520.044 to 533.676
+   * - phy_txL_data
+     - out
+     - 32
+     - 108.108 to 118.476
+     - 246.348 to 256.716
+     - 384.588 to 394.956
+     - 522.828 to 533.196
+   * - phy_txL_valid
+     - out
+     - 1
+     - 118.380
+     - 256.620
+     - 394.860
+     - 533.100
 
-tx_clk (x 280.620 um) and tx_rst_n (x 279.372 um) sit on the south edge between lanes 1 and 2. The bit order
+tx_clk (x 280.620 um) and tx_rst_n (x 274.764 um) sit on the south edge between lanes 1 and 2. The bit order
 along the edge differs slightly from lane to lane, because the pin placer sets each lane's pins on its own.
 
 .. list-table:: North edge, M5
@@ -140,23 +141,23 @@ along the edge differs slightly from lane to lane, because the pin placer sets e
    * - m_axis_tready, m_axis_tvalid, m_axis_tid, m_axis_tuser, m_axis_tkeep, m_axis_tlast
      - in, out
      - 1, 1, 2, 1, 8, 1
-     - 191.532 to 194.508
+     - 191.532 to 194.412
    * - scan_in[8:5]
      - in
      - 4
      - 222.156 to 222.444
-   * - reg_addr, reg_we, reg_req, reg_ack, reg_irq
+   * - reg_addr, reg_irq, reg_we, reg_req, reg_ack
      - in, out
      - 12, 1, 1, 1, 1
-     - 224.172 to 242.892
-   * - reg_wdata
-     - in
-     - 32
-     - 242.604 to 274.668
+     - 223.404 to 242.604
    * - reg_rdata
      - out
      - 32
-     - 229.260 to 277.356
+     - 229.260 to 278.508
+   * - reg_wdata
+     - in
+     - 32
+     - 244.524 to 275.532
    * - test_mode
      - in
      - 1
@@ -164,11 +165,11 @@ along the edge differs slightly from lane to lane, because the pin placer sets e
    * - core_clk
      - in
      - 1
-     - 272.172
+     - 272.268
    * - scan_out[8:0]
      - out
      - 9
-     - 275.820 to 281.964
+     - 274.188 to 282.252
    * - scan_en
      - in
      - 1
@@ -188,7 +189,7 @@ along the edge differs slightly from lane to lane, because the pin placer sets e
    * - scan_in[4:0]
      - in
      - 5
-     - 332.556 to 332.940
+     - 332.460 to 332.844
 
 Every port meets a buffer inside the quad before any lane pin.
 
@@ -211,29 +212,31 @@ fast corner with the 5% early derate.
    * - core_clk
      - 833 ps
      - chip PLL
-     - north, x 272.172 um
-     - 171.8 to 403.9 ps
-     - 72.3 ps at the slow corner
+     - north, x 272.268 um
+     - 170.2 to 379.7 ps
+     - 54.9 ps at the slow corner
    * - tx_clk
      - 1667 ps
      - SerDes transmit PLL, spread spectrum allowed
      - south, x 280.620 um
-     - latest 288.8 ps
-     - 25.4 ps
+     - latest 324.1 ps
+     - 41.4 ps
    * - rx_clk0 to rx_clk3
      - 1667 ps
      - recovered by SerDes lane L
      - south, with lane L
-     - latest 159.1 ps
-     - 6.1 ps
+     - latest 157.7 ps
+     - 6.7 ps
 
-The core_clk figures come from ``make trunk-latencies`` on the finished quad built at e71baf2, read flat with its
-lanes' parasitics (the earliest sink is an SRAM clock pin, which the tree feeds one buffer ahead of its
-controller's flops). The tx_clk and rx_clk figures come from the clock target check (``make checks``) on the same
-layouts, at the slow corner.
+The core_clk insertion comes from ``make trunk-latencies`` on the release build (release_1, a38bc33), read flat
+with its lanes' parasitics, and runs from the earliest sink at the fast corner to the latest at the slow corner.
+The earliest sink is an SRAM clock pin, which the tree feeds one buffer ahead of its controller's flops. The skew
+and the tx_clk and rx_clk figures come from the clock target check (``make checks``) on the same build, at the
+slow corner.
 
 The host-stream and register neighbours balance their core_clk against the mean arrival at the quad's own
-flops, from which those port budgets count:
+flops, from which those port budgets count. ``make trunk-latencies`` gives it on the release build (release_1,
+a38bc33):
 
 .. list-table:: Mean core_clk arrival at the quad's own flops (6,590 flops, midway between early and late)
    :header-rows: 1
@@ -241,9 +244,9 @@ flops, from which those port budgets count:
    * - corner
      - mean arrival
    * - slow
-     - 352.4 ps
+     - 331.5 ps
    * - fast
-     - 210.9 ps
+     - 199.5 ps
 
 The quad has no flop of its own on tx_clk or rx_clk0 to rx_clk3, because every register of those domains is in a
 lane, so the SerDes budgets count from the clock edge at the quad's pin. Its core_clk trunk is described in the
@@ -264,7 +267,7 @@ Resets
      - core_clk
      - register block, tracker, frame buffers, host logic, every lane's core logic, and every lane's link
    * - tx_rst_n
-     - south, x 279.372 um
+     - south, x 274.764 um
      - tx_clk
      - transmit path and transmit FIFO of every lane, and every lane's link
    * - rx_rst_n0 to rx_rst_n3
@@ -319,7 +322,7 @@ as loaded with 4 fF. The clock uncertainty is 25 ps on core_clk and 50 ps on the
 Supplies and grid
 -----------------
 
-.. list-table:: Supply pins (finished quad built at e71baf2)
+.. list-table:: Supply pins (release build, release_1, a38bc33)
    :header-rows: 1
 
    * - net
@@ -342,9 +345,9 @@ Supplies and grid
      - x 5.508 to 545.508 um, full height
 
 The supply is 0.63 V at the slow corner. Connect every M7 stripe to your M8 straps. The quad's static drop
-figures cover the quad alone (1.89% in the top in quad_signoff_3 and 0.17% in a lane in lane_signoff_2, against
-2%, 1% and 3% together), so the drop in your grid down to the M7 stripes comes on top of them. The quad draws
-about 118 mW at the bench's workload, lanes included (quad_signoff_3).
+figures cover the quad alone (1.37% in quad_signoff_4 and 0.18% in a lane in lane_signoff_4, against 2% in the top,
+1% in a lane and 3% together), so the drop in your grid down to the M7 stripes comes on top of them. The quad
+draws 118.0 mW at the bench's workload, lanes included (quad_signoff_4).
 
 Scan
 ----
@@ -354,7 +357,7 @@ In shift, test_mode holds every clock gate open and every reset synchronizer rel
 at any value. scan_en drives a buffer tree inside the quad. Each chain stays in one clock domain, and the
 core_clk chains and the tx_clk chain pass through the four lanes with a lockup latch at each join.
 
-.. list-table:: Chains (finished quad built at e71baf2, 30,504 flops)
+.. list-table:: Chains (release build, release_1, a38bc33, 30,532 flops)
    :header-rows: 1
 
    * - chain
@@ -364,27 +367,17 @@ core_clk chains and the tx_clk chain pass through the four lanes with a lockup l
      - scan_out
    * - 0
      - core_clk
-     - 4,631
-     - 4
-     - inverted
-   * - 1
-     - core_clk
-     - 4,631
-     - 4
-     - inverted
-   * - 2
-     - core_clk
-     - 4,631
-     - 4
-     - inverted
-   * - 3
-     - core_clk
      - 4,635
+     - 4
+     - inverted
+   * - 1 to 3
+     - core_clk
+     - 4,639 each
      - 4
      - inverted
    * - 4
      - tx_clk
-     - 1,552
+     - 1,556
      - 3
      - true
    * - 5 to 8
@@ -396,15 +389,16 @@ core_clk chains and the tx_clk chain pass through the four lanes with a lockup l
 A core_clk chain holds 1,647 flops of the quad's own and one segment of each lane, in order u_lane0 to u_lane3.
 The tx_clk chain holds the four lanes' tx_clk segments, and chain 5 + L is lane L's rx_clk segment. An inverted
 chain gives at scan_out the complement of the bit shifted in at scan_in. The figures come from the scan check
-(``make checks``), which shifts a random pattern through every chain of the finished netlist and passes. Only
-shift is timed and simulated, and capture is not.
+(``make checks``) on the release build (release_1, a38bc33), which shifts a random pattern through every chain of
+the finished netlist and passes. Only shift is timed and simulated, and capture is not.
 
 PHY views
 ---------
 
 ``views/phy/`` holds views of one four-lane SerDes, ``serdes_x4``, for chip timing and connectivity.
-``scripts/phy_views.py`` generates the Verilog, Liberty and LEF views from the quad's south pins (``make
-phy-views``), and ``serdes_x4.sdc`` is written by hand.
+``scripts/phy_views.py`` generates the Verilog, Liberty and LEF views from the quad's south pins, and the views
+in the repository were regenerated by ``make phy-views`` from the DEF of the release build (release_1,
+a38bc33). ``serdes_x4.sdc`` is written by hand.
 
 .. list-table::
    :header-rows: 1
@@ -437,10 +431,9 @@ arcs, before chip sign-off.
 (``QUAD_LIB_slow`` and ``QUAD_LIB_fast``, by default the hand-off's ``ecrins_spl_slow.lib`` and
 ``ecrins_spl_fast.lib``) with the SerDes model, and times every bit of the receive and transmit buses of each
 lane at the slow and fast corners, one session a corner. It fails on any negative slack, on a bus bit that is
-not timed, or on a missing model. On a development copy of the hand-off models, written from the finished quad
-built at e71baf2, it passes:
+not timed, or on a missing model. On the hand-off models of the release build (release_1, a38bc33) it passes:
 
-.. list-table:: Worst slack over the four lanes (development copy of the hand-off models)
+.. list-table:: Worst slack over the four lanes (``make integration-check``, release_1)
    :header-rows: 1
 
    * - bus
@@ -449,27 +442,32 @@ built at e71baf2, it passes:
      - setup, fast
      - hold, fast
    * - receive, phy_rxL into the quad
-     - 640.8 ps
-     - 94.0 ps
-     - 770.9 ps
-     - 19.0 ps
+     - 634.5 ps
+     - 95.5 ps
+     - 767.9 ps
+     - 22.9 ps
    * - transmit, phy_txL into the SerDes
-     - 339.4 ps
-     - 390.9 ps
-     - 540.2 ps
-     - 213.9 ps
+     - 308.5 ps
+     - 420.5 ps
+     - 526.5 ps
+     - 231.1 ps
 
 Known limits
 ------------
 
-The list below holds at e71baf2.
+The list below holds at a38bc33.
 
-- The quad is not signed off. Its sign-off is open on mutants (25 of 30 caught against 26), and the lane is
-  signed off.
+- Three mutants survive the quad's sign-off mutants check, which passes at 27 of 30 against 26. Two hold a
+  clock-gate enable open and one changes a link-state preset inside the reset hold-off, and none of them changes
+  what the ports see.
+- The quad carries 4,719 hold buffers in the release build (release_1), against 4,354 at e71baf2. Their classes
+  are given in the run record Quad hold buffers by endpoint class. The lane budgets hold on its phy_rx inputs
+  from its own registers, while the quad budgets them from the port, so each of these inputs carries about 60 ps
+  of hold buffering.
+- The quad's global placement was seen to give two different results for the same inputs in two builds, so a
+  rebuild of the same commit may not reproduce the figures above exactly.
 - The SRAMs are fakeram models with a typical view only, timed with a 10% derate in place of 5%. Figures that
   rest on them are estimates.
-- The answer timeout of an incoming OPEN starts when the OPEN is queued in the lane's transmit FIFO, not when it
-  is sent. Behind a slow connection's frame a TIMEOUT of 500 cycles can expire before the OPEN leaves.
 - Only the functional and scan shift modes are constrained and timed. Scan capture is not.
 - The PHY views are stand-ins that carry the budgets, not a SerDes. Abutment of two quads, and of a quad with
   the SerDes abstract, has not been checked for DRC.

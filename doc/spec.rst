@@ -313,9 +313,11 @@ of the next cycle. With the 5% derate the window is 833 + 171 - 583 ps, less 70 
 25 ps of uncertainty, or about 326 ps. After about 70 ps of clock-to-output about 250 ps are left for the
 wire, so each enable comes straight from the chain's last flop, placed beside its gate.
 
-The fakeram inputs need 50 ps of hold at every corner. The SRAM clock pins are placed about 50 ps ahead of
-their controllers' flops, inside the skew target, so that their 1,252 inputs (data, address, write and chip
-enables) need few hold buffers. The buffers that remain are counted in the top's size.
+The fakeram inputs need 50 ps of hold at every corner. Each SRAM clock pin takes its clock from a buffer of its
+own, fed two tree levels above its controller's flops, so that its 1,252 inputs (data, address, write and chip
+enables) need few hold buffers. The buffer and the 25 fF pin cost about as much as the two levels, so the SRAM
+clocks arrive with the flops rather than ahead of them, and the release build still places 1,743 hold buffers on
+SRAM inputs (run record, Quad hold buffers by endpoint class). The buffers are counted in the top's size.
 
 Floorplan
 ---------

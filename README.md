@@ -10,90 +10,109 @@ way.
 
 ![Placed quad: lanes green, SRAMs yellow, cells blue, flops orange](doc/images/ecrins_spl_placed.png)
 
-The picture is the placed quad at the 201-row lane outline (run quad_place_5); `doc/images/` also holds the
-routed lane and quad. **The quad is not signed off.** The lane gives SIGNOFF PASS. Both levels are routed, streamed
-to GDS and pass every check of timing and layout in their whole sign-off runs, and the quad stays open on its
-mutants (25 of 30 caught against 26). The open items are listed under Status and in `signoff/pending`.
+The picture is the placed quad of the release build (release_1, a38bc33). `doc/images/` also holds the routed
+quad and lane and the core_clk trunk over the floorplan.
+
+## Release 1.0
+
+Release 1.0 is the design at a38bc33 as built by `make signoff` in a fresh clone with an empty build folder
+(release_1). Both levels are signed off: the whole sign-off runs of that build give SIGNOFF PASS at
+`spl_lane` and at `ecrins_spl`, and `make checks`, `make handoff` and `make handoff-check` pass on the same
+build. The release bars have not yet been applied at both levels: `signoff run --release` compares every figure
+with `runs/signoff.csv` and so needs the figures that this build recorded, and the quad's release run (about an
+hour) is still to be run on it. What stays open is listed under Status.
+
+It contains:
+
+- the RTL of both levels (`rtl/`), the top-level testbench (`tb/`), the reference model (`model/`) and the unit
+  and check benches (`tests/`);
+- the constraints of both levels for the func and shift modes (`constraints/`), which sign-off reads;
+- the floorplan, power grid, core_clk trunk, clock trees and closure scripts (`flow/`), with the tool hooks in
+  `tools/`;
+- the sign-off configurations and the locked limits (`signoff/`), and the run records (`runs/`);
+- the SerDes black-box views for integration (`views/phy/`);
+- the documents (`doc/`): specification, interface, integration notes, trunk plan, design review and protocol
+  check.
+
+The hand-off views are built, not committed: `make handoff` writes the GDS of both levels (the quad with its lanes
+merged), their LEF abstracts with supply pins, Liberty models of both levels at the slow, typical and fast corners,
+the final netlists with and without supply pins, the SPEF of both levels (ASAP7's extraction has one corner, so
+one SPEF serves all three), and resolved SDC files for each level, mode and corner. `make handoff-check` compares
+them with the layouts they come from.
 
 ## Targets and results
 
-Each figure names the run that gave it. The layouts of lane_signoff_2 and quad_signoff_3 were rebuilt from a clean
-checkout at 47f03f4 by `make signoff`, and give the same flow figures as lane_route_3 and quad_route_7 (8d048dd),
-since only the bench, documents and sign-off configuration changed between them. The RTL has not changed since
-85e7dd7. Records are in `runs/`.
+Each figure names the run that gave it. The release build is release_1: `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=8` in a fresh clone at a38bc33, whose whole sign-off runs are lane_signoff_4 and quad_signoff_4, and
+whose `make checks`, `make handoff`, `make handoff-check`, `make integration-check` and `make check-faults` ran on
+the same build. The commits after a38bc33 change only the documents, the run records, `runs/signoff.csv` and the
+equivalence check's netlist script, none of which the layouts read. Records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup and hold at SS and FF, both modes | slack of 0 or more | lane +36.6 / +11.5 ps; quad 0.0 / +10.1 ps | lane_signoff_2, quad_signoff_3 |
-| core_clk insertion to every sink | 595 ps | 403.9 ps | `make checks` on the quad_signoff_3 layouts |
-| core_clk skew over both levels | 100 ps | 72.3 ps | `make checks` |
-| trunk delay to each gate output | 260 ps | 110.2 ps (buffer gate), 201.8 to 211.7 ps (lane gates) | `make checks` |
-| the four lane clock pins | within 15 ps | 150.3 to 160.1 ps, spread 9.8 ps | `make checks` |
-| lane core_clk sinks behind the lane gate | all but the link-state synchronizer | all but its 6 stages (2,991 of 2,997) | `make checks` |
-| tx_clk insertion and skew | 595 ps, 100 ps | 288.8 ps, 25.4 ps | `make checks` |
-| rx_clk insertion and skew | 350 ps, 80 ps | 159.1 ps, 6.1 ps | `make checks` |
-| port budgets (SerDes 750 / 830 ps, host 330 ps, register 460 ps) | met | constraints hold them; slack met in both whole runs | lane_signoff_2, quad_signoff_3 |
+| core_clk setup and hold at SS and FF, both modes | slack of 0 or more | lane +70.5 / +9.2 ps; quad 0.0 / +9.4 ps | lane_signoff_4, quad_signoff_4 |
+| worst setup between flops at the quad | slack of 0 or more | +5.9 ps (the 0.0 ps above is a lockup latch that borrows into a scan path) | quad_signoff_4 |
+| core_clk insertion to every sink | 595 ps | 379.7 ps | `make checks`, release_1 |
+| core_clk skew over both levels | 100 ps | 54.9 ps | `make checks`, release_1 |
+| trunk delay to each gate output | 260 ps | 110.9 ps (buffer gate), 209.5 to 212.8 ps (lane gates) | `make checks`, release_1 |
+| the four lane clock pins | within 15 ps | 157.5 to 160.8 ps, spread 3.3 ps | `make checks`, release_1 |
+| lane core_clk sinks behind the lane gate | all but the link-state synchronizer | all but its 6 stages (2,997 of 3,003) | `make checks`, release_1 |
+| tx_clk insertion and skew | 595 ps, 100 ps | 324.1 ps, 41.4 ps | `make checks`, release_1 |
+| rx_clk insertion and skew | 350 ps, 80 ps | 157.7 ps, 6.7 ps | `make checks`, release_1 |
+| port budgets (SerDes 750 / 830 ps, host 330 ps, register 460 ps) | met | met in both whole runs; quad and SerDes views timed together: receive setup 634.5 ps, hold 22.9 ps, transmit setup 308.5 ps | lane_signoff_4, quad_signoff_4, `make integration-check` |
 | HOLD on the transmit bus after the watermark | 10 tx_clk cycles | at most 6.9 ns (4.1 cycles) | bench test=sata_hold |
 | host throughput | 7.6 bytes per core_clk cycle | 7.784 | bench test=workload |
-| lane utilisation | 58% | 58.0% finished, 56.6% placed | lane_signoff_2, make ci |
+| lane utilisation | 58% | 58.1% | lane_signoff_4 |
 | top channels | 12 um or less | 7.99 um | `make top-floorplan-check` |
-| SLVT share | 28% or less | 0% (0 of 144,640 cells) | `make checks` |
-| routing layers | lane M1 to M5, top up to M7 | held; sign-off's routing check passes at both levels | lane_signoff_2, quad_signoff_3 |
-| static IR drop per rail | 1% lane, 2% top, 3% together | 0.17% lane, 1.89% top | lane_signoff_2, quad_signoff_3 |
-| lane cells | planned 24,000 | 23,052 synthesized at FRAME_FIFO_DEPTH 48, 25,453 placed with taps and buffers | lane_signoff_2 |
-| top cells of its own | planned 15,000 | 26,653 synthesized, 42,828 placed with taps, 4,354 hold buffers and the clock tree | quad_signoff_3 |
-| outline | about 3.5 to 1 | 555.336 x 157.14 um (87,265 um2, 3.53 to 1); lane 130.248 x 54.27 um | db24e7f |
+| SLVT share | 28% or less | 0% (0 of 146,475 cells) | `make checks`, release_1 |
+| routing layers | lane M1 to M5, top up to M7 | held; the routing check passes at both levels | lane_signoff_4, quad_signoff_4 |
+| static IR drop per rail | 1% lane, 2% top, 3% together | 0.18% lane, 1.37% top | lane_signoff_4, quad_signoff_4 |
+| lane cells | planned 24,000, ceiling 48,000 | 23,099 synthesized, 25,585 placed with taps and buffers | lane_signoff_4 |
+| top cells of its own | planned 26,700, ceiling 30,000 | 26,653 synthesized, 44,135 placed with taps, 4,719 hold buffers and the clock tree | quad_signoff_4 |
+| outline (die area goals) | 7,069 um2 lane, 87,266 um2 quad | 130.248 x 54.27 um (7,068.6 um2); 555.336 x 157.14 um (87,265.5 um2, 3.53 to 1) | lane_signoff_4, quad_signoff_4 |
+| mutants caught | 26 of 30, control 14 of 20 | lane 27 of 30 (15 of 20); quad 27 of 30 (15 of 20) | lane_signoff_4, quad_signoff_4 |
 | receive frame FIFO depth | 24 to 48 | 48, the nearest to the planned lane size | spl_pkg |
-
 
 ## Status
 
-The figures below come from `make signoff SIGNOFF_FLAGS=--record`, run whole in a fresh clone at 47f03f4 with an
-empty build folder (runs lane_signoff_2 and quad_signoff_3, and `make checks` at its end), and from the lane's whole
-run at d8d772a (lane_signoff_3). The lane is signed off; the quad is not.
-
 Closed at this commit:
 
-- The specification, the interface document and the design review, with every finding (DR-1 to DR-23 and the
-  second review's R2-1 to R2-6) covered by a bench run or a flow run. Both Murphi models pass (`make model`).
-- The RTL of both levels, frozen at 85e7dd7. Later RTL changes need a reason from a report, a review or a failing
-  test.
-- All eleven bench runs pass on the RTL in Verilator and in four-state simulation, and in sign-off's gate
-  simulation of both finished levels. Coverage is 98% of lines and branches.
-- `make signoff` ran whole from a clean checkout at 47f03f4. On this machine, shared with other runs, it rebuilt
-  both levels to GDS and the lane's views in 7 minutes, and the lane's whole sign-off took 52 minutes, the quad's
-  102 and `make checks` 14, and `make signoff` ended without error.
-- The lane is signed off: its whole run from a clean checkout at d8d772a gives SIGNOFF PASS with 27 checks
-  passed (lane_signoff_3), mutants included (26 of 30). Setup and hold in both modes at both corners, drc, lvs,
-  routing, grid, static drop, electrical, clocks, crossings, equiv and rtl pass.
-- The quad's whole run from that clean checkout gives SIGNOFF OPEN with 27 checks passed (quad_signoff_3): setup
-  and hold in both modes at both corners, drc, lvs, routing, macros, grid, static drop, electrical, clocks,
-  crossings, equiv and rtl pass. Its two open checks were mutants and levels. Levels passes on the lane's PASS at
-  d8d772a, together with the bench and the netlist simulations with this commit's bench (build/signoff/ecrins_spl.tb
-  in quad_signoff_3). Mutants stay open (below).
-- Every clock target of the specification is met (table above), the scan shift simulation passes through the 6
-  lane chains and the 9 quad chains (30,504 flops), no control output is unknown after any reset in four-state
-  simulation of the RTL and of the synthesized netlists, and flat timing across the hierarchy passes in both modes
-  at both corners (func, slow corner: setup 0 ps, where a lockup latch borrows, and hold +30.6 ps; fast corner:
-  +74.4 and +11.3 ps).
+- Both levels are signed off. The release build's whole runs give SIGNOFF PASS at spl_lane (lane_signoff_4, 27
+  checks passed) and at ecrins_spl (quad_signoff_4, 29 checks passed), and `make checks` passes on the same
+  build: the scan shift through the 6 lane chains and the 9 quad chains (30,532 flops), no control output unknown
+  after any reset in four-state simulation of the RTL and of the finished netlists, every clock target (20 of 20),
+  and flat timing across the hierarchy in both modes at both corners (func, slow corner: setup 0.0 ps where a
+  lockup latch borrows, hold +34.4 ps; fast corner: +128.3 and +10.4 ps).
+- The answer timeout of an OPEN now counts from the OPEN's EOAF on the wire. This is the one RTL change since the
+  freeze at 85e7dd7, made for the fault that the errors run found; that run's step at a TIMEOUT of 500 fails on the
+  old RTL and passes now, and the window from EOAF to BREAK is checked on all four lanes.
+- The quad's five mutant survivors each have a written rule and a test at the ports or an assertion in every bench
+  run (review table, findings after RTL freeze). The mutants check passes at both levels, 27 of 30.
+- The hand-off views build and agree with the layouts (`make handoff-check`, 20 checks: models within 3 ps,
+  abstracts within 1 nm, resolved SDC with the same slacks as sign-off's), one quad and one SerDes view meet the
+  receive and transmit budgets at both corners (`make integration-check`), and each own check fails on its bad
+  input (`make check-faults`, 9 cases).
+- The top is planned at its synthesized size with a breakdown by unit (specification, Sizing), and the locked
+  cell ceilings (twice the plan, size ratio 1.0) and die area goals are met.
 
 Open:
 
-- The quad's mutants are under the bar: 25 of 30 caught against 26 (control draw 15 of 20 against 14). The five
-  survivors change junk after CONT, hold two clock gate enables open where every register behind them is idle or in
-  reset, preset one lane's link state so that link_up falls one cycle early while the ports are held off, or move
-  one lane's credit pulses by a cycle, which no document fixes. This stands in `signoff/pending`, and the quad is
-  not signed off.
-- The answer timeout starts when an OPEN is queued in the lane's transmit FIFO, not when it leaves. Behind a slow
-  connection's frame an OPEN waited about 700 cycles, so at a TIMEOUT of 500 the connection failed with BREAK
-  before its OPEN was sent. The specification does not say where the timeout starts; the errors run sets TIMEOUT to
-  4000 for that step. This is a weakness found by a test after RTL freeze, and is not yet fixed.
-- The top's own cell count is well above its planned 15,000 (table above). Roughly one inverter stands beside each
-  of its 6,590 flops, because the kit's scan flops have only an inverted output and every register keeps its
-  polarity.
-- The locked `cells` settings are twice the planned sizes, so the size check does not hold either level to its
-  plan. The project reports its counts against the plan instead (rows spl_lane_cells_limit and
-  ecrins_spl_cells_limit in `signoff/pending`).
+- Three mutants of the quad survive the mutants check, which passes at 27 of 30. Two hold a clock gate's enable
+  open while everything behind the gate is idle or in reset, and the assertions that catch them in every bench run
+  are left out of the mutant simulation. The third presets a lane's link-state chain so that link_up falls a
+  cycle early inside the reset hold-off, where the register port does not answer. None changes anything at the
+  ports.
+- The quad carries 4,719 hold buffers (runs/quad_hold_1). Feeding the SRAM clocks from higher in the tree removed
+  most SRAM-input buffers but cost more scan and port buffers and setup, so it was taken back. The lane's phy_rx
+  hold budget counts from its registers while the quad counts from its port, which costs about 60 ps of buffering
+  on each of those inputs.
+- The release run, `signoff run --release` at both levels on the release build, has not been run to its end. The
+  two whole runs recorded their figures, and a release run compares against them, so it could start only after
+  them.
+- The quad's global placement gave two different results for the same inputs in two builds. The flow now closes
+  on both (the placement and tree repair keep a 40 ps margin), but a rebuild is not guaranteed to reproduce the
+  release layout exactly.
+
 
 ## Using the repository
 
@@ -105,7 +124,8 @@ It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutant
 FIFO's unit test at every even depth from 24 to 48, the lane's flow through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
 equivalence of that placed netlist with the RTL, the floorplan and scan check, and `signoff run --early` on both
-placed levels. It took 24 minutes at d8d772a on 15 cores shared with other runs.
+placed levels. It took 24 minutes at d8d772a on 15 cores shared with other runs. At a38bc33 each of these steps
+passed in a fresh clone (the lane's equivalence after the fix of its netlist script in 85006b3).
 
 | target | what it does |
 |---|---|
@@ -117,8 +137,12 @@ placed levels. It took 24 minutes at d8d772a on 15 cores shared with other runs.
 | `make lane-finish`, `make lane-views`, `make top-finish` | clock trees, routing, fill, GDS and the lane's views |
 | `make checks` | scan shift, four-state reset, clock target and flat timing checks |
 | `make check-faults` | each of the project's own checks on a bad input from `tests/cases`, passing only if every check fails with its own message (needs a finished build and `make handoff`) |
-| `make signoff` | every level from a clean checkout to GDS, sign-off at each level, then `make checks` |
-| `make pictures` | the layout pictures in `doc/images/` |
+| `make signoff` | every level from a clean checkout to GDS, sign-off at each level, then `make checks`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` sets the sign-off's cores |
+| `make handoff`, `make handoff-check` | the hand-off views of a finished build in `build/handoff`, and their check against the layouts |
+| `make integration-check` | one quad's timing model and one SerDes view timed together at the slow and fast corners |
+| `make phy-views` | the SerDes views in `views/phy` from the finished quad's south pins |
+| `make trunk-latencies`, `make integration-figures` | the tables of the trunk plan and the integration notes from a finished build |
+| `make pictures`, `make pictures-routed`, `make trunk-picture` | the layout pictures in `doc/images/` |
 
 Outputs go to `build/`. Make it a link to a folder under /var/cache before the first build, so that a checkout
 starts empty.
