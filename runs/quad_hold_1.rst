@@ -2,14 +2,14 @@ Quad hold buffers by endpoint class
 ===================================
 
 The quad built at e71baf2 carries 4,354 hold buffers, about a tenth of its cells. They are the cells that
-repair_timing names hold<N>, and their number equals the sum of its RSZ-0032 lines: 7 and 3,122 at the clock tree
+repair_timing names hold<N>, and their number equals the sum of the repair's reports of inserted hold buffers: 7 and 3,122 at the clock tree
 stage, 45 and 1,180 at global route. scripts/hold_buffer_classes.tcl follows each of them through logic to the
 endpoints that it feeds, takes the worst fast-corner early path through the buffer to each endpoint, and gives the
 buffer the first class that any of its endpoints falls in: an SRAM input, a lane input pin, a crossing (launch and
-capture clocks differ), a scan path (an SI pin, a lockup latch or a scan port), or other. It runs in laypnr with
-the environment of a back-end stage, plus HOLD_DB (a saved stage), HOLD_SPEF (optional, else placement estimates)
-and HOLD_OUT (a table, with the counts beside it). It prints its progress and the counts, and stops with ORD-0007
-when the database it is given does not exist.
+capture clocks differ), a scan path (an SI pin, a lockup latch or a scan port), or other. It runs in the
+place-and-route tool with the environment of a back-end stage, plus HOLD_DB (a saved stage), HOLD_SPEF (optional,
+else placement estimates) and HOLD_OUT (a table, with the counts beside it). It prints its progress and the counts,
+and stops with an error when the database it is given does not exist.
 
 Cause
 -----
