@@ -264,4 +264,5 @@ the fast corner, and routed rows are timed on their extraction. DRC counts the r
      - quad_signoff_4.rst
 
 Two records hold runs that are not rows of this table: quad_hold_1.rst counts the quad's hold buffers by endpoint
-class on the e71baf2 build, on the rebuilt lane and on release_1, and handoff_1.rst checks the hand-off views.
+class on the e71baf2 build, on the rebuilt lane and on release_1, handoff_1.rst checks the hand-off views, and
+lane_release_1.rst is the lane's release run on release_1 (SIGNOFF PASS).

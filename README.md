@@ -18,9 +18,9 @@ quad and lane and the core_clk trunk over the floorplan.
 Release 1.0 is the design at a38bc33 as built by `make signoff` in a fresh clone with an empty build folder
 (release_1). Both levels are signed off: the whole sign-off runs of that build give SIGNOFF PASS at
 `spl_lane` and at `ecrins_spl`, and `make checks`, `make handoff` and `make handoff-check` pass on the same
-build. The release bars have not yet been applied at both levels: `signoff run --release` compares every figure
-with `runs/signoff.csv` and so needs the figures that this build recorded, and the quad's release run (about an
-hour) is still to be run on it. What stays open is listed under Status.
+build. The release bars, which `signoff run --release` applies after the whole runs since it compares every
+figure with `runs/signoff.csv`, pass at the lane: SIGNOFF PASS with 28 checks, the record's 16 figures included
+(lane_release_1). The quad's release run had not ended at this commit. What stays open is listed under Status.
 
 It contains:
 
@@ -106,9 +106,9 @@ Open:
   most SRAM-input buffers but cost more scan and port buffers and setup, so it was taken back. The lane's phy_rx
   hold budget counts from its registers while the quad counts from its port, which costs about 60 ps of buffering
   on each of those inputs.
-- The release run, `signoff run --release` at both levels on the release build, has not been run to its end. The
-  two whole runs recorded their figures, and a release run compares against them, so it could start only after
-  them.
+- The quad's release run, `signoff run --release` on the release build, has not ended. The whole runs recorded
+  their figures and a release run compares against them, so it could start only after them. The lane's release
+  run passes.
 - The quad's global placement gave two different results for the same inputs in two builds. The flow now closes
   on both (the placement and tree repair keep a 40 ps margin), but a rebuild is not guaranteed to reproduce the
   release layout exactly.
