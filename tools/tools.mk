@@ -31,9 +31,10 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.sum
 endef
 
 # One layout stage: $(1) level, $(2) stage, $(3) script, $(4) previous stage, $(5) other inputs
+# The blocks' timing models and abstracts that every stage reads count among its inputs.
 define stage_rules
-$(BUILD)/$(1)/$(2).sum: FORCE $(5) $(if $(4),$(BUILD)/$(1)/$(4)/$(1).odb)
-	$$(call content_sum,$(3) $(5) flow/common/open.tcl $(if $(4),$(BUILD)/$(1)/$(4)/$(1).odb))
+$(BUILD)/$(1)/$(2).sum: FORCE $(5) $(MACRO_LIBS_$(1)) $(MACRO_LEFS_$(1)) $(if $(4),$(BUILD)/$(1)/$(4)/$(1).odb)
+	$$(call content_sum,$(3) $(5) $(MACRO_LIBS_$(1)) $(MACRO_LEFS_$(1)) flow/common/open.tcl $(if $(4),$(BUILD)/$(1)/$(4)/$(1).odb))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2).sum
 	@echo "stage $(2) of $(1)"
