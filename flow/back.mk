@@ -7,9 +7,10 @@ FAST_MACRO_LIBS_ecrins_spl := $(SRAM_LIBS) $(BUILD)/spl_lane/views/spl_lane_fast
 BACK_COMMON := flow/common/open.tcl flow/common/corners.tcl
 
 # One stage at the slow and fast corners: $(1) level, $(2) stage, $(3) script, $(4) previous stage, $(5) other inputs
+# The blocks' timing models at both corners count among its inputs.
 define back_stage_rules
-$(BUILD)/$(1)/$(2).sum: FORCE $(5) $(BUILD)/$(1)/$(4)/$(1).odb
-	$$(call content_sum,$(3) $(5) $(BACK_COMMON) $(BUILD)/$(1)/$(4)/$(1).odb)
+$(BUILD)/$(1)/$(2).sum: FORCE $(5) $(MACRO_LIBS_$(1)) $(FAST_MACRO_LIBS_$(1)) $(BUILD)/$(1)/$(4)/$(1).odb
+	$$(call content_sum,$(3) $(5) $(MACRO_LIBS_$(1)) $(FAST_MACRO_LIBS_$(1)) $(BACK_COMMON) $(BUILD)/$(1)/$(4)/$(1).odb)
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2).sum
 	@echo "stage $(2) of $(1)"
