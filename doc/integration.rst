@@ -464,8 +464,10 @@ The list below holds at a38bc33.
   are given in the run record Quad hold buffers by endpoint class. The lane budgets hold on its phy_rx inputs
   from its own registers, while the quad budgets them from the port, so each of these inputs carries about 60 ps
   of hold buffering.
-- The quad's global placement was seen to give two different results for the same inputs in two builds, so a
-  rebuild of the same commit may not reproduce the figures above exactly.
+- A rebuild reproduces the release layouts: the run record Repeatability of the layout stages rebuilt the quad
+  from its floorplan to its final netlist byte for byte, and the lane's stages agree over three builds. A
+  placement once thought not to repeat had been made with an older lane timing model, which the quad's stages
+  did not count among their inputs before 746e98f.
 - The SRAMs are fakeram models with a typical view only, timed with a 10% derate in place of 5%. Figures that
   rest on them are estimates.
 - Only the functional and scan shift modes are constrained and timed. Scan capture is not.

@@ -67,3 +67,7 @@ between flops is u_host_tx_steering.beat_last to u_tx_buffer3.words_unread[8], a
 The three surviving mutants are the clock gate enables of u_lane3 and of the buffer region held at 1, and the
 link-state preset of u_lane2 (review table, M-2 to M-4). Not judged by the run: antenna (the kit has no antenna
 rules) and faults (none listed).
+
+Note added later: the placement that closed in another build had been made with an older lane timing model,
+which the quad's placement stages did not count among their inputs. With the lane's model of this build, the
+quad's global placement repeats byte for byte (run record Repeatability of the layout stages).

@@ -46,7 +46,9 @@ Each figure names the run that gave it. The release build is release_1: `make si
 SIGNOFF_JOBS=8` in a fresh clone at a38bc33, whose whole sign-off runs are lane_signoff_4 and quad_signoff_4, and
 whose `make checks`, `make handoff`, `make handoff-check`, `make integration-check` and `make check-faults` ran on
 the same build. The commits after a38bc33 change only the documents, the run records, `runs/signoff.csv` and the
-equivalence check's netlist script, none of which the layouts read. Records are in `runs/`.
+equivalence check's netlist script, none of which the layouts read, and the stages' input lists in the make
+files, which decide when a stage runs again and not what it does (a rebuild at 746e98f gave the same quad layout,
+runs/repeat_1). Records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -92,6 +94,10 @@ Closed at this commit:
   abstracts within 1 nm, resolved SDC with the same slacks as sign-off's), one quad and one SerDes view meet the
   receive and transmit budgets at both corners (`make integration-check`), and each own check fails on its bad
   input (`make check-faults`, 9 cases).
+- A rebuild reproduces the release layouts (runs/repeat_1): the quad's stages now count the lane's timing
+  models among their inputs (746e98f), and the working build then redid the quad from its floorplan to the
+  release build's final netlist and DEF byte for byte. The placement once listed as not repeatable had been made
+  with an older lane model.
 - The top is planned at its synthesized size with a breakdown by unit (specification, Sizing), and the locked
   cell ceilings (twice the plan, size ratio 1.0) and die area goals are met.
 
@@ -109,9 +115,6 @@ Open:
 - The quad's release run, `signoff run --release` on the release build, has not ended. The whole runs recorded
   their figures and a release run compares against them, so it could start only after them. The lane's release
   run passes.
-- The quad's global placement gave two different results for the same inputs in two builds. The flow now closes
-  on both (the placement and tree repair keep a 40 ps margin), but a rebuild is not guaranteed to reproduce the
-  release layout exactly.
 
 
 ## Using the repository
