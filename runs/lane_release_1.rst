@@ -13,5 +13,12 @@ open, and the record check compares the main figures with runs/signoff.csv. It e
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS spl_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The quad's release run was started on the same build at the same time, with its own output folder so that the
-whole run's report stayed in place, and had not ended when this record was written.
+Surviving mutants: all 11 (a reset constant of the receive input register, bit 15), all 17 (fis_close's value
+inverted), all 24 (the tracker look-up condition of discard_host held at 0), and in control logic 90 (the
+transmit path's apply_rate case match held at 1), 98 (the primitive decoder's out_valid held at 1 as the
+condition of its data branch), 106 (end_run held at 0 where cont_sent clears), 107 (the receive FIFO's read reset
+held inactive in the transmit FIFO's combined reset) and 109 (the OPEN decoder's reset held inactive for
+release_due). The three of the first draw are described in lane_signoff_3; no test had been written for the five
+control survivors when this run was made.
+
+The quad's release run on the same build ended in SIGNOFF PASS with 30 checks (quad_release_1).

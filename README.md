@@ -19,8 +19,10 @@ Release 1.0 is the design at a38bc33 as built by `make signoff` in a fresh clone
 (release_1). Both levels are signed off: the whole sign-off runs of that build give SIGNOFF PASS at
 `spl_lane` and at `ecrins_spl`, and `make checks`, `make handoff` and `make handoff-check` pass on the same
 build. The release bars, which `signoff run --release` applies after the whole runs since it compares every
-figure with `runs/signoff.csv`, pass at the lane: SIGNOFF PASS with 28 checks, the record's 16 figures included
-(lane_release_1). The quad's release run had not ended at this commit. What stays open is listed under Status.
+figure with `runs/signoff.csv`, pass at both levels on the same build: SIGNOFF PASS at `spl_lane` with 28 checks
+(lane_release_1) and at `ecrins_spl` with 30 checks (quad_release_1), each with the record's 16 figures within
+their tolerances, and the quad's levels check reading the lane's release verdict. What stays open is listed under
+Status.
 
 It contains:
 
@@ -79,17 +81,19 @@ runs/repeat_1). Records are in `runs/`.
 
 Closed at this commit:
 
-- Both levels are signed off. The release build's whole runs give SIGNOFF PASS at spl_lane (lane_signoff_4, 27
-  checks passed) and at ecrins_spl (quad_signoff_4, 29 checks passed), and `make checks` passes on the same
-  build: the scan shift through the 6 lane chains and the 9 quad chains (30,532 flops), no control output unknown
-  after any reset in four-state simulation of the RTL and of the finished netlists, every clock target (20 of 20),
-  and flat timing across the hierarchy in both modes at both corners (func, slow corner: setup 0.0 ps where a
-  lockup latch borrows, hold +34.4 ps; fast corner: +128.3 and +10.4 ps).
+- Both levels are signed off and released. The release build's whole runs give SIGNOFF PASS at spl_lane
+  (lane_signoff_4, 27 checks passed) and at ecrins_spl (quad_signoff_4, 29 checks passed), its release runs
+  give SIGNOFF PASS at both (lane_release_1, 28 checks; quad_release_1, 30 checks), and `make checks` passes on
+  the same build: the scan shift through the 6 lane chains and the 9 quad chains (30,532 flops), no control
+  output unknown after any reset in four-state simulation of the RTL and of the finished netlists, every clock
+  target (20 of 20), and flat timing across the hierarchy in both modes at both corners (func, slow corner:
+  setup 0.0 ps where a lockup latch borrows, hold +34.4 ps; fast corner: +128.3 and +10.4 ps).
 - The answer timeout of an OPEN now counts from the OPEN's EOAF on the wire. This is the one RTL change since the
   freeze at 85e7dd7, made for the fault that the errors run found; that run's step at a TIMEOUT of 500 fails on the
   old RTL and passes now, and the window from EOAF to BREAK is checked on all four lanes.
-- The quad's five mutant survivors each have a written rule and a test at the ports or an assertion in every bench
-  run (review table, findings after RTL freeze). The mutants check passes at both levels, 27 of 30.
+- The quad's five survivors among the 30 mutants drawn over all modules, as they stood before the freeze
+  findings, each have a written rule and a test at the ports or an assertion in every bench run (review table,
+  findings after RTL freeze). The mutants check passes at both levels, 27 of 30 and 15 of 20 in control logic.
 - The hand-off views build and agree with the layouts (`make handoff-check`, 20 checks: models within 3 ps,
   abstracts within 1 nm, resolved SDC with the same slacks as sign-off's), one quad and one SerDes view meet the
   receive and transmit budgets at both corners (`make integration-check`), and each own check fails on its bad
@@ -103,6 +107,8 @@ Closed at this commit:
 
 Open:
 
+- Five of the 20 control-logic mutants survive at each level (quad_release_1 and lane_release_1 list them); the
+  check passes at 15 of 20 against 14, and no test has been written for them yet.
 - Three mutants of the quad survive the mutants check, which passes at 27 of 30. Two hold a clock gate's enable
   open while everything behind the gate is idle or in reset, and the assertions that catch them in every bench run
   are left out of the mutant simulation. The third presets a lane's link-state chain so that link_up falls a
@@ -112,9 +118,6 @@ Open:
   most SRAM-input buffers but cost more scan and port buffers and setup, so it was taken back. The lane's phy_rx
   hold budget counts from its registers while the quad counts from its port, which costs about 60 ps of buffering
   on each of those inputs.
-- The quad's release run, `signoff run --release` on the release build, has not ended. The whole runs recorded
-  their figures and a release run compares against them, so it could start only after them. The lane's release
-  run passes.
 
 
 ## Using the repository
