@@ -625,8 +625,9 @@ lane's rate, the lane sends one dword other than ALIGN in the first slot of ever
 slots and ALIGN in the other slots of the group. The fill starts with the slot after the lane sends
 OPEN_ACCEPT. After an OPEN_ACCEPT that the lane receives, it starts no later than the first dword other than
 ALIGN that the lane sends, so the lane sends only ALIGN until the fill has started. The fill ends when CLOSE
-or BREAK has been sent. The groups are counted from the start of each block of 256
-slots, so the first group of a block begins with the ALIGN pair and carries no other dword.
+or BREAK has been sent. A BREAK from the remote end does not end it, so the rest of a frame that the lane is
+sending and the BREAK that the lane sends in answer keep to the fill. The groups are counted from the start of
+each block of 256 slots, so the first group of a block begins with the ALIGN pair and carries no other dword.
 
 HOLD and HOLDA
 ~~~~~~~~~~~~~~

@@ -529,7 +529,7 @@ module bench_remote
     end
   end
 
-  // Check the slot pattern of a slower connection
+  // Check the slot pattern of a slower connection, up to the design's own BREAK after a BREAK from here
   int since_dword = 0;
   bit rate_checking = 0;
 
@@ -553,7 +553,7 @@ module bench_remote
   end
 
   always @(posedge tx_clock) begin
-    if (link_state != LINK_CONNECTED || connection_ratio == 1 || paused) begin
+    if ((link_state != LINK_CONNECTED && link_state != LINK_BREAKING) || connection_ratio == 1 || paused) begin
       rate_checking = 0;
     end else if (phy_tx_valid === 1'b1) begin
       since_dword++;
