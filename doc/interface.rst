@@ -324,7 +324,9 @@ section Junk after CONT. ALIGN pairs do not break a CONT run.
 Because a receiver discards every k = 0 dword after CONT, a CONT run that a frame dword follows (a FIS resumed
 after HOLD or HOLDA) ends with one more copy of the run's primitive, for example HOLDA, HOLDA, CONT, junk,
 HOLDA, then the next FIS dword. The lane ends its own runs this way and expects the remote end to do the
-same.
+same. When the run's primitive is due again in the slot after that closing copy (HOLD from the remote end
+lifted for a single slot), the run goes on with CONT at once, so the lane never sends a SATA primitive three
+times in a row, ALIGN aside.
 
 Scrambler and CRC
 -----------------

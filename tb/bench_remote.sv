@@ -67,6 +67,7 @@ module bench_remote
   bit send_credit_blocked = 0;
   int hold_receive_at = -1;
   int hold_receive_slots = 0;
+  int hold_receive_gap = 0;
   int hold_send_at = -1;
   int hold_send_slots = 0;
   bit answer_r_err = 0;
@@ -181,6 +182,7 @@ module bench_remote
   int holda_wait = 0;
   int hold_timer = 0;
   bit hold_done = 0;
+  int hold_gap_left = 0;
 
   // Output shaping
   longint slot_count = 0;
@@ -529,6 +531,31 @@ module bench_remote
     end
   end
 
+  // Check that no SATA primitive goes out three times in a row, because the third is CONT
+  bit [31:0] design_run_primitive = 0;
+  int design_run_length = 0;
+
+  always @(posedge tx_clock) begin
+    if (!link_ready || paused) begin
+      design_run_length = 0;
+    end else if (phy_tx_valid === 1'b1 && !is_deletable(phy_tx_data, phy_tx_k)) begin
+      if (is_sata_primitive(phy_tx_data, phy_tx_k) && phy_tx_data != PRIM_CONT && phy_tx_data != PRIM_SATA_SOF
+          && phy_tx_data != PRIM_SATA_EOF) begin
+        if (design_run_length > 0 && phy_tx_data == design_run_primitive) begin
+          design_run_length++;
+        end else begin
+          design_run_primitive = phy_tx_data;
+          design_run_length = 1;
+        end
+        if (design_run_length == 3)
+          fail($sformatf("lane %0d: design sent %s three times in a row, not twice and CONT", lane,
+                         primitive_name(phy_tx_data)));
+      end else begin
+        design_run_length = 0;
+      end
+    end
+  end
+
   // Check the slot pattern of a slower connection, up to the design's own BREAK after a BREAK from here
   int since_dword = 0;
   bit rate_checking = 0;
@@ -832,6 +859,12 @@ module bench_remote
         end else if (sata_frame_done) begin
           sata_state = SATA_RECV_END;
           data = (sata_frame_crc_ok && !answer_r_err) ? PRIM_R_OK : PRIM_R_ERR;
+        end else if (hold_gap_left > 0) begin
+          // Lift HOLD for the gap, then hold once more
+          data = PRIM_R_IP;
+          hold_gap_left--;
+          if (hold_gap_left == 0)
+            hold_done = 0;
         end else if (hold_receive_at >= 0 && !hold_done && rx_words.size() >= hold_receive_at) begin
           data = PRIM_HOLD;
           if (hold_timer == 0) begin
@@ -843,6 +876,8 @@ module bench_remote
           if (hold_timer >= hold_receive_slots) begin
             hold_done = 1;
             hold_timer = 0;
+            hold_gap_left = hold_receive_gap;
+            hold_receive_gap = 0;
           end
         end else if (seen == PRIM_HOLD) begin
           data = PRIM_HOLDA;

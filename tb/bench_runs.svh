@@ -184,6 +184,28 @@ task automatic hold_round(bit [3:0] lanes, int device, realtime latency, int slo
   u_host_receive.ready_pattern = 0;
 endtask
 
+// Lift the drive's HOLD for a single slot while the lanes send FISes, so that each lane ends its HOLDA run
+// with one copy and must go on with CONT when HOLD returns
+task automatic hold_gap_round();
+  int held_before[4];
+  note("sata_hold: the drive lifts HOLD for one slot and holds again");
+  for (int l = 0; l < 4; l++) begin
+    `REMOTE_GET(l, held_before[l], holds_sent)
+    `REMOTE(l, hold_receive_at = 20 + 11 * l)
+    `REMOTE(l, hold_receive_slots = 8)
+    `REMOTE(l, hold_receive_gap = 1)
+    void'(host_frame(l, PROTO_SATA, 0, 100, 0));
+  end
+  wait_drain(8000, "drive HOLD with a one-slot gap");
+  for (int l = 0; l < 4; l++) begin
+    int sent;
+    `REMOTE_GET(l, sent, holds_sent)
+    `REMOTE(l, hold_receive_at = -1)
+    check(sent == held_before[l] + 2,
+          $sformatf("lane %0d: the drive sent %0d HOLD runs, not two", l, sent - held_before[l]));
+  end
+endtask
+
 // Native SATA with HOLD both ways
 task automatic run_sata_hold();
   realtime latency;
@@ -249,6 +271,7 @@ task automatic run_sata_hold();
     check(sent > 0, $sformatf("lane %0d: the drive never sent HOLD", l));
     note($sformatf("lane %0d: at most %0d FIS dwords after the drive's HOLD", l, worst));
   end
+  hold_gap_round();
 
   note("sata_hold: the drive pauses its own FIS with HOLD");
   for (int l = 0; l < 4; l++) begin
