@@ -735,10 +735,10 @@ at least one payload beat. The CRC is never on the host streams.
 Receive stream (m_axis)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The receive stream carries frames from the four lanes, interleaved. The arbiter normally changes lanes
-after a chunk of two beats, but you must accept a change between any two beats. m_axis_tid names the lane on
-every beat, and a frame's beats arrive in order for
-its lane, so you reassemble frames per tid. m_axis_tuser is 1 on the last beat of a bad frame (CRC error,
+The receive stream carries frames from the four lanes, interleaved. The arbiter changes lanes only after a chunk
+of one buffer word, which holds two beats of a frame paired from the descriptor on (beats 0 and 1, 2 and 3, and
+so on) or a frame's lone last beat. m_axis_tid names the lane on every beat, and a frame's beats arrive in order
+for its lane, so you reassemble frames per tid. m_axis_tuser is 1 on the last beat of a bad frame (CRC error,
 aborted or protocol error) and 0 on every other beat. Frames are forwarded as they arrive, so a frame's
 descriptor can appear before its end is received. The standard valid and ready handshake applies, and
 m_axis_tready may be held low for any time. The receive descriptor carries the protocol of the connection

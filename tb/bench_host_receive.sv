@@ -46,6 +46,10 @@ module bench_host_receive
   longint window_bytes = 0;
   longint window_cycles = 0;
 
+  // Beat position in each lane's frame, and the lane whose SRAM word has one beat still to come
+  int frame_beat[4];
+  int chunk_lane = -1;
+
   // Stability of a held beat
   bit held = 0;
   logic [63:0] held_data;
@@ -64,6 +68,7 @@ module bench_host_receive
       dwords_read[l] = 0;
       frames_read[l] = 0;
       bad_frames[l] = 0;
+      frame_beat[l] = 0;
     end
   end
 
@@ -74,7 +79,9 @@ module bench_host_receive
         frames_aborted++;
       words[l].delete();
       descriptor_seen[l] = 0;
+      frame_beat[l] = 0;
     end
+    chunk_lane = -1;
     held = 0;
   endtask
 
@@ -93,6 +100,13 @@ module bench_host_receive
     int bytes;
     lane = int'(tid);
     beats++;
+
+    // Check that both beats of an SRAM word leave together, the descriptor pairing with payload beat 0
+    if (chunk_lane >= 0)
+      check(lane == chunk_lane, $sformatf("host receive: lane %0d beat between the two beats of a lane %0d word", lane,
+                                          chunk_lane));
+    chunk_lane = (!tlast && frame_beat[lane] % 2 == 0) ? lane : -1;
+    frame_beat[lane] = tlast ? 0 : frame_beat[lane] + 1;
     if (!tlast)
       check(tuser === 1'b0, $sformatf("host receive lane %0d: tuser set before the last beat", lane));
     if (!descriptor_seen[lane]) begin
