@@ -624,9 +624,10 @@ The connection rate is taken from the OPEN that the lane sent or accepted. When 
 lane's rate, the lane sends one dword other than ALIGN in the first slot of every group of 2^d transmit
 slots and ALIGN in the other slots of the group. The fill starts with the slot after the lane sends
 OPEN_ACCEPT. After an OPEN_ACCEPT that the lane receives, it starts no later than the first dword other than
-ALIGN that the lane sends, so the lane sends only ALIGN until the fill has started. The fill ends when CLOSE
-or BREAK has been sent. The groups are counted from the start of each block of 256
-slots, so the first group of a block begins with the ALIGN pair and carries no other dword.
+ALIGN that the lane sends, so the lane sends only ALIGN until the fill has started. The fill ends when the
+lane has sent CLOSE or BREAK, also when the remote end has closed or broken the connection first. The groups
+are counted from the start of each block of 256 slots, so the first group of a block begins with the ALIGN
+pair and carries no other dword.
 
 HOLD and HOLDA
 ~~~~~~~~~~~~~~

@@ -567,6 +567,37 @@ module bench_remote
     end
   end
 
+  // Keep the slower connection's slot pattern after the remote CLOSE or BREAK, until the design's own CLOSE or BREAK
+  int fill_ratio = 1;
+  int fill_since = 0;
+  bit fill_ended = 1;
+  int fill_state = LINK_IDLE;
+  int fill_checked = 0;
+
+  always @(posedge tx_clock) begin
+    if (link_state == LINK_CONNECTED && fill_state != LINK_CONNECTED)
+      fill_ended = 0;
+    if (link_state == LINK_CONNECTED)
+      fill_ratio = connection_ratio;
+    fill_state = link_state;
+    if (!link_ready || paused)
+      fill_ended = 1;
+    if (phy_tx_valid === 1'b1) begin
+      fill_since++;
+      if (!is_deletable(phy_tx_data, phy_tx_k)) begin
+        if (!fill_ended && fill_ratio > 1 && (link_state == LINK_CLOSING || link_state == LINK_BREAKING)) begin
+          fill_checked++;
+          if (fill_since < fill_ratio)
+            fail($sformatf("lane %0d: design sent dwords %0d slots apart before its CLOSE or BREAK, in a connection at 1/%0d of the lane rate",
+                           lane, fill_since, fill_ratio));
+        end
+        fill_since = 0;
+        if (phy_tx_k == 4'b0001 && (phy_tx_data == PRIM_CLOSE || phy_tx_data == PRIM_BREAK))
+          fill_ended = 1;
+      end
+    end
+  end
+
   // Frames from the design
   task automatic take_frame(bit [31:0] body[$], int kind, bit crc_ok);
     int device;

@@ -115,9 +115,50 @@ task automatic run_workload();
   figure = (receive_rate < transmit_rate) ? receive_rate : transmit_rate;
   $display("FIGURE host_bytes_per_cycle %0.3f", figure);
   check(figure >= 7.6, $sformatf("host stream throughput %0.3f bytes per cycle is below 7.6", figure));
+
+  // Add the devices of two slower connections while the traffic drains
+  add_device(0, 3, PROTO_SSP, 3);
+  add_device(2, 35, PROTO_SSP, 2);
   wait_drain(20000, "workload");
   check_credit_home(4'hF);
   audit_lanes(4'hF, 1);
+
+  // Open each slower connection with a short frame, so that the lane's RRDY credit goes out ahead of the next
+  // frame. On lane 0, at an eighth of the lane rate, the replies to the two frames received then queue behind
+  // the lane's long frame until the transmit FIFO is full. On lane 2, at a quarter of the lane rate, BREAK cuts
+  // the second frame and is queued straight behind its tail, and the tail and BREAK must keep the slot pattern.
+  // The cut frame fails as unanswered.
+  note("workload: slower connections, full duplex on lane 0 and BREAK inside a frame on lane 2");
+  fork
+    begin
+      for (int i = 0; i < 2; i++)
+        void'(remote_frame(0, 3, 1, 8'h06));
+      void'(host_frame(0, PROTO_SSP, 3, 1, 0));
+      void'(host_frame(0, PROTO_SSP, 3, 54, 1));
+      wait_drain(20000, "full duplex at an eighth of the lane rate");
+    end
+    begin
+      bench_frame frame;
+      int failed;
+      int count;
+      int polls;
+      failure_count(2, failed);
+      `REMOTE(2, break_after_dwords = 4)
+      void'(host_frame(2, PROTO_SSP, 35, 2, 0));
+      frame = host_frame(2, PROTO_SSP, 35, 20, 0);
+      frame.expect_fail = 1;
+      polls = 0;
+      do begin
+        cycles(20);
+        failure_count(2, count);
+        polls++;
+      end while (count == failed && polls < 100);
+      expect_failure(2, 35, 8'h14, failed + 1);
+      check(u_remote2.fill_checked >= 2,
+            $sformatf("lane 2: %0d dwords checked against the slot pattern after the remote BREAK",
+                      u_remote2.fill_checked));
+    end
+  join
 endtask
 
 // Receive latency from the wire to the host stream, measured on a short FIS per lane
