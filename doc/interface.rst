@@ -626,10 +626,11 @@ The connection rate is taken from the OPEN that the lane sent or accepted. When 
 lane's rate, the lane sends one dword other than ALIGN in the first slot of every group of 2^d transmit
 slots and ALIGN in the other slots of the group. The fill starts with the slot after the lane sends
 OPEN_ACCEPT. After an OPEN_ACCEPT that the lane receives, it starts no later than the first dword other than
-ALIGN that the lane sends, so the lane sends only ALIGN until the fill has started. The fill ends when CLOSE
-or BREAK has been sent. A BREAK from the remote end does not end it, so the rest of a frame that the lane is
-sending and the BREAK that the lane sends in answer keep to the fill. The groups are counted from the start of
-each block of 256 slots, so the first group of a block begins with the ALIGN pair and carries no other dword.
+ALIGN that the lane sends, so the lane sends only ALIGN until the fill has started. The fill ends when the
+lane has sent CLOSE or BREAK, also when the remote end has closed or broken the connection first, so the rest of
+a frame that the lane is sending and the CLOSE or BREAK that the lane sends in answer keep to the fill. The
+groups are counted from the start of each block of 256 slots, so the first group of a block begins with the
+ALIGN pair and carries no other dword.
 
 HOLD and HOLDA
 ~~~~~~~~~~~~~~
@@ -738,10 +739,10 @@ at least one payload beat. The CRC is never on the host streams.
 Receive stream (m_axis)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The receive stream carries frames from the four lanes, interleaved. The arbiter normally changes lanes
-after a chunk of two beats, but you must accept a change between any two beats. m_axis_tid names the lane on
-every beat, and a frame's beats arrive in order for
-its lane, so you reassemble frames per tid. m_axis_tuser is 1 on the last beat of a bad frame (CRC error,
+The receive stream carries frames from the four lanes, interleaved. The arbiter changes lanes only after a chunk
+of one buffer word, which holds two beats of a frame paired from the descriptor on (beats 0 and 1, 2 and 3, and
+so on) or a frame's lone last beat. m_axis_tid names the lane on every beat, and a frame's beats arrive in order
+for its lane, so you reassemble frames per tid. m_axis_tuser is 1 on the last beat of a bad frame (CRC error,
 aborted or protocol error) and 0 on every other beat. Frames are forwarded as they arrive, so a frame's
 descriptor can appear before its end is received. The standard valid and ready handshake applies, and
 m_axis_tready may be held low for any time. The receive descriptor carries the protocol of the connection
