@@ -459,7 +459,9 @@ The list below holds at a38bc33.
 
 - Three mutants survive the quad's sign-off mutants check, which passes at 27 of 30 against 26. Two hold a
   clock-gate enable open and one changes a link-state preset inside the reset hold-off, and none of them changes
-  what the ports see.
+  what the ports see. Of the control-logic mutants, two survive at the quad and three at the lane (run record
+  Bench checks for the control-logic survivors). One of them delays a lane's first OPEN after link up by one
+  tracker round trip, and the others change nothing at the ports.
 - The quad carries 4,719 hold buffers in the release build (release_1), against 4,354 at e71baf2. Their classes
   are given in the run record Quad hold buffers by endpoint class. The lane budgets hold on its phy_rx inputs
   from its own registers, while the quad budgets them from the port, so each of these inputs carries about 60 ps

@@ -266,4 +266,5 @@ the fast corner, and routed rows are timed on their extraction. DRC counts the r
 Some records hold runs that are not rows of this table: quad_hold_1.rst counts the quad's hold buffers by endpoint
 class on the e71baf2 build, on the rebuilt lane and on release_1, handoff_1.rst checks the hand-off views,
 lane_release_1.rst and quad_release_1.rst are the release runs on release_1 (SIGNOFF PASS at both), and repeat_1.rst
-compares the stage outputs of three builds and a rebuild of the quad at 746e98f with release_1 (the same layout).
+compares the stage outputs of three builds and a rebuild of the quad at 746e98f with release_1 (the same layout),
+and tests_1.rst runs the bench, coverage, gatesim and mutants checks with the bench at 5135da1 on those layouts.

@@ -21,8 +21,10 @@ Release 1.0 is the design at a38bc33 as built by `make signoff` in a fresh clone
 build. The release bars, which `signoff run --release` applies after the whole runs since it compares every
 figure with `runs/signoff.csv`, pass at both levels on the same build: SIGNOFF PASS at `spl_lane` with 28 checks
 (lane_release_1) and at `ecrins_spl` with 30 checks (quad_release_1), each with the record's 16 figures within
-their tolerances, and the quad's levels check reading the lane's release verdict. What stays open is listed under
-Status.
+their tolerances, and the quad's levels check reading the lane's release verdict. After the release the bench gained
+the checks of the review table's M-7 to M-16 (up to 5135da1), and tests_1 ran the bench, coverage, gatesim and
+mutants checks with it at both levels on the release build's netlists (all pass). What stays open is listed
+under Status.
 
 It contains:
 
@@ -47,10 +49,11 @@ them with the layouts they come from.
 Each figure names the run that gave it. The release build is release_1: `make signoff SIGNOFF_FLAGS=--record
 SIGNOFF_JOBS=8` in a fresh clone at a38bc33, whose whole sign-off runs are lane_signoff_4 and quad_signoff_4, and
 whose `make checks`, `make handoff`, `make handoff-check`, `make integration-check` and `make check-faults` ran on
-the same build. The commits after a38bc33 change only the documents, the run records, `runs/signoff.csv` and the
-equivalence check's netlist script, none of which the layouts read, and the stages' input lists in the make
+the same build. The commits after a38bc33 change only the documents, the run records, `runs/signoff.csv`, the bench
+and the equivalence check's netlist script, none of which the layouts read, and the stages' input lists in the make
 files, which decide when a stage runs again and not what it does (a rebuild at 746e98f gave the same quad layout,
-runs/repeat_1). Records are in `runs/`.
+runs/repeat_1). tests_1 is the bench, coverage, gatesim and mutants
+checks of both levels with the bench at 5135da1 on the same layouts (runs/tests_1). Records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -74,7 +77,7 @@ runs/repeat_1). Records are in `runs/`.
 | lane cells | planned 24,000, ceiling 48,000 | 23,099 synthesized, 25,585 placed with taps and buffers | lane_signoff_4 |
 | top cells of its own | planned 26,700, ceiling 30,000 | 26,653 synthesized, 44,135 placed with taps, 4,719 hold buffers and the clock tree | quad_signoff_4 |
 | outline (die area goals) | 7,069 um2 lane, 87,266 um2 quad | 130.248 x 54.27 um (7,068.6 um2); 555.336 x 157.14 um (87,265.5 um2, 3.53 to 1) | lane_signoff_4, quad_signoff_4 |
-| mutants caught | 26 of 30, control 14 of 20 | lane 27 of 30 (15 of 20); quad 27 of 30 (15 of 20) | lane_signoff_4, quad_signoff_4 |
+| mutants caught | 26 of 30, control 14 of 20 | lane 27 of 30 (17 of 20); quad 27 of 30 (18 of 20), with the bench at 5135da1; 15 of 20 at both with the release's bench | tests_1; lane_release_1, quad_release_1 |
 | receive frame FIFO depth | 24 to 48 | 48, the nearest to the planned lane size | spl_pkg |
 
 ## Status
@@ -93,7 +96,11 @@ Closed at this commit:
   old RTL and passes now, and the window from EOAF to BREAK is checked on all four lanes.
 - The quad's five survivors among the 30 mutants drawn over all modules, as they stood before the freeze
   findings, each have a written rule and a test at the ports or an assertion in every bench run (review table,
-  findings after RTL freeze). The mutants check passes at both levels, 27 of 30 and 15 of 20 in control logic.
+  findings after RTL freeze). The release runs left five control-logic survivors at each level. Five of these
+  ten now have a rule in the interface document and a check in the bench that fails on them, and the other five
+  change nothing at the ports, for reasons given in the review table (M-7 to M-16). With the bench at 5135da1
+  the mutants check passes at 27 of 30 at both levels, and in control logic at 17 of 20 (lane) and 18 of 20
+  (quad), on the release build's netlists (tests_1), where bench, coverage and gatesim pass too.
 - The hand-off views build and agree with the layouts (`make handoff-check`, 20 checks: models within 3 ps,
   abstracts within 1 nm, resolved SDC with the same slacks as sign-off's), one quad and one SerDes view meet the
   receive and transmit budgets at both corners (`make integration-check`), and each own check fails on its bad
@@ -107,8 +114,12 @@ Closed at this commit:
 
 Open:
 
-- Five of the 20 control-logic mutants survive at each level (quad_release_1 and lane_release_1 list them); the
-  check passes at 15 of 20 against 14, and no test has been written for them yet.
+- Five control-logic mutants survive with the bench at 5135da1 (lane 98, 107, 109; quad 92, 98). Four change
+  values that no port reads. The fifth (review table M-11) delays a lane's first OPEN after link up by one
+  tracker round trip, which no stated latency rule covers. The lane's transmit FIFO flush with core_clk stopped
+  during reset (M-10) is not simulated, because the bench clocks never stop.
+- The bench's eleven runs take 38.1 s alone and about 40 s beside another run, at the sign-off command's 40 s
+  guide (tests_1).
 - Three mutants of the quad survive the mutants check, which passes at 27 of 30. Two hold a clock gate's enable
   open while everything behind the gate is idle or in reset, and the assertions that catch them in every bench run
   are left out of the mutant simulation. The third presets a lane's link-state chain so that link_up falls a
@@ -130,8 +141,8 @@ It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutant
 FIFO's unit test at every even depth from 24 to 48, the lane's flow through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
 equivalence of that placed netlist with the RTL, the floorplan and scan check, and `signoff run --early` on both
-placed levels. It took 24 minutes at d8d772a on 15 cores shared with other runs. At a38bc33 each of these steps
-passed in a fresh clone (the lane's equivalence after the fix of its netlist script in 85006b3).
+placed levels. `.ci/run` passed in a fresh clone at 532758f with an empty HOME in 23 minutes, on 15 cores with
+no other run beside it.
 
 | target | what it does |
 |---|---|
