@@ -19,6 +19,6 @@ transmit path's apply_rate case match held at 1), 98 (the primitive decoder's ou
 condition of its data branch), 106 (end_run held at 0 where cont_sent clears), 107 (the receive FIFO's read reset
 held inactive in the transmit FIFO's combined reset) and 109 (the OPEN decoder's reset held inactive for
 release_due). The three of the first draw are described in lane_signoff_3; no test had been written for the five
-control survivors when this run was made.
+control survivors when this run was made. tests_1 gives those that followed.
 
 The quad's release run on the same build ended in SIGNOFF PASS with 30 checks (quad_release_1).

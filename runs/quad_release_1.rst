@@ -40,4 +40,4 @@ Surviving mutants (the same draw as quad_signoff_4):
 - control 102: u_lane2's transmit path applies a head's connection rate in every cycle.
 
 The five control survivors are listed in the review table's findings after RTL freeze; no test for them had been
-written when this run was made.
+written when this run was made. tests_1 gives those that followed.
