@@ -141,8 +141,8 @@ It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutant
 FIFO's unit test at every even depth from 24 to 48, the lane's flow through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
 equivalence of that placed netlist with the RTL, the floorplan and scan check, and `signoff run --early` on both
-placed levels. `.ci/run` passed in a fresh clone at 532758f with an empty HOME in 23 minutes, on 15 cores with
-no other run beside it.
+placed levels. `.ci/run` passed in fresh clones with an empty HOME at 532758f in 23 minutes and at 7d63603 (the
+bench with the checks of tests_1) in 19 minutes, on 15 cores with no other run beside it.
 
 | target | what it does |
 |---|---|
