@@ -56,3 +56,5 @@ with the bench rebuilt around the release run's mutated design, and all runs pas
 M-10 with core_clk stopped during reset was not run, because the bench clocks never stop. With the two levels' runs
 side by side the eleven runs took 40.2 s and 40.4 s, and the sign-off command noted at the lane that over 40 s
 slows gatesim and mutants; alone they took 38.1 s, against 39.4 s in the release run.
+
+`make bench-four-state` (the eleven runs in the four-state simulator) passed all eleven at d6ae86b, 01:25.
