@@ -13,37 +13,6 @@ way.
 The picture is the placed quad of the release build (release_1, a38bc33). `doc/images/` also holds the routed
 quad and lane and the core_clk trunk over the floorplan.
 
-## Release 1.0
-
-Release 1.0 is the design at a38bc33 as built by `make signoff` in a fresh clone with an empty build folder
-(release_1). Both levels are signed off: the whole sign-off runs of that build give SIGNOFF PASS at
-`spl_lane` and at `ecrins_spl`, and `make checks`, `make handoff` and `make handoff-check` pass on the same
-build. The release bars, which `signoff run --release` applies after the whole runs since it compares every
-figure with `runs/signoff.csv`, pass at both levels on the same build: SIGNOFF PASS at `spl_lane` with 28 checks
-(lane_release_1) and at `ecrins_spl` with 30 checks (quad_release_1), each with the record's 16 figures within
-their tolerances, and the quad's levels check reading the lane's release verdict. After the release the bench gained
-the checks of the review table's M-7 to M-16 (up to 5135da1), and tests_1 ran the bench, coverage, gatesim and
-mutants checks with it at both levels on the release build's netlists (all pass). What stays open is listed
-under Status.
-
-It contains:
-
-- the RTL of both levels (`rtl/`), the top-level testbench (`tb/`), the reference model (`model/`) and the unit
-  and check benches (`tests/`);
-- the constraints of both levels for the func and shift modes (`constraints/`), which sign-off reads;
-- the floorplan, power grid, core_clk trunk, clock trees and closure scripts (`flow/`), with the tool hooks in
-  `tools/`;
-- the sign-off configurations and the locked limits (`signoff/`), and the run records (`runs/`);
-- the SerDes black-box views for integration (`views/phy/`);
-- the documents (`doc/`): specification, interface, integration notes, trunk plan, design review and protocol
-  check.
-
-The hand-off views are built, not committed: `make handoff` writes the GDS of both levels (the quad with its lanes
-merged), their LEF abstracts with supply pins, Liberty models of both levels at the slow, typical and fast corners,
-the final netlists with and without supply pins, the SPEF of both levels (ASAP7's extraction has one corner, so
-one SPEF serves all three), and resolved SDC files for each level, mode and corner. `make handoff-check` compares
-them with the layouts they come from.
-
 ## Targets and results
 
 Each figure names the run that gave it. The release build is release_1: `make signoff SIGNOFF_FLAGS=--record
@@ -79,6 +48,37 @@ checks of both levels with the bench at 5135da1 on the same layouts (runs/tests_
 | outline (die area goals) | 7,069 um2 lane, 87,266 um2 quad | 130.248 x 54.27 um (7,068.6 um2); 555.336 x 157.14 um (87,265.5 um2, 3.53 to 1) | lane_signoff_4, quad_signoff_4 |
 | mutants caught | 26 of 30, control 14 of 20 | lane 27 of 30 (17 of 20); quad 27 of 30 (18 of 20), with the bench at 5135da1; 15 of 20 at both with the release's bench | tests_1; lane_release_1, quad_release_1 |
 | receive frame FIFO depth | 24 to 48 | 48, the nearest to the planned lane size | spl_pkg |
+
+## Release 1.0
+
+Release 1.0 is the design at a38bc33 as built by `make signoff` in a fresh clone with an empty build folder
+(release_1). Both levels are signed off: the whole sign-off runs of that build give SIGNOFF PASS at
+`spl_lane` and at `ecrins_spl`, and `make checks`, `make handoff` and `make handoff-check` pass on the same
+build. The release bars, which `signoff run --release` applies after the whole runs since it compares every
+figure with `runs/signoff.csv`, pass at both levels on the same build: SIGNOFF PASS at `spl_lane` with 28 checks
+(lane_release_1) and at `ecrins_spl` with 30 checks (quad_release_1), each with the record's 16 figures within
+their tolerances, and the quad's levels check reading the lane's release verdict. After the release the bench gained
+the checks of the review table's M-7 to M-16 (up to 5135da1), and tests_1 ran the bench, coverage, gatesim and
+mutants checks with it at both levels on the release build's netlists (all pass). What stays open is listed
+under Status.
+
+It contains:
+
+- the RTL of both levels (`rtl/`), the top-level testbench (`tb/`), the reference model (`model/`) and the unit
+  and check benches (`tests/`);
+- the constraints of both levels for the func and shift modes (`constraints/`), which sign-off reads;
+- the floorplan, power grid, core_clk trunk, clock trees and closure scripts (`flow/`), with the tool hooks in
+  `tools/`;
+- the sign-off configurations and the locked limits (`signoff/`), and the run records (`runs/`);
+- the SerDes black-box views for integration (`views/phy/`);
+- the documents (`doc/`): specification, interface, integration notes, trunk plan, design review and protocol
+  check.
+
+The hand-off views are built, not committed: `make handoff` writes the GDS of both levels (the quad with its lanes
+merged), their LEF abstracts with supply pins, Liberty models of both levels at the slow, typical and fast corners,
+the final netlists with and without supply pins, the SPEF of both levels (ASAP7's extraction has one corner, so
+one SPEF serves all three), and resolved SDC files for each level, mode and corner. `make handoff-check` compares
+them with the layouts they come from.
 
 ## Status
 
