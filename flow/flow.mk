@@ -27,7 +27,7 @@ LANE_SETTINGS := flow/lane/settings.tcl
 LANE_PLACED_DEF := $(BUILD)/spl_lane/5_place/spl_lane.def
 $(eval $(call synth_rules,spl_lane,$(LANE_RTL),))
 $(eval $(call stage_rules,spl_lane,1_floorplan,flow/lane/floorplan.tcl,,$(LANE_SETTINGS) $(BUILD)/spl_lane/synth/spl_lane.v constraints/spl_lane.sdc))
-$(eval $(call stage_rules,spl_lane,2_scan,flow/common/scan_swap.tcl,1_floorplan,))
+$(eval $(call stage_rules,spl_lane,2_scan,flow/common/scan_swap.tcl,1_floorplan,flow/common/absorb_inverters.tcl))
 $(eval $(call stage_rules,spl_lane,3_power,flow/lane/power.tcl,2_scan,$(LANE_SETTINGS)))
 $(eval $(call stage_rules,spl_lane,4_global,flow/lane/global_place.tcl,3_power,$(LANE_SETTINGS) constraints/spl_lane.sdc))
 $(eval $(call stage_rules,spl_lane,5_place,flow/lane/place.tcl,4_global,$(LANE_SETTINGS) constraints/spl_lane.sdc flow/common/scan_stitch.tcl flow/common/report.tcl flow/common/checks.tcl))
@@ -72,7 +72,7 @@ MACRO_LIBS_ecrins_spl := $(SRAM_LIBS) $(BUILD)/spl_lane/views/spl_lane_slow.lib
 MACRO_LEFS_ecrins_spl := $(SRAM_LEFS) $(BUILD)/spl_lane/views/spl_lane.lef
 $(eval $(call synth_rules,ecrins_spl,$(TOP_RTL),spl_lane))
 $(eval $(call stage_rules,ecrins_spl,1_floorplan,flow/top/floorplan.tcl,,$(TOP_SETTINGS) $(BUILD)/ecrins_spl/synth/ecrins_spl.v constraints/ecrins_spl.sdc $(LANE_VIEWS)))
-$(eval $(call stage_rules,ecrins_spl,2_scan,flow/common/scan_swap.tcl,1_floorplan,))
+$(eval $(call stage_rules,ecrins_spl,2_scan,flow/common/scan_swap.tcl,1_floorplan,flow/common/absorb_inverters.tcl))
 $(eval $(call stage_rules,ecrins_spl,3_power,flow/top/power.tcl,2_scan,$(TOP_SETTINGS)))
 $(eval $(call stage_rules,ecrins_spl,4_global,flow/top/global_place.tcl,3_power,$(TOP_SETTINGS) constraints/ecrins_spl.sdc))
 $(eval $(call stage_rules,ecrins_spl,5_place,flow/top/place.tcl,4_global,$(TOP_SETTINGS) constraints/ecrins_spl.sdc flow/common/scan_stitch.tcl flow/common/report.tcl flow/common/checks.tcl tools/repair_price.tcl))

@@ -6,6 +6,12 @@ open_stage 1_floorplan
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Take the registers' output inverters into their readers first, and keep the netlist that results
+source [file join [file dirname [info script]] absorb_inverters.tcl]
+absorb::run
+file mkdir [file join $::env(BUILD_DIR) 2_scan]
+write_verilog [file join $::env(BUILD_DIR) 2_scan $::env(DESIGN_NAME)_absorbed.v]
+
 # Find the scan enable net
 set enable_port [$block findBTerm scan_en]
 set enable_net [$enable_port getNet]
