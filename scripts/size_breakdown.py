@@ -1,11 +1,19 @@
 #!/usr/bin/env python3
-"""Synthesized cells of the top by unit"""
+"""Cells of a level by unit, from a synthesized or written netlist"""
 
 import argparse
 import collections
 import re
 import sys
 
+LANE_UNITS = [
+    ("u_rx_path.u_receive_fifo", "receive frame FIFO"),
+    ("u_rx_path", "receive path"),
+    ("u_tx_path.u_transmit_fifo", "transmit frame FIFO"),
+    ("u_tx_path", "transmit path"),
+    ("u_link_layer", "link and port layer"),
+    ("u_link_state", "link state"),
+]
 UNITS = [
     ("u_rx_buffer", "receive buffers (four)"),
     ("u_tx_buffer", "transmit buffers (four)"),
@@ -17,33 +25,32 @@ UNITS = [
 ]
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
-INSTANCE = re.compile(r"^\s*([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z0-9_]+)\s*\(\s*$")
-CONNECTION = re.compile(r"^\s*\.(\w+)\((.*)\),?\s*$")
 
 
-def unit_of(name):
-    for prefix, unit in UNITS:
+def unit_of(name, units=UNITS, glue="top glue"):
+    for prefix, unit in units:
         if name.lstrip("\\").startswith(prefix):
             return unit
-    return "top glue"
+    return glue
 
 
-# Read the instances and their connections
+# Read the instances and their connections, one statement at a time
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"}
+STATEMENT = re.compile(r"^\s*([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z0-9_]+)\s*\((.*)\)\s*$", re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+
+
 def read_netlist(path):
     cells = []
-    current = None
-    for line in open(path):
-        match = INSTANCE.match(line)
-        if match and match.group(1) not in ("module", "input", "output", "wire"):
-            current = {"master": match.group(1), "name": match.group(2), "pins": {}}
-            cells.append(current)
+    text = open(path).read()
+    for statement in text.split(";"):
+        statement = "\n".join(line for line in statement.splitlines() if not line.strip().startswith("//"))
+        match = STATEMENT.match(statement)
+        if not match or match.group(1) in KEYWORDS or PHYSICAL.match(match.group(1)):
             continue
-        if current is not None:
-            match = CONNECTION.match(line)
-            if match:
-                current["pins"][match.group(1)] = match.group(2).strip()
-            elif line.strip() == ");":
-                current = None
+        pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
+        cells.append({"master": match.group(1), "name": match.group(2), "pins": pins})
     return cells
 
 
@@ -51,7 +58,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--macros", nargs="*", default=["spl_lane", "fakeram_256x128", "fakeram_256x64"])
+    parser.add_argument("--level", choices=["top", "lane"], default="top")
     args = parser.parse_args()
+    units = LANE_UNITS if args.level == "lane" else UNITS
+    glue = args.level + " glue"
 
     cells = read_netlist(args.netlist)
     if not cells:
@@ -76,10 +86,10 @@ def main():
     for index, cell in enumerate(cells):
         if cell["master"] in args.macros:
             kind[index] = "macro"
-            unit[index] = unit_of(cell["name"])
+            unit[index] = unit_of(cell["name"], units, glue)
         elif FLOP.match(cell["master"]):
             kind[index] = "flop"
-            unit[index] = unit_of(cell["name"])
+            unit[index] = unit_of(cell["name"], units, glue)
     for index, cell in enumerate(cells):
         if index in kind or not cell["master"].startswith("INVx"):
             continue
@@ -116,13 +126,13 @@ def main():
                 if found:
                     break
             frontier = following
-        unit[index] = found or "top glue"
+        unit[index] = found or glue
 
     # Tabulate
     table = collections.defaultdict(collections.Counter)
     for index in range(len(cells)):
         table[unit[index]][kind[index]] += 1
-    names = [u for _, u in UNITS] + ["top glue"]
+    names = [u for _, u in units] + [glue]
     print(f"{'unit':26} {'flops':>7} {'inverters':>9} {'logic':>7} {'total':>7} {'macros':>6}")
     totals = collections.Counter()
     for name in names:
