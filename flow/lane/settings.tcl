@@ -3,7 +3,7 @@
 # Floorplan
 set site asap7sc7p5t
 set core_rows 201
-set core_sites 2408
+set core_sites 2392
 set core_margin {0 0 0.108 0.108}
 set pin_layer M5
 set target_utilisation 58

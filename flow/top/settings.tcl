@@ -3,7 +3,7 @@
 # Floorplan
 set site asap7sc7p5t
 set core_rows 582
-set core_sites 10280
+set core_sites 10216
 set core_margin {0 0 0.108 0.108}
 set pin_layer M5
 set port_strip_rows 12
