@@ -49,3 +49,16 @@ $(eval $(call gds_rules,ecrins_spl,$(SRAM_LEFS) $(BUILD)/spl_lane/views/spl_lane
 top-cts: $(BUILD)/ecrins_spl/6_cts/ecrins_spl.odb
 top-route: $(BUILD)/ecrins_spl/7_route/ecrins_spl.odb
 top-finish: $(BUILD)/ecrins_spl/final/ecrins_spl.gds
+
+# Hold buffers of a saved stage by endpoint class: HOLD_LEVEL (default the quad) and HOLD_STAGE (default finished)
+HOLD_LEVEL ?= ecrins_spl
+HOLD_STAGE ?= 8_finish
+.PHONY: hold-classes
+hold-classes:
+	DESIGN_NAME=$(HOLD_LEVEL) BUILD_DIR=$(BUILD)/$(HOLD_LEVEL) SDC_FILE=constraints/$(HOLD_LEVEL).sdc \
+		LIB_FILES="$(SLOW_LIBS) $(MACRO_LIBS_$(HOLD_LEVEL))" FAST_LIB_FILES="$(FAST_LIBS) $(FAST_MACRO_LIBS_$(HOLD_LEVEL))" \
+		PLATFORM_DIR=$(PLATFORM_DIR) HOLD_DB=$(BUILD)/$(HOLD_LEVEL)/$(HOLD_STAGE)/$(HOLD_LEVEL).odb \
+		HOLD_SPEF=$(if $(filter 8_finish,$(HOLD_STAGE)),$(BUILD)/$(HOLD_LEVEL)/final/$(HOLD_LEVEL).spef) \
+		HOLD_OUT=$(BUILD)/$(HOLD_LEVEL)/reports/hold_classes_$(HOLD_STAGE).txt \
+		$(PNR) -log $(BUILD)/$(HOLD_LEVEL)/hold_classes_$(HOLD_STAGE).log scripts/hold_buffer_classes.tcl
+	@tail -8 $(BUILD)/$(HOLD_LEVEL)/reports/hold_classes_$(HOLD_STAGE).txt
