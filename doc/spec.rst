@@ -323,12 +323,14 @@ Floorplan
 ---------
 
 A lane of 24,000 cells has about 4,200 um2 of cells once scan, the clock tree and repair are in. At 58%
-utilisation that needs about 7,240 um2, planned as 130 by 55 um. The outline is set from synthesis so that
-utilisation is 58%. With FRAME_FIFO_DEPTH at 48 the lane synthesizes to about 23,000 cells, and the finished
-lane has 4,066 um2 of cells, which fill 58.0% of a core of 130.032 by 54.27 um (2,408 sites by 201 rows of
-0.27 um). The lane is therefore 130.248 by 54.27 um, with 0.108 um at its west and east edges so that the
-rails stop short of the edge and the supply pins stay on M5. A first outline of 214 rows, set from the growth
-expected after placement, finished at only 54.4%.
+utilisation that needs about 7,240 um2, planned as 130 by 55 um. The outline is set from the finished lane so
+that utilisation is 58%. With FRAME_FIFO_DEPTH at 48 the lane synthesizes to about 23,000 cells. Release 1.0
+kept every register output inverter and finished with 4,101 um2 of cells and taps, 58.1% of a core of 130.032
+by 54.27 um. With the inverters absorbed at the scan stage the lane finishes with about 21,600 cells and
+4,051 um2, so the core is 2,392 sites by 201 rows of 0.27 um, 129.168 by 54.27 um, and the finished lane
+fills 57.8% of it. The lane is therefore 129.384 by 54.27 um (7,021.7 um2), with 0.108 um at its west and
+east edges so that the rails stop short of the edge and the supply pins stay on M5. A first outline of 214
+rows, set from the growth expected after placement, finished at only 54.4%.
 
 .. list-table:: Outline, from the south edge
    :header-rows: 1
@@ -355,8 +357,8 @@ expected after placement, finished at only 54.4%.
      - 157.14 um (582 rows)
      -
 
-The width is four lanes of 130.248 um, three channels of 7.99 um and two edge margins of 5.18 um, which is
-555.336 um. The outline is therefore 555.336 by 157.14 um, 3.53 to 1, and 87,265 um2. Channels stay at
+The width is four lanes of 129.384 um, three channels of 7.99 um and two edge margins of 5.18 um, which is
+551.88 um. The outline is therefore 551.88 by 157.14 um, 3.51 to 1, and 86,722 um2. Channels stay at
 12 um or less.
 
 .. list-table:: Macros
@@ -386,6 +388,15 @@ The width is four lanes of 130.248 um, three channels of 7.99 um and two edge ma
 The SRAMs stand upright, because their 84 um height fills the buffer band and their pins lie on one long
 edge on M4. Each pair of buffer SRAMs leaves 85 to 88 um between them for the two buffer controllers of its lane. Lane 1's transmit buffer and lane 2's receive buffer sit 8 um in from the centre to leave room for the
 tracker pair. The buffer band is sparsely used, because the aspect ratio and the SRAM height set it.
+
+Placement keeps each frame buffer's registers in the half of its lane's column that holds its SRAM: the
+receive buffer's in the west half, beside the receive SRAM, and the transmit buffer's in the east half. The
+floorplan makes one region per buffer and adds the registers by name (``*rx_bufferL.*``,
+``*tx_bufferL.*``). The regions are inclusive, so other cells may use the room that the buffers leave. The
+SRAM-side buses then stay inside each half column, and the outer SRAMs of lanes 0 and 3 have their
+controllers beside them. What still crosses the die is the host side (the receive SRAMs' read data into the
+host receive arbiter, the host transmit steering's beats into all four transmit buffers) and the register
+block's configuration and status, which the repair buffers of the top mostly serve.
 
 The SerDes buses and the rx and tx clocks are on the south edge in lane order from west to east. The host
 streams, the register port and core_clk are on the north edge, centred. Each top port meets a buffer before
@@ -479,65 +490,160 @@ dwords at 2,300 ppm, and the round trip of its pointers through the two synchron
 was planned at 32, where the lane synthesized to about 15,800 cells against the planned 24,000, and is set
 to 48, the value that brings the lane nearest 24,000 (23,099 cells).
 
-The top synthesizes to 26,653 cells of its own (`make top-synth`, counted by ``scripts/size_breakdown.py``,
-which gives each logic cell the unit of the nearest register or SRAM that it feeds).
+The lane synthesizes to 23,099 cells and the top to 26,653 cells of its own (`make lane-synth`,
+`make top-synth`). ``scripts/size_breakdown.py`` counts them by unit, giving each logic cell the unit of the
+nearest register or SRAM that it feeds (``--level lane`` for the lane). The scan stage then takes most
+register output inverters into their readers (see below), and the last columns count the netlist that the
+stage writes beside its database (``build/LEVEL/2_scan/LEVEL_absorbed.v``).
 
-.. list-table:: Top cells by unit after synthesis
+.. list-table:: Lane cells by unit
    :header-rows: 1
 
    * - unit
      - flops
      - output inverters
      - logic
-     - total
+     - synthesized
+     - output inverters after the scan stage
+     - cells after the scan stage
+   * - receive frame FIFO
+     - 2,482
+     - 2,410
+     - 3,741
+     - 8,633
+     - 209
+     - 6,473
+   * - receive path
+     - 260
+     - 179
+     - 907
+     - 1,346
+     - 176
+     - 1,342
+   * - transmit frame FIFO
+     - 2,139
+     - 2,098
+     - 3,472
+     - 7,709
+     - 229
+     - 5,859
+   * - transmit path
+     - 285
+     - 233
+     - 1,367
+     - 1,885
+     - 233
+     - 1,885
+   * - link and port layer
+     - 834
+     - 598
+     - 2,055
+     - 3,487
+     - 585
+     - 3,494
+   * - link state and glue
+     - 13
+     - 6
+     - 20
+     - 39
+     - 6
+     - 48
+   * - total
+     - 6,013
+     - 5,524
+     - 11,562
+     - 23,099
+     - 1,438
+     - 19,101
+
+.. list-table:: Top cells by unit
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - output inverters
+     - logic
+     - synthesized
+     - output inverters after the scan stage
+     - cells after the scan stage
    * - receive buffers (four)
      - 1,916
      - 1,789
      - 3,341
+     - 7,046
+     - 1,786
      - 7,046
    * - transmit buffers (four)
      - 1,844
      - 1,648
      - 4,381
      - 7,873
+     - 1,633
+     - 7,861
    * - affiliation tracker
      - 673
      - 636
      - 1,148
      - 2,457
+     - 617
+     - 2,438
    * - register block
      - 1,768
      - 1,486
      - 4,352
      - 7,606
+     - 1,202
+     - 7,353
    * - host receive arbiter
      - 154
      - 153
      - 558
+     - 865
+     - 151
      - 865
    * - host transmit steering
      - 232
      - 181
      - 327
      - 740
+     - 175
+     - 736
    * - clock and reset, glue
      - 4
      - 3
      - 59
      - 66
+     - 3
+     - 67
    * - total
      - 6,591
      - 5,896
      - 14,166
      - 26,653
+     - 5,567
+     - 26,366
 
-The first estimate of 15,000 was low for two reasons. The flops and logic alone come to 20,757 cells, with
-about 2.1 logic cells for each register, most of them in the frame buffers' SRAM staging and the register
-block's per-lane counters and status. The estimate also left out the inverter beside most flops. Synthesis maps every
-register to a flop with only an inverted output (DFFHQN), because the kit's scan flop (SDFH) has only QN and
-the scan swap replaces one with the other in place, and every register keeps its polarity by name, so about
-5,900 inverters restore the true output. The placed top adds taps, the clock tree and hold buffers to these
-cells (see the run records).
+The first estimate of 15,000 for the top was low for two reasons. The flops and logic alone come to 20,757
+cells, with about 2.1 logic cells for each register, most of them in the frame buffers' SRAM staging and the
+register block's per-lane counters and status. The estimate also left out the inverter beside most flops.
+
+Synthesis maps every register to a flop with only an inverted output (DFFHQN), because the kit's scan flop
+(SDFH) has only QN and the scan swap replaces one with the other in place, and every register keeps its
+polarity by name so that sign-off can pair it with the RTL. A register that logic reads in its true value
+therefore gets an inverter on QN. Synthesis maps the logic before it maps the registers, so it never sees
+that QN is free and the true value costs a cell. Most of these readers are the hold multiplexers of enabled
+registers (``q & ~e | d & e``), above all the 4,176 storage bits of a lane's two frame FIFOs.
+
+The scan stage (``flow/common/absorb_inverters.tcl``) removes such an inverter wherever every cell that reads
+it is an AND-OR or OR-AND gate with an inverting twin of the same pins (AND2, OR2, AO21, AO22, OA21, OA22,
+and AO32 with two equal inputs). Each reader becomes its twin with every input complemented: QN for the
+register, and for each other input a net that already holds its complement or one new inverter. A register
+is taken only if each new inverter it needs is shared with another register, which holds for the FIFO
+storage, whose selects and write data are shared by whole rows and columns. The function of every net stays
+the same, registers keep their names and polarity, and the placed netlist is proved equal to the RTL. On the
+lane this removes 4,106 inverters for 108 new ones. The top gains less (360 for 73), because most of its
+readers are AO32 gates with three different inputs in one product, whose twin exists only in a drive
+strength that the flow bars, or have inputs of their own (SRAM read data) with no complement to share.
 
 Verification
 ------------
