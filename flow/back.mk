@@ -29,7 +29,7 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/8_finish/$(1).odb flow/common/merge_
 endef
 
 # Lane
-$(eval $(call back_stage_rules,spl_lane,6_cts,flow/lane/cts.tcl,5_place,$(LANE_SETTINGS) constraints/spl_lane.sdc))
+$(eval $(call back_stage_rules,spl_lane,6_cts,flow/lane/cts.tcl,5_place,$(LANE_SETTINGS) constraints/spl_lane.sdc flow/common/scan_order.tcl))
 $(eval $(call back_stage_rules,spl_lane,7_route,flow/lane/route.tcl,6_cts,$(LANE_SETTINGS) constraints/spl_lane.sdc))
 $(eval $(call back_stage_rules,spl_lane,8_finish,flow/lane/finish.tcl,7_route,$(LANE_SETTINGS) constraints/spl_lane.sdc))
 $(eval $(call gds_rules,spl_lane,,))
@@ -40,7 +40,7 @@ lane-route: $(BUILD)/spl_lane/7_route/spl_lane.odb
 lane-finish: $(BUILD)/spl_lane/final/spl_lane.gds
 
 # Quad, after the lane is finished and its views are written
-$(eval $(call back_stage_rules,ecrins_spl,6_cts,flow/top/cts.tcl,5_place,$(TOP_SETTINGS) constraints/ecrins_spl.sdc flow/top/trunk_report.tcl tools/back_net_layers.tcl tools/repair_price.tcl $(LANE_VIEWS)))
+$(eval $(call back_stage_rules,ecrins_spl,6_cts,flow/top/cts.tcl,5_place,$(TOP_SETTINGS) constraints/ecrins_spl.sdc flow/common/scan_order.tcl flow/top/trunk_report.tcl tools/back_net_layers.tcl tools/repair_price.tcl $(LANE_VIEWS)))
 $(eval $(call back_stage_rules,ecrins_spl,7_route,flow/top/route.tcl,6_cts,$(TOP_SETTINGS) constraints/ecrins_spl.sdc tools/back_net_layers.tcl tools/repair_price.tcl))
 $(eval $(call back_stage_rules,ecrins_spl,8_finish,flow/top/finish.tcl,7_route,$(TOP_SETTINGS) constraints/ecrins_spl.sdc flow/top/trunk_report.tcl))
 $(eval $(call gds_rules,ecrins_spl,$(SRAM_LEFS) $(BUILD)/spl_lane/views/spl_lane.lef,$(BUILD)/spl_lane/final/spl_lane.gds))

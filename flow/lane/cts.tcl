@@ -17,6 +17,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
 # The hold margin covers the few picoseconds that the flat quad reads worse than the lane alone.
 read_constraints_after_tree
 estimate_parasitics -placement
+
+# Order each scan chain from its latest tree leaf to its earliest
+source [file join [file dirname [info script]] .. common scan_order.tcl]
+order_scan_chains [concat {*}[dict values $scan_chains]] $sync_first_stages
+estimate_parasitics -placement
 report_stage 6_cts_tree
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15

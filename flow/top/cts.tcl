@@ -244,6 +244,12 @@ while {$gated_arrival - $top_arrival > 20.0 && $delay_steps < 6} {
 }
 global_connect
 
+# Order each scan chain from its latest tree leaf to its earliest
+# The lockup latches and the lanes' segments stay where the stitch put them.
+source [file join [file dirname [info script]] .. common scan_order.tcl]
+order_scan_chains [concat {*}[dict values $scan_chains]] $sync_first_stages
+estimate_parasitics -placement
+
 # Keep repair off the trunk and the tap's delay chain
 set delay_cells {}
 for {set step 1} {$step <= $delay_steps} {incr step} {
