@@ -65,7 +65,9 @@ set_output_delay {*}$tx -min 0 [get_ports phy_tx_*]
 set north_inputs [get_ports -filter "direction == input" {rxb_* txb_* aff_* cfg_* lane_id*}]
 set north_outputs [get_ports -filter "direction == output" {rxb_* txb_* aff_* sts_* link_up}]
 set_input_delay {*}$core -max 400 $north_inputs
-set_input_delay {*}$core -min 0 $north_inputs
+# The quad's wires deliver these inputs 30 ps or more after the mean arrival, and the quad times them
+# against the lane's view, so the lane keeps no hold padding of its own for the quad's share
+set_input_delay {*}$core -min 30 $north_inputs
 set_output_delay {*}$core -max 400 $north_outputs
 set_output_delay {*}$core -min 0 $north_outputs
 

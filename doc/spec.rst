@@ -33,9 +33,16 @@ Levels
      - 48,000
 
 The synthesized count of each level may reach its ceiling and no more. The top was first planned at 15,000
-cells of its own and is planned from its synthesis report (see `Sizing`_). About 142,000 cells are placed in
-all. The lane is a hardened partition placed four times, with no parameter
-override. Its number comes from the tied input lane_id[1:0].
+cells of its own and is planned from its synthesis report (see `Sizing`_). The lane is a hardened partition
+placed four times, with no parameter override. Its number comes from the tied input lane_id[1:0].
+
+The lane's ports are budgeted from the mean core_clk, tx_clk or rx_clk arrival at its own registers. The north
+ports (``rxb_``, ``txb_``, ``aff_``, ``cfg_``, ``sts_``, link_up) have 400 ps each way, and their inputs change
+no earlier than 30 ps after that arrival. The quad drives every north input from its own registers over the
+buffer band, so these inputs reach the lane well after its registers' clock. The quad times them against the
+lane's timing view, which holds the lane's own hold requirement, and so the hold padding of these paths is
+placed once, at the quad, where both ends are known (run record Area recovery). The SerDes buses have 790 ps (phy_rx) and 870 ps (phy_tx) of their 1,667 ps period, and phy_rx inputs
+may change at the arrival itself.
 
 Units and data flow
 -------------------

@@ -42,7 +42,7 @@ output_ns = [0.0, 0.87]
 [[timing.port]]
 name = ["rxb_*", "txb_*", "aff_*", "cfg_*", "sts_*", "link_up", "lane_id*"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.40]
+input_ns = [0.03, 0.40]
 output_ns = [0.0, 0.40]
 
 [[timing.port]]
