@@ -95,6 +95,11 @@ pictures: $(BUILD)/ecrins_spl/5_place/ecrins_spl.odb
 	python3 scripts/layout_picture.py --def $(TOP_PLACED_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS) \
 		$(BUILD)/spl_lane/views/spl_lane.lef --out doc/images/ecrins_spl_placed.png
 
+# Long nets of the placed quad by the bus or unit that drives them
+.PHONY: long-buses
+long-buses: $(BUILD)/ecrins_spl/5_place/ecrins_spl.odb
+	python3 scripts/long_buses.py --def $(TOP_PLACED_DEF)
+
 # Clock trees, routing and finishing, which the lane views need
 include flow/back.mk
 
