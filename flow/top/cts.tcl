@@ -172,6 +172,7 @@ proc upstream_net {net} {
     }
     return [[[$driver getInst] findITerm A] getNet]
 }
+set sram_buffers {}
 foreach entry $srams {
     lassign $entry iterm root_net
     lassign [pin_centre $iterm] x y
@@ -201,6 +202,7 @@ foreach entry $srams {
     set sram_net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $sram_net
     $iterm connect $sram_net
+    lappend sram_buffers [list [$iterm getInst] $buffer]
     puts "cts: [[$iterm getInst] getName] clocked through $name from [$feed getName]"
 }
 global_connect
@@ -208,6 +210,42 @@ global_connect
 # Time the built trees
 read_constraints_after_tree
 estimate_parasitics -placement
+
+# Feed an SRAM's clock buffer one level higher where the SRAM takes its clock too late for its writers
+# The SRAM inputs need 50 ps of hold, and the flops that write them give their data about 35 ps after their clock
+# at the fast corner, so an SRAM whose clock arrives less than 30 ps before the earliest of them is fed from the net
+# above. The buffer stays beside the SRAM and only its input moves. A second level up loaded the upper tree nets
+# with the SRAM branches and moved the gated tree 56 ps later, which cost more hold buffers on the lane paths.
+set sram_lead 30.0
+proc earliest_writer {sram} {
+    set earliest ""
+    set name [$sram getName]
+    foreach cell [get_fanin -to [get_pins $name/*_in*] -startpoints_only -only_cells -flat] {
+        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$clock_pin eq ""} continue
+        set arrival [get_property $clock_pin arrival_min_rise]
+        if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+    }
+    return $earliest
+}
+set moved 0
+foreach entry $sram_buffers {
+    lassign $entry sram buffer
+    set writer [earliest_writer $sram]
+    if {$writer eq ""} continue
+    set arrival [get_property [get_pins [$sram getName]/clk] arrival_min_rise]
+    if {$arrival <= $writer - $sram_lead} continue
+    set feed [[$buffer findITerm A] getNet]
+    set higher [upstream_net $feed]
+    if {$higher eq $feed || [string match core_clk_* [$higher getName]]} continue
+    [$buffer findITerm A] connect $higher
+    incr moved
+    puts [format "cts: %s took its clock at %.1f ps against %.1f ps at its earliest writer, now fed from %s" \
+        [$sram getName] $arrival $writer [$higher getName]]
+}
+if {$moved > 0} {
+    estimate_parasitics -placement
+}
 
 # Delay the top's own tap until its leaves meet those of the buffer region
 # The gated tree spans every buffer column and comes out deeper, and the lanes' registers lie as deep behind their pins,
