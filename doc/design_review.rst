@@ -377,3 +377,52 @@ release build's netlists).
      - As M-7. New stimulus: a frame at a quarter of the rate cut with BREAK, the BREAK right behind its tail.
      - test=workload
      - caught
+
+Findings after release
+----------------------
+
+Release 1.0 was read as a block owner reads a layout before a respin, counting its cells by kind on the
+finished DEFs. 146,475 cells were placed over all levels against the plan's 111,000, and three causes stood out.
+Each was fixed at its cause for release 1.1, and the run record Area recovery gives the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 26 18 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - A-1
+     - Nearly every flop has an inverter on QN, about 32,800 cells over all levels (22%). The kit's flops give
+       only QN, every register keeps its polarity by name, and synthesis maps the logic before the registers,
+       so the hold multiplexers of enabled registers (above all the frame FIFOs' storage) read the true value
+       through an inverter.
+     - minor
+     - The scan stage takes a register's inverter into its readers where each has an inverting twin (AO22 to
+       OAI22 and kin), with complemented inputs from existing or shared inverters. Equivalence is proved on the
+       placed netlist.
+     - lane and quad equivalence, sign-off equiv and rtl checks, scan shift check, four-state reset check
+     - fixed in release 1.1
+   * - A-2
+     - The top's buffer controllers crowd toward the die's centre while six of the ten SRAMs stand outside
+       them, so SRAM-side buses cross the die.
+     - minor
+     - Placement regions keep each frame buffer's registers in the half of its lane's column that holds its
+       SRAM. The top's repair buffers serve mostly the host side and the register block, which cross the die
+       by plan, so their count changed little.
+     - make long-buses on the placed quad, quad setup and hold in sign-off
+     - fixed in release 1.1; the repair buffers stay (see the run record)
+   * - A-3
+     - The quad carries 4,719 hold buffers: scan hops between clock leaves, SRAM inputs, phy_rx lane pins,
+       and host and register inputs.
+     - minor
+     - Scan chains are ordered at the clock tree stage by leaf, from the latest leaf to the earliest, so
+       each hop between leaves runs into an earlier clock. The lane's north inputs are budgeted from 30 ps
+       after its mean clock arrival, so their padding is placed once, at the quad. An SRAM whose clock
+       arrives less than 30 ps ahead of its earliest writer takes its clock one tree level higher. The
+       phy_rx class keeps its buffers (run record).
+     - make hold-classes at the tree stage and finished
+     - scan, north-input and SRAM classes reduced in release 1.1; phy_rx class open
