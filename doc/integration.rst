@@ -1,14 +1,14 @@
 Ecrins-SPL integration notes
 ============================
 
-Ecrins-SPL is one quad of a SAS and SATA initiator link and port layer, a hard block of 555.336 by 157.14 um in
+Ecrins-SPL is one quad of a SAS and SATA initiator link and port layer, a hard block of 551.88 by 157.14 um in
 ASAP7 with four hardened lanes and ten SRAMs. The storage controller places four quads for its 16 ports, each
 between a four-lane SerDes on its south side and the protocol engine on its north side. These notes give you what
 you need to place and connect the four quads. The ports, registers and protocol are specified in the interface
 document (Ecrins-SPL interface), and the design in the specification (Ecrins-SPL specification).
 
-Every figure below that was measured names its source. All of them come from the release build (release_1,
-a38bc33), taken from ``make integration-figures`` (pin map, supply pins and scan chains), ``make checks`` (scan
+Every figure below that was measured names its source. All of them come from the release build of release 1.1
+(release_2), taken from ``make integration-figures`` (pin map, supply pins and scan chains), ``make checks`` (scan
 chains and clock targets), ``make trunk-latencies`` (clock arrivals) and ``make integration-check`` (the SerDes
 and quad timed together).
 
@@ -26,9 +26,9 @@ SerDes, and the views do not cover that.
    * - item
      - value
    * - size
-     - 555.336 by 157.14 um (87,265 um2), origin at the south-west corner
+     - 551.88 by 157.14 um (86,722 um2), origin at the south-west corner
    * - lanes
-     - u_lane0 to u_lane3 at x 5.184, 143.424, 281.664 and 419.904 um, y 3.24 um, each 130.248 by 54.27 um
+     - u_lane0 to u_lane3 at x 5.184, 142.56, 279.936 and 417.312 um, y 3.24 um, each 129.384 by 54.27 um
    * - rows
      - 582 rows of 0.27 um from the south edge to the north edge, 0.108 um inside the west and east edges
    * - layers used by the quad
@@ -45,7 +45,7 @@ Pins
 ----
 
 Every signal pin is a 0.024 by 0.084 um shape on M5 that touches the south or the north edge. The table gives the
-centre x of each pin, or the range of a bus, as read from the DEF of the release build (release_1, a38bc33) by
+centre x of each pin, or the range of a bus, as read from the DEF of the release build (release_2) by
 ``make integration-figures``. The bits of a bus are not in bit order along the edge, so take the exact place of
 each bit from the hand-off abstract or from the SerDes abstract, which ``make phy-views`` regenerates from the
 same DEF.
@@ -63,68 +63,68 @@ same DEF.
    * - rx_clk0 to rx_clk3
      - in
      - 1
-     - 36.492
-     - 174.732
-     - 312.972
-     - 451.212
+     - 36.300
+     - 173.676
+     - 311.052
+     - 448.428
    * - phy_rxL_data
      - in
      - 32
-     - 51.852 to 64.716
-     - 190.092 to 202.956
-     - 328.332 to 341.196
-     - 466.572 to 479.436
+     - 39.372 to 58.188
+     - 176.748 to 195.564
+     - 314.124 to 332.940
+     - 451.500 to 470.316
    * - phy_rxL_k
      - in
      - 4
-     - 64.812 to 66.060
-     - 203.052 to 204.300
-     - 341.292 to 342.540
-     - 479.532 to 480.780
+     - 59.052 to 59.436
+     - 196.428 to 196.812
+     - 333.804 to 334.188
+     - 471.180 to 471.564
    * - phy_rxL_valid
      - in
      - 1
-     - 66.252
-     - 204.492
-     - 342.732
-     - 480.972
+     - 60.588
+     - 197.964
+     - 335.340
+     - 472.716
    * - phy_rxL_ready
      - in
      - 1
-     - 66.540
-     - 204.780
-     - 343.020
-     - 481.260
+     - 63.756
+     - 201.132
+     - 338.508
+     - 475.884
    * - rx_rst_n0 to rx_rst_n3
      - in
      - 1
-     - 66.732
-     - 204.972
-     - 343.212
-     - 481.452
+     - 67.212
+     - 204.588
+     - 341.964
+     - 479.340
    * - phy_txL_k
      - out
      - 4
-     - 105.324 to 118.956
-     - 243.564 to 257.196
-     - 381.804 to 395.436
-     - 520.044 to 533.676
+     - 105.420 to 120.108
+     - 242.796 to 257.484
+     - 380.172 to 394.860
+     - 517.548 to 532.716
    * - phy_txL_data
      - out
      - 32
-     - 108.108 to 118.476
-     - 246.348 to 256.716
-     - 384.588 to 394.956
-     - 522.828 to 533.196
+     - 110.316 to 120.012
+     - 247.692 to 257.388
+     - 385.068 to 394.764
+     - 522.444 to 531.660
    * - phy_txL_valid
      - out
      - 1
-     - 118.380
-     - 256.620
-     - 394.860
-     - 533.100
+     - 118.284
+     - 255.660
+     - 393.036
+     - 530.412
 
-tx_clk (x 280.620 um) and tx_rst_n (x 274.764 um) sit on the south edge between lanes 1 and 2. The bit order
+tx_clk (x 278.892 um) and tx_rst_n (x 274.284 um) sit on the south edge between lanes 1 and 2. The bit order
 along the edge differs slightly from lane to lane, because the pin placer sets each lane's pins on its own.
 
 .. list-table:: North edge, M5
@@ -137,59 +137,115 @@ along the edge differs slightly from lane to lane, because the pin placer sets e
    * - m_axis_tdata
      - out
      - 64
-     - 166.668 to 179.052
-   * - m_axis_tready, m_axis_tvalid, m_axis_tid, m_axis_tuser, m_axis_tkeep, m_axis_tlast
-     - in, out
-     - 1, 1, 2, 1, 8, 1
-     - 191.532 to 194.412
-   * - scan_in[8:5]
+     - 165.612 to 171.660
+   * - m_axis_tid
+     - out
+     - 2
+     - 171.756 to 171.852
+   * - m_axis_tkeep
+     - out
+     - 8
+     - 171.948 to 172.620
+   * - m_axis_tlast
+     - out
+     - 1
+     - 172.716
+   * - m_axis_tready
      - in
-     - 4
-     - 222.156 to 222.444
-   * - reg_addr, reg_irq, reg_we, reg_req, reg_ack
-     - in, out
-     - 12, 1, 1, 1, 1
-     - 223.404 to 242.604
+     - 1
+     - 172.812
+   * - m_axis_tuser
+     - out
+     - 1
+     - 172.908
+   * - m_axis_tvalid
+     - out
+     - 1
+     - 173.004
+   * - reg_ack
+     - out
+     - 1
+     - 220.812
    * - reg_rdata
      - out
      - 32
-     - 229.260 to 278.508
+     - 220.908 to 330.156
+   * - reg_req
+     - in
+     - 1
+     - 222.060
    * - reg_wdata
      - in
      - 32
-     - 244.524 to 275.532
-   * - test_mode
+     - 222.252 to 277.260
+   * - scan_in[8:0]
+     - in
+     - 9
+     - 223.308 to 224.076
+   * - core_rst_n
      - in
      - 1
-     - 267.180
+     - 229.260
    * - core_clk
      - in
      - 1
-     - 272.268
+     - 270.444
    * - scan_out[8:0]
      - out
      - 9
-     - 274.188 to 282.252
+     - 274.572 to 276.396
+   * - reg_irq
+     - out
+     - 1
+     - 275.148
+   * - reg_we
+     - in
+     - 1
+     - 278.508
+   * - reg_addr
+     - in
+     - 12
+     - 279.948 to 331.116
+   * - test_mode
+     - in
+     - 1
+     - 280.236
    * - scan_en
      - in
      - 1
      - 280.332
-   * - s_axis_credit, s_axis_tdest, s_axis_tlast, s_axis_tready, s_axis_tvalid
-     - out, in
-     - 4, 2, 1, 1, 1
-     - 288.780 to 290.604
-   * - s_axis_tdata, s_axis_tkeep, s_axis_tuser
+   * - s_axis_tdata
      - in
-     - 64, 8, 1
-     - 289.164 to 388.716
-   * - core_rst_n
+     - 64
+     - 287.052 to 386.124
+   * - s_axis_tkeep
+     - in
+     - 8
+     - 289.068 to 289.836
+   * - s_axis_tuser
      - in
      - 1
-     - 293.772
-   * - scan_in[4:0]
+     - 289.164
+   * - s_axis_credit
+     - out
+     - 4
+     - 297.708 to 386.316
+   * - s_axis_tvalid
      - in
-     - 5
-     - 332.460 to 332.844
+     - 1
+     - 381.612
+   * - s_axis_tready
+     - out
+     - 1
+     - 381.708
+   * - s_axis_tlast
+     - in
+     - 1
+     - 381.804
+   * - s_axis_tdest
+     - in
+     - 2
+     - 381.900 to 381.996
 
 Every port meets a buffer inside the quad before any lane pin.
 
@@ -212,31 +268,31 @@ fast corner with the 5% early derate.
    * - core_clk
      - 833 ps
      - chip PLL
-     - north, x 272.268 um
-     - 170.2 to 379.7 ps
-     - 54.9 ps at the slow corner
+     - north, x 270.444 um
+     - 160.7 to 383.8 ps
+     - 70.9 ps at the slow corner
    * - tx_clk
      - 1667 ps
      - SerDes transmit PLL, spread spectrum allowed
-     - south, x 280.620 um
-     - latest 324.1 ps
-     - 41.4 ps
+     - south, x 278.892 um
+     - latest 280.0 ps
+     - 25.7 ps
    * - rx_clk0 to rx_clk3
      - 1667 ps
      - recovered by SerDes lane L
      - south, with lane L
-     - latest 157.7 ps
-     - 6.7 ps
+     - latest 158.0 ps
+     - 8.7 ps
 
-The core_clk insertion comes from ``make trunk-latencies`` on the release build (release_1, a38bc33), read flat
+The core_clk insertion comes from ``make trunk-latencies`` on the release build (release_2), read flat
 with its lanes' parasitics, and runs from the earliest sink at the fast corner to the latest at the slow corner.
 The earliest sink is an SRAM clock pin, which the tree feeds one buffer ahead of its controller's flops. The skew
 and the tx_clk and rx_clk figures come from the clock target check (``make checks``) on the same build, at the
 slow corner.
 
 The host-stream and register neighbours balance their core_clk against the mean arrival at the quad's own
-flops, from which those port budgets count. ``make trunk-latencies`` gives it on the release build (release_1,
-a38bc33):
+flops, from which those port budgets count. ``make trunk-latencies`` gives it on the release build
+(release_2):
 
 .. list-table:: Mean core_clk arrival at the quad's own flops (6,590 flops, midway between early and late)
    :header-rows: 1
@@ -244,9 +300,9 @@ a38bc33):
    * - corner
      - mean arrival
    * - slow
-     - 331.5 ps
+     - 343.0 ps
    * - fast
-     - 199.5 ps
+     - 205.6 ps
 
 The quad has no flop of its own on tx_clk or rx_clk0 to rx_clk3, because every register of those domains is in a
 lane, so the SerDes budgets count from the clock edge at the quad's pin. Its core_clk trunk is described in the
@@ -263,11 +319,11 @@ Resets
      - domain
      - what it resets
    * - core_rst_n
-     - north, x 293.772 um
+     - north, x 229.260 um
      - core_clk
      - register block, tracker, frame buffers, host logic, every lane's core logic, and every lane's link
    * - tx_rst_n
-     - south, x 274.764 um
+     - south, x 274.284 um
      - tx_clk
      - transmit path and transmit FIFO of every lane, and every lane's link
    * - rx_rst_n0 to rx_rst_n3
@@ -322,7 +378,7 @@ as loaded with 4 fF. The clock uncertainty is 25 ps on core_clk and 50 ps on the
 Supplies and grid
 -----------------
 
-.. list-table:: Supply pins (release build, release_1, a38bc33)
+.. list-table:: Supply pins (release build, release_2)
    :header-rows: 1
 
    * - net
@@ -357,7 +413,7 @@ In shift, test_mode holds every clock gate open and every reset synchronizer rel
 at any value. scan_en drives a buffer tree inside the quad. Each chain stays in one clock domain, and the
 core_clk chains and the tx_clk chain pass through the four lanes with a lockup latch at each join.
 
-.. list-table:: Chains (release build, release_1, a38bc33, 30,532 flops)
+.. list-table:: Chains (release build, release_2, 30,532 flops)
    :header-rows: 1
 
    * - chain
@@ -389,7 +445,7 @@ core_clk chains and the tx_clk chain pass through the four lanes with a lockup l
 A core_clk chain holds 1,647 flops of the quad's own and one segment of each lane, in order u_lane0 to u_lane3.
 The tx_clk chain holds the four lanes' tx_clk segments, and chain 5 + L is lane L's rx_clk segment. An inverted
 chain gives at scan_out the complement of the bit shifted in at scan_in. The figures come from the scan check
-(``make checks``) on the release build (release_1, a38bc33), which shifts a random pattern through every chain of
+(``make checks``) on the release build (release_2), which shifts a random pattern through every chain of
 the finished netlist and passes. Only shift is timed and simulated, and capture is not.
 
 PHY views
@@ -397,8 +453,8 @@ PHY views
 
 ``views/phy/`` holds views of one four-lane SerDes, ``serdes_x4``, for chip timing and connectivity.
 ``scripts/phy_views.py`` generates the Verilog, Liberty and LEF views from the quad's south pins, and the views
-in the repository were regenerated by ``make phy-views`` from the DEF of the release build (release_1,
-a38bc33). ``serdes_x4.sdc`` is written by hand.
+in the repository were regenerated by ``make phy-views`` from the DEF of the release build (release_2).
+``serdes_x4.sdc`` is written by hand.
 
 .. list-table::
    :header-rows: 1

@@ -322,9 +322,12 @@ wire, so each enable comes straight from the chain's last flop, placed beside it
 
 The fakeram inputs need 50 ps of hold at every corner. Each SRAM clock pin takes its clock from a buffer of its
 own, fed two tree levels above its controller's flops, so that its 1,252 inputs (data, address, write and chip
-enables) need few hold buffers. The buffer and the 25 fF pin cost about as much as the two levels, so the SRAM
-clocks arrive with the flops rather than ahead of them, and the release build still places 1,743 hold buffers on
-SRAM inputs (run record, Quad hold buffers by endpoint class). The buffers are counted in the top's size.
+enables) need few hold buffers. The buffer and the 25 fF pin cost about as much as the two levels, so some SRAM
+clocks still arrive with their writers rather than ahead of them. Once the trees are timed, an SRAM whose clock
+arrives less than 30 ps before the earliest flop that writes it is therefore fed one level higher. A flop gives
+its data about 35 ps after its clock at the fast corner, so a 30 ps lead leaves most inputs inside the 50 ps
+of hold. Feeding higher still would load the upper tree nets with the SRAM branches and delay the whole gated
+tree. The hold buffers that remain on SRAM inputs are counted in the top's size (run record Area recovery).
 
 Floorplan
 ---------
