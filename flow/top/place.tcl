@@ -8,6 +8,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Stitch the chains by location
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
+# Give each load of a tie cell a tie of its own, beside it
+# Constants reach the tracker SRAM, the lanes' lane_id pins and a few flops across the die, and one shared tie
+# cell there left slews over 1 ns at those pins.
+repair_tie_fanout
+
 # Buffer the ports and repair slew and load
 # test_mode and scan_en sit under case analysis, which buffer_ports passes over, so they get their buffers by name.
 estimate_parasitics -placement
