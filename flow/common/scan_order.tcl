@@ -137,7 +137,7 @@ proc scan_order_figures {order leaf arrival point} {
 }
 
 # Order one run of flops: leaves by decreasing clock arrival, each leaf walked from the nearest flop onward
-proc scan_run_order {flops leaf arrival point sync_first_stages} {
+proc scan_run_order {flops leaf arrival point sync_first_stages {early_head 0}} {
     set groups [dict create]
     foreach inst $flops {
         dict lappend groups [dict get $leaf $inst] $inst
@@ -150,9 +150,15 @@ proc scan_run_order {flops leaf arrival point sync_first_stages} {
         }
         lappend ranked [list $net [expr {$total / [llength $members]}]]
     }
+    set ranked [lsort -real -decreasing -index 1 $ranked]
+
+    # Behind a scan input port, start on the earliest leaf, whose hold the port's least delay meets
+    if {$early_head} {
+        set ranked [concat [list [lindex $ranked end]] [lrange $ranked 0 end-1]]
+    }
     set order {}
     lassign [dict get $point [lindex $flops 0]] x y
-    foreach entry [lsort -real -decreasing -index 1 $ranked] {
+    foreach entry $ranked {
         set left [dict get $groups [lindex $entry 0]]
         while {[llength $left]} {
             set best -1
@@ -188,7 +194,7 @@ proc scan_run_order {flops leaf arrival point sync_first_stages} {
 # Run it after the tree is built and timed, and before hold repair. Only the SI pins and the pin after each run of
 # flops move, so every chain keeps its flops, lockup latches and block segments. A hop from a later leaf to an
 # earlier or equal one meets hold without buffers, where the stitch's hops into later leaves need them.
-proc order_scan_chains {chains sync_first_stages} {
+proc order_scan_chains {chains sync_first_stages {early_head 0}} {
     set block [ord::get_db_block]
     set report {}
     foreach chain $chains {
@@ -197,20 +203,22 @@ proc order_scan_chains {chains sync_first_stages} {
         # Split the chain into runs of flops between latches, block segments and ports
         set runs {}
         set run {}
+        set ahead {end}
         foreach element $elements {
             if {[lindex $element 0] eq "flop"} {
                 lappend run [lindex $element 1]
                 continue
             }
             if {[llength $run]} {
-                lappend runs [list $run $element]
+                lappend runs [list $run $element [expr {[lindex $ahead 0] eq "end"}]]
                 set run {}
             }
+            set ahead $element
         }
 
         set line "scan order: chain $chain"
         foreach entry $runs {
-            lassign $entry flops next
+            lassign $entry flops next behind_port
 
             # Read each flop's tree leaf, early clock arrival and place
             set leaf [dict create]
@@ -227,7 +235,7 @@ proc order_scan_chains {chains sync_first_stages} {
                 dict set point $inst [scan_flop_point $inst]
             }
             set before [scan_order_figures $flops $leaf $arrival $point]
-            set order [scan_run_order $flops $leaf $arrival $point $sync_first_stages]
+            set order [scan_run_order $flops $leaf $arrival $point $sync_first_stages [expr {$early_head && $behind_port}]]
             set after [scan_order_figures $order $leaf $arrival $point]
 
             # Find the net ahead of the run and the pin behind it

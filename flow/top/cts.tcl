@@ -282,10 +282,10 @@ while {$gated_arrival - $top_arrival > 20.0 && $delay_steps < 6} {
 }
 global_connect
 
-# Order each scan chain from its latest tree leaf to its earliest
+# Order each scan chain from its latest tree leaf to its earliest, but start behind each scan input on the earliest
 # The lockup latches and the lanes' segments stay where the stitch put them.
 source [file join [file dirname [info script]] .. common scan_order.tcl]
-order_scan_chains [concat {*}[dict values $scan_chains]] $sync_first_stages
+order_scan_chains [concat {*}[dict values $scan_chains]] $sync_first_stages 1
 estimate_parasitics -placement
 
 # Keep repair off the trunk and the tap's delay chain
