@@ -202,7 +202,7 @@ foreach entry $srams {
     set sram_net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $sram_net
     $iterm connect $sram_net
-    lappend sram_buffers [list [$iterm getInst] $buffer]
+    lappend sram_buffers [list [$iterm getInst] $buffer $root_net]
     puts "cts: [[$iterm getInst] getName] clocked through $name from [$feed getName]"
 }
 global_connect
@@ -210,6 +210,19 @@ global_connect
 # Time the built trees
 read_constraints_after_tree
 estimate_parasitics -placement
+
+# Mean arrival at the leaves below a net
+proc leaf_arrival {net} {
+    set total 0.0
+    set count 0
+    foreach leaf [leaf_buffers $net] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set total [expr {$total + [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / max(1, $count)}]
+}
 
 # Feed an SRAM's clock buffer one level higher where the SRAM takes its clock too late for its writers
 # The SRAM inputs need 50 ps of hold, and the flops that write them give their data about 35 ps after their clock
@@ -228,9 +241,9 @@ proc earliest_writer {sram} {
     }
     return $earliest
 }
-set moved 0
+set moved {}
 foreach entry $sram_buffers {
-    lassign $entry sram buffer
+    lassign $entry sram buffer root_net
     set writer [earliest_writer $sram]
     if {$writer eq ""} continue
     set arrival [get_property [get_pins [$sram getName]/clk] arrival_min_rise]
@@ -239,28 +252,37 @@ foreach entry $sram_buffers {
     set higher [upstream_net $feed]
     if {$higher eq $feed || [string match core_clk_* [$higher getName]]} continue
     [$buffer findITerm A] connect $higher
-    incr moved
+    lappend moved [list $sram $buffer $feed $root_net]
     puts [format "cts: %s took its clock at %.1f ps against %.1f ps at its earliest writer, now fed from %s" \
         [$sram getName] $arrival $writer [$higher getName]]
 }
-if {$moved > 0} {
+
+# Take a move back where the SRAM would then take its clock too early for the skew over all sinks
+# The SRAM clock pins count among the sinks whose skew is held to 100 ps at the slow corner, so no SRAM may come
+# more than 75 ps ahead of the leaves below the buffer region's gate, which the latest sinks follow. Measured
+# against the leaves of each SRAM's own tree instead, the tracker's SRAMs kept their moves but the skew came to
+# 104.9 ps, because the top tap's delay chain then put the latest sinks 30 ps behind the gated leaves.
+if {[llength $moved]} {
     estimate_parasitics -placement
+    set earliest_allowed [expr {[leaf_arrival $gated_net] - 75.0}]
+    set reverted 0
+    foreach entry $moved {
+        lassign $entry sram buffer feed root_net
+        set late_arrival [get_property [get_pins [$sram getName]/clk] arrival_max_rise]
+        if {$late_arrival >= $earliest_allowed} continue
+        [$buffer findITerm A] connect $feed
+        incr reverted
+        puts [format "cts: %s back on %s, at %.1f ps it came before %.1f ps" \
+            [$sram getName] [$feed getName] $late_arrival $earliest_allowed]
+    }
+    if {$reverted} {
+        estimate_parasitics -placement
+    }
 }
 
 # Delay the top's own tap until its leaves meet those of the buffer region
 # The gated tree spans every buffer column and comes out deeper, and the lanes' registers lie as deep behind their pins,
 # so the shallower tree of the tracker, register block and host streams is brought down to them by a chain of buffers.
-proc leaf_arrival {net} {
-    set total 0.0
-    set count 0
-    foreach leaf [leaf_buffers $net] {
-        set driver [$leaf getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set total [expr {$total + [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]}]
-        incr count
-    }
-    return [expr {$total / max(1, $count)}]
-}
 set gated_arrival [leaf_arrival $gated_net]
 set top_arrival [leaf_arrival $top_net]
 puts [format "cts: leaves at %.1f ps below the buffer gate and %.1f ps below the top tap" $gated_arrival $top_arrival]
