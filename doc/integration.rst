@@ -7,8 +7,8 @@ between a four-lane SerDes on its south side and the protocol engine on its nort
 you need to place and connect the four quads. The ports, registers and protocol are specified in the interface
 document (Ecrins-SPL interface), and the design in the specification (Ecrins-SPL specification).
 
-Every figure below that was measured names its source. All of them come from the release build of release 1.1
-(release_2), taken from ``make integration-figures`` (pin map, supply pins and scan chains), ``make checks`` (scan
+Every figure below that was measured names its source. All of them come from candidate_1, the quad of the flow
+at 3e77d07 with the lane of release_2 (run record Release 1.1 build), taken from ``make integration-figures`` (pin map, supply pins and scan chains), ``make checks`` (scan
 chains and clock targets), ``make trunk-latencies`` (clock arrivals) and ``make integration-check`` (the SerDes
 and quad timed together).
 
@@ -45,7 +45,7 @@ Pins
 ----
 
 Every signal pin is a 0.024 by 0.084 um shape on M5 that touches the south or the north edge. The table gives the
-centre x of each pin, or the range of a bus, as read from the DEF of the release build (release_2) by
+centre x of each pin, or the range of a bus, as read from the DEF of candidate_1 by
 ``make integration-figures``. The bits of a bus are not in bit order along the edge, so take the exact place of
 each bit from the hand-off abstract or from the SerDes abstract, which ``make phy-views`` regenerates from the
 same DEF.
@@ -269,30 +269,29 @@ fast corner with the 5% early derate.
      - 833 ps
      - chip PLL
      - north, x 270.444 um
-     - 160.7 to 383.8 ps
-     - 70.9 ps at the slow corner
+     - 163.9 to 396.8 ps
+     - 93.5 ps at the slow corner
    * - tx_clk
      - 1667 ps
      - SerDes transmit PLL, spread spectrum allowed
      - south, x 278.892 um
-     - latest 280.0 ps
-     - 25.7 ps
+     - latest 278.1 ps
+     - 27.3 ps
    * - rx_clk0 to rx_clk3
      - 1667 ps
      - recovered by SerDes lane L
      - south, with lane L
-     - latest 158.0 ps
+     - latest 157.9 ps
      - 8.7 ps
 
-The core_clk insertion comes from ``make trunk-latencies`` on the release build (release_2), read flat
+The core_clk insertion comes from ``make trunk-latencies`` on candidate_1, read flat
 with its lanes' parasitics, and runs from the earliest sink at the fast corner to the latest at the slow corner.
 The earliest sink is an SRAM clock pin, which the tree feeds one buffer ahead of its controller's flops. The skew
 and the tx_clk and rx_clk figures come from the clock target check (``make checks``) on the same build, at the
 slow corner.
 
 The host-stream and register neighbours balance their core_clk against the mean arrival at the quad's own
-flops, from which those port budgets count. ``make trunk-latencies`` gives it on the release build
-(release_2):
+flops, from which those port budgets count. ``make trunk-latencies`` gives it on candidate_1:
 
 .. list-table:: Mean core_clk arrival at the quad's own flops (6,590 flops, midway between early and late)
    :header-rows: 1
@@ -300,9 +299,9 @@ flops, from which those port budgets count. ``make trunk-latencies`` gives it on
    * - corner
      - mean arrival
    * - slow
-     - 343.0 ps
+     - 344.5 ps
    * - fast
-     - 205.6 ps
+     - 207.3 ps
 
 The quad has no flop of its own on tx_clk or rx_clk0 to rx_clk3, because every register of those domains is in a
 lane, so the SerDes budgets count from the clock edge at the quad's pin. Its core_clk trunk is described in the
@@ -378,7 +377,7 @@ as loaded with 4 fF. The clock uncertainty is 25 ps on core_clk and 50 ps on the
 Supplies and grid
 -----------------
 
-.. list-table:: Supply pins (release build, release_2)
+.. list-table:: Supply pins (candidate_1)
    :header-rows: 1
 
    * - net
@@ -413,7 +412,7 @@ In shift, test_mode holds every clock gate open and every reset synchronizer rel
 at any value. scan_en drives a buffer tree inside the quad. Each chain stays in one clock domain, and the
 core_clk chains and the tx_clk chain pass through the four lanes with a lockup latch at each join.
 
-.. list-table:: Chains (release build, release_2, 30,532 flops)
+.. list-table:: Chains (candidate_1, 30,532 flops)
    :header-rows: 1
 
    * - chain
@@ -445,7 +444,7 @@ core_clk chains and the tx_clk chain pass through the four lanes with a lockup l
 A core_clk chain holds 1,647 flops of the quad's own and one segment of each lane, in order u_lane0 to u_lane3.
 The tx_clk chain holds the four lanes' tx_clk segments, and chain 5 + L is lane L's rx_clk segment. An inverted
 chain gives at scan_out the complement of the bit shifted in at scan_in. The figures come from the scan check
-(``make checks``) on the release build (release_2), which shifts a random pattern through every chain of
+(``make checks``) on candidate_1, which shifts a random pattern through every chain of
 the finished netlist and passes. Only shift is timed and simulated, and capture is not.
 
 PHY views
@@ -453,7 +452,8 @@ PHY views
 
 ``views/phy/`` holds views of one four-lane SerDes, ``serdes_x4``, for chip timing and connectivity.
 ``scripts/phy_views.py`` generates the Verilog, Liberty and LEF views from the quad's south pins, and the views
-in the repository were regenerated by ``make phy-views`` from the DEF of the release build (release_2).
+in the repository were regenerated by ``make phy-views`` from the quad's DEF at f9a00ae, whose pins candidate_1
+keeps, since the floorplan places them.
 ``serdes_x4.sdc`` is written by hand.
 
 .. list-table::

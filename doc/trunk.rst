@@ -16,7 +16,7 @@ drives the two branch buffers, the buffer region's gate and the top's tap, and e
 between two lanes, reaches their clock pins on M6. The four trunk nets have double width and spacing, stay on
 M6 and M7 but at the pins, and timing repair leaves them and their buffers alone.
 
-.. list-table:: Trunk buffers (release_2)
+.. list-table:: Trunk buffers (candidate_1, 3e77d07)
    :header-rows: 1
 
    * - instance
@@ -38,43 +38,45 @@ M6 and M7 but at the pins, and timing repair leaves them and their buffers alone
 The gated tree below the buffer region's gate spans all eight buffer columns and comes out deeper than the top
 tap's tree, so the flow puts delay buffers ahead of the top tap until both trees' leaves arrive together. Each
 SRAM clock pin has a buffer of its own, fed two levels above its controller's flops, or three where the SRAM
-would otherwise take its clock less than 30 ps ahead of the flops that write it. Each gate's enable comes from
+would otherwise take its clock less than 30 ps ahead of the flops that write it and would still stay within 75 ps
+of the gated tree's leaves. Each gate's enable comes from
 a flop beside it, and test_mode holds every gate open in scan shift.
 
-.. list-table:: core_clk arrival in ps (release_2, ``make trunk-latencies``)
+.. list-table:: core_clk arrival in ps (candidate_1, 3e77d07, ``make trunk-latencies``)
    :header-rows: 1
 
    * - tap
      - slow, latest
      - fast, earliest
    * - root buffer output
-     - 33.5
-     - 14.7
+     - 33.4
+     - 14.6
    * - centre buffer output
-     - 77.0
-     - 39.1
+     - 75.9
+     - 38.8
    * - branch outputs, west and east
-     - 149.7, 145.7
-     - 85.7, 82.7
+     - 146.7, 148.5
+     - 83.9, 85.6
    * - lane clock pins
-     - 179.4 to 185.5
-     - 102.7 to 107.3
+     - 180.7 to 182.4
+     - 104.0 to 105.7
    * - lane gate outputs
-     - 200.5 to 206.6
-     - 112.7 to 117.3
+     - 201.7 to 203.4
+     - 114.0 to 115.7
    * - buffer region gate output
-     - 110.6
-     - 56.0
+     - 108.3
+     - 55.1
    * - top tap buffer output
-     - 203.2
-     - 101.3
-   * - earliest sink (u_rx_buffer3's SRAM clock pin)
-     - 312.9
-     - 160.7
+     - 201.0
+     - 100.4
+   * - earliest sink (u_rx_buffer1's SRAM clock pin)
+     - 303.3
+     - 163.9
    * - latest sink
-     - 383.8
-     - 202.4
+     - 396.8
+     - 205.4
 
-Against the specification's budgets, the lane gate outputs come at most 206.6 ps after the pin (260 ps), the
-four lane clock pins lie within 6.1 ps (15 ps), and the latest sink arrives at 383.8 ps (595 ps). Each corner is
+Against the specification's budgets, the lane gate outputs come at most 203.4 ps after the pin (260 ps), the
+four lane clock pins lie within 1.7 ps (15 ps), and the latest sink arrives at 396.8 ps (595 ps), 93.5 ps after
+the earliest. Each corner is
 timed flat, with the lanes' netlists and parasitics, in a session of its own, under 5% early and late derates.

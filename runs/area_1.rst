@@ -156,9 +156,14 @@ less than 30 ps, is what the flow keeps: 548 SRAM-input buffers at the tree stag
 Result
 ------
 
-The working build with all of the above (the flow at f9a00ae) finishes the lane at 21,177 cells (setup +47.9 ps,
+The working build with all of the above (the flow at f9a00ae) finished the lane at 21,177 cells (setup +47.9 ps,
 hold +10.4 ps) and the quad at 40,965 (setup +46.7 ps between flops, hold +9.4 ps), 125,673 cells over all
-levels. The release build, release_2, rebuilds the same layouts from a fresh clone.
+levels, and `make checks` passed on it. release_2 rebuilt the same layouts byte for byte from a fresh clone, but
+its quad failed sign-off on tie-cell slews, one scan input's hold and one DRC marker. The fixes for these changed
+the quad's placement and with it the SRAM-input class, and a skew guard on the SRAM clock moves followed
+(run record Release 1.1 build). The quad at 3e77d07 (candidate_1) has 41,603 cells, 126,311 over all levels,
+311 over the 126,000 that release 1.1 aims at.
 
 Not done: the quad's repair buffers (about 11,000) stay, because the host side and the register block cross the
-die by plan and the repair margins are not changed. The phy_rx class stays at 620 quad buffers.
+die by plan and the repair margins are not changed. The phy_rx class stays at 620 quad buffers, and the host and
+register input class (656 in release_1, 1,022 in candidate_1) was not worked on.

@@ -262,9 +262,55 @@ the fast corner, and routed rows are timed on their extraction. DRC counts the r
      - 0
      - 6,015
      - quad_signoff_4.rst
+   * - area_1
+     - spl_lane, ecrins_spl
+     - f9a00ae, working build
+     - finished
+     - 0.0
+     - 0
+     - lane 10.4, quad 9.4
+     - 0
+     - 0
+     - 3,998 lane
+     - area_1.rst
+   * - lane_signoff_5
+     - spl_lane
+     - 538c27f, clean checkout (release_2)
+     - whole sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 8.7
+     - 0
+     - 0
+     - 3,998
+     - release_2.rst
+   * - quad_signoff_5
+     - ecrins_spl
+     - 538c27f, clean checkout (release_2)
+     - whole sign-off, SIGNOFF FAIL (electrical, slack, drc)
+     - 0.0
+     - 0
+     - -0.2
+     - 0
+     - 0
+     - 5,813
+     - release_2.rst
+   * - quad_signoff_6
+     - ecrins_spl
+     - 3e77d07, working build (candidate_1)
+     - whole sign-off, QVERDICT
+     - QWNS
+     - 0
+     - QHOLDV
+     - 0
+     - 0
+     - QAREA
+     - release_2.rst
 
 Some records hold runs that are not rows of this table: quad_hold_1.rst counts the quad's hold buffers by endpoint
 class on the e71baf2 build, on the rebuilt lane and on release_1, handoff_1.rst checks the hand-off views,
 lane_release_1.rst and quad_release_1.rst are the release runs on release_1 (SIGNOFF PASS at both), and repeat_1.rst
 compares the stage outputs of three builds and a rebuild of the quad at 746e98f with release_1 (the same layout),
 and tests_1.rst runs the bench, coverage, gatesim and mutants checks with the bench at 5135da1 on those layouts.
+area_1.rst follows the release 1.0 cell counts to their causes through the builds that decided each fix, and release_2.rst holds the release 1.1 build, its lane release run
+(lane_release_2, SIGNOFF PASS) and the before-and-after table.
