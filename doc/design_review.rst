@@ -383,7 +383,8 @@ Findings after release
 
 Release 1.0 was read as a block owner reads a layout before a respin, counting its cells by kind on the
 finished DEFs. 146,475 cells were placed over all levels against the plan's 111,000, and three causes stood out.
-Each was fixed at its cause for release 1.1, and the run record Area recovery gives the figures before and after.
+Each was worked at its cause for release 1.1, whose lane is signed off (release_2) and whose quad is built at
+3e77d07 (candidate_1). The run records Area recovery and Release 1.1 build give the figures before and after.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +406,7 @@ Each was fixed at its cause for release 1.1, and the run record Area recovery gi
        OAI22 and kin), with complemented inputs from existing or shared inverters. Equivalence is proved on the
        placed netlist.
      - lane and quad equivalence, sign-off equiv and rtl checks, scan shift check, four-state reset check
-     - fixed in release 1.1
+     - fixed; lane inverters 6,101 to 2,027 (release_2)
    * - A-2
      - The top's buffer controllers crowd toward the die's centre while six of the ten SRAMs stand outside
        them, so SRAM-side buses cross the die.
@@ -414,7 +415,7 @@ Each was fixed at its cause for release 1.1, and the run record Area recovery gi
        SRAM. The top's repair buffers serve mostly the host side and the register block, which cross the die
        by plan, so their count changed little.
      - make long-buses on the placed quad, quad setup and hold in sign-off
-     - fixed in release 1.1; the repair buffers stay (see the run record)
+     - regions in place; the repair buffers stay, 11,594 to 10,827 (candidate_1)
    * - A-3
      - The quad carries 4,719 hold buffers: scan hops between clock leaves, SRAM inputs, phy_rx lane pins,
        and host and register inputs.
@@ -425,4 +426,5 @@ Each was fixed at its cause for release 1.1, and the run record Area recovery gi
        arrives less than 30 ps ahead of its earliest writer takes its clock one tree level higher. The
        phy_rx class keeps its buffers (run record).
      - make hold-classes at the tree stage and finished
-     - scan, north-input and SRAM classes reduced in release 1.1; phy_rx class open
+     - quad hold buffers 4,719 to 3,289 and lane 618 to 88 (candidate_1, release_2); phy_rx and host and
+       register classes open

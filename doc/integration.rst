@@ -487,9 +487,9 @@ arcs, before chip sign-off.
 (``QUAD_LIB_slow`` and ``QUAD_LIB_fast``, by default the hand-off's ``ecrins_spl_slow.lib`` and
 ``ecrins_spl_fast.lib``) with the SerDes model, and times every bit of the receive and transmit buses of each
 lane at the slow and fast corners, one session a corner. It fails on any negative slack, on a bus bit that is
-not timed, or on a missing model. On the hand-off models of the release build (release_1, a38bc33) it passes:
+not timed, or on a missing model. On the hand-off models of candidate_1 it passes:
 
-.. list-table:: Worst slack over the four lanes (``make integration-check``, release_1)
+.. list-table:: Worst slack over the four lanes (``make integration-check``, candidate_1)
    :header-rows: 1
 
    * - bus
@@ -498,30 +498,32 @@ not timed, or on a missing model. On the hand-off models of the release build (r
      - setup, fast
      - hold, fast
    * - receive, phy_rxL into the quad
-     - 634.5 ps
-     - 95.5 ps
-     - 767.9 ps
-     - 22.9 ps
+     - 637.7 ps
+     - 93.9 ps
+     - 770.7 ps
+     - 23.8 ps
    * - transmit, phy_txL into the SerDes
-     - 308.5 ps
-     - 420.5 ps
-     - 526.5 ps
-     - 231.1 ps
+     - 378.9 ps
+     - 362.3 ps
+     - 556.5 ps
+     - 198.7 ps
 
 Known limits
 ------------
 
-The list below holds at a38bc33.
+The list below holds at 3e77d07.
 
-- Three mutants survive the quad's sign-off mutants check, which passes at 27 of 30 against 26. Two hold a
-  clock-gate enable open and one changes a link-state preset inside the reset hold-off, and none of them changes
-  what the ports see. Of the control-logic mutants, two survive at the quad and three at the lane (run record
-  Bench checks for the control-logic survivors). One of them delays a lane's first OPEN after link up by one
-  tracker round trip, and the others change nothing at the ports.
-- The quad carries 4,719 hold buffers in the release build (release_1), against 4,354 at e71baf2. Their classes
-  are given in the run record Quad hold buffers by endpoint class. The lane budgets hold on its phy_rx inputs
-  from its own registers, while the quad budgets them from the port, so each of these inputs carries about 60 ps
-  of hold buffering.
+- Release 1.1 is not made yet: the quad of candidate_1 has no release run, and the final commit has not been
+  built from a fresh clone. Release 1.0 (a38bc33) is the signed-off release.
+- Three mutants survive the quad's sign-off mutants check in all logic. Two hold a clock-gate enable open and one
+  changes a link-state preset inside the reset hold-off, and none of them changes what the ports see. Of the
+  control-logic mutants, two survive at the quad and three at the lane (run record Bench checks for the
+  control-logic survivors). One of them delays a lane's first OPEN after link up by one tracker round trip, and
+  the others change nothing at the ports.
+- The quad carries 3,289 hold buffers on candidate_1 (4,719 in release 1.0): 1,520 on SRAM inputs, 620 on the
+  lanes' phy_rx pins, 127 on scan paths and 1,022 on host, register and lane-output paths (run records Area
+  recovery and Release 1.1 build). Each phy_rx input carries about 60 ps of hold buffering at the quad, because
+  its capture register sits about 150 ps down the lane's rx_clk tree.
 - A rebuild reproduces the release layouts: the run record Repeatability of the layout stages rebuilt the quad
   from its floorplan to its final netlist byte for byte, and the lane's stages agree over three builds. A
   placement once thought not to repeat had been made with an older lane timing model, which the quad's stages
