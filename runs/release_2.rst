@@ -181,17 +181,17 @@ Over all levels (four lanes and the quad) the count goes from 146,475 to 126,311
      - 4,074.6 um2
      - 3,998.0 um2
      - 6,014.8 um2
-     - see quad_signoff_6
+     - 5,813.6 um2
    * - utilisation (sign-off)
      - 58.1%
      - 57.4%
      - 54.1%
-     - see quad_signoff_6
+     - 54.0%
    * - routed wire
      - 119.8 mm
      - 120.9 mm
      - 526.0 mm
-     - see quad_signoff_6
+     - 520.9 mm
    * - placed half-perimeter (``make long-buses``)
      -
      -
@@ -201,22 +201,40 @@ Over all levels (four lanes and the quad) the count goes from 146,475 to 126,311
      - +70.5, +9.2 ps
      - +58.2, +8.7 ps
      - 0.0 (lockup latch), +9.4 ps; +5.9 ps between flops
-     - see quad_signoff_6
+     - +36.4 (reg_wdata into u_reg_block.request_data), +3.7 ps; +35.2 ps between flops in the flow's timing
    * - power at the workload (TT)
      - 9.92 mW
      - 10.11 mW
      - 118.05 mW with four lanes and ten SRAMs (19.20 mW of its own cells)
-     - see quad_signoff_6
+     - 117.90 mW with four lanes at 10.11 mW and ten SRAMs (18.12 mW of its own cells); the run's own figure,
+       77.48 mW, left the lanes out (see below)
    * - static IR drop
      - 0.18%
      - 0.21%
      - 1.37%
-     - see quad_signoff_6
+     - 1.41%
 
 The lane's power rose by 0.19 mW, of which 0.11 mW is combinational, 0.04 mW sequential and 0.04 mW in the clock
 tree (lane_signoff_5 against lane_signoff_4). No run separates the causes.
 
 The path that limits the lane in lane_signoff_5 is u_link_layer.u_open_decode.source[3] to
-u_link_layer.u_open_decode.source_low_at_least, +58.2 ps at the slow corner in func mode. The quad's is named in
-quad_signoff_6; in the flow's own timing of candidate_1 it runs from lane 3's credit pins into
-u_tx_buffer3.credit_due, +35.2 ps.
+u_link_layer.u_open_decode.source_low_at_least, +58.2 ps at the slow corner in func mode. The quad's in
+quad_signoff_6 is reg_wdata[5] into u_reg_block.request_data[5], +36.4 ps; between registers the flow's own
+timing of candidate_1 gives +35.2 ps from lane 3's registered credit into u_tx_buffer3.credit_due.
+
+quad_signoff_6, `signoff run signoff/ecrins_spl.toml -j 8 --record` on candidate_1 (08:16 to 09:13), ended in
+SIGNOFF FAIL with 27 checks passed::
+
+    FAIL  drc          3 of 4 items passed, 3366 s
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 ...' at (219.21, 93.28)
+    PASS  mutants      2 of 2 items passed, 3372 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail spl_lane: no run of its own has judged this GDS; see 'signoff help levels'
+
+The marker sits beside rebuffer583 and u_rx_buffer2.head_data[110] in the buffer band, in one of the 180 windows
+drawn, where the router left no violation; release_2's quad had one marker of the same rule at another place. No
+fix is made yet. The levels failure is of the working build: its `make checks` streamed the lane's GDS again
+after the lane's run had judged it (the same layout with new time stamps), and the same run's power check then
+left the lanes' power out. Mutants: 27 of 30 (11, 18, 31 survive), control logic 18 of 20 (92, 98), as in
+tests_1. `make checks`, `make handoff-check` (20 checks), `make integration-check` and `make check-faults` (9
+cases) pass on candidate_1.

@@ -298,13 +298,13 @@ the fast corner, and routed rows are timed on their extraction. DRC counts the r
    * - quad_signoff_6
      - ecrins_spl
      - 3e77d07, working build (candidate_1)
-     - whole sign-off, QVERDICT
-     - QWNS
+     - whole sign-off, SIGNOFF FAIL (drc, levels)
+     - 0.0
      - 0
-     - QHOLDV
+     - 3.7
      - 0
      - 0
-     - QAREA
+     - 5,814
      - release_2.rst
 
 Some records hold runs that are not rows of this table: quad_hold_1.rst counts the quad's hold buffers by endpoint
