@@ -71,13 +71,15 @@ release_2, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` in a fresh clone
 (lane_signoff_5, SIGNOFF PASS with 27 checks; lane_release_2, SIGNOFF PASS with 28 checks and the record's 16
 figures within 2%) and `make checks` passed on it, but its quad failed sign-off (quad_signoff_5) on nine tie-cell
 slews, 0.2 ps of hold at one scan input and one DRC marker. The fixes (fb2eed5, ad15307, 3e77d07) changed only the
-quad, and candidate_1 is the quad at 3e77d07 built from release_2's lane: 41,603 cells of its own without taps (3,289 hold buffers), 126,311 placed over all levels. `make checks` passes on
-candidate_1 (scan shift through all 30,532 flops, four-state reset on RTL and netlists, 20 of 20 clock targets,
-flat timing in both modes at both corners), and so do `make handoff-check` (20 checks), `make integration-check` and `make check-faults` (9 cases).
+quad, and candidate_1 is the quad at 3e77d07 built from release_2's lane: 41,603 cells of its own without taps
+(3,289 hold buffers), 126,311 placed over all levels. `make checks` passes on candidate_1 (scan shift through all
+30,532 flops, four-state reset on RTL and netlists, 20 of 20 clock targets, flat timing in both modes at both
+corners), and so do `make handoff-check` (20 checks), `make integration-check` and `make check-faults` (9 cases).
 
 What release 1.1 still needs: a quad without the via-on-M1 marker that sign-off's DRC draws (see Status), the
-quad's release run, and the whole build again from a fresh clone at the final commit, whose layouts the stages' content sums should reproduce byte for byte (a rebuild of the quad at ad15307
-in release_2's folder gave the same DEF, netlist and SPEF as a working build).
+quad's release run, and the whole build again from a fresh clone at the final commit, whose layouts the stages'
+content sums should reproduce byte for byte (a rebuild of the quad at ad15307 in release_2's folder gave the same
+DEF, netlist and SPEF as a working build).
 
 ## Release 1.0
 
