@@ -153,8 +153,9 @@ It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutant
 FIFO's unit test at every even depth from 24 to 48, the lane's flow through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
 equivalence of that placed netlist with the RTL, the floorplan and scan check, and `signoff run --early` on both
-placed levels. `.ci/run` passed in fresh clones with an empty HOME at 6428e02 in 23 minutes and at ad15307 in 24
-minutes, on 15 cores beside other runs.
+placed levels. `.ci/run` passed in fresh clones with an empty HOME at 6428e02 in 23 minutes, at ad15307 in 24 minutes
+and at 824eae4 in 23 minutes, on 15 cores beside other runs; the commits after 824eae4 change only documents and
+run records.
 
 | target | what it does |
 |---|---|
