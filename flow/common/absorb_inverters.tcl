@@ -203,8 +203,12 @@ proc absorb::run {} {
             dict set complements $pin $complement
         }
         set out [output_net $reader]
+        set region [$reader getRegion]
         set twin [odb::dbInst_create $block $twin_master "${reader_name}__absorb"]
         odb::dbInst_destroy $reader
+        if {$region ne "NULL"} {
+            $region addInst $twin
+        }
         $twin rename $reader_name
         dict for {pin net} $complements {
             [$twin findITerm $pin] connect $net

@@ -25,6 +25,7 @@ if {$enable_net eq "NULL"} {
 # Flops with an asynchronous reset have no scan twin and stay as they are.
 set swapped 0
 set kept 0
+set in_regions 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $name -> drive threshold]} {
@@ -43,9 +44,15 @@ foreach inst [$block getInsts] {
     set status [$inst getPlacementStatus]
     set location [$inst getLocation]
     set orient [$inst getOrient]
+    set region [$inst getRegion]
     set scan_inst [odb::dbInst_create $block $scan_master "${inst_name}__scan"]
     odb::dbInst_destroy $inst
     $scan_inst rename $inst_name
+    # The new flop takes the old one's floorplan region, which the destroyed instance would otherwise take with it
+    if {$region ne "NULL"} {
+        $region addInst $scan_inst
+        incr in_regions
+    }
     foreach {pin net} $connections {
         [$scan_inst findITerm $pin] connect $net
     }
@@ -57,6 +64,6 @@ foreach inst [$block getInsts] {
     }
     incr swapped
 }
-puts "scan swap: $swapped flops replaced, $kept sequential cells kept"
+puts "scan swap: $swapped flops replaced, $kept sequential cells kept, $in_regions kept in their regions"
 
 save_stage 2_scan
