@@ -77,30 +77,10 @@ foreach lane $lanes x $columns index {0 1 2 3} {
         -location [list [on_sites [expr {$x + $lane_width - $transmit_inset - $sram_width}]] $band_y] -orientation R0
 }
 
-# Keep each frame buffer's registers in the half of its lane's column that holds its SRAM
-# The receive SRAM stands at the column's west end and the transmit SRAM at its east end, so each buffer's wide
-# SRAM-side buses stay inside its half column, and only the host streams and the register port cross the die.
-# The regions hold their members; other cells may still use the room that they leave.
-set band_top [ord::dbu_to_microns [$core yMax]]
-set band_bottom [expr {$lane_y + $lane_height}]
-foreach x $columns index {0 1 2 3} {
-    set middle [on_sites [expr {$x + $lane_width / 2}]]
-    foreach kind {receive transmit} pattern [list $receive_buffers $transmit_buffers] \
-        west [list $x $middle] east [list $middle [expr {$x + $lane_width}]] {
-        set region [odb::dbRegion_create $block lane${index}_${kind}_buffer]
-        $region setRegionType INCLUSIVE
-        odb::dbBox_create $region [ord::microns_to_dbu $west] [ord::microns_to_dbu $band_bottom] \
-            [ord::microns_to_dbu $east] [ord::microns_to_dbu $band_top]
-        set members 0
-        foreach inst [$block getInsts] {
-            if {![$inst isBlock] && [string match [format $pattern $index] [$inst getName]]} {
-                $region addInst $inst
-                incr members
-            }
-        }
-        puts "floorplan: region lane${index}_${kind}_buffer holds $members registers"
-    }
-}
+# The frame buffers' registers take no region
+# Their controllers answer the host arbiter and the credit logic at the die's centre in the same cycle, so the
+# timing-driven placer keeps them between their SRAMs and the centre. Held in a strip beside each SRAM's pins, they
+# took more repair buffers and missed setup at global route (specification, Floorplan).
 
 # Stack the tracker SRAMs at the centre of the buffer band, a few rows apart
 # Their pins reach the corners, so a wire to the upper SRAM's lowest pin needs room from the lower one's obstruction.
