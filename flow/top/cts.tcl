@@ -259,12 +259,14 @@ foreach entry $sram_buffers {
 
 # Take a move back where the SRAM would then take its clock too early for the skew over all sinks
 # The SRAM clock pins count among the sinks whose skew is held to 100 ps at the slow corner, so no SRAM may come
-# more than 75 ps ahead of the leaves below the buffer region's gate, which the latest sinks follow. Measured
-# against the leaves of each SRAM's own tree instead, the tracker's SRAMs kept their moves but the skew came to
-# 104.9 ps, because the top tap's delay chain then put the latest sinks 30 ps behind the gated leaves.
+# more than 45 ps ahead of the leaves below the buffer region's gate, which the latest sinks follow. The routed
+# SRAM clocks come 25 to 42 ps earlier than this estimate and the latest sinks about 6 ps later, so a lead of 75 ps
+# left the finished quad at 108.5 ps of skew. Measured against the leaves of each SRAM's own tree instead, the
+# tracker's SRAMs kept their moves but the skew came to 104.9 ps, because the top tap's delay chain then put the
+# latest sinks 30 ps behind the gated leaves.
 if {[llength $moved]} {
     estimate_parasitics -placement
-    set earliest_allowed [expr {[leaf_arrival $gated_net] - 75.0}]
+    set earliest_allowed [expr {[leaf_arrival $gated_net] - 45.0}]
     set reverted 0
     foreach entry $moved {
         lassign $entry sram buffer feed root_net
