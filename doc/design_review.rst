@@ -411,11 +411,14 @@ Each was worked at its cause for release 1.1, whose lane is signed off (release_
      - The top's buffer controllers crowd toward the die's centre while six of the ten SRAMs stand outside
        them, so SRAM-side buses cross the die.
      - minor
-     - Placement regions keep each frame buffer's registers in the half of its lane's column that holds its
-       SRAM. The top's repair buffers serve mostly the host side and the register block, which cross the die
-       by plan, so their count changed little.
-     - make long-buses on the placed quad, quad setup and hold in sign-off
-     - regions in place; the repair buffers stay, 11,594 to 10,827 (candidate_1)
+     - Regions were tried: their registers had left them at the scan stage, which now keeps them. In force,
+       half-column regions failed legalisation, and strips beside the SRAM pins took more repair buffers and
+       missed setup at global route, on the controllers' one-cycle answers to the centre. The quad is placed
+       without regions; the lane keeps none of the placer's repairs on rough places.
+     - make long-buses on the placed quad, quad setup and hold in sign-off; run record Buffer regions and
+       early repairs
+     - not fixed at its cause: the SRAM read buses still cross toward the centre, and the quad's repair
+       buffers stay (11,594 to 10,827, candidate_1)
    * - A-3
      - The quad carries 4,719 hold buffers: scan hops between clock leaves, SRAM inputs, phy_rx lane pins,
        and host and register inputs.

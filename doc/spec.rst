@@ -399,14 +399,15 @@ The SRAMs stand upright, because their 84 um height fills the buffer band and th
 edge on M4. Each pair of buffer SRAMs leaves 85 to 88 um between them for the two buffer controllers of its lane. Lane 1's transmit buffer and lane 2's receive buffer sit 8 um in from the centre to leave room for the
 tracker pair. The buffer band is sparsely used, because the aspect ratio and the SRAM height set it.
 
-Placement keeps each frame buffer's registers in the half of its lane's column that holds its SRAM: the
-receive buffer's in the west half, beside the receive SRAM, and the transmit buffer's in the east half. The
-floorplan makes one region per buffer and adds the registers by name (``*rx_bufferL.*``,
-``*tx_bufferL.*``). The regions are inclusive, so other cells may use the room that the buffers leave. The
-SRAM-side buses then stay inside each half column, and the outer SRAMs of lanes 0 and 3 have their
-controllers beside them. What still crosses the die is the host side (the receive SRAMs' read data into the
-host receive arbiter, the host transmit steering's beats into all four transmit buffers) and the register
-block's configuration and status, which the repair buffers of the top mostly serve.
+The frame buffers' registers have no placement region. Their controllers answer the host receive arbiter and
+the host transmit steering at the die's centre within one cycle (head_valid into the arbiter's grant and back
+into words_stored, the steering's beat into each transmit buffer's credit), so the timing-driven placer keeps
+them between their SRAMs and the centre, and the receive SRAMs' read data cross part of the die to them.
+Regions were tried and taken back (run record Buffer regions and early repairs): regions of half a column left the rest of the top too few
+sites to legalise, and strips beside each SRAM's pins took 14,005 repair buffers at placement against 12,069
+and missed setup by 58.1 ps at global route on those answers. What crosses the die is the host side, the
+receive SRAMs' read data into the controllers, and the register block's configuration and status, which the
+repair buffers of the top mostly serve.
 
 The SerDes buses and the rx and tx clocks are on the south edge in lane order from west to east. The host
 streams, the register port and core_clk are on the north edge, centred. Each top port meets a buffer before

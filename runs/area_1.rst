@@ -68,7 +68,11 @@ Regions per lane column kept the frame buffers' registers above their lanes but 
 inner side, so regions per half column followed, each holding one buffer's registers beside its SRAM. The placed
 quad then had the outer SRAMs' controllers beside them and about as many repair buffers (39,214 cells placed
 against 39,398 without regions), since most repair buffers sit on the central units' nets and on the receive
-SRAMs' read data into the host receive arbiter. ``make long-buses`` on the placed quads:
+SRAMs' read data into the host receive arbiter.
+
+Correction: these regions had no member from the scan stage on, which replaced their registers by new scan
+flops (run record Buffer regions and early repairs). The two placements compared here differ in the order of
+the floorplan's work, not in a constraint. ``make long-buses`` on the placed quads:
 
 .. list-table:: Long nets of the placed quad
    :header-rows: 1
