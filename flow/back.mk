@@ -41,7 +41,7 @@ lane-finish: $(BUILD)/spl_lane/final/spl_lane.gds
 
 # Quad, after the lane is finished and its views are written
 $(eval $(call back_stage_rules,ecrins_spl,6_cts,flow/top/cts.tcl,5_place,$(TOP_SETTINGS) constraints/ecrins_spl.sdc flow/common/scan_order.tcl flow/top/trunk_report.tcl tools/back_net_layers.tcl tools/repair_price.tcl $(LANE_VIEWS)))
-$(eval $(call back_stage_rules,ecrins_spl,7_route,flow/top/route.tcl,6_cts,$(TOP_SETTINGS) constraints/ecrins_spl.sdc tools/back_net_layers.tcl tools/repair_price.tcl))
+$(eval $(call back_stage_rules,ecrins_spl,7_route,flow/top/route.tcl,6_cts,$(TOP_SETTINGS) constraints/ecrins_spl.sdc tools/back_net_layers.tcl tools/repair_price.tcl tools/routed_repair.tcl))
 $(eval $(call back_stage_rules,ecrins_spl,8_finish,flow/top/finish.tcl,7_route,$(TOP_SETTINGS) constraints/ecrins_spl.sdc flow/top/trunk_report.tcl))
 $(eval $(call gds_rules,ecrins_spl,$(SRAM_LEFS) $(BUILD)/spl_lane/views/spl_lane.lef,$(BUILD)/spl_lane/final/spl_lane.gds))
 

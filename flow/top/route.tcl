@@ -50,6 +50,15 @@ if {[file exists $reports/7_route_drc.rpt]} {
     set router_violations [regexp -all -line {^\s*violation type} [read [open $reports/7_route_drc.rpt]]]
 }
 puts "route: $router_violations violations left by the router"
+
+# Repair setup on the extracted routes, and hold only where it fails
+# Hold padding placed at the tree stage left a register input 2.8 ps short of setup once routed. The repair aims at
+# 12 ps of setup slack, past the lockup latches that borrow time, and its hold margin just under zero pads no
+# end that already meets hold.
+if {$router_violations == 0} {
+    source [file join [file dirname [info script]] .. .. tools routed_repair.tcl]
+    repair_on_routes 12 -0.001
+}
 check_antennas -report_file $reports/7_route_antennas.rpt
 
 # Save before extraction, which drops the router's patches
