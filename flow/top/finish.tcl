@@ -28,6 +28,8 @@ if {[catch {extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/
     estimate_parasitics -global_routing
 } else {
     write_spef [file join $final $::env(DESIGN_NAME).spef]
+    # Count the port budgets from the extracted tree, as sign-off does
+    read_constraints_after_tree
 }
 report_stage 8_finish
 report_trunk 8_finish
