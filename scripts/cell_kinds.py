@@ -18,7 +18,7 @@ def kind_of(name, master):
         return "taps"
     if re.match(r"hold\d+$", name):
         return "hold buffers"
-    if re.match(r"(rebuffer|max_length|load_slew|split|wire)\d+$", name):
+    if re.match(r"(rebuffer|max_length|max_cap|load_slew|split|wire)\d+$", name):
         return "repair buffers"
     if re.match(r"(input|output)\d+$", name) or name.endswith("_port_buffer"):
         return "port buffers"
