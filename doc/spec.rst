@@ -327,7 +327,10 @@ clocks still arrive with their writers rather than ahead of them. Once the trees
 arrives less than 30 ps before the earliest flop that writes it is therefore fed one level higher. A flop gives
 its data about 35 ps after its clock at the fast corner, so a 30 ps lead leaves most inputs inside the 50 ps
 of hold. Feeding higher still would load the upper tree nets with the SRAM branches and delay the whole gated
-tree. The hold buffers that remain on SRAM inputs are counted in the top's size (run record Area recovery).
+tree. A move is taken back where the SRAM would then come more than 45 ps ahead of the gated tree's leaves,
+because routed SRAM clocks arrive 25 to 42 ps earlier than their placement estimates and the SRAM clock pins
+count in the 100 ps of core_clk skew. The hold buffers that remain on SRAM inputs are counted in the top's size
+(run record Area recovery).
 
 Floorplan
 ---------
@@ -336,9 +339,11 @@ A lane of 24,000 cells has about 4,200 um2 of cells once scan, the clock tree an
 utilisation that needs about 7,240 um2, planned as 130 by 55 um. The outline is set from the finished lane so
 that utilisation is 58%. With FRAME_FIFO_DEPTH at 48 the lane synthesizes to about 23,000 cells. Release 1.0
 kept every register output inverter and finished with 4,101 um2 of cells and taps, 58.1% of a core of 130.032
-by 54.27 um. With the inverters absorbed at the scan stage the lane finishes with about 21,600 cells and
-4,051 um2, so the core is 2,392 sites by 201 rows of 0.27 um, 129.168 by 54.27 um, and the finished lane
-fills 57.8% of it. The lane is therefore 129.384 by 54.27 um (7,021.7 um2), with 0.108 um at its west and
+by 54.27 um. With the inverters absorbed at the scan stage the lane finished with about 21,600 cells and
+4,051 um2, so the core is 2,392 sites by 201 rows of 0.27 um, 129.168 by 54.27 um. Repaired on final places
+rather than on the placer's rough ones (run record Buffer regions and early repairs), the lane finishes with
+20,854 cells and 4,008 um2 with its taps, 57.2% of the core, within a point of the target, so the outline
+stays. The lane is therefore 129.384 by 54.27 um (7,021.7 um2), with 0.108 um at its west and
 east edges so that the rails stop short of the edge and the supply pins stay on M5. A first outline of 214
 rows, set from the growth expected after placement, finished at only 54.4%.
 

@@ -16,7 +16,7 @@ drives the two branch buffers, the buffer region's gate and the top's tap, and e
 between two lanes, reaches their clock pins on M6. The four trunk nets have double width and spacing, stay on
 M6 and M7 but at the pins, and timing repair leaves them and their buffers alone.
 
-.. list-table:: Trunk buffers (candidate_1, 3e77d07)
+.. list-table:: Trunk buffers (release_4, 022d37f)
    :header-rows: 1
 
    * - instance
@@ -32,51 +32,51 @@ M6 and M7 but at the pins, and timing repair leaves them and their buffers alone
      - BUFx12f_ASAP7_75t_L
      - 137.322 and 412.074, 62.910
    * - core_clk_top_tap_buffer
-     - BUFx12f_ASAP7_75t_L behind three BUFx4_ASAP7_75t_L
+     - BUFx12f_ASAP7_75t_L behind four BUFx4_ASAP7_75t_L
      - 274.698, 63.180
 
 The gated tree below the buffer region's gate spans all eight buffer columns and comes out deeper than the top
 tap's tree, so the flow puts delay buffers ahead of the top tap until both trees' leaves arrive together. Each
 SRAM clock pin has a buffer of its own, fed two levels above its controller's flops, or three where the SRAM
-would otherwise take its clock less than 30 ps ahead of the flops that write it and would still stay within 75 ps
-of the gated tree's leaves. Each gate's enable comes from
+would otherwise take its clock less than 30 ps ahead of the flops that write it and would still stay within 45 ps
+of the gated tree's leaves at placement (routed SRAM clocks come 25 to 42 ps earlier). Each gate's enable comes from
 a flop beside it, and test_mode holds every gate open in scan shift.
 
-.. list-table:: core_clk arrival in ps (candidate_1, 3e77d07, ``make trunk-latencies``)
+.. list-table:: core_clk arrival in ps (release_4, 022d37f, ``make trunk-latencies``)
    :header-rows: 1
 
    * - tap
      - slow, latest
      - fast, earliest
    * - root buffer output
-     - 33.4
-     - 14.6
+     - 33.8
+     - 14.8
    * - centre buffer output
-     - 75.9
-     - 38.8
+     - 77.7
+     - 39.5
    * - branch outputs, west and east
-     - 146.7, 148.5
-     - 83.9, 85.6
+     - 147.2, 146.8
+     - 83.8, 83.4
    * - lane clock pins
-     - 180.7 to 182.4
-     - 104.0 to 105.7
+     - 180.8 to 181.6
+     - 103.7 to 104.4
    * - lane gate outputs
-     - 201.7 to 203.4
-     - 114.0 to 115.7
+     - 202.0 to 202.8
+     - 113.6 to 114.3
    * - buffer region gate output
-     - 108.3
-     - 55.1
+     - 110.3
+     - 56.0
    * - top tap buffer output
-     - 201.0
-     - 100.4
-   * - earliest sink (u_rx_buffer1's SRAM clock pin)
-     - 303.3
-     - 163.9
+     - 232.2
+     - 116.7
+   * - earliest sink (an SRAM clock pin)
+     - 315.3
+     - 167.1
    * - latest sink
-     - 396.8
-     - 205.4
+     - 406.1
+     - 208.1
 
-Against the specification's budgets, the lane gate outputs come at most 203.4 ps after the pin (260 ps), the
-four lane clock pins lie within 1.7 ps (15 ps), and the latest sink arrives at 396.8 ps (595 ps), 93.5 ps after
-the earliest. Each corner is
-timed flat, with the lanes' netlists and parasitics, in a session of its own, under 5% early and late derates.
+Against the specification's budgets, the lane gate outputs come at most 202.8 ps after the pin (260 ps), the
+four lane clock pins lie within 0.8 ps (15 ps), and the latest sink arrives at 406.1 ps (595 ps), 90.8 ps after
+the earliest. Each corner is timed flat, with the lanes' netlists and parasitics, in a session of its own,
+under 5% early and late derates.

@@ -88,7 +88,7 @@ rough places.
      - 21,177 (1,451 repair buffers)
      - +47.9, +10.4 ps
    * - lane, none kept
-     - 20,854 (804 repair buffers, 158 other buffers)
+     - 20,854 (960 repair buffers)
      - +85.4, +11.0 ps
    * - quad, kept (candidate_1)
      - 41,603
@@ -100,7 +100,7 @@ rough places.
      - 41,852
      - +28.3, +9.2 ps
 
-The lane has no long wires, and repairs on final places serve it better: 647 fewer repair buffers, and more
+The lane has no long wires, and repairs on final places serve it better: 491 fewer repair buffers, and more
 setup slack. The quad needs the early repairs, because without them the placer does not see the delay of the
 wires from the host steering at the centre to the transmit buffers at the die's ends. Commit 52f6eb5 keeps no
 early repair in the lane and leaves the quad as it was.
