@@ -383,8 +383,8 @@ Findings after release
 
 Release 1.0 was read as a block owner reads a layout before a respin, counting its cells by kind on the
 finished DEFs. 146,475 cells were placed over all levels against the plan's 111,000, and three causes stood out.
-Each was worked at its cause for release 1.1, whose lane is signed off (release_2) and whose quad is built at
-3e77d07 (candidate_1). The run records Area recovery and Release 1.1 build give the figures before and after.
+Each was worked at its cause for release 1.1, built as release_4 at 022d37f. The run records Area recovery,
+Buffer regions and early repairs, and Release 1.1 build give the figures before and after.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +406,8 @@ Each was worked at its cause for release 1.1, whose lane is signed off (release_
        OAI22 and kin), with complemented inputs from existing or shared inverters. Equivalence is proved on the
        placed netlist.
      - lane and quad equivalence, sign-off equiv and rtl checks, scan shift check, four-state reset check
-     - fixed; lane inverters 6,101 to 2,027 (release_2)
+     - fixed at the lane, placed inverters 6,101 to 2,178; the quad keeps most of its own (7,400 to 7,127),
+       whose readers have no inverting twin (release_4)
    * - A-2
      - The top's buffer controllers crowd toward the die's centre while six of the ten SRAMs stand outside
        them, so SRAM-side buses cross the die.
@@ -418,7 +419,7 @@ Each was worked at its cause for release 1.1, whose lane is signed off (release_
      - make long-buses on the placed quad, quad setup and hold in sign-off; run record Buffer regions and
        early repairs
      - not fixed at its cause: the SRAM read buses still cross toward the centre, and the quad's repair
-       buffers stay (11,594 to 10,827, candidate_1)
+       buffers stay (11,594 to 11,458, release_4)
    * - A-3
      - The quad carries 4,719 hold buffers: scan hops between clock leaves, SRAM inputs, phy_rx lane pins,
        and host and register inputs.
@@ -429,5 +430,5 @@ Each was worked at its cause for release 1.1, whose lane is signed off (release_
        arrives less than 30 ps ahead of its earliest writer takes its clock one tree level higher. The
        phy_rx class keeps its buffers (run record).
      - make hold-classes at the tree stage and finished
-     - quad hold buffers 4,719 to 3,289 and lane 618 to 88 (candidate_1, release_2); phy_rx and host and
-       register classes open
+     - quad hold buffers 4,719 to 3,152 and lane 618 to 90 (release_4); phy_rx and host and register
+       classes open

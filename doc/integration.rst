@@ -7,8 +7,8 @@ between a four-lane SerDes on its south side and the protocol engine on its nort
 you need to place and connect the four quads. The ports, registers and protocol are specified in the interface
 document (Ecrins-SPL interface), and the design in the specification (Ecrins-SPL specification).
 
-Every figure below that was measured names its source. All of them come from candidate_1, the quad of the flow
-at 3e77d07 with the lane of release_2 (run record Release 1.1 build), taken from ``make integration-figures`` (pin map, supply pins and scan chains), ``make checks`` (scan
+Every figure below that was measured names its source. All of them come from release_4, the release 1.1 build at
+022d37f (run record Release 1.1 build), taken from ``make integration-figures`` (pin map, supply pins and scan chains), ``make checks`` (scan
 chains and clock targets), ``make trunk-latencies`` (clock arrivals) and ``make integration-check`` (the SerDes
 and quad timed together).
 
@@ -45,7 +45,7 @@ Pins
 ----
 
 Every signal pin is a 0.024 by 0.084 um shape on M5 that touches the south or the north edge. The table gives the
-centre x of each pin, or the range of a bus, as read from the DEF of candidate_1 by
+centre x of each pin, or the range of a bus, as read from the DEF of release_4 by
 ``make integration-figures``. The bits of a bus are not in bit order along the edge, so take the exact place of
 each bit from the hand-off abstract or from the SerDes abstract, which ``make phy-views`` regenerates from the
 same DEF.
@@ -269,29 +269,29 @@ fast corner with the 5% early derate.
      - 833 ps
      - chip PLL
      - north, x 270.444 um
-     - 163.9 to 396.8 ps
-     - 93.5 ps at the slow corner
+     - 167.1 to 406.1 ps
+     - 90.8 ps at the slow corner
    * - tx_clk
      - 1667 ps
      - SerDes transmit PLL, spread spectrum allowed
      - south, x 278.892 um
-     - latest 278.1 ps
-     - 27.3 ps
+     - latest 315.8 ps
+     - 31.2 ps
    * - rx_clk0 to rx_clk3
      - 1667 ps
      - recovered by SerDes lane L
      - south, with lane L
-     - latest 157.9 ps
-     - 8.7 ps
+     - latest 156.7 ps
+     - 7.5 ps
 
-The core_clk insertion comes from ``make trunk-latencies`` on candidate_1, read flat
+The core_clk insertion comes from ``make trunk-latencies`` on release_4, read flat
 with its lanes' parasitics, and runs from the earliest sink at the fast corner to the latest at the slow corner.
 The earliest sink is an SRAM clock pin, which the tree feeds one buffer ahead of its controller's flops. The skew
 and the tx_clk and rx_clk figures come from the clock target check (``make checks``) on the same build, at the
 slow corner.
 
 The host-stream and register neighbours balance their core_clk against the mean arrival at the quad's own
-flops, from which those port budgets count. ``make trunk-latencies`` gives it on candidate_1:
+flops, from which those port budgets count. ``make trunk-latencies`` gives it on release_4:
 
 .. list-table:: Mean core_clk arrival at the quad's own flops (6,590 flops, midway between early and late)
    :header-rows: 1
@@ -299,9 +299,9 @@ flops, from which those port budgets count. ``make trunk-latencies`` gives it on
    * - corner
      - mean arrival
    * - slow
-     - 344.5 ps
+     - 347.4 ps
    * - fast
-     - 207.3 ps
+     - 207.9 ps
 
 The quad has no flop of its own on tx_clk or rx_clk0 to rx_clk3, because every register of those domains is in a
 lane, so the SerDes budgets count from the clock edge at the quad's pin. Its core_clk trunk is described in the
@@ -377,7 +377,7 @@ as loaded with 4 fF. The clock uncertainty is 25 ps on core_clk and 50 ps on the
 Supplies and grid
 -----------------
 
-.. list-table:: Supply pins (candidate_1)
+.. list-table:: Supply pins (release_4)
    :header-rows: 1
 
    * - net
@@ -413,7 +413,7 @@ In shift, test_mode holds every clock gate open and every reset synchronizer rel
 at any value. scan_en drives a buffer tree inside the quad. Each chain stays in one clock domain, and the
 core_clk chains and the tx_clk chain pass through the four lanes with a lockup latch at each join.
 
-.. list-table:: Chains (candidate_1, 30,532 flops)
+.. list-table:: Chains (release_4, 30,532 flops)
    :header-rows: 1
 
    * - chain
@@ -445,7 +445,7 @@ core_clk chains and the tx_clk chain pass through the four lanes with a lockup l
 A core_clk chain holds 1,647 flops of the quad's own and one segment of each lane, in order u_lane0 to u_lane3.
 The tx_clk chain holds the four lanes' tx_clk segments, and chain 5 + L is lane L's rx_clk segment. An inverted
 chain gives at scan_out the complement of the bit shifted in at scan_in. The figures come from the scan check
-(``make checks``) on candidate_1, which shifts a random pattern through every chain of
+(``make checks``) on release_4, which shifts a random pattern through every chain of
 the finished netlist and passes. Only shift is timed and simulated, and capture is not.
 
 PHY views
@@ -453,8 +453,8 @@ PHY views
 
 ``views/phy/`` holds views of one four-lane SerDes, ``serdes_x4``, for chip timing and connectivity.
 ``scripts/phy_views.py`` generates the Verilog, Liberty and LEF views from the quad's south pins, and the views
-in the repository were regenerated by ``make phy-views`` from the quad's DEF at f9a00ae, whose pins candidate_1
-keeps, since the floorplan places them.
+in the repository were regenerated by ``make phy-views`` from the quad's DEF at f9a00ae. The same target run on
+release_4's DEF writes the same three files byte for byte, since the floorplan places the pins.
 ``serdes_x4.sdc`` is written by hand.
 
 .. list-table::
@@ -488,9 +488,9 @@ arcs, before chip sign-off.
 (``QUAD_LIB_slow`` and ``QUAD_LIB_fast``, by default the hand-off's ``ecrins_spl_slow.lib`` and
 ``ecrins_spl_fast.lib``) with the SerDes model, and times every bit of the receive and transmit buses of each
 lane at the slow and fast corners, one session a corner. It fails on any negative slack, on a bus bit that is
-not timed, or on a missing model. On the hand-off models of candidate_1 it passes:
+not timed, or on a missing model. On the hand-off models of release_4 it passes:
 
-.. list-table:: Worst slack over the four lanes (``make integration-check``, candidate_1)
+.. list-table:: Worst slack over the four lanes (``make integration-check``, release_4)
    :header-rows: 1
 
    * - bus
@@ -499,30 +499,36 @@ not timed, or on a missing model. On the hand-off models of candidate_1 it passe
      - setup, fast
      - hold, fast
    * - receive, phy_rxL into the quad
-     - 637.7 ps
-     - 93.9 ps
-     - 770.7 ps
-     - 23.8 ps
+     - 627.4 ps
+     - 92.9 ps
+     - 766.3 ps
+     - 23.1 ps
    * - transmit, phy_txL into the SerDes
-     - 378.9 ps
-     - 362.3 ps
-     - 556.5 ps
-     - 198.7 ps
+     - 348.2 ps
+     - 394.6 ps
+     - 540.1 ps
+     - 220.1 ps
 
 Known limits
 ------------
 
-The list below holds at 3e77d07.
+The list below holds at 022d37f.
 
-- Release 1.1 is not made yet: the quad of candidate_1 has no release run, and the final commit has not been
-  built from a fresh clone. Release 1.0 (a38bc33) is the signed-off release.
+- Sign-off counts the tx_clk port budgets (phy_txL outputs, scan_in[4] and scan_out[4]) from the clock pin of
+  the lockup latch u_lane3_lockup_4, about 300 ps down the quad's tx_clk tree, while the flow and the hand-off
+  constraints count them from the edge at the tx_clk pin, because the quad has no tx_clk flop of its own. The
+  SerDes interface itself is timed pin to pin by ``make integration-check``, which passes. With the hand-off
+  constraints of shift mode, the quad reads -36.4 ps of hold at the fast corner on scan_in[4] into u_lane0
+  (``make handoff`` on release_4), where flat timing, counting from the lane's register, gives +121.3 ps on
+  that path. Drive scan_in[4] at least 40 ps after the tx_clk edge at the quad's pin at the fast corner, or
+  from a flop whose tx_clk is balanced with the lanes' registers.
 - Three mutants survive the quad's sign-off mutants check in all logic. Two hold a clock-gate enable open and one
   changes a link-state preset inside the reset hold-off, and none of them changes what the ports see. Of the
   control-logic mutants, two survive at the quad and three at the lane (run record Bench checks for the
   control-logic survivors). One of them delays a lane's first OPEN after link up by one tracker round trip, and
   the others change nothing at the ports.
-- The quad carries 3,289 hold buffers on candidate_1 (4,719 in release 1.0): 1,520 on SRAM inputs, 620 on the
-  lanes' phy_rx pins, 127 on scan paths and 1,022 on host, register and lane-output paths (run records Area
+- The quad carries 3,152 hold buffers on release_4 (4,719 in release 1.0): 1,328 on SRAM inputs, 620 on the
+  lanes' phy_rx pins, 174 on scan paths and 1,030 on host, register and lane-output paths (run records Area
   recovery and Release 1.1 build). Each phy_rx input carries about 60 ps of hold buffering at the quad, because
   its capture register sits about 150 ps down the lane's rx_clk tree.
 - A rebuild reproduces the release layouts: the run record Repeatability of the layout stages rebuilt the quad
