@@ -400,10 +400,10 @@ Supplies and grid
      - x 5.508 to 545.508 um, full height
 
 The supply is 0.63 V at the slow corner. Connect every M7 stripe to your M8 straps. The quad's static drop
-figures cover the quad alone (1.41% in quad_signoff_6 and 0.21% in a lane in lane_signoff_5, against 2% in the
+figures cover the quad alone (1.62% in quad_signoff_10 and 0.19% in a lane in lane_signoff_7, against 2% in the
 top, 1% in a lane and 3% together), so the drop in your grid down to the M7 stripes comes on top of them. The quad
-draws about 117.9 mW at the bench's workload: 18.1 mW in its own cells and 59.4 mW in its SRAMs (quad_signoff_6)
-and 10.1 mW in each lane (lane_signoff_5).
+draws about 118.0 mW at the bench's workload: 18.2 mW in its own cells, about 59.3 mW in its SRAMs
+(quad_signoff_10) and 10.1 mW in each lane (lane_signoff_7).
 
 Scan
 ----

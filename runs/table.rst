@@ -306,11 +306,67 @@ the fast corner, and routed rows are timed on their extraction. DRC counts the r
      - 0
      - 5,814
      - release_2.rst
+   * - area_2
+     - spl_lane, ecrins_spl
+     - 1ec18b7 to 52f6eb5, working builds
+     - finished
+     - 0.0
+     - 0
+     - lane 11.0, quad 9.2
+     - 0
+     - 0
+     - 3,982 lane
+     - area_2.rst
+   * - lane_signoff_6
+     - spl_lane
+     - 52f6eb5, clean checkout (release_3)
+     - whole sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 3,982
+     - release_2.rst
+   * - quad_signoff_7
+     - ecrins_spl
+     - 52f6eb5, clean checkout (release_3)
+     - whole sign-off, SIGNOFF FAIL (levels)
+     - 0.0
+     - 0
+     - 12.2
+     - 0
+     - 0
+     - 5,805
+     - release_2.rst
+   * - quad_signoff_8
+     - ecrins_spl
+     - 96b804c, clean checkout (release_3)
+     - whole sign-off, stopped after 18 checks passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2.rst
+   * - quad_signoff_9
+     - ecrins_spl
+     - 19f1431, clean checkout (release_3)
+     - @Q9_STAGE@
+     - 0.0
+     - 0
+     - @Q9_HOLD@
+     - 0
+     - 0
+     - @Q9_AREA@
+     - release_2.rst
 
 Some records hold runs that are not rows of this table: quad_hold_1.rst counts the quad's hold buffers by endpoint
 class on the e71baf2 build, on the rebuilt lane and on release_1, handoff_1.rst checks the hand-off views,
 lane_release_1.rst and quad_release_1.rst are the release runs on release_1 (SIGNOFF PASS at both), and repeat_1.rst
 compares the stage outputs of three builds and a rebuild of the quad at 746e98f with release_1 (the same layout),
 and tests_1.rst runs the bench, coverage, gatesim and mutants checks with the bench at 5135da1 on those layouts.
-area_1.rst follows the release 1.0 cell counts to their causes through the builds that decided each fix, and release_2.rst holds the release 1.1 build, its lane release run
-(lane_release_2, SIGNOFF PASS) and the before-and-after table.
+area_1.rst follows the release 1.0 cell counts to their causes through the builds that decided each fix, area_2.rst
+the buffer regions and the placer's early repairs, and release_2.rst holds the release 1.1 builds (release_2 and
+release_3), their release runs (lane_release_2, lane_release_3, quad_release_2) and the before-and-after table.
