@@ -60,7 +60,67 @@ release_4 is ``make lane-finish lane-views top-finish`` in a fresh clone at 022d
 (12:38 to 13:00), with the sign-off runs and the project's checks on the same build after it. 022d37f changes
 only the counting script after 19f1431, and the quad's final DEF is the same byte for byte as release_3's.
 
-@RUNS4@
+Lane. lane_signoff_7, ``signoff run signoff/spl_lane.toml -j 8 --record`` (12:49 to 13:14), gave SIGNOFF PASS
+with 27 checks, and lane_release_4, ``signoff run signoff/spl_lane.toml --release -j 6 --out
+build/signoff/spl_lane.release`` (13:28 to 14:07), SIGNOFF PASS with 28 checks and the record's 16 figures within
+their tolerances::
+
+    PASS  mutants      2 of 2 items passed, 1535 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS spl_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+    PASS  drc          3 of 3 items passed, 2030 s
+    PASS  mutants      2 of 2 items passed, 2347 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS spl_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The lane's figures equal lane_signoff_6's: setup +93.0 ps (u_link_layer.u_open_decode.source[3] into
+source_low_at_least, slow corner, func mode), hold +9.4 ps (fast corner, shift mode), 3,981.6 um2 of cells, 10.11
+mW. Mutants: 27 of 30 (survivors 11, 17 and 24), control logic 17 of 20 (98, 107 and 109).
+
+Quad. quad_signoff_10, ``signoff run signoff/ecrins_spl.toml -j 8 --record`` (13:28 to 14:25), started after the
+lane's whole run had ended and gave SIGNOFF PASS with 29 checks::
+
+    PASS  slack        39 of 39 items passed, 1658 s
+    PASS  power        8 of 8 items passed, 1744 s
+    PASS  ir           2 of 2 items passed, 2404 s
+    PASS  mutants      2 of 2 items passed, 2933 s
+    PASS  drc          3 of 3 items passed, 3396 s
+            note: the deck ran on 180 of the die's 896 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS ecrins_spl: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its worst setup is +19.9 ps at the slow corner in func mode, from reg_wdata[18] into
+u_reg_block.request_data[18] within the register port's budget, and its worst hold +9.0 ps at the fast corner,
+from u_rx_buffer3.assembly[107] into its SRAM. Between flops, flat timing in ``make checks`` reads +19.9 ps, from
+u_clock_reset.u_core_reset.second_stage into u_reg_block.lane_idle_close[62]. Cell area is 5,748.7 um2, routed
+wire 508.9 mm, and power 117.95 mW with four lanes and ten SRAMs. The static drop is 1.33% on VDD and 1.62% on
+VSS. Mutants: 27 of 30 (11, 18 and 31 survive), control logic 18 of 20 (92 and 98), as in quad_signoff_6.
+
+Sign-off's DRC judged no marker at either level. The markers of the stock classes that it leaves unjudged, in
+its sampled windows (lane 36 of 78, quad 180 of 896), were 15,505 at the lane (9,028 V2.M3.AUX.2, 2,939 M1.S.2,
+2,881 LIG.S.4-5 and 657 in nine other rules) and 46,286 at the quad (21,078 V2.M3.AUX.2, 10,220 V5.M6.AUX.2,
+6,247 M1.S.2, 5,437 LIG.S.4-5, 1,693 M4.S.5 and 1,611 in ten other rules). The router left no violation at
+either level.
+
+quad_release_2, ``signoff run signoff/ecrins_spl.toml --release -j 8 --out build/signoff/ecrins_spl.release``
+(14:28 to 15:16) on the same build after the whole run, gave SIGNOFF PASS with 30 checks and the record's 16
+figures within their tolerances::
+
+    PASS  drc          3 of 3 items passed, 2806 s
+    PASS  mutants      2 of 2 items passed, 2876 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ecrins_spl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The mutant survivors are the same as in the whole run.
+
+Checks on the same build. ``make checks`` passed (13:00 to 13:15): scan shift through all nine chains and
+30,532 flops, four-state reset on RTL and netlists, 20 of 20 clock targets, and flat timing in both modes at both
+corners (func: setup +19.9 ps slow, hold +8.9 ps fast). ``make handoff``, ``make handoff-check`` (HANDOFF CHECK
+PASS, 20 checks), ``make integration-check`` (receive and transmit budgets met at both corners) and ``make
+check-faults`` (9 checks each failed on its bad input) passed after it. The lane's GDS was the same file before
+and after these targets, so the quad's levels check judged the GDS that the lane's runs had judged.
 
 Before and after
 ----------------
@@ -151,27 +211,27 @@ Over all levels (four lanes and the quad) the count goes from 146,475 to 125,522
      - 0
      - 0
      - 1,743
-     - @HC_SRAM@
+     - 1,129, 1,328
    * - lane pins (phy_rx)
      - 0
      - 0
      - 752
-     - @HC_LANE@
+     - 620, 620
    * - scan
      - 122
      - 13, 15
      - 1,568
-     - @HC_SCAN@
+     - 119, 174
    * - other (lane: north and phy_rx inputs; quad: host and register inputs, lane outputs)
      - 496
      - 75, 75
      - 656
-     - @HC_OTHER@
+     - 595, 1,030
    * - total
      - 618
      - 88, 90
      - 4,719
-     - @HC_TOTAL@
+     - 2,463, 3,152
 
 .. list-table:: Area, outline, timing and power
    :header-rows: 1
@@ -190,40 +250,41 @@ Over all levels (four lanes and the quad) the count goes from 146,475 to 125,522
      - 4,074.6 um2
      - 3,981.6 um2
      - 6,014.8 um2
-     - @Q_AREA@ um2
+     - 5,748.7 um2
    * - utilisation (sign-off)
      - 58.1%
      - 57.2%
      - 54.1%
-     - @Q_UTIL@%
+     - 53.9%
    * - routed wire
      - 119.8 mm
      - 119.8 mm
      - 526.0 mm
-     - @Q_WIRE@ mm
+     - 508.9 mm
    * - placed half-perimeter (``make long-buses``)
      -
      -
      - 744.9 mm, 1,209 nets of 100 um or more
-     - @Q_LB@
+     - 753.7 mm, 1,247 nets of 100 um or more
    * - worst setup, hold (sign-off)
      - +70.5, +9.2 ps
      - +93.0, +9.4 ps
      - 0.0 (lockup latch), +9.4 ps; +5.9 ps between flops
-     - @Q_SLACK@
+     - +19.9 ps (+19.9 ps between flops, flat), +9.0 ps
    * - power at the workload (TT)
      - 9.92 mW
      - 10.11 mW
      - 118.05 mW with four lanes and ten SRAMs (19.20 mW of its own cells)
-     - @Q_POWER@
+     - 117.95 mW with four lanes and ten SRAMs (18.2 mW of its own cells)
    * - static IR drop
      - 0.18%
      - 0.19%
      - 1.37%
-     - @Q_IR@%
+     - 1.62%
 
-The lane's power rose by 0.19 mW from release_1 (9.92 to 10.11 mW), as it had in release_2 (10.11 mW); no run
-separates the causes.
+The lane's power rose by 0.19 mW from release_1 (9.92 to 10.11 mW), as it had in release_2 (10.11 mW), and the
+quad's worst static drop rose from 1.37% (9.58 mV) to 1.62% (11.4 mV on VSS, 1.33% on VDD), against its limit of
+2%. No run separates the causes of either.
 
 First build, release_2
 ----------------------

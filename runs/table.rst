@@ -353,13 +353,57 @@ the fast corner, and routed rows are timed on their extraction. DRC counts the r
    * - quad_signoff_9
      - ecrins_spl
      - 19f1431, clean checkout (release_3)
-     - @Q9_STAGE@
+     - whole sign-off, lost when the machine stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2.rst
+   * - lane_signoff_7
+     - spl_lane
+     - 022d37f, clean checkout (release_4)
+     - whole sign-off, SIGNOFF PASS
      - 0.0
      - 0
-     - @Q9_HOLD@
+     - 9.4
      - 0
      - 0
-     - @Q9_AREA@
+     - 3,982
+     - release_2.rst
+   * - lane_release_4
+     - spl_lane
+     - 022d37f, clean checkout (release_4)
+     - release sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 3,982
+     - release_2.rst
+   * - quad_signoff_10
+     - ecrins_spl
+     - 022d37f, clean checkout (release_4)
+     - whole sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 5,749
+     - release_2.rst
+   * - quad_release_2
+     - ecrins_spl
+     - 022d37f, clean checkout (release_4)
+     - release sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 5,749
      - release_2.rst
 
 Some records hold runs that are not rows of this table: quad_hold_1.rst counts the quad's hold buffers by endpoint
@@ -368,5 +412,6 @@ lane_release_1.rst and quad_release_1.rst are the release runs on release_1 (SIG
 compares the stage outputs of three builds and a rebuild of the quad at 746e98f with release_1 (the same layout),
 and tests_1.rst runs the bench, coverage, gatesim and mutants checks with the bench at 5135da1 on those layouts.
 area_1.rst follows the release 1.0 cell counts to their causes through the builds that decided each fix, area_2.rst
-the buffer regions and the placer's early repairs, and release_2.rst holds the release 1.1 builds (release_2 and
-release_3), their release runs (lane_release_2, lane_release_3, quad_release_2) and the before-and-after table.
+the buffer regions and the placer's early repairs, and release_2.rst holds the release 1.1 builds (release_2,
+release_3 and release_4), their release runs (lane_release_2, lane_release_3, lane_release_4, quad_release_2) and
+the before-and-after table.
