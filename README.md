@@ -10,76 +10,72 @@ way.
 
 ![Placed quad: lanes green, SRAMs yellow, cells blue, flops orange](doc/images/ecrins_spl_placed.png)
 
-The picture is the placed quad of the flow at 3e77d07 (candidate_1). `doc/images/` also holds the routed quad
-and lane and the core_clk trunk over the floorplan.
+The picture is the placed quad of release_4 (022d37f). `doc/images/` also holds the routed quad and lane and
+the core_clk trunk over the floorplan.
 
 ## Targets and results
 
-Release 1.0 (a38bc33, release_1) is the signed-off release. Release 1.1 takes cells that do no work of the
-function out of both levels (run records Area recovery and Release 1.1 build) and is not yet made: its lane is
-signed off, and its quad is built and judged but has no release run yet. The table gives both. Release 1.1's lane
-figures come from release_2, the clean-clone build at 538c27f (lane_signoff_5, lane_release_2), whose lane stages
-are the same at 3e77d07. Its quad figures come from candidate_1, the quad at 3e77d07 built from the same lane and
-placed stages in a working build (quad_signoff_6, `make checks` on candidate_1).
+Release 1.1 (022d37f, release_4) is the signed-off release. It takes cells that do no work of the function out of
+both levels (run records Area recovery, Buffer regions and early repairs, and Release 1.1 build). release_4 is
+`make lane-finish lane-views top-finish` in a fresh clone at 022d37f with an empty build folder, followed on the
+same build by the whole runs with `--record` (lane_signoff_7, quad_signoff_10), the release runs (lane_release_4,
+quad_release_2), `make checks`, `make handoff`, `make handoff-check`, `make integration-check` and `make
+check-faults`. Every figure in the release 1.1 column comes from release_4. The commits after 022d37f change
+only documents, run records, the recorded sign-off figures and the pending list. Release 1.0 (release_1) is rebuilt by a38bc33.
 
-| target | specification | release 1.0 (release_1) | release 1.1 (release_2 lane, candidate_1 quad) |
+| target | specification | release 1.0 (release_1, a38bc33) | release 1.1 (release_4, 022d37f) |
 |---|---|---|---|
-| core_clk setup and hold at SS and FF, both modes | slack of 0 or more | lane +70.5 / +9.2 ps; quad 0.0 / +9.4 ps | lane +58.2 / +8.7 ps; quad +36.4 / +3.7 ps |
-| worst setup between flops at the quad | +5.9 ps or better (release 1.0) | +5.9 ps | +35.2 ps (u_lane3's registered credit into u_tx_buffer3.credit_due; flow timing, flat timing +35.6 ps) |
-| core_clk insertion to every sink | 595 ps | 379.7 ps | 396.8 ps |
-| core_clk skew over both levels | 100 ps | 54.9 ps | 93.5 ps |
-| trunk delay to each gate output | 260 ps | 110.9 ps (buffer gate), 209.5 to 212.8 ps (lane gates) | 108.3 ps (buffer gate), 206.9 to 208.7 ps (lane gates) |
-| the four lane clock pins | within 15 ps | spread 3.3 ps | spread 1.8 ps |
+| core_clk setup and hold at SS and FF, both modes | slack of 0 or more | lane +70.5 / +9.2 ps; quad 0.0 / +9.4 ps | lane +93.0 / +9.4 ps; quad +19.9 / +9.0 ps |
+| worst setup between flops at the quad | +5.9 ps or better (release 1.0) | +5.9 ps | +19.9 ps (u_clock_reset.u_core_reset.second_stage into u_reg_block.lane_idle_close[62], flat timing in `make checks`) |
+| core_clk insertion to every sink | 595 ps | 379.7 ps | 406.1 ps |
+| core_clk skew over both levels | 100 ps | 54.9 ps | 90.8 ps |
+| trunk delay to each gate output | 260 ps | 110.9 ps (buffer gate), 209.5 to 212.8 ps (lane gates) | 110.3 ps (buffer gate), 208.1 to 208.7 ps (lane gates) |
+| the four lane clock pins | within 15 ps | spread 3.3 ps | spread 0.6 ps |
 | lane core_clk sinks behind the lane gate | all but the link-state synchronizer | all but its 6 stages (2,997 of 3,003) | all but its 6 stages |
-| tx_clk insertion and skew | 595 ps, 100 ps | 324.1 ps, 41.4 ps | 278.1 ps, 27.3 ps |
-| rx_clk insertion and skew | 350 ps, 80 ps | 157.7 ps, 6.7 ps | 157.9 ps, 8.7 ps |
-| port budgets (SerDes 750 / 830 ps, host 330 ps, register 460 ps) | met | met; quad and SerDes views: receive setup 634.5 ps, hold 22.9 ps, transmit setup 308.5 ps | met in lane_signoff_5 and quad_signoff_6; quad and SerDes views: receive setup 637.7 ps, hold 23.8 ps, transmit setup 378.9 ps |
+| tx_clk insertion and skew | 595 ps, 100 ps | 324.1 ps, 41.4 ps | 315.8 ps, 31.2 ps |
+| rx_clk insertion and skew | 350 ps, 80 ps | 157.7 ps, 6.7 ps | 156.7 ps, 7.5 ps |
+| port budgets (SerDes 750 / 830 ps, host 330 ps, register 460 ps) | met | met; quad and SerDes views: receive setup 634.5 ps, hold 22.9 ps, transmit setup 308.5 ps | met in lane_signoff_7 and quad_signoff_10; quad and SerDes views: receive setup 627.4 ps, hold 23.1 ps, transmit setup 348.2 ps |
 | HOLD on the transmit bus after the watermark | 10 tx_clk cycles | at most 6.9 ns (4.1 cycles) | unchanged RTL and bench |
-| host throughput | 7.6 bytes per core_clk cycle | 7.784 | 7.784 |
-| lane utilisation | 58% | 58.1% | 57.4% (57.8% with taps) |
+| host throughput | 7.6 bytes per core_clk cycle | 7.784 | 7.784 (unchanged RTL and bench) |
+| lane utilisation | 58% | 58.1% | 57.2% |
 | top channels | 12 um or less | 7.99 um | 7.99 um |
-| SLVT share | 28% or less | 0% | 0% (0 of 126,311 cells) |
-| routing layers | lane M1 to M5, top up to M7 | held | held in lane_signoff_5, quad_signoff_6 |
-| static IR drop per rail | 1% lane, 2% top, 3% together | 0.18% lane, 1.37% top | 0.21% lane, 1.41% top |
-| lane cells | planned 24,000, ceiling 48,000 | 23,099 synthesized, 25,585 placed | 23,099 synthesized (19,101 after the scan stage), 21,177 placed |
-| top cells of its own | planned 26,700, ceiling 30,000 | 26,653 synthesized, 44,135 placed | 26,653 synthesized (26,366 after the scan stage), 41,603 placed |
-| placed cells over all levels | at most 126,000 for release 1.1 | 146,475 | 126,311 (open, see Status) |
+| SLVT share | 28% or less | 0% | 0% |
+| routing layers | lane M1 to M5, top up to M7 | held | held in lane_signoff_7 and quad_signoff_10 |
+| static IR drop per rail | 1% lane, 2% top, 3% together | 0.18% lane, 1.37% top | 0.19% lane, 1.62% top |
+| lane cells | planned 24,000, ceiling 48,000 | 23,099 synthesized, 25,585 placed | 23,099 synthesized (19,101 after the scan stage), 20,854 placed |
+| top cells of its own | planned 26,700, ceiling 30,000 | 26,653 synthesized, 44,135 placed | 26,653 synthesized (26,366 after the scan stage), 42,106 placed |
+| placed cells over all levels | at most 126,000 for release 1.1 | 146,475 | 125,522 |
 | outline (die area goals, ceilings) | 7,069 um2 lane, 87,266 um2 quad | 130.248 x 54.27 um; 555.336 x 157.14 um | 129.384 x 54.27 um (7,021.7 um2); 551.88 x 157.14 um (86,722.4 um2, 3.51 to 1) |
+| power at the workload (TT) | given per level | lane 9.92 mW; quad 118.05 mW with four lanes and ten SRAMs | lane 10.11 mW; quad 117.95 mW with four lanes and ten SRAMs (18.2 mW of its own cells) |
 | mutants caught | 26 of 30, control 14 of 20 | lane 27 of 30 (17 of 20); quad 27 of 30 (18 of 20) | lane 27 of 30 (17 of 20); quad 27 of 30 (18 of 20) |
 | receive frame FIFO depth | 24 to 48 | 48 | 48 |
 
-## Release 1.1, in progress
+## Release 1.1
 
 Release 1.1 removes cells that do no work of the function, found by counting release 1.0's finished cells by kind
-(review table, findings after release A-1 to A-3; run record Area recovery):
+(review table, findings after release A-1 to A-3):
 
 - The scan stage takes each register's output inverter into the gates that read it, where each reader has an
   inverting twin, and the placed netlist is proved equal to the RTL (`flow/common/absorb_inverters.tcl`;
-  specification, Sizing). The lane loses 4,106 inverters for 108 shared ones.
+  specification, Sizing). The lane keeps 2,178 inverters of 6,101.
+- The lane is repaired on its final places rather than on the placer's rough ones (run record Buffer regions and
+  early repairs): 960 repair buffers against 1,259.
 - The lane's outline follows its smaller cell area at 58% (129.384 by 54.27 um), and the quad's with it
-  (551.88 by 157.14 um).
-- Each frame buffer's registers are placed in the half of its lane's column that holds its SRAM.
+  (551.88 by 157.14 um). The quad's frame buffer registers are placed without regions: regions were tried and
+  failed legalisation or cost setup and buffers (same run record).
 - Scan chains are ordered at the clock tree stage from the latest tree leaf to the earliest, so that the SI hops
   need no hold buffers (`flow/common/scan_order.tcl`).
 - The lane's north inputs are budgeted from 30 ps after its mean clock arrival, so their hold padding is placed
   once, at the quad, which times them against the lane's view.
-- An SRAM whose clock arrives too late for the flops that write it is fed one tree level higher, within the
-  skew over all sinks.
-- Each tie-cell load at the quad gets its own tie cell.
+- An SRAM whose clock arrives too late for the flops that write it is fed one tree level higher, within 45 ps
+  of the gated tree's leaves.
+- Each tie-cell load at the quad gets its own tie cell, and the quad's last setup repair runs on the extracted
+  routes with the port budgets counted from the extracted tree.
 
-release_2, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` in a fresh clone at 538c27f, signed the lane off
-(lane_signoff_5, SIGNOFF PASS with 27 checks; lane_release_2, SIGNOFF PASS with 28 checks and the record's 16
-figures within 2%) and `make checks` passed on it, but its quad failed sign-off (quad_signoff_5) on nine tie-cell
-slews, 0.2 ps of hold at one scan input and one DRC marker. The fixes (fb2eed5, ad15307, 3e77d07) changed only the
-quad, and candidate_1 is the quad at 3e77d07 built from release_2's lane: 41,603 cells of its own without taps
-(3,289 hold buffers), 126,311 placed over all levels. `make checks` passes on candidate_1 (scan shift through all
-30,532 flops, four-state reset on RTL and netlists, 20 of 20 clock targets, flat timing in both modes at both
-corners), and so do `make handoff-check` (20 checks), `make integration-check` and `make check-faults` (9 cases).
-
-What release 1.1 still needs: a quad without the via-on-M1 marker that sign-off's DRC draws (see Status), the
-quad's release run, and the whole build again from a fresh clone at the final commit, whose layouts the stages'
-content sums should reproduce byte for byte (a rebuild of the quad at ad15307 in release_2's folder gave the same
-DEF, netlist and SPEF as a working build).
+release_2, the first release 1.1 build (538c27f), signed the lane off but not the quad, and release_3 carried
+the fixes that followed until the machine that ran it stopped during the quad's whole run (run record Release
+1.1 build). release_4 then built every level again from a fresh clone at 022d37f. Its whole and release runs give
+SIGNOFF PASS at both levels, and the quad's DEF is the same byte for byte as release_3's.
 
 ## Release 1.0
 
@@ -111,37 +107,47 @@ them with the layouts they come from.
 
 Closed at this commit:
 
-- The lane of release 1.1 is signed off (lane_signoff_5, lane_release_2), with 21,177 placed cells against
-  25,585, setup +58.2 ps and hold +8.7 ps, and mutants at 27 of 30 (17 of 20 in control logic).
-- The quad of candidate_1 passes 27 of the 29 checks of its whole run (quad_signoff_6): setup +36.4 ps, hold
-  +3.7 ps, slews and loads, crossings, equivalence, bench, gatesim, mutants (27 of 30, control 18 of 20), IR drop
-  1.41%, LVS and routing. It fails drc on one via-on-M1 marker (rule V0.M1.AUX.3 at 219.21, 93.28, beside a repair
-  buffer) in the 180 windows drawn, where the router reported none, and levels, because the working build had
-  streamed the lane's GDS again after the lane's run (the same layout with other time stamps), so no lane run had
-  judged that file. release_2's quad had one marker of the same rule elsewhere.
-- Every clock target of the requirements is met on candidate_1 (`make checks`): core_clk insertion 396.8 ps,
-  skew 93.5 ps over both levels, trunk to the gate outputs 108.3 and 206.9 to 208.7 ps, lane clock pins within
-  1.8 ps, tx_clk 278.1 and 27.3 ps, rx_clk 157.9 and 8.7 ps.
+- Release 1.1 is signed off on release_4 (022d37f): SIGNOFF PASS at `spl_lane` in its whole run (lane_signoff_7,
+  27 checks) and release run (lane_release_4, 28 checks), and at `ecrins_spl` in its whole run (quad_signoff_10,
+  29 checks) and release run (quad_release_2, 30 checks). `make checks` (scan shift through all 30,532 flops,
+  four-state reset on RTL and netlists, 20 of 20 clock targets, flat timing in both modes at both corners),
+  `make handoff`, `make handoff-check` (20 checks), `make integration-check` and `make check-faults` pass on
+  the same build.
+- Placed cells over all levels: 125,522 against 146,475 in release 1.0 and the release 1.1 target of 126,000
+  (lane 20,854 each, quad 42,106 of its own, taps left out).
+- Setup and hold are met at both levels, in both modes and at both corners, with the flow's repair margins
+  unchanged. The lane's worst setup path is u_link_layer.u_open_decode.source[3] into source_low_at_least
+  (+93.0 ps). The quad's in sign-off is reg_wdata[18] into u_reg_block.request_data[18] (+19.9 ps within the
+  register port's budget). Between flops, flat timing reads +19.9 ps, from u_clock_reset.u_core_reset.second_stage
+  into u_reg_block.lane_idle_close[62], against +5.9 ps in release 1.0.
+- Every clock target of the requirements is met (`make checks` on release_4): core_clk insertion 406.1 ps and skew
+  90.8 ps over both levels, trunk to the gate outputs 110.3 and 208.1 to 208.7 ps, lane clock pins within 0.6 ps,
+  tx_clk 315.8 and 31.2 ps, rx_clk 156.7 and 7.5 ps.
 - RTL and bench are unchanged since release 1.0 (the bench is a locked copy).
 
 Open:
 
-- Release 1.1 is not made: the quad's whole run on candidate_1 fails drc (one V0.M1.AUX.3 marker that the router
-  does not report) and levels (the lane's GDS re-streamed in the working build), the quad has no release run, and
-  the final commit has not been built from a fresh clone.
-- The release 1.1 target of 126,000 placed cells over all levels is missed by 311 (126,311 on candidate_1, listed
-  in `signoff/pending`). The quad's SRAM-input hold buffers (1,520) vary with the placement, and the SRAM clock
-  moves that remove most of them are held back where they would take core_clk skew over 100 ps.
-- The quad's hold buffers on phy_rx lane pins (620) stay: the capture registers sit about 150 ps down the lane's
-  rx_clk tree, and counting their budget from the lane's pin instead cost more buffers inside the lane (run
-  record Area recovery). The host and register input class (1,022) was not worked on.
-- The quad keeps about 11,000 repair buffers, mostly on the host side and the register block's nets, which cross
-  the die by plan.
-- The lane's power at the workload rose from 9.92 to 10.11 mW; no run separates the causes.
-- Five control-logic mutants survive with the current bench (lane 98, 107, 109; quad 92, 98), and three mutants of
-  the quad survive the mutants check in all logic (two clock gate enables held open, one link-state preset), as
-  in release 1.0 (review table M-7 to M-16).
-
+- The quad keeps 11,458 repair buffers (11,594 in release 1.0). The frame buffer controllers still sit toward
+  the die's centre and their SRAM buses cross toward it; regions that placed them beside their SRAMs failed
+  legalisation or cost more buffers and missed setup at global route (run record Buffer regions and early
+  repairs; review table A-2).
+- The quad keeps most of its register output inverters (7,127 placed, 7,400 in release 1.0), because most of
+  their readers have no inverting twin (specification, Sizing).
+- Hold buffers by class at the quad, finished (`make hold-classes`): SRAM inputs 1,328, phy_rx lane pins 620,
+  scan 174, host, register and lane-output paths 1,030, 3,152 in all against 4,719. The phy_rx class stays,
+  because each capture register sits about 150 ps down the lane's rx_clk tree, and counting its budget from the
+  lane's pin cost more buffers inside the lane (run record Area recovery). The host and register class was not
+  worked on. SRAM-input buffers remain where a moved SRAM clock would take core_clk skew over 100 ps.
+- The lane's power at the workload rose from 9.92 to 10.11 mW, and the quad's worst static drop from 1.37% to
+  1.62% (limit 2%); no run separates the causes.
+- Sign-off counts the tx_clk port budgets (phy_txL, scan_in[4], scan_out[4]) from the lockup latch
+  u_lane3_lockup_4, about 300 ps down the quad's tx_clk tree, while the flow and the hand-off constraints count
+  them from the tx_clk pin, since the quad has no tx_clk flop of its own. The SerDes interface is timed pin to pin
+  by `make integration-check`, which passes. With the hand-off constraints of shift mode the quad reads -36.4 ps
+  of hold on scan_in[4] at the fast corner (integration notes, Known limits).
+- Three mutants survive the mutants check in all logic at each level (lane 11, 17 and 24; quad 11, 18 and 31,
+  two of them clock gate enables held open), and five in control logic (lane 98, 107 and 109; quad 92 and 98),
+  within the specification's 26 of 30 and 14 of 20 (review table M-7 to M-16).
 
 ## Using the repository
 
@@ -153,9 +159,9 @@ It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutant
 FIFO's unit test at every even depth from 24 to 48, the lane's flow through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
 equivalence of that placed netlist with the RTL, the floorplan and scan check, and `signoff run --early` on both
-placed levels. `.ci/run` passed in fresh clones with an empty HOME at 6428e02 in 23 minutes, at ad15307 in 24 minutes
-and at 824eae4 in 23 minutes, on 15 cores beside other runs; the commits after 824eae4 change only documents and
-run records.
+placed levels. `.ci/run` passed in fresh clones with an empty HOME at 824eae4 in 23 minutes, at 004b477 in 23
+minutes and at 4717cc0 in 21 minutes, on 15 cores beside other runs. The commits after 4717cc0 change only
+documents, run records and the pending list.
 
 | target | what it does |
 |---|---|
