@@ -58,7 +58,8 @@ release_4
 
 release_4 is ``make lane-finish lane-views top-finish`` in a fresh clone at 022d37f with an empty build folder
 (12:38 to 13:00), with the sign-off runs and the project's checks on the same build after it. 022d37f changes
-only the counting script after 19f1431, and the quad's final DEF is the same byte for byte as release_3's.
+only the counting script after 19f1431, and the quad's final DEF is the same byte for byte as release_3's (SHA-256
+80524061782120e3 and on).
 
 Lane. lane_signoff_7, ``signoff run signoff/spl_lane.toml -j 8 --record`` (12:49 to 13:14), gave SIGNOFF PASS
 with 27 checks, and lane_release_4, ``signoff run signoff/spl_lane.toml --release -j 6 --out
