@@ -159,9 +159,9 @@ It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutant
 FIFO's unit test at every even depth from 24 to 48, the lane's flow through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
 equivalence of that placed netlist with the RTL, the floorplan and scan check, and `signoff run --early` on both
-placed levels. `.ci/run` passed in fresh clones with an empty HOME at 824eae4 in 23 minutes, at 004b477 in 23
-minutes and at 4717cc0 in 21 minutes, on 15 cores beside other runs. The commits after 4717cc0 change only
-documents, run records and the pending list.
+placed levels. `.ci/run` passed in fresh clones with an empty HOME at 004b477 in 23 minutes, at 4717cc0 in 21
+minutes and at 5527351 in 18 minutes, on 15 cores, the first two beside other runs. The commits after 5527351
+change only documents and run records.
 
 | target | what it does |
 |---|---|
