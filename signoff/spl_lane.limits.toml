@@ -53,7 +53,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.050]
 
-# Lane outline at RTL freeze: 130.248 by 54.27 um at 58% utilisation
+# Lane outline after area recovery: 129.384 by 54.27 um at 58% utilisation
 [[goal]]
 figure = "die_area_um2"
-max = 7069
+max = 7022
