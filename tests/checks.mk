@@ -1,6 +1,10 @@
 # Project checks on the layouts
 
 CHECKS_DIR := $(BUILD)/checks
+# Folders of the checked levels, each with synth/ and final/; the ECO's checks point the quad at its own
+LEVEL_DIR_spl_lane ?= $(BUILD)/spl_lane
+LEVEL_DIR_ecrins_spl ?= $(BUILD)/ecrins_spl
+RESET_STATES_RTL ?= $(TOP_RTL)
 CHECK_CPUS ?= 8-11
 CHECK_STAGE ?= final
 KIT_VERILOG := $(PLATFORM_DIR)/verilog
@@ -30,7 +34,7 @@ $(foreach level,$(LEVELS),$(eval $(foreach kind,odb v spef,$(BUILD)/$(level)/fin
 
 # Netlist of each level at the checked stage
 define netlist_rule
-$(CHECKS_DIR)/$(1)/$(CHECK_STAGE).v: $(BUILD)/$(1)/$(CHECK_STAGE)/$(1).odb scripts/write_netlist.tcl
+$(CHECKS_DIR)/$(1)/$(CHECK_STAGE).v: $(LEVEL_DIR_$(1))/$(CHECK_STAGE)/$(1).odb scripts/write_netlist.tcl
 	@echo "checks: netlist of $(1) at $(CHECK_STAGE)"
 	$$(call write_netlist,$$<,$$@)
 endef
@@ -70,11 +74,11 @@ scan-check: lane-scan-check quad-scan-check
 
 # Check that no control output of the quad is unknown after each reset, from unknown state
 RESET_STATES_LOG := $(CHECKS_DIR)/reset_states/rtl.log
-reset-states-check: tests/xprop/reset_states_tb.sv tests/scan/sequential_cells.v $(TOP_RTL)
+reset-states-check: tests/xprop/reset_states_tb.sv tests/scan/sequential_cells.v $(RESET_STATES_RTL)
 	@mkdir -p $(dir $(RESET_STATES_LOG))
 	@echo "reset-states-check: every reset alone on the RTL, data inputs unknown"
 	$(call simulate_rtl,reset_states_tb,tests/xprop/reset_states_tb.sv tests/scan/sequential_cells.v $(SRAM_MODELS) \
-	  $(TOP_RTL),$(RESET_STATES_LOG))
+	  $(RESET_STATES_RTL),$(RESET_STATES_LOG))
 	@grep '^reset states:' $(RESET_STATES_LOG)
 	@tail -n 1 $(RESET_STATES_LOG) | grep -qx 'RESET STATES PASS' \
 	  || { echo "reset-states-check: FAIL, see $(RESET_STATES_LOG)"; exit 1; }
@@ -82,7 +86,7 @@ reset-states-check: tests/xprop/reset_states_tb.sv tests/scan/sequential_cells.v
 
 # The same check on the synthesized netlists, the lanes by their own
 RESET_STATES_NETLIST_LOG := $(CHECKS_DIR)/reset_states/netlist.log
-RESET_STATES_NETLISTS := $(BUILD)/ecrins_spl/synth/ecrins_spl.v $(BUILD)/spl_lane/synth/spl_lane.v
+RESET_STATES_NETLISTS := $(LEVEL_DIR_ecrins_spl)/synth/ecrins_spl.v $(LEVEL_DIR_spl_lane)/synth/spl_lane.v
 reset-states-netlist-check: tests/xprop/reset_states_tb.sv tests/scan/sequential_cells.v $(CHECKS_DIR)/cells/combinational.v \
 		$(RESET_STATES_NETLISTS)
 	@mkdir -p $(dir $(RESET_STATES_NETLIST_LOG))
@@ -97,12 +101,12 @@ reset-states-netlist-check: tests/xprop/reset_states_tb.sv tests/scan/sequential
 # Clock latencies of each level at the slow corner, from the database with its tree
 # The finished levels are read with the flow's parasitics, other stages with wires estimated from placement.
 CLOCK_STAGE ?= final
-$(foreach level,$(LEVELS),$(eval CLOCK_SPEF_$(level) ?= $(if $(filter final,$(CLOCK_STAGE)),$(BUILD)/$(level)/final/$(level).spef)))
+$(foreach level,$(LEVELS),$(eval CLOCK_SPEF_$(level) ?= $(if $(filter final,$(CLOCK_STAGE)),$(LEVEL_DIR_$(level))/final/$(level).spef)))
 CLOCK_LIBS := $(call corner_libs,R L SL,SS)
 CLOCK_LIBS_spl_lane := $(CLOCK_LIBS)
 CLOCK_LIBS_ecrins_spl := $(CLOCK_LIBS) $(SRAM_LIBS) $(BUILD)/spl_lane/views/spl_lane_slow.lib
 define clock_latency_rule
-$(CHECKS_DIR)/$(1)/clock_latencies_$(CLOCK_STAGE).txt: $(BUILD)/$(1)/$(CLOCK_STAGE)/$(1).odb scripts/clock_latencies.tcl \
+$(CHECKS_DIR)/$(1)/clock_latencies_$(CLOCK_STAGE).txt: $(LEVEL_DIR_$(1))/$(CLOCK_STAGE)/$(1).odb scripts/clock_latencies.tcl \
 		constraints/$(1).sdc $(filter $(BUILD)/%,$(CLOCK_LIBS_$(1)))
 	@echo "checks: clock latencies of $(1) at $(CLOCK_STAGE)"
 	$$(call clock_latencies,$$<,constraints/$(1).sdc,$(CLOCK_LIBS_$(1)),$$@,$(CLOCK_SPEF_$(1)))
@@ -118,8 +122,8 @@ clock-targets: $(foreach level,$(LEVELS),$(CHECKS_DIR)/$(level)/clock_latencies_
 	  --results $(CHECKS_DIR)/clock_targets_$(CLOCK_STAGE).txt
 
 # The flow's netlist and parasitics of each finished level, unless FLAT_NETLIST_<level> and FLAT_SPEF_<level> name others
-$(foreach level,$(LEVELS),$(eval FLAT_NETLIST_$(level) ?= $(BUILD)/$(level)/final/$(level).v))
-$(foreach level,$(LEVELS),$(eval FLAT_SPEF_$(level) ?= $(BUILD)/$(level)/final/$(level).spef))
+$(foreach level,$(LEVELS),$(eval FLAT_NETLIST_$(level) ?= $(LEVEL_DIR_$(level))/final/$(level).v))
+$(foreach level,$(LEVELS),$(eval FLAT_SPEF_$(level) ?= $(LEVEL_DIR_$(level))/final/$(level).spef))
 
 # Time the quad flat, each lane by its own netlist and parasitics, in both modes at both corners
 FLAT_LIBS_slow := $(call corner_libs,R L SL,SS) $(SRAM_LIBS)
