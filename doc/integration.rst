@@ -9,8 +9,8 @@ document (Ecrins-SPL interface), and the design in the specification (Ecrins-SPL
 
 Every figure below that was measured names its source. All of them come from release_4, the release 1.1 build at
 022d37f (run record Release 1.1 build), taken from ``make integration-figures`` (pin map, supply pins and scan chains), ``make checks`` (scan
-chains and clock targets), ``make trunk-latencies`` (clock arrivals) and ``make integration-check`` (the SerDes
-and quad timed together).
+chains and clock targets), ``make trunk-latencies`` (clock arrivals), ``make integration-check`` (the SerDes
+and quad timed together) and ``make handoff-check`` (the hand-off constraints timed on the quad).
 
 Placement
 ---------
@@ -304,8 +304,8 @@ flops, from which those port budgets count. ``make trunk-latencies`` gives it on
      - 207.9 ps
 
 The quad has no flop of its own on tx_clk or rx_clk0 to rx_clk3, because every register of those domains is in a
-lane, so the SerDes budgets count from the clock edge at the quad's pin. Its core_clk trunk is described in the
-core_clk trunk document.
+lane. Its only tx_clk registers are the three lockup latches of the tx_clk scan chain, from which the tx_clk port
+budgets count (see Port budgets). Its core_clk trunk is described in the core_clk trunk document.
 
 Resets
 ------
@@ -355,7 +355,7 @@ Port budgets
    * - phy_txL_* outputs
      - tx_clk
      - 830 ps, 0 ps
-     - the tx_clk edge at the quad's pin
+     - the tx_clk arrival at one of the quad's tx_clk lockup latches
    * - m_axis_*, s_axis_*
      - core_clk
      - 330 ps, 0 ps, in and out
@@ -369,10 +369,101 @@ Port budgets
      - a tenth of the period
      - as the ports of that clock
 
-The constraints count each budget from the mean clock arrival at the quad's own registers, and use the clock
-edge at the pin where the quad has none. The neighbour's drivers are taken as BUFx2_ASAP7_75t_R, and each output
+Sign-off and the hand-off constraints count each budget from the clock pin of the quad's register whose arrival
+is nearest the mean arrival of that clock's flops and latches, each taken midway between early and late with the
+lanes and SRAMs left out, and choose that register at each corner. The quad's only tx_clk registers are the
+lockup latches u_lane1_lockup_4, u_lane2_lockup_4 and u_lane3_lockup_4, and the phy_txL, scan_in[4] and
+scan_out[4] budgets count from one of them, about 270 ps down the tx_clk tree at the slow corner. rx_clk0 to
+rx_clk3 reach no register of the quad, and their budgets count from the clock edge at the pin. The layout flow's
+own constraints still count the tx_clk budgets from the tx_clk pin, and take the sign-off reference with the next
+full build. The neighbour's drivers are taken as BUFx2_ASAP7_75t_R, and each output
 as loaded with 4 fF. The clock uncertainty is 25 ps on core_clk and 50 ps on the other clocks for setup, and
 10 ps for hold.
+
+Hand-off constraints
+--------------------
+
+The hand-off holds one SDC file for each level, mode and corner (``ecrins_spl_MODE_CORNER.sdc`` and
+``spl_lane_MODE_CORNER.sdc``, for func and shift at slow, typical and fast). Each is written from the sign-off
+constraints read on the finished layout at that corner, with every delay as a number. Every port delay of a clock
+that reaches a register of the level carries a ``-reference_pin`` on the register described under Port budgets,
+and the comment at the head of the file names that register for each clock with its arrival. Time each corner
+with its own file, because the register and its arrival change with the corner. The hand-off takes the quad from
+the ECO 1 build (``ECO_FINAL``) and the lane from the release build.
+
+.. list-table:: Quad port reference registers, the same in both modes (hand-off timing on release_4's quad)
+   :header-rows: 1
+
+   * - corner
+     - core_clk register
+     - arrival (mean)
+     - tx_clk register
+     - arrival (mean)
+   * - slow
+     - u_tracker.aff_addr[176]
+     - 347.4 ps (347.4 ps)
+     - u_lane2_lockup_4
+     - 268.9 ps (280.8 ps)
+   * - typical
+     - u_tx_buffer1.write_data[53]
+     - 257.9 ps (257.9 ps)
+     - u_lane1_lockup_4
+     - 202.0 ps (210.7 ps)
+   * - fast
+     - u_reg_block.counter[218]
+     - 207.9 ps (207.9 ps)
+     - u_lane1_lockup_4
+     - 165.0 ps (171.5 ps)
+
+The lockup latches are open while tx_clk is low. Their mean is therefore taken at the falling edge, and it lies
+about 10 ps above the rising arrival at the chosen latch. Sign-off extracts the layout afresh and took
+u_lane3_lockup_4 at every corner on release_4. On the flow's extraction the three latches take tx_clk within
+2.4 ps of each other, which bounds the shift in the tx_clk budgets that the choice makes. The core_clk register
+differs from sign-off's for the same reason.
+
+``make handoff-timing``, which ``make handoff-check`` runs, times each level with each of its hand-off files on
+the level's own finished database and SPEF, one session for each mode and corner, and fails on any negative setup
+or hold slack. For this run the ECO 1 folder held release_4's finished quad. The quad passes at every mode and
+corner:
+
+.. list-table:: Worst slack of the quad under its hand-off constraints (hand-off timing on release_4's quad)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - slow
+     - 16.4 ps
+     - 38.6 ps
+   * - func
+     - typical
+     - 131.2 ps
+     - 23.4 ps
+   * - func
+     - fast
+     - 190.0 ps
+     - 8.9 ps
+   * - shift
+     - slow
+     - 4447.2 ps
+     - 38.6 ps
+   * - shift
+     - typical
+     - 4608.9 ps
+     - 23.4 ps
+   * - shift
+     - fast
+     - 4696.2 ps
+     - 8.9 ps
+
+The worst hold is on core_clk paths in both modes. On tx_clk the worst hold is 102.8, 64.3 and 41.0 ps at the
+slow, typical and fast corners (the phy_tx1 outputs), and scan_in[4] into u_lane0 holds by 261.8, 170.1 and
+118.4 ps in shift mode. Release_4's hand-off counted the tx_clk budgets from the tx_clk pin and gave -19.0 ps at
+the typical and -36.4 ps at the fast corner on scan_in[4] in shift mode. Counted from sign-off's register, that
+hold is met, so it is no longer a known limit. The lane's hand-off files pass the same check, with a worst setup
+of 85.4 ps and a worst hold of 9.6 ps over all modes and corners.
 
 Supplies and grid
 -----------------
@@ -478,11 +569,12 @@ release_4's DEF writes the same three files byte for byte, since the floorplan p
 
 The views take the resets of the south edge (tx_rst_n and rx_rst_n0 to rx_rst_n3) as driven by the SerDes, for
 example from its PLL lock and its receivers' lock. If your reset controller drives them instead, leave those
-SerDes pins open. The Liberty arcs count from the SerDes's own clock pins, which abut the quad's clock pins, so
-they state the budgets exactly as the quad's constraints do. The views leave out the serial lines, the reference clock, the
-SerDes's configuration and status, its supplies and its real size, and they give the resets no timing. Spread
-spectrum on tx_clk and rx_clkL is not modelled. Replace them with the vendor's views, which must meet the same
-arcs, before chip sign-off.
+SerDes pins open. The Liberty arcs count from the SerDes's own clock pins, which abut the quad's clock pins. They
+state the receive budgets exactly as the quad's constraints do, and they time the transmit buses pin to pin, where
+the quad's constraints count the transmit budgets from a tx_clk lockup latch (see Port budgets). The views leave
+out the serial lines, the reference clock, the SerDes's configuration and status, its supplies and its real size,
+and they give the resets no timing. Spread spectrum on tx_clk and rx_clkL is not modelled. Replace them with the
+vendor's views, which must meet the same arcs, before chip sign-off.
 
 ``make integration-check`` joins one quad and one SerDes pin to pin, reads the quad's hand-off Liberty model
 (``QUAD_LIB_slow`` and ``QUAD_LIB_fast``, by default the hand-off's ``ecrins_spl_slow.lib`` and
@@ -514,14 +606,6 @@ Known limits
 
 The list below holds at 022d37f.
 
-- Sign-off counts the tx_clk port budgets (phy_txL outputs, scan_in[4] and scan_out[4]) from the clock pin of
-  the lockup latch u_lane3_lockup_4, about 300 ps down the quad's tx_clk tree, while the flow and the hand-off
-  constraints count them from the edge at the tx_clk pin, because the quad has no tx_clk flop of its own. The
-  SerDes interface itself is timed pin to pin by ``make integration-check``, which passes. With the hand-off
-  constraints of shift mode, the quad reads -36.4 ps of hold at the fast corner on scan_in[4] into u_lane0
-  (``make handoff`` on release_4), where flat timing, counting from the lane's register, gives +121.3 ps on
-  that path. Drive scan_in[4] at least 40 ps after the tx_clk edge at the quad's pin at the fast corner, or
-  from a flop whose tx_clk is balanced with the lanes' registers.
 - Three mutants survive the quad's sign-off mutants check in all logic. Two hold a clock-gate enable open and one
   changes a link-state preset inside the reset hold-off, and none of them changes what the ports see. Of the
   control-logic mutants, two survive at the quad and three at the lane (run record Bench checks for the

@@ -7,9 +7,13 @@ HANDOFF_MODES := func shift
 
 # Finished files that the views are built from
 # The views hang on a content sum of these files only, so that a hand-off never starts a layout stage again.
-LANE_FINISHED := $(foreach ext,odb def gds spef,$(BUILD)/spl_lane/final/spl_lane.$(ext)) \
+# The quad is the one that ECO 1 finishes, and the lane is the release build's.
+TOP_FINAL_DIR := $(ECO_FINAL)
+FINAL_DIR_spl_lane := $(BUILD)/spl_lane/final
+FINAL_DIR_ecrins_spl := $(TOP_FINAL_DIR)
+LANE_FINISHED := $(foreach ext,odb def gds spef,$(FINAL_DIR_spl_lane)/spl_lane.$(ext)) \
 	$(BUILD)/spl_lane/views/spl_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/spl_lane/views/spl_lane_$(corner).lib)
-TOP_FINISHED := $(foreach ext,odb def gds spef,$(BUILD)/ecrins_spl/final/ecrins_spl.$(ext))
+TOP_FINISHED := $(foreach ext,odb def gds spef,$(TOP_FINAL_DIR)/ecrins_spl.$(ext))
 
 $(HANDOFF_WORK)/finished.sum: FORCE
 	@for file in $(LANE_FINISHED) $(TOP_FINISHED); do \
@@ -31,17 +35,18 @@ HANDOFF_COPIES := $(HANDOFF)/spl_lane.gds $(HANDOFF)/ecrins_spl.gds $(HANDOFF)/s
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spl_lane_$(corner).lib) $(HANDOFF)/spl_lane.spef $(HANDOFF)/ecrins_spl.spef
 $(HANDOFF_COPIES) &: $(HANDOFF_WORK)/finished.sum flow/handoff/lef_supply_pins.py
 	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/spl_lane/final/spl_lane.gds $(BUILD)/ecrins_spl/final/ecrins_spl.gds $(HANDOFF)/
+	cp $(FINAL_DIR_spl_lane)/spl_lane.gds $(TOP_FINAL_DIR)/ecrins_spl.gds $(HANDOFF)/
 	cp $(BUILD)/spl_lane/views/spl_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/spl_lane/views/spl_lane_$(corner).lib) $(HANDOFF)/
-	cp $(BUILD)/spl_lane/final/spl_lane.spef $(BUILD)/ecrins_spl/final/ecrins_spl.spef $(HANDOFF)/
-	python3 flow/handoff/lef_supply_pins.py --lef $(HANDOFF)/spl_lane.lef --def $(BUILD)/spl_lane/final/spl_lane.def
+	cp $(FINAL_DIR_spl_lane)/spl_lane.spef $(TOP_FINAL_DIR)/ecrins_spl.spef $(HANDOFF)/
+	python3 flow/handoff/lef_supply_pins.py --lef $(HANDOFF)/spl_lane.lef --def $(FINAL_DIR_spl_lane)/spl_lane.def
 
 # Constraints of a level, mode and corner, resolved against the routed layout as sign-off resolves them
 # $(1) level, $(2) mode, $(3) corner, $(4) other outputs
 define handoff_constraints_rules
-$(HANDOFF)/$(1)_$(2)_$(3).sdc $(4) &: $(HANDOFF_WORK)/finished.sum constraints/$(1).sdc flow/handoff/constraints.tcl /opt/signoff/sdc.tcl
+$(HANDOFF)/$(1)_$(2)_$(3).sdc $(4) &: $(HANDOFF_WORK)/finished.sum constraints/$(1).sdc flow/handoff/constraints.tcl \
+		scripts/port_reference.tcl /opt/signoff/sdc.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	DESIGN_NAME=$(1) DATABASE=$(BUILD)/$(1)/final/$(1).odb SPEF=$(BUILD)/$(1)/final/$(1).spef \
+	DESIGN_NAME=$(1) DATABASE=$(FINAL_DIR_$(1))/$(1).odb SPEF=$(FINAL_DIR_$(1))/$(1).spef \
 		SDC_FILE=constraints/$(1).sdc MODE=$(2) VIEW_CORNER=$(3) LIB_FILES="$(HANDOFF_LIBS_$(1)_$(3))" HANDOFF_DIR=$(HANDOFF) \
 		NETLISTS=$(if $(4),1) ABSTRACT=$(filter %.lef,$(4)) \
 		$(PNR) -log $(HANDOFF_WORK)/$(1)_$(2)_$(3).log flow/handoff/constraints.tcl
@@ -57,7 +62,7 @@ $(eval $(call handoff_constraints_rules,ecrins_spl,func,slow,$(HANDOFF)/ecrins_s
 $(HANDOFF)/ecrins_spl.lef: $(HANDOFF_WORK)/ecrins_spl.lef flow/common/lef_pin_windows.py flow/handoff/lef_supply_pins.py
 	cp $< $@.partial
 	python3 flow/common/lef_pin_windows.py $@.partial
-	python3 flow/handoff/lef_supply_pins.py --lef $@.partial --def $(BUILD)/ecrins_spl/final/ecrins_spl.def
+	python3 flow/handoff/lef_supply_pins.py --lef $@.partial --def $(TOP_FINAL_DIR)/ecrins_spl.def
 	mv $@.partial $@
 
 # Constraints for the timing models, without driving cells, kept for the model check
@@ -70,7 +75,7 @@ $(HANDOFF_WORK)/ecrins_spl_model_%.sdc: $(HANDOFF)/ecrins_spl_func_%.sdc
 
 # Quad timing models, one session a corner
 $(HANDOFF)/ecrins_spl_%.lib: $(HANDOFF_WORK)/ecrins_spl_model_%.sdc $(HANDOFF_WORK)/finished.sum flow/handoff/model.tcl
-	DESIGN_NAME=ecrins_spl DATABASE=$(BUILD)/ecrins_spl/final/ecrins_spl.odb SPEF=$(BUILD)/ecrins_spl/final/ecrins_spl.spef \
+	DESIGN_NAME=ecrins_spl DATABASE=$(TOP_FINAL_DIR)/ecrins_spl.odb SPEF=$(TOP_FINAL_DIR)/ecrins_spl.spef \
 		SDC_FILE=$< LIB_FILES="$(HANDOFF_LIBS_ecrins_spl_$*)" VIEW_CORNER=$* HANDOFF_DIR=$(HANDOFF) \
 		$(PNR) -log $(HANDOFF_WORK)/ecrins_spl_$*_model.log flow/handoff/model.tcl
 
@@ -92,7 +97,7 @@ define handoff_model_check_rules
 $(HANDOFF_CHECK)/model_$(1)_$(2).txt: $(HANDOFF)/$(1)_$(2).lib $(HANDOFF_WORK)/$(1)_model_$(2).sdc scripts/check_handoff_model.py scripts/handoff_model_paths.tcl
 	@mkdir -p $$(@D)
 	python3 scripts/check_handoff_model.py --lib $$< --sdc $(HANDOFF_WORK)/$(1)_model_$(2).sdc --queries $$(@D)/model_$(1)_$(2)_queries.txt
-	DATABASE=$(BUILD)/$(1)/final/$(1).odb SPEF=$(BUILD)/$(1)/final/$(1).spef \
+	DATABASE=$(FINAL_DIR_$(1))/$(1).odb SPEF=$(FINAL_DIR_$(1))/$(1).spef \
 		LIB_FILES="$(HANDOFF_LIBS_$(1)_$(2))" SDC_FILE=$(HANDOFF_WORK)/$(1)_model_$(2).sdc \
 		QUERIES=$$(@D)/model_$(1)_$(2)_queries.txt PATHS=$$(@D)/model_$(1)_$(2)_paths.jsonl \
 		$(PNR) -log $$(@D)/model_$(1)_$(2)_paths.log scripts/handoff_model_paths.tcl > /dev/null
@@ -105,20 +110,21 @@ $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call hand
 # Abstract pins against each level's DEF
 $(HANDOFF_CHECK)/lef_%.txt: $(HANDOFF)/%.lef scripts/check_handoff_lef.py
 	@mkdir -p $(@D)
-	python3 scripts/check_handoff_lef.py --lef $< --def $(BUILD)/$*/final/$*.def > $(@D)/lef_$*.log; \
+	python3 scripts/check_handoff_lef.py --lef $< --def $(FINAL_DIR_$*)/$*.def > $(@D)/lef_$*.log; \
 		status=$$?; cat $(@D)/lef_$*.log; exit $$status
 	cp $(@D)/lef_$*.log $@
 
 # Worst slacks with the sign-off and the hand-off constraints: $(1) level, $(2) mode, $(3) corner
 define handoff_sdc_check_rules
-$(HANDOFF_CHECK)/slacks_signoff_$(1)_$(2)_$(3).txt: constraints/$(1).sdc $(HANDOFF_WORK)/finished.sum scripts/handoff_slacks.tcl
+$(HANDOFF_CHECK)/slacks_signoff_$(1)_$(2)_$(3).txt: constraints/$(1).sdc $(HANDOFF_WORK)/finished.sum scripts/handoff_slacks.tcl \
+		scripts/port_reference.tcl
 	@mkdir -p $$(@D)
-	DATABASE=$(BUILD)/$(1)/final/$(1).odb SPEF=$(BUILD)/$(1)/final/$(1).spef LIB_FILES="$(HANDOFF_LIBS_$(1)_$(3))" \
+	DATABASE=$(FINAL_DIR_$(1))/$(1).odb SPEF=$(FINAL_DIR_$(1))/$(1).spef LIB_FILES="$(HANDOFF_LIBS_$(1)_$(3))" \
 		SDC_FILE=constraints/$(1).sdc MODE=$(2) SLACKS=$$@ $(PNR) -log $$@.log scripts/handoff_slacks.tcl > /dev/null
 
 $(HANDOFF_CHECK)/slacks_handoff_$(1)_$(2)_$(3).txt: $(HANDOFF)/$(1)_$(2)_$(3).sdc scripts/handoff_slacks.tcl
 	@mkdir -p $$(@D)
-	DATABASE=$(BUILD)/$(1)/final/$(1).odb SPEF=$(BUILD)/$(1)/final/$(1).spef LIB_FILES="$(HANDOFF_LIBS_$(1)_$(3))" \
+	DATABASE=$(FINAL_DIR_$(1))/$(1).odb SPEF=$(FINAL_DIR_$(1))/$(1).spef LIB_FILES="$(HANDOFF_LIBS_$(1)_$(3))" \
 		SDC_FILE=$(HANDOFF)/$(1)_$(2)_$(3).sdc SLACKS=$$@ $(PNR) -log $$@.log scripts/handoff_slacks.tcl > /dev/null
 
 $(HANDOFF_CHECK)/sdc_$(1)_$(2)_$(3).txt: $(HANDOFF_CHECK)/slacks_signoff_$(1)_$(2)_$(3).txt $(HANDOFF_CHECK)/slacks_handoff_$(1)_$(2)_$(3).txt scripts/check_handoff_sdc.py
@@ -129,15 +135,31 @@ endef
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_sdc_check_rules,$(level),$(mode),$(corner))))))
 
+# Worst setup and hold of each level under its hand-off constraints, every mode and corner: $(1) level
+define handoff_timing_rules
+HANDOFF_TIMING_SLACKS_$(1) := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/slacks_handoff_$(1)_$(mode)_$(corner).txt))
+$(HANDOFF_CHECK)/timing_$(1).txt: $$(HANDOFF_TIMING_SLACKS_$(1)) scripts/check_handoff_timing.py
+	python3 scripts/check_handoff_timing.py --level $(1) \
+		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--slacks $(mode) $(corner) $(HANDOFF_CHECK)/slacks_handoff_$(1)_$(mode)_$(corner).txt)) \
+		> $$(@D)/timing_$(1).log; status=$$$$?; cat $$(@D)/timing_$(1).log; exit $$$$status
+	cp $$(@D)/timing_$(1).log $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_timing_rules,$(level))))
+
+.PHONY: handoff-timing
+handoff-timing: $(foreach level,$(LEVELS),$(HANDOFF_CHECK)/timing_$(level).txt)
+
 HANDOFF_CHECKS := $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/model_$(level)_$(corner).txt)) \
 	$(foreach level,$(LEVELS),$(HANDOFF_CHECK)/lef_$(level).txt) \
-	$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/sdc_$(level)_$(mode)_$(corner).txt)))
+	$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/sdc_$(level)_$(mode)_$(corner).txt))) \
+	$(foreach level,$(LEVELS),$(HANDOFF_CHECK)/timing_$(level).txt)
 
 # Run every check, then list each verdict
 .PHONY: handoff-check handoff-check-all
 handoff-check-all: $(HANDOFF_CHECKS)
 handoff-check: handoff
 	@$(MAKE) -k --no-print-directory handoff-check-all; status=$$?; \
-	grep -h "CHECK PASS\|CHECK FAIL" $(HANDOFF_CHECK)/model_*.log $(HANDOFF_CHECK)/lef_*.log $(HANDOFF_CHECK)/sdc_*.log; \
+	grep -h "CHECK PASS\|CHECK FAIL" $(HANDOFF_CHECK)/model_*.log $(HANDOFF_CHECK)/lef_*.log $(HANDOFF_CHECK)/sdc_*.log \
+		$(HANDOFF_CHECK)/timing_*.log; \
 	if [ $$status -ne 0 ]; then echo "HANDOFF CHECK FAIL"; exit 1; fi; \
 	echo "HANDOFF CHECK PASS, $(words $(HANDOFF_CHECKS)) checks"

@@ -13,9 +13,10 @@ foreach lib $::env(LIB_FILES) {
 }
 read_spef $::env(SPEF)
 
-# Read the constraints: sign-off's with its mode and the built tree, or a hand-off file as it stands
+# Read the constraints: sign-off's with its mode, the built tree and sign-off's port reference, or a hand-off file as it stands
 # A hand-off file must be plain SDC, so every line must start with a known command and call only object queries.
 if {[info exists ::env(MODE)] && $::env(MODE) ne ""} {
+    source [file join [file dirname [info script]] port_reference.tcl]
     set ::clock_tree_built 1
     set ::MODE $::env(MODE)
 } else {

@@ -3,7 +3,7 @@
 # Read the finished build where it lies and write only under FAULTS_DIR, so that no layout stage starts again.
 # Large inputs are copied from the build and changed at run time by the recipes in tests/cases.
 FAULTS_DIR ?= $(BUILD)/checks-faults
-FAULT_CASES := handoff-model handoff-lef handoff-sdc integration floorplan clock-targets scan-shift size-breakdown fifo
+FAULT_CASES := handoff-model handoff-lef handoff-sdc handoff-timing integration floorplan clock-targets scan-shift size-breakdown fifo
 
 .PHONY: check-faults check-faults-all $(addprefix fault-,$(FAULT_CASES))
 
@@ -88,6 +88,23 @@ fault-handoff-sdc:
 	python3 scripts/check_handoff_sdc.py --signoff $$dir/slacks_signoff.txt --handoff $$dir/slacks_handoff.txt \
 	  --label "spl_lane func slow" > $$dir/check.log 2>&1; echo $$? > $$dir/status
 	$(call fault_verdict,handoff-sdc,^sdc check spl_lane func slow: max core_clk: sign-off .* hand-off .* ps)
+
+# Quad shift fast hand-off constraints with the tx_clk budgets counted from the tx_clk pin, timed on the quad
+FAULT_TIMING_SDC := $(HANDOFF)/ecrins_spl_shift_fast.sdc
+fault-handoff-timing:
+	$(call fault_inputs,handoff-timing,$(FAULT_TIMING_SDC) $(TOP_FINAL_DIR)/ecrins_spl.odb $(TOP_FINAL_DIR)/ecrins_spl.spef)
+	$(call fault_start,handoff-timing,quad shift fast constraints with tx_clk counted from its pin)
+	@dir=$(FAULTS_DIR)/handoff-timing; \
+	sed -f tests/cases/sdc_pin_reference.sed $(FAULT_TIMING_SDC) > $$dir/ecrins_spl_shift_fast.sdc; \
+	if cmp -s $(FAULT_TIMING_SDC) $$dir/ecrins_spl_shift_fast.sdc; then echo "fault-handoff-timing: the recipe changed nothing"; exit 1; fi; \
+	echo "fault-handoff-timing: timing the quad at the fast corner"; \
+	DATABASE=$(TOP_FINAL_DIR)/ecrins_spl.odb SPEF=$(TOP_FINAL_DIR)/ecrins_spl.spef LIB_FILES="$(HANDOFF_LIBS_ecrins_spl_fast)" \
+	  SDC_FILE=$$dir/ecrins_spl_shift_fast.sdc SLACKS=$$dir/slacks.txt \
+	  taskset -c $(CHECK_CPUS) $(PNR) -log $$dir/slacks.log scripts/handoff_slacks.tcl > /dev/null \
+	  || { echo "fault-handoff-timing: the timing session failed, see $$dir/slacks.log"; exit 1; }; \
+	python3 scripts/check_handoff_timing.py --level ecrins_spl --slacks shift fast $$dir/slacks.txt \
+	  > $$dir/check.log 2>&1; echo $$? > $$dir/status
+	$(call fault_verdict,handoff-timing,^timing check ecrins_spl shift fast: hold -[0-9.]+ ps in tx_clk$(comma) VIOLATED,^TIMING CHECK FAIL ecrins_spl)
 
 # SerDes views whose receive buses are valid 1400 ps after rx_clk, timed with the hand-off quad models
 fault-integration:

@@ -12,7 +12,7 @@ INTEGRATION_CORNERS := slow fast
 .PHONY: integration-check phy-views
 
 # Regenerate the SerDes views from the finished quad's south pins
-PHY_VIEWS_DEF ?= $(BUILD)/ecrins_spl/final/ecrins_spl.def
+PHY_VIEWS_DEF ?= $(TOP_FINAL_DIR)/ecrins_spl.def
 phy-views:
 	python3 scripts/phy_views.py --def $(PHY_VIEWS_DEF) --source-name "the finished quad's DEF" --out $(PHY_VIEWS)
 
@@ -41,7 +41,11 @@ integration-check: $(INTEGRATION_DIR)/quad_phy_pair.v scripts/integration_timing
 # Trunk tap latencies of a finished quad, flat with its lanes, one session a corner
 # The layouts are read where they lie and never rebuilt, so that the table can be taken from any build folder.
 TRUNK_DIR ?= $(BUILD)/trunk
-TRUNK_INPUTS = $(foreach level,$(LEVELS),$(FLAT_NETLIST_$(level)) $(FLAT_SPEF_$(level)))
+TRUNK_NETLIST_spl_lane ?= $(FLAT_NETLIST_spl_lane)
+TRUNK_SPEF_spl_lane ?= $(FLAT_SPEF_spl_lane)
+TRUNK_NETLIST_ecrins_spl ?= $(TOP_FINAL_DIR)/ecrins_spl.v
+TRUNK_SPEF_ecrins_spl ?= $(TOP_FINAL_DIR)/ecrins_spl.spef
+TRUNK_INPUTS = $(foreach level,$(LEVELS),$(TRUNK_NETLIST_$(level)) $(TRUNK_SPEF_$(level)))
 .PHONY: trunk-latencies
 trunk-latencies:
 	@for file in $(TRUNK_INPUTS); do \
@@ -52,8 +56,8 @@ trunk-latencies:
 	  case $$corner in slow) libs="$(FLAT_LIBS_slow)";; fast) libs="$(FLAT_LIBS_fast)";; esac; \
 	  echo "trunk-latencies: $$corner corner"; \
 	  rm -f $(TRUNK_DIR)/trunk_$$corner.txt $(TRUNK_DIR)/trunk_$$corner.log; \
-	  TOP_NETLIST=$(FLAT_NETLIST_ecrins_spl) LANE_NETLIST=$(FLAT_NETLIST_spl_lane) TOP_SPEF=$(FLAT_SPEF_ecrins_spl) \
-	    LANE_SPEF=$(FLAT_SPEF_spl_lane) LIB_FILES="$$libs" SDC_FILE=constraints/ecrins_spl.sdc CORNER=$$corner \
+	  TOP_NETLIST=$(TRUNK_NETLIST_ecrins_spl) LANE_NETLIST=$(TRUNK_NETLIST_spl_lane) TOP_SPEF=$(TRUNK_SPEF_ecrins_spl) \
+	    LANE_SPEF=$(TRUNK_SPEF_spl_lane) LIB_FILES="$$libs" SDC_FILE=constraints/ecrins_spl.sdc CORNER=$$corner \
 	    TABLE=$(TRUNK_DIR)/trunk_$$corner.txt $(PNR) -log $(TRUNK_DIR)/trunk_$$corner.log scripts/trunk_latencies.tcl > /dev/null 2>&1; \
 	  test -s $(TRUNK_DIR)/trunk_$$corner.txt || { echo "trunk-latencies: FAIL, no table at the $$corner corner, see $(TRUNK_DIR)/trunk_$$corner.log"; exit 1; }; \
 	  cat $(TRUNK_DIR)/trunk_$$corner.txt; \
@@ -63,7 +67,7 @@ trunk-latencies:
 .PHONY: trunk-picture
 trunk-picture:
 	@mkdir -p doc/images
-	python3 scripts/trunk_picture.py --def $(BUILD)/ecrins_spl/final/ecrins_spl.def \
+	python3 scripts/trunk_picture.py --def $(TOP_FINAL_DIR)/ecrins_spl.def \
 	  --lef $(BUILD)/spl_lane/views/spl_lane.lef $(SRAM_LEFS) --out doc/images/ecrins_spl_trunk.png
 
 # Pin map, supply pins, scan chains and timing summary of a finished quad, as tables for the integration notes

@@ -12,7 +12,6 @@ set folder $::env(HANDOFF_DIR)
 file mkdir $folder
 
 # Read the finished level at one corner with its extracted wires
-# Each input delay counts from the register nearest the mean clock arrival, which sign-off finds at each corner on its own.
 puts "handoff: $design, $mode mode, $corner corner"
 read_db $::env(DATABASE)
 foreach lib $::env(LIB_FILES) {
@@ -21,12 +20,17 @@ foreach lib $::env(LIB_FILES) {
 read_spef $::env(SPEF)
 
 # Read the sign-off constraints of this mode with the built tree
+# Every port delay counts from the register that sign-off takes at this corner, so the file holds one corner only.
+source [file join [file dirname [info script]] .. .. scripts port_reference.tcl]
 set ::clock_tree_built 1
 set ::MODE $mode
 with_output_to_variable messages { read_sdc $::env(SDC_FILE) }
 puts -nonewline $messages
 if {[regexp {STA-0366|STA-0471|not found} $messages]} {
     error "handoff: $::env(SDC_FILE) names objects that $design lacks"
+}
+if {![dict size $::port_reference::chosen]} {
+    error "handoff: $::env(SDC_FILE) took no port reference from the sign-off helper"
 }
 puts [format "handoff: %s %s setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner [worst_slack -max] [worst_slack -min]]
 
@@ -39,6 +43,23 @@ set text [read $input]
 close $input
 file delete $sdc.raw
 regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text
+
+# State the reference of the port delays below the writer's own lines
+set header [list "# Hand-off constraints of $design, $mode mode, $corner corner, written by flow/handoff/constraints.tcl from $::env(SDC_FILE)" \
+    "# Each port delay counts from the clock pin of the register nearest the mean arrival of its clock's flops and latches" \
+    "# (macros left out, each midway between early and late) at this corner, as sign-off takes it, and from the clock's own" \
+    "# pin where the clock reaches no such register:"]
+dict for {clock found} $::port_reference::chosen {
+    if {[llength $found]} {
+        lappend header [format "#   %s: %s, %.1f ps, mean %.1f ps over %d registers" $clock {*}$found]
+    } else {
+        lappend header "#   $clock: its pin"
+    }
+}
+set lines [split $text "\n"]
+set first 0
+while {[regexp {^# (generated-by|libraries):} [lindex $lines $first]]} { incr first }
+set text [join [linsert $lines $first {*}$header] "\n"]
 set output [open $sdc w]
 puts -nonewline $output $text
 close $output
