@@ -37,7 +37,7 @@ eco-src: $(ECO_SRC)/.done
 define eco_bench_build
 	@mkdir -p $(2)
 	@echo "eco: building the testbench from $(1)"
-	@$(VERILATOR) $(BENCH_FLAGS) -I$(1)/tb --top-module ecrins_spl_tb --Mdir $(2) -o ecrins_spl_tb \
+	@$(VERILATOR) $(filter-out -Itb,$(BENCH_FLAGS)) -I$(1)/tb --top-module ecrins_spl_tb --Mdir $(2) -o ecrins_spl_tb \
 	  $(addprefix $(1)/,$(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES)) > $(2)/build.log 2>&1 \
 	  || { tail -n 40 $(2)/build.log; exit 1; }
 endef

@@ -2,17 +2,34 @@ include = ["signoff/ecrins_spl.limits.toml", "signoff/ecrins_spl.common.toml"]
 design = "designs/ecrins_spl_eco1.json"
 
 # Patched RTL and its synthesis, and the changed layout
+# To run the patched bench on release 1.1's netlists: -D synth=build/ecrins_spl/synth -D layout=build/ecrins_spl/final
+[vars]
+synth = "build/eco1/synth"
+layout = "build/eco1/final"
+
 [files]
-synth = "build/eco1/synth/ecrins_spl.v"
-def = "build/eco1/final/ecrins_spl.def"
-gds = "build/eco1/final/ecrins_spl.gds"
+synth = "$synth/ecrins_spl.v"
+def = "$layout/ecrins_spl.def"
+gds = "$layout/ecrins_spl.gds"
 
 # Release 1.1's finished quad, as make rebuilds it
 [frozen]
 start = "build/ecrins_spl/final/ecrins_spl.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "ECO 1 adds one AND gate to each transmit buffer's empty flag and reroutes only the nets that it touches"
-except = []
+except = [
+    # New AND2 of each lane's transmit buffer: the idle terms AND the inverted beat_valid
+    "eco1_beat_and_0", "eco1_beat_and_1", "eco1_beat_and_2", "eco1_beat_and_3",
+    # Next-state gate of each empty flag, whose first idle input now comes from the new AND2
+    "_48236_", "_48240_", "_48248_", "_48256_",
+    # New nets from the AND2 outputs to those gates
+    "eco1_beat_held_0", "eco1_beat_held_1", "eco1_beat_held_2", "eco1_beat_held_3",
+    # Idle-term nets, which now end at the AND2 in place of the gate
+    "net9681", "_28186_", "_26256_", "_26081_",
+    # Inverted beat_valid of lanes 0 to 3 (the register output or a buffered copy), with the AND2 as a new load
+    "_06140_", "net2430", "net2434", "net21422",
+]
 
 # Cells changed by the ECO
 [[goal]]
