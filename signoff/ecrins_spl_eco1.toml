@@ -23,18 +23,29 @@ except = [
     "eco1_beat_and_0", "eco1_beat_and_1", "eco1_beat_and_2", "eco1_beat_and_3",
     # Next-state gate of each empty flag, whose first idle input now comes from the new AND2
     "_48236_", "_48240_", "_48248_", "_48256_",
-    # New nets from the AND2 outputs to those gates
-    "eco1_beat_held_0", "eco1_beat_held_1", "eco1_beat_held_2", "eco1_beat_held_3",
-    # Idle-term nets, which now end at the AND2 in place of the gate
-    "net9681", "_28186_", "_26256_", "_26081_",
-    # Inverted beat_valid of lanes 0 to 3 (the register output or a buffered copy), with the AND2 as a new load
-    "_06140_", "net2430", "net2434", "net21422",
 ]
 
-# Cells changed by the ECO
+# Nets that the ECO reroutes, which the frozen check counts as nets_rerouted and not as netlist changes:
+#   eco1_beat_held_0 to eco1_beat_held_3, new, from the AND2 outputs to the next-state gates
+#   net9681, _28186_, _26256_ and _26081_, the idle terms, which now end at the AND2 in place of the gate
+#   _06140_, net2430, net2434 and net21422, the inverted beat_valid of lanes 0 to 3, with the AND2 as a new load
+
+# Cells and nets changed by the ECO
 [[goal]]
 figure = "cells_added"
 max = 4
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 12
 
 # Setup and hold no worse than release 1.1's by more than 5 ps
 [[goal]]
