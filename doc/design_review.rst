@@ -432,3 +432,165 @@ Buffer regions and early repairs, and Release 1.1 build give the figures before 
      - make hold-classes at the tree stage and finished
      - quad hold buffers 4,719 to 3,152 and lane 618 to 90 (release_4); phy_rx and host and register
        classes open
+
+Findings after release 1.1
+--------------------------
+
+After release 1.1 a fault was found in the transmit buffer's empty flag (F-2), and ECO 1 changes that flag alone.
+Every signal that leaves a gated region was then worked through in the RTL with that change, against the gate
+timing of the specification (Clock plan, Signals leaving gated regions), one row per class (G-1 to G-13). Cycle n
+is the cycle after edge n, and a lane's link_up falls at edge L. A run is named only where it brings a gate to
+close while that signal is in use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 26 18 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F-2
+     - With lanes 0 to 2 down and empty and lane 3 up and idle, the steering forwards a descriptor for lane 3 in
+       cycle k-1 and lane 3's link_up falls at edge k, so beat_valid is 1 in cycle k with the link down. The
+       buffer discards the beat and sets credit_due and discard_due at edge k+1. Its empty flag, registered at
+       edge k+1 from cycle k, does not count the arriving beat, so with steering_busy 0 in cycle k+1 the enable
+       clears at edge k+2 and the gate holds back edge k+3. credit_return and discard_frame, set at edge k+2,
+       stay 1 for two cycles, and the ungated steering and register block count two credits and two TX_DISCARD
+       for one word.
+     - serious
+     - ECO 1: the transmit buffer's empty flag counts a beat that arrives in the current cycle, so the enable
+       stays 1 at edge k+2 and edge k+3 clears both pulses.
+     - test=link_drop
+     - passes on the ECO 1 RTL (make eco-bench); fails on release 1.1's at offset -3 on every lane, with 257
+       credit words and TX_DISCARD up by 2 (make eco-bench-base)
+   * - G-1
+     - Receive buffer head (head_valid, head_beat, head_beat_last, head_beat_upper, head_beat_bad, head_second)
+       into the host receive arbiter. No failing case: head_valid follows the two read stages, and all three
+       count against the empty flag, so the state two edges before any cycle with head_valid is busy and every
+       head_take meets an edge that passes.
+     - none
+     - None needed.
+     - the argument; no run targets it
+     - no change
+   * - G-2
+     - Receive buffer rxb_credit_ack and rxb_hold into the lane. No failing case: an acknowledge needs link_up and
+       rxb_credit_req in the cycle before it, so the buffer gate passes the edge that clears it. The link reset
+       clears rxb_credit_req at edge L-1, so no acknowledge meets a lane edge that is held back, and both ends
+       drop their reservations on link down. rxb_hold is 0 whenever the empty flag is 1.
+     - none
+     - None needed.
+     - the argument; no run targets it
+     - no change
+   * - G-3
+     - Receive buffer level_words into the register block (RX_LEVEL). No failing case: it is registered with the
+       empty flag from the same state, so it reads 0 whenever the gate can close.
+     - none
+     - None needed.
+     - the argument; no run reads RX_LEVEL while the gate is closed
+     - no change
+   * - G-4
+     - Both buffers' empty flags into the clock and reset unit. No failing case: they hold 1 while the gate is
+       closed, and a host beat (through steering_busy) or a lane's dword or request (through link_up, 1 in the
+       cycle before any lane output changes) opens the gate before the region must take it.
+     - none
+     - None needed.
+     - every run closes the gate after core reset; test=smp and test=resets take every link down mid-run;
+       test=link_drop closes it behind single beats; buffer_gate_closes_when_idle and buffer_gate_opens_when_busy
+       check the enable timing
+     - no change
+   * - G-5
+     - Transmit buffer credit_return into the steering and discard_frame into the register block. F-2 on
+       release 1.1. With ECO 1 no failing case: credit_due and discard_due grow only from held words and frames,
+       which the empty flag counts, or from a beat taken in the current cycle, which the flag now counts and
+       steering_busy covers a cycle ahead, so the gate passes the edge after every pulse.
+     - serious (F-2)
+     - ECO 1 (F-2).
+     - test=link_drop for a beat that meets the link's fall; test=smp for held words (every link lost while
+       lane 0's transmit buffer holds FISes, credit and TX_DISCARD checked with every link down)
+     - fixed by ECO 1; test=link_drop and test=smp pass on its RTL (make eco-bench)
+   * - G-6
+     - Transmit buffer txb_valid, txb_data, txb_sof and txb_eof into the lane. No failing case: txb_valid is 1
+       only after a cycle with link_up 1, which makes the buffer gate pass the next edge, and the buffer clears it
+       at the first edge after link_up falls, which passes. The lane's txb_ready is cleared by its link reset at
+       edge L-1.
+     - none
+     - None needed.
+     - test=link_updown (lane 1 loses its link mid-frame while sending, lane 3 with FISes queued in its
+       buffer)
+     - no change
+   * - G-7
+     - Lane ``rxb_`` dwords, rxb_credit_req, rxb_credit_release and txb_ready into the buffers, and rxb_valid,
+       rxb_eof and rxb_status into the register block's bad-frame event. No failing case: a lane output changes
+       only at an edge that its gate passes, after a cycle with link_up 1, which also makes the buffer gate pass
+       the next edge. The link reset at edges L-1 and L clears every valid, request and ready before edge L+1 is
+       held back, so no dword reaches the receive buffer in cycle L-1, which its empty flag would not count.
+     - none
+     - None needed.
+     - test=link_updown (lane 1 loses its link mid-frame in each direction, lane 3 in the middle of a FIS
+       from its drive)
+     - no change
+   * - G-8
+     - Lane aff_req, aff_op and aff_dev into the tracker. No failing case: aff_req is dropped at the lane edge
+       after aff_ack, which passes while link_up is 1, and the tracker samples the lane's request again only two
+       cycles after aff_ack. The link reset clears aff_req at edge L-1, and the tracker cancels a request whose
+       lane's link_up fell.
+     - none
+     - None needed.
+     - the argument and the rule of the interface document (Lane handshakes); no run drops a link while a
+       request waits
+     - no change
+   * - G-9
+     - Lane ``sts_`` pulses (sts_frame_rx, sts_crc_err, sts_open_reject, sts_abort, sts_invalid, sts_fail, and the
+       transmit path's sts_frame_tx and sts_hold_tx) and levels into the register block. No failing case: each
+       pulse is a register loaded at every edge, so it lasts one cycle while link_up is 1, and the link reset
+       clears it at edge L-1, the transmit path's through its core-side reset synchronizer. No pulse waits at a
+       held-back edge to be counted twice.
+     - none
+     - None needed.
+     - test=smp checks an idle lane's counters across its link loss; no run puts a pulse in the cycles just
+       before a gate closes
+     - no change
+   * - G-10
+     - The lane core reset register's link_reset_n into the rx_clk and tx_clk sides (receive path, transmit
+       path, both FIFOs). No failing case: it falls at edge L-2 and holds both sides in reset while the gate is
+       closed. Weakness: when the first delay stage sees the link down for only one or two cycles, which link_ok
+       low for one rx_clk cycle can give, the held-back edges are the ones that would load link_up's term. With
+       the first stage low after edge a alone, link_reset_n is 0 only in cycle a+1, the core is reset at edge a+2
+       and runs edge a+3, and the gate holds back edge a+4 with link_reset_n at 1. With two cycles the core is
+       reset at edges a+2 and a+3 and edges a+4 and a+5 are held back. Every lane output is then still at its
+       reset value, and the receive and transmit paths stay in reset through their own synchronizers while
+       link_up is 0, so no port shows it.
+     - none
+     - None needed. A drop of three cycles or more holds the reset through the whole closure.
+     - test=link_updown and test=resets (phy_txL_valid checked 0 while a lane is down); no run makes a drop
+       shorter than three cycles
+     - no change, weakness listed
+   * - G-11
+     - Lane FIFO crossings (the receive FIFO's read_code and read_active into rx_clk, the transmit FIFO's
+       write_code, write_active and storage into tx_clk). No failing case: each FIFO is reset as one unit on
+       link_reset_n, the gated side at edges L-1 and L, so its code and active flag are 0 while the other side is
+       held in reset, and neither side moves data until both announce themselves active again.
+     - none
+     - None needed.
+     - test=resets, test=link_updown (as DR-1)
+     - no change
+   * - G-12
+     - Lane receive_smp and hold_request into their rx_clk and tx_clk synchronizers. No failing case: levels that
+       the link reset clears at edge L-1, while their readers are held in reset.
+     - none
+     - None needed.
+     - the argument; no run targets it
+     - no change
+   * - G-13
+     - The lane's core reset synchronizer (gated) into the link-state chain's synchronizer and delay stages
+       (ungated). No failing case: core_rst_n asserts it without a clock edge, and while it is low the delay
+       stages are preset to 1, so the gate passes every edge from the second after core_rst_n is asserted and the
+       synchronizer gets the two edges it needs to release.
+     - none
+     - None needed.
+     - test=resets (core reset with lane 2 down, as R2-1); lane_gate_closes_on_link_down and
+       lane_gate_opens_on_link_up check the gate timing
+     - no change

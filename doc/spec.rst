@@ -332,6 +332,115 @@ because routed SRAM clocks arrive 25 to 42 ps earlier than their placement estim
 count in the 100 ps of core_clk skew. The hold buffers that remain on SRAM inputs are counted in the top's size
 (run record Area recovery).
 
+Signals leaving gated regions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ungated logic samples a gated region's outputs at every core_clk edge, so a gate may hold back an edge only while
+those outputs are steady and nothing arrives that the region must take. The enable registered at edge e from the
+condition in cycle e-1 (the cycle that ends at edge e) decides edge e+1, and the buffer region's empty flags are
+registers themselves, so an output present in cycle e, which its reader samples at edge e+1, must follow state or
+an arriving beat that the flags counted in cycle e-2.
+
+.. list-table:: Signals leaving gated regions
+   :header-rows: 1
+   :widths: 13 22 17 48
+
+   * - source
+     - signals
+     - destinations
+     - why no edge is held back while it matters
+   * - receive buffer
+     - head_valid, head_beat, head_beat_last, head_beat_upper, head_beat_bad, head_second
+     - host receive arbiter, which answers with head_take
+     - head_valid is loaded from the second read stage, which the first precedes, and all three count against the
+       empty flag. The flags have therefore seen the buffer busy two cycles before head_valid rises and in every
+       cycle while it is held. The arbiter takes a beat only from a lane whose head_valid is 1, so each head_take
+       meets an edge that passes.
+   * - receive buffer
+     - rxb_credit_ack, rxb_hold
+     - lane
+     - rxb_credit_ack lasts one cycle and needs link_up and rxb_credit_req in the cycle before it, so the buffer
+       gate passes the edge that clears it and the lane gate the edge that takes it. The lane's link reset clears
+       rxb_credit_req at the edge before link_up falls, and on link down both ends drop their reservations.
+       rxb_hold is a level registered with the empty flag from the same state, so it is 0 while the gate is closed.
+   * - receive buffer
+     - level_words
+     - register block (RX_LEVEL)
+     - A level registered with the empty flag from the same state, so it reads 0 while the gate is closed.
+   * - receive and transmit buffers
+     - empty
+     - clock and reset unit
+     - They are the gate's own inputs and hold 1 while it is closed. That stays true because every input that
+       could change the region opens the gate first: a host beat through steering_busy, which covers the
+       forwarding cycle and the beat's own, and a lane's dword or request through link_up, which is 1 in the cycle
+       before any lane output changes.
+   * - transmit buffer
+     - credit_return, discard_frame
+     - host transmit steering (s_axis_credit), register block (TX_DISCARD and its interrupt)
+     - One-cycle pulses per word and per frame from credit_due and discard_due, which grow from words and frames
+       held or from a beat taken while the link is down. Held state counts against the empty flag, and the flag
+       also counts a beat that arrives in the current cycle (ECO 1). A beat in cycle k, which steering_busy covers
+       in cycles k-1 and k, therefore keeps the gate open through edge k+3, where its pulses clear, and the
+       counters and pulses keep it open after that.
+   * - transmit buffer
+     - txb_valid, txb_data, txb_sof, txb_eof
+     - lane, which answers with txb_ready
+     - The buffer reads only while link_up is 1 and clears txb_valid at the first edge after link_up falls, so
+       txb_valid is 1 only after a cycle with link_up 1, which makes the buffer gate pass the next edge. The lane
+       takes a dword with its registered txb_ready, which its link reset clears at the edge before link_up falls.
+   * - lane core
+     - rxb_valid, rxb_data, rxb_sof, rxb_eof, rxb_status, rxb_proto, rxb_dev, rxb_credit_req,
+       rxb_credit_release, txb_ready
+     - receive and transmit buffers, register block (bad-frame event from rxb_valid, rxb_eof and rxb_status)
+     - A lane output changes only at an edge that the lane gate passes, after a cycle with link_up 1, and that
+       cycle also makes the buffer gate pass the next edge, where the buffers and the register block take it. The
+       lane core reset register is loaded from the first delay stage, three stages ahead of link_up, so the core
+       takes its link reset at the edge at which link_up falls and the one before, and every valid, request,
+       ready and pulse is 0 while the gate is closed. No dword therefore reaches a receive buffer in the cycle
+       before its link_up falls, which the buffer's empty flag does not count.
+   * - lane core
+     - aff_req, aff_op, aff_dev
+     - affiliation tracker
+     - aff_req is held until aff_ack and dropped at the lane edge after it, which passes while link_up is 1. The
+       tracker looks at the lane's request again two cycles after aff_ack, when it samples aff_req from the cycle
+       after the answer. The link reset clears aff_req at the edge before link_up falls, and the tracker cancels a
+       request whose lane's link_up fell (Ecrins-SPL interface, section Lane handshakes).
+   * - lane core, transmit path core side
+     - sts_frame_rx, sts_crc_err, sts_open_reject, sts_abort, sts_invalid, sts_fail, sts_frame_tx, sts_hold_tx,
+       and the levels sts_fail_reason, sts_fail_dev, sts_state
+     - register block (counters, LANE_FAIL, LANE_STATUS, interrupt)
+     - Each pulse is a register loaded at every edge, so it lasts one cycle while link_up keeps the next edge
+       passing. The link reset clears the pulses at the edge before link_up falls, the transmit path's through
+       its core-side reset synchronizer, so no pulse is left to be counted twice. The levels are steady while
+       the gate is closed.
+   * - lane core reset register
+     - link_reset_n
+     - receive path and receive FIFO write side (rx_clk), transmit path and transmit FIFO read side (tx_clk),
+       through their reset synchronizers
+     - It falls two edges before link_up, so it is 0 when the gate closes and holds both sides in reset for the
+       whole closure. It rises at the first edge that the gate passes after link_up rises. When the first delay
+       stage sees the link down for only one or two cycles, it is 1 again before the gate closes, and both sides
+       then stay in reset through their own synchronizers while link_up is 0.
+   * - receive FIFO read side, transmit FIFO write side
+     - read_code and read_active into rx_clk, write_code, write_active and the storage into tx_clk
+     - the other side of each FIFO
+     - Each FIFO is reset as one unit on link_reset_n. The gated side takes its synchronous reset at the edges
+       before the gate closes, so its code and active flag are 0 while the other side is held in reset, and
+       neither side moves data until both have announced themselves active again.
+   * - lane core
+     - receive_smp, hold_request
+     - two-flop synchronizers into rx_clk and tx_clk
+     - Levels that the link reset clears before the gate closes, while their readers are held in reset.
+   * - lane core reset synchronizer
+     - the lane's core reset
+     - link_ok synchronizer and the four delay stages
+     - core_rst_n asserts it without a clock edge, and while it is low the delay stages are preset to 1. The gate
+       then passes every edge from the second after core_rst_n is asserted, so the synchronizer gets the two edges
+       it needs to release.
+
+link_up itself is the last delay stage, on the ungated side, and no port of the quad is driven from a gated
+register.
+
 Floorplan
 ---------
 
