@@ -138,3 +138,15 @@ eco: $(ECO_FINAL)/ecrins_spl.gds $(ECO_SYNTH)
 .PHONY: eco-checks
 eco-checks: $(ECO_FINAL)/ecrins_spl.odb $(ECO_SYNTH)
 	$(MAKE) checks LEVEL_DIR_ecrins_spl=$(ECO_DIR) CHECKS_DIR=$(ECO_DIR)/checks RESET_STATES_RTL="$(ECO_TOP_RTL)"
+
+# Layers of the GDS that the ECO changed against release 1.1's quad
+.PHONY: eco-masks
+eco-masks: $(ECO_FINAL)/ecrins_spl.gds $(ECO_START)/ecrins_spl.gds
+	set -o pipefail; $(KLAYOUT_PYTHON) scripts/mask_changes.py --before $(ECO_START)/ecrins_spl.gds \
+		--after $(ECO_FINAL)/ecrins_spl.gds --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --threads 4 | tee $(ECO_DIR)/masks.txt
+
+# Equivalence of the changed quad with the patched RTL, the lanes as black boxes
+$(eval $(call netlist_equivalence_rules,ecrins_spl,$(ECO_DIR),$(ECO_FINAL)/ecrins_spl.odb,$(ECO_TOP_RTL),core_clk$(comma) tx_clk$(comma) rx_clk0$(comma) rx_clk1$(comma) rx_clk2$(comma) rx_clk3,spl_lane,$(SRAM_LIBS),$(ECO_SRC)/.done $(ECO_SYNTH)))
+
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_FINAL)/ecrins_spl.odb $(ECO_SRC)/.done $(ECO_DIR)/equivalence.done
