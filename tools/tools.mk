@@ -43,25 +43,31 @@ $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2).sum
 		PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -log $(BUILD)/$(1)/$(2).log $(3)
 endef
 
-# Equivalence of a placed level with its RTL: $(1) level, $(2) RTL files, $(3) clocks
+# Equivalence of a netlist with its RTL: $(1) top, $(2) folder with synth/stages, $(3) database, $(4) RTL files,
+# $(5) clocks, $(6) black boxes, $(7) macro libraries, $(8) other inputs
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the resolved folder with its inputs one below.
 comma := ,
-quoted_libs = $(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))
-define equivalence_rules
-$(BUILD)/$(1)/equivalence.done: $(BUILD)/$(1)/5_place/$(1).odb tools/eqcheck.yaml.in tools/eqcheck_netlist.tcl
-	@echo "equivalence of the placed $(1) with its RTL"
-	rm -rf $(BUILD)/$(1)/eqcheck $$@
-	mkdir -p $(BUILD)/$(1)/eqcheck/in
-	$(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
-		-o $(BUILD)/$(1)/eqcheck/in/ref.v --findings $(BUILD)/$(1)/eqcheck/in/ref.findings $(2)
-	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/in/stages
-	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD)/$(1) EQCHECK_NETLIST=$(BUILD)/$(1)/eqcheck/in/netlist.v \
-		$(PNR) -log $(BUILD)/$(1)/eqcheck_netlist.log tools/eqcheck_netlist.tcl
-	sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(quoted_libs)|" -e "s|@CLOCKS@|$(3)|" \
-		tools/eqcheck.yaml.in > $(BUILD)/$(1)/eqcheck/job.yaml
-	cd $$$$(readlink -f $(BUILD)/$(1)/eqcheck) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+quoted_list = $(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))
+define netlist_equivalence_rules
+$(2)/equivalence.done: $(3) tools/eqcheck.yaml.in tools/eqcheck_netlist.tcl $(8)
+	@echo "equivalence of $(3) with its RTL"
+	rm -rf $(2)/eqcheck $$@
+	mkdir -p $(2)/eqcheck/in
+	$(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS) $(7),--lib $(lib)) $(addprefix --blackbox ,$(6)) --remove-port scan_out \
+		-o $(2)/eqcheck/in/ref.v --findings $(2)/eqcheck/in/ref.findings $(4)
+	cp -r $(2)/synth/stages $(2)/eqcheck/in/stages
+	DESIGN_NAME=$(1) BUILD_DIR=$(2) EQCHECK_DB=$(3) EQCHECK_NETLIST=$(2)/eqcheck/in/netlist.v \
+		$(PNR) -log $(2)/eqcheck_netlist.log tools/eqcheck_netlist.tcl
+	sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(call quoted_list,$(SLOW_LIBS) $(7))|" -e "s|@CLOCKS@|$(5)|" \
+		tools/eqcheck.yaml.in > $(2)/eqcheck/job.yaml
+	cd $$$$(readlink -f $(2)/eqcheck) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 		status=$$$$?; tail -3 run.log; exit $$$$status
 	touch $$@
+endef
+
+# Equivalence of a placed level with its RTL: $(1) level, $(2) RTL files, $(3) clocks
+define equivalence_rules
+$(call netlist_equivalence_rules,$(1),$(BUILD)/$(1),$(BUILD)/$(1)/5_place/$(1).odb,$(2),$(3))
 endef
 
 # Check that the team's tools are installed
