@@ -134,9 +134,9 @@ $(ECO_FINAL)/ecrins_spl.gds: $(ECO_FINAL)/ecrins_spl.odb flow/common/merge_gds.p
 eco-synth: $(ECO_SYNTH)
 eco: $(ECO_FINAL)/ecrins_spl.gds $(ECO_SYNTH)
 
-# The project's own checks on the changed quad, with the patched RTL and its synthesis
+# The project's own checks on the changed quad, with the patched RTL and its synthesis, after its equivalence
 .PHONY: eco-checks
-eco-checks: $(ECO_FINAL)/ecrins_spl.odb $(ECO_SYNTH)
+eco-checks: $(ECO_FINAL)/ecrins_spl.odb $(ECO_SYNTH) eco-equivalence
 	$(MAKE) checks LEVEL_DIR_ecrins_spl=$(ECO_DIR) CHECKS_DIR=$(ECO_DIR)/checks RESET_STATES_RTL="$(ECO_TOP_RTL)"
 
 # Layers of the GDS that the ECO changed against release 1.1's quad
