@@ -7,10 +7,13 @@ between a four-lane SerDes on its south side and the protocol engine on its nort
 you need to place and connect the four quads. The ports, registers and protocol are specified in the interface
 document (Ecrins-SPL interface), and the design in the specification (Ecrins-SPL specification).
 
-Every figure below that was measured names its source. All of them come from release_4, the release 1.1 build at
-022d37f (run record Release 1.1 build), taken from ``make integration-figures`` (pin map, supply pins and scan chains), ``make checks`` (scan
-chains and clock targets), ``make trunk-latencies`` (clock arrivals), ``make integration-check`` (the SerDes
-and quad timed together) and ``make handoff-check`` (the hand-off constraints timed on the quad).
+Every figure below that was measured names its source. Most come from release_4, the release 1.1 build at
+022d37f (run record Release 1.1 build), taken from ``make integration-figures`` (pin map, supply pins and scan
+chains), ``make checks`` (scan chains and clock targets) and ``make trunk-latencies`` (clock arrivals). ECO 1
+changes no pin, supply pin, scan chain or clock tree (see ECO 1), so they hold for release 1.2. The timing of the
+hand-off views, ``make integration-check`` (the SerDes and quad timed together) and ``make handoff-check`` (the
+hand-off constraints timed on the quad), comes from release_5, the release 1.2 build with the ECO'd quad (run
+record ECO 1).
 
 Placement
 ---------
@@ -391,7 +394,7 @@ and the comment at the head of the file names that register for each clock with 
 with its own file, because the register and its arrival change with the corner. The hand-off takes the quad from
 the ECO 1 build (``ECO_FINAL``) and the lane from the release build.
 
-.. list-table:: Quad port reference registers, the same in both modes (hand-off timing on release_4's quad)
+.. list-table:: Quad port reference registers, the same in both modes (make handoff-check on release_5, the ECO'd quad)
    :header-rows: 1
 
    * - corner
@@ -400,12 +403,12 @@ the ECO 1 build (``ECO_FINAL``) and the lane from the release build.
      - tx_clk register
      - arrival (mean)
    * - slow
-     - u_tracker.aff_addr[176]
+     - u_tx_buffer0.pending_data[38]
      - 347.4 ps (347.4 ps)
      - u_lane2_lockup_4
      - 268.9 ps (280.8 ps)
    * - typical
-     - u_tx_buffer1.write_data[53]
+     - u_tx_buffer1.stage2_valid
      - 257.9 ps (257.9 ps)
      - u_lane1_lockup_4
      - 202.0 ps (210.7 ps)
@@ -423,10 +426,9 @@ differs from sign-off's for the same reason.
 
 ``make handoff-timing``, which ``make handoff-check`` runs, times each level with each of its hand-off files on
 the level's own finished database and SPEF, one session for each mode and corner, and fails on any negative setup
-or hold slack. For this run the ECO 1 folder held release_4's finished quad. The quad passes at every mode and
-corner:
+or hold slack. The ECO'd quad passes at every mode and corner:
 
-.. list-table:: Worst slack of the quad under its hand-off constraints (hand-off timing on release_4's quad)
+.. list-table:: Worst slack of the quad under its hand-off constraints (make handoff-check on release_5, the ECO'd quad)
    :header-rows: 1
 
    * - mode
@@ -435,11 +437,11 @@ corner:
      - hold
    * - func
      - slow
-     - 16.4 ps
+     - 14.6 ps
      - 38.6 ps
    * - func
      - typical
-     - 131.2 ps
+     - 131.5 ps
      - 23.4 ps
    * - func
      - fast
@@ -458,9 +460,9 @@ corner:
      - 4696.2 ps
      - 8.9 ps
 
-The worst hold is on core_clk paths in both modes. On tx_clk the worst hold is 102.8, 64.3 and 41.0 ps at the
-slow, typical and fast corners (the phy_tx1 outputs), and scan_in[4] into u_lane0 holds by 261.8, 170.1 and
-118.4 ps in shift mode. Release_4's hand-off counted the tx_clk budgets from the tx_clk pin and gave -19.0 ps at
+The worst hold is on core_clk paths in both modes. On release_4's quad, with the same constraints, the worst
+tx_clk hold was 102.8, 64.3 and 41.0 ps at the slow, typical and fast corners (the phy_tx1 outputs), and scan_in[4]
+into u_lane0 held by 261.8, 170.1 and 118.4 ps in shift mode. Release_4's hand-off counted the tx_clk budgets from the tx_clk pin and gave -19.0 ps at
 the typical and -36.4 ps at the fast corner on scan_in[4] in shift mode. Counted from sign-off's register, that
 hold is met, so it is no longer a known limit. The lane's hand-off files pass the same check, with a worst setup
 of 85.4 ps and a worst hold of 9.6 ps over all modes and corners.
@@ -580,9 +582,10 @@ vendor's views, which must meet the same arcs, before chip sign-off.
 (``QUAD_LIB_slow`` and ``QUAD_LIB_fast``, by default the hand-off's ``ecrins_spl_slow.lib`` and
 ``ecrins_spl_fast.lib``) with the SerDes model, and times every bit of the receive and transmit buses of each
 lane at the slow and fast corners, one session a corner. It fails on any negative slack, on a bus bit that is
-not timed, or on a missing model. On the hand-off models of release_4 it passes:
+not timed, or on a missing model. On the hand-off models of release_5 it passes, with the same figures as on
+release_4:
 
-.. list-table:: Worst slack over the four lanes (``make integration-check``, release_4)
+.. list-table:: Worst slack over the four lanes (``make integration-check``, release_5)
    :header-rows: 1
 
    * - bus
@@ -601,10 +604,41 @@ not timed, or on a missing model. On the hand-off models of release_4 it passes:
      - 540.1 ps
      - 220.1 ps
 
+ECO 1
+-----
+
+Release 1.2 is release 1.1 with ECO 1, a functional change to the quad made on its finished layout. Release 1.1
+could count one transmit word twice when a lane's link fell just as a frame for it reached its transmit buffer:
+the buffer region's clock gate held back the edge that ended the buffer's credit and discard pulses, and the
+host then held 257 words of that lane's credit. ECO 1 makes each transmit buffer's empty flag count a beat that
+arrives in the same cycle (specification, Signals leaving gated regions), so the gate stays open until the pulses
+end. Nothing that you connect to changes:
+
+.. list-table:: What ECO 1 changes in the quad (run record ECO 1)
+   :header-rows: 1
+
+   * - item
+     - change
+   * - ports, pins, outline, abstract
+     - none
+   * - cells
+     - 4 added (one AND2x2_ASAP7_75t_R beside each transmit buffer's empty flag), 4 rewired, none resized, moved
+       or removed
+   * - nets
+     - 12 routed again (4 new), every other net's wiring kept as in release 1.1
+   * - masks
+     - 18 drawn layers: GCut, Active, LIG, LISD, SDT, LVT, V0, M1 to M6 and V1 to V5, at the four cells' sites
+       and along the twelve nets. Every other layer is as in release 1.1, M7 to M9 and V6 to V9 included
+   * - timing
+     - the worst setup and hold at each mode and corner as in release 1.1 (run record ECO 1)
+
+Release 1.1 holds no spare cells, so ECO 1 places its cells in filler sites and changes base layers. The
+lanes are those of release 1.1. Every view of the quad in the hand-off comes from the ECO'd quad.
+
 Known limits
 ------------
 
-The list below holds at 022d37f.
+The list below holds for release 1.2 (ECO 1 changes none of it).
 
 - Three mutants survive the quad's sign-off mutants check in all logic. Two hold a clock-gate enable open and one
   changes a link-state preset inside the reset hold-off, and none of them changes what the ports see. Of the
