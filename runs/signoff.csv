@@ -13,6 +13,20 @@ ecrins_spl,setup_slack_ns,0.019878
 ecrins_spl,synth_cells,26653
 ecrins_spl,timed_endpoints,31399
 ecrins_spl,wire_length_um,508927
+ecrins_spl_eco1,bench_host_bytes_per_cycle,7.784
+ecrins_spl_eco1,cell_area_um2,5749.05
+ecrins_spl_eco1,core_area_um2,86688.5
+ecrins_spl_eco1,die_area_um2,86722.4
+ecrins_spl_eco1,excepted_endpoints,134
+ecrins_spl_eco1,exceptions,14
+ecrins_spl_eco1,hold_slack_ns,0.008988
+ecrins_spl_eco1,max_delays_ns,12.5
+ecrins_spl_eco1,period_ns,0.833
+ecrins_spl_eco1,power_mw,117.946
+ecrins_spl_eco1,setup_slack_ns,0.019881
+ecrins_spl_eco1,synth_cells,26318
+ecrins_spl_eco1,timed_endpoints,31399
+ecrins_spl_eco1,wire_length_um,508938
 spl_lane,bench_host_bytes_per_cycle,7.784
 spl_lane,cell_area_um2,3981.64
 spl_lane,core_area_um2,7009.95
