@@ -12,8 +12,8 @@ Every figure below that was measured names its source. Most come from release_4,
 chains), ``make checks`` (scan chains and clock targets) and ``make trunk-latencies`` (clock arrivals). ECO 1
 changes no pin, supply pin, scan chain or clock tree (see ECO 1), so they hold for release 1.2. The timing of the
 hand-off views, ``make integration-check`` (the SerDes and quad timed together) and ``make handoff-check`` (the
-hand-off constraints timed on the quad), comes from release_5, the release 1.2 build with the ECO'd quad (run
-record ECO 1).
+hand-off constraints timed on the quad), comes from release_6, the release 1.2 build with the ECO'd quad, and
+is the same as in the earlier release 1.2 build, release_5 (run record ECO 1).
 
 Placement
 ---------
@@ -394,7 +394,7 @@ and the comment at the head of the file names that register for each clock with 
 with its own file, because the register and its arrival change with the corner. The hand-off takes the quad from
 the ECO 1 build (``ECO_FINAL``) and the lane from the release build.
 
-.. list-table:: Quad port reference registers, the same in both modes (make handoff-check on release_5, the ECO'd quad)
+.. list-table:: Quad port reference registers, the same in both modes (make handoff-check on release_6, the ECO'd quad)
    :header-rows: 1
 
    * - corner
@@ -428,7 +428,7 @@ differs from sign-off's for the same reason.
 the level's own finished database and SPEF, one session for each mode and corner, and fails on any negative setup
 or hold slack. The ECO'd quad passes at every mode and corner:
 
-.. list-table:: Worst slack of the quad under its hand-off constraints (make handoff-check on release_5, the ECO'd quad)
+.. list-table:: Worst slack of the quad under its hand-off constraints (make handoff-check on release_6, the ECO'd quad)
    :header-rows: 1
 
    * - mode
@@ -582,10 +582,10 @@ vendor's views, which must meet the same arcs, before chip sign-off.
 (``QUAD_LIB_slow`` and ``QUAD_LIB_fast``, by default the hand-off's ``ecrins_spl_slow.lib`` and
 ``ecrins_spl_fast.lib``) with the SerDes model, and times every bit of the receive and transmit buses of each
 lane at the slow and fast corners, one session a corner. It fails on any negative slack, on a bus bit that is
-not timed, or on a missing model. On the hand-off models of release_5 it passes, with the same figures as on
+not timed, or on a missing model. On the hand-off models of release_6 it passes, with the same figures as on
 release_4:
 
-.. list-table:: Worst slack over the four lanes (``make integration-check``, release_5)
+.. list-table:: Worst slack over the four lanes (``make integration-check``, release_6)
    :header-rows: 1
 
    * - bus

@@ -405,6 +405,149 @@ the fast corner, and routed rows are timed on their extraction. DRC counts the r
      - 0
      - 5,749
      - release_2.rst
+   * - eco_signoff_1
+     - ecrins_spl_eco1
+     - f5db5d0 on the release_4 build
+     - whole sign-off, SIGNOFF FAIL (levels and record only)
+     - 0.0
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 5,749
+     - eco_1.rst
+   * - lane_signoff_8
+     - spl_lane
+     - f5db5d0 to 6c0a87b, clean checkout (release_5)
+     - whole sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 3,982
+     - eco_1.rst
+   * - lane_release_5
+     - spl_lane
+     - 6c0a87b, clean checkout (release_5)
+     - release sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 3,982
+     - eco_1.rst
+   * - quad_signoff_11
+     - ecrins_spl
+     - 6c0a87b, clean checkout (release_5)
+     - whole sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 5,749
+     - eco_1.rst
+   * - quad_release_3
+     - ecrins_spl
+     - 6c0a87b, clean checkout (release_5)
+     - release sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 5,749
+     - eco_1.rst
+   * - eco_signoff_2
+     - ecrins_spl_eco1
+     - 6c0a87b, clean checkout (release_5)
+     - whole sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 5,749
+     - eco_1.rst
+   * - eco_release_1
+     - ecrins_spl_eco1
+     - 6c0a87b, clean checkout (release_5)
+     - release sign-off, not finished (the machine restarted with drc and mutants left)
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_1.rst
+   * - lane_signoff_9
+     - spl_lane
+     - 3b12af3, clean checkout (release_6)
+     - whole sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 3,982
+     - eco_1.rst
+   * - lane_release_6
+     - spl_lane
+     - 3b12af3, clean checkout (release_6)
+     - release sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 3,982
+     - eco_1.rst
+   * - quad_signoff_12
+     - ecrins_spl
+     - 3b12af3, clean checkout (release_6)
+     - whole sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 5,749
+     - eco_1.rst
+   * - quad_release_4
+     - ecrins_spl
+     - 3b12af3, clean checkout (release_6)
+     - release sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 5,749
+     - eco_1.rst
+   * - eco_signoff_3
+     - ecrins_spl_eco1
+     - 3b12af3, clean checkout (release_6)
+     - whole sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 5,749
+     - eco_1.rst
+   * - eco_release_2
+     - ecrins_spl_eco1
+     - 3b12af3, clean checkout (release_6)
+     - release sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 5,749
+     - eco_1.rst
 
 Some records hold runs that are not rows of this table: quad_hold_1.rst counts the quad's hold buffers by endpoint
 class on the e71baf2 build, on the rebuilt lane and on release_1, handoff_1.rst checks the hand-off views,
@@ -414,4 +557,4 @@ and tests_1.rst runs the bench, coverage, gatesim and mutants checks with the be
 area_1.rst follows the release 1.0 cell counts to their causes through the builds that decided each fix, area_2.rst
 the buffer regions and the placer's early repairs, and release_2.rst holds the release 1.1 builds (release_2,
 release_3 and release_4), their release runs (lane_release_2, lane_release_3, lane_release_4, quad_release_2) and
-the before-and-after table.
+the before-and-after table. eco_1.rst holds ECO 1 and the release 1.2 builds (release_5 and release_6).

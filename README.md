@@ -10,45 +10,81 @@ way.
 
 ![Placed quad: lanes green, SRAMs yellow, cells blue, flops orange](doc/images/ecrins_spl_placed.png)
 
-The picture is the placed quad of release_4 (022d37f). `doc/images/` also holds the routed quad and lane and
-the core_clk trunk over the floorplan.
+The picture is the placed quad of release_4 (022d37f); ECO 1 adds four cells to it and moves none.
+`doc/images/` also holds the routed quad and lane and the core_clk trunk over the floorplan.
 
 ## Targets and results
 
-Release 1.1 (022d37f, release_4) is the signed-off release. It takes cells that do no work of the function out of
-both levels (run records Area recovery, Buffer regions and early repairs, and Release 1.1 build). release_4 is
-`make lane-finish lane-views top-finish` in a fresh clone at 022d37f with an empty build folder, followed on the
-same build by the whole runs with `--record` (lane_signoff_7, quad_signoff_10), the release runs (lane_release_4,
-quad_release_2), `make checks`, `make handoff`, `make handoff-check`, `make integration-check` and `make
-check-faults`. Every figure in the release 1.1 column comes from release_4. The commits after 022d37f change
-only documents, run records, the recorded sign-off figures and the pending list. Release 1.0 (release_1) is rebuilt by a38bc33.
+Release 1.2 is the signed-off release: release 1.1 with ECO 1, a functional change made on release 1.1's
+finished quad (run record ECO 1). Its build, release_6, is `make signoff SIGNOFF_FLAGS=--record` in a fresh clone
+at 3b12af3 with an empty build folder, followed on the same build by the release runs of `spl_lane`,
+`ecrins_spl` and `ecrins_spl_eco1`, `make checks`, `make eco-checks` (the project's checks on the ECO'd quad),
+`make handoff`, `make handoff-check`, `make integration-check` and `make check-faults`. To save time, the recipe
+of `make signoff` was stopped once the lane's whole run had passed, while the quad's whole run went on, and the
+ECO's whole run and the release runs were started by hand with the recipe's own commands. The first release 1.2
+build, release_5, passed every run but the ECO's release run, which a restart of the machine stopped and took
+the build with it; release_6 repeats every step. Every commit after 3b12af3 changes only documents and run
+records. The lane and the quad of release 1.1 rebuild byte for byte in release_6, so the release 1.1 figures
+below also hold for them in release 1.2, and the release 1.2 column gives what ECO 1 changes. Release 1.1
+(release_4) is rebuilt by 022d37f and release 1.0 (release_1) by a38bc33.
 
-| target | specification | release 1.0 (release_1, a38bc33) | release 1.1 (release_4, 022d37f) |
-|---|---|---|---|
-| core_clk setup and hold at SS and FF, both modes | slack of 0 or more | lane +70.5 / +9.2 ps; quad 0.0 / +9.4 ps | lane +93.0 / +9.4 ps; quad +19.9 / +9.0 ps |
-| worst setup between flops at the quad | +5.9 ps or better (release 1.0) | +5.9 ps | +19.9 ps (u_clock_reset.u_core_reset.second_stage into u_reg_block.lane_idle_close[62], flat timing in `make checks`) |
-| core_clk insertion to every sink | 595 ps | 379.7 ps | 406.1 ps |
-| core_clk skew over both levels | 100 ps | 54.9 ps | 90.8 ps |
-| trunk delay to each gate output | 260 ps | 110.9 ps (buffer gate), 209.5 to 212.8 ps (lane gates) | 110.3 ps (buffer gate), 208.1 to 208.7 ps (lane gates) |
-| the four lane clock pins | within 15 ps | spread 3.3 ps | spread 0.6 ps |
-| lane core_clk sinks behind the lane gate | all but the link-state synchronizer | all but its 6 stages (2,997 of 3,003) | all but its 6 stages |
-| tx_clk insertion and skew | 595 ps, 100 ps | 324.1 ps, 41.4 ps | 315.8 ps, 31.2 ps |
-| rx_clk insertion and skew | 350 ps, 80 ps | 157.7 ps, 6.7 ps | 156.7 ps, 7.5 ps |
-| port budgets (SerDes 750 / 830 ps, host 330 ps, register 460 ps) | met | met; quad and SerDes views: receive setup 634.5 ps, hold 22.9 ps, transmit setup 308.5 ps | met in lane_signoff_7 and quad_signoff_10; quad and SerDes views: receive setup 627.4 ps, hold 23.1 ps, transmit setup 348.2 ps |
-| HOLD on the transmit bus after the watermark | 10 tx_clk cycles | at most 6.9 ns (4.1 cycles) | unchanged RTL and bench |
-| host throughput | 7.6 bytes per core_clk cycle | 7.784 | 7.784 (unchanged RTL and bench) |
-| lane utilisation | 58% | 58.1% | 57.2% |
-| top channels | 12 um or less | 7.99 um | 7.99 um |
-| SLVT share | 28% or less | 0% | 0% |
-| routing layers | lane M1 to M5, top up to M7 | held | held in lane_signoff_7 and quad_signoff_10 |
-| static IR drop per rail | 1% lane, 2% top, 3% together | 0.18% lane, 1.37% top | 0.19% lane, 1.62% top |
-| lane cells | planned 24,000, ceiling 48,000 | 23,099 synthesized, 25,585 placed | 23,099 synthesized (19,101 after the scan stage), 20,854 placed |
-| top cells of its own | planned 26,700, ceiling 30,000 | 26,653 synthesized, 44,135 placed | 26,653 synthesized (26,366 after the scan stage), 42,106 placed |
-| placed cells over all levels | at most 126,000 for release 1.1 | 146,475 | 125,522 |
-| outline (die area goals, ceilings) | 7,069 um2 lane, 87,266 um2 quad | 130.248 x 54.27 um; 555.336 x 157.14 um | 129.384 x 54.27 um (7,021.7 um2); 551.88 x 157.14 um (86,722.4 um2, 3.51 to 1) |
-| power at the workload (TT) | given per level | lane 9.92 mW; quad 118.05 mW with four lanes and ten SRAMs | lane 10.11 mW; quad 117.95 mW with four lanes and ten SRAMs (18.2 mW of its own cells) |
-| mutants caught | 26 of 30, control 14 of 20 | lane 27 of 30 (17 of 20); quad 27 of 30 (18 of 20) | lane 27 of 30 (17 of 20); quad 27 of 30 (18 of 20) |
-| receive frame FIFO depth | 24 to 48 | 48 | 48 |
+| target | specification | release 1.0 (release_1, a38bc33) | release 1.1 (release_4, 022d37f) | release 1.2 (release_6, ECO 1) |
+|---|---|---|---|---|
+| core_clk setup and hold at SS and FF, both modes | slack of 0 or more | lane +70.5 / +9.2 ps; quad 0.0 / +9.4 ps | lane +93.0 / +9.4 ps; quad +19.9 / +9.0 ps | quad +19.9 / +9.0 ps (ecrins_spl_eco1); lane as release 1.1 |
+| worst setup between flops at the quad | +5.9 ps or better (release 1.0) | +5.9 ps | +19.9 ps (u_clock_reset.u_core_reset.second_stage into u_reg_block.lane_idle_close[62], flat timing in `make checks`) | +19.9 ps (flat timing in `make eco-checks`) |
+| core_clk insertion to every sink | 595 ps | 379.7 ps | 406.1 ps | as release 1.1 (`make eco-checks`) |
+| core_clk skew over both levels | 100 ps | 54.9 ps | 90.8 ps | as release 1.1 (`make eco-checks`) |
+| trunk delay to each gate output | 260 ps | 110.9 ps (buffer gate), 209.5 to 212.8 ps (lane gates) | 110.3 ps (buffer gate), 208.1 to 208.7 ps (lane gates) | as release 1.1 |
+| the four lane clock pins | within 15 ps | spread 3.3 ps | spread 0.6 ps | as release 1.1 |
+| lane core_clk sinks behind the lane gate | all but the link-state synchronizer | all but its 6 stages (2,997 of 3,003) | all but its 6 stages | as release 1.1 |
+| tx_clk insertion and skew | 595 ps, 100 ps | 324.1 ps, 41.4 ps | 315.8 ps, 31.2 ps | as release 1.1 |
+| rx_clk insertion and skew | 350 ps, 80 ps | 157.7 ps, 6.7 ps | 156.7 ps, 7.5 ps | as release 1.1 |
+| port budgets (SerDes 750 / 830 ps, host 330 ps, register 460 ps) | met | met; quad and SerDes views: receive setup 634.5 ps, hold 22.9 ps, transmit setup 308.5 ps | met in lane_signoff_7 and quad_signoff_10; quad and SerDes views: receive setup 627.4 ps, hold 23.1 ps, transmit setup 348.2 ps | met in ecrins_spl_eco1; quad and SerDes views as release 1.1; hand-off constraints counted from sign-off's reference, no violation in any mode or corner |
+| HOLD on the transmit bus after the watermark | 10 tx_clk cycles | at most 6.9 ns (4.1 cycles) | unchanged RTL and bench | unchanged by ECO 1 |
+| host throughput | 7.6 bytes per core_clk cycle | 7.784 | 7.784 (unchanged RTL and bench) | 7.784 (patched RTL, bench with link_drop) |
+| lane utilisation | 58% | 58.1% | 57.2% | as release 1.1 |
+| top channels | 12 um or less | 7.99 um | 7.99 um | as release 1.1 |
+| SLVT share | 28% or less | 0% | 0% | 0% |
+| routing layers | lane M1 to M5, top up to M7 | held | held in lane_signoff_7 and quad_signoff_10 | held |
+| static IR drop per rail | 1% lane, 2% top, 3% together | 0.18% lane, 1.37% top | 0.19% lane, 1.62% top | as release 1.1 |
+| lane cells | planned 24,000, ceiling 48,000 | 23,099 synthesized, 25,585 placed | 23,099 synthesized (19,101 after the scan stage), 20,854 placed | as release 1.1 |
+| top cells of its own | planned 26,700, ceiling 30,000 | 26,653 synthesized, 44,135 placed | 26,653 synthesized (26,366 after the scan stage), 42,106 placed | 26,318 synthesized from the patched RTL (reference only; sign-off's count, as for the other columns), 42,110 placed (4 added) |
+| placed cells over all levels | at most 126,000 for release 1.1 | 146,475 | 125,522 | 125,526 |
+| outline (die area goals, ceilings) | 7,022 um2 lane, 86,723 um2 quad (release 1.1's outlines; 7,069 and 87,266 um2 before) | 130.248 x 54.27 um; 555.336 x 157.14 um | 129.384 x 54.27 um (7,021.7 um2); 551.88 x 157.14 um (86,722.4 um2, 3.51 to 1) | as release 1.1 |
+| power at the workload (TT) | given per level | lane 9.92 mW; quad 118.05 mW with four lanes and ten SRAMs | lane 10.11 mW; quad 117.95 mW with four lanes and ten SRAMs (18.2 mW of its own cells) | as release 1.1 |
+| mutants caught | 26 of 30, control 14 of 20 | lane 27 of 30 (17 of 20); quad 27 of 30 (18 of 20) | lane 27 of 30 (17 of 20); quad 27 of 30 (18 of 20) | quad 27 of 30 (18 of 20) with the patched RTL and bench |
+| receive frame FIFO depth | 24 to 48 | 48 | 48 | 48 |
+
+## Release 1.2
+
+Release 1.1 could count one transmit word twice. With the other lanes down and empty, a frame that reached its
+transmit buffer just as that lane's link fell was discarded, and the buffer region's clock gate held back the edge
+that ended the buffer's credit and discard pulses, so the host got two credits and two TX_DISCARD counts for one
+word (review table F-2). ECO 1 makes each transmit buffer's empty flag count a beat that arrives in the same cycle,
+so the gate stays open until the pulses end. Every other signal that leaves a gated region is listed in the
+specification (Signals leaving gated regions) with the reason why its gate cannot hold back an edge while it
+matters.
+
+The frozen design's RTL and scripts are unchanged, so `make` still rebuilds release 1.1. ECO 1 is a script on
+release 1.1's finished quad, with the RTL fix and a new bench run as patches in `eco/eco1/` that make applies to a
+copy:
+
+- `make eco-bench-base` runs the new bench run `link_drop` on release 1.1's RTL, where it fails on every lane (257
+  credit words, TX_DISCARD up by 2), and `make eco-bench` runs all twelve runs on the patched RTL, where they pass.
+- `make eco` synthesizes the patched copy (the reference for equivalence), adds one AND2 beside each transmit
+  buffer's empty flag in free sites with every other cell locked, routes the twelve touched nets again, and keeps
+  every other net's wiring as in release 1.1. Release 1.1 has no spare cells, so this is a base-layer ECO.
+- `make eco-equivalence` proves the ECO'd netlist equal to the patched RTL, and `make eco-checks` runs it and the
+  scan shift, four-state reset, clock target and flat timing checks on the ECO'd quad.
+- `make eco-masks` compares the streams layer by layer: 18 drawn layers change (GCut, Active, LIG, LISD, SDT,
+  LVT, V0, and M1 to M6 with V1 to V5), and M7 to M9 with V6 to V9 do not.
+- `signoff/ecrins_spl_eco1.toml` holds the same limits, a [frozen] table that starts from release 1.1's quad as
+  make rebuilds it and lists every changed cell, and its own targets: 4 cells added, none moved or removed, 12
+  nets rerouted, and setup and hold at every mode and corner no worse than release 1.1's by more than 5 ps.
+
+The hand-off views of release 1.2 come from the ECO'd quad. Its hand-off constraints now count every port budget
+from the register that sign-off takes (integration notes, Hand-off constraints), which closes the scan_in[4]
+hold that release 1.1's hand-off constraints showed in shift mode.
 
 ## Release 1.1
 
@@ -85,7 +121,7 @@ its release runs give SIGNOFF PASS at both (lane_release_1, 28 checks; quad_rele
 checks`, `make handoff`, `make handoff-check`, `make integration-check` and `make check-faults` pass on the same
 build. a38bc33 rebuilds it.
 
-Both releases contain:
+Every release contains:
 
 - the RTL of both levels (`rtl/`), the top-level testbench (`tb/`, a locked copy), the reference model (`model/`)
   and the unit and check benches (`tests/`);
@@ -107,23 +143,25 @@ them with the layouts they come from.
 
 Closed at this commit:
 
-- Release 1.1 is signed off on release_4 (022d37f): SIGNOFF PASS at `spl_lane` in its whole run (lane_signoff_7,
-  27 checks) and release run (lane_release_4, 28 checks), and at `ecrins_spl` in its whole run (quad_signoff_10,
-  29 checks) and release run (quad_release_2, 30 checks). `make checks` (scan shift through all 30,532 flops,
-  four-state reset on RTL and netlists, 20 of 20 clock targets, flat timing in both modes at both corners),
-  `make handoff`, `make handoff-check` (20 checks), `make integration-check` and `make check-faults` pass on
-  the same build.
-- Placed cells over all levels: 125,522 against 146,475 in release 1.0 and the release 1.1 target of 126,000
-  (lane 20,854 each, quad 42,106 of its own, taps left out).
-- Setup and hold are met at both levels, in both modes and at both corners, with the flow's repair margins
-  unchanged. The lane's worst setup path is u_link_layer.u_open_decode.source[3] into source_low_at_least
-  (+93.0 ps). The quad's in sign-off is reg_wdata[18] into u_reg_block.request_data[18] (+19.9 ps within the
-  register port's budget). Between flops, flat timing reads +19.9 ps, from u_clock_reset.u_core_reset.second_stage
-  into u_reg_block.lane_idle_close[62], against +5.9 ps in release 1.0.
-- Every clock target of the requirements is met (`make checks` on release_4): core_clk insertion 406.1 ps and skew
-  90.8 ps over both levels, trunk to the gate outputs 110.3 and 208.1 to 208.7 ps, lane clock pins within 0.6 ps,
-  tx_clk 315.8 and 31.2 ps, rx_clk 156.7 and 7.5 ps.
-- RTL and bench are unchanged since release 1.0 (the bench is a locked copy).
+- Release 1.2 is signed off on release_6: SIGNOFF PASS at `spl_lane` in its whole run (lane_signoff_9, 27
+  checks) and release run (lane_release_6, 28 checks), at `ecrins_spl` in its whole run (quad_signoff_12, 29
+  checks) and release run (quad_release_4, 30 checks), and at `ecrins_spl_eco1` in its whole run (eco_signoff_3,
+  30 checks, frozen and the ECO's own targets among them) and release run (eco_release_2, 31 checks). `make
+  checks`, `make eco-checks` (the ECO'd netlist proved equal to the patched RTL, scan shift through all 30,532
+  flops, four-state reset on the patched RTL and its netlists, 20 of 20 clock targets, flat timing in both modes
+  at both corners), `make handoff`, `make handoff-check` (22 checks), `make integration-check` and `make
+  check-faults` pass on the same build.
+- ECO 1 closes the double count of a transmit word at a link loss: `link_drop` fails on release 1.1's RTL and
+  netlists and passes on the patched RTL and the ECO'd netlists (run record ECO 1). ECO 1 adds 4 cells, rewires
+  4, reroutes 12 nets and changes 18 drawn layers up to M6; setup and hold at every mode and corner are those of
+  release 1.1 within 0.003 ps.
+- The hand-off constraints count every port budget from the register that sign-off takes. On the ECO'd quad they
+  show no violation in any mode or corner (worst setup 14.6 ps, hold 8.9 ps), which closes release 1.1's -36.4
+  ps on scan_in[4] at the fast corner in shift mode.
+- Placed cells over all levels: 125,526 (release 1.1 and four ECO cells) against the 126,000 of release 1.1.
+- Every clock target of the requirements is met on the ECO'd quad, with the figures of release 1.1 (core_clk
+  insertion 406.1 ps and skew 90.8 ps over both levels, trunk to the gate outputs 110.3 and 208.1 to 208.7 ps,
+  lane clock pins within 0.6 ps, tx_clk 315.8 and 31.2 ps, rx_clk 156.7 and 7.5 ps).
 
 Open:
 
@@ -138,16 +176,22 @@ Open:
   because each capture register sits about 150 ps down the lane's rx_clk tree, and counting its budget from the
   lane's pin cost more buffers inside the lane (run record Area recovery). The host and register class was not
   worked on. SRAM-input buffers remain where a moved SRAM clock would take core_clk skew over 100 ps.
-- The lane's power at the workload rose from 9.92 to 10.11 mW, and the quad's worst static drop from 1.37% to
-  1.62% (limit 2%); no run separates the causes.
-- Sign-off counts the tx_clk port budgets (phy_txL, scan_in[4], scan_out[4]) from the lockup latch
-  u_lane3_lockup_4, about 300 ps down the quad's tx_clk tree, while the flow and the hand-off constraints count
-  them from the tx_clk pin, since the quad has no tx_clk flop of its own. The SerDes interface is timed pin to pin
-  by `make integration-check`, which passes. With the hand-off constraints of shift mode the quad reads -36.4 ps
-  of hold on scan_in[4] at the fast corner (integration notes, Known limits).
+- The lane's power at the workload rose from 9.92 to 10.11 mW in release 1.1, and the quad's worst static drop
+  from 1.37% to 1.62% (limit 2%); no run separates the causes.
+- The flow's own constraints still count the quad's tx_clk budgets from the tx_clk pin; they take sign-off's
+  reference with the next full build, not in an ECO.
+- `link_drop` drops a link only by clearing the lane's enable, on one live SAS lane at full rate with SSP
+  frames, behind an 8-cycle gap in the host stream, and checks TX_DISCARD as at most one count per frame, since
+  the ports do not tell a discarded frame from a sent one. No run targets the receive buffer's head and
+  reservation terms of its empty flag, which rely on the lane's reset leading its link_up, and a one- or
+  two-cycle link drop lets a lane gate hold back the edges that would reload the lane's link reset, with no
+  effect at the ports (review table G-1, G-2, G-7 and G-10).
+- The ECO'd quad's equivalence ties the lanes' scan inputs low, as the RTL does; that a lane reads none of them
+  with scan_en at 0 is proved on the placed lane, not on the final one.
 - Three mutants survive the mutants check in all logic at each level (lane 11, 17 and 24; quad 11, 18 and 31,
   two of them clock gate enables held open), and five in control logic (lane 98, 107 and 109; quad 92 and 98),
-  within the specification's 26 of 30 and 14 of 20 (review table M-7 to M-16).
+  within the specification's 26 of 30 and 14 of 20 (review table M-7 to M-16). The ECO configuration's mutants,
+  drawn from the patched RTL, catch 27 of 30 and 18 of 20.
 
 ## Using the repository
 
@@ -158,10 +202,11 @@ The test command, which CI runs on every landing, is:
 It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` groups at both levels, the frame
 FIFO's unit test at every even depth from 24 to 48, the lane's flow through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
-equivalence of that placed netlist with the RTL, the floorplan and scan check, and `signoff run --early` on both
-placed levels. `.ci/run` passed in fresh clones with an empty HOME at 004b477 in 23 minutes, at 4717cc0 in 21
-minutes and at 5527351 in 18 minutes, on 15 cores, the first two beside other runs. The commits after 5527351
-change only documents and run records.
+equivalence of that placed netlist with the RTL, the floorplan and scan check, `signoff run --early` on both
+placed levels, and the ECO 1 bench run `link_drop` on the patched copy. `.ci/run` passed in fresh clones with
+an empty HOME at 5527351 in 18 minutes (release 1.1), at 6c0a87b in 26 minutes beside the release_5 sign-off
+runs, and at 3b12af3 in 13 minutes beside the release_6 build, on 15 cores. The commits after 3b12af3 change
+only documents and run records.
 
 | target | what it does |
 |---|---|
@@ -173,7 +218,11 @@ change only documents and run records.
 | `make lane-finish`, `make lane-views`, `make top-finish` | clock trees, routing, fill, GDS and the lane's views |
 | `make checks` | scan shift, four-state reset, clock target and flat timing checks |
 | `make check-faults` | each of the project's own checks on a bad input from `tests/cases`, passing only if every check fails with its own message (needs a finished build and `make handoff`) |
-| `make signoff` | every level from a clean checkout to GDS, sign-off at each level, then `make checks`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` sets the sign-off's cores |
+| `make signoff` | every level from a clean checkout to GDS and ECO 1, sign-off of `spl_lane`, `ecrins_spl` and `ecrins_spl_eco1`, then `make checks` and `make eco-checks`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` sets the sign-off's cores |
+| `make eco` | ECO 1 on the finished quad: the patched copy, its synthesis, the edit and the final layout in `build/eco1` |
+| `make eco-bench`, `make eco-bench-base` | every bench run on the patched copy, and `link_drop` on release 1.1's RTL (which fails) |
+| `make eco-equivalence`, `make eco-checks` | the ECO'd netlist proved equal to the patched RTL, then `make checks` on the ECO'd quad |
+| `make eco-masks` | the GDS layers that ECO 1 changes |
 | `make handoff`, `make handoff-check` | the hand-off views of a finished build in `build/handoff`, and their check against the layouts |
 | `make integration-check` | one quad's timing model and one SerDes view timed together at the slow and fast corners |
 | `make phy-views` | the SerDes views in `views/phy` from the finished quad's south pins |
