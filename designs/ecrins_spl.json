@@ -120,7 +120,8 @@
       "+test=stall",
       "+test=quarter_rate",
       "+test=reg_race",
-      "+test=spread"
+      "+test=spread",
+      "+test=link_drop"
     ],
     "timescale": "1ns/1ps"
   },
