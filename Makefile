@@ -11,7 +11,6 @@ SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/eco.mk
 include flow/handoff.mk
 include tests/tests.mk
 include tools/bench.mk
@@ -28,7 +27,6 @@ help:
 	@echo "make fifo-test  frame FIFO at every even depth from 24 to 48"
 	@echo "make model      protocol and tracker model checks (outside CI)"
 	@echo "make signoff    every level from a clean checkout, then the sign-off command"
-	@echo "make eco        ECO 1 on the finished quad (eco-bench, eco-checks: its bench runs and own checks)"
 	@echo "make handoff    views of the finished lane and quad in build/handoff (handoff-check compares them with the layout)"
 
 # Check the RTL, design files, bench and mutants at each level
@@ -51,17 +49,15 @@ ci:
 	$(MAKE) -j 4 --output-sync=target ci-all
 	@echo "CI PASS"
 
-ci-all: tools-present ci-rtl fifo-test ci-lane-place ci-lane-eq ci-floorplan ci-early eco-bench-new
+ci-all: tools-present ci-rtl fifo-test ci-lane-place ci-lane-eq ci-floorplan ci-early
 
-# Rebuild every level to GDS and the quad's ECO, then run sign-off at each level and the project's own checks
+# Rebuild every level to GDS, then run sign-off at each level and the project's own checks
 # Pass SIGNOFF_FLAGS=--record to renew runs/signoff.csv from these runs, and --release for the release bars.
-signoff: lane-finish lane-views top-finish eco
+signoff: lane-finish lane-views top-finish
 	@status=0; \
 	$(SIGNOFF) run signoff/spl_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/ecrins_spl.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/ecrins_spl_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 clean:

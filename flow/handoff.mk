@@ -7,8 +7,7 @@ HANDOFF_MODES := func shift
 
 # Finished files that the views are built from
 # The views hang on a content sum of these files only, so that a hand-off never starts a layout stage again.
-# The quad is the one that ECO 1 finishes, and the lane is the release build's.
-TOP_FINAL_DIR := $(ECO_FINAL)
+TOP_FINAL_DIR := $(BUILD)/ecrins_spl/final
 FINAL_DIR_spl_lane := $(BUILD)/spl_lane/final
 FINAL_DIR_ecrins_spl := $(TOP_FINAL_DIR)
 LANE_FINISHED := $(foreach ext,odb def gds spef,$(FINAL_DIR_spl_lane)/spl_lane.$(ext)) \

@@ -1,7 +1,7 @@
 # Project checks on the layouts
 
 CHECKS_DIR := $(BUILD)/checks
-# Folders of the checked levels, each with synth/ and final/; the ECO's checks point the quad at its own
+# Folders of the checked levels, each with synth/ and final/
 LEVEL_DIR_spl_lane ?= $(BUILD)/spl_lane
 LEVEL_DIR_ecrins_spl ?= $(BUILD)/ecrins_spl
 RESET_STATES_RTL ?= $(TOP_RTL)

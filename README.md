@@ -15,6 +15,10 @@ The picture is the placed quad of release_4 (022d37f); ECO 1 adds four cells to 
 
 ## Targets and results
 
+The commits after 11baac4 are release 1.3 work in progress (the top rearranged by data flow, ECO 1 in the RTL,
+spare cells and one port-budget reference). Nothing after 11baac4 is signed off yet; the figures below are those
+of releases 1.0 to 1.2 at the commits named with them.
+
 Release 1.2 is the signed-off release: release 1.1 with ECO 1, a functional change made on release 1.1's
 finished quad (run record ECO 1). Its build, release_6, is `make signoff SIGNOFF_FLAGS=--record` in a fresh clone
 at 3b12af3 with an empty build folder, followed on the same build by the release runs of `spl_lane`,
@@ -65,26 +69,14 @@ so the gate stays open until the pulses end. Every other signal that leaves a ga
 specification (Signals leaving gated regions) with the reason why its gate cannot hold back an edge while it
 matters.
 
-The frozen design's RTL and scripts are unchanged, so `make` still rebuilds release 1.1. ECO 1 is a script on
-release 1.1's finished quad, with the RTL fix and a new bench run as patches in `eco/eco1/` that make applies to a
-copy:
+ECO 1 was a script on release 1.1's finished quad, with the RTL fix and the bench run `link_drop` as patches that
+make applied to a copy. Its patches, stage and sign-off configuration (`ecrins_spl_eco1`) stay at 11baac4, which
+rebuilds release 1.2, and its run record (ECO 1) stays here. The fix is now part of the RTL, and `link_drop` is in
+the locked testbench and the quad's bench list.
 
-- `make eco-bench-base` runs the new bench run `link_drop` on release 1.1's RTL, where it fails on every lane (257
-  credit words, TX_DISCARD up by 2), and `make eco-bench` runs all twelve runs on the patched RTL, where they pass.
-- `make eco` synthesizes the patched copy (the reference for equivalence), adds one AND2 beside each transmit
-  buffer's empty flag in free sites with every other cell locked, routes the twelve touched nets again, and keeps
-  every other net's wiring as in release 1.1. Release 1.1 has no spare cells, so this is a base-layer ECO.
-- `make eco-equivalence` proves the ECO'd netlist equal to the patched RTL, and `make eco-checks` runs it and the
-  scan shift, four-state reset, clock target and flat timing checks on the ECO'd quad.
-- `make eco-masks` compares the streams layer by layer: 18 drawn layers change (GCut, Active, LIG, LISD, SDT,
-  LVT, V0, and M1 to M6 with V1 to V5), and M7 to M9 with V6 to V9 do not.
-- `signoff/ecrins_spl_eco1.toml` holds the same limits, a [frozen] table that starts from release 1.1's quad as
-  make rebuilds it and lists every changed cell, and its own targets: 4 cells added, none moved or removed, 12
-  nets rerouted, and setup and hold at every mode and corner no worse than release 1.1's by more than 5 ps.
-
-The hand-off views of release 1.2 come from the ECO'd quad. Its hand-off constraints now count every port budget
-from the register that sign-off takes (integration notes, Hand-off constraints), which closes the scan_in[4]
-hold that release 1.1's hand-off constraints showed in shift mode.
+An earlier release rebuilt from its own commit is compared with the testbench locked at its time. Its `signoff
+lock` item therefore fails against today's testbench, which has gained `link_drop`, while every other check
+reads that release's own files.
 
 ## Release 1.1
 
@@ -202,8 +194,8 @@ The test command, which CI runs on every landing, is:
 It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` groups at both levels, the frame
 FIFO's unit test at every even depth from 24 to 48, the lane's flow through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
-equivalence of that placed netlist with the RTL, the floorplan and scan check, `signoff run --early` on both
-placed levels, and the ECO 1 bench run `link_drop` on the patched copy. `.ci/run` passed in fresh clones with
+equivalence of that placed netlist with the RTL, the floorplan and scan check, and `signoff run --early` on both
+placed levels. `.ci/run` passed in fresh clones with
 an empty HOME at 5527351 in 18 minutes (release 1.1), at 6c0a87b in 26 minutes beside the release_5 sign-off
 runs, and at 3b12af3 in 13 minutes beside the release_6 build, on 15 cores. The commits after 3b12af3 change
 only documents and run records.
@@ -218,11 +210,7 @@ only documents and run records.
 | `make lane-finish`, `make lane-views`, `make top-finish` | clock trees, routing, fill, GDS and the lane's views |
 | `make checks` | scan shift, four-state reset, clock target and flat timing checks |
 | `make check-faults` | each of the project's own checks on a bad input from `tests/cases`, passing only if every check fails with its own message (needs a finished build and `make handoff`) |
-| `make signoff` | every level from a clean checkout to GDS and ECO 1, sign-off of `spl_lane`, `ecrins_spl` and `ecrins_spl_eco1`, then `make checks` and `make eco-checks`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` sets the sign-off's cores |
-| `make eco` | ECO 1 on the finished quad: the patched copy, its synthesis, the edit and the final layout in `build/eco1` |
-| `make eco-bench`, `make eco-bench-base` | every bench run on the patched copy, and `link_drop` on release 1.1's RTL (which fails) |
-| `make eco-equivalence`, `make eco-checks` | the ECO'd netlist proved equal to the patched RTL, then `make checks` on the ECO'd quad |
-| `make eco-masks` | the GDS layers that ECO 1 changes |
+| `make signoff` | every level from a clean checkout to GDS, sign-off of `spl_lane` and `ecrins_spl`, then `make checks`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` sets the sign-off's cores |
 | `make handoff`, `make handoff-check` | the hand-off views of a finished build in `build/handoff`, and their check against the layouts |
 | `make integration-check` | one quad's timing model and one SerDes view timed together at the slow and fast corners |
 | `make phy-views` | the SerDes views in `views/phy` from the finished quad's south pins |
