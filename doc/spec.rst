@@ -107,12 +107,14 @@ the reg_race run checks it on lanes 2 and 3 at full rate (512.3 cycles).
      - function
    * - receive buffer (four)
      - Writes dwords into its 256x128 SRAM four at a time, keeps frame boundaries and status, grants
-       reservations, raises the watermark, and closes a frame with the aborted status on link down
+       reservations, raises the watermark, closes a frame with the aborted status on link down, announces
+       each word read into its head register and sends it when granted
    * - transmit buffer (four)
-     - Takes host beats two at a time into its 256x128 SRAM, feeds the lane dwords, returns credit per word,
-       and discards everything on link down
+     - Captures the steering's beats, takes them two at a time into its 256x128 SRAM, feeds the lane dwords,
+       returns credit per word, and discards everything on link down
    * - host receive arbiter
-     - Interleaves the lanes on m_axis in chunks of one SRAM word, forwarding chunks as they arrive
+     - Counts each lane's ready words, grants them one SRAM word at a time, and sends the granted beats from
+       its landing buffer onto m_axis, forwarding chunks as they arrive
    * - host transmit steering
      - Sends each s_axis beat to the lane that tdest names, and drops and counts frames for a lane that is down
    * - affiliation tracker
@@ -124,7 +126,8 @@ the reg_race run checks it on lanes 2 and 3 at full rate (512.3 cycles).
      - Buffer-region clock gate and its enable, and the top's reset synchronizers
 
 Received dwords flow from phy_rxL through the lane's receive path and receive FIFO to the link layer, which
-passes frame dwords on ``rxb_`` to the receive buffer. The arbiter reads the buffer onto m_axis. Host beats flow
+passes frame dwords on ``rxb_`` to the receive buffer. The buffer sends each word that the arbiter grants into
+the arbiter's landing buffer, and the arbiter forwards it onto m_axis. Host beats flow
 from s_axis through the steering into the transmit buffer, to the lane on ``txb_``, through the link layer and the
 transmit FIFO to the transmit path and phy_txL. Requests to the tracker go on ``aff_``, configuration on ``cfg_``,
 and events on ``sts_``.
@@ -132,6 +135,112 @@ and events on ``sts_``.
 The host receive stream carries the sum of four lanes. With maximum SSP frames, the framing, credit and ACK
 primitives leave at most 7.85 bytes per cycle, against the specification's goal of 7.6, so the arbiter and
 the SRAM ports must run without bubbles.
+
+Clusters and the centre
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is arranged by data flow. Each lane's cluster holds its receive and transmit buffers, their two SRAMs
+and every register of both controllers, and stands above that lane. The centre holds the host receive arbiter,
+the host transmit steering, the tracker with its two SRAMs, the register block and the clock and reset unit.
+Every signal between a cluster and the centre leaves a flop on one side and enters a flop on the other, with at
+most a load enable in front of the capture flop, so each crossing has a whole cycle for its wire. No decision
+at one end waits on the other end in the same cycle.
+
+.. list-table:: Crossings between a cluster L and the centre
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - crossing
+     - launch flop
+     - capture flop
+   * - word announce
+     - u_rx_bufferL.read_stage1 (port word_ready)
+     - u_host_rx_arbiter.ready_taken[L]
+   * - grant
+     - u_host_rx_arbiter.grant[L]
+     - u_rx_bufferL.grant_taken
+   * - receive beat
+     - u_rx_bufferL.send_valid, head_low (port send_beat), send_last, send_upper, send_bad, send_lone
+     - u_host_rx_arbiter.landed_valid[L], landed_beat[L], landed_last[L], landed_upper[L], landed_bad[L],
+       landed_lone[L]
+   * - receive level
+     - u_rx_bufferL.level_words
+     - u_reg_block.rx_level_taken[L]
+   * - transmit beat
+     - u_host_tx_steering.beat_valid[L], beat_data, beat_upper_valid, beat_last
+     - u_tx_bufferL.beat_in_valid, beat_in_data, beat_in_upper, beat_in_last
+   * - transmit credit
+     - u_tx_bufferL.credit_return
+     - u_host_tx_steering.credit_taken[L]
+   * - transmit discard
+     - u_tx_bufferL.discard_frame
+     - u_reg_block.counter_event[L][8]
+   * - empty flags
+     - u_rx_bufferL.empty, u_tx_bufferL.empty
+     - u_clock_reset.rx_empty_taken[L], u_clock_reset.tx_empty_taken[L]
+   * - core reset
+     - u_clock_reset.u_core_reset.second_stage
+     - every register's synchronous reset, a gate in front of its flop like a load enable
+
+The receive buffer prefetches one word at a time from its SRAM into its head register, as before, and
+announces it with read_stage1, the cycle after the read issues. The arbiter counts each lane's announced words
+that it has not yet granted (ready_words, 0 or 1, since a buffer reads its next word only once the head word's
+last beat has left). It grants a word by flop, round robin from the lane after the last grant, when the stream
+is enabled, no grant went out in the cycle before and the landing buffer has two free places. The count and
+the announce captured in the same cycle both count, so a grant can leave two cycles after the announce, which
+puts it at the buffer the cycle after the word reaches the head register. The buffer then sends the word from
+its head register one beat per cycle: the low beat from head_low, then the high beat after head_high has moved
+into head_low. A word whose frame ends in its first two dwords has one beat (send_lone). Grants are at least
+two cycles apart, so at most one beat lands in any cycle, and a lane's next word can be announced in the cycle
+its last beat leaves.
+
+The landing buffer at the centre is shared by the four lanes and holds LANDING_BEATS = 6 beats, each with its
+data, keep, last, user and lane. A landed beat goes into it the cycle after its capture, and the m_axis output
+register takes its oldest beat whenever the output is free. Each grant reserves two places. A place is free again
+when its beat leaves for the output register, or when a lone beat lands, for the place its word did not use. The
+count of free places (landing_free) changes at the edge after either event, so a place is reserved again six
+cycles after the grant that last held it (grant, capture at the buffer, send, capture at the centre, landing
+buffer, output register) and six places keep m_axis at one beat per cycle while words are granted back to back.
+
+.. list-table:: Receive word timing, in cycles after the read issues, with the landing buffer free
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 1
+     - read_stage1 (word announce)
+   * - 2
+     - ready_taken at the arbiter, grant decided
+   * - 3
+     - grant, and the word in the head register
+   * - 4
+     - grant_taken at the buffer
+   * - 5, 6
+     - send_valid with the low and the high beat
+   * - 6, 7
+     - landed_valid at the arbiter
+   * - 7, 8
+     - the beats in the landing buffer
+   * - 8, 9
+     - m_axis_tvalid with the beats
+
+A received word therefore reaches m_axis four cycles later than in releases 1.0 to 1.2, 3.3 ns. The interface
+document bounds no receive latency, so no port figure changes. A lane that is granted whenever it is ready sends
+a word every five cycles (16 bytes), above its line rate of 2 bytes a cycle, and the four lanes together keep
+the landing buffer fed at one beat a cycle.
+
+The steering decides at s_axis itself. Its beat register, which launches the transmit beat, is loaded from
+the port in the handshake cycle, with the lane's frame state and drop decision worked out from s_axis_tdest and
+s_axis_tlast in that cycle. Each transmit buffer captures the beat bus in beat_in_valid, beat_in_data,
+beat_in_upper and beat_in_last before any of its logic, so a beat reaches the buffer's logic two cycles after its
+handshake, as it did through the steering's former input and beat registers. The steering's drop pulse, spent
+word count and drop credit keep their cycles.
+
+A transmit buffer raises credit_return in the cycle after it frees a word (two cycles after, in releases 1.0 to
+1.2), and the steering captures it in credit_taken, so s_axis_credit still follows 4 cycles after the word is
+freed. Every figure of the interface document's Credit timing section is therefore unchanged: a dropped word's
+credit 3 cycles after its first beat, and a one-word frame's 10 or 11 cycles after its last beat. discard_frame
+already entered a register of the register block with no logic in front of it and keeps its timing.
 
 Junk after CONT
 ~~~~~~~~~~~~~~~
@@ -337,9 +446,11 @@ Signals leaving gated regions
 
 Ungated logic samples a gated region's outputs at every core_clk edge, so a gate may hold back an edge only while
 those outputs are steady and nothing arrives that the region must take. The enable registered at edge e from the
-condition in cycle e-1 (the cycle that ends at edge e) decides edge e+1, and the buffer region's empty flags are
-registers themselves, so an output present in cycle e, which its reader samples at edge e+1, must follow state or
-an arriving beat that the flags counted in cycle e-2.
+condition in cycle e-1 (the cycle that ends at edge e) decides edge e+1. The buffer region's empty flags are
+registers, and the clock and reset unit captures them before the enable reads them, so state that a flag counts
+in cycle s keeps the gate open from edge s+3 on. Whatever the region must take at an earlier edge, or must still
+clear after its state is idle, is covered by another term of the enable: link_up, or the steering's busy, which
+covers the handshake cycle of a forwarded beat, its beat register cycle and the two cycles after it.
 
 .. list-table:: Signals leaving gated regions
    :header-rows: 1
@@ -350,12 +461,19 @@ an arriving beat that the flags counted in cycle e-2.
      - destinations
      - why no edge is held back while it matters
    * - receive buffer
-     - head_valid, head_beat, head_beat_last, head_beat_upper, head_beat_bad, head_second
-     - host receive arbiter, which answers with head_take
-     - head_valid is loaded from the second read stage, which the first precedes, and all three count against the
-       empty flag. The flags have therefore seen the buffer busy two cycles before head_valid rises and in every
-       cycle while it is held. The arbiter takes a beat only from a lane whose head_valid is 1, so each head_take
-       meets an edge that passes.
+     - word_ready (read_stage1)
+     - host receive arbiter (ready_taken)
+     - A one-cycle pulse in the cycle after a read issues. The word was counted in words_stored, and from then
+       on in the read stages and the head register, from at least three cycles before the pulse, so the edge
+       that clears it passes. The arbiter counts it once, in ready_taken, which is ungated.
+   * - receive buffer
+     - send_valid, send_beat, send_last, send_upper, send_bad, send_lone
+     - host receive arbiter (landed registers)
+     - send_valid is 1 for exactly the beats of a granted word. The word sits in the head register, which the
+       empty flag counts, from before the grant arrives until its last beat is sent, and send_valid and
+       head_second count too, so the gate has seen the buffer busy for at least three cycles at the edge that
+       ends each beat. A beat is therefore captured once and never repeated. The landed registers and the landing
+       buffer are ungated.
    * - receive buffer
      - rxb_credit_ack, rxb_hold
      - lane
@@ -365,29 +483,36 @@ an arriving beat that the flags counted in cycle e-2.
        rxb_hold is a level registered with the empty flag from the same state, so it is 0 while the gate is closed.
    * - receive buffer
      - level_words
-     - register block (RX_LEVEL)
+     - register block (rx_level_taken, RX_LEVEL)
      - A level registered with the empty flag from the same state, so it reads 0 while the gate is closed.
    * - receive and transmit buffers
      - empty
-     - clock and reset unit
+     - clock and reset unit (rx_empty_taken, tx_empty_taken)
      - They are the gate's own inputs and hold 1 while it is closed. That stays true because every input that
-       could change the region opens the gate first: a host beat through steering_busy, which covers the
-       forwarding cycle and the beat's own, and a lane's dword or request through link_up, which is 1 in the cycle
-       before any lane output changes.
+       could change the region opens the gate first: a host beat through the steering's busy, a grant only for a
+       word that the buffer holds, and a lane's dword or request through link_up, which is 1 in the cycle before
+       any lane output changes.
    * - transmit buffer
      - credit_return, discard_frame
-     - host transmit steering (s_axis_credit), register block (TX_DISCARD and its interrupt)
+     - host transmit steering (credit_taken), register block (counter_event, TX_DISCARD and its interrupt)
      - One-cycle pulses per word and per frame from credit_due and discard_due, which grow from words and frames
-       held or from a beat taken while the link is down. Held state counts against the empty flag, and the flag
-       also counts a beat that arrives in the current cycle (ECO 1). A beat in cycle k, which steering_busy covers
-       in cycles k-1 and k, therefore keeps the gate open through edge k+3, where its pulses clear, and the
-       counters and pulses keep it open after that.
+       held, from a freed word, or from a beat taken while the link is down. A beat in beat_in_valid in cycle k
+       was in the steering's beat register in cycle k-1 and accepted at s_axis in cycle k-2, and the steering's
+       busy covers cycles k-2 to k+1, so edges k-1 to k+2 pass. The empty flag counts beat_in_valid and all held
+       state, which keeps edges from k+3 on passing, and it counts the pulses and their counters, so the edge that
+       ends the last pulse passes too (DR-26, ECO 1).
    * - transmit buffer
      - txb_valid, txb_data, txb_sof, txb_eof
      - lane, which answers with txb_ready
      - The buffer reads only while link_up is 1 and clears txb_valid at the first edge after link_up falls, so
        txb_valid is 1 only after a cycle with link_up 1, which makes the buffer gate pass the next edge. The lane
        takes a dword with its registered txb_ready, which its link reset clears at the edge before link_up falls.
+   * - host receive arbiter, host transmit steering (ungated, into the region)
+     - grant, beat_valid, beat_data, beat_upper_valid, beat_last
+     - receive buffer (grant_taken), transmit buffer (beat_in registers)
+     - A grant goes only to a lane whose word has been announced and not yet granted, and that word keeps the
+       buffer non-empty from at least three cycles before the grant until its last beat is sent, so the edge that
+       captures the grant passes. A beat is covered by the steering's busy as above.
    * - lane core
      - rxb_valid, rxb_data, rxb_sof, rxb_eof, rxb_status, rxb_proto, rxb_dev, rxb_credit_req,
        rxb_credit_release, txb_ready
@@ -513,15 +638,26 @@ The SRAMs stand upright, because their 84 um height fills the buffer band and th
 edge on M4. Each pair of buffer SRAMs leaves 85 to 88 um between them for the two buffer controllers of its lane. Lane 1's transmit buffer and lane 2's receive buffer sit 8 um in from the centre to leave room for the
 tracker pair. The buffer band is sparsely used, because the aspect ratio and the SRAM height set it.
 
-The frame buffers' registers have no placement region. Their controllers answer the host receive arbiter and
-the host transmit steering at the die's centre within one cycle (head_valid into the arbiter's grant and back
-into words_stored, the steering's beat into each transmit buffer's credit), so the timing-driven placer keeps
-them between their SRAMs and the centre, and the receive SRAMs' read data cross part of the die to them.
-Regions were tried and taken back (run record Buffer regions and early repairs): regions of half a column left the rest of the top too few
-sites to legalise, and strips beside each SRAM's pins took 14,005 repair buffers at placement against 12,069
-and missed setup by 58.1 ps at global route on those answers. What crosses the die is the host side, the
-receive SRAMs' read data into the controllers, and the register block's configuration and status, which the
-repair buffers of the top mostly serve.
+Each lane's cluster stands in its column of the buffer band, between its two SRAMs and above the lane, and the
+centre lies between lanes 1 and 2 under the host and register pins, around the tracker SRAMs. The floorplan
+script finds the cells of each cluster by query (the instances under u_rx_bufferL and u_tx_bufferL) and holds
+them to their column with a placement region, and the centre's cells stay outside the columns' regions, so
+the placer puts them between the clusters. Since every crossing between a cluster and the centre is registered
+at both ends, the long nets left are those crossings, each with a whole cycle of wire, the receive SRAMs' read
+data stay inside their column, and the register block's configuration and status go across the band.
+
+Releases 1.0 to 1.2 had no regions, because their controllers answered the arbiter and the steering within one
+cycle and the timing-driven placer pulled their registers to the centre. Regions beside the SRAMs then missed
+setup on those answers (run record Buffer regions and early repairs).
+
+Spare cells
+~~~~~~~~~~~
+
+Each level holds about 1% of its placed cells as spare cells for a metal-only change, in groups of one NAND2,
+NOR2, INV, BUF, AND2, OR2, AOI21 and OAI21 and one flop, spread on a regular grid over the standard-cell area
+after global placement. Their inputs are tied, their outputs open, and they are kept from repair and resizing.
+They are counted apart from the function's cells, the spare flops are off the scan chains, and the scan check
+names them with that reason. The integration notes say how a change uses them.
 
 The SerDes buses and the rx and tx clocks are on the south edge in lane order from west to east. The host
 streams, the register port and core_clk are on the north edge, centred. Each top port meets a buffer before
@@ -748,6 +884,13 @@ stage writes beside its database (``build/LEVEL/2_scan/LEVEL_absorbed.v``).
      - 5,567
      - 26,366
 
+The table counts release 1.1's RTL. The cluster arrangement adds the crossing registers and the landing
+buffer and takes out the arbiter's skid register and the steering's input register. The plan is about 890
+flops more: 276 landed bits and 414 landing-buffer bits at the arbiter, 268 beat_in bits in the transmit
+buffers, 44 level and empty captures, and a few grant, announce and send flags, less 70 skid and 67 input
+register bits. At two cells a plain capture bit and three an enabled bit, with the counters, that is about
+2,100 cells, so the top should synthesize to about 28,800 cells against its ceiling of 30,000.
+
 The first estimate of 15,000 for the top was low for two reasons. The flops and logic alone come to 20,757
 cells, with about 2.1 logic cells for each register, most of them in the frame buffers' SRAM staging and the
 register block's per-lane counters and status. The estimate also left out the inverter beside most flops.
@@ -812,3 +955,22 @@ and tests the lanes where they stand. It has at most twelve runs.
      - Register writes of tracker entries racing lane claims and look-ups on the same device
    * - spread
      - rx_clk with centre-spread spectrum at full rate
+   * - link_drop
+     - The last live link dropped at each cycle offset around a descriptor's handshake on each lane, with the
+       host's credit words and the TX_DISCARD and STEER_DROP counts checked for every frame
+
+Runs that the cluster arrangement needs and the locked testbench does not hold are in a bench of their own in
+``tests/dataflow``, which reuses the testbench's models and runs at RTL and on the final netlist
+(``make dataflow-bench``, ``make dataflow-bench-netlist``).
+
+.. list-table:: Data-flow bench runs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - content
+   * - rx_drop
+     - On each lane in turn, with the other links down, the link drops while granted words are in flight to
+       the landing buffer, at each cycle offset across a grant. Every frame reaches m_axis whole, or ended
+       with tuser set as the interface document's Link down and link up section says, with no beat repeated or
+       lost, and the lane's reservations and the host's transmit credit are counted exactly.
