@@ -594,3 +594,94 @@ close while that signal is in use.
      - test=resets (core reset with lane 2 down, as R2-1); lane_gate_closes_on_link_down and
        lane_gate_opens_on_link_up check the gate timing
      - no change
+
+Findings on the data-flow change
+--------------------------------
+
+The arrangement of the top by data flow (specification, Clusters and the centre) was given, as written in the
+specification before its RTL, to a reviewer who had no part in it, with the requirements, the plan, the
+interface document and the RTL of release 1.2. The reviewer worked concrete cases by hand: host receive
+throughput with four lanes active, the transmit credit timing at the ports, the buffer gate across a link drop
+with beats in flight both ways, and the cell budget. Cycle n is the cycle after edge n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 26 18 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C-1
+     - With 6 landing places and a grant every other cycle, a grant's places show free 6 and 7 cycles after
+       it, so the grant that needs both goes out 7 cycles after the first. Grants go out at 3, 5, 7, 10, 12, 14,
+       17, and m_axis carries 6 beats in 7 cycles, about 6.8 bytes a cycle on the workload against the goal of
+       7.6.
+     - serious
+     - LANDING_BEATS = 7, with the 7-cycle return of places derived in the specification.
+     - test=workload (FIGURE host_bytes_per_cycle)
+     - fixed
+   * - C-2
+     - Cluster regions over each lane's whole column repeat the half-column regions that failed detailed
+       placement 66,044 sites short (run record Buffer regions and early repairs), and the tracker SRAMs with
+       their halos leave the centre no placeable width between the columns.
+     - serious
+     - Each cluster is held to an area of its own size in its column, and the centre keeps a stated area under
+       the host and register pins.
+     - legal detailed placement and the repair buffer count at the first placement of the change
+     - fixed in the floorplan
+   * - C-3
+     - The Clock plan still closed the buffer gate on "no beat in the host transmit steering", which now covers
+       only the handshake and beat register cycles. A descriptor discarded as the last link falls then raises
+       credit_return while two edges are held back, and the steering counts three credits for one word.
+     - serious
+     - The Clock plan states the steering's busy as the handshake cycle, the beat register cycle and the two
+       after, as the RTL has it, and an assertion checks that the gate passes every edge at which a crossing
+       carries a beat, grant or pulse.
+     - test=link_drop; assertion crossing_edges_pass in every run
+     - fixed
+   * - C-4
+     - The gate arithmetic counted one edge short: state in cycle s keeps the gate open from edge s+4, not s+3.
+       With the last dword reaching an idle receive buffer two cycles before link_up falls, one edge is held
+       back while the dword's state is being written. Nothing leaves the region at that edge, but the
+       specification did not argue it, and the word_ready row claimed three cycles of state where a one-dword
+       frame gives one.
+     - moderate
+     - The numbers are corrected, and the enable also reads link_up one cycle late (link_up_taken), so link_up
+       covers every edge until the last dword's state does.
+     - the argument; rx_drop in the data-flow bench drops the last link at every offset around a grant
+     - fixed
+   * - C-5
+     - The added cells were understated: the landing buffer's read multiplexer and the lane select into it were
+       left out, and the Levels table still planned 26,700 cells.
+     - minor
+     - The count is taken from synthesis: 28,494 cells with 7 landing places, 1,841 more than release 1.1, and
+       the Levels table plans 28,500.
+     - make top-synth; sign-off size check
+     - fixed
+   * - C-6
+     - The specification carried neither the placed-cell goal of 122,000 nor the halving of the quad's repair
+       buffers, and it did not say whether spare cells count.
+     - minor
+     - Both goals are stated, with spare cells counted apart.
+     - placed cells and repair buffers counted at placement and in the release run record
+     - fixed in the specification
+   * - C-7
+     - Spare cells with tied inputs and open outputs meet sign-off's structure, equivalence and constraint
+       checks, and a spare flop's clock pin was not specified.
+     - moderate
+     - The spare flop's pins are specified and each check's listing is given with its reason (specification,
+       Spare cells).
+     - sign-off structure, equiv and constrained on a database with spares
+     - open until the spare cells are built
+   * - C-8
+     - Wording: the read that follows a head word was said to wait for its last beat to leave, against the
+       5-cycle word period; "grant" also names the receive reservation and aff_grant; the transmit buffer has
+       its own landing_data; the data-flow bench's place in CI was not stated.
+     - minor
+     - The text is corrected, the transmit buffer's signal is renamed read_dwords, and CI runs the data-flow
+       bench at RTL.
+     - none needed
+     - fixed

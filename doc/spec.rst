@@ -24,7 +24,7 @@ Levels
    * - top
      - ecrins_spl
      - 1
-     - 26,700 of its own, and ten SRAMs
+     - 28,500 of its own, and ten SRAMs
      - 30,000
    * - lane partition
      - spl_lane
@@ -184,23 +184,26 @@ at one end waits on the other end in the same cycle.
 
 The receive buffer prefetches one word at a time from its SRAM into its head register, as before, and
 announces it with read_stage1, the cycle after the read issues. The arbiter counts each lane's announced words
-that it has not yet granted (ready_words, 0 or 1, since a buffer reads its next word only once the head word's
-last beat has left). It grants a word by flop, round robin from the lane after the last grant, when the stream
+that it has not yet granted (ready_words, 0 or 1, since a buffer issues its next read no earlier than the cycle
+in which the head word's last beat moves to the send registers). It makes a word grant by flop, round robin from the lane after the last grant, when the stream
 is enabled, no grant went out in the cycle before and the landing buffer has two free places. The count and
 the announce captured in the same cycle both count, so a grant can leave two cycles after the announce, which
 puts it at the buffer the cycle after the word reaches the head register. The buffer then sends the word from
 its head register one beat per cycle: the low beat from head_low, then the high beat after head_high has moved
-into head_low. A word whose frame ends in its first two dwords has one beat (send_lone). Grants are at least
-two cycles apart, so at most one beat lands in any cycle, and a lane's next word can be announced in the cycle
-its last beat leaves.
+into head_low. A word whose frame ends in its first two dwords has one beat (send_lone). Word grants are at
+least two cycles apart, so at most one beat lands in any cycle. In this section a grant is always the arbiter's
+word grant, not a receive reservation or the tracker's aff_grant.
 
-The landing buffer at the centre is shared by the four lanes and holds LANDING_BEATS = 6 beats, each with its
+The landing buffer at the centre is shared by the four lanes and holds LANDING_BEATS = 7 beats, each with its
 data, keep, last, user and lane. A landed beat goes into it the cycle after its capture, and the m_axis output
 register takes its oldest beat whenever the output is free. Each grant reserves two places. A place is free again
 when its beat leaves for the output register, or when a lone beat lands, for the place its word did not use. The
-count of free places (landing_free) changes at the edge after either event, so a place is reserved again six
-cycles after the grant that last held it (grant, capture at the buffer, send, capture at the centre, landing
-buffer, output register) and six places keep m_axis at one beat per cycle while words are granted back to back.
+count of free places (landing_free) changes at the edge after either event. For a grant in cycle 3 of the table
+below, the beats leave for the output register in cycles 7 and 8, their places show free in cycles 8 and 9, and
+the next grant that needs both is decided in cycle 9 and goes out in cycle 10. Places come back 7 cycles after
+the grant that held them, so with a grant every other cycle and two places each, 7 places keep m_axis at one
+beat per cycle and 6 give at most 6 beats in 7 cycles (6.8 bytes a cycle on the workload, below the goal of
+7.6).
 
 .. list-table:: Receive word timing, in cycles after the read issues, with the landing buffer free
    :header-rows: 1
@@ -387,7 +390,10 @@ therefore passes a gate exactly when the gate's enable or test_mode was 1 in the
 - The buffer gate's enable register samples the closing condition: no lane link up, every receive and transmit
   buffer empty and no beat in the host transmit steering. The edge after the one at which the register sees the
   condition is held back, and edges pass again from the edge after the one at which it sees the condition end.
-  core_rst_n sets the register, so it opens this gate in the same way.
+  core_rst_n sets the register, so it opens this gate in the same way. Since the empty flags are captured at
+  the centre before the enable reads them, the steering counts as busy from the handshake of a beat that it
+  forwards until two cycles after the beat leaves its beat register, and a link_up counts for one cycle more
+  than it lasts (see Signals leaving gated regions).
 
 Assertions in the gate and in both enable blocks check these rules at every edge of every testbench run.
 Synthesis ignores them.
@@ -448,9 +454,13 @@ Ungated logic samples a gated region's outputs at every core_clk edge, so a gate
 those outputs are steady and nothing arrives that the region must take. The enable registered at edge e from the
 condition in cycle e-1 (the cycle that ends at edge e) decides edge e+1. The buffer region's empty flags are
 registers, and the clock and reset unit captures them before the enable reads them, so state that a flag counts
-in cycle s keeps the gate open from edge s+3 on. Whatever the region must take at an earlier edge, or must still
-clear after its state is idle, is covered by another term of the enable: link_up, or the steering's busy, which
-covers the handshake cycle of a forwarded beat, its beat register cycle and the two cycles after it.
+in cycle s keeps the gate open from edge s+4 on. Whatever the region must take at an earlier edge, or must still
+clear after its state is idle, is covered by another term of the enable. The steering's busy covers the handshake
+cycle of a forwarded beat, its beat register cycle and the two cycles after it. A lane's link_up counts in the
+cycle it is 1 and, through link_up_taken in the clock and reset unit, in the cycle after, so a link_up of 1 in
+cycle c keeps edges c+1 to c+2 passing. A lane gives the receive buffer its last dword no later than two cycles
+before link_up falls (cycle x-2 for link_up first 0 in cycle x), so link_up covers edges up to x+2 and the state
+of that dword, from cycle x-1, covers edges from x+3 on.
 
 .. list-table:: Signals leaving gated regions
    :header-rows: 1
@@ -463,9 +473,11 @@ covers the handshake cycle of a forwarded beat, its beat register cycle and the 
    * - receive buffer
      - word_ready (read_stage1)
      - host receive arbiter (ready_taken)
-     - A one-cycle pulse in the cycle after a read issues. The word was counted in words_stored, and from then
-       on in the read stages and the head register, from at least three cycles before the pulse, so the edge
-       that clears it passes. The arbiter counts it once, in ready_taken, which is ungated.
+     - A one-cycle pulse in the cycle after a read issues. The word was counted in words_stored from the cycle
+       after its last dword arrived, at least one cycle before the pulse, and then in the read stages and the
+       head register. A dword that arrived in cycle t gives the pulse in cycle t+2 at the earliest, when link_up
+       or the stored word keeps the edge that clears it passing, as above. The arbiter counts it once, in
+       ready_taken, which is ungated.
    * - receive buffer
      - send_valid, send_beat, send_last, send_upper, send_bad, send_lone
      - host receive arbiter (landed registers)
@@ -498,8 +510,8 @@ covers the handshake cycle of a forwarded beat, its beat register cycle and the 
      - One-cycle pulses per word and per frame from credit_due and discard_due, which grow from words and frames
        held, from a freed word, or from a beat taken while the link is down. A beat in beat_in_valid in cycle k
        was in the steering's beat register in cycle k-1 and accepted at s_axis in cycle k-2, and the steering's
-       busy covers cycles k-2 to k+1, so edges k-1 to k+2 pass. The empty flag counts beat_in_valid and all held
-       state, which keeps edges from k+3 on passing, and it counts the pulses and their counters, so the edge that
+       busy covers cycles k-2 to k+1, so edges k to k+3 pass. The empty flag counts beat_in_valid and all held
+       state, which keeps edges from k+4 on passing, and it counts the pulses and their counters, so the edge that
        ends the last pulse passes too (DR-26, ECO 1).
    * - transmit buffer
      - txb_valid, txb_data, txb_sof, txb_eof
@@ -512,7 +524,9 @@ covers the handshake cycle of a forwarded beat, its beat register cycle and the 
      - receive buffer (grant_taken), transmit buffer (beat_in registers)
      - A grant goes only to a lane whose word has been announced and not yet granted, and that word keeps the
        buffer non-empty from at least three cycles before the grant until its last beat is sent, so the edge that
-       captures the grant passes. A beat is covered by the steering's busy as above.
+       captures the grant passes. A beat is covered by the steering's busy as above. An assertion in the top
+       (crossing_edges_pass) checks at every edge of every testbench run that the buffer gate passes each edge at
+       which a grant, a beat, a word announce, a sent beat, a credit or a discard pulse is 1 on a crossing.
    * - lane core
      - rxb_valid, rxb_data, rxb_sof, rxb_eof, rxb_status, rxb_proto, rxb_dev, rxb_credit_req,
        rxb_credit_release, txb_ready
@@ -889,7 +903,9 @@ buffer and takes out the arbiter's skid register and the steering's input regist
 flops more: 276 landed bits and 414 landing-buffer bits at the arbiter, 268 beat_in bits in the transmit
 buffers, 44 level and empty captures, and a few grant, announce and send flags, less 70 skid and 67 input
 register bits. At two cells a plain capture bit and three an enabled bit, with the counters, that is about
-2,100 cells, so the top should synthesize to about 28,800 cells against its ceiling of 30,000.
+2,100 cells. With the landing buffer at 7 beats the top synthesizes to 28,494 cells, 1,841 more than release
+1.1, against its ceiling of 30,000 (``make top-synth``). The placed cells over all levels are held to 122,000 or
+fewer, spare cells aside, and the quad's setup repair buffers to 5,729 or fewer, half of release 1.1's.
 
 The first estimate of 15,000 for the top was low for two reasons. The flops and logic alone come to 20,757
 cells, with about 2.1 logic cells for each register, most of them in the frame buffers' SRAM staging and the
@@ -961,7 +977,7 @@ and tests the lanes where they stand. It has at most twelve runs.
 
 Runs that the cluster arrangement needs and the locked testbench does not hold are in a bench of their own in
 ``tests/dataflow``, which reuses the testbench's models and runs at RTL and on the final netlist
-(``make dataflow-bench``, ``make dataflow-bench-netlist``).
+(``make dataflow-bench``, ``make dataflow-bench-netlist``). CI runs it at RTL.
 
 .. list-table:: Data-flow bench runs
    :header-rows: 1
