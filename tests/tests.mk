@@ -6,7 +6,7 @@ BENCH_JOBS ?= 4
 BENCH_PERIOD ?= 0.833
 VERILATOR ?= verilator
 
-BENCH_RUNS := workload sata_hold stp smp errors link_updown resets stall quarter_rate reg_race spread
+BENCH_RUNS := workload sata_hold stp smp errors link_updown resets stall quarter_rate reg_race spread link_drop
 
 # Design files: the package first, then the common units, the lane and the top
 BENCH_RTL := rtl/common/spl_pkg.sv \

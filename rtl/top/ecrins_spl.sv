@@ -137,13 +137,14 @@ module ecrins_spl (
   logic [3:0]        bad_frame;
 
   // Buffer signals
-  logic [3:0]        head_valid;
-  logic [3:0][63:0]  head_beat;
-  logic [3:0]        head_beat_last;
-  logic [3:0]        head_beat_upper;
-  logic [3:0]        head_beat_bad;
-  logic [3:0]        head_second;
-  logic [3:0]        head_take;
+  logic [3:0]        word_ready;
+  logic [3:0]        grant;
+  logic [3:0]        send_valid;
+  logic [3:0][63:0]  send_beat;
+  logic [3:0]        send_last;
+  logic [3:0]        send_upper;
+  logic [3:0]        send_bad;
+  logic [3:0]        send_lone;
   logic [3:0][8:0]   receive_level;
   logic [3:0]        receive_empty;
   logic [3:0]        beat_valid;
@@ -455,13 +456,14 @@ module ecrins_spl (
     .rxb_credit_req     (rxb_credit_req[0]),
     .rxb_credit_ack     (rxb_credit_ack[0]),
     .rxb_credit_release (rxb_credit_release[0]),
-    .head_valid         (head_valid[0]),
-    .head_beat          (head_beat[0]),
-    .head_beat_last     (head_beat_last[0]),
-    .head_beat_upper    (head_beat_upper[0]),
-    .head_beat_bad      (head_beat_bad[0]),
-    .head_second        (head_second[0]),
-    .head_take          (head_take[0]),
+    .word_ready         (word_ready[0]),
+    .grant              (grant[0]),
+    .send_valid         (send_valid[0]),
+    .send_beat          (send_beat[0]),
+    .send_last          (send_last[0]),
+    .send_upper         (send_upper[0]),
+    .send_bad           (send_bad[0]),
+    .send_lone          (send_lone[0]),
     .level_words        (receive_level[0]),
     .empty              (receive_empty[0])
   );
@@ -482,13 +484,14 @@ module ecrins_spl (
     .rxb_credit_req     (rxb_credit_req[1]),
     .rxb_credit_ack     (rxb_credit_ack[1]),
     .rxb_credit_release (rxb_credit_release[1]),
-    .head_valid         (head_valid[1]),
-    .head_beat          (head_beat[1]),
-    .head_beat_last     (head_beat_last[1]),
-    .head_beat_upper    (head_beat_upper[1]),
-    .head_beat_bad      (head_beat_bad[1]),
-    .head_second        (head_second[1]),
-    .head_take          (head_take[1]),
+    .word_ready         (word_ready[1]),
+    .grant              (grant[1]),
+    .send_valid         (send_valid[1]),
+    .send_beat          (send_beat[1]),
+    .send_last          (send_last[1]),
+    .send_upper         (send_upper[1]),
+    .send_bad           (send_bad[1]),
+    .send_lone          (send_lone[1]),
     .level_words        (receive_level[1]),
     .empty              (receive_empty[1])
   );
@@ -509,13 +512,14 @@ module ecrins_spl (
     .rxb_credit_req     (rxb_credit_req[2]),
     .rxb_credit_ack     (rxb_credit_ack[2]),
     .rxb_credit_release (rxb_credit_release[2]),
-    .head_valid         (head_valid[2]),
-    .head_beat          (head_beat[2]),
-    .head_beat_last     (head_beat_last[2]),
-    .head_beat_upper    (head_beat_upper[2]),
-    .head_beat_bad      (head_beat_bad[2]),
-    .head_second        (head_second[2]),
-    .head_take          (head_take[2]),
+    .word_ready         (word_ready[2]),
+    .grant              (grant[2]),
+    .send_valid         (send_valid[2]),
+    .send_beat          (send_beat[2]),
+    .send_last          (send_last[2]),
+    .send_upper         (send_upper[2]),
+    .send_bad           (send_bad[2]),
+    .send_lone          (send_lone[2]),
     .level_words        (receive_level[2]),
     .empty              (receive_empty[2])
   );
@@ -536,13 +540,14 @@ module ecrins_spl (
     .rxb_credit_req     (rxb_credit_req[3]),
     .rxb_credit_ack     (rxb_credit_ack[3]),
     .rxb_credit_release (rxb_credit_release[3]),
-    .head_valid         (head_valid[3]),
-    .head_beat          (head_beat[3]),
-    .head_beat_last     (head_beat_last[3]),
-    .head_beat_upper    (head_beat_upper[3]),
-    .head_beat_bad      (head_beat_bad[3]),
-    .head_second        (head_second[3]),
-    .head_take          (head_take[3]),
+    .word_ready         (word_ready[3]),
+    .grant              (grant[3]),
+    .send_valid         (send_valid[3]),
+    .send_beat          (send_beat[3]),
+    .send_last          (send_last[3]),
+    .send_upper         (send_upper[3]),
+    .send_bad           (send_bad[3]),
+    .send_lone          (send_lone[3]),
     .level_words        (receive_level[3]),
     .empty              (receive_empty[3])
   );
@@ -628,13 +633,14 @@ module ecrins_spl (
     .clk             (core_clk),
     .reset_n         (core_reset_n),
     .stream_enable   (tracker_ready),
-    .head_valid      (head_valid),
-    .head_beat       (head_beat),
-    .head_beat_last  (head_beat_last),
-    .head_beat_upper (head_beat_upper),
-    .head_beat_bad   (head_beat_bad),
-    .head_second     (head_second),
-    .head_take       (head_take),
+    .word_ready      (word_ready),
+    .grant           (grant),
+    .send_valid      (send_valid),
+    .send_beat       (send_beat),
+    .send_last       (send_last),
+    .send_upper      (send_upper),
+    .send_bad        (send_bad),
+    .send_lone       (send_lone),
     .m_axis_tdata    (m_axis_tdata),
     .m_axis_tkeep    (m_axis_tkeep),
     .m_axis_tlast    (m_axis_tlast),
@@ -732,5 +738,9 @@ module ecrins_spl (
     .tx_level          (spent_words),
     .rx_level          (receive_level)
   );
+
+  // Check that the buffer gate passes every edge at which a crossing to or from the clusters carries something
+  crossing_edges_pass: assert property (@(negedge core_clk) disable iff (!core_rst_n | test_mode)
+    ((word_ready | grant | send_valid | beat_valid | credit_return | discard_frame) != 4'd0) |=> buffer_clk);
 
 endmodule

@@ -1,17 +1,20 @@
 // Host receive arbiter
 
-module spl_host_rx_arbiter (
+module spl_host_rx_arbiter #(
+  parameter int LANDING_BEATS = 7
+) (
   input  logic             clk,
   input  logic             reset_n,
   input  logic             stream_enable,
 
-  input  logic [3:0]       head_valid,
-  input  logic [3:0][63:0] head_beat,
-  input  logic [3:0]       head_beat_last,
-  input  logic [3:0]       head_beat_upper,
-  input  logic [3:0]       head_beat_bad,
-  input  logic [3:0]       head_second,
-  output logic [3:0]       head_take,
+  input  logic [3:0]       word_ready,
+  output logic [3:0]       grant,
+  input  logic [3:0]       send_valid,
+  input  logic [3:0][63:0] send_beat,
+  input  logic [3:0]       send_last,
+  input  logic [3:0]       send_upper,
+  input  logic [3:0]       send_bad,
+  input  logic [3:0]       send_lone,
 
   output logic [63:0]      m_axis_tdata,
   output logic [7:0]       m_axis_tkeep,
@@ -22,94 +25,132 @@ module spl_host_rx_arbiter (
   input  logic             m_axis_tready
 );
 
-  // Word in progress
-  logic              in_word;
-  logic [1:0]        word_lane;
+  localparam int POINTER_BITS = $clog2(LANDING_BEATS);
+  localparam int COUNT_BITS = $clog2(LANDING_BEATS + 1);
+
+  // Crossing registers from the clusters
+  logic [3:0]        ready_taken;
+  logic [3:0]        landed_valid;
+  logic [3:0][63:0]  landed_beat;
+  logic [3:0]        landed_last;
+  logic [3:0]        landed_upper;
+  logic [3:0]        landed_bad;
+  logic [3:0]        landed_lone;
+
+  // Grant state
+  logic [3:0]        ready_words;
   logic [3:0]        priority_mask;
+  logic [COUNT_BITS-1:0] landing_free;
 
-  // Skid register, so that m_axis_tready reaches no decision that takes a beat from a lane
-  logic              skid_valid;
-  logic [63:0]       skid_data;
-  logic              skid_upper;
-  logic              skid_last;
-  logic              skid_user;
-  logic [1:0]        skid_lane;
+  // Landing buffer
+  logic [LANDING_BEATS-1:0][63:0] landing_data;
+  logic [LANDING_BEATS-1:0]       landing_upper;
+  logic [LANDING_BEATS-1:0]       landing_last;
+  logic [LANDING_BEATS-1:0]       landing_bad;
+  logic [LANDING_BEATS-1:0][1:0]  landing_lane;
+  logic [POINTER_BITS-1:0]        landing_write;
+  logic [POINTER_BITS-1:0]        landing_read;
+  logic [COUNT_BITS-1:0]          landing_count;
 
-  logic [3:0]        masked_request;
-  logic [3:0]        grant;
-  logic [1:0]        pick;
-  logic              start_word;
-  logic              produce;
-  logic [1:0]        beat_lane;
-  logic              beat_final;
+  logic [3:0]        ready;
+  logic [3:0]        masked_ready;
+  logic [3:0]        pick;
+  logic              grant_now;
+  logic              land;
+  logic [1:0]        land_lane;
+  logic              lone_landed;
   logic              output_free;
+  logic              pop;
 
-  // Pick the next lane round robin, from registered state only
-  assign masked_request = head_valid & priority_mask;
-
-  always_comb begin
-    grant = 4'd0;
-    if (masked_request != 4'd0) begin
-      grant = masked_request & (~masked_request + 4'd1);
+  // Capture every crossing from the clusters before any logic
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ready_taken <= 4'd0;
+      landed_valid <= 4'd0;
     end else begin
-      grant = head_valid & (~head_valid + 4'd1);
+      ready_taken <= word_ready;
+      landed_valid <= send_valid;
     end
   end
 
-  always_comb begin
-    pick = 2'd0;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (grant[lane]) begin
-        pick = 2'(lane);
-      end
-    end
+  always_ff @(posedge clk) begin
+    landed_beat <= send_beat;
+    landed_last <= send_last;
+    landed_upper <= send_upper;
+    landed_bad <= send_bad;
+    landed_lone <= send_lone;
   end
 
-  // Take both beats of a word from its lane before moving on
-  assign start_word = ~in_word & stream_enable & (head_valid != 4'd0);
-  assign produce = ~skid_valid & (in_word | start_word);
-  assign beat_lane = in_word ? word_lane : pick;
-  assign beat_final = head_second[beat_lane] | head_beat_last[beat_lane];
+  // Grant one word at most every other cycle, round robin, while the landing buffer has room for two beats
+  assign ready = ready_words | ready_taken;
+  assign masked_ready = ready & priority_mask;
+  assign grant_now = stream_enable & (grant == 4'd0) & (ready != 4'd0) & (landing_free >= COUNT_BITS'(2));
 
   always_comb begin
-    head_take = 4'd0;
-    head_take[beat_lane] = produce;
+    if (masked_ready != 4'd0) begin
+      pick = masked_ready & (~masked_ready + 4'd1);
+    end else begin
+      pick = ready & (~ready + 4'd1);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      in_word <= 1'b0;
-      word_lane <= 2'd0;
+      grant <= 4'd0;
+      ready_words <= 4'd0;
       priority_mask <= 4'hF;
-    end else if (produce) begin
-      in_word <= ~beat_final;
-      word_lane <= beat_lane;
-      if (start_word) begin
-        priority_mask <= ~((grant << 1) - 4'd1);
+    end else begin
+      grant <= grant_now ? pick : 4'd0;
+      ready_words <= ready & ~(grant_now ? pick : 4'd0);
+      if (grant_now) begin
+        priority_mask <= ~((pick << 1) - 4'd1);
       end
     end
   end
 
-  // Load the output register, from the skid register first
-  assign output_free = ~m_axis_tvalid | m_axis_tready;
+  // Write the landed beat into the landing buffer
+  assign land = landed_valid != 4'd0;
+  assign lone_landed = (landed_valid & landed_lone) != 4'd0;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      skid_valid <= 1'b0;
-    end else if (skid_valid & output_free) begin
-      skid_valid <= 1'b0;
-    end else if (produce & ~output_free) begin
-      skid_valid <= 1'b1;
+  always_comb begin
+    land_lane = 2'd0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (landed_valid[lane]) begin
+        land_lane = 2'(lane);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (produce & ~output_free) begin
-      skid_data <= head_beat[beat_lane];
-      skid_upper <= head_beat_upper[beat_lane];
-      skid_last <= head_beat_last[beat_lane];
-      skid_user <= head_beat_bad[beat_lane];
-      skid_lane <= beat_lane;
+    if (land) begin
+      landing_data[landing_write] <= landed_beat[land_lane];
+      landing_upper[landing_write] <= landed_upper[land_lane];
+      landing_last[landing_write] <= landed_last[land_lane];
+      landing_bad[landing_write] <= landed_bad[land_lane];
+      landing_lane[landing_write] <= land_lane;
+    end
+  end
+
+  // Hand the oldest beat to the output register whenever it is free
+  assign output_free = ~m_axis_tvalid | m_axis_tready;
+  assign pop = output_free & (landing_count != COUNT_BITS'(0));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      landing_write <= '0;
+      landing_read <= '0;
+      landing_count <= '0;
+      landing_free <= COUNT_BITS'(LANDING_BEATS);
+    end else begin
+      if (land) begin
+        landing_write <= (landing_write == POINTER_BITS'(LANDING_BEATS - 1)) ? '0 : landing_write + 1'b1;
+      end
+      if (pop) begin
+        landing_read <= (landing_read == POINTER_BITS'(LANDING_BEATS - 1)) ? '0 : landing_read + 1'b1;
+      end
+      landing_count <= landing_count + COUNT_BITS'(land) - COUNT_BITS'(pop);
+      landing_free <= landing_free - (grant_now ? COUNT_BITS'(2) : COUNT_BITS'(0)) + COUNT_BITS'(pop)
+                    + COUNT_BITS'(lone_landed);
     end
   end
 
@@ -120,27 +161,27 @@ module spl_host_rx_arbiter (
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= 1'b0;
       m_axis_tid <= 2'd0;
-    end else if (output_free & skid_valid) begin
-      m_axis_tvalid <= 1'b1;
-      m_axis_tkeep <= skid_upper ? 8'hFF : 8'h0F;
-      m_axis_tlast <= skid_last;
-      m_axis_tuser <= skid_user;
-      m_axis_tid <= skid_lane;
-    end else if (output_free & produce) begin
-      m_axis_tvalid <= 1'b1;
-      m_axis_tkeep <= head_beat_upper[beat_lane] ? 8'hFF : 8'h0F;
-      m_axis_tlast <= head_beat_last[beat_lane];
-      m_axis_tuser <= head_beat_bad[beat_lane];
-      m_axis_tid <= beat_lane;
     end else if (output_free) begin
-      m_axis_tvalid <= 1'b0;
+      m_axis_tvalid <= pop;
+      if (pop) begin
+        m_axis_tkeep <= landing_upper[landing_read] ? 8'hFF : 8'h0F;
+        m_axis_tlast <= landing_last[landing_read];
+        m_axis_tuser <= landing_bad[landing_read];
+        m_axis_tid <= landing_lane[landing_read];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_free) begin
-      m_axis_tdata <= skid_valid ? skid_data : head_beat[beat_lane];
+    if (pop) begin
+      m_axis_tdata <= landing_data[landing_read];
     end
   end
+
+  // Check that one beat lands at a time, that an announce meets no uncounted word, and that places add up
+  one_beat_lands: assert property (@(posedge clk) disable iff (!reset_n) $onehot0(landed_valid));
+  announce_counted_once: assert property (@(posedge clk) disable iff (!reset_n) (ready_words & ready_taken) == 4'd0);
+  landing_places_kept: assert property (@(posedge clk) disable iff (!reset_n)
+    landing_count <= COUNT_BITS'(LANDING_BEATS) && landing_free <= COUNT_BITS'(LANDING_BEATS));
 
 endmodule

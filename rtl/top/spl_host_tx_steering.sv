@@ -25,104 +25,111 @@ module spl_host_tx_steering (
   output logic            busy
 );
 
-  // Input register
-  logic           input_valid;
-  logic [63:0]    input_data;
-  logic           input_upper_valid;
-  logic           input_last;
-  logic [1:0]     input_lane;
-
   // Per-lane frame state
   logic [3:0]     frame_open;
   logic [3:0]     dropping;
   logic [3:0]     beat_odd;
   logic [3:0][8:0] credit_due;
 
+  // Pulses kept one cycle behind the port, as the steering's former input register set them
+  logic [3:0]     drop_pending;
+  logic [3:0]     drop_credit;
+  logic [3:0]     spent_pulse;
+  logic [3:0]     credit_taken;
+  logic [1:0]     sent_delay;
+
+  logic           accept;
+  logic [1:0]     lane;
   logic           descriptor_beat;
   logic           drop_new;
   logic           drop_beat;
   logic           even_beat;
   logic           forward;
-  logic [3:0]     steering_credit;
 
-  // Register every beat at the port
+  // Open the port whenever the stream is enabled
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       s_axis_tready <= 1'b0;
-      input_valid <= 1'b0;
     end else begin
       s_axis_tready <= stream_enable;
-      input_valid <= s_axis_tvalid & s_axis_tready;
     end
   end
 
-  always_ff @(posedge clk) begin
-    input_data <= s_axis_tdata;
-    input_upper_valid <= s_axis_upper_valid;
-    input_last <= s_axis_tlast;
-    input_lane <= s_axis_tdest;
-  end
-
-  // Drop a descriptor-only frame, and any frame whose descriptor finds its link down
-  assign descriptor_beat = ~frame_open[input_lane];
-  assign drop_new = descriptor_beat & (input_last | ~link_up[input_lane]);
-  assign drop_beat = descriptor_beat ? drop_new : dropping[input_lane];
-  assign even_beat = descriptor_beat | ~beat_odd[input_lane];
-  assign forward = input_valid & ~drop_beat;
-
-  always_comb begin
-    steering_credit = 4'd0;
-    steering_credit[input_lane] = input_valid & drop_beat & even_beat;
-  end
+  // Decide each beat at the port: drop a descriptor-only frame, and any frame whose descriptor finds its link down
+  assign accept = s_axis_tvalid & s_axis_tready;
+  assign lane = s_axis_tdest;
+  assign descriptor_beat = ~frame_open[lane];
+  assign drop_new = descriptor_beat & (s_axis_tlast | ~link_up[lane]);
+  assign drop_beat = descriptor_beat ? drop_new : dropping[lane];
+  assign even_beat = descriptor_beat | ~beat_odd[lane];
+  assign forward = accept & ~drop_beat;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       frame_open <= 4'd0;
       dropping <= 4'd0;
       beat_odd <= 4'd0;
+      drop_pending <= 4'd0;
       drop_frame <= 4'd0;
+      drop_credit <= 4'd0;
+      spent_pulse <= 4'd0;
     end else begin
-      drop_frame <= 4'd0;
-      if (input_valid) begin
-        frame_open[input_lane] <= ~input_last;
-        dropping[input_lane] <= drop_beat & ~input_last;
-        beat_odd[input_lane] <= ~beat_odd[input_lane] & ~input_last;
-        drop_frame[input_lane] <= drop_new;
+      drop_pending <= 4'd0;
+      drop_credit <= 4'd0;
+      spent_pulse <= 4'd0;
+      drop_frame <= drop_pending;
+      if (accept) begin
+        frame_open[lane] <= ~s_axis_tlast;
+        dropping[lane] <= drop_beat & ~s_axis_tlast;
+        beat_odd[lane] <= ~beat_odd[lane] & ~s_axis_tlast;
+        drop_pending[lane] <= drop_new;
+        drop_credit[lane] <= drop_beat & even_beat;
+        spent_pulse[lane] <= even_beat;
       end
     end
   end
 
-  // Forward the beat to its lane's transmit buffer
+  // Launch the beat to its lane's transmit buffer, which captures it before any logic
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       beat_valid <= 4'd0;
     end else begin
       beat_valid <= 4'd0;
-      beat_valid[input_lane] <= forward;
+      beat_valid[lane] <= forward;
     end
   end
 
   always_ff @(posedge clk) begin
-    beat_data <= input_data;
-    beat_upper_valid <= input_upper_valid;
-    beat_last <= input_last;
+    beat_data <= s_axis_tdata;
+    beat_upper_valid <= s_axis_upper_valid;
+    beat_last <= s_axis_tlast;
   end
 
-  assign busy = (beat_valid != 4'd0) | forward;
+  // Stay busy until the buffer's empty flag, captured at the clock and reset unit, counts the beat
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sent_delay <= 2'd0;
+    end else begin
+      sent_delay <= {sent_delay[0], beat_valid != 4'd0};
+    end
+  end
+
+  assign busy = forward | (beat_valid != 4'd0) | (sent_delay != 2'd0);
 
   // Merge the buffer's credit with the steering's own and return one word a cycle
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      credit_taken <= 4'd0;
       credit_due <= '0;
       s_axis_credit <= 4'd0;
       spent_words <= '0;
     end else begin
-      for (int lane = 0; lane < 4; lane++) begin
-        s_axis_credit[lane] <= credit_due[lane] != 9'd0;
-        credit_due[lane] <= credit_due[lane] + {8'd0, buffer_credit[lane]} + {8'd0, steering_credit[lane]}
-                          - {8'd0, credit_due[lane] != 9'd0};
-        spent_words[lane] <= spent_words[lane] + {8'd0, input_valid & even_beat & (input_lane == 2'(lane))}
-                           - {8'd0, s_axis_credit[lane]};
+      credit_taken <= buffer_credit;
+      for (int index = 0; index < 4; index++) begin
+        s_axis_credit[index] <= credit_due[index] != 9'd0;
+        credit_due[index] <= credit_due[index] + {8'd0, credit_taken[index]} + {8'd0, drop_credit[index]}
+                           - {8'd0, credit_due[index] != 9'd0};
+        spent_words[index] <= spent_words[index] + {8'd0, spent_pulse[index]} - {8'd0, s_axis_credit[index]};
       end
     end
   end

@@ -80,6 +80,13 @@ module spl_reg_block (
   // Counters per lane, in offset order from FRAME_RX
   localparam int COUNTER_COUNT = 9;
 
+  // Capture the receive buffers' levels, which come from the clusters
+  logic [3:0][8:0] rx_level_taken;
+
+  always_ff @(posedge clk) begin
+    rx_level_taken <= rx_level;
+  end
+
   // Register the port
   logic        request;
   logic        request_write;
@@ -376,7 +383,7 @@ module spl_reg_block (
         OFFSET_LANE_STATUS: read_value = {24'd0, lane_state[access_lane], 3'd0, link_up_sampled[access_lane]};
         OFFSET_LANE_FAIL:   read_value = lane_fail[access_lane];
         OFFSET_TX_LEVEL:    read_value = {23'd0, tx_level[access_lane]};
-        OFFSET_RX_LEVEL:    read_value = {23'd0, rx_level[access_lane]};
+        OFFSET_RX_LEVEL:    read_value = {23'd0, rx_level_taken[access_lane]};
         default:            read_value = {16'd0, counter[access_lane][access_offset - OFFSET_FRAME_RX]};
       endcase
     end

@@ -17,13 +17,14 @@ module spl_rx_buffer (
   output logic         rxb_credit_ack,
   input  logic         rxb_credit_release,
 
-  output logic         head_valid,
-  output logic [63:0]  head_beat,
-  output logic         head_beat_last,
-  output logic         head_beat_upper,
-  output logic         head_beat_bad,
-  output logic         head_second,
-  input  logic         head_take,
+  output logic         word_ready,
+  input  logic         grant,
+  output logic         send_valid,
+  output logic [63:0]  send_beat,
+  output logic         send_last,
+  output logic         send_upper,
+  output logic         send_bad,
+  output logic         send_lone,
 
   output logic [8:0]   level_words,
   output logic         empty
@@ -65,13 +66,18 @@ module spl_rx_buffer (
   logic [1:0]   active_slot;
   logic         active_bad;
 
-  // Head word, sent as two beats
-  logic [127:0] head_data;
+  // Head word, sent as two beats from head_low
+  logic         head_valid;
+  logic         head_second;
+  logic [63:0]  head_low;
+  logic [63:0]  head_high;
   logic         head_last;
   logic [1:0]   head_last_slot;
   logic         head_bad;
   logic         head_single;
   logic         head_pop;
+  logic         grant_taken;
+  logic         send_first;
 
   // Read side
   logic [7:0]   read_pointer;
@@ -373,27 +379,54 @@ module spl_rx_buffer (
     end else if (head_pop) begin
       head_valid <= 1'b0;
       head_second <= 1'b0;
-    end else if (head_take) begin
+    end else if (send_first) begin
       head_second <= 1'b1;
     end
   end
 
-  // Present the head word one beat at a time, so only 64 bits cross to the arbiter
+  // Send the granted head word one beat a cycle, each straight from a register
+  assign send_first = grant_taken;
   assign head_single = head_last & ~head_last_slot[1];
-  assign head_pop = head_take & (head_second | head_single);
-  assign head_beat = head_second ? head_data[127:64] : head_data[63:0];
-  assign head_beat_last = head_last & (head_second | head_single);
-  assign head_beat_upper = head_second ? ~(head_last & (head_last_slot == 2'd2)) : ~(head_last & (head_last_slot == 2'd0));
-  assign head_beat_bad = head_bad & head_beat_last;
+  assign head_pop = (send_first & head_single) | head_second;
+  assign send_beat = head_low;
 
-  // Clear the end record from the descriptor before it leaves
   always_ff @(posedge clk) begin
-    if (read_stage2) begin
-      head_data[31:0] <= sram_read_data[31:0];
-      head_data[63:32] <= capture_first ? 32'd0 : sram_read_data[63:32];
-      head_data[127:64] <= sram_read_data[127:64];
+    if (!reset_n) begin
+      grant_taken <= 1'b0;
+      send_valid <= 1'b0;
+      send_last <= 1'b0;
+      send_upper <= 1'b0;
+      send_bad <= 1'b0;
+      send_lone <= 1'b0;
+    end else begin
+      grant_taken <= grant;
+      send_valid <= send_first | head_second;
+      if (head_second) begin
+        send_last <= head_last;
+        send_upper <= ~(head_last & (head_last_slot == 2'd2));
+        send_bad <= head_bad & head_last;
+        send_lone <= 1'b0;
+      end else begin
+        send_last <= head_single;
+        send_upper <= ~(head_last & (head_last_slot == 2'd0));
+        send_bad <= head_bad & head_single;
+        send_lone <= head_single;
+      end
     end
   end
+
+  // Clear the end record from the descriptor before it leaves, and move the high beat down once the low one is out
+  always_ff @(posedge clk) begin
+    if (read_stage2) begin
+      head_low[31:0] <= sram_read_data[31:0];
+      head_low[63:32] <= capture_first ? 32'd0 : sram_read_data[63:32];
+      head_high <= sram_read_data[127:64];
+    end else if (head_second) begin
+      head_low <= head_high;
+    end
+  end
+
+  assign word_ready = read_stage1;
 
   // Hold the end record of a frame that the reader entered before it ended
   always_ff @(posedge clk) begin
@@ -457,8 +490,12 @@ module spl_rx_buffer (
       rxb_hold <= used_dwords > 12'(HOLD_USED_DWORDS);
       level_words <= words_in_use + reserved_words;
       empty <= ~frame_open & (words_stored == 9'd0) & ~read_stage1 & ~read_stage2 & ~head_valid
-             & ~rewrite_pending & ~active_valid & (reservations == 2'd0) & ~rxb_credit_ack & ~rxb_hold;
+             & ~grant_taken & ~send_valid & ~rewrite_pending & ~active_valid & (reservations == 2'd0)
+             & ~rxb_credit_ack & ~rxb_hold;
     end
   end
+
+  // Check that a grant finds the head word and never overlaps a send
+  grant_finds_head: assert property (@(posedge clk) disable iff (!reset_n) grant_taken |-> head_valid & ~head_second);
 
 endmodule

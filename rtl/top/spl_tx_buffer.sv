@@ -27,6 +27,12 @@ module spl_tx_buffer (
   // [7:0] last word address, [9:8] last dword slot, [11] record valid
   localparam int END_VALID_BIT = 11;
 
+  // Beat captured from the steering
+  logic         beat_in_valid;
+  logic [63:0]  beat_in_data;
+  logic         beat_in_upper;
+  logic         beat_in_last;
+
   // Memory port
   logic         sram_enable;
   logic         sram_write_enable;
@@ -59,6 +65,8 @@ module spl_tx_buffer (
   logic [8:0]   words_held;
   logic [8:0]   words_unread;
   logic [8:0]   credit_due;
+  logic [9:0]   credit_total;
+  logic [9:0]   discard_total;
   logic [8:0]   frames_held;
   logic [8:0]   discard_due;
   logic [8:0]   frames_ready;
@@ -112,7 +120,7 @@ module spl_tx_buffer (
   logic [1:0]   issue_end_slot;
   logic         issue_last;
   logic         word_freed;
-  logic [63:0]  landing_data;
+  logic [63:0]  read_dwords;
   logic         record_valid;
   logic         output_advance;
   logic         output_from_pending;
@@ -128,21 +136,36 @@ module spl_tx_buffer (
     .read_data    (sram_read_data)
   );
 
+  // Capture the steering's beat before any logic
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_in_valid <= 1'b0;
+    end else begin
+      beat_in_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_in_data <= beat_data;
+    beat_in_upper <= beat_upper_valid;
+    beat_in_last <= beat_last;
+  end
+
   // Classify the incoming beat
   assign flush = ~link_up;
-  assign take_descriptor = beat_valid & link_up & ~frame_open & ~discarding & ~beat_last;
-  assign take_payload = beat_valid & link_up & frame_open;
+  assign take_descriptor = beat_in_valid & link_up & ~frame_open & ~discarding & ~beat_in_last;
+  assign take_payload = beat_in_valid & link_up & frame_open;
   assign take_word = take_descriptor | (take_payload & ~beat_high);
-  assign discard_beat = beat_valid & ~take_descriptor & ~take_payload;
+  assign discard_beat = beat_in_valid & ~take_descriptor & ~take_payload;
   assign discard_word = discard_beat & ~((frame_open | discarding) & beat_high);
-  assign discard_start = beat_valid & ~link_up & ~frame_open & ~discarding;
+  assign discard_start = beat_in_valid & ~link_up & ~frame_open & ~discarding;
 
   // Write a pair of beats, or a lone last beat
-  assign word_write = take_payload & (beat_high | beat_last);
-  assign frame_end = take_payload & beat_last;
-  assign last_slot = {beat_high, beat_upper_valid};
+  assign word_write = take_payload & (beat_high | beat_in_last);
+  assign frame_end = take_payload & beat_in_last;
+  assign last_slot = {beat_high, beat_in_upper};
   assign end_record = {1'b1, 1'b0, last_slot, write_pointer};
-  assign early_start = word_write & ~beat_last & frame_protocol[1] & ~released
+  assign early_start = word_write & ~beat_in_last & frame_protocol[1] & ~released
                      & (frame_words == 6'(EARLY_START_WORDS - 1));
   assign descriptor_low = {15'd0, frame_fields, 6'd0, frame_protocol};
 
@@ -151,11 +174,11 @@ module spl_tx_buffer (
     if (rewrite_pending) begin
       write_data <= {first_copy, 20'd0, rewrite_record, descriptor_low};
     end else if (take_payload & beat_high & first_pending) begin
-      write_data <= {beat_data, beat_last ? {20'd0, end_record} : 32'd0, descriptor_low};
+      write_data <= {beat_in_data, beat_in_last ? {20'd0, end_record} : 32'd0, descriptor_low};
     end else if (take_payload & beat_high) begin
-      write_data[127:64] <= beat_data;
+      write_data[127:64] <= beat_in_data;
     end else if (take_payload) begin
-      write_data[63:0] <= beat_data;
+      write_data[63:0] <= beat_in_data;
     end
   end
 
@@ -175,15 +198,15 @@ module spl_tx_buffer (
       claimed <= 1'b0;
       write_pointer <= 8'd0;
     end else begin
-      if (beat_valid) begin
-        beat_high <= ~beat_high & ~beat_last;
+      if (beat_in_valid) begin
+        beat_high <= ~beat_high & ~beat_in_last;
       end
 
       if (take_descriptor) begin
         frame_open <= 1'b1;
         first_pending <= 1'b1;
-        frame_protocol <= beat_data[1:0];
-        frame_fields <= beat_data[16:8];
+        frame_protocol <= beat_in_data[1:0];
+        frame_fields <= beat_in_data[16:8];
         frame_first_address <= write_pointer;
         frame_words <= 6'd0;
         released <= 1'b0;
@@ -191,7 +214,7 @@ module spl_tx_buffer (
       end
 
       if (take_payload & beat_high & first_pending) begin
-        first_copy <= beat_data;
+        first_copy <= beat_in_data;
         first_pending <= 1'b0;
       end
 
@@ -219,14 +242,14 @@ module spl_tx_buffer (
         frame_open <= 1'b0;
         first_pending <= 1'b0;
         write_pointer <= 8'd0;
-        if (frame_open & ~(beat_valid & beat_last)) begin
+        if (frame_open & ~(beat_in_valid & beat_in_last)) begin
           discarding <= 1'b1;
         end
-        if (discard_start & ~beat_last) begin
+        if (discard_start & ~beat_in_last) begin
           discarding <= 1'b1;
         end
       end
-      if (discarding & beat_valid & beat_last) begin
+      if (discarding & beat_in_valid & beat_in_last) begin
         discarding <= 1'b0;
       end
     end
@@ -370,8 +393,8 @@ module spl_tx_buffer (
 
   // Clear the end record from the descriptor before it leaves
   assign record_valid = sram_read_data[32 + END_VALID_BIT];
-  assign landing_data[31:0] = stage2_half ? sram_read_data[95:64] : sram_read_data[31:0];
-  assign landing_data[63:32] = stage2_first ? 32'd0 : (stage2_half ? sram_read_data[127:96] : sram_read_data[63:32]);
+  assign read_dwords[31:0] = stage2_half ? sram_read_data[95:64] : sram_read_data[31:0];
+  assign read_dwords[63:32] = stage2_first ? 32'd0 : (stage2_half ? sram_read_data[127:96] : sram_read_data[63:32]);
 
   // Hand the lane one dword at a time, straight from the memory when nothing waits
   assign output_advance = ~txb_valid | txb_ready;
@@ -424,12 +447,12 @@ module spl_tx_buffer (
 
   always_ff @(posedge clk) begin
     if (stage2_valid) begin
-      pending_data <= landing_data;
+      pending_data <= read_dwords;
     end
     if (output_from_pending) begin
       txb_data <= pending_position ? pending_data[63:32] : pending_data[31:0];
     end else if (output_from_landing) begin
-      txb_data <= landing_data[31:0];
+      txb_data <= read_dwords[31:0];
     end
   end
 
@@ -445,7 +468,11 @@ module spl_tx_buffer (
     end
   end
 
-  // Return one credit per word freed or discarded, and count discarded frames
+  // Return one credit per word freed or discarded, the cycle after it, and count discarded frames
+  // credit_return leaves a cycle earlier than it used to, because the steering now captures it before use.
+  assign credit_total = {1'b0, credit_due} + (flush ? {1'b0, words_held} : {9'd0, word_freed}) + {9'd0, discard_word};
+  assign discard_total = {1'b0, discard_due} + (flush ? {1'b0, frames_held} + {9'd0, discard_start} : 10'd0);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       words_held <= 9'd0;
@@ -455,29 +482,28 @@ module spl_tx_buffer (
       discard_due <= 9'd0;
       discard_frame <= 1'b0;
     end else begin
-      credit_return <= credit_due != 9'd0;
+      credit_return <= credit_total != 10'd0;
+      credit_due <= 9'(credit_total - {9'd0, credit_total != 10'd0});
       discard_frame <= discard_due != 9'd0;
       if (flush) begin
         words_held <= 9'd0;
-        credit_due <= credit_due + words_held + {8'd0, discard_word} - {8'd0, credit_due != 9'd0};
         frames_held <= 9'd0;
-        discard_due <= discard_due + frames_held + {8'd0, discard_start} - {8'd0, discard_due != 9'd0};
+        discard_due <= 9'(discard_total - {9'd0, discard_due != 9'd0});
       end else begin
         words_held <= words_held + {8'd0, take_word} - {8'd0, word_freed};
-        credit_due <= credit_due + {8'd0, word_freed} + {8'd0, discard_word} - {8'd0, credit_due != 9'd0};
         frames_held <= frames_held + {8'd0, take_descriptor} - {8'd0, eof_taken};
         discard_due <= discard_due - {8'd0, discard_due != 9'd0};
       end
     end
   end
 
-  // Count a beat that arrives now as held, because the buffer region's enable reads this flag a cycle late
-  // and a beat taken now can raise the credit and discard pulses on the second edge after it.
+  // Count the captured beat as held, because a beat taken now raises the credit and discard pulses at the next
+  // edge and the steering's busy no longer covers it by then.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       empty <= 1'b1;
     end else begin
-      empty <= ~beat_valid & ~frame_open & ~discarding & (words_held == 9'd0) & (frames_held == 9'd0)
+      empty <= ~beat_in_valid & ~frame_open & ~discarding & (words_held == 9'd0) & (frames_held == 9'd0)
              & (credit_due == 9'd0) & ~credit_return & (discard_due == 9'd0) & ~discard_frame
              & ~txb_valid & (pending_count == 2'd0) & ~stage1_valid & ~stage2_valid & ~rewrite_pending;
     end
