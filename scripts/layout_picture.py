@@ -15,6 +15,7 @@ TAP = (70, 70, 90)
 SRAM = (220, 210, 120)
 BLOCK = (110, 150, 110)
 EDGE = (250, 250, 250)
+CLUSTERS = [(90, 200, 120), (200, 90, 200), (90, 180, 230), (230, 90, 90)]
 
 
 def write_png(path, width, height, pixels):
@@ -36,7 +37,16 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, macro and block LEFs")
     parser.add_argument("--width", type=int, default=1400, help="picture width in pixels")
     parser.add_argument("--out", required=True, help="PNG file")
+    parser.add_argument("--clusters", help="file of 'index instance' lines; those cells take their cluster's colour")
     args = parser.parse_args()
+
+    # Read the cluster of each cell, as the floorplan found it
+    cluster_of = {}
+    if args.clusters:
+        for line in open(args.clusters):
+            index, name = line.split()
+            cluster_of[name] = int(index)
+        print(f"layout_picture: {len(cluster_of)} cells in {len(set(cluster_of.values()))} clusters")
 
     print(f"layout_picture: reading {args.def_file}")
     design = read_def(args.def_file)
@@ -81,6 +91,8 @@ def main():
                 fill((x, y, x + w, y + h), colour, EDGE)
             elif "WELLTAP" in master["class"] or component["master"].startswith("TAPCELL"):
                 fill((x, y, x + w, y + h), TAP)
+            elif name.lstrip("\\") in cluster_of:
+                fill((x, y, x + w, y + h), CLUSTERS[cluster_of[name.lstrip("\\")] % len(CLUSTERS)])
             elif component["master"].startswith(("SDFH", "DFF", "DLL")):
                 fill((x, y, x + w, y + h), FLOP)
             else:

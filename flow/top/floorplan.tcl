@@ -60,9 +60,12 @@ foreach lane $lanes {
     puts "floorplan: [$lane getName] at [format %.3f $x] [format %.3f $lane_y]"
 }
 
-# Place each lane's buffers at the ends of its column, pins facing the controllers between them
-# The inner SRAMs of lanes 1 and 2 sit further in, to leave room for the tracker pair at the centre.
+# Place each lane's two buffer SRAMs facing each other, with the lane's cluster between them
+# The outer lanes use their whole column. The inner lanes keep their pairs on the column's outer side, so the centre
+# units get the room between them around the tracker SRAMs, under the host and register pins.
 set band_y [expr {$lane_y + $lane_height + $spine_channel_rows * $row_height}]
+set band_top [ord::dbu_to_microns [$core yMax]]
+set cluster_spans {}
 foreach lane $lanes x $columns index {0 1 2 3} {
     set receive [instances_of fakeram_256x128 [format $receive_buffers $index]]
     set transmit [instances_of fakeram_256x128 [format $transmit_buffers $index]]
@@ -70,17 +73,101 @@ foreach lane $lanes x $columns index {0 1 2 3} {
         error "floorplan: lane $index needs one receive and one transmit buffer SRAM"
     }
     set sram_width [ord::dbu_to_microns [[[lindex $receive 0] getMaster] getWidth]]
-    set receive_inset [expr {$index == 2 ? $sram_inset_centre : $sram_inset}]
-    set transmit_inset [expr {$index == 1 ? $sram_inset_centre : $sram_inset}]
-    place_macro -macro_name [[lindex $receive 0] getName] -location [list [on_sites [expr {$x + $receive_inset}]] $band_y] -orientation MY
-    place_macro -macro_name [[lindex $transmit 0] getName] \
-        -location [list [on_sites [expr {$x + $lane_width - $transmit_inset - $sram_width}]] $band_y] -orientation R0
+    switch $index {
+        1 {
+            set receive_x [expr {$x + $sram_inset}]
+            set transmit_x [expr {$receive_x + $sram_width + $inner_cluster_width}]
+        }
+        2 {
+            set transmit_x [expr {$x + $lane_width - $sram_inset - $sram_width}]
+            set receive_x [expr {$transmit_x - $inner_cluster_width - $sram_width}]
+        }
+        default {
+            set receive_x [expr {$x + $sram_inset}]
+            set transmit_x [expr {$x + $lane_width - $sram_inset - $sram_width}]
+        }
+    }
+    set receive_x [on_sites $receive_x]
+    set transmit_x [on_sites $transmit_x]
+    place_macro -macro_name [[lindex $receive 0] getName] -location [list $receive_x $band_y] -orientation MY
+    place_macro -macro_name [[lindex $transmit 0] getName] -location [list $transmit_x $band_y] -orientation R0
+    lappend cluster_spans [list [expr {$receive_x + $sram_width + $macro_halo}] [expr {$transmit_x - $macro_halo}]]
 }
 
-# The frame buffers' registers take no region
-# Their controllers answer the host arbiter and the credit logic at the die's centre in the same cycle, so the
-# timing-driven placer keeps them between their SRAMs and the centre. Held in a strip beside each SRAM's pins, they
-# took more repair buffers and missed setup at global route (specification, Floorplan).
+# Find each lane's cluster
+# The netlist is flat and only registers keep their unit's name, so a logic cell joins a cluster when every
+# register, SRAM or cluster cell that it shares a net with belongs to that cluster, found over a few passes.
+proc unit_of {inst} {
+    if {[regexp {^u_(rx|tx)_buffer(\d)[.]} [$inst getName] -> kind lane]} {
+        return $lane
+    }
+    return ""
+}
+set cluster_of [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst isBlock] && ![string match fakeram_256x128 [[$inst getMaster] getName]]} continue
+    set lane [unit_of $inst]
+    if {$lane ne ""} {
+        dict set cluster_of [$inst getName] $lane
+    }
+}
+for {set pass 0} {$pass < $cluster_passes} {incr pass} {
+    set joined {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cluster_of $name] || [$inst isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+        set lanes_seen {}
+        set outside 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+                || [$net getITermCount] > $cluster_net_fanout} continue
+            foreach other [$net getITerms] {
+                set neighbour [[$other getInst] getName]
+                if {$neighbour eq $name} continue
+                if {[dict exists $cluster_of $neighbour]} {
+                    lappend lanes_seen [dict get $cluster_of $neighbour]
+                } elseif {[[$other getInst] isBlock] || [string match {u_*} $neighbour]} {
+                    set outside 1
+                }
+            }
+        }
+        set lanes_seen [lsort -unique $lanes_seen]
+        if {!$outside && [llength $lanes_seen] == 1} {
+            lappend joined $name [lindex $lanes_seen 0]
+        }
+    }
+    foreach {name lane} $joined {
+        dict set cluster_of $name $lane
+    }
+}
+# Write each cluster's cells, and hold them in a region between the cluster's SRAMs where the settings ask for it
+set clusters_file [open $::env(BUILD_DIR)/clusters.txt w]
+foreach span $cluster_spans index {0 1 2 3} {
+    lassign $span west east
+    if {$cluster_regions} {
+        set region [odb::dbRegion_create $block cluster$index]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [ord::microns_to_dbu $west] [ord::microns_to_dbu $band_y] \
+            [ord::microns_to_dbu $east] [ord::microns_to_dbu $band_top]
+    }
+    set members 0
+    set registers 0
+    dict for {name lane} $cluster_of {
+        if {$lane != $index} continue
+        set inst [$block findInst $name]
+        if {[$inst isBlock]} continue
+        if {$cluster_regions} {
+            $region addInst $inst
+        }
+        puts $clusters_file "$index $name"
+        incr members
+        if {[unit_of $inst] ne ""} { incr registers }
+    }
+    puts [format "floorplan: cluster%d between %.2f and %.2f um has %d cells, %d of them named registers%s" \
+        $index $west $east $members $registers [expr {$cluster_regions ? ", held in a region" : ""}]]
+}
+close $clusters_file
 
 # Stack the tracker SRAMs at the centre of the buffer band, a few rows apart
 # Their pins reach the corners, so a wire to the upper SRAM's lowest pin needs room from the lower one's obstruction.

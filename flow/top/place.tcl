@@ -31,9 +31,9 @@ repair_design -slew_margin 30 -max_wire_length 150
 read_constraints
 
 # Repair setup by sizing, buffering and threshold swaps
-# The host transmit steering's beat_last feeds all four transmit buffers across the die, and such paths lost 40 to
-# 60 ps from the placement's estimate to the global routes. They are repaired with that margin, at a higher area
-# price, because the default price stops short of them.
+# The crossings between the clusters and the centre run up to 250 um, and such paths lost 40 to 60 ps from the
+# placement's estimate to the global routes. They are repaired with that margin, at a higher area price, because the
+# default price stops short of them.
 source [file join [file dirname [info script]] .. .. tools repair_price.tcl]
 set_repair_area_price 20
 repair_timing -setup -setup_margin 40

@@ -14,7 +14,10 @@ set lane_channel_max 12.0
 # Macros
 set macro_halo 2.0
 set sram_inset 4.0
-set sram_inset_centre 8.0
+set inner_cluster_width 40.0
+set cluster_passes 3
+set cluster_net_fanout 64
+set cluster_regions 0
 set tracker_gap_rows 4
 set receive_buffers {*rx_buffer%d.*}
 set transmit_buffers {*tx_buffer%d.*}
