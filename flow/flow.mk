@@ -93,12 +93,17 @@ pictures: $(BUILD)/ecrins_spl/5_place/ecrins_spl.odb
 	@mkdir -p doc/images
 	python3 scripts/layout_picture.py --def $(LANE_PLACED_DEF) --lef $(TECH_LEF) $(SC_LEFS) --out doc/images/spl_lane_placed.png
 	python3 scripts/layout_picture.py --def $(TOP_PLACED_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS) \
-		$(BUILD)/spl_lane/views/spl_lane.lef --out doc/images/ecrins_spl_placed.png
+		$(BUILD)/spl_lane/views/spl_lane.lef --clusters $(BUILD)/ecrins_spl/clusters.txt --out doc/images/ecrins_spl_placed.png
 
 # Long nets of the placed quad by the bus or unit that drives them
 .PHONY: long-buses
 long-buses: $(BUILD)/ecrins_spl/5_place/ecrins_spl.odb
 	python3 scripts/long_buses.py --def $(TOP_PLACED_DEF)
+
+# Distance from launch to capture flop of each crossing between the clusters and the centre, on the finished quad
+.PHONY: crossing-lengths
+crossing-lengths: $(BUILD)/ecrins_spl/8_finish/ecrins_spl.odb
+	python3 scripts/crossing_lengths.py --def $(BUILD)/ecrins_spl/final/ecrins_spl.def
 
 # Clock trees, routing and finishing, which the lane views need
 include flow/back.mk
