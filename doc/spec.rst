@@ -636,12 +636,14 @@ The width is four lanes of 129.384 um, three channels of 7.99 um and two edge ma
      - fakeram_256x128
      - 16.72 x 84 um
      - 4
-     - west end of its lane's column, mirrored so its pins face east
+     - west end of its lane's column (lanes 0, 1, 3), or 40 um west of the transmit buffer (lane 2), mirrored
+       so its pins face east
    * - transmit frame buffer
      - fakeram_256x128
      - 16.72 x 84 um
      - 4
-     - east end of its lane's column, pins facing west
+     - east end of its lane's column (lanes 0, 2, 3), or 40 um east of the receive buffer (lane 1), pins
+       facing west
    * - tracker address and state
      - fakeram_256x64
      - 16.72 x 42 um
@@ -649,20 +651,22 @@ The width is four lanes of 129.384 um, three channels of 7.99 um and two edge ma
      - stacked at the centre of the buffer band, between lanes 1 and 2
 
 The SRAMs stand upright, because their 84 um height fills the buffer band and their pins lie on one long
-edge on M4. Each pair of buffer SRAMs leaves 85 to 88 um between them for the two buffer controllers of its lane. Lane 1's transmit buffer and lane 2's receive buffer sit 8 um in from the centre to leave room for the
-tracker pair. The buffer band is sparsely used, because the aspect ratio and the SRAM height set it.
+edge on M4. Each lane's two buffer SRAMs face each other across the room for that lane's cluster: 84 um for
+the outer lanes, whose pairs stand at their columns' ends, and 40 um (inner_cluster_width) for lanes 1 and 2,
+whose pairs stand on their columns' outer sides. The centre then has the middle of the band, about 130 um
+between lane 1's transmit SRAM and lane 2's receive SRAM, with the tracker pair at the die's centre. The
+buffer band is sparsely used, because the aspect ratio and the SRAM height set it.
 
-Each lane's cluster stands in its column of the buffer band, between its two SRAMs and above the lane, and the
-centre lies between lanes 1 and 2 under the host and register pins, around the tracker SRAMs. The floorplan
-script finds the cells of each cluster by query (the instances under u_rx_bufferL and u_tx_bufferL) and holds
-them to their column with a placement region, and the centre's cells stay outside the columns' regions, so
-the placer puts them between the clusters. Since every crossing between a cluster and the centre is registered
-at both ends, the long nets left are those crossings, each with a whole cycle of wire, the receive SRAMs' read
-data stay inside their column, and the register block's configuration and status go across the band.
-
-Releases 1.0 to 1.2 had no regions, because their controllers answered the arbiter and the steering within one
-cycle and the timing-driven placer pulled their registers to the centre. Regions beside the SRAMs then missed
-setup on those answers (run record Buffer regions and early repairs).
+Each lane's cluster stands between its two SRAMs, above the lane, and the centre lies between the clusters
+under the host and register pins. The floorplan script finds each cluster's cells by query: the registers
+named under u_rx_bufferL and u_tx_bufferL, then every logic cell whose nets reach only that cluster's cells and
+SRAMs, over three passes (about 3,400 cells a cluster), and writes them to clusters.txt. The placer alone then
+holds them, with no region. Every crossing between a cluster and the centre is registered at both ends, so
+nothing pulls a cluster's registers out of its column, and the cells of each cluster gather at its SRAMs' pins.
+Held in regions between their SRAMs, the clusters lost 10% of wire length in legalisation and missed setup by
+190 ps at placement, because the repair buffers that the regions' nets needed had to stand outside them (run
+record Quad arranged by data flow). The long nets left are the crossings, each with a whole cycle of wire, and
+the register block's configuration and status to the lanes.
 
 Spare cells
 ~~~~~~~~~~~
