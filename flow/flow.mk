@@ -30,7 +30,7 @@ $(eval $(call stage_rules,spl_lane,1_floorplan,flow/lane/floorplan.tcl,,$(LANE_S
 $(eval $(call stage_rules,spl_lane,2_scan,flow/common/scan_swap.tcl,1_floorplan,flow/common/absorb_inverters.tcl))
 $(eval $(call stage_rules,spl_lane,3_power,flow/lane/power.tcl,2_scan,$(LANE_SETTINGS)))
 $(eval $(call stage_rules,spl_lane,4_global,flow/lane/global_place.tcl,3_power,$(LANE_SETTINGS) constraints/spl_lane.sdc))
-$(eval $(call stage_rules,spl_lane,5_place,flow/lane/place.tcl,4_global,$(LANE_SETTINGS) constraints/spl_lane.sdc flow/common/scan_stitch.tcl flow/common/report.tcl flow/common/checks.tcl))
+$(eval $(call stage_rules,spl_lane,5_place,flow/lane/place.tcl,4_global,$(LANE_SETTINGS) constraints/spl_lane.sdc flow/common/spares.tcl flow/common/scan_stitch.tcl flow/common/report.tcl flow/common/checks.tcl))
 $(eval $(call equivalence_rules,spl_lane,$(LANE_RTL),core_clk$(comma) tx_clk$(comma) rx_clk))
 
 .PHONY: lane-synth lane-place lane-floorplan-check lane-equivalence
@@ -75,7 +75,7 @@ $(eval $(call stage_rules,ecrins_spl,1_floorplan,flow/top/floorplan.tcl,,$(TOP_S
 $(eval $(call stage_rules,ecrins_spl,2_scan,flow/common/scan_swap.tcl,1_floorplan,flow/common/absorb_inverters.tcl))
 $(eval $(call stage_rules,ecrins_spl,3_power,flow/top/power.tcl,2_scan,$(TOP_SETTINGS)))
 $(eval $(call stage_rules,ecrins_spl,4_global,flow/top/global_place.tcl,3_power,$(TOP_SETTINGS) constraints/ecrins_spl.sdc))
-$(eval $(call stage_rules,ecrins_spl,5_place,flow/top/place.tcl,4_global,$(TOP_SETTINGS) constraints/ecrins_spl.sdc flow/common/scan_stitch.tcl flow/common/report.tcl flow/common/checks.tcl tools/repair_price.tcl))
+$(eval $(call stage_rules,ecrins_spl,5_place,flow/top/place.tcl,4_global,$(TOP_SETTINGS) constraints/ecrins_spl.sdc flow/common/spares.tcl flow/common/scan_stitch.tcl flow/common/report.tcl flow/common/checks.tcl tools/repair_price.tcl))
 
 .PHONY: top-synth top-place top-floorplan-check
 top-synth: $(BUILD)/ecrins_spl/synth/ecrins_spl.v

@@ -5,6 +5,14 @@ source [file join [file dirname [info script]] .. common open.tcl]
 open_stage 4_global
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Add the spare groups, their flops on the gated core_clk
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set spare_clock_net [[$inst findITerm GCLK] getNet]
+    }
+}
+source [file join [file dirname [info script]] .. common spares.tcl]
+
 # Stitch the chains by location
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 

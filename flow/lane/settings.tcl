@@ -28,6 +28,9 @@ set clock_layers M4-M5
 # Global placement
 set place_density 0.62
 
+# Spare groups, columns and rows over the core
+set spare_grid {8 3}
+
 # Scan chains
 set core_chains 4
 set scan_chains {core_clk {0 1 2 3} tx_clk {4} rx_clk {5}}

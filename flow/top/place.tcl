@@ -5,6 +5,10 @@ source [file join [file dirname [info script]] .. common open.tcl]
 open_stage 4_global
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Add the spare groups, their flops on core_clk ahead of the buffer region's gate
+set spare_clock_net [[[ord::get_db_block] findBTerm core_clk] getNet]
+source [file join [file dirname [info script]] .. common spares.tcl]
+
 # Stitch the chains by location
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
