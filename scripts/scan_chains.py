@@ -13,6 +13,9 @@ LATCH = re.compile(r"^D[HL]Lx\d+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUFx\d+\w*|HB\dxp67)_ASAP7_75t_")
 INVERTER = re.compile(r"^(INVx\d+\w*|CKINVDCx\d+)_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_")
+PLAIN_FLOP = re.compile(r"^DFFH\w+_ASAP7_75t_")
+RESET_FLOP = re.compile(r"^DFFASR\w+_ASAP7_75t_")
+SPARE = re.compile(r"^spare_\d+_[a-z0-9]+$")
 
 
 class ChainError(Exception):
@@ -166,6 +169,20 @@ def main():
             failures.append(f"{label}: {doubled} flops on two chains")
         if missing:
             failures.append(f"{label}: {len(missing)} scan flops on no chain, e.g. {sorted(missing)[:3]}")
+
+        # Name the flops that stay off the chains, and why
+        spares = sorted(inst for inst in module.instances if SPARE.match(inst))
+        spare_flops = [inst for inst in spares if PLAIN_FLOP.match(module.instances[inst][0])]
+        reset_flops = sorted(inst for inst, (cell, _) in module.instances.items() if RESET_FLOP.match(cell))
+        plain = sorted(inst for inst, (cell, _) in module.instances.items()
+                       if PLAIN_FLOP.match(cell) and inst not in spare_flops)
+        print(f"scan chains: {label}: {len(spare_flops)} spare flops off the chains, as spare cells for metal-only "
+              f"changes ({len(spares)} spare cells in all){', e.g. ' + ' '.join(spare_flops[:3]) if spare_flops else ''}",
+              flush=True)
+        print(f"scan chains: {label}: {len(reset_flops)} flops with asynchronous set and reset off the chains, "
+              f"having no scan twin", flush=True)
+        if plain:
+            failures.append(f"{label}: {len(plain)} plain flops off the chains that are no spares, e.g. {plain[:3]}")
 
     check_cover(args.top, chains, args.top)
     used = [segment for row in chains for segment in row["segments"]]

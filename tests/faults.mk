@@ -3,7 +3,8 @@
 # Read the finished build where it lies and write only under FAULTS_DIR, so that no layout stage starts again.
 # Large inputs are copied from the build and changed at run time by the recipes in tests/cases.
 FAULTS_DIR ?= $(BUILD)/checks-faults
-FAULT_CASES := handoff-model handoff-lef handoff-sdc handoff-timing integration floorplan clock-targets scan-shift size-breakdown fifo
+FAULT_CASES := handoff-model handoff-lef handoff-sdc handoff-timing integration floorplan clock-targets scan-shift scan-spare \
+  size-breakdown fifo
 
 .PHONY: check-faults check-faults-all $(addprefix fault-,$(FAULT_CASES))
 
@@ -167,6 +168,20 @@ fault-scan-shift:
 	$(call simulate_netlist,lane_shift_tb,$(FAULT_SCAN_FILES),$(FAULT_SCAN_DIR)/scan.args,$(FAULT_SCAN_DIR)/check.log)
 	@tail -n 1 $(FAULT_SCAN_DIR)/check.log | grep -qx 'SCAN PASS'; echo $$? > $(FAULT_SCAN_DIR)/status
 	$(call fault_verdict,scan-shift,^scan shift: chain [0-9]+ FAIL)
+
+# Finished lane netlist with a plain flop that is no spare, traced for its chains
+FAULT_SPARE_DIR := $(FAULTS_DIR)/scan-spare
+fault-scan-spare:
+	$(call fault_inputs,scan-spare,$(BUILD)/spl_lane/final/spl_lane.odb)
+	$(call fault_start,scan-spare,lane netlist with a plain flop that is no spare)
+	$(call write_netlist,$(BUILD)/spl_lane/final/spl_lane.odb,$(FAULT_SPARE_DIR)/spl_lane.v) > /dev/null
+	@sed -f tests/cases/spare_renamed.sed $(FAULT_SPARE_DIR)/spl_lane.v > $(FAULT_SPARE_DIR)/spl_lane_renamed.v
+	@if cmp -s $(FAULT_SPARE_DIR)/spl_lane.v $(FAULT_SPARE_DIR)/spl_lane_renamed.v; then \
+	  echo "fault-scan-spare: the recipe changed nothing"; exit 1; fi
+	@python3 scripts/scan_chains.py --top spl_lane --plusargs $(FAULT_SPARE_DIR)/scan.args \
+	  --table $(FAULT_SPARE_DIR)/scan_chains.json $(FAULT_SPARE_DIR)/spl_lane_renamed.v > $(FAULT_SPARE_DIR)/check.log 2>&1; \
+	echo $$? > $(FAULT_SPARE_DIR)/status
+	$(call fault_verdict,scan-spare,^scan chains: FAIL$(comma) spl_lane: 1 plain flops off the chains that are no spares)
 
 # Size breakdown of a netlist without instances
 fault-size-breakdown:
