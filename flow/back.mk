@@ -4,7 +4,7 @@ GDS_CELLS := $(foreach t,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 KLAYOUT_PYTHON ?= python3
 FAST_MACRO_LIBS_ecrins_spl := $(SRAM_LIBS) $(BUILD)/spl_lane/views/spl_lane_fast.lib
-BACK_COMMON := flow/common/open.tcl flow/common/corners.tcl
+BACK_COMMON := flow/common/open.tcl flow/common/corners.tcl scripts/port_reference.tcl
 
 # One stage at the slow and fast corners: $(1) level, $(2) stage, $(3) script, $(4) previous stage, $(5) other inputs
 # The blocks' timing models at both corners count among its inputs.

@@ -51,7 +51,8 @@ ci-floorplan: lane-floorplan-check
 
 # Lane views for the top from the routed lane, one session a corner
 LANE_VIEWS := $(BUILD)/spl_lane/views/spl_lane.lef $(foreach corner,slow typical fast,$(BUILD)/spl_lane/views/spl_lane_$(corner).lib)
-$(LANE_VIEWS) &: $(BUILD)/spl_lane/final/spl_lane.gds flow/lane/views.tcl flow/common/lef_pin_windows.py constraints/spl_lane.sdc
+$(LANE_VIEWS) &: $(BUILD)/spl_lane/final/spl_lane.gds flow/lane/views.tcl flow/common/lef_pin_windows.py constraints/spl_lane.sdc \
+		scripts/port_reference.tcl
 	for corner in slow typical fast; do \
 		case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
 		DESIGN_NAME=spl_lane BUILD_DIR=$(BUILD)/spl_lane SDC_FILE=constraints/spl_lane.sdc LIB_FILES="$$libs" VIEW_CORNER=$$corner \

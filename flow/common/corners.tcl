@@ -1,5 +1,9 @@
 # Slow and fast corners for the stages after placement
 
+# Count the port budgets from sign-off's register once the tree is built
+# The sign-off helper alone counts a clock whose registers are all latches (the quad's tx_clk) from its pin.
+source [file join [file dirname [info script]] .. .. scripts port_reference.tcl]
+
 # Read the slow and fast libraries into a corner each
 # Hold is repaired at the fast corner and setup at the slow one, so both stay loaded from the clock tree on.
 proc read_corner_libraries {} {
@@ -56,6 +60,9 @@ proc report_stage {name} {
             [expr {min(0, [worst_slack -min -corner $corner])}] [total_negative_slack -min -corner $corner]]
     }
     puts $summary [format "worst setup slack %.1f ps, worst hold slack %.1f ps" [worst_slack -max] [worst_slack -min]]
+    dict for {clock found} $::port_reference::chosen {
+        puts $summary [port_reference::describe $clock $found]
+    }
     puts $summary $latency
     puts $summary $skew
     close $summary

@@ -1,6 +1,7 @@
 # Lane abstract and timing view
 
 source [file join [file dirname [info script]] .. common open.tcl]
+source [file join [file dirname [info script]] .. .. scripts port_reference.tcl]
 
 # Read the routed lane with its built tree and extracted wires
 set ::writing_views 1
