@@ -85,6 +85,7 @@ set top_tap [trunk_buffer core_clk_top_tap_buffer BUFx12f_ASAP7_75t_L $centre_x 
 
 # Move the sinks from the port to the taps
 # The SRAM clock pins stay off the trees until they are built, and then join them one level above their controllers.
+# The spare flops' dont_touch is lifted while they move to the top tap.
 set root_net [odb::dbNet_create $block core_clk_trunk_root]
 set centre_net [odb::dbNet_create $block core_clk_trunk_centre]
 set west_net [odb::dbNet_create $block core_clk_trunk_west]
@@ -94,6 +95,8 @@ set gated_net [[$gate findITerm GCLK] getNet]
 set srams {}
 foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
+    set spare [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     if {$inst eq [lindex $lanes 0] || $inst eq [lindex $lanes 1]} {
         $iterm connect $west_net
@@ -106,6 +109,7 @@ foreach iterm [$port_net getITerms] {
     } else {
         $iterm connect $top_net
     }
+    $inst setDoNotTouch $spare
 }
 foreach iterm [$gated_net getITerms] {
     if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
