@@ -372,16 +372,19 @@ Port budgets
      - a tenth of the period
      - as the ports of that clock
 
-Sign-off and the hand-off constraints count each budget from the clock pin of the quad's register whose arrival
-is nearest the mean arrival of that clock's flops and latches, each taken midway between early and late with the
-lanes and SRAMs left out, and choose that register at each corner. The quad's only tx_clk registers are the
-lockup latches u_lane1_lockup_4, u_lane2_lockup_4 and u_lane3_lockup_4, and the phy_txL, scan_in[4] and
-scan_out[4] budgets count from one of them, about 270 ps down the tx_clk tree at the slow corner. rx_clk0 to
-rx_clk3 reach no register of the quad, and their budgets count from the clock edge at the pin. The layout flow's
-own constraints still count the tx_clk budgets from the tx_clk pin, and take the sign-off reference with the next
-full build. The neighbour's drivers are taken as BUFx2_ASAP7_75t_R, and each output
-as loaded with 4 fF. The clock uncertainty is 25 ps on core_clk and 50 ps on the other clocks for setup, and
-10 ps for hold.
+Sign-off and the hand-off constraints count each budget from the clock pin of the quad's register whose arrival is
+nearest the mean arrival of that clock's flops and latches, each taken midway between early and late with the lanes
+and SRAMs left out, and choose that register at each corner. The quad's only tx_clk registers are the lockup
+latches u_lane1_lockup_4, u_lane2_lockup_4 and u_lane3_lockup_4, and the phy_txL, scan_in[4] and scan_out[4]
+budgets count from one of them, about 270 ps down the tx_clk tree at the slow corner. rx_clk0 to rx_clk3 reach no
+register of the quad, and their budgets count from the clock edge at the pin. The layout flow counts from the same
+kind of register in every stage from the clock tree on, so that it repairs the port paths that sign-off judges. Its
+stages hold the slow and fast corners together, so the flow takes the register whose worst distance from its
+corner's mean is least, and each stage summary names the register of every clock. For tx_clk that is one of the
+three lockup latches, where release 1.2's flow counted from the tx_clk pin. Before the clock tree, with ideal
+clocks, every budget counts from its clock's pin as before. The neighbour's drivers are taken as BUFx2_ASAP7_75t_R,
+and each output as loaded with 4 fF. The clock uncertainty is 25 ps on core_clk and 50 ps on the other clocks for
+setup, and 10 ps for hold.
 
 Hand-off constraints
 --------------------
@@ -539,7 +542,83 @@ A core_clk chain holds 1,647 flops of the quad's own and one segment of each lan
 The tx_clk chain holds the four lanes' tx_clk segments, and chain 5 + L is lane L's rx_clk segment. An inverted
 chain gives at scan_out the complement of the bit shifted in at scan_in. The figures come from the scan check
 (``make checks``) on release_4, which shifts a random pattern through every chain of
-the finished netlist and passes. Only shift is timed and simulated, and capture is not.
+the finished netlist and passes. Only shift is timed and simulated, and capture is not. The spare flops (Spare
+cells, below) are plain flops on no chain, and the scan check lists them as spares.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes. The placement stage adds them after global placement, one
+group of ten cells at each point of a regular grid over the core, and legalization then places them among the
+other cells, within 1.5 um of their points. A grid point that falls on a macro with its 2 um halo, on a
+placement blockage or outside the rows gets no group, so the quad's groups lie in the four fields between its
+SRAM columns. Every build of the same floorplan places the same groups in the same places.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - level
+     - grid, columns by rows
+     - grid pitch
+     - groups
+     - spare cells
+   * - spl_lane, in each lane
+     - 8 by 3
+     - 16.1 by 18.1 um
+     - 24
+     - 240
+   * - ecrins_spl, the quad's own
+     - 16 by 10
+     - 34.5 by 15.7 um
+     - 48
+     - 480
+
+The spares are about 1.2% of the placed cells at each level, 1,440 cells over the quad and its four lanes, and
+the placement report counts them apart from the function's cells. Each group holds one cell of each kind below, named ``spare_NN_KIND``. NN numbers the
+groups from 00 at the south-west point, west to east along each grid row and then row by row to the north. All
+cells are RVT.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - connections
+   * - tie
+     - TIELOx1_ASAP7_75t_R
+     - L drives the group's tie net ``spare_NN_tie_lo``
+   * - nand2, nor2, and2, or2
+     - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - A and B tied low, Y open
+   * - inv, buf
+     - INVx2, BUFx2
+     - A tied low, Y open
+   * - aoi21, oai21
+     - AOI21x1, OAI21x1
+     - A1, A2 and B tied low, Y open
+   * - flop
+     - DFFHQNx1
+     - D tied low, CLK on the clock tree, QN open
+
+Every input but the flop's clock is on the group's tie net, and every output is open. The flop has no scan input
+and sits on no scan chain, so a change may use it without breaking a chain. In a lane its clock is core_clk behind
+the lane's clock gate, and in the quad it is core_clk from the top tap, the tree of the quad's own registers. The
+tree builder balances the spare flops with the other registers, so a register added on core_clk needs no new clock
+route, while one on another clock has its clock pin moved to that clock's tree. Every spare cell and tie net is
+under dont_touch, which keeps repair from sizing or removing them.
+
+To make a metal-only change with the spares, find the groups nearest the logic to change. The placement stage
+lists every spare cell with its legalized place in ``build/LEVEL/reports/spares.txt``, and the final DEF holds
+the same places. Away from the macros, every point of the core lies within half a grid pitch of a group in each
+direction (8.1 by 9.0 um in a lane, 17.2 by 7.9 um in the quad). Lift the dont_touch of the cells and tie nets
+that you rewire, take their inputs off the tie net and connect them, and connect the outputs. Inputs that the
+change does not use stay on the tie net, and a tie cell may stay with no load. Route only the changed nets, and
+keep every other net's wiring. Such a change leaves the cells and their places as they are and changes only
+metal and vias, which sign-off's frozen check holds with base_layers kept.
+
+Sign-off needs no entry for the spares. On layouts with them in place, its structure, equiv, rtl, crossings,
+placement, electrical, slack, clocks, constrained and gatesim checks pass at both levels (runs lane_spares and
+lane_spares_gatesim at the lane, quad_spares and quad_spares_gatesim at the quad).
 
 PHY views
 ---------

@@ -170,8 +170,9 @@ Open:
   worked on. SRAM-input buffers remain where a moved SRAM clock would take core_clk skew over 100 ps.
 - The lane's power at the workload rose from 9.92 to 10.11 mW in release 1.1, and the quad's worst static drop
   from 1.37% to 1.62% (limit 2%); no run separates the causes.
-- The flow's own constraints still count the quad's tx_clk budgets from the tx_clk pin; they take sign-off's
-  reference with the next full build, not in an ECO.
+- Release 1.2's layouts were built with the flow's constraints counting the quad's tx_clk budgets from the
+  tx_clk pin. The flow now counts every port budget from sign-off's register in each stage from the clock tree
+  on, and the next full build is the first to do so.
 - `link_drop` drops a link only by clearing the lane's enable, on one live SAS lane at full rate with SSP
   frames, behind an 8-cycle gap in the host stream, and checks TX_DISCARD as at most one count per frame, since
   the ports do not tell a discarded frame from a sent one. No run targets the receive buffer's head and
