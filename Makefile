@@ -18,6 +18,7 @@ include model/murphi/model.mk
 include tests/checks.mk
 include tests/integration.mk
 include tests/faults.mk
+include tests/dataflow/dataflow.mk
 
 .PHONY: help ci ci-rtl ci-early signoff clean
 
@@ -25,6 +26,7 @@ help:
 	@echo "make ci         checks run on every landing (RTL sign-off groups, unit tests, lane placement, equivalence, early checks)"
 	@echo "make bench      top-level testbench, every run"
 	@echo "make fifo-test  frame FIFO at every even depth from 24 to 48"
+	@echo "make dataflow-bench  receive link drops across the arbiter's grants (dataflow-bench-netlist on a netlist)"
 	@echo "make model      protocol and tracker model checks (outside CI)"
 	@echo "make signoff    every level from a clean checkout, then the sign-off command"
 	@echo "make handoff    views of the finished lane and quad in build/handoff (handoff-check compares them with the layout)"
@@ -49,7 +51,7 @@ ci:
 	$(MAKE) -j 4 --output-sync=target ci-all
 	@echo "CI PASS"
 
-ci-all: tools-present ci-rtl fifo-test ci-lane-place ci-lane-eq ci-floorplan ci-early
+ci-all: tools-present ci-rtl fifo-test dataflow-bench ci-lane-place ci-lane-eq ci-floorplan ci-early
 
 # Rebuild every level to GDS, then run sign-off at each level and the project's own checks
 # Pass SIGNOFF_FLAGS=--record to renew runs/signoff.csv from these runs, and --release for the release bars.

@@ -193,10 +193,10 @@ The test command, which CI runs on every landing, is:
     make ci
 
 It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` groups at both levels, the frame
-FIFO's unit test at every even depth from 24 to 48, the lane's flow through placement (which fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
-equivalence of that placed netlist with the RTL, the floorplan and scan check, and `signoff run --early` on both
-placed levels. `.ci/run` passed in fresh clones with
+FIFO's unit test at every even depth from 24 to 48, the data-flow bench, the lane's flow through placement (which
+fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
+the equivalence of that placed netlist with the RTL, the floorplan and scan check, and `signoff run --early` on
+both placed levels. `.ci/run` passed in fresh clones with
 an empty HOME at 5527351 in 18 minutes (release 1.1), at 6c0a87b in 26 minutes beside the release_5 sign-off
 runs, and at 3b12af3 in 13 minutes beside the release_6 build, on 15 cores. The commits after 3b12af3 change
 only documents and run records.
@@ -206,6 +206,8 @@ only documents and run records.
 | `make bench` | every run of the top-level testbench |
 | `make bench-four-state` | the same runs in four-state simulation |
 | `make fifo-test` | the frame FIFO at every even depth from 24 to 48 |
+| `make dataflow-bench` | the data-flow bench's `rx_drop` run at RTL: link drops across the arbiter's grants on each lane |
+| `make dataflow-bench-netlist` | the same run on a netlist of the quad (`NETLIST`, `LANE_NETLIST`, the final netlists by default) |
 | `make model` | the link and tracker Murphi models (outside CI, about 10 minutes) |
 | `make lane-place`, `make top-place` | each level through placement |
 | `make lane-finish`, `make lane-views`, `make top-finish` | clock trees, routing, fill, GDS and the lane's views |
