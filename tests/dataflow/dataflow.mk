@@ -5,8 +5,10 @@ DATAFLOW_CPUS ?= 4-7
 DATAFLOW_RUN := rx_drop
 # Arbiter register that the run triggers on; head_take stands in for it on RTL from before the cluster arrangement
 DATAFLOW_GRANT ?= grant
+# The RTL's assertions run unless DATAFLOW_ASSERT=off, which leaves a fault to the bench's own checks
+DATAFLOW_ASSERT ?= on
 DATAFLOW_FILES := $(filter-out tb/ecrins_spl_tb.sv,$(BENCH_FILES)) tests/dataflow/dataflow_tb.sv
-DATAFLOW_BIN := $(DATAFLOW_DIR)/verilator_$(DATAFLOW_GRANT)/dataflow_tb
+DATAFLOW_BIN := $(DATAFLOW_DIR)/verilator_$(DATAFLOW_GRANT)_assert_$(DATAFLOW_ASSERT)/dataflow_tb
 
 NETLIST ?= $(BUILD)/ecrins_spl/final/ecrins_spl.v
 LANE_NETLIST ?= $(BUILD)/spl_lane/final/spl_lane.v
@@ -23,7 +25,7 @@ define dataflow_verdict
 	if [ "$$last" = "BENCH PASS" ]; then \
 	  echo "$(1): $(DATAFLOW_RUN) PASS"; echo "1 passed, 0 failed"; \
 	else \
-	  grep -m 8 'BENCH ERROR' $(2); \
+	  grep -m 8 -E 'BENCH ERROR|%Error|Assertion' $(2); \
 	  echo "$(1): $(DATAFLOW_RUN) FAIL, last line '$$last', see $(2)"; echo "0 passed, 1 failed"; exit 1; \
 	fi
 endef
@@ -31,8 +33,9 @@ endef
 # Build the bench with Verilator, as the quad testbench is built
 $(DATAFLOW_BIN): $(BENCH_RTL) $(DATAFLOW_FILES) $(BENCH_MODELS)
 	@mkdir -p $(@D)
-	@echo "dataflow-bench: building with the trigger u_host_rx_arbiter.$(DATAFLOW_GRANT)"
-	@$(VERILATOR) $(BENCH_FLAGS) -DDATAFLOW_GRANT_NAME=$(DATAFLOW_GRANT) --top-module dataflow_tb --Mdir $(@D) \
+	@echo "dataflow-bench: building with the trigger u_host_rx_arbiter.$(DATAFLOW_GRANT), RTL assertions $(DATAFLOW_ASSERT)"
+	@$(VERILATOR) $(BENCH_FLAGS) $(if $(filter off,$(DATAFLOW_ASSERT)),--no-assert) -DDATAFLOW_GRANT_NAME=$(DATAFLOW_GRANT) \
+	  --top-module dataflow_tb --Mdir $(@D) \
 	  -o dataflow_tb $(BENCH_MODELS) $(BENCH_RTL) $(DATAFLOW_FILES) > $(DATAFLOW_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(DATAFLOW_DIR)/build.log; echo "dataflow-bench: build FAIL, see $(DATAFLOW_DIR)/build.log"; exit 1; }
 

@@ -612,21 +612,25 @@ module dataflow_tb;
   endtask
 
   // Drop variants: the grant of a word in the middle of a long frame, of a frame's last word with two beats or
-  // with one, and of the last word while the host holds m_axis across the drop from the word before
-  localparam int VARIANTS = 4;
+  // with one, and of the last word while the host holds m_axis across the drop. The hold starts after the grant
+  // of the word before the last (held), or four words before, which fills the landing buffer so that the last
+  // word is granted only after the fall (full).
+  localparam int VARIANTS = 5;
   localparam int MIDDLE = 0;
   localparam int LAST   = 1;
   localparam int LONE   = 2;
   localparam int HELD   = 3;
+  localparam int FULL   = 4;
   localparam int FIRST_OFFSET = -2;
   localparam int LAST_OFFSET  = 8;
   localparam int REFERENCE_LEAD = 3;
   localparam int HOLD_AFTER_FALL = 16;
   localparam int NOT_REACHED = 9999;
 
-  string variant_name[VARIANTS] = '{"middle", "last", "lone", "held"};
-  int variant_length[VARIANTS] = '{180, 61, 59, 61};
-  int variant_word[VARIANTS] = '{20, 15, 15, 15};
+  string variant_name[VARIANTS] = '{"middle", "last", "lone", "held", "full"};
+  int variant_length[VARIANTS] = '{180, 61, 59, 61, 61};
+  int variant_word[VARIANTS] = '{20, 15, 15, 15, 15};
+  int variant_hold[VARIANTS] = '{0, 0, 0, 14, 11};
 
   // Reference to target grant gaps, learned per case
   int grant_gap[4][VARIANTS];
@@ -729,6 +733,10 @@ module dataflow_tb;
     // Send the frame, and a host frame that waits behind the connection
     taken_state[lane].delete();
     grant_cycles[lane].delete();
+    if (variant_hold[variant] > 0) begin
+      hold_lane = lane;
+      hold_grants = variant_hold[variant] + 1;
+    end
     frame = remote_frame(lane, variant_length[variant]);
     void'(host_frame(lane, 20));
 
@@ -737,15 +745,11 @@ module dataflow_tb;
     if (grant_cycles[lane].size() <= reference)
       return;
 
-    // Hold m_axis from the cycle after the grant of the word before the last, so that the last word waits in the
-    // buffer or the landing buffer across the drop, and time the drop from where its grant comes with m_axis free
-    if (variant == HELD) begin
-      hold_lane = lane;
-      hold_grants = target;
+    // Time a held case from where the last word's grant comes with m_axis free
+    if (variant_hold[variant] > 0)
       wait_cycle(grant_cycles[lane][reference] + grant_gap[lane][LAST] + wanted - write_latency[lane]);
-    end else begin
+    else
       wait_cycle(grant_cycles[lane][reference] + grant_gap[lane][variant] + wanted - write_latency[lane]);
-    end
     issued = cycle;
     fork
       reg_write(lane_reg(lane, LANE_CTRL), 32'h0);
@@ -758,7 +762,7 @@ module dataflow_tb;
     freeze_remote(lane, fate);
     if (delivered)
       fate = $sformatf(" %0d delivered before the drop", frame.identity);
-    if (variant == HELD) begin
+    if (variant_hold[variant] > 0) begin
       wait_cycle(fall + HOLD_AFTER_FALL);
       hold_lane = -1;
       u_host_receive.ready_pattern = READY_ALWAYS;
@@ -773,7 +777,7 @@ module dataflow_tb;
     // Measure the offset and learn the gap
     if (grant_cycles[lane].size() > target) begin
       reached = int'(fall - grant_cycles[lane][target]);
-      if (variant != HELD)
+      if (variant_hold[variant] == 0)
         grant_gap[lane][variant] = int'(grant_cycles[lane][target] - grant_cycles[lane][reference]);
     end
     nearby = "";
@@ -782,7 +786,7 @@ module dataflow_tb;
         nearby = {nearby, $sformatf(" %0d:%0d", i, fall - grant_cycles[lane][i])};
     if (reached == NOT_REACHED)
       outcome = $sformatf("word %0d never granted", target);
-    else if (variant == HELD)
+    else if (variant_hold[variant] > 0)
       outcome = $sformatf("fall at %0d from word %0d's grant with m_axis free, held grant at %0d", wanted, target,
                           reached);
     else
@@ -831,7 +835,7 @@ module dataflow_tb;
         if (!covered.exists(wanted)) begin
           drop_case(lane, variant, wanted, reached);
           attempts++;
-          if (variant == HELD)
+          if (variant_hold[variant] > 0)
             covered[wanted] = 1;
           else if (reached >= FIRST_OFFSET && reached <= LAST_OFFSET)
             covered[reached] = 1;
