@@ -760,6 +760,7 @@ module dataflow_tb;
                                                           where, fall - issued, write_latency[lane]));
     delivered = was_retired(TO_HOST, lane, frame.identity);
     freeze_remote(lane, fate);
+    lane_expected_down[lane] = 1;
     if (delivered)
       fate = $sformatf(" %0d delivered before the drop", frame.identity);
     if (variant_hold[variant] > 0) begin
@@ -771,8 +772,6 @@ module dataflow_tb;
     // Wait for the buffer to drain
     `WAIT_CYCLES(taken[lane].size() == 0 && to_host[lane].size() == 0 && !axis_open[lane], 1000,
                  $sformatf("%s: the buffer's frames at m_axis after link down", where))
-    wait_cycle(fall + 40);
-    lane_expected_down[lane] = 1;
 
     // Measure the offset and learn the gap
     if (grant_cycles[lane].size() > target) begin
@@ -835,6 +834,13 @@ module dataflow_tb;
         if (!covered.exists(wanted)) begin
           drop_case(lane, variant, wanted, reached);
           attempts++;
+
+          // Stop at the first case with an error, since the lane's state after it explains nothing more
+          if (error_count > 0) begin
+            note($sformatf("rx_drop: stopping after lane %0d %s case %0d, which failed", lane, variant_name[variant],
+                           cases_run - 1));
+            finish_run();
+          end
           if (variant_hold[variant] > 0)
             covered[wanted] = 1;
           else if (reached >= FIRST_OFFSET && reached <= LAST_OFFSET)
