@@ -685,3 +685,13 @@ with beats in flight both ways, and the cell budget. Cycle n is the cycle after 
        bench at RTL.
      - none needed
      - fixed
+   * - C-9
+     - Found by the data-flow bench: a receive buffer whose empty flag drops grant_taken and send_valid alone
+       still passes rx_drop and the assertions, because head_valid holds until the cycle before the last beat
+       is sent and the enable's three cycles of delay cover the edge that clears send_valid. Those two terms
+       are redundant, so a fault in them alone is not caught.
+     - minor
+     - None needed in the design. The planted fault removes head_valid as well, and the specification's row
+       says which term carries the rule.
+     - rx_drop in make dataflow-bench; faults rx_empty_in_flight and rx_empty_in_flight_bench_checks
+     - listed

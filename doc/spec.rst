@@ -482,9 +482,9 @@ of that dword, from cycle x-1, covers edges from x+3 on.
      - send_valid, send_beat, send_last, send_upper, send_bad, send_lone
      - host receive arbiter (landed registers)
      - send_valid is 1 for exactly the beats of a granted word. The word sits in the head register, which the
-       empty flag counts, from before the grant arrives until its last beat is sent, and send_valid and
-       head_second count too, so the gate has seen the buffer busy for at least three cycles at the edge that
-       ends each beat. A beat is therefore captured once and never repeated. The landed registers and the landing
+       empty flag counts, from before the grant arrives until the cycle before its last beat is sent, so the gate
+       has seen the buffer busy for at least three cycles at the edge that ends each beat. The flag also counts
+       grant_taken and send_valid, which head_valid already covers. A beat is therefore captured once and never repeated. The landed registers and the landing
        buffer are ungated.
    * - receive buffer
      - rxb_credit_ack, rxb_hold

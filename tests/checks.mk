@@ -15,7 +15,7 @@ SCAN_FILES := tests/scan/scan_shift_check.sv tests/scan/sequential_cells.v $(CHE
 .PHONY: checks scan-check lane-scan-check quad-scan-check reset-states-check reset-states-netlist-check clock-targets \
   flat-timing
 
-checks: scan-check reset-states-check reset-states-netlist-check clock-targets flat-timing
+checks: scan-check reset-states-check reset-states-netlist-check clock-targets flat-timing dataflow-bench-netlist
 
 # Kit logic cells under every threshold's names, copied at run time
 # The kit ships its models for one threshold only, and the netlists mix three.
