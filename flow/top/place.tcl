@@ -34,13 +34,14 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 30 -max_wire_length 150
 read_constraints
 
-# Repair setup by sizing, buffering and threshold swaps
+# Repair setup by sizing, logic rebuilds and threshold swaps, with no new buffers
 # The crossings between the clusters and the centre run up to 250 um, and such paths lost 40 to 60 ps from the
 # placement's estimate to the global routes. They are repaired with that margin, at a higher area price, because the
-# default price stops short of them.
+# default price stops short of them. Buffering added 3,300 buffers here for a few picoseconds, and without it the
+# placement still meets the margin, since the long wires already have their repeaters from repair_design.
 source [file join [file dirname [info script]] .. .. tools repair_price.tcl]
 set_repair_area_price 20
-repair_timing -setup -setup_margin 40
+repair_timing -setup -setup_margin 40 -skip_buffering
 
 # Legalize, and connect the supplies of the cells added since the grid
 detailed_placement

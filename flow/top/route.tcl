@@ -53,15 +53,15 @@ puts "route: $router_violations violations left by the router"
 
 # Repair setup on the extracted routes, and hold only where it fails
 # Hold padding placed at the tree stage left a register input 2.8 ps short of setup once routed. The repair aims at
-# 12 ps of setup slack, past the lockup latches that borrow time, and its hold margin just under zero pads no
-# end that already meets hold. The port budgets count from the register whose clock comes nearest the mean
+# 12 ps of setup slack, past the lockup latches that borrow time, and 8 ps of hold, because sign-off's extraction
+# reads up to 5 ps less hold than the flow's on this quad. The port budgets count from the register whose clock comes nearest the mean
 # arrival, chosen when the constraints are read, so they are read again on the extracted tree, as sign-off reads
 # them: chosen on the estimates, that register took its clock 15 ps before the extracted mean.
 if {$router_violations == 0} {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     read_constraints_after_tree
     source [file join [file dirname [info script]] .. .. tools routed_repair.tcl]
-    repair_on_routes 12 -0.001
+    repair_on_routes 12 0.008
 }
 check_antennas -report_file $reports/7_route_antennas.rpt
 
