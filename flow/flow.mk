@@ -101,6 +101,12 @@ pictures: $(BUILD)/ecrins_spl/5_place/ecrins_spl.odb
 long-buses: $(BUILD)/ecrins_spl/5_place/ecrins_spl.odb
 	python3 scripts/long_buses.py --def $(TOP_PLACED_DEF)
 
+# Repair buffers of the finished quad by the class of the driver at the root of their tree
+.PHONY: repair-classes
+repair-classes: $(BUILD)/ecrins_spl/8_finish/ecrins_spl.odb
+	python3 scripts/repair_buffer_classes.py --def $(BUILD)/ecrins_spl/final/ecrins_spl.def \
+		--clusters $(BUILD)/ecrins_spl/clusters.txt --lef $(BUILD)/spl_lane/views/spl_lane.lef $(SRAM_LEFS)
+
 # Distance from launch to capture flop of each crossing between the clusters and the centre, on the finished quad
 .PHONY: crossing-lengths
 crossing-lengths: $(BUILD)/ecrins_spl/8_finish/ecrins_spl.odb
