@@ -549,10 +549,11 @@ Spare cells
 -----------
 
 Both levels carry spare cells for metal-only changes. The placement stage adds them after global placement, one
-group of ten cells at each point of a regular grid over the core, and legalization then places them among the
+group of twelve cells at each point of a regular grid over the core, and legalization then places them among the
 other cells, within 1.5 um of their points. A grid point that falls on a macro with its 2 um halo, on a
-placement blockage or outside the rows gets no group, so the quad's groups lie in the four fields between its
-SRAM columns. Every build of the same floorplan places the same groups in the same places.
+placement blockage or outside the rows gets no group, so the quad's groups lie between its SRAMs, in the lane
+clusters and the centre, and in the strips above and below the buffer band. Every build of the same floorplan
+places the same groups in the same places.
 
 .. list-table:: Spare groups
    :header-rows: 1
@@ -563,18 +564,18 @@ SRAM columns. Every build of the same floorplan places the same groups in the sa
      - groups
      - spare cells
    * - spl_lane, in each lane
-     - 8 by 3
-     - 16.1 by 18.1 um
-     - 24
-     - 240
+     - 6 by 3
+     - 21.6 by 18.1 um
+     - 18
+     - 216
    * - ecrins_spl, the quad's own
-     - 16 by 10
-     - 34.5 by 15.7 um
-     - 48
-     - 480
+     - 12 by 9
+     - 46.0 by 17.5 um
+     - 32
+     - 384
 
-The spares are about 1.2% of the placed cells at each level, 1,440 cells over the quad and its four lanes, and
-the placement report counts them apart from the function's cells. Each group holds one cell of each kind below, named ``spare_NN_KIND``. NN numbers the
+The spares are 1.05% of the lane's placed cells and 1.06% of the quad's, 1,248 cells over the quad and
+its four lanes, and the placement report counts them apart from the function's cells. Each group holds one cell of each kind below, named ``spare_NN_KIND``. NN numbers the
 groups from 00 at the south-west point, west to east along each grid row and then row by row to the north. All
 cells are RVT.
 
@@ -584,23 +585,26 @@ cells are RVT.
    * - kind
      - cell
      - connections
-   * - tie
-     - TIELOx1_ASAP7_75t_R
-     - L drives the group's tie net ``spare_NN_tie_lo``
+   * - tie, tie_second, tie_high
+     - TIELOx1, TIELOx1, TIEHIx1
+     - each drives one of the group's tie nets, ``spare_NN_tie_lo``, ``spare_NN_tie_lo_second`` and
+       ``spare_NN_tie_hi``
    * - nand2, nor2, and2, or2
      - NAND2x1, NOR2x1, AND2x2, OR2x2
-     - A and B tied low, Y open
+     - A on spare_NN_tie_lo, B on spare_NN_tie_lo_second, Y open
    * - inv, buf
      - INVx2, BUFx2
-     - A tied low, Y open
+     - A on spare_NN_tie_lo, Y open
    * - aoi21, oai21
      - AOI21x1, OAI21x1
-     - A1, A2 and B tied low, Y open
+     - A1, A2 and B on the three tie nets in that order, Y open
    * - flop
      - DFFHQNx1
-     - D tied low, CLK on the clock tree, QN open
+     - D on spare_NN_tie_lo, CLK on the clock tree, QN open
 
-Every input but the flop's clock is on the group's tie net, and every output is open. The flop has no scan input
+Every input but the flop's clock is on a tie net, no two inputs of one cell share a net, and every output is
+open. With all three inputs of an AOI21 or OAI21 on one net, the router joined the pins on M1 and left a
+V0.M1.AUX.3 marker inside the cell. The flop has no scan input
 and sits on no scan chain, so a change may use it without breaking a chain. In a lane its clock is core_clk behind
 the lane's clock gate, and in the quad it is core_clk from the top tap, the tree of the quad's own registers. The
 tree builder balances the spare flops with the other registers, so a register added on core_clk needs no new clock
@@ -610,7 +614,7 @@ under dont_touch, which keeps repair from sizing or removing them.
 To make a metal-only change with the spares, find the groups nearest the logic to change. The placement stage
 lists every spare cell with its legalized place in ``build/LEVEL/reports/spares.txt``, and the final DEF holds
 the same places. Away from the macros, every point of the core lies within half a grid pitch of a group in each
-direction (8.1 by 9.0 um in a lane, 17.2 by 7.9 um in the quad). Lift the dont_touch of the cells and tie nets
+direction (10.8 by 9.0 um in a lane, 23.0 by 8.7 um in the quad). Lift the dont_touch of the cells and tie nets
 that you rewire, take their inputs off the tie net and connect them, and connect the outputs. Inputs that the
 change does not use stay on the tie net, and a tie cell may stay with no load. Route only the changed nets, and
 keep every other net's wiring. Such a change leaves the cells and their places as they are and changes only

@@ -15,7 +15,7 @@ INVERTER = re.compile(r"^(INVx\d+\w*|CKINVDCx\d+)_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_")
 PLAIN_FLOP = re.compile(r"^DFFH\w+_ASAP7_75t_")
 RESET_FLOP = re.compile(r"^DFFASR\w+_ASAP7_75t_")
-SPARE = re.compile(r"^spare_\d+_[a-z0-9]+$")
+SPARE = re.compile(r"^spare_\d+_[a-z0-9_]+$")
 
 
 class ChainError(Exception):

@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
     } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
         incr taps
         set tap_area [expr {$tap_area + $size}]
-    } elseif {[regexp {^spare_([0-9]+)_([a-z0-9]+)$} [$inst getName] -> group kind]} {
+    } elseif {[regexp {^spare_([0-9]+)_([a-z0-9_]+)$} [$inst getName] -> group kind]} {
         lappend spares [list $group $kind $inst]
         set spare_area [expr {$spare_area + $size}]
     } else {

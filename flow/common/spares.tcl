@@ -4,6 +4,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set spare_kinds {
     tie TIELOx1_ASAP7_75t_R
+    tie_second TIELOx1_ASAP7_75t_R
+    tie_high TIEHIx1_ASAP7_75t_R
     nand2 NAND2x1_ASAP7_75t_R
     nor2 NOR2x1_ASAP7_75t_R
     inv INVx2_ASAP7_75t_R
@@ -80,22 +82,31 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
         }
         if {$blocked} continue
 
-        # Make the group, its inputs on its tie cell but for the flop's clock, its outputs open
+        # Make the group, its inputs on its tie cells but for the flop's clock, its outputs open
         # Each cell is under dont_touch, which keeps repair from sizing or removing it. The flop takes a live clock,
         # so that a change can use it without a new clock route, and the tree builder balances it with the others.
+        # No two inputs of one cell share a tie net: with all three inputs of an AOI21 or OAI21 on one net, the
+        # router joined them on M1 and left V0.M1.AUX.3 markers inside those cells.
         set group [format %02d $groups]
-        set tie_net [odb::dbNet_create $block spare_${group}_tie_lo]
+        set tie_nets [list [odb::dbNet_create $block spare_${group}_tie_lo] \
+            [odb::dbNet_create $block spare_${group}_tie_lo_second] [odb::dbNet_create $block spare_${group}_tie_hi]]
         set x [expr {$x + $site_width}]
         dict for {kind master} $spare_kinds {
             set inst [odb::dbInst_create $block [$db findMaster $master] spare_${group}_$kind]
+            set input 0
             foreach iterm [$inst getITerms] {
                 if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
                 if {$kind eq "tie"} {
-                    $iterm connect $tie_net
+                    $iterm connect [lindex $tie_nets 0]
+                } elseif {$kind eq "tie_second"} {
+                    $iterm connect [lindex $tie_nets 1]
+                } elseif {$kind eq "tie_high"} {
+                    $iterm connect [lindex $tie_nets 2]
                 } elseif {$kind eq "flop" && [[$iterm getMTerm] getName] eq "CLK"} {
                     $iterm connect $spare_clock_net
                 } elseif {[$iterm isInputSignal]} {
-                    $iterm connect $tie_net
+                    $iterm connect [lindex $tie_nets $input]
+                    incr input
                 }
             }
             $inst setOrient [$row getOrient]
@@ -104,7 +115,9 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
             $inst setDoNotTouch 1
             incr x [[$inst getMaster] getWidth]
         }
-        $tie_net setDoNotTouch 1
+        foreach tie_net $tie_nets {
+            $tie_net setDoNotTouch 1
+        }
         incr groups
     }
 }

@@ -29,7 +29,7 @@ set clock_layers M4-M5
 set place_density 0.62
 
 # Spare groups, columns and rows over the core
-set spare_grid {8 3}
+set spare_grid {6 3}
 
 # Scan chains
 set core_chains 4

@@ -52,7 +52,7 @@ set place_density 0.45
 
 # Spare groups, columns and rows over the core
 # About half the points fall on the lanes and SRAMs, which leaves about 1% of the placed cells as spares.
-set spare_grid {13 8}
+set spare_grid {12 9}
 
 # Scan chains
 set scan_chains {core_clk {0 1 2 3} tx_clk {4} rx_clk0 {5} rx_clk1 {6} rx_clk2 {7} rx_clk3 {8}}
