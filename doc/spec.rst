@@ -835,7 +835,7 @@ stage writes beside its database (``build/LEVEL/2_scan/LEVEL_absorbed.v``).
      - 1,438
      - 19,101
 
-.. list-table:: Top cells by unit
+.. list-table:: Top cells by unit (release 1.3 RTL)
    :header-rows: 1
 
    * - unit
@@ -846,70 +846,70 @@ stage writes beside its database (``build/LEVEL/2_scan/LEVEL_absorbed.v``).
      - output inverters after the scan stage
      - cells after the scan stage
    * - receive buffers (four)
-     - 1,916
-     - 1,789
-     - 3,341
-     - 7,046
-     - 1,786
-     - 7,046
+     - 1,940
+     - 1,605
+     - 3,532
+     - 7,077
+     - 1,597
+     - 7,075
    * - transmit buffers (four)
-     - 1,844
-     - 1,648
-     - 4,381
-     - 7,873
-     - 1,633
-     - 7,861
+     - 2,112
+     - 1,821
+     - 4,236
+     - 8,169
+     - 1,806
+     - 8,159
    * - affiliation tracker
      - 673
-     - 636
-     - 1,148
-     - 2,457
-     - 617
-     - 2,438
+     - 624
+     - 1,120
+     - 2,417
+     - 605
+     - 2,398
    * - register block
-     - 1,768
-     - 1,486
-     - 4,352
-     - 7,606
-     - 1,202
-     - 7,353
+     - 1,804
+     - 1,523
+     - 4,337
+     - 7,664
+     - 1,220
+     - 7,392
    * - host receive arbiter
-     - 154
-     - 153
-     - 558
-     - 865
-     - 151
-     - 865
+     - 864
+     - 378
+     - 1,142
+     - 2,384
+     - 98
+     - 2,050
    * - host transmit steering
-     - 232
      - 181
-     - 327
-     - 740
-     - 175
-     - 736
+     - 111
+     - 257
+     - 549
+     - 111
+     - 549
    * - clock and reset, glue
-     - 4
+     - 16
      - 3
-     - 59
-     - 66
+     - 76
+     - 95
      - 3
-     - 67
+     - 152
    * - total
-     - 6,591
-     - 5,896
-     - 14,166
-     - 26,653
-     - 5,567
-     - 26,366
+     - 7,590
+     - 6,065
+     - 14,700
+     - 28,355
+     - 5,440
+     - 27,775
 
-The table counts release 1.1's RTL. The cluster arrangement adds the crossing registers and the landing
-buffer and takes out the arbiter's skid register and the steering's input register. The plan is about 890
-flops more: 276 landed bits and 414 landing-buffer bits at the arbiter, 268 beat_in bits in the transmit
+Release 1.1's RTL synthesized to 26,653 cells (6,591 flops). The cluster arrangement adds the crossing
+registers and the landing buffer and takes out the arbiter's skid register and the steering's input register. The plan was about 960
+flops more: 276 landed bits and 483 landing-buffer bits (7 beats) at the arbiter, 268 beat_in bits in the transmit
 buffers, 44 level and empty captures, and a few grant, announce and send flags, less 70 skid and 67 input
 register bits. At two cells a plain capture bit and three an enabled bit, with the counters, that is about
-2,100 cells. With the landing buffer at 7 beats the top synthesizes to 28,494 cells, 1,841 more than release
-1.1, against its ceiling of 30,000 (``make top-synth``). The placed cells over all levels are held to 122,000 or
-fewer, spare cells aside, and the quad's setup repair buffers to 5,729 or fewer, half of release 1.1's.
+2,100 cells. With the landing buffer at 7 beats the top synthesizes to 28,355 cells by the table above, 1,702
+more than release 1.1 and within its ceiling of 30,000, with 999 more flops. The placed cells over all levels
+are held to 122,000 or fewer, spare cells aside, and the quad's setup repair buffers to 5,729 or fewer, half of release 1.1's.
 
 The first estimate of 15,000 for the top was low for two reasons. The flops and logic alone come to 20,757
 cells, with about 2.1 logic cells for each register, most of them in the frame buffers' SRAM staging and the
