@@ -145,7 +145,7 @@ for {set pass 0} {$pass < $cluster_passes} {incr pass} {
 set clusters_file [open $::env(BUILD_DIR)/clusters.txt w]
 foreach span $cluster_spans index {0 1 2 3} {
     lassign $span west east
-    if {$cluster_regions} {
+    if {$index in $cluster_regions} {
         set region [odb::dbRegion_create $block cluster$index]
         $region setRegionType INCLUSIVE
         odb::dbBox_create $region [ord::microns_to_dbu $west] [ord::microns_to_dbu $band_y] \
@@ -157,7 +157,7 @@ foreach span $cluster_spans index {0 1 2 3} {
         if {$lane != $index} continue
         set inst [$block findInst $name]
         if {[$inst isBlock]} continue
-        if {$cluster_regions} {
+        if {$index in $cluster_regions} {
             $region addInst $inst
         }
         puts $clusters_file "$index $name"
@@ -165,7 +165,7 @@ foreach span $cluster_spans index {0 1 2 3} {
         if {[unit_of $inst] ne ""} { incr registers }
     }
     puts [format "floorplan: cluster%d between %.2f and %.2f um has %d cells, %d of them named registers%s" \
-        $index $west $east $members $registers [expr {$cluster_regions ? ", held in a region" : ""}]]
+        $index $west $east $members $registers [expr {$index in $cluster_regions ? ", held in a region" : ""}]]
 }
 close $clusters_file
 

@@ -17,7 +17,9 @@ set sram_inset 4.0
 set inner_cluster_width 40.0
 set cluster_passes 3
 set cluster_net_fanout 64
-set cluster_regions 0
+# The outer lanes' clusters drift toward the centre with the placer alone, so they are held in regions; the inner
+# ones sit between their SRAMs by themselves, where a region of 36 um left no room for their repair buffers.
+set cluster_regions {0 3}
 set tracker_gap_rows 4
 set receive_buffers {*rx_buffer%d.*}
 set transmit_buffers {*tx_buffer%d.*}
