@@ -7,13 +7,18 @@ between a four-lane SerDes on its south side and the protocol engine on its nort
 you need to place and connect the four quads. The ports, registers and protocol are specified in the interface
 document (Ecrins-SPL interface), and the design in the specification (Ecrins-SPL specification).
 
-Every figure below that was measured names its source. Most come from release_4, the release 1.1 build at
-022d37f (run record Release 1.1 build), taken from ``make integration-figures`` (pin map, supply pins and scan
-chains), ``make checks`` (scan chains and clock targets) and ``make trunk-latencies`` (clock arrivals). ECO 1
-changes no pin, supply pin, scan chain or clock tree (see ECO 1), so they hold for release 1.2. The timing of the
-hand-off views, ``make integration-check`` (the SerDes and quad timed together) and ``make handoff-check`` (the
-hand-off constraints timed on the quad), comes from release_6, the release 1.2 build with the ECO'd quad, and
-is the same as in the earlier release 1.2 build, release_5 (run record ECO 1).
+Release 1.3 arranges the top by data flow. Each lane's cluster, its two frame buffers with their SRAMs, stands
+above that lane, and the centre between the clusters holds the host ports' logic, the tracker, the register
+block and the clock and reset unit (specification, Clusters and the centre, and Floorplan). The outline, the
+lanes' places and every pin of the south edge are those of release 1.2, while the pins of the north edge have
+moved.
+
+Every figure below that was measured names its source. Most come from the release 1.3 working build at ce60711,
+whose DEFs equal release_7's, called release_7 below. They were taken with ``make integration-figures`` (pin
+map, supply pins and scan chains), ``make checks`` (scan chains and clock targets), ``make trunk-latencies``
+(clock arrivals), ``make handoff-check`` (the hand-off constraints timed on the quad) and ``make
+integration-check`` (the SerDes and quad timed together). The quad's power and static drop are sign-off's
+figures and are given with their runs.
 
 Placement
 ---------
@@ -48,7 +53,7 @@ Pins
 ----
 
 Every signal pin is a 0.024 by 0.084 um shape on M5 that touches the south or the north edge. The table gives the
-centre x of each pin, or the range of a bus, as read from the DEF of release_4 by
+centre x of each pin, or the range of a bus, as read from the DEF of release_7 by
 ``make integration-figures``. The bits of a bus are not in bit order along the edge, so take the exact place of
 each bit from the hand-off abstract or from the SerDes abstract, which ``make phy-views`` regenerates from the
 same DEF.
@@ -137,118 +142,122 @@ along the edge differs slightly from lane to lane, because the pin placer sets e
      - dir
      - bits
      - x (um)
-   * - m_axis_tdata
-     - out
-     - 64
-     - 165.612 to 171.660
-   * - m_axis_tid
-     - out
-     - 2
-     - 171.756 to 171.852
-   * - m_axis_tkeep
-     - out
-     - 8
-     - 171.948 to 172.620
-   * - m_axis_tlast
-     - out
-     - 1
-     - 172.716
-   * - m_axis_tready
-     - in
-     - 1
-     - 172.812
-   * - m_axis_tuser
-     - out
-     - 1
-     - 172.908
-   * - m_axis_tvalid
-     - out
-     - 1
-     - 173.004
-   * - reg_ack
-     - out
-     - 1
-     - 220.812
-   * - reg_rdata
-     - out
-     - 32
-     - 220.908 to 330.156
-   * - reg_req
-     - in
-     - 1
-     - 222.060
-   * - reg_wdata
-     - in
-     - 32
-     - 222.252 to 277.260
    * - scan_in[8:0]
      - in
      - 9
-     - 223.308 to 224.076
-   * - core_rst_n
+     - 220.908 to 331.116
+   * - m_axis_tdata
+     - out
+     - 64
+     - 231.372 to 246.924
+   * - m_axis_tkeep
+     - out
+     - 8
+     - 237.804 to 246.636
+   * - m_axis_tready
      - in
      - 1
-     - 229.260
-   * - core_clk
+     - 245.100
+   * - m_axis_tlast
+     - out
+     - 1
+     - 245.196
+   * - m_axis_tvalid
+     - out
+     - 1
+     - 245.292
+   * - m_axis_tuser
+     - out
+     - 1
+     - 245.580
+   * - m_axis_tid
+     - out
+     - 2
+     - 246.732 to 246.828
+   * - reg_wdata
+     - in
+     - 32
+     - 257.004 to 284.364
+   * - reg_req
      - in
      - 1
-     - 270.444
+     - 258.540
+   * - reg_ack
+     - out
+     - 1
+     - 259.212
+   * - reg_rdata
+     - out
+     - 32
+     - 260.940 to 304.428
    * - scan_out[8:0]
      - out
      - 9
-     - 274.572 to 276.396
+     - 270.828 to 279.468
+   * - core_clk
+     - in
+     - 1
+     - 273.516
    * - reg_irq
      - out
      - 1
-     - 275.148
+     - 281.580
    * - reg_we
      - in
      - 1
-     - 278.508
+     - 284.460
    * - reg_addr
      - in
      - 12
-     - 279.948 to 331.116
-   * - test_mode
+     - 284.748 to 298.380
+   * - core_rst_n
      - in
      - 1
-     - 280.236
-   * - scan_en
-     - in
-     - 1
-     - 280.332
-   * - s_axis_tdata
-     - in
-     - 64
-     - 287.052 to 386.124
-   * - s_axis_tkeep
-     - in
-     - 8
-     - 289.068 to 289.836
+     - 285.132
    * - s_axis_tuser
      - in
      - 1
-     - 289.164
-   * - s_axis_credit
-     - out
-     - 4
-     - 297.708 to 386.316
-   * - s_axis_tvalid
+     - 287.052
+   * - s_axis_tkeep
      - in
-     - 1
-     - 381.612
+     - 8
+     - 287.148 to 386.316
+   * - s_axis_tdata
+     - in
+     - 64
+     - 287.340 to 386.028
    * - s_axis_tready
      - out
      - 1
-     - 381.708
+     - 287.724
+   * - s_axis_tvalid
+     - in
+     - 1
+     - 287.916
    * - s_axis_tlast
      - in
      - 1
-     - 381.804
+     - 288.396
    * - s_axis_tdest
      - in
      - 2
-     - 381.900 to 381.996
+     - 288.588 to 288.876
+   * - s_axis_credit
+     - out
+     - 4
+     - 288.684 to 294.060
+   * - test_mode
+     - in
+     - 1
+     - 290.220
+   * - scan_en
+     - in
+     - 1
+     - 307.500
+
+The north pins moved in release 1.3. The pin placer sets them within the interval that the floorplan gives each
+group, and their places follow the netlist and the floorplan, so take them from this release's abstract. A bus
+may spread over much of its interval (scan_in, s_axis_tdata and s_axis_tkeep each span about 100 um).
 
 Every port meets a buffer inside the quad before any lane pin.
 
