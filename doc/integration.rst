@@ -280,40 +280,39 @@ fast corner with the 5% early derate.
    * - core_clk
      - 833 ps
      - chip PLL
-     - north, x 270.444 um
-     - 167.1 to 406.1 ps
-     - 90.8 ps at the slow corner
+     - north, x 273.516 um
+     - 172.6 to 408.5 ps
+     - 75.5 ps at the slow corner
    * - tx_clk
      - 1667 ps
      - SerDes transmit PLL, spread spectrum allowed
      - south, x 278.892 um
-     - latest 315.8 ps
-     - 31.2 ps
+     - latest 308.4 ps
+     - 30.1 ps
    * - rx_clk0 to rx_clk3
      - 1667 ps
      - recovered by SerDes lane L
      - south, with lane L
      - latest 156.7 ps
-     - 7.5 ps
+     - 6.4 ps
 
-The core_clk insertion comes from ``make trunk-latencies`` on release_4, read flat
-with its lanes' parasitics, and runs from the earliest sink at the fast corner to the latest at the slow corner.
-The earliest sink is an SRAM clock pin, which the tree feeds one buffer ahead of its controller's flops. The skew
-and the tx_clk and rx_clk figures come from the clock target check (``make checks``) on the same build, at the
-slow corner.
+The core_clk insertion comes from ``make trunk-latencies`` on release_7, read flat with its lanes' parasitics,
+and runs from the earliest sink at the fast corner to the latest at the slow corner. The earliest sink is an SRAM
+clock pin, which the tree feeds one buffer ahead of its controller's flops. The skew and the tx_clk and rx_clk
+figures come from the clock target check (``make checks``) on the same build, at the slow corner.
 
 The host-stream and register neighbours balance their core_clk against the mean arrival at the quad's own
-flops, from which those port budgets count. ``make trunk-latencies`` gives it on release_4:
+flops, from which those port budgets count. ``make trunk-latencies`` gives it on release_7:
 
-.. list-table:: Mean core_clk arrival at the quad's own flops (6,590 flops, midway between early and late)
+.. list-table:: Mean core_clk arrival at the quad's own flops (7,621 flops, midway between early and late)
    :header-rows: 1
 
    * - corner
      - mean arrival
    * - slow
-     - 347.4 ps
+     - 345.7 ps
    * - fast
-     - 207.9 ps
+     - 206.0 ps
 
 The quad has no flop of its own on tx_clk or rx_clk0 to rx_clk3, because every register of those domains is in a
 lane. Its only tx_clk registers are the three lockup latches of the tx_clk scan chain, from which the tx_clk port
@@ -330,7 +329,7 @@ Resets
      - domain
      - what it resets
    * - core_rst_n
-     - north, x 229.260 um
+     - north, x 285.132 um
      - core_clk
      - register block, tracker, frame buffers, host logic, every lane's core logic, and every lane's link
    * - tx_rst_n
