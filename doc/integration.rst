@@ -402,10 +402,10 @@ The hand-off holds one SDC file for each level, mode and corner (``ecrins_spl_MO
 constraints read on the finished layout at that corner, with every delay as a number. Every port delay of a clock
 that reaches a register of the level carries a ``-reference_pin`` on the register described under Port budgets,
 and the comment at the head of the file names that register for each clock with its arrival. Time each corner
-with its own file, because the register and its arrival change with the corner. The hand-off takes the quad from
-the ECO 1 build (``ECO_FINAL``) and the lane from the release build.
+with its own file, because the register and its arrival change with the corner. The hand-off takes both levels
+from the build's own final layouts.
 
-.. list-table:: Quad port reference registers, the same in both modes (make handoff-check on release_6, the ECO'd quad)
+.. list-table:: Quad port reference registers, the same in both modes (make handoff on release_7)
    :header-rows: 1
 
    * - corner
@@ -414,32 +414,33 @@ the ECO 1 build (``ECO_FINAL``) and the lane from the release build.
      - tx_clk register
      - arrival (mean)
    * - slow
-     - u_tx_buffer0.pending_data[38]
-     - 347.4 ps (347.4 ps)
+     - u_reg_block.counter[286]
+     - 345.7 ps (345.7 ps)
      - u_lane2_lockup_4
-     - 268.9 ps (280.8 ps)
+     - 262.9 ps (273.0 ps)
    * - typical
-     - u_tx_buffer1.stage2_valid
-     - 257.9 ps (257.9 ps)
-     - u_lane1_lockup_4
-     - 202.0 ps (210.7 ps)
+     - u_tx_buffer3.pending_data[10]
+     - 255.9 ps (255.9 ps)
+     - u_lane3_lockup_4
+     - 198.2 ps (206.6 ps)
    * - fast
-     - u_reg_block.counter[218]
-     - 207.9 ps (207.9 ps)
-     - u_lane1_lockup_4
-     - 165.0 ps (171.5 ps)
+     - u_reg_block.request_address[0]
+     - 206.0 ps (206.0 ps)
+     - u_lane3_lockup_4
+     - 162.1 ps (169.2 ps)
 
 The lockup latches are open while tx_clk is low. Their mean is therefore taken at the falling edge, and it lies
-about 10 ps above the rising arrival at the chosen latch. Sign-off extracts the layout afresh and took
-u_lane3_lockup_4 at every corner on release_4. On the flow's extraction the three latches take tx_clk within
-2.4 ps of each other, which bounds the shift in the tx_clk budgets that the choice makes. The core_clk register
-differs from sign-off's for the same reason.
+7 to 10 ps above the rising arrival at the chosen latch. Sign-off extracts the layout afresh, so its register may
+differ from the flow's. On release 1.1's quad (release_4) it took u_lane3_lockup_4 at every corner, and its
+choice on release_7 is not given here. On the flow's extraction of release_7 the three latches take tx_clk
+within 2.4 ps of each other at the slow corner (278.3 to 280.7 ps, ``make checks``), which bounds the shift in the
+tx_clk budgets that the choice makes. The core_clk register may differ from sign-off's for the same reason.
 
 ``make handoff-timing``, which ``make handoff-check`` runs, times each level with each of its hand-off files on
 the level's own finished database and SPEF, one session for each mode and corner, and fails on any negative setup
-or hold slack. The ECO'd quad passes at every mode and corner:
+or hold slack. The quad passes at every mode and corner:
 
-.. list-table:: Worst slack of the quad under its hand-off constraints (make handoff-check on release_6, the ECO'd quad)
+.. list-table:: Worst slack of the quad under its hand-off constraints (make handoff-check on release_7)
    :header-rows: 1
 
    * - mode
@@ -448,35 +449,35 @@ or hold slack. The ECO'd quad passes at every mode and corner:
      - hold
    * - func
      - slow
-     - 14.6 ps
-     - 38.6 ps
+     - 16.4 ps
+     - 36.7 ps
    * - func
      - typical
-     - 131.5 ps
-     - 23.4 ps
+     - 145.1 ps
+     - 22.2 ps
    * - func
      - fast
-     - 190.0 ps
-     - 8.9 ps
+     - 202.3 ps
+     - 7.4 ps
    * - shift
      - slow
-     - 4447.2 ps
-     - 38.6 ps
+     - 4507.2 ps
+     - 36.7 ps
    * - shift
      - typical
-     - 4608.9 ps
-     - 23.4 ps
+     - 4642.5 ps
+     - 22.2 ps
    * - shift
      - fast
-     - 4696.2 ps
-     - 8.9 ps
+     - 4717.9 ps
+     - 7.4 ps
 
-The worst hold is on core_clk paths in both modes. On release_4's quad, with the same constraints, the worst
-tx_clk hold was 102.8, 64.3 and 41.0 ps at the slow, typical and fast corners (the phy_tx1 outputs), and scan_in[4]
-into u_lane0 held by 261.8, 170.1 and 118.4 ps in shift mode. Release_4's hand-off counted the tx_clk budgets from the tx_clk pin and gave -19.0 ps at
-the typical and -36.4 ps at the fast corner on scan_in[4] in shift mode. Counted from sign-off's register, that
-hold is met, so it is no longer a known limit. The lane's hand-off files pass the same check, with a worst setup
-of 85.4 ps and a worst hold of 9.6 ps over all modes and corners.
+The worst hold is on core_clk paths in both modes. With the same files, the worst tx_clk hold is 113.1, 70.5 and
+45.7 ps at the slow, typical and fast corners (the phy_tx2 outputs, tx_clk group of ``make handoff-check``). The
+hold from scan_in[4] into u_lane0, which release 1.1's hand-off missed by up to 36.4 ps while it counted the
+tx_clk budgets from the tx_clk pin, is met by 430.5, 289.6 and 211.1 ps in shift mode (a path report from
+scan_in[4] under the same files). The lane's hand-off files pass the same check, with a worst setup of 86.4 ps
+and a worst hold of 8.8 ps over all modes and corners.
 
 Supplies and grid
 -----------------
