@@ -482,7 +482,7 @@ and a worst hold of 8.8 ps over all modes and corners.
 Supplies and grid
 -----------------
 
-.. list-table:: Supply pins (release_4)
+.. list-table:: Supply pins (release_7)
    :header-rows: 1
 
    * - net
@@ -505,10 +505,33 @@ Supplies and grid
      - x 5.508 to 545.508 um, full height
 
 The supply is 0.63 V at the slow corner. Connect every M7 stripe to your M8 straps. The quad's static drop
-figures cover the quad alone (1.62% in quad_signoff_10 and 0.19% in a lane in lane_signoff_7, against 2% in the
-top, 1% in a lane and 3% together), so the drop in your grid down to the M7 stripes comes on top of them. The quad
-draws about 118.0 mW at the bench's workload: 18.2 mW in its own cells, about 59.3 mW in its SRAMs
-(quad_signoff_10) and 10.1 mW in each lane (lane_signoff_7).
+figures cover the quad alone, so the drop in your grid down to the M7 stripes comes on top of them. The limits are
+2% in the top, 1% in a lane and 3% together.
+
+.. list-table:: Static drop and power at the bench's workload (release 1.2; release 1.3's sign-off figures follow in the README)
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - static drop in the top
+     - 1.62%
+     - quad_signoff_10
+   * - static drop in a lane
+     - 0.19%
+     - lane_signoff_7
+   * - power of the quad
+     - about 118.0 mW
+     - quad_signoff_10
+   * - of which the top's own cells
+     - 18.2 mW
+     - quad_signoff_10
+   * - of which the SRAMs
+     - about 59.3 mW
+     - quad_signoff_10
+   * - of which each lane
+     - 10.1 mW
+     - lane_signoff_7
 
 Scan
 ----
@@ -518,7 +541,7 @@ In shift, test_mode holds every clock gate open and every reset synchronizer rel
 at any value. scan_en drives a buffer tree inside the quad. Each chain stays in one clock domain, and the
 core_clk chains and the tx_clk chain pass through the four lanes with a lockup latch at each join.
 
-.. list-table:: Chains (release_4, 30,532 flops)
+.. list-table:: Chains (release_7, 31,531 flops)
    :header-rows: 1
 
    * - chain
@@ -528,12 +551,12 @@ core_clk chains and the tx_clk chain pass through the four lanes with a lockup l
      - scan_out
    * - 0
      - core_clk
-     - 4,635
+     - 4,884
      - 4
-     - inverted
+     - true
    * - 1 to 3
      - core_clk
-     - 4,639 each
+     - 4,889 each
      - 4
      - inverted
    * - 4
@@ -547,12 +570,13 @@ core_clk chains and the tx_clk chain pass through the four lanes with a lockup l
      - 0
      - true
 
-A core_clk chain holds 1,647 flops of the quad's own and one segment of each lane, in order u_lane0 to u_lane3.
-The tx_clk chain holds the four lanes' tx_clk segments, and chain 5 + L is lane L's rx_clk segment. An inverted
-chain gives at scan_out the complement of the bit shifted in at scan_in. The figures come from the scan check
-(``make checks``) on release_4, which shifts a random pattern through every chain of
-the finished netlist and passes. Only shift is timed and simulated, and capture is not. The spare flops (Spare
-cells, below) are plain flops on no chain, and the scan check lists them as spares.
+A core_clk chain holds 1,896 (chain 0) or 1,897 flops of the quad's own and one segment of each lane, in order
+u_lane0 to u_lane3. The tx_clk chain holds the four lanes' tx_clk segments, and chain 5 + L is lane L's rx_clk
+segment. An inverted chain gives at scan_out the complement of the bit shifted in at scan_in. The figures come
+from the scan check (``make checks``) on release_7, which shifts a random pattern through every chain of the
+finished netlist and passes, and ``make integration-figures`` gives the same lengths and polarities. Only shift
+is timed and simulated, and capture is not. The spare flops (Spare cells, below) are plain flops on no chain, and
+the scan check lists them as spares (32 in the quad's own logic and 18 in each lane).
 
 Spare cells
 -----------
