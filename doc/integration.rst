@@ -722,51 +722,36 @@ not timed, or on a missing model. On the hand-off models of release_7 it passes:
 ECO 1
 -----
 
-Release 1.2 is release 1.1 with ECO 1, a functional change to the quad made on its finished layout. Release 1.1
-could count one transmit word twice when a lane's link fell just as a frame for it reached its transmit buffer:
-the buffer region's clock gate held back the edge that ended the buffer's credit and discard pulses, and the
-host then held 257 words of that lane's credit. ECO 1 makes each transmit buffer's empty flag count a beat that
-arrives in the same cycle (specification, Signals leaving gated regions), so the gate stays open until the pulses
-end. Nothing that you connect to changes:
-
-.. list-table:: What ECO 1 changes in the quad (run record ECO 1)
-   :header-rows: 1
-
-   * - item
-     - change
-   * - ports, pins, outline, abstract
-     - none
-   * - cells
-     - 4 added (one AND2x2_ASAP7_75t_R beside each transmit buffer's empty flag), 4 rewired, none resized, moved
-       or removed
-   * - nets
-     - 12 routed again (4 new), every other net's wiring kept as in release 1.1
-   * - masks
-     - 18 drawn layers: GCut, Active, LIG, LISD, SDT, LVT, V0, M1 to M6 and V1 to V5, at the four cells' sites
-       and along the twelve nets. Every other layer is as in release 1.1, M7 to M9 and V6 to V9 included
-   * - timing
-     - the worst setup and hold at each mode and corner as in release 1.1 (run record ECO 1)
-
-Release 1.1 holds no spare cells, so ECO 1 places its cells in filler sites and changes base layers. The
-lanes are those of release 1.1. Every view of the quad in the hand-off comes from the ECO'd quad.
+Release 1.2 was release 1.1 with ECO 1, a change made on release 1.1's finished quad. Each transmit buffer's
+empty flag counts a beat that arrives in the same cycle, so a transmit word is no longer counted twice when a
+lane's link falls just as a frame for it reaches its buffer (run record ECO 1). Release 1.3 carries the fix in
+its RTL (specification, Signals leaving gated regions), so the hand-off now takes the quad's own final build, as
+it takes the lane's.
 
 Known limits
 ------------
 
-The list below holds for release 1.2 (ECO 1 changes none of it).
+The list below holds for release 1.3.
 
-- Three mutants survive the quad's sign-off mutants check in all logic. Two hold a clock-gate enable open and one
-  changes a link-state preset inside the reset hold-off, and none of them changes what the ports see. Of the
-  control-logic mutants, two survive at the quad and three at the lane (run record Bench checks for the
-  control-logic survivors). One of them delays a lane's first OPEN after link up by one tracker round trip, and
-  the others change nothing at the ports.
-- The quad carries 3,152 hold buffers on release_4 (4,719 in release 1.0): 1,328 on SRAM inputs, 620 on the
-  lanes' phy_rx pins, 174 on scan paths and 1,030 on host, register and lane-output paths (run records Area
-  recovery and Release 1.1 build). Each phy_rx input carries about 60 ps of hold buffering at the quad, because
-  its capture register sits about 150 ps down the lane's rx_clk tree.
-- A rebuild reproduces the release layouts: the run record Repeatability of the layout stages rebuilt the quad
-  from its floorplan to its final netlist byte for byte, and the lane's stages agree over three builds. A
-  placement once thought not to repeat had been made with an older lane timing model, which the quad's stages
+- Four mutants survive the quad's mutants check in all logic, in a sign-off mutants run on the release 1.3 RTL
+  (rtl_mutants1, survivors 10, 18, 21 and 30). Three hold a clock-gate enable open, lane 3's (10) or the buffer
+  region's (21 and 30), and one changes a link-state preset inside the reset hold-off (18). These are the cases
+  of review table M-2 to M-4, none of which changes what the ports see. Of the control-logic mutants, two survive
+  at the quad in the same run (93 and 98), a receive FIFO's load that ignores whether its write side was seen
+  active and a frame assembly's older word loaded from a stale newer word (review table M-13 and M-15). Neither
+  changes what the ports see. Three survive at the lane, whose RTL release 1.3 keeps (run record Bench checks for
+  the control-logic survivors), and one of them delays a lane's first OPEN after link up by one tracker round
+  trip.
+- A stored word reaches m_axis four core_clk cycles later than in release 1.2, because every crossing between a
+  lane's cluster and the centre is registered at both ends (specification, Clusters and the centre). No port
+  figure of the interface document bounds that latency.
+- The quad carries 2,760 hold buffers on release_7 (3,152 in releases 1.1 and 1.2): 886 on SRAM inputs, 628 on
+  the lanes' phy_rx pins, 144 on scan paths and 1,102 on host, register and lane-output paths (``make
+  hold-classes HOLD_LEVEL=ecrins_spl HOLD_STAGE=8_finish``). Each phy_rx input carries four to six hold buffers
+  at the quad, because its capture register sits about 150 ps down the lane's rx_clk tree.
+- A rebuild reproduces the release layouts: the run record Repeatability of the layout stages rebuilt release
+  1.1's quad from its floorplan to its final netlist byte for byte, and the lane's stages agree over three builds.
+  A placement once thought not to repeat had been made with an older lane timing model, which the quad's stages
   did not count among their inputs before 746e98f.
 - The SRAMs are fakeram models with a typical view only, timed with a 10% derate in place of 5%. Figures that
   rest on them are estimates.
