@@ -660,22 +660,27 @@ buffer band is sparsely used, because the aspect ratio and the SRAM height set i
 Each lane's cluster stands between its two SRAMs, above the lane, and the centre lies between the clusters
 under the host and register pins. The floorplan script finds each cluster's cells by query: the registers
 named under u_rx_bufferL and u_tx_bufferL, then every logic cell whose nets reach only that cluster's cells and
-SRAMs, over three passes (about 3,400 cells a cluster), and writes them to clusters.txt. The placer alone then
-holds them, with no region. Every crossing between a cluster and the centre is registered at both ends, so
-nothing pulls a cluster's registers out of its column, and the cells of each cluster gather at its SRAMs' pins.
-Held in regions between their SRAMs, the clusters lost 10% of wire length in legalisation and missed setup by
-190 ps at placement, because the repair buffers that the regions' nets needed had to stand outside them (run
-record Quad arranged by data flow). The long nets left are the crossings, each with a whole cycle of wire, and
-the register block's configuration and status to the lanes.
+SRAMs, over three passes (about 3,400 cells a cluster), and writes them to clusters.txt. The clusters of lanes 0
+and 3 are held in regions between their SRAMs (84 um wide), because with the placer alone they drifted about
+100 um toward the centre. The inner clusters need no region: their SRAMs face each other across 40 um and the
+placer keeps their cells there. Held in regions that narrow, the inner clusters left no room for the repair
+buffers their nets needed, which then stood outside, and the quad lost 10% of wire length in legalisation and
+missed setup by 190 ps at placement (run record Quad arranged by data flow). Every crossing between a cluster and
+the centre is registered at both ends, so the long nets left are those crossings, each with a whole cycle of wire,
+and the register block's configuration and status to the lanes.
 
 Spare cells
 ~~~~~~~~~~~
 
 Each level holds about 1% of its placed cells as spare cells for a metal-only change, in groups of one NAND2,
 NOR2, INV, BUF, AND2, OR2, AOI21 and OAI21 and one flop, spread on a regular grid over the standard-cell area
-after global placement. Their inputs are tied, their outputs open, and they are kept from repair and resizing.
-They are counted apart from the function's cells, the spare flops are off the scan chains, and the scan check
-names them with that reason. The integration notes say how a change uses them.
+after global placement, with two TIELO and one TIEHI cell, so that no two inputs of one cell share a tie net.
+Their outputs are open, and they are kept from repair and resizing. The flop's D is tied and its clock is on
+core_clk, behind the lane gate in a lane and on the top tap in the quad, so a change needs no clock route. The
+grid is 6 by 3 points in a lane (18 groups, 216 cells) and 12 by 9 in the quad, where points on the lanes and
+SRAMs take no group (32 groups, 384 cells). They are counted apart from the function's cells, the spare flops are
+off the scan chains, and the scan check names them with that reason. Sign-off's checks take them with no entry
+of their own. The integration notes say how a change uses them.
 
 The SerDes buses and the rx and tx clocks are on the south edge in lane order from west to east. The host
 streams, the register port and core_clk are on the north edge, centred. Each top port meets a buffer before
