@@ -628,10 +628,11 @@ with beats in flight both ways, and the cell budget. Cycle n is the cycle after 
        placement 66,044 sites short (run record Buffer regions and early repairs), and the tracker SRAMs with
        their halos leave the centre no placeable width between the columns.
      - serious
-     - Each cluster is held to an area of its own size in its column, and the centre keeps a stated area under
-       the host and register pins.
-     - legal detailed placement and the repair buffer count at the first placement of the change
-     - fixed in the floorplan
+     - The inner lanes' SRAM pairs stand on their columns' outer sides, which leaves the centre the middle of the
+       band. The outer clusters are held in regions of 84 um between their SRAMs, and the inner ones, whose SRAMs
+       face each other across 40 um, by the placer alone.
+     - legal detailed placement and the repair buffer count at placement (run record Quad arranged by data flow)
+     - fixed; regions for every cluster missed setup by 190 ps (dataflow_c)
    * - C-3
      - The Clock plan still closed the buffer gate on "no beat in the host transmit steering", which now covers
        only the handshake and beat register cycles. A descriptor discarded as the last link falls then raises
@@ -640,7 +641,8 @@ with beats in flight both ways, and the cell budget. Cycle n is the cycle after 
      - The Clock plan states the steering's busy as the handshake cycle, the beat register cycle and the two
        after, as the RTL has it, and an assertion checks that the gate passes every edge at which a crossing
        carries a beat, grant or pulse.
-     - test=link_drop; assertion crossing_edges_pass in every run
+     - test=link_drop; assertion crossing_edges_pass in every run, which fails on link_drop at 500 ns with the
+       steering's busy cut back to two cycles
      - fixed
    * - C-4
      - The gate arithmetic counted one edge short: state in cycle s keeps the gate open from edge s+4, not s+3.
@@ -672,10 +674,11 @@ with beats in flight both ways, and the cell budget. Cycle n is the cycle after 
      - Spare cells with tied inputs and open outputs meet sign-off's structure, equivalence and constraint
        checks, and a spare flop's clock pin was not specified.
      - moderate
-     - The spare flop's pins are specified and each check's listing is given with its reason (specification,
-       Spare cells).
-     - sign-off structure, equiv and constrained on a database with spares
-     - open until the spare cells are built
+     - The spare flop's D is tied and its clock is on core_clk (behind the lane gate in a lane), so it is an
+       ordinary endpoint; no two inputs of a spare cell share a tie net. Sign-off's checks need no entry for
+       the spares, and the scan check names the spare flops off the chains.
+     - the whole and release sign-off runs of release_7 at both levels; make checks (scan check)
+     - fixed
    * - C-8
      - Wording: the read that follows a head word was said to wait for its last beat to leave, against the
        5-cycle word period; "grant" also names the receive reservation and aff_grant; the transmit buffer has
