@@ -11,7 +11,9 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Build rails, M5 straps for the top's own rows, and the M6 and M7 mesh over everything
-# The M6 straps cross the lanes at 10.8 um, inside the 12 um that the lanes' M5 straps were sized for.
+# The M6 straps cross the lanes at 10.8 um, inside the 12 um that the lanes' M5 straps were sized for. The M5
+# straps come every 5.4 um, as in the lane: at 10.8 um a row cut by an SRAM's halo could run 10.5 um on its thin
+# rails to the first strap, and a clock buffer at such a row's end took VSS 2.04% down (limit 2%).
 define_pdn_grid -name quad -pins M7
 add_pdn_stripe -grid quad -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid quad -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins

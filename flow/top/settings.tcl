@@ -34,7 +34,7 @@ set rail_width 0.018
 set rail_pitch 0.54
 set strap_width 0.216
 set strap_spacing 0.144
-set strap_pitch 10.8
+set strap_pitch 5.4
 set strap_offset 2.7
 set mesh_m6_width 0.288
 set mesh_m6_spacing 0.096
