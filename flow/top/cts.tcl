@@ -206,7 +206,7 @@ foreach entry $srams {
     set sram_net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $sram_net
     $iterm connect $sram_net
-    lappend sram_buffers [list [$iterm getInst] $buffer $root_net]
+    lappend sram_buffers [list [$iterm getInst] $buffer $root_net [lindex $best 1]]
     puts "cts: [[$iterm getInst] getName] clocked through $name from [$feed getName]"
 }
 global_connect
@@ -284,6 +284,28 @@ if {[llength $moved]} {
     if {$reverted} {
         estimate_parasitics -placement
     }
+}
+
+# Feed an SRAM one level lower where it still comes too early for the skew over all sinks
+# With the outer clusters held at the die's ends, the gated tree's latest leaves routed 33 ps behind its mean, and
+# an SRAM fed two levels above its flops routed at 312.7 ps against the latest sink's 418.8 ps. Such an SRAM takes
+# its buffer's input from the net one level above the leaf nearest it, about one buffer later.
+set sram_skew_lead 25.0
+set earliest_allowed [expr {[leaf_arrival $gated_net] - $sram_skew_lead}]
+set lowered 0
+foreach entry $sram_buffers {
+    lassign $entry sram buffer root_net leaf
+    set late_arrival [get_property [get_pins [$sram getName]/clk] arrival_max_rise]
+    if {$late_arrival >= $earliest_allowed} continue
+    set lower [upstream_net $leaf]
+    if {$lower eq [[$buffer findITerm A] getNet]} continue
+    [$buffer findITerm A] connect $lower
+    incr lowered
+    puts [format "cts: %s at %.1f ps came before %.1f ps, now fed from %s" \
+        [$sram getName] $late_arrival $earliest_allowed [$lower getName]]
+}
+if {$lowered} {
+    estimate_parasitics -placement
 }
 
 # Delay the top's own tap until its leaves meet those of the buffer region
