@@ -118,6 +118,24 @@ foreach delay {max min} {
 }
 close $report
 
+# The worst setup between edge-triggered flops, which leaves out the time that the lockup latches borrow
+# A latch that borrows shows a slack of exactly zero, so the worst slack over every path says nothing of the
+# margin between flops; this figure is reported, not judged.
+set flop_paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack \
+    -from [all_registers -edge_triggered -clock_pins] -to [all_registers -edge_triggered -data_pins]]
+if {[llength $flop_paths] == 0} {
+    error "flat timing: no path between edge-triggered flops"
+}
+set flop_path ""
+foreach path $flop_paths {
+    if {$flop_path eq "" || [get_property $path slack] < [get_property $flop_path slack]} {
+        set flop_path $path
+    }
+}
+puts [format "flat timing: %s %s worst setup between flops %.1f ps, %s to %s" $mode $corner \
+    [get_property $flop_path slack] [get_full_name [get_property $flop_path startpoint]] \
+    [get_full_name [get_property $flop_path endpoint]]]
+
 # Judge setup and hold over every path
 set setup [worst_slack -max]
 set hold [worst_slack -min]
