@@ -9,12 +9,13 @@ document (Ecrins-SPL interface), and the design in the specification (Ecrins-SPL
 
 Release 1.3 arranges the top by data flow. Each lane's cluster, its two frame buffers with their SRAMs, stands
 above that lane, and the centre between the clusters holds the host ports' logic, the tracker, the register
-block and the clock and reset unit (specification, Clusters and the centre, and Floorplan). The outline, the
-lanes' places and every pin of the south edge are those of release 1.2, while the pins of the north edge have
-moved.
+block and the clock and reset unit (specification, Clusters and the centre, and Floorplan). The outline and the
+lanes' places are those of release 1.2, while the pins of the north edge have moved. In release_8, 42 pins of the
+south edge have also moved, by 0.096 to 0.576 um, beside the quad's M5 straps, which now come every 5.4 um. No
+pin of release_8 lies closer than 0.324 um to a strap's centre (see PHY views).
 
-Every figure below that was measured names its source. Most come from the release 1.3 working build at ce60711,
-whose DEFs equal release_7's, called release_7 below. They were taken with ``make integration-figures`` (pin
+Every figure below that was measured names its source. Most come from the release 1.3 build of a fresh clone at
+d641b1b, called release_8 below. They were taken with ``make integration-figures`` (pin
 map, supply pins and scan chains), ``make checks`` (scan chains and clock targets), ``make trunk-latencies``
 (clock arrivals), ``make handoff-check`` (the hand-off constraints timed on the quad) and ``make
 integration-check`` (the SerDes and quad timed together). The quad's power and static drop are sign-off's
@@ -25,8 +26,8 @@ Placement
 
 Place each quad in orientation R0, with its south edge against its SerDes and its north edge towards the
 protocol engine. Lane 0 is then at the west end and lane 3 at the east end, in the SerDes's lane order, and the
-SerDes abstract (below) faces the quad pin for pin. A mirrored quad would reverse the lane order against the
-SerDes, and the views do not cover that.
+SerDes abstract (below), generated from the same DEF, faces the quad pin for pin. A mirrored quad would reverse
+the lane order against the SerDes, and the views do not cover that.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -53,7 +54,7 @@ Pins
 ----
 
 Every signal pin is a 0.024 by 0.084 um shape on M5 that touches the south or the north edge. The table gives the
-centre x of each pin, or the range of a bus, as read from the DEF of release_7 by
+centre x of each pin, or the range of a bus, as read from the DEF of release_8 by
 ``make integration-figures``. The bits of a bus are not in bit order along the edge, so take the exact place of
 each bit from the hand-off abstract or from the SerDes abstract, which ``make phy-views`` regenerates from the
 same DEF.
@@ -73,15 +74,15 @@ same DEF.
      - 1
      - 36.300
      - 173.676
-     - 311.052
+     - 311.340
      - 448.428
    * - phy_rxL_data
      - in
      - 32
      - 39.372 to 58.188
      - 176.748 to 195.564
-     - 314.124 to 332.940
-     - 451.500 to 470.316
+     - 314.124 to 333.228
+     - 451.692 to 470.316
    * - phy_rxL_k
      - in
      - 4
@@ -95,7 +96,7 @@ same DEF.
      - 60.588
      - 197.964
      - 335.340
-     - 472.716
+     - 472.236
    * - phy_rxL_ready
      - in
      - 1
@@ -113,7 +114,7 @@ same DEF.
    * - phy_txL_k
      - out
      - 4
-     - 105.420 to 120.108
+     - 104.940 to 120.108
      - 242.796 to 257.484
      - 380.172 to 394.860
      - 517.548 to 532.716
@@ -149,59 +150,59 @@ along the edge differs slightly from lane to lane, because the pin placer sets e
    * - m_axis_tdata
      - out
      - 64
-     - 231.372 to 246.924
+     - 231.564 to 247.212
    * - m_axis_tkeep
      - out
      - 8
-     - 237.804 to 246.636
-   * - m_axis_tready
-     - in
-     - 1
-     - 245.100
+     - 237.516 to 244.716
    * - m_axis_tlast
      - out
      - 1
-     - 245.196
-   * - m_axis_tvalid
-     - out
-     - 1
-     - 245.292
+     - 244.236
    * - m_axis_tuser
      - out
      - 1
-     - 245.580
+     - 244.524
    * - m_axis_tid
      - out
      - 2
-     - 246.732 to 246.828
+     - 244.812 to 244.908
+   * - m_axis_tready
+     - in
+     - 1
+     - 245.004
+   * - m_axis_tvalid
+     - out
+     - 1
+     - 245.100
    * - reg_wdata
      - in
      - 32
-     - 257.004 to 284.364
+     - 257.292 to 283.212
    * - reg_req
      - in
      - 1
-     - 258.540
+     - 258.924
    * - reg_ack
      - out
      - 1
-     - 259.212
+     - 259.884
    * - reg_rdata
      - out
      - 32
-     - 260.940 to 304.428
+     - 260.844 to 304.428
    * - scan_out[8:0]
      - out
      - 9
-     - 270.828 to 279.468
+     - 270.924 to 280.236
    * - core_clk
      - in
      - 1
-     - 273.516
+     - 273.612
    * - reg_irq
      - out
      - 1
-     - 281.580
+     - 282.252
    * - reg_we
      - in
      - 1
@@ -209,11 +210,11 @@ along the edge differs slightly from lane to lane, because the pin placer sets e
    * - reg_addr
      - in
      - 12
-     - 284.748 to 298.380
+     - 284.940 to 298.476
    * - core_rst_n
      - in
      - 1
-     - 285.132
+     - 285.228
    * - s_axis_tuser
      - in
      - 1
@@ -221,35 +222,35 @@ along the edge differs slightly from lane to lane, because the pin placer sets e
    * - s_axis_tkeep
      - in
      - 8
-     - 287.148 to 386.316
-   * - s_axis_tdata
-     - in
-     - 64
-     - 287.340 to 386.028
+     - 287.148 to 385.836
    * - s_axis_tready
      - out
      - 1
-     - 287.724
+     - 287.628
    * - s_axis_tvalid
      - in
      - 1
-     - 287.916
+     - 287.724
+   * - s_axis_tdata
+     - in
+     - 64
+     - 287.820 to 385.548
+   * - s_axis_credit
+     - out
+     - 4
+     - 288.108 to 294.060
+   * - s_axis_tdest
+     - in
+     - 2
+     - 288.204 to 288.492
    * - s_axis_tlast
      - in
      - 1
      - 288.396
-   * - s_axis_tdest
-     - in
-     - 2
-     - 288.588 to 288.876
-   * - s_axis_credit
-     - out
-     - 4
-     - 288.684 to 294.060
    * - test_mode
      - in
      - 1
-     - 290.220
+     - 290.892
    * - scan_en
      - in
      - 1
@@ -329,7 +330,7 @@ Resets
      - domain
      - what it resets
    * - core_rst_n
-     - north, x 285.132 um
+     - north, x 285.228 um
      - core_clk
      - register block, tracker, frame buffers, host logic, every lane's core logic, and every lane's link
    * - tx_rst_n
@@ -662,8 +663,10 @@ PHY views
 
 ``views/phy/`` holds views of one four-lane SerDes, ``serdes_x4``, for chip timing and connectivity.
 ``scripts/phy_views.py`` generates the Verilog, Liberty and LEF views from the quad's south pins, and the views
-in the repository were regenerated by ``make phy-views`` from the quad's DEF at f9a00ae. The same target run on
-release_7's DEF rewrites the three files byte for byte, since release 1.3 moved no pin of the south edge.
+in the repository were regenerated by ``make phy-views`` from the quad's DEF at f9a00ae. The same script run on
+release_8's DEF gives the Verilog and Liberty views byte for byte, but 42 pins of ``serdes_x4.lef`` move with
+the quad's south pins, by 0.096 to 0.576 um (see Pins). The LEF in the repository therefore does not face
+release_8 pin for pin, so regenerate it with ``make phy-views`` from the release's DEF before you abut the two.
 ``serdes_x4.sdc`` is written by hand.
 
 .. list-table::
