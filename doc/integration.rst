@@ -281,29 +281,31 @@ fast corner with the 5% early derate.
    * - core_clk
      - 833 ps
      - chip PLL
-     - north, x 273.516 um
-     - 172.6 to 408.5 ps
-     - 75.5 ps at the slow corner
+     - north, x 273.612 um
+     - 165.6 to 415.6 ps
+     - 90.0 ps at the slow corner
    * - tx_clk
      - 1667 ps
      - SerDes transmit PLL, spread spectrum allowed
      - south, x 278.892 um
-     - latest 308.4 ps
-     - 30.1 ps
+     - latest 315.8 ps
+     - 34.4 ps
    * - rx_clk0 to rx_clk3
      - 1667 ps
      - recovered by SerDes lane L
      - south, with lane L
-     - latest 156.7 ps
+     - latest 157.2 ps
      - 6.4 ps
 
-The core_clk insertion comes from ``make trunk-latencies`` on release_7, read flat with its lanes' parasitics,
-and runs from the earliest sink at the fast corner to the latest at the slow corner. The earliest sink is an SRAM
-clock pin, which the tree feeds one buffer ahead of its controller's flops. The skew and the tx_clk and rx_clk
-figures come from the clock target check (``make checks``) on the same build, at the slow corner.
+The core_clk insertion comes from ``make trunk-latencies`` on release_8, read flat with its lanes' parasitics,
+and runs from the earliest sink at the fast corner, a flop of u_rx_buffer1, to the latest at the slow corner. The
+skew and the tx_clk and rx_clk figures come from the clock target check (``make checks``) on the same build, at
+the slow corner. The core_clk skew runs from u_tx_buffer3's SRAM clock pin at 325.6 ps to the latest sink at
+415.6 ps, within the specification's 100 ps target but above its 80 ps budget. That SRAM is one of the four
+outer frame buffer SRAMs, which the tree stage did not feed one level lower (core_clk trunk document).
 
 The host-stream and register neighbours balance their core_clk against the mean arrival at the quad's own
-flops, from which those port budgets count. ``make trunk-latencies`` gives it on release_7:
+flops, from which those port budgets count. ``make trunk-latencies`` gives it on release_8:
 
 .. list-table:: Mean core_clk arrival at the quad's own flops (7,621 flops, midway between early and late)
    :header-rows: 1
@@ -311,9 +313,9 @@ flops, from which those port budgets count. ``make trunk-latencies`` gives it on
    * - corner
      - mean arrival
    * - slow
-     - 345.7 ps
+     - 332.5 ps
    * - fast
-     - 206.0 ps
+     - 196.9 ps
 
 The quad has no flop of its own on tx_clk or rx_clk0 to rx_clk3, because every register of those domains is in a
 lane. Its only tx_clk registers are the three lockup latches of the tx_clk scan chain, from which the tx_clk port
