@@ -408,7 +408,7 @@ and the comment at the head of the file names that register for each clock with 
 with its own file, because the register and its arrival change with the corner. The hand-off takes both levels
 from the build's own final layouts.
 
-.. list-table:: Quad port reference registers, the same in both modes (make handoff on release_7)
+.. list-table:: Quad port reference registers, the same in both modes (make handoff on release_8)
    :header-rows: 1
 
    * - corner
@@ -417,33 +417,33 @@ from the build's own final layouts.
      - tx_clk register
      - arrival (mean)
    * - slow
-     - u_reg_block.counter[286]
-     - 345.7 ps (345.7 ps)
+     - u_tx_buffer3.active_address[7]
+     - 332.6 ps (332.6 ps)
      - u_lane2_lockup_4
-     - 262.9 ps (273.0 ps)
+     - 271.5 ps (282.3 ps)
    * - typical
-     - u_tx_buffer3.pending_data[10]
-     - 255.9 ps (255.9 ps)
-     - u_lane3_lockup_4
-     - 198.2 ps (206.6 ps)
+     - u_lane0_lockup_0
+     - 245.5 ps (245.5 ps)
+     - u_lane2_lockup_4
+     - 204.5 ps (212.1 ps)
    * - fast
-     - u_reg_block.request_address[0]
-     - 206.0 ps (206.0 ps)
-     - u_lane3_lockup_4
-     - 162.1 ps (169.2 ps)
+     - u_reg_block.counter[299]
+     - 196.9 ps (196.9 ps)
+     - u_lane2_lockup_4
+     - 166.6 ps (172.6 ps)
 
 The lockup latches are open while tx_clk is low. Their mean is therefore taken at the falling edge, and it lies
-7 to 10 ps above the rising arrival at the chosen latch. Sign-off extracts the layout afresh, so its register may
+6 to 11 ps above the rising arrival at the chosen latch. Sign-off extracts the layout afresh, so its register may
 differ from the flow's. On release 1.1's quad (release_4) it took u_lane3_lockup_4 at every corner, and its
-choice on release_7 is not given here. On the flow's extraction of release_7 the three latches take tx_clk
-within 2.4 ps of each other at the slow corner (278.3 to 280.7 ps, ``make checks``), which bounds the shift in the
+choice on release_8 is not given here. On the flow's extraction of release_8 the three latches take tx_clk
+within 7.5 ps of each other at the slow corner (281.4 to 288.9 ps, ``make checks``), which bounds the shift in the
 tx_clk budgets that the choice makes. The core_clk register may differ from sign-off's for the same reason.
 
 ``make handoff-timing``, which ``make handoff-check`` runs, times each level with each of its hand-off files on
 the level's own finished database and SPEF, one session for each mode and corner, and fails on any negative setup
 or hold slack. The quad passes at every mode and corner:
 
-.. list-table:: Worst slack of the quad under its hand-off constraints (make handoff-check on release_7)
+.. list-table:: Worst slack of the quad under its hand-off constraints (make handoff-check on release_8)
    :header-rows: 1
 
    * - mode
@@ -452,35 +452,42 @@ or hold slack. The quad passes at every mode and corner:
      - hold
    * - func
      - slow
-     - 16.4 ps
-     - 36.7 ps
+     - 0.0 ps
+     - 32.8 ps
    * - func
      - typical
-     - 145.1 ps
-     - 22.2 ps
+     - 43.2 ps
+     - 22.0 ps
    * - func
      - fast
-     - 202.3 ps
-     - 7.4 ps
+     - 127.2 ps
+     - 2.7 ps
    * - shift
      - slow
-     - 4507.2 ps
-     - 36.7 ps
+     - 4426.9 ps
+     - 32.8 ps
    * - shift
      - typical
-     - 4642.5 ps
-     - 22.2 ps
+     - 4597.3 ps
+     - 22.0 ps
    * - shift
      - fast
-     - 4717.9 ps
-     - 7.4 ps
+     - 4690.2 ps
+     - 2.7 ps
 
-The worst hold is on core_clk paths in both modes. With the same files, the worst tx_clk hold is 113.1, 70.5 and
-45.7 ps at the slow, typical and fast corners (the phy_tx2 outputs, tx_clk group of ``make handoff-check``). The
-hold from scan_in[4] into u_lane0, which release 1.1's hand-off missed by up to 36.4 ps while it counted the
-tx_clk budgets from the tx_clk pin, is met by 430.5, 289.6 and 211.1 ps in shift mode (a path report from
-scan_in[4] under the same files). The lane's hand-off files pass the same check, with a worst setup of 86.4 ps
-and a worst hold of 8.8 ps over all modes and corners.
+In func mode the worst setup at every corner ends at a core_clk lockup latch of u_lane2, on the scan path out of
+u_lane1. At the slow corner that latch borrows 13.1 ps of its open phase, which the timer reports as a slack of
+0.0 ps. The worst setup into an edge-triggered register in func mode is 14.7, 179.4 and 219.3 ps at the slow,
+typical and fast corners (u_rx_buffer0 at the slow corner, u_reg_block at the others), from a path report under
+the same files.
+
+The worst hold is on core_clk paths in both modes. With the same files, the worst tx_clk hold is 105.8, 65.0 and
+41.2 ps at the slow, typical and fast corners (tx_clk group of ``make handoff-check``), at the phy_tx0 outputs at
+the slow corner and the phy_tx1 outputs at the others by a path report. The hold from scan_in[4] into u_lane0,
+which release 1.1's hand-off missed by up to 36.4 ps while it counted the tx_clk budgets from the tx_clk pin, is
+met by 271.8, 176.0 and 121.0 ps in shift mode (a path report from scan_in[4] under the same files). The lane's
+hand-off files pass the same check, with a worst setup of 86.4 ps and a worst hold of 8.8 ps over all modes and
+corners.
 
 Supplies and grid
 -----------------
