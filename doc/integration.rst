@@ -492,7 +492,7 @@ corners.
 Supplies and grid
 -----------------
 
-.. list-table:: Supply pins (release_7)
+.. list-table:: Supply pins (release_8)
    :header-rows: 1
 
    * - net
@@ -551,7 +551,7 @@ In shift, test_mode holds every clock gate open and every reset synchronizer rel
 at any value. scan_en drives a buffer tree inside the quad. Each chain stays in one clock domain, and the
 core_clk chains and the tx_clk chain pass through the four lanes with a lockup latch at each join.
 
-.. list-table:: Chains (release_7, 31,531 flops)
+.. list-table:: Chains (release_8, 31,531 flops)
    :header-rows: 1
 
    * - chain
@@ -583,7 +583,7 @@ core_clk chains and the tx_clk chain pass through the four lanes with a lockup l
 A core_clk chain holds 1,896 (chain 0) or 1,897 flops of the quad's own and one segment of each lane, in order
 u_lane0 to u_lane3. The tx_clk chain holds the four lanes' tx_clk segments, and chain 5 + L is lane L's rx_clk
 segment. An inverted chain gives at scan_out the complement of the bit shifted in at scan_in. The figures come
-from the scan check (``make checks``) on release_7, which shifts a random pattern through every chain of the
+from the scan check (``make checks``) on release_8, which shifts a random pattern through every chain of the
 finished netlist and passes, and ``make integration-figures`` gives the same lengths and polarities. Only shift
 is timed and simulated, and capture is not. The spare flops (Spare cells, below) are plain flops on no chain, and
 the scan check lists them as spares (32 in the quad's own logic and 18 in each lane).
@@ -617,10 +617,10 @@ places the same groups in the same places.
      - 32
      - 384
 
-The spares are 1.05% of the lane's placed cells and 1.06% of the quad's, 1,248 cells over the quad and
-its four lanes, and the placement report counts them apart from the function's cells. Each group holds one cell of each kind below, named ``spare_NN_KIND``. NN numbers the
-groups from 00 at the south-west point, west to east along each grid row and then row by row to the north. All
-cells are RVT.
+The spares are 1.05% of the lane's placed cells and 1.10% of the quad's (placement stage of release_8), 1,248
+cells over the quad and its four lanes, and the placement report counts them apart from the function's cells.
+Each group holds one cell of each kind below, named ``spare_NN_KIND``. NN numbers the groups from 00 at the
+south-west point, west to east along each grid row and then row by row to the north. All cells are RVT.
 
 .. list-table:: Cells of a spare group
    :header-rows: 1
