@@ -710,9 +710,9 @@ vendor's views, which must meet the same arcs, before chip sign-off.
 (``QUAD_LIB_slow`` and ``QUAD_LIB_fast``, by default the hand-off's ``ecrins_spl_slow.lib`` and
 ``ecrins_spl_fast.lib``) with the SerDes model, and times every bit of the receive and transmit buses of each
 lane at the slow and fast corners, one session a corner. It fails on any negative slack, on a bus bit that is
-not timed, or on a missing model. On the hand-off models of release_7 it passes:
+not timed, or on a missing model. On the hand-off models of release_8 it passes:
 
-.. list-table:: Worst slack over the four lanes (``make integration-check``, release_7)
+.. list-table:: Worst slack over the four lanes (``make integration-check``, release_8)
    :header-rows: 1
 
    * - bus
@@ -721,15 +721,15 @@ not timed, or on a missing model. On the hand-off models of release_7 it passes:
      - setup, fast
      - hold, fast
    * - receive, phy_rxL into the quad
-     - 621.3 ps
-     - 93.0 ps
-     - 761.6 ps
-     - 22.7 ps
+     - 621.5 ps
+     - 93.1 ps
+     - 761.7 ps
+     - 22.8 ps
    * - transmit, phy_txL into the SerDes
-     - 313.6 ps
-     - 388.9 ps
-     - 529.4 ps
-     - 216.1 ps
+     - 338.1 ps
+     - 400.2 ps
+     - 534.7 ps
+     - 222.0 ps
 
 ECO 1
 -----
