@@ -757,10 +757,13 @@ The list below holds for release 1.3.
 - A stored word reaches m_axis four core_clk cycles later than in release 1.2, because every crossing between a
   lane's cluster and the centre is registered at both ends (specification, Clusters and the centre). No port
   figure of the interface document bounds that latency.
-- The quad carries 2,760 hold buffers on release_7 (3,152 in releases 1.1 and 1.2): 886 on SRAM inputs, 628 on
-  the lanes' phy_rx pins, 144 on scan paths and 1,102 on host, register and lane-output paths (``make
-  hold-classes HOLD_LEVEL=ecrins_spl HOLD_STAGE=8_finish``). Each phy_rx input carries four to six hold buffers
-  at the quad, because its capture register sits about 150 ps down the lane's rx_clk tree.
+- The quad carries 4,566 hold buffers on release_8 (2,760 on release_7, 3,152 in releases 1.1 and 1.2): 2,471 on
+  SRAM inputs, 630 on lane input pins (627 of them phy_rx pins), 235 on scan paths and 1,230 on host, register
+  and lane-output paths (``make hold-classes HOLD_LEVEL=ecrins_spl HOLD_STAGE=8_finish``). The SRAM class grew
+  from release_7's 886 because the tree stage now feeds the four inner frame buffer SRAMs and the two tracker
+  SRAMs one level lower to keep the core_clk skew within its target, and their later clocks cost hold margin on
+  their inputs. Those six SRAMs carry 1,989 of the 2,471. Each phy_rx input carries four to six hold buffers at
+  the quad, because its capture register sits about 150 ps down the lane's rx_clk tree.
 - A rebuild reproduces the release layouts: the run record Repeatability of the layout stages rebuilt release
   1.1's quad from its floorplan to its final netlist byte for byte, and the lane's stages agree over three builds.
   A placement once thought not to repeat had been made with an older lane timing model, which the quad's stages
