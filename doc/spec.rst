@@ -444,8 +444,11 @@ its data about 35 ps after its clock at the fast corner, so a 30 ps lead leaves 
 of hold. Feeding higher still would load the upper tree nets with the SRAM branches and delay the whole gated
 tree. A move is taken back where the SRAM would then come more than 45 ps ahead of the gated tree's leaves,
 because routed SRAM clocks arrive 25 to 42 ps earlier than their placement estimates and the SRAM clock pins
-count in the 100 ps of core_clk skew. The hold buffers that remain on SRAM inputs are counted in the top's size
-(run record Area recovery).
+count in the 100 ps of core_clk skew. With the outer clusters at the die's ends the gated tree's latest leaves
+come about 30 ps behind its mean, so an SRAM whose clock is still estimated more than 25 ps ahead of that mean
+is fed one level lower instead, from the net above the leaf buffer nearest it. This trades hold margin on its
+inputs for skew (run record Quad arranged by data flow, Core clock skew). The hold buffers that remain on SRAM
+inputs are counted in the top's size (run record Area recovery).
 
 Signals leaving gated regions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
