@@ -677,7 +677,7 @@ with beats in flight both ways, and the cell budget. Cycle n is the cycle after 
      - The spare flop's D is tied and its clock is on core_clk (behind the lane gate in a lane), so it is an
        ordinary endpoint; no two inputs of a spare cell share a tie net. Sign-off's checks need no entry for
        the spares, and the scan check names the spare flops off the chains.
-     - the whole and release sign-off runs of release_7 at both levels; make checks (scan check)
+     - the whole and release sign-off runs of release_8 at both levels; make checks (scan check)
      - fixed
    * - C-8
      - Wording: the read that follows a head word was said to wait for its last beat to leave, against the

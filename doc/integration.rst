@@ -518,30 +518,30 @@ The supply is 0.63 V at the slow corner. Connect every M7 stripe to your M8 stra
 figures cover the quad alone, so the drop in your grid down to the M7 stripes comes on top of them. The limits are
 2% in the top, 1% in a lane and 3% together.
 
-.. list-table:: Static drop and power at the bench's workload (release 1.2; release 1.3's sign-off figures follow in the README)
+.. list-table:: Static drop and power at the bench's workload (release_8)
    :header-rows: 1
 
    * - figure
      - value
      - run
    * - static drop in the top
-     - 1.62%
-     - quad_signoff_10
+     - 1.43% (VSS), 1.31% (VDD)
+     - quad_signoff_14
    * - static drop in a lane
-     - 0.19%
-     - lane_signoff_7
+     - 0.15% (VSS), 0.14% (VDD)
+     - lane_signoff_11
    * - power of the quad
-     - about 118.0 mW
-     - quad_signoff_10
+     - 121.4 mW
+     - quad_signoff_14
    * - of which the top's own cells
-     - 18.2 mW
-     - quad_signoff_10
-   * - of which the SRAMs
-     - about 59.3 mW
-     - quad_signoff_10
+     - 21.6 mW
+     - quad_signoff_14 (its power check's instance table, SRAMs and lanes aside)
    * - of which each lane
-     - 10.1 mW
-     - lane_signoff_7
+     - 10.13 mW
+     - lane_signoff_11
+   * - of which the SRAMs, by difference
+     - about 59.3 mW
+     - quad_signoff_14 and lane_signoff_11
 
 Scan
 ----
@@ -757,10 +757,10 @@ The list below holds for release 1.3.
 - A stored word reaches m_axis four core_clk cycles later than in release 1.2, because every crossing between a
   lane's cluster and the centre is registered at both ends (specification, Clusters and the centre). No port
   figure of the interface document bounds that latency.
-- The quad carries 4,566 hold buffers on release_8 (2,760 on release_7, 3,152 in releases 1.1 and 1.2): 2,471 on
+- The quad carries 4,566 hold buffers on release_8 (3,152 in releases 1.1 and 1.2): 2,471 on
   SRAM inputs, 630 on lane input pins (627 of them phy_rx pins), 235 on scan paths and 1,230 on host, register
   and lane-output paths (``make hold-classes HOLD_LEVEL=ecrins_spl HOLD_STAGE=8_finish``). The SRAM class grew
-  from release_7's 886 because the tree stage now feeds the four inner frame buffer SRAMs and the two tracker
+  from release 1.2's 1,328 because the tree stage now feeds the four inner frame buffer SRAMs and the two tracker
   SRAMs one level lower to keep the core_clk skew within its target, and their later clocks cost hold margin on
   their inputs. Those six SRAMs carry 1,989 of the 2,471. Each phy_rx input carries four to six hold buffers at
   the quad, because its capture register sits about 150 ps down the lane's rx_clk tree.
