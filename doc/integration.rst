@@ -664,8 +664,8 @@ keep every other net's wiring. Such a change leaves the cells and their places a
 metal and vias, which sign-off's frozen check holds with base_layers kept.
 
 Sign-off needs no entry for the spares. On layouts with them in place, its structure, equiv, rtl, crossings,
-placement, electrical, slack, clocks, constrained and gatesim checks pass at both levels (runs lane_spares and
-lane_spares_gatesim at the lane, quad_spares and quad_spares_gatesim at the quad).
+placement, electrical, slack, clocks, constrained and gatesim checks pass at both levels, as every check of
+release_8's whole and release runs does (lane_signoff_11 and quad_signoff_14).
 
 PHY views
 ---------
@@ -745,8 +745,8 @@ Known limits
 
 The list below holds for release 1.3.
 
-- Four mutants survive the quad's mutants check in all logic, in a sign-off mutants run on the release 1.3 RTL
-  (rtl_mutants1, survivors 10, 18, 21 and 30). Three hold a clock-gate enable open, lane 3's (10) or the buffer
+- Four mutants survive the quad's mutants check in all logic, in the quad's whole run of release_8
+  (quad_signoff_14, survivors 10, 18, 21 and 30). Three hold a clock-gate enable open, lane 3's (10) or the buffer
   region's (21 and 30), and one changes a link-state preset inside the reset hold-off (18). These are the cases
   of review table M-2 to M-4, none of which changes what the ports see. Of the control-logic mutants, two survive
   at the quad in the same run (93 and 98), a receive FIFO's load that ignores whether its write side was seen
