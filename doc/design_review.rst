@@ -598,11 +598,11 @@ close while that signal is in use.
 Findings on the data-flow change
 --------------------------------
 
-The arrangement of the top by data flow (specification, Clusters and the centre) was given, as written in the
-specification before its RTL, to a reviewer who had no part in it, with the requirements, the plan, the
-interface document and the RTL of release 1.2. The reviewer worked concrete cases by hand: host receive
-throughput with four lanes active, the transmit credit timing at the ports, the buffer gate across a link drop
-with beats in flight both ways, and the cell budget. Cycle n is the cycle after edge n.
+The arrangement of the top by data flow (specification, Clusters and the centre) was reviewed as written in the
+specification before its RTL, apart from its writing, against the requirements, the plan, the interface
+document and the RTL of release 1.2. Concrete cases were worked through cycle by cycle: host receive throughput
+with four lanes active, the transmit credit timing at the ports, the buffer gate across a link drop with beats
+in flight both ways, and the cell budget. Cycle n is the cycle after edge n.
 
 .. list-table::
    :header-rows: 1
@@ -698,3 +698,62 @@ with beats in flight both ways, and the cell budget. Cycle n is the cycle after 
        says which term carries the rule.
      - rx_drop in make dataflow-bench; faults rx_empty_in_flight and rx_empty_in_flight_bench_checks
      - listed
+
+The plan's findings on the change
+---------------------------------
+
+The plan's own review of the change gave five findings (DR-24 to DR-28). Their results are those of release 1.3's
+build, release_8 at d641b1b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 26 18 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-24
+     - Per-lane queues of beats at the arbiter, about 1,072 stored bits, would take the top to about 31,000
+       cells against its ceiling of 30,000.
+     - serious
+     - The data stays in the clusters. The arbiter counts each lane's ready words and grants from a flop, and
+       the granted beats land in one buffer of 7 beats at the centre, shared by the four lanes.
+     - sign-off size check of the quad; placed cells over all levels
+     - 28,355 cells synthesized (28,344 in the size check) of 30,000 in quad_signoff_14; the placed-cell goal
+       of 122,000 is missed at 123,530 and listed in the pending list
+   * - DR-25
+     - An input register at the transmit buffer and a capture flop for credit_return at the centre would move
+       the credit pulse of a one-word frame from 10 or 11 cycles after its last beat to 12 or 13.
+     - serious
+     - A stage added on a crossing is taken out elsewhere on the same path. credit_return comes one cycle
+       earlier in the transmit buffer and is captured in the steering (credit_taken).
+     - test=link_updown (exact credit latency on every lane), unchanged in the locked bench
+     - passes in quad_signoff_14 (bench, 20 of 20) and on the netlists (gatesim)
+   * - DR-26
+     - The buffer gate can hold back one edge while a transmit buffer's credit and discard pulses are high, so
+       one word is counted twice (F-2).
+     - serious
+     - ECO 1's fix in the RTL, and the gate stays open until every beat and pulse between the region and
+       ungated logic has been taken; every signal leaving a gated region is argued in the specification
+       (Signals leaving gated regions).
+     - test=link_drop; rx_drop in the data-flow bench; assertion crossing_edges_pass in every bench run
+     - passes at RTL and on release_8's netlists; rx_drop fails on its planted fault (rx_empty_in_flight)
+   * - DR-27
+     - Spare flops with tied inputs sit on no chain, so the scan check fails, and spares are not function.
+     - moderate
+     - Spares are counted apart from the function's cells, kept off the chains and named by the scan check with
+       that reason.
+     - make checks (scan check); make check-faults (scan-spare)
+     - passes on release_8
+   * - DR-28
+     - The flow and the hand-off counted the quad's tx_clk ports from the tx_clk pin and sign-off from the
+       lockup latch, so scan_in[4] read -36.4 ps of hold at the fast corner in shift mode.
+     - moderate
+     - One reference, the mean clock arrival at the port registers, in the flow's constraints at both levels
+       and in the hand-off.
+     - make handoff-check: the hand-off constraints timed on each level's extracted database in every mode and
+       corner
+     - passes on release_8 (22 checks); scan_in[4]'s hold is met by 121.0 ps at the fast corner in shift mode
