@@ -548,6 +548,50 @@ the fast corner, and routed rows are timed on their extraction. DRC counts the r
      - 0
      - 5,749
      - eco_1.rst
+   * - lane_signoff_11
+     - spl_lane
+     - d641b1b, clean checkout (release_8)
+     - whole sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 4,003
+     - dataflow_1.rst
+   * - lane_release_8
+     - spl_lane
+     - d641b1b, clean checkout (release_8)
+     - release sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 4,003
+     - dataflow_1.rst
+   * - quad_signoff_14
+     - ecrins_spl
+     - d641b1b, clean checkout (release_8)
+     - whole sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 1.5
+     - 0
+     - 0
+     - 6,148
+     - dataflow_1.rst
+   * - quad_release_5
+     - ecrins_spl
+     - d641b1b, clean checkout (release_8)
+     - release sign-off, SIGNOFF PASS
+     - 0.0
+     - 0
+     - 1.5
+     - 0
+     - 0
+     - 6,148
+     - dataflow_1.rst
 
 Some records hold runs that are not rows of this table: quad_hold_1.rst counts the quad's hold buffers by endpoint
 class on the e71baf2 build, on the rebuilt lane and on release_1, handoff_1.rst checks the hand-off views,
@@ -557,4 +601,6 @@ and tests_1.rst runs the bench, coverage, gatesim and mutants checks with the be
 area_1.rst follows the release 1.0 cell counts to their causes through the builds that decided each fix, area_2.rst
 the buffer regions and the placer's early repairs, and release_2.rst holds the release 1.1 builds (release_2,
 release_3 and release_4), their release runs (lane_release_2, lane_release_3, lane_release_4, quad_release_2) and
-the before-and-after table. eco_1.rst holds ECO 1 and the release 1.2 builds (release_5 and release_6).
+the before-and-after table. eco_1.rst holds ECO 1 and the release 1.2 builds (release_5 and release_6), and
+dataflow_1.rst the placements of the quad arranged by data flow and the release 1.3 builds (release_7, lost with
+its machine, and release_8).

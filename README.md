@@ -8,56 +8,112 @@ AXI4-Stream host ports and a 32-bit request and acknowledge register port on the
 SMP and STP connections through expanders, or native SATA to a direct-attached drive, at one dword per cycle each
 way.
 
-![Placed quad: lanes green, SRAMs yellow, cells blue, flops orange](doc/images/ecrins_spl_placed.png)
+![Placed quad of release 1.3: lanes green, SRAMs yellow, each lane's cluster in its own colour, the centre's cells orange and blue](doc/images/ecrins_spl_placed.png)
 
-The picture is the placed quad of release_4 (022d37f); ECO 1 adds four cells to it and moves none.
-`doc/images/` also holds the routed quad and lane and the core_clk trunk over the floorplan.
+The picture is the placed quad of release 1.3 (release_8, d641b1b), coloured by cluster: lanes 0 to 3 green,
+magenta, blue and red from west to east, and the centre's cells between lanes 1 and 2. `doc/images/` also holds
+the routed quad and lane and the core_clk trunk over the floorplan.
 
 ## Targets and results
 
-The commits after 11baac4 are release 1.3 work in progress (the top rearranged by data flow, ECO 1 in the RTL,
-spare cells and one port-budget reference). Nothing after 11baac4 is signed off yet; the figures below are those
-of releases 1.0 to 1.2 at the commits named with them.
+Release 1.3 is the current release. It rearranges the top by data flow into one cluster per lane and a centre,
+carries ECO 1's fix in its RTL, adds spare cells at both levels and counts every port budget in the flow from the
+register that sign-off takes. Its build, release_8, ran in a fresh clone at d641b1b with an empty build folder:
+the layouts of both levels, the lane's whole sign-off run with `--record`, then the quad's whole run with
+`--record` beside the lane's release run, then the quad's release run beside `make checks`, `make handoff`,
+`make handoff-check`, `make integration-check` and `make check-faults`, all on the same build. These are the steps
+of `make signoff SIGNOFF_FLAGS=--record` and of the release, started one after another by a script so that two
+sign-off runs share the machine. Commits after d641b1b change documents, run records, the pending list and
+`runs/signoff.csv`, and b488b7c adds a reported figure to the flat timing check (its worst setup between flops),
+which was taken by running that check's script on release_8's files. The run record Quad arranged by data flow
+tells the builds that led to it.
 
-Release 1.2 is the signed-off release: release 1.1 with ECO 1, a functional change made on release 1.1's
-finished quad (run record ECO 1). Its build, release_6, is `make signoff SIGNOFF_FLAGS=--record` in a fresh clone
-at 3b12af3 with an empty build folder, followed on the same build by the release runs of `spl_lane`,
-`ecrins_spl` and `ecrins_spl_eco1`, `make checks`, `make eco-checks` (the project's checks on the ECO'd quad),
-`make handoff`, `make handoff-check`, `make integration-check` and `make check-faults`. To save time, the recipe
-of `make signoff` was stopped once the lane's whole run had passed, while the quad's whole run went on, and the
-ECO's whole run and the release runs were started by hand with the recipe's own commands. The first release 1.2
-build, release_5, passed every run but the ECO's release run, which a restart of the machine stopped and took
-the build with it; release_6 repeats every step. Every commit after 3b12af3 changes only documents and run
-records. The lane and the quad of release 1.1 rebuild byte for byte in release_6, so the release 1.1 figures
-below also hold for them in release 1.2, and the release 1.2 column gives what ECO 1 changes. Release 1.1
-(release_4) is rebuilt by 022d37f and release 1.0 (release_1) by a38bc33.
+Release 1.2 (release_6) is rebuilt by 11baac4, release 1.1 (release_4) by 022d37f and release 1.0 (release_1) by
+a38bc33. An earlier release rebuilt from its own commit is compared with the testbench locked at its time, so its
+`signoff lock` item fails against today's testbench, which has gained `link_drop`, while every other check reads
+that release's own files.
 
-| target | specification | release 1.0 (release_1, a38bc33) | release 1.1 (release_4, 022d37f) | release 1.2 (release_6, ECO 1) |
-|---|---|---|---|---|
-| core_clk setup and hold at SS and FF, both modes | slack of 0 or more | lane +70.5 / +9.2 ps; quad 0.0 / +9.4 ps | lane +93.0 / +9.4 ps; quad +19.9 / +9.0 ps | quad +19.9 / +9.0 ps (ecrins_spl_eco1); lane as release 1.1 |
-| worst setup between flops at the quad | +5.9 ps or better (release 1.0) | +5.9 ps | +19.9 ps (u_clock_reset.u_core_reset.second_stage into u_reg_block.lane_idle_close[62], flat timing in `make checks`) | +19.9 ps (flat timing in `make eco-checks`) |
-| core_clk insertion to every sink | 595 ps | 379.7 ps | 406.1 ps | as release 1.1 (`make eco-checks`) |
-| core_clk skew over both levels | 100 ps | 54.9 ps | 90.8 ps | as release 1.1 (`make eco-checks`) |
-| trunk delay to each gate output | 260 ps | 110.9 ps (buffer gate), 209.5 to 212.8 ps (lane gates) | 110.3 ps (buffer gate), 208.1 to 208.7 ps (lane gates) | as release 1.1 |
-| the four lane clock pins | within 15 ps | spread 3.3 ps | spread 0.6 ps | as release 1.1 |
-| lane core_clk sinks behind the lane gate | all but the link-state synchronizer | all but its 6 stages (2,997 of 3,003) | all but its 6 stages | as release 1.1 |
-| tx_clk insertion and skew | 595 ps, 100 ps | 324.1 ps, 41.4 ps | 315.8 ps, 31.2 ps | as release 1.1 |
-| rx_clk insertion and skew | 350 ps, 80 ps | 157.7 ps, 6.7 ps | 156.7 ps, 7.5 ps | as release 1.1 |
-| port budgets (SerDes 750 / 830 ps, host 330 ps, register 460 ps) | met | met; quad and SerDes views: receive setup 634.5 ps, hold 22.9 ps, transmit setup 308.5 ps | met in lane_signoff_7 and quad_signoff_10; quad and SerDes views: receive setup 627.4 ps, hold 23.1 ps, transmit setup 348.2 ps | met in ecrins_spl_eco1; quad and SerDes views as release 1.1; hand-off constraints counted from sign-off's reference, no violation in any mode or corner |
-| HOLD on the transmit bus after the watermark | 10 tx_clk cycles | at most 6.9 ns (4.1 cycles) | unchanged RTL and bench | unchanged by ECO 1 |
-| host throughput | 7.6 bytes per core_clk cycle | 7.784 | 7.784 (unchanged RTL and bench) | 7.784 (patched RTL, bench with link_drop) |
-| lane utilisation | 58% | 58.1% | 57.2% | as release 1.1 |
-| top channels | 12 um or less | 7.99 um | 7.99 um | as release 1.1 |
-| SLVT share | 28% or less | 0% | 0% | 0% |
-| routing layers | lane M1 to M5, top up to M7 | held | held in lane_signoff_7 and quad_signoff_10 | held |
-| static IR drop per rail | 1% lane, 2% top, 3% together | 0.18% lane, 1.37% top | 0.19% lane, 1.62% top | as release 1.1 |
-| lane cells | planned 24,000, ceiling 48,000 | 23,099 synthesized, 25,585 placed | 23,099 synthesized (19,101 after the scan stage), 20,854 placed | as release 1.1 |
-| top cells of its own | planned 26,700, ceiling 30,000 | 26,653 synthesized, 44,135 placed | 26,653 synthesized (26,366 after the scan stage), 42,106 placed | 26,318 synthesized from the patched RTL (reference only; sign-off's count, as for the other columns), 42,110 placed (4 added) |
-| placed cells over all levels | at most 126,000 for release 1.1 | 146,475 | 125,522 | 125,526 |
-| outline (die area goals, ceilings) | 7,022 um2 lane, 86,723 um2 quad (release 1.1's outlines; 7,069 and 87,266 um2 before) | 130.248 x 54.27 um; 555.336 x 157.14 um | 129.384 x 54.27 um (7,021.7 um2); 551.88 x 157.14 um (86,722.4 um2, 3.51 to 1) | as release 1.1 |
-| power at the workload (TT) | given per level | lane 9.92 mW; quad 118.05 mW with four lanes and ten SRAMs | lane 10.11 mW; quad 117.95 mW with four lanes and ten SRAMs (18.2 mW of its own cells) | as release 1.1 |
-| mutants caught | 26 of 30, control 14 of 20 | lane 27 of 30 (17 of 20); quad 27 of 30 (18 of 20) | lane 27 of 30 (17 of 20); quad 27 of 30 (18 of 20) | quad 27 of 30 (18 of 20) with the patched RTL and bench |
-| receive frame FIFO depth | 24 to 48 | 48 | 48 | 48 |
+| target | specification | release 1.2 (release_6, 11baac4) | release 1.3 (release_8, d641b1b) |
+|---|---|---|---|
+| core_clk setup and hold at SS and FF, both modes | slack of 0 or more | lane +93.0 / +9.4 ps; quad +19.9 / +9.0 ps | lane +93.3 / +8.5 ps (lane_signoff_11); quad 0.0 ps (a lockup latch that borrows) / +1.5 ps (quad_signoff_14) |
+| worst setup between flops at the quad, flat | 0 or better, aiming at +19.9 ps | +19.9 ps | +15.0 ps (u_lane0/u_link_state.link_delay[3] into u_rx_buffer0.assembly[30], func mode at SS) |
+| core_clk insertion to every sink | 595 ps | 406.1 ps | 415.6 ps |
+| core_clk skew over both levels | 100 ps (budget 80 ps) | 90.8 ps | 90.0 ps (earliest u_tx_buffer3's SRAM at 325.6 ps) |
+| trunk delay to each gate output | 260 ps | 110.3 ps (buffer gate), 208.1 to 208.7 ps (lane gates) | 114.2 ps (buffer gate), 202.2 to 205.9 ps (lane gates) |
+| the four lane clock pins | 175 ps, within 15 ps | spread 0.6 ps | 148.4 to 152.1 ps, spread 3.6 ps |
+| lane core_clk sinks behind the lane gate | all but the link-state synchronizer | all but its 6 stages | all but its 6 stages (3,015 of 3,021) |
+| tx_clk insertion and skew | 595 ps, 100 ps | 315.8 ps, 31.2 ps | 315.8 ps, 34.4 ps |
+| rx_clk insertion and skew | 350 ps, 80 ps | 156.7 ps, 7.5 ps | 156.7 to 157.2 ps, 6.4 ps |
+| port budgets (SerDes 750 / 830 ps, host 330 ps, register 460 ps) | met | met; quad and SerDes views: receive setup 627.4 ps, hold 23.1 ps, transmit setup 348.2 ps | met in lane_signoff_11 and quad_signoff_14; quad and SerDes views: receive setup 621.5 ps, hold 22.8 ps, transmit setup 338.1 ps; hand-off constraints without violation in any mode or corner (`make handoff-check`, 22 checks) |
+| HOLD on the transmit bus after the watermark | 10 tx_clk cycles | lane RTL of release 1.0, at most 6.9 ns (4.1 cycles) | lane RTL unchanged, not measured again |
+| host throughput | 7.6 bytes per core_clk cycle | 7.784 | 7.784 (locked bench with link_drop, 20 of 20 items) |
+| lane utilisation | 58% | 57.2% | 57.1% (4,003 um2 of cells in 7,009.9 um2) |
+| top channels | 12 um or less | 7.99 um | 7.99 um |
+| SLVT share | 28% or less | 0% | 0% |
+| routing layers | lane M1 to M5, top up to M7 | held | held |
+| static IR drop per rail | 1% lane, 2% top, 3% together | 0.19% lane, 1.62% top | 0.15% lane, 1.43% top |
+| lane cells | planned 24,000, ceiling 48,000 | 23,099 synthesized, 20,854 placed | 23,099 synthesized, 21,021 placed (20,805 and 216 spare cells) |
+| top cells of its own | planned 28,500, ceiling 30,000 | 26,318 synthesized, 42,110 placed | 28,355 synthesized, 40,694 placed (40,310 and 384 spare cells) |
+| placed cells over all levels, spares aside | 122,000 for release 1.3 | 125,526 | 123,530 (missed, `signoff/pending`) |
+| quad setup repair buffers | 5,729 for release 1.3 | 11,458 | 6,820 (missed, `signoff/pending`) |
+| outline (die area goals) | 7,022 um2 lane, 86,723 um2 quad | 7,021.7 and 86,722.4 um2 | unchanged, 7,021.7 and 86,722.4 um2 |
+| power at the workload (TT) | given per level | lane 10.11 mW; quad 117.95 mW with four lanes and ten SRAMs (18.2 mW of its own cells) | lane 10.13 mW; quad 121.4 mW with four lanes and ten SRAMs (21.6 mW of its own cells) |
+| mutants caught | 26 of 30, control 14 of 20 | lane 27 of 30 (17 of 20); quad 27 of 30 (18 of 20) | lane 27 of 30 (17 of 20); quad 26 of 30 (18 of 20) |
+| receive frame FIFO depth | 24 to 48 | 48 | 48 |
+
+## Release 1.3
+
+Release 1.2's quad spent a third of its own placed cells on no work of the function. Most of its 11,458 setup
+repair buffers and its 509 mm of wire came from one-cycle paths between the centre and the frame buffer
+controllers, which pulled the controllers' registers to the die's centre, away from their SRAMs. Release 1.3
+changes the RTL, the floorplan and the flow together:
+
+- Each lane's two frame buffers, with their SRAMs and every register of their controllers, form one cluster
+  above that lane, and the host receive arbiter, host transmit steering, tracker, register block and clock and
+  reset unit form the centre (specification, Clusters and the centre). Every crossing between a cluster and the
+  centre has a flop at each end. The arbiter keeps a count of ready words per lane and grants from a flop, into a
+  landing buffer of 7 beats at the centre, and each transmit buffer captures the steering's beat bus before any
+  logic. A stage added on a crossing is taken out elsewhere on the same path, so every figure of the interface
+  document, the credit timing included, is unchanged, and the locked bench passes as it is.
+- ECO 1's fix is part of the RTL, and `link_drop` is in the locked testbench and the quad's bench list. The table
+  of signals leaving gated regions is redone for the new structure at both levels (specification, Signals leaving
+  gated regions), and an assertion (`crossing_edges_pass`) checks in every bench run that the buffer gate passes
+  every edge at which a crossing carries a beat, grant or pulse.
+- A new bench (`tests/dataflow`, run `rx_drop`) drops the last live link while granted words are in flight to the
+  landing buffer, at each cycle offset from -2 to +8 around a grant, for each lane: 220 cases and 26,540 checks at RTL. It
+  runs in CI at RTL and in `make checks` on the final netlists. A planted fault (the receive buffer's empty flag
+  ignoring a word in flight) makes it fail, and the quad's sign-off configuration plants the same fault
+  (`rx_empty_in_flight`).
+- The floorplan finds each cluster's cells by query and writes them to `clusters.txt`. The outer clusters are held
+  in regions between their SRAMs and the inner ones are left to the placer (run record Quad arranged by data
+  flow).
+- Spare cells stand at both levels in groups of twelve cells (NAND2, NOR2, INV, BUF, AND2, OR2, AOI21, OAI21, a
+  flop and the three tie cells of their inputs), 216 cells in the lane and 384 in the quad, kept off the scan
+  chains and named by the scan check (integration notes, Spare cells).
+- The flow counts every port budget from the mean clock arrival at the port registers, as sign-off and the hand-off
+  constraints do (review table DR-28).
+
+Before and after, from release_6 (release 1.2) and release_8 (release 1.3), counted by `scripts/cell_kinds.py`,
+`make repair-classes` and `make hold-classes` on the finished quad, and from the sign-off runs:
+
+| figure | release 1.2 (release_6) | release 1.3 (release_8) |
+|---|---|---|
+| quad setup repair buffers | 11,458 | 6,820 |
+| of which scan enable and test mode, ports, lane outputs, SRAM read data, crossing registers, other logic | 1,485, 103, 769, 1,044, 237, 7,820 | 388, 81, 861, 21, 319, 5,150 |
+| quad hold buffers | 3,152 | 4,566 |
+| of which SRAM inputs, lane input pins, scan, host, register and lane-output paths | 1,328, 620, 174, 1,030 | 2,471, 630, 235, 1,230 |
+| quad routed wire (sign-off) | 508.9 mm | 517.1 mm |
+| quad placed cells without taps | 42,110 | 40,694 (384 spare) |
+| power at the workload, TT: lane | 10.11 mW | 10.13 mW |
+| power at the workload, TT: quad with four lanes and ten SRAMs | 117.95 mW | 121.4 mW |
+| power at the workload, TT: the quad's own cells | 18.2 mW | 21.6 mW |
+
+The repair buffers on the SRAM read buses and on the logic once pulled to the centre are gone, but most of the
+6,820 left are repeaters on the nets from the centre to the clusters and lanes, and the routed wire did not fall.
+Hold buffers and the quad's own power rose, with the crossing registers and the SRAM clocks lowered for the skew
+(run record Quad arranged by data flow).
+
+The review of the change, its findings C-1 to C-9 and the test or run for each are in the review table.
 
 ## Release 1.2
 
@@ -135,56 +191,48 @@ them with the layouts they come from.
 
 Closed at this commit:
 
-- Release 1.2 is signed off on release_6: SIGNOFF PASS at `spl_lane` in its whole run (lane_signoff_9, 27
-  checks) and release run (lane_release_6, 28 checks), at `ecrins_spl` in its whole run (quad_signoff_12, 29
-  checks) and release run (quad_release_4, 30 checks), and at `ecrins_spl_eco1` in its whole run (eco_signoff_3,
-  30 checks, frozen and the ECO's own targets among them) and release run (eco_release_2, 31 checks). `make
-  checks`, `make eco-checks` (the ECO'd netlist proved equal to the patched RTL, scan shift through all 30,532
-  flops, four-state reset on the patched RTL and its netlists, 20 of 20 clock targets, flat timing in both modes
-  at both corners), `make handoff`, `make handoff-check` (22 checks), `make integration-check` and `make
+- Release 1.3 is signed off on release_8 (d641b1b): SIGNOFF PASS at `spl_lane` in its whole run (lane_signoff_11,
+  27 checks) and release run (lane_release_8, 28 checks), and at `ecrins_spl` in its whole run
+  (quad_signoff_14, 30 checks, the planted faults among them) and release run (quad_release_5,
+  31 checks). `make checks` (scan shift through every chain with the spare flops named off them, four-state reset on
+  the RTL and the netlists, 20 of 20 clock targets, flat timing in both modes at both corners, and the data-flow
+  bench on the final netlists), `make handoff`, `make handoff-check` (22 checks), `make integration-check` and `make
   check-faults` pass on the same build.
-- ECO 1 closes the double count of a transmit word at a link loss: `link_drop` fails on release 1.1's RTL and
-  netlists and passes on the patched RTL and the ECO'd netlists (run record ECO 1). ECO 1 adds 4 cells, rewires
-  4, reroutes 12 nets and changes 18 drawn layers up to M6; setup and hold at every mode and corner are those of
-  release 1.1 within 0.003 ps.
-- The hand-off constraints count every port budget from the register that sign-off takes. On the ECO'd quad they
-  show no violation in any mode or corner (worst setup 14.6 ps, hold 8.9 ps), which closes release 1.1's -36.4
-  ps on scan_in[4] at the fast corner in shift mode.
-- Placed cells over all levels: 125,526 (release 1.1 and four ECO cells) against the 126,000 of release 1.1.
-- Every clock target of the requirements is met on the ECO'd quad, with the figures of release 1.1 (core_clk
-  insertion 406.1 ps and skew 90.8 ps over both levels, trunk to the gate outputs 110.3 and 208.1 to 208.7 ps,
-  lane clock pins within 0.6 ps, tx_clk 315.8 and 31.2 ps, rx_clk 156.7 and 7.5 ps).
+- The locked bench passes every run at RTL and on the netlists, `link_drop` included, at 7.784 bytes per cycle.
+  The data-flow bench's `rx_drop` passes at RTL (CI, 26,540 checks) and on release_8's netlists (`make checks`,
+  26,537 checks), with 220 drop cases each, and fails on its planted fault (run record Quad arranged by data flow).
+- Every clock target is met, core_clk skew included (90.0 ps of 100 ps), after the quad's tree stage was made to
+  feed an SRAM that still came too early one tree level lower (run record Quad arranged by data flow, Core clock
+  skew).
+- Quad setup between flops, flat: +15.0 ps at the slow corner in func mode (goal 0 or better; release 1.2 had
+  +19.9 ps). The worst slack over every path is 0.0 ps at the lockup latches, which borrow.
+- The top synthesizes to 28,355 cells (sign-off's size check counts 28,344 without buffers and ties), within 30,000.
+- Both outlines are those of release 1.1, within the die area goals.
 
 Open:
 
-- The quad keeps 11,458 repair buffers (11,594 in release 1.0). The frame buffer controllers still sit toward
-  the die's centre and their SRAM buses cross toward it; regions that placed them beside their SRAMs failed
-  legalisation or cost more buffers and missed setup at global route (run record Buffer regions and early
-  repairs; review table A-2).
-- The quad keeps most of its register output inverters (7,127 placed, 7,400 in release 1.0), because most of
-  their readers have no inverting twin (specification, Sizing).
-- Hold buffers by class at the quad, finished (`make hold-classes`): SRAM inputs 1,328, phy_rx lane pins 620,
-  scan 174, host, register and lane-output paths 1,030, 3,152 in all against 4,719. The phy_rx class stays,
-  because each capture register sits about 150 ps down the lane's rx_clk tree, and counting its budget from the
-  lane's pin cost more buffers inside the lane (run record Area recovery). The host and register class was not
-  worked on. SRAM-input buffers remain where a moved SRAM clock would take core_clk skew over 100 ps.
-- The lane's power at the workload rose from 9.92 to 10.11 mW in release 1.1, and the quad's worst static drop
-  from 1.37% to 1.62% (limit 2%); no run separates the causes.
-- Release 1.2's layouts were built with the flow's constraints counting the quad's tx_clk budgets from the
-  tx_clk pin. The flow now counts every port budget from sign-off's register in each stage from the clock tree
-  on, and the next full build is the first to do so.
-- `link_drop` drops a link only by clearing the lane's enable, on one live SAS lane at full rate with SSP
-  frames, behind an 8-cycle gap in the host stream, and checks TX_DISCARD as at most one count per frame, since
-  the ports do not tell a discarded frame from a sent one. No run targets the receive buffer's head and
-  reservation terms of its empty flag, which rely on the lane's reset leading its link_up, and a one- or
-  two-cycle link drop lets a lane gate hold back the edges that would reload the lane's link reset, with no
-  effect at the ports (review table G-1, G-2, G-7 and G-10).
-- The ECO'd quad's equivalence ties the lanes' scan inputs low, as the RTL does; that a lane reads none of them
-  with scan_en at 0 is proved on the placed lane, not on the final one.
-- Three mutants survive the mutants check in all logic at each level (lane 11, 17 and 24; quad 11, 18 and 31,
-  two of them clock gate enables held open), and five in control logic (lane 98, 107 and 109; quad 92 and 98),
-  within the specification's 26 of 30 and 14 of 20 (review table M-7 to M-16). The ECO configuration's mutants,
-  drawn from the patched RTL, catch 27 of 30 and 18 of 20.
+- The quad has 6,820 setup repair buffers against the 5,729 of release 1.3's goal (11,458 in release 1.2). The
+  SRAM read buses now take 21 and the crossings 319, while 4,368 stand on the centre's logic, most of them
+  repeaters on the long and high-fanout nets from the centre to the clusters and lanes. Six placements were tried
+  (run record Quad arranged by data flow; `signoff/pending`).
+- Placed cells over all levels are 123,530 without spares (216 per lane, 384 in the quad) against 122,000 (125,526
+  in release 1.2). The core_clk skew fix added 1,276 hold buffers on the inputs of the SRAMs whose clocks it
+  lowered, and a move of less than one tree level, which would cost fewer, was not tried (`signoff/pending`).
+- Hold buffers at the quad rose to 4,566 (3,152 in release 1.2), 2,471 of them on SRAM inputs, for the same reason.
+- The quad's buffer band is 84 um tall because its SRAMs stand upright. A band of SRAMs laid on their long side
+  might let the top region be lower at the same channel and utilisation rules; it was not tried.
+- Flat setup between flops is +15.0 ps, short of the +19.9 ps aimed at.
+- A stored word reaches m_axis four core_clk cycles later than in release 1.2, because every crossing between a
+  cluster and the centre is registered at both ends. No port figure of the interface document bounds that latency
+  (integration notes, Known limits).
+- Mutants that survive: at the lane 3 of 30 in all logic (11, 17 and 24) and 3 of 20 in control logic (98, 107
+  and 109), and at the quad 4 of 30 (10, 18, 21 and 30, three of them clock gate enables held open) and 2 of 20
+  (93 and 98). The quad's 26 of 30 meets the specification's 26 of 30 with no margin (review table M-2 to M-4,
+  M-13 and M-15).
+- The quad's hold slack is +1.5 ps at the fast corner, on an SRAM input of u_tx_buffer0 (+9.0 ps in release 1.2).
+  It meets the limit of 0 or better, with little in hand.
+- The review findings of earlier releases that are listed and not fixed (G-1, G-2, G-7 and G-10) stay open as the
+  review table gives them.
 
 ## Using the repository
 
@@ -196,10 +244,10 @@ It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutant
 FIFO's unit test at every even depth from 24 to 48, the data-flow bench, the lane's flow through placement (which
 fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
 the equivalence of that placed netlist with the RTL, the floorplan and scan check, and `signoff run --early` on
-both placed levels. `.ci/run` passed in fresh clones with
-an empty HOME at 5527351 in 18 minutes (release 1.1), at 6c0a87b in 26 minutes beside the release_5 sign-off
-runs, and at 3b12af3 in 13 minutes beside the release_6 build, on 15 cores. The commits after 3b12af3 change
-only documents and run records.
+both placed levels. `.ci/run` passed in fresh clones with an empty HOME at 3b12af3 in 13 minutes beside the
+release_6 build (release 1.2), and at d641b1b in 17 minutes and 7e89fbf in 22 minutes beside the release_8 sign-off
+runs (release 1.3), on 15 cores. The commits after 7e89fbf change only documents, run records and
+`runs/signoff.csv`.
 
 | target | what it does |
 |---|---|
@@ -219,6 +267,8 @@ only documents and run records.
 | `make phy-views` | the SerDes views in `views/phy` from the finished quad's south pins |
 | `make trunk-latencies`, `make integration-figures` | the tables of the trunk plan and the integration notes from a finished build |
 | `make hold-classes` | the hold buffers of a saved stage by endpoint class (`HOLD_LEVEL`, `HOLD_STAGE`) |
+| `make repair-classes` | the finished quad's repair buffers by the class of the driver at the root of their tree |
+| `make crossing-lengths` | the distance from launch to capture flop of each crossing between the clusters and the centre, on the finished quad |
 | `make long-buses` | the placed quad's long nets by the bus or unit that drives them |
 | `make pictures`, `make pictures-routed`, `make trunk-picture` | the layout pictures in `doc/images/` |
 
