@@ -113,7 +113,8 @@ The repair buffers on the SRAM read buses and on the logic once pulled to the ce
 Hold buffers and the quad's own power rose, with the crossing registers and the SRAM clocks lowered for the skew
 (run record Quad arranged by data flow).
 
-The review of the change, its findings C-1 to C-9 and the test or run for each are in the review table.
+The review of the change (findings C-1 to C-9) and the plan's own findings on it (DR-24 to DR-28), each with the
+test or run that covers it and its result on release_8, are in the review table.
 
 ## Release 1.2
 
