@@ -169,18 +169,41 @@ module dataflow_tb;
     .reg_irq        (reg_irq)
   );
 
+  // Scripted receive dwords in place of the remote end's
+  // A run sets inject_on for a lane and drives inject_data and inject_k at that lane's rx_clk edges.
+  logic [31:0] remote_rx0_data, remote_rx1_data, remote_rx2_data, remote_rx3_data;
+  logic [3:0]  remote_rx0_k, remote_rx1_k, remote_rx2_k, remote_rx3_k;
+  logic        remote_rx0_valid, remote_rx1_valid, remote_rx2_valid, remote_rx3_valid;
+  bit          inject_on [4] = '{default: 1'b0};
+  bit   [31:0] inject_data [4];
+  bit   [3:0]  inject_k [4];
+  bit          inject_valid [4] = '{default: 1'b1};
+
+  assign phy_rx0_data  = inject_on[0] ? inject_data[0] : remote_rx0_data;
+  assign phy_rx0_k     = inject_on[0] ? inject_k[0] : remote_rx0_k;
+  assign phy_rx0_valid = inject_on[0] ? inject_valid[0] : remote_rx0_valid;
+  assign phy_rx1_data  = inject_on[1] ? inject_data[1] : remote_rx1_data;
+  assign phy_rx1_k     = inject_on[1] ? inject_k[1] : remote_rx1_k;
+  assign phy_rx1_valid = inject_on[1] ? inject_valid[1] : remote_rx1_valid;
+  assign phy_rx2_data  = inject_on[2] ? inject_data[2] : remote_rx2_data;
+  assign phy_rx2_k     = inject_on[2] ? inject_k[2] : remote_rx2_k;
+  assign phy_rx2_valid = inject_on[2] ? inject_valid[2] : remote_rx2_valid;
+  assign phy_rx3_data  = inject_on[3] ? inject_data[3] : remote_rx3_data;
+  assign phy_rx3_k     = inject_on[3] ? inject_k[3] : remote_rx3_k;
+  assign phy_rx3_valid = inject_on[3] ? inject_valid[3] : remote_rx3_valid;
+
   // Remote ends
-  bench_remote u_remote0 (.rx_clock(rx_clk0), .tx_clock(tx_clk), .phy_rx_data(phy_rx0_data), .phy_rx_k(phy_rx0_k),
-                          .phy_rx_valid(phy_rx0_valid), .phy_rx_ready(phy_rx0_ready), .phy_tx_data(phy_tx0_data),
+  bench_remote u_remote0 (.rx_clock(rx_clk0), .tx_clock(tx_clk), .phy_rx_data(remote_rx0_data), .phy_rx_k(remote_rx0_k),
+                          .phy_rx_valid(remote_rx0_valid), .phy_rx_ready(phy_rx0_ready), .phy_tx_data(phy_tx0_data),
                           .phy_tx_k(phy_tx0_k), .phy_tx_valid(phy_tx0_valid));
-  bench_remote u_remote1 (.rx_clock(rx_clk1), .tx_clock(tx_clk), .phy_rx_data(phy_rx1_data), .phy_rx_k(phy_rx1_k),
-                          .phy_rx_valid(phy_rx1_valid), .phy_rx_ready(phy_rx1_ready), .phy_tx_data(phy_tx1_data),
+  bench_remote u_remote1 (.rx_clock(rx_clk1), .tx_clock(tx_clk), .phy_rx_data(remote_rx1_data), .phy_rx_k(remote_rx1_k),
+                          .phy_rx_valid(remote_rx1_valid), .phy_rx_ready(phy_rx1_ready), .phy_tx_data(phy_tx1_data),
                           .phy_tx_k(phy_tx1_k), .phy_tx_valid(phy_tx1_valid));
-  bench_remote u_remote2 (.rx_clock(rx_clk2), .tx_clock(tx_clk), .phy_rx_data(phy_rx2_data), .phy_rx_k(phy_rx2_k),
-                          .phy_rx_valid(phy_rx2_valid), .phy_rx_ready(phy_rx2_ready), .phy_tx_data(phy_tx2_data),
+  bench_remote u_remote2 (.rx_clock(rx_clk2), .tx_clock(tx_clk), .phy_rx_data(remote_rx2_data), .phy_rx_k(remote_rx2_k),
+                          .phy_rx_valid(remote_rx2_valid), .phy_rx_ready(phy_rx2_ready), .phy_tx_data(phy_tx2_data),
                           .phy_tx_k(phy_tx2_k), .phy_tx_valid(phy_tx2_valid));
-  bench_remote u_remote3 (.rx_clock(rx_clk3), .tx_clock(tx_clk), .phy_rx_data(phy_rx3_data), .phy_rx_k(phy_rx3_k),
-                          .phy_rx_valid(phy_rx3_valid), .phy_rx_ready(phy_rx3_ready), .phy_tx_data(phy_tx3_data),
+  bench_remote u_remote3 (.rx_clock(rx_clk3), .tx_clock(tx_clk), .phy_rx_data(remote_rx3_data), .phy_rx_k(remote_rx3_k),
+                          .phy_rx_valid(remote_rx3_valid), .phy_rx_ready(phy_rx3_ready), .phy_tx_data(phy_tx3_data),
                           .phy_tx_k(phy_tx3_k), .phy_tx_valid(phy_tx3_valid));
 
   // Host and register models
@@ -918,6 +941,10 @@ module dataflow_tb;
       end
   endtask
 
+  // Link-layer runs
+  `include "link_timers.svh"
+  `include "link_order.svh"
+
   // Verdict
   task automatic finish_run();
     $display("bench: %0d drop cases, frames at the drop: %0d whole, %0d cut, %0d not taken", cases_run, frames_whole,
@@ -998,6 +1025,10 @@ module dataflow_tb;
     lane_expected_down = 4'hF;
     if (test_name == "rx_drop")
       run_rx_drop();
+    else if (test_name == "link_timers")
+      run_link_timers();
+    else if (test_name == "link_order")
+      run_link_order();
     else
       fail($sformatf("unknown run %s", test_name));
     finish_run();
