@@ -8,9 +8,9 @@ DATAFLOW_GRANT ?= grant
 # The RTL's assertions run unless DATAFLOW_ASSERT=off, which leaves a fault to the bench's own checks
 DATAFLOW_ASSERT ?= on
 DATAFLOW_FILES := $(filter-out tb/ecrins_spl_tb.sv,$(BENCH_FILES)) tests/dataflow/dataflow_tb.sv
-DATAFLOW_INCLUDES := tests/dataflow/link_timers.svh tests/dataflow/link_order.svh
+DATAFLOW_INCLUDES := tests/dataflow/link_timers.svh tests/dataflow/link_order.svh tests/dataflow/link_start.svh
 # Link-layer runs of the same bench
-DATAFLOW_LINK_RUNS := link_timers link_order
+DATAFLOW_LINK_RUNS := link_timers link_order link_start
 DATAFLOW_BIN := $(DATAFLOW_DIR)/verilator_$(DATAFLOW_GRANT)_assert_$(DATAFLOW_ASSERT)/dataflow_tb
 
 NETLIST ?= $(BUILD)/ecrins_spl/final/ecrins_spl.v

@@ -944,6 +944,7 @@ module dataflow_tb;
   // Link-layer runs
   `include "link_timers.svh"
   `include "link_order.svh"
+  `include "link_start.svh"
 
   // Verdict
   task automatic finish_run();
@@ -1029,6 +1030,8 @@ module dataflow_tb;
       run_link_timers();
     else if (test_name == "link_order")
       run_link_order();
+    else if (test_name == "link_start")
+      run_link_start();
     else
       fail($sformatf("unknown run %s", test_name));
     finish_run();
