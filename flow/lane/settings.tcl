@@ -2,8 +2,8 @@
 
 # Floorplan
 set site asap7sc7p5t
-set core_rows 201
-set core_sites 2392
+set core_rows 166
+set core_sites 2233
 set core_margin {0 0 0.108 0.108}
 set pin_layer M5
 set target_utilisation 58
@@ -29,7 +29,7 @@ set clock_layers M4-M5
 set place_density 0.62
 
 # Spare groups, columns and rows over the core
-set spare_grid {6 3}
+set spare_grid {5 3}
 
 # Scan chains
 set core_chains 4

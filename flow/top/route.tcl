@@ -61,7 +61,7 @@ if {$router_violations == 0} {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     read_constraints_after_tree
     source [file join [file dirname [info script]] .. .. tools routed_repair.tcl]
-    repair_on_routes 12 0.008
+    repair_on_routes 12 8
 }
 check_antennas -report_file $reports/7_route_antennas.rpt
 

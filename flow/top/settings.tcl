@@ -2,8 +2,8 @@
 
 # Floorplan
 set site asap7sc7p5t
-set core_rows 582
-set core_sites 10216
+set core_rows 547
+set core_sites 9580
 set core_margin {0 0 0.108 0.108}
 set pin_layer M5
 set port_strip_rows 12
@@ -53,8 +53,8 @@ set clock_layers M4-M7
 set place_density 0.45
 
 # Spare groups, columns and rows over the core
-# About half the points fall on the lanes and SRAMs, which leaves about 1% of the placed cells as spares.
-set spare_grid {12 9}
+# Most points fall on the lanes and SRAMs, and those left give about 1% of the placed cells as spares.
+set spare_grid {12 11}
 
 # Scan chains
 set scan_chains {core_clk {0 1 2 3} tx_clk {4} rx_clk0 {5} rx_clk1 {6} rx_clk2 {7} rx_clk3 {8}}

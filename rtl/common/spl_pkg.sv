@@ -3,7 +3,7 @@
 package spl_pkg;
 
   // Frame FIFO sizing
-  localparam int FRAME_FIFO_DEPTH = 48;
+  localparam int FRAME_FIFO_DEPTH = 32;
 
   // Deletable primitives
   localparam logic [31:0] PRIMITIVE_ALIGN          = 32'h7B4A4ABC;
