@@ -110,7 +110,7 @@ if {$mode eq "func"} {
 }
 
 # Clock domain crossings
-# The register block's rate setting crosses into each lane's tx_clk synchronizer, so it is bounded to one core_clk period
+# The register block's rate and native SATA settings cross into each lane's tx_clk synchronizers, so they are bounded to one core_clk period
 set_max_delay -ignore_clock_latency [expr {min($core_period, $tx_period)}] -from [get_clocks core_clk] -to [get_clocks tx_clk]
 # The clocks are asynchronous, so a crossing has no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]

@@ -87,6 +87,6 @@ reason = "each lane releases its resets through reset synchronizers of its own, 
 
 [[crossing]]
 scheme = "other"
-from = ["u_reg_block.cfg_rate"]
-to = ["u_lane*.cfg_rate"]
-reason = "the lane rate is static while the lane is enabled and is synchronized into tx_clk inside the lane, which the lane's sign-off judges"
+from = ["u_reg_block.cfg_rate", "u_reg_block.cfg_sata"]
+to = ["u_lane*.cfg_rate", "u_lane*.cfg_sata"]
+reason = "the lane rate and native SATA setting are static while the lane is enabled and are synchronized into tx_clk inside the lane, which the lane's sign-off judges"

@@ -67,9 +67,9 @@ reason = "kept as the integration handle of a lane placed four times; no behavio
 # Crossings between core_clk, tx_clk and rx_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_rate"]
-to = ["u_tx_path.u_rate_sync.first_stage"]
-reason = "the lane rate is static while the lane is enabled, and each bit is synchronized on its own"
+from = ["cfg_rate", "cfg_sata"]
+to = ["u_tx_path.u_rate_sync.first_stage", "u_tx_path.u_sata_sync.first_stage"]
+reason = "the lane rate and native SATA setting are static while the lane is enabled, and each bit is synchronized on its own"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -216,6 +216,7 @@ module spl_lane
     .core_reset_n         (core_rst_n),
     .link_reset_n         (link_reset_n),
     .test_mode            (test_mode),
+    .cfg_sata             (cfg_sata),
     .cfg_rate             (cfg_rate),
     .transmit_valid       (transmit_valid),
     .transmit_ready       (transmit_ready),

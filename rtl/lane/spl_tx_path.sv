@@ -12,6 +12,7 @@ module spl_tx_path
   input  logic                   link_reset_n,
   input  logic                   test_mode,
 
+  input  logic                   cfg_sata,
   input  logic [1:0]             cfg_rate,
   input  logic                   transmit_valid,
   output logic                   transmit_ready,
@@ -45,6 +46,7 @@ module spl_tx_path
   logic            tx_reset_n;
   logic            core_side_reset_n;
   logic [1:0]      lane_rate;
+  logic            lane_sata;
   logic            request_seen;
   logic            fifo_hold_seen;
   logic            remote_hold_seen;
@@ -90,6 +92,8 @@ module spl_tx_path
   send_state_t     state_next;
   frame_type_t     frame_type;
   logic [31:0]     filler;
+  logic            filler_named;
+  logic [31:0]     idle_filler;
   logic [31:0]     last_primitive;
   logic [1:0]      run_count;
   logic            cont_sent;
@@ -152,7 +156,7 @@ module spl_tx_path
     .reset_n       (core_side_reset_n)
   );
 
-  // Bring the static rate and the HOLD requests into tx_clk
+  // Bring the static rate and mode and the HOLD requests into tx_clk
   spl_sync #(
     .WIDTH (2)
   ) u_rate_sync (
@@ -160,6 +164,13 @@ module spl_tx_path
     .reset_n  (tx_reset_n),
     .data_in  (cfg_rate),
     .data_out (lane_rate)
+  );
+
+  spl_sync u_sata_sync (
+    .clk      (tx_clk),
+    .reset_n  (tx_reset_n),
+    .data_in  (cfg_sata),
+    .data_out (lane_sata)
   );
 
   spl_sync #(
@@ -258,6 +269,9 @@ module spl_tx_path
   );
 
   assign crc_dword = (frame_type == FRAME_SATA) ? remainder : ~remainder;
+
+  // Idle in SATA framing on a native SATA lane, in SAS otherwise
+  assign idle_filler = lane_sata ? PRIMITIVE_SYNC : PRIMITIVE_ALIGN;
 
   // Compare every candidate with the last primitive alongside the choice, not after it
   // HOLD and HOLDA replace R_IP only as the filler, whose flag is registered when it is set
@@ -402,6 +416,7 @@ module spl_tx_path
       state <= SEND_IDLE;
       frame_type <= FRAME_SAS;
       filler <= PRIMITIVE_ALIGN;
+      filler_named <= 1'b0;
       filler_receiving <= 1'b0;
       connection_rate <= '0;
       last_primitive <= '0;
@@ -410,49 +425,57 @@ module spl_tx_path
       frame_toggle <= 1'b0;
       address_toggle <= 1'b0;
       hold_toggle <= 1'b0;
-    end else if (real_slot) begin
-      state <= state_next;
-      if (start_frame) begin
-        frame_type <= head.frame_type;
+    end else begin
+      // Send the protocol's idle filler until the link layer names one
+      if (~filler_named) begin
+        filler <= idle_filler;
       end
-      if (set_filler) begin
-        filler <= head.data;
-        filler_receiving <= head.data == PRIMITIVE_R_IP;
-      end
-      if (end_delimiter & (frame_type == FRAME_SATA)) begin
-        filler <= PRIMITIVE_WTRM;
-        filler_receiving <= 1'b0;
-      end
-      if (apply_rate) begin
-        connection_rate <= head.rate;
-      end
-      if (end_delimiter & (frame_type != FRAME_ADDRESS)) begin
-        frame_toggle <= ~frame_toggle;
-      end
-      if (end_delimiter & (frame_type == FRAME_ADDRESS)) begin
-        address_toggle <= ~address_toggle;
-      end
-      if (~send_scrambled & (due_source == DUE_HOLD) & ~last_is_hold) begin
-        hold_toggle <= ~hold_toggle;
-      end
-      if (end_run) begin
-        cont_sent <= 1'b0;
-      end else if (send_scrambled) begin
-        last_primitive <= '0;
-        run_count <= '0;
-        cont_sent <= 1'b0;
-      end else begin
-        last_primitive <= due_primitive;
-        if (due_same) begin
-          if (run_count != 2'd2) begin
-            run_count <= run_count + 1'b1;
-          end
-          if (send_cont) begin
-            cont_sent <= 1'b1;
-          end
-        end else begin
-          run_count <= 2'd1;
+      if (real_slot) begin
+        state <= state_next;
+        if (start_frame) begin
+          frame_type <= head.frame_type;
+        end
+        if (set_filler) begin
+          filler <= head.data;
+          filler_named <= 1'b1;
+          filler_receiving <= head.data == PRIMITIVE_R_IP;
+        end
+        if (end_delimiter & (frame_type == FRAME_SATA)) begin
+          filler <= PRIMITIVE_WTRM;
+          filler_named <= 1'b1;
+          filler_receiving <= 1'b0;
+        end
+        if (apply_rate) begin
+          connection_rate <= head.rate;
+        end
+        if (end_delimiter & (frame_type != FRAME_ADDRESS)) begin
+          frame_toggle <= ~frame_toggle;
+        end
+        if (end_delimiter & (frame_type == FRAME_ADDRESS)) begin
+          address_toggle <= ~address_toggle;
+        end
+        if (~send_scrambled & (due_source == DUE_HOLD) & ~last_is_hold) begin
+          hold_toggle <= ~hold_toggle;
+        end
+        if (end_run) begin
           cont_sent <= 1'b0;
+        end else if (send_scrambled) begin
+          last_primitive <= '0;
+          run_count <= '0;
+          cont_sent <= 1'b0;
+        end else begin
+          last_primitive <= due_primitive;
+          if (due_same) begin
+            if (run_count != 2'd2) begin
+              run_count <= run_count + 1'b1;
+            end
+            if (send_cont) begin
+              cont_sent <= 1'b1;
+            end
+          end else begin
+            run_count <= 2'd1;
+            cont_sent <= 1'b0;
+          end
         end
       end
     end
