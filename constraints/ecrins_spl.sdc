@@ -116,7 +116,8 @@ set_max_delay -ignore_clock_latency [expr {min($core_period, $tx_period)}] -from
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
 
 # Resets
-# Each reset is asynchronous to every clock and reaches only reset synchronizers, so its wire is bounded to one period of its domain
+# Each reset is asynchronous to every clock and reaches only reset synchronizers, at the top and in the lanes, so its
+# wire is bounded to one period of its domain
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # tx_rst_n is bounded like the other resets
 set_max_delay -ignore_clock_latency $tx_period -from [get_ports tx_rst_n]

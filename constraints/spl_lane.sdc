@@ -89,9 +89,12 @@ set_output_delay {*}$rx -max $scan_share [get_ports {scan_out[5]}]
 set_output_delay {*}$rx -min 0 [get_ports {scan_out[5]}]
 
 # Resets
-# Each reset is asynchronous to every clock and reaches only reset synchronizers, so its wire is bounded to one period of its domain
+# Each reset is asynchronous to every clock and reaches only reset synchronizers of its own domain, which reset
+# nothing outside that domain's logic, and the frame FIFOs pass it to their other side through two-flop
+# synchronizers, so its wire is bounded to one period of its domain
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
-# tx_rst_n also reaches the rx_clk synchronizer of the link state, which the tx_clk period bounds too
+# tx_rst_n also reaches the rx_clk reset synchronizer of the link state, whose only load is link_ok, read in
+# core_clk through a two-flop synchronizer; the tx_clk period bounds it too
 set_max_delay -ignore_clock_latency $tx_period -from [get_ports tx_rst_n]
 # rx_rst_n is bounded like the other resets
 set_max_delay -ignore_clock_latency $rx_period -from [get_ports rx_rst_n]

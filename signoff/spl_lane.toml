@@ -80,7 +80,7 @@ reason = "single-bit levels and toggles, and frame FIFO pointer codes that chang
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "rx_rst_n", "tx_rst_n", "u_link_state.link_reset_n", "u_rx_path.u_receive_fifo.read_active", "u_rx_path.u_receive_fifo.write_active", "u_tx_path.u_transmit_fifo.read_active", "u_tx_path.u_transmit_fifo.write_active"]
-reason = "each reset and each FIFO side's active flag enters the other domains only through two-flop reset synchronizers"
+reason = "each reset enters another clock domain only through two-flop reset synchronizers, whose outputs reset that domain's logic with it and nothing else, and each FIFO side's active flag, which carries a side's reset to the other side, crosses through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

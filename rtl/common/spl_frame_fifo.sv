@@ -5,6 +5,7 @@ module spl_frame_fifo
 #(
   parameter int WIDTH = 32,
   parameter int DEPTH = FRAME_FIFO_DEPTH,
+  parameter bit READ_LEADS = 1'b0,
   localparam int LEVEL_WIDTH = $clog2(DEPTH + 1)
 ) (
   input  logic                   test_mode,
@@ -53,13 +54,15 @@ module spl_frame_fifo
     return count;
   endfunction
 
-  logic combined_reset_n;
+  logic write_reset_sync_n;
+  logic read_reset_sync_n;
   logic write_side_reset_n;
   logic read_side_reset_n;
-  logic write_handshake_reset_n;
-  logic read_handshake_reset_n;
 
+  logic [1:0]               write_settled;
   logic                     write_active;
+  logic                     write_running;
+  logic                     write_going;
   logic                     read_active_seen;
   logic                     write_accept;
   logic [COUNT_WIDTH-1:0]   write_count;
@@ -72,7 +75,10 @@ module spl_frame_fifo
   logic                     full;
   logic                     room;
 
+  logic [1:0]               read_settled;
   logic                     read_active;
+  logic                     read_running;
+  logic                     read_going;
   logic                     read_loaded;
   logic                     write_active_seen;
   logic                     available;
@@ -85,75 +91,102 @@ module spl_frame_fifo
 
   logic [WIDTH-1:0] storage [DEPTH];
 
-  // Reset both sides together whichever reset is asserted
-  assign combined_reset_n = write_reset_n & read_reset_n & flush_n;
-
+  // Reset each side from its own reset and the flush alone
   spl_reset_sync u_write_reset_sync (
     .clk           (write_clk),
-    .async_reset_n (combined_reset_n),
+    .async_reset_n (write_reset_n & flush_n),
     .test_mode     (test_mode),
-    .reset_n       (write_side_reset_n)
+    .reset_n       (write_reset_sync_n)
   );
 
   spl_reset_sync u_read_reset_sync (
     .clk           (read_clk),
-    .async_reset_n (combined_reset_n),
+    .async_reset_n (read_reset_n & flush_n),
     .test_mode     (test_mode),
-    .reset_n       (read_side_reset_n)
+    .reset_n       (read_reset_sync_n)
   );
 
-  // Gate the handshakes from copies of the synchronizers, so that the reset trees stay off those paths
-  spl_reset_sync u_write_handshake_reset_sync (
-    .clk           (write_clk),
-    .async_reset_n (combined_reset_n),
-    .test_mode     (test_mode),
-    .reset_n       (write_handshake_reset_n)
-  );
-
-  spl_reset_sync u_read_handshake_reset_sync (
-    .clk           (read_clk),
-    .async_reset_n (combined_reset_n),
-    .test_mode     (test_mode),
-    .reset_n       (read_handshake_reset_n)
-  );
-
-  // Announce each side out of reset to the other
-  always_ff @(posedge write_clk) begin
-    if (!write_side_reset_n) begin
-      write_active <= 1'b0;
-    end else begin
-      write_active <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge read_clk) begin
-    if (!read_side_reset_n) begin
-      read_active <= 1'b0;
-    end else begin
-      read_active <= 1'b1;
-    end
-  end
-
+  // Announce each side to the other through a synchronizer, so that a reset on one side reaches the other
+  // side's logic only at that side's clock edges
   spl_sync u_read_active_sync (
     .clk      (write_clk),
-    .reset_n  (write_side_reset_n),
+    .reset_n  (write_reset_sync_n),
     .data_in  (read_active),
     .data_out (read_active_seen)
   );
 
   spl_sync u_write_active_sync (
     .clk      (read_clk),
-    .reset_n  (read_side_reset_n),
+    .reset_n  (read_reset_sync_n),
     .data_in  (write_active),
     .data_out (write_active_seen)
   );
+
+  // Count the synchronizer's two stages after a side's reset, so that the leading side judges only a fresh view
+  always_ff @(posedge write_clk) begin
+    if (!write_reset_sync_n) begin
+      write_settled <= '0;
+    end else begin
+      write_settled <= {write_settled[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (!read_reset_sync_n) begin
+      read_settled <= '0;
+    end else begin
+      read_settled <= {read_settled[0], 1'b1};
+    end
+  end
+
+  // Restart both sides together after a reset of either. The leading side (the read side when READ_LEADS)
+  // announces itself only after it has seen the other side inactive, and withdraws when the other side drops
+  // out; the other side follows it. A side moves data only while both are active, from pointers held in reset
+  // until then. A reset of the following side must last two edges of the leading side's clock.
+  always_ff @(posedge write_clk) begin
+    if (!write_reset_sync_n) begin
+      write_active <= 1'b0;
+      write_running <= 1'b0;
+    end else begin
+      write_running <= write_going;
+      if (READ_LEADS) begin
+        write_active <= read_active_seen;
+      end else if (write_active) begin
+        write_active <= ~(write_running & ~read_active_seen);
+      end else begin
+        write_active <= write_settled[1] & ~read_active_seen;
+      end
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (!read_reset_sync_n) begin
+      read_active <= 1'b0;
+      read_running <= 1'b0;
+    end else begin
+      read_running <= read_going;
+      if (!READ_LEADS) begin
+        read_active <= write_active_seen;
+      end else if (read_active) begin
+        read_active <= ~(read_running & ~write_active_seen);
+      end else begin
+        read_active <= read_settled[1] & ~write_active_seen;
+      end
+    end
+  end
+
+  // Hold each side's pointers and output registers in reset until both sides are active
+  assign write_going = write_active & read_active_seen;
+  assign read_going = read_active & write_active_seen;
+  assign write_side_reset_n = write_reset_sync_n & write_going;
+  assign read_side_reset_n = read_reset_sync_n & read_going;
 
   // Cross the pointer codes
   spl_sync #(
     .WIDTH (COUNT_WIDTH)
   ) u_read_code_sync (
     .clk      (write_clk),
-    .reset_n  (write_side_reset_n),
+    .reset_n  (write_reset_sync_n),
     .data_in  (read_code),
     .data_out (read_code_seen)
   );
@@ -162,14 +195,14 @@ module spl_frame_fifo
     .WIDTH (COUNT_WIDTH)
   ) u_write_code_sync (
     .clk      (read_clk),
-    .reset_n  (read_side_reset_n),
+    .reset_n  (read_reset_sync_n),
     .data_in  (write_code),
     .data_out (write_code_seen)
   );
 
-  // Drop ready with the reset itself, which asserts ahead of the next edge
-  assign room = write_active & read_active_seen & ~full;
-  assign write_ready = write_handshake_reset_n & room;
+  // Drive ready from registers of the write side alone
+  assign room = write_going & ~full;
+  assign write_ready = room;
   assign write_accept = write_valid & write_ready;
 
   // Advance the write pointer
@@ -214,7 +247,7 @@ module spl_frame_fifo
 
   // Load the output register whenever it is free and an entry waits
   assign available = read_code != write_code_seen;
-  assign load = available & read_active & write_active_seen & (~read_loaded | read_ready);
+  assign load = available & read_going & (~read_loaded | read_ready);
 
   // Select the entry with a one-hot pointer to keep the read multiplexer shallow
   always_ff @(posedge read_clk) begin
@@ -248,7 +281,6 @@ module spl_frame_fifo
     end
   end
 
-  // Withdraw the entry as soon as the reset asserts
-  assign read_valid = read_loaded & read_handshake_reset_n;
+  assign read_valid = read_loaded;
 
 endmodule

@@ -138,7 +138,8 @@ module spl_rx_path
   end
 
   spl_frame_fifo #(
-    .WIDTH ($bits(receive_entry_t))
+    .WIDTH      ($bits(receive_entry_t)),
+    .READ_LEADS (1'b0)
   ) u_receive_fifo (
     .test_mode     (test_mode),
     .flush_n       (link_reset_n),

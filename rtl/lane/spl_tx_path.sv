@@ -44,6 +44,7 @@ module spl_tx_path
   } send_state_t;
 
   logic            tx_reset_n;
+  logic            event_reset_n;
   logic            core_side_reset_n;
   logic [1:0]      lane_rate;
   logic            lane_sata;
@@ -149,9 +150,18 @@ module spl_tx_path
     .reset_n       (tx_reset_n)
   );
 
+  // Clear the sent-frame and HOLD events on both sides only with the link reset, which also
+  // follows a transmit reset, so that tx_rst_n reaches no core_clk register
+  spl_reset_sync u_event_reset_sync (
+    .clk           (tx_clk),
+    .async_reset_n (link_reset_n),
+    .test_mode     (test_mode),
+    .reset_n       (event_reset_n)
+  );
+
   spl_reset_sync u_core_reset_sync (
     .clk           (core_clk),
-    .async_reset_n (core_reset_n & link_reset_n & tx_rst_n),
+    .async_reset_n (core_reset_n & link_reset_n),
     .test_mode     (test_mode),
     .reset_n       (core_side_reset_n)
   );
@@ -193,7 +203,8 @@ module spl_tx_path
   assign write_entry.data = transmit_data;
 
   spl_frame_fifo #(
-    .WIDTH ($bits(transmit_entry_t))
+    .WIDTH      ($bits(transmit_entry_t)),
+    .READ_LEADS (1'b1)
   ) u_transmit_fifo (
     .test_mode     (test_mode),
     .flush_n       (link_reset_n),
@@ -422,9 +433,6 @@ module spl_tx_path
       last_primitive <= '0;
       run_count <= '0;
       cont_sent <= 1'b0;
-      frame_toggle <= 1'b0;
-      address_toggle <= 1'b0;
-      hold_toggle <= 1'b0;
     end else begin
       // Send the protocol's idle filler until the link layer names one
       if (~filler_named) begin
@@ -448,15 +456,6 @@ module spl_tx_path
         if (apply_rate) begin
           connection_rate <= head.rate;
         end
-        if (end_delimiter & (frame_type != FRAME_ADDRESS)) begin
-          frame_toggle <= ~frame_toggle;
-        end
-        if (end_delimiter & (frame_type == FRAME_ADDRESS)) begin
-          address_toggle <= ~address_toggle;
-        end
-        if (~send_scrambled & (due_source == DUE_HOLD) & ~last_is_hold) begin
-          hold_toggle <= ~hold_toggle;
-        end
         if (end_run) begin
           cont_sent <= 1'b0;
         end else if (send_scrambled) begin
@@ -477,6 +476,25 @@ module spl_tx_path
             cont_sent <= 1'b0;
           end
         end
+      end
+    end
+  end
+
+  // Toggle once per sent frame, sent address frame and HOLD run, and hold the toggles through a transmit reset
+  always_ff @(posedge tx_clk) begin
+    if (!event_reset_n) begin
+      frame_toggle <= 1'b0;
+      address_toggle <= 1'b0;
+      hold_toggle <= 1'b0;
+    end else if (tx_reset_n & real_slot) begin
+      if (end_delimiter & (frame_type != FRAME_ADDRESS)) begin
+        frame_toggle <= ~frame_toggle;
+      end
+      if (end_delimiter & (frame_type == FRAME_ADDRESS)) begin
+        address_toggle <= ~address_toggle;
+      end
+      if (~send_scrambled & (due_source == DUE_HOLD) & ~last_is_hold) begin
+        hold_toggle <= ~hold_toggle;
       end
     end
   end

@@ -101,8 +101,9 @@ module frame_fifo_check #(
   // Writer: items carry the epoch and a sequence number
   bit drop_pending = 0;
 
+  // A write taken while a reset is pending belongs to the old epoch, because ready falls only at an edge
   always @(posedge write_clk) begin
-    if (write_valid && write_ready)
+    if (write_valid && write_ready && !drop_pending)
       written++;
     if (drop_pending) begin
       write_valid <= 1'b0;
