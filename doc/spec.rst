@@ -586,17 +586,12 @@ register.
 Floorplan
 ---------
 
-A lane of 24,000 cells has about 4,200 um2 of cells once scan, the clock tree and repair are in. At 58%
-utilisation that needs about 7,240 um2, planned as 130 by 55 um. The outline is set from the finished lane so
-that utilisation is 58%. With FRAME_FIFO_DEPTH at 48 the lane synthesizes to about 23,000 cells. Release 1.0
-kept every register output inverter and finished with 4,101 um2 of cells and taps, 58.1% of a core of 130.032
-by 54.27 um. With the inverters absorbed at the scan stage the lane finished with about 21,600 cells and
-4,051 um2, so the core is 2,392 sites by 201 rows of 0.27 um, 129.168 by 54.27 um. Repaired on final places
-rather than on the placer's rough ones (run record Buffer regions and early repairs), the lane finishes with
-20,854 cells and 4,008 um2 with its taps, 57.2% of the core, within a point of the target, so the outline
-stays. The lane is therefore 129.384 by 54.27 um (7,021.7 um2), with 0.108 um at its west and
-east edges so that the rails stop short of the edge and the supply pins stay on M5. A first outline of 214
-rows, set from the growth expected after placement, finished at only 54.4%.
+The lane's outline is set from the finished lane so that utilisation is 58%. With FRAME_FIFO_DEPTH at 32 the
+lane finishes with about 17,000 cells and 3,100 um2 of cells and taps, which needs about 5,400 um2 of core. The
+core is 2,233 sites by 166 rows of 0.27 um, 120.582 by 44.82 um, and the lane is 120.798 by 44.82 um
+(5,414.2 um2), with 0.108 um at its west and east edges so that the rails stop short of the edge and the supply
+pins stay on M5. Width and height are split so that four lanes side by side, under the quad's fixed bands, keep
+the outline near 3.5 to 1.
 
 .. list-table:: Outline, from the south edge
    :header-rows: 1
@@ -608,7 +603,7 @@ rows, set from the growth expected after placement, finished at only 54.4%.
      - 3.24 um
      - rows for the top's buffers on the SerDes ports
    * - lanes
-     - 54.27 um
+     - 44.82 um
      - u_lane0 to u_lane3 from west to east, in SerDes order
    * - spine channel
      - 8.1 um
@@ -620,11 +615,11 @@ rows, set from the growth expected after placement, finished at only 54.4%.
      - 7.53 um
      - host stream and register port buffers, pin access
    * - total
-     - 157.14 um (582 rows)
+     - 147.69 um (547 rows)
      -
 
-The width is four lanes of 129.384 um, three channels of 7.99 um and two edge margins of 5.18 um, which is
-551.88 um. The outline is therefore 551.88 by 157.14 um, 3.51 to 1, and 86,722 um2. Channels stay at
+The width is four lanes of 120.798 um, three channels of 7.99 um and two edge margins of 5.18 um, which is
+517.536 um. The outline is therefore 517.536 by 147.69 um, 3.50 to 1, and 76,435 um2. Channels stay at
 12 um or less.
 
 .. list-table:: Macros
@@ -654,9 +649,9 @@ The width is four lanes of 129.384 um, three channels of 7.99 um and two edge ma
      - stacked at the centre of the buffer band, between lanes 1 and 2
 
 The SRAMs stand upright, because their 84 um height fills the buffer band and their pins lie on one long
-edge on M4. Each lane's two buffer SRAMs face each other across the room for that lane's cluster: 84 um for
+edge on M4. Each lane's two buffer SRAMs face each other across the room for that lane's cluster: 79 um for
 the outer lanes, whose pairs stand at their columns' ends, and 40 um (inner_cluster_width) for lanes 1 and 2,
-whose pairs stand on their columns' outer sides. The centre then has the middle of the band, about 130 um
+whose pairs stand on their columns' outer sides. The centre then has the middle of the band, about 95 um
 between lane 1's transmit SRAM and lane 2's receive SRAM, with the tracker pair at the die's centre. The
 buffer band is sparsely used, because the aspect ratio and the SRAM height set it.
 
@@ -664,7 +659,7 @@ Each lane's cluster stands between its two SRAMs, above the lane, and the centre
 under the host and register pins. The floorplan script finds each cluster's cells by query: the registers
 named under u_rx_bufferL and u_tx_bufferL, then every logic cell whose nets reach only that cluster's cells and
 SRAMs, over three passes (about 3,400 cells a cluster), and writes them to clusters.txt. The clusters of lanes 0
-and 3 are held in regions between their SRAMs (84 um wide), because with the placer alone they drifted about
+and 3 are held in regions between their SRAMs (75 um wide, inside the halos), because with the placer alone they drifted about
 100 um toward the centre. The inner clusters need no region: their SRAMs face each other across 40 um and the
 placer keeps their cells there. Held in regions that narrow, the inner clusters left no room for the repair
 buffers their nets needed, which then stood outside, and the quad lost 10% of wire length in legalisation and
@@ -762,9 +757,9 @@ path then stops reading its FIFO and sends HOLDA within SATA's 20 dwords, which 
 exceed. At full rate the FIS stops about 7 dwords after the HOLD arrives.
 
 The watermark leaves 32 words (128 dwords) of room. The dwords that can arrive after it is raised are 10 for
-the HOLD path, 20 that the remote end may send after HOLD, up to 56 in the lane's receive path (the FIFO at
-its depth of 48 and the pipeline) and 40 for the round trip through the SerDes and the channel,
-126 dwords in all.
+the HOLD path, 20 that the remote end may send after HOLD, up to 40 in the lane's receive path (the FIFO at
+its depth of 32 and the pipeline) and 40 for the round trip through the SerDes and the channel,
+110 dwords in all.
 
 Sizing
 ------
@@ -772,10 +767,10 @@ Sizing
 FRAME_FIFO_DEPTH is the depth of both frame FIFOs of a lane and the knob that moves the lane's size most. It
 may be set, by its default value only, to any even value from 24 to 48. Below 24 a lane cannot hold full
 rate. The receive FIFO must absorb the backlog of a centre-spread spectrum half-period on rx_clk, about 12
-dwords at 2,300 ppm, and the round trip of its pointers through the two synchronizers. A receive entry holds
-47 bits and a transmit entry 40, so each step of two entries changes the lane by about 325 cells. The depth
-was planned at 32, where the lane synthesized to about 15,800 cells against the planned 24,000, and is set
-to 48, the value that brings the lane nearest 24,000 (23,099 cells).
+dwords at 2,300 ppm, and the round trip of its pointers through the two synchronizers. Both needs are met at
+24, so the depth is set to 32, as planned, which leaves room for both and keeps the HOLD reserve in hand (see
+`HOLD budget`_). A receive entry holds 47 bits and a transmit entry 40, so each step of two entries changes the
+lane by about 325 cells. No logic is added to bring the lane to the 24,000 cells first estimated for it.
 
 The lane synthesizes to 23,099 cells and the top to 26,653 cells of its own (`make lane-synth`,
 `make top-synth`). ``scripts/size_breakdown.py`` counts them by unit, giving each logic cell the unit of the
