@@ -140,8 +140,8 @@ block then behaves as described in `Link down and link up`_.
 No port accepts a transfer while the logic behind it is in reset. phy_rxL dwords are ignored while lane L's
 link is down. The host ports and the register port are held off (s_axis_tready, m_axis_tvalid and reg_ack
 stay 0) from the assertion of core_rst_n until the tracker clear has ended, at most 264 core_clk cycles after
-core_rst_n rises. A dual-clock frame FIFO is reset as one unit whichever side's reset is asserted, so no
-dword from before a reset appears after it.
+core_rst_n rises. A dual-clock frame FIFO is reset as one unit whichever side's reset is asserted, so it
+passes on no dword that it held before the reset.
 
 Register port hold rule
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -461,15 +461,17 @@ Connections
 
 A lane with its native-SATA bit clear runs SAS. It opens a connection for each host frame that is not for
 the connection already open, and it accepts connections opened by targets. A lane with the bit set runs
-native SATA and never sends or accepts an address frame.
+native SATA and never sends, accepts or answers an address frame.
 
 Device look-up and STP affiliation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Before an SSP or SMP OPEN, the lane looks up the frame's device index at the tracker. The tracker returns the
 device's SAS address and rate, and refuses an invalid entry. Before an STP OPEN, the lane claims the device's
-affiliation at the tracker, which grants it only when the entry is valid and no other lane holds it. A
-refused claim is repeated every 64 core_clk cycles until it is granted or the timeout expires.
+affiliation at the tracker, which grants it only when the entry is valid and no other lane holds it. A claim
+of an entry that is not valid fails at once with reason 0x10. A claim refused because another lane holds the
+device is repeated every 64 core_clk cycles, and the frame fails with reason 0x15 at the first refusal after
+TIMEOUT cycles from the lane's first claim for it.
 
 A lane holds at most one affiliation and keeps it across connections. A drive usually closes the connection
 before it answers a FIS, and opens a new one for its answer, which only the affiliated lane accepts. The
@@ -538,9 +540,9 @@ as follows, in this order of checks.
      - answer
    * - destination is not the lane's own SAS address
      - OPEN_REJECT(01)
-   * - protocol is SMP, or the lane runs native SATA
+   * - protocol is SMP
      - OPEN_REJECT(03)
-   * - connection rate faster than the lane's rate, or 0x8
+   * - connection rate faster than the lane's rate, or below 0x9
      - OPEN_REJECT(04)
    * - STP, and the source is not the device the lane is affiliated with
      - OPEN_REJECT(05)
@@ -550,8 +552,8 @@ as follows, in this order of checks.
      - OPEN_ACCEPT once the receive buffer has reserved room for one frame, or OPEN_REJECT(02) if it has not
        done so before the timeout
 
-When the receive buffer has room, the reservation for an SSP OPEN is made within the first 3 cycles of the
-timeout, so the OPEN is accepted at any TIMEOUT of 3 or more.
+When the receive buffer has room, the reservation for an SSP OPEN is made within the first 4 cycles of the
+timeout, so the OPEN is accepted at any TIMEOUT of 4 or more.
 
 A connection serves the host frames of its protocol and device. An STP connection, opened by either end,
 serves the affiliated device, and an incoming SSP connection serves no host frame. Frames received in a
@@ -562,20 +564,22 @@ SSP
 ~~~
 
 In an SSP connection the lane sends a frame only against credit. Each RRDY received gives one frame of
-credit, and each frame sent uses one. The credit starts at 0 when the connection opens. The lane may send
-further frames before the ACK or NAK of earlier ones, up to eight unanswered frames. ACK and NAK answer the
-frames in the order sent. A NAK makes that frame fail with reason 0x12. After CREDIT_BLOCKED the lane expects
-no further RRDY in that connection. An RRDY received after the lane has sent DONE, also while its CLOSE is
-outstanding, is ignored, because the target's RRDY can cross the lane's DONE. The target may send RRDY, ACK
-and NAK between the dwords of a frame of its own, and the lane acts on each of them there as it would between
-frames.
+credit, and each frame sent uses one. The credit starts at 0 when the connection opens. A frame waits for
+credit for as long as the target gives none, and the lane opens a new connection for it after each idle close.
+The lane may send further frames before the ACK or NAK of earlier ones, up to eight unanswered frames. ACK and
+NAK answer the frames in the order sent. A NAK makes that frame fail with reason 0x12. After CREDIT_BLOCKED
+the lane expects no further RRDY in that connection. An RRDY received after the lane has sent DONE, also while
+its CLOSE is outstanding, is ignored, because the target's RRDY can cross the lane's DONE. The target may send
+RRDY, ACK and NAK between the dwords of a frame of its own, and the lane acts on each of them there as it
+would between frames.
 
 The lane gives credit to the target in the same way. For each reservation of room for one largest frame
 that the receive buffer grants, the lane sends one RRDY, and it holds up to two such credits at a time. Each
 SSP frame received uses one credit, and the lane asks for a new reservation after it. The lane answers each
-received frame with ACK when its CRC is good and NAK otherwise. Every received frame, good or bad, is
-delivered to the host. A credit that the target leaves unused when it sends DONE stays unused, and its
-reservation is returned when the connection ends.
+received frame with ACK when its CRC is good and NAK otherwise. A frame that ends in a protocol error is
+answered with NAK, which may leave before the frame's EOF. Every received frame, good or bad, is delivered to
+the host. A credit that the target leaves unused when it sends DONE stays unused, and its reservation is
+returned when the connection ends.
 
 SMP
 ~~~
@@ -590,7 +594,8 @@ STP
 ~~~
 
 Inside an STP connection, FISes move with SATA framing as in native SATA. When both ends send X_RDY at once,
-the lane gives way. It answers with R_RDY, receives the device's FIS, and then sends X_RDY again.
+the lane gives way. It answers with R_RDY and receives the device's FIS. After that FIS it sends X_RDY
+again, and the wait for R_RDY counts from then.
 
 Native SATA
 ~~~~~~~~~~~
@@ -611,13 +616,15 @@ R_OK or R_ERR), no frame is being received, and one of these holds:
 - it has received CREDIT_BLOCKED and has no credit left (a frame still queued goes in a new connection),
 - neither end has sent a frame for the idle-close time.
 
-After DONE it sends no more frames. Once DONE has been both sent and received, it sends CLOSE, and the
-connection ends when CLOSE has been both sent and received. When DONE or CLOSE is not received within the
-timeout, the lane sends BREAK and the connection ends.
+The lane sends DONE within 100 core_clk cycles of the condition. After DONE it sends no more frames. Once
+DONE has been both sent and received, it sends CLOSE, and the connection ends when CLOSE has been both sent
+and received. When DONE or CLOSE is not received within the timeout, the lane sends BREAK and the connection
+ends. The wait for DONE counts TIMEOUT from the lane's own DONE, and the wait for CLOSE from its own CLOSE.
 
 A BREAK received in a connection ends it at once. The lane answers with BREAK, a frame being received is
-delivered with the aborted status, and each sent frame still unanswered fails with reason 0x14. Unused receive
-reservations are returned at the end of every connection.
+delivered with the aborted status, and each sent frame still unanswered fails with reason 0x14. Once the lane
+has received CLOSE and queued its own, a BREAK from the remote end crosses that CLOSE and is not answered.
+Unused receive reservations are returned at the end of every connection.
 
 Connection rate
 ~~~~~~~~~~~~~~~
@@ -676,7 +683,8 @@ is set. A frame that fails is never retried by the block.
    * - 0x10
      - The tracker entry is not valid
    * - 0x11
-     - Timeout waiting for an answer (OPEN, R_RDY, ACK or NAK, R_OK or R_ERR)
+     - Timeout waiting for an answer (OPEN, R_RDY, ACK or NAK, R_OK or R_ERR, SMP response). The lane
+       sends BREAK
    * - 0x12
      - NAK received
    * - 0x13
@@ -702,7 +710,8 @@ logic are held in reset, and phy_txL_valid is 0.
 When the link goes down:
 
 - any connection is lost without CLOSE, and the affiliation is lost,
-- a frame being delivered on m_axis is ended with tuser set (aborted),
+- frames already whole in the receive buffer are still delivered, and the frame that the link drop cuts is
+  delivered with tuser set (aborted),
 - the transmit buffer discards every queued frame and the rest of any frame still arriving, returns one
   credit pulse for each word discarded, and counts the frames discarded,
 - frames whose descriptor beat arrives while the link is down are dropped and counted by the steering, with
@@ -801,9 +810,9 @@ Registers
 ---------
 
 Registers are 32 bits at word-aligned byte addresses. reg_addr[1:0] must be 0. An access to an unmapped
-address is acknowledged, reads 0 and writes nothing. reg_ack follows reg_req within 8 core_clk cycles,
-except for a write to TRK_CMD, which is acknowledged when the tracker operation is complete (within 64
-cycles once the tracker clear has ended).
+address is acknowledged, reads 0 and writes nothing. Bits outside a register's fields read 0, and writes to
+them are ignored. reg_ack follows reg_req within 8 core_clk cycles, except for a write to TRK_CMD, which is
+acknowledged when the tracker operation is complete (within 64 cycles once the tracker clear has ended).
 
 .. list-table:: Access types
    :header-rows: 1
@@ -856,7 +865,9 @@ cycles once the tracker clear has ended).
      - IDLE_CLOSE
      - RW
      - 0x00000100
-     - Bits 15:0: idle-close time in core_clk cycles
+     - Bits 15:0: idle-close time in core_clk cycles (see `Closing a connection`_). Set it above the time
+       your targets take to give their first RRDY after OPEN_ACCEPT. A shorter time, 0 and 1 always, closes
+       every connection that the lane opens before its frame is sent
    * - 0x020
      - TRK_STAGE_LO
      - RW
@@ -876,12 +887,12 @@ cycles once the tracker clear has ended).
    * - 0x02C
      - TRK_GEN
      - RO
-     - 0
+     - 0x00010001
      - Bits 15:0 generation count of lane 0, bits 31:16 of lane 1
    * - 0x030
      - TRK_GEN_HI
      - RO
-     - 0
+     - 0x00010001
      - Bits 15:0 generation count of lane 2, bits 31:16 of lane 3
 
 IRQ_STATUS reads 0 when the register port first answers after core reset. Only changes of link_up after the
@@ -970,7 +981,9 @@ Lane L's registers are at 0x100 + 0x40 x L plus the offset below.
      - TX_DISCARD
      - CNT
      - 0
-     - Frames discarded by the transmit buffer on link down (a frame cut by link down counts once)
+     - Frames discarded by the transmit buffer on link down (a frame cut by link down counts once). A frame
+       that has failed and whose rest the lane is still discarding when the link goes down is counted here
+       as well
    * - 0x38
      - TX_LEVEL
      - RO
@@ -1033,7 +1046,7 @@ state word, written and read whole through the staging register.
 
 An affiliation is current when bit 5 is 1 and bits 23:8 equal the owner lane's present generation count. An
 entry whose affiliation is not current reads as free to every lane. Each lane's generation count is 16 bits,
-is 0 after core reset and advances by one each time that lane's link_up falls. After each fall the tracker
+is 1 after core reset and advances by one each time that lane's link_up falls. After each fall the tracker
 sweeps all 256 entries through its pipeline and clears every affiliation that is not current. The sweep ends
 within 6,200 core_clk cycles of the last fall, long before a count can wrap.
 
@@ -1119,8 +1132,10 @@ accepted first depends on the round-robin position, which you cannot see at the 
      - No reg_ack for it before the reset. The request is served after the reset, and a write may take
        effect twice
    * - Any reset during traffic
-     - The affected lanes go down as described in `Link down and link up`_. No dword or beat from before
-       the reset is delivered after it, except the end of a frame already on m_axis, which is aborted
+     - The affected lanes go down as described in `Link down and link up`_. After tx_rst_n or rx_rst_nL,
+       frames already whole in the lane's receive buffer are still delivered, and the frame that the link
+       drop cuts is delivered with tuser set. After core_rst_n, no dword or beat from before the reset is
+       delivered, except the end of a frame already on m_axis, which is aborted
 
 Lane ports for integrators
 --------------------------

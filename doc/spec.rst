@@ -83,8 +83,10 @@ changes one bit at any even depth N.
 An incoming SSP OPEN waits in the answer state for a reservation, which passes through five registers: the
 lane's wanted count, rxb_credit_req, the buffer's rxb_credit_ack, the lane's input register and its held
 count. With room in the receive buffer, the answer is therefore decided 5 cycles after the lane enters that
-state. The answer timer restarts in the first cycle and its expiry is registered, so a timeout ends the wait
-no earlier than TIMEOUT + 2 cycles after the entry, and the reservation wins at any TIMEOUT of 3 or more.
+state, or 6 when its last host frame was not SSP, because the connection's protocol, which sets the wanted
+count, holds that frame's protocol through the first cycle in the state. The answer timer restarts in the
+first cycle and its expiry is registered, so a timeout ends the wait no earlier than TIMEOUT + 2 cycles after
+the entry, and the reservation wins at any TIMEOUT of 4 or more.
 
 The lane's own OPEN is timed from its EOAF on phy_txL, not from its entry into the transmit FIFO, where it can
 wait behind the tail of a frame of a slower connection. The transmit path reports the EOAF with a toggle that
