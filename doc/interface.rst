@@ -477,10 +477,11 @@ A lane holds at most one affiliation and keeps it across connections. A drive us
 before it answers a FIS, and opens a new one for its answer, which only the affiliated lane accepts. The
 lane therefore releases the affiliation in one of these ways:
 
-- After an STP FIS with the close bit has been answered with R_OK or R_ERR, the lane keeps the affiliation
-  until it has received the device's next FIS, in the same connection or in one that the device opens. It
-  releases the affiliation when the connection that carried that FIS ends.
-- A close-bit STP frame that fails releases the affiliation at once.
+- After an STP FIS with the close bit has been answered with R_OK, the lane keeps the affiliation until it
+  has received the device's next FIS, in the same connection or in one that the device opens. It releases the
+  affiliation when the connection that carried that FIS ends. A close-bit FIS sent before that connection
+  ends starts the wait for the device's next FIS again.
+- A close-bit STP frame that fails, R_ERR included, releases the affiliation at once.
 - When the host sends an STP frame for another device, the lane releases the first affiliation and then
   claims the second. While a release waits for the device's FIS, the frame for the other device waits too.
 - When the lane's link goes down, the affiliation is lost without a release, because the lane's generation
@@ -553,7 +554,8 @@ as follows, in this order of checks.
        done so before the timeout
 
 When the receive buffer has room, the reservation for an SSP OPEN is made within the first 4 cycles of the
-timeout, so the OPEN is accepted at any TIMEOUT of 4 or more.
+timeout, so the OPEN is accepted at any TIMEOUT of 4 or more. A BREAK that arrives after an incoming OPEN
+and before the lane's answer ends the request, and the lane answers with BREAK.
 
 A connection serves the host frames of its protocol and device. An STP connection, opened by either end,
 serves the affiliated device, and an incoming SSP connection serves no host frame. Frames received in a
@@ -616,15 +618,21 @@ R_OK or R_ERR), no frame is being received, and one of these holds:
 - it has received CREDIT_BLOCKED and has no credit left (a frame still queued goes in a new connection),
 - neither end has sent a frame for the idle-close time.
 
-The lane sends DONE within 100 core_clk cycles of the condition. After DONE it sends no more frames. Once
-DONE has been both sent and received, it sends CLOSE, and the connection ends when CLOSE has been both sent
-and received. When DONE or CLOSE is not received within the timeout, the lane sends BREAK and the connection
-ends. The wait for DONE counts TIMEOUT from the lane's own DONE, and the wait for CLOSE from its own CLOSE.
+The lane sends DONE within 100 core_clk cycles of the condition. The idle-close time counts from the opening
+of the connection and starts again at each RRDY, ACK or NAK that the lane receives. A frame sent or received
+counts as activity for its whole length.
 
-A BREAK received in a connection ends it at once. The lane answers with BREAK, a frame being received is
-delivered with the aborted status, and each sent frame still unanswered fails with reason 0x14. Once the lane
-has received CLOSE and queued its own, a BREAK from the remote end crosses that CLOSE and is not answered.
-Unused receive reservations are returned at the end of every connection.
+After DONE the lane sends no more frames. Once DONE has been both sent and received, it sends CLOSE, and the
+connection ends when CLOSE has been both sent and received. When DONE or CLOSE is not received within the
+timeout, the lane sends BREAK and the connection ends. The wait for DONE counts TIMEOUT from the lane's own
+DONE, and the wait for CLOSE from its own CLOSE.
+
+A BREAK received in a connection ends it at once. The lane answers with BREAK, and nothing but that BREAK
+follows the rest of a frame that it is sending. A frame being received is delivered with the aborted status.
+A frame being sent when the BREAK arrives, and each sent frame still unanswered, fails with reason 0x14, in
+SSP, STP and SMP alike. Once the lane has received CLOSE and queued its own, a BREAK from the remote end
+crosses that CLOSE and is not answered. Unused receive reservations are returned at the end of every
+connection.
 
 Connection rate
 ~~~~~~~~~~~~~~~
@@ -696,8 +704,9 @@ is set. A frame that fails is never retried by the block.
    * - 0x16
      - The frame's protocol does not match the lane (native SATA frame on a SAS lane or the reverse)
 
-In native SATA, a timeout returns the lane to SYNC instead of sending BREAK. The timeout of an OPEN counts from
-its EOAF (see `Opening a connection`_).
+In native SATA, a timeout returns the lane to SYNC instead of sending BREAK. The wait for the answer to a frame
+or FIS counts from its EOF or SATA_EOF on phy_txL, as the wait for an OPEN's answer counts from its EOAF (see
+`Opening a connection`_).
 
 Link down and link up
 ~~~~~~~~~~~~~~~~~~~~~
@@ -739,9 +748,8 @@ at least one payload beat. The CRC is never on the host streams.
    * - 15:8
      - device index (tracker entry)
    * - 16
-     - close: end the connection after this frame, and for STP release the affiliation once the device's next
-       FIS has arrived (transmit only,
-       ignored for SMP and native SATA)
+     - close: end the connection after this frame, and for STP release the affiliation as given in
+       `Device look-up and STP affiliation`_ (transmit only, ignored for SMP and native SATA)
    * - 63:17, 7:2
      - zero
 
@@ -859,8 +867,8 @@ acknowledged when the tracker operation is complete (within 64 cycles once the t
      - TIMEOUT
      - RW
      - 0x00001000
-     - Bits 23:0: answer timeout in core_clk cycles (see `Failures`_ and `Closing a connection`_). For an
-       OPEN it counts from the OPEN's EOAF (see `Opening a connection`_)
+     - Bits 23:0: answer timeout in core_clk cycles, counted as given in `Failures`_ and
+       `Closing a connection`_
    * - 0x010
      - IDLE_CLOSE
      - RW
