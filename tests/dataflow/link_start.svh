@@ -1,27 +1,28 @@
 // Link start and reset runs
 
 // Transmit slots of each lane, recorded from link up
-localparam int START_SLOTS = 520;
+localparam int START_SLOT_COUNT = 520;
+localparam int START_SATA_DRIVE = 1;
 
-bit [3:0] slot_recording = 4'h0;
-bit [31:0] slot_data[4][$];
-bit [3:0] slot_k[4][$];
+bit [3:0] start_recording = 4'h0;
+bit [31:0] start_slot_data[4][$];
+bit [3:0] start_slot_k[4][$];
 
-function automatic void record_slot(int lane, logic valid, logic [31:0] data, logic [3:0] k);
-  if (slot_recording[lane] && valid === 1'b1 && slot_data[lane].size() < START_SLOTS) begin
-    slot_data[lane].push_back(data);
-    slot_k[lane].push_back(k);
+function automatic void start_record_slot(int lane, logic valid, logic [31:0] data, logic [3:0] k);
+  if (start_recording[lane] && valid === 1'b1 && start_slot_data[lane].size() < START_SLOT_COUNT) begin
+    start_slot_data[lane].push_back(data);
+    start_slot_k[lane].push_back(k);
   end
 endfunction
 
 always @(posedge tx_clk) begin
-  record_slot(0, phy_tx0_valid, phy_tx0_data, phy_tx0_k);
-  record_slot(1, phy_tx1_valid, phy_tx1_data, phy_tx1_k);
-  record_slot(2, phy_tx2_valid, phy_tx2_data, phy_tx2_k);
-  record_slot(3, phy_tx3_valid, phy_tx3_data, phy_tx3_k);
+  start_record_slot(0, phy_tx0_valid, phy_tx0_data, phy_tx0_k);
+  start_record_slot(1, phy_tx1_valid, phy_tx1_data, phy_tx1_k);
+  start_record_slot(2, phy_tx2_valid, phy_tx2_data, phy_tx2_k);
+  start_record_slot(3, phy_tx3_valid, phy_tx3_data, phy_tx3_k);
 end
 
-function automatic string slot_name(bit [31:0] data, bit [3:0] k);
+function automatic string start_slot_name(bit [31:0] data, bit [3:0] k);
   if (k == 4'b0000)
     return "junk";
   if (k == 4'b0001)
@@ -29,45 +30,45 @@ function automatic string slot_name(bit [31:0] data, bit [3:0] k);
   return $sformatf("%08h/%b", data, k);
 endfunction
 
-function automatic string slot_list(int lane, int first, int count);
+function automatic string start_slot_list(int lane, int first, int count);
   string text;
   text = "";
-  for (int i = first; i < first + count && i < slot_data[lane].size(); i++)
-    text = {text, (i == first) ? "" : " ", slot_name(slot_data[lane][i], slot_k[lane][i])};
+  for (int i = first; i < first + count && i < start_slot_data[lane].size(); i++)
+    text = {text, (i == first) ? "" : " ", start_slot_name(start_slot_data[lane][i], start_slot_k[lane][i])};
   return text;
 endfunction
 
 // Judge the recorded slots against the idle stream: an ALIGN pair opens every block of 256 slots, and the
 // other slots carry the idle filler, which SATA framing sends twice, then CONT, then junk that the pairs do
 // not interrupt
-function automatic string judge_idle_slots(int lane, bit sata);
+function automatic string start_judge_idle(int lane, bit sata);
   int run;
   bit [31:0] data;
   bit [3:0] k;
   string expected;
   run = 0;
-  for (int i = 0; i < slot_data[lane].size(); i++) begin
-    data = slot_data[lane][i];
-    k = slot_k[lane][i];
+  for (int i = 0; i < start_slot_data[lane].size(); i++) begin
+    data = start_slot_data[lane][i];
+    k = start_slot_k[lane][i];
     if (i % 256 < 2 || !sata) begin
       if (!(k == 4'b0001 && data == PRIM_ALIGN))
-        return $sformatf("slot %0d is %s, expected ALIGN", i, slot_name(data, k));
+        return $sformatf("slot %0d is %s, expected ALIGN", i, start_slot_name(data, k));
       continue;
     end
     expected = (run < 2) ? "SYNC" : (run == 2) ? "CONT" : "junk";
     if (run < 2 && !(k == 4'b0001 && data == PRIM_SYNC))
-      return $sformatf("slot %0d is %s, expected %s", i, slot_name(data, k), expected);
+      return $sformatf("slot %0d is %s, expected %s", i, start_slot_name(data, k), expected);
     if (run == 2 && !(k == 4'b0001 && data == PRIM_CONT))
-      return $sformatf("slot %0d is %s, expected %s", i, slot_name(data, k), expected);
+      return $sformatf("slot %0d is %s, expected %s", i, start_slot_name(data, k), expected);
     if (run > 2 && k != 4'b0000)
-      return $sformatf("slot %0d is %s, expected %s", i, slot_name(data, k), expected);
+      return $sformatf("slot %0d is %s, expected %s", i, start_slot_name(data, k), expected);
     run++;
   end
   return "";
 endfunction
 
 // Bring one lane up idle, record its first slots, then take it down
-task automatic idle_start_case(int lane, bit sata, int rate);
+task automatic start_idle_case(int lane, bit sata, int rate);
   bit [31:0] control;
   bit [31:0] status;
   string what;
@@ -79,7 +80,7 @@ task automatic idle_start_case(int lane, bit sata, int rate);
     what = $sformatf("native SATA lane %0d at rate %0d", lane, rate);
 
   // Remote end idle, at the lane's rate
-  `LANE_REMOTE(lane, personality = sata ? 1 : SAS_EXPANDER)
+  `LANE_REMOTE(lane, personality = sata ? START_SATA_DRIVE : SAS_EXPANDER)
   `LANE_REMOTE(lane, rate = rate)
   `LANE_REMOTE(lane, remote_opens = 0)
   `LANE_REMOTE(lane, outgoing.delete())
@@ -93,22 +94,22 @@ task automatic idle_start_case(int lane, bit sata, int rate);
   cycles(20);
 
   // Enable and record from the first slot
-  slot_data[lane].delete();
-  slot_k[lane].delete();
-  slot_recording[lane] = 1;
+  start_slot_data[lane].delete();
+  start_slot_k[lane].delete();
+  start_recording[lane] = 1;
   lane_expected_down[lane] = 0;
   reg_write(lane_reg(lane, LANE_CTRL), control | 32'h1);
   `WAIT_CYCLES(link_probe[lane] === 1'b1, 400, $sformatf("%s: link_up", what))
-  `WAIT_CYCLES(slot_data[lane].size() >= START_SLOTS, 12000, $sformatf("%s: %0d transmit slots", what, START_SLOTS))
-  slot_recording[lane] = 0;
+  `WAIT_CYCLES(start_slot_data[lane].size() >= START_SLOT_COUNT, 12000, $sformatf("%s: %0d transmit slots", what, START_SLOT_COUNT))
+  start_recording[lane] = 0;
   lane_read(lane, LANE_STATUS, status);
   check(status[0] == 1 && status[7:4] == (sata ? 4'd7 : 4'd1),
         $sformatf("%s: LANE_STATUS %08h while idle", what, status));
 
   // Judge the first block and the starts of the next two
-  verdict = judge_idle_slots(lane, sata);
+  verdict = start_judge_idle(lane, sata);
   if (verdict != "")
-    fail($sformatf("%s: %s (slots 0 to 7: %s)", what, verdict, slot_list(lane, 0, 8)));
+    fail($sformatf("%s: %s (slots 0 to 7: %s)", what, verdict, start_slot_list(lane, 0, 8)));
 
   // Take the lane down again
   reg_write(lane_reg(lane, LANE_CTRL), control);
@@ -120,7 +121,7 @@ task automatic idle_start_case(int lane, bit sata, int rate);
   cycles(20);
 
   note($sformatf("link_start: %s: slots 0 to 7 %s, slots 256 to 261 %s, slots 512 to 517 %s: %s", what,
-                 slot_list(lane, 0, 8), slot_list(lane, 256, 6), slot_list(lane, 512, 6),
+                 start_slot_list(lane, 0, 8), start_slot_list(lane, 256, 6), start_slot_list(lane, 512, 6),
                  (error_count == errors) ? "pass" : "FAIL"));
 endtask
 
@@ -158,8 +159,8 @@ realtime core_rise_at = -1.0;
 realtime core_rise_before = -1.0;
 logic [3:0] transmit_ready_last = 4'h0;
 logic [3:0] receive_valid_last = 4'h0;
-realtime change_at[$];
-string change_what[$];
+realtime start_change_at[$];
+string start_change_what[$];
 
 always @(posedge core_clk) begin
   core_rise_before = core_rise_at;
@@ -171,12 +172,12 @@ always @(transmit_ready_probe or receive_valid_probe) begin
   for (int l = 0; l < 4; l++) begin
     if (handshake_watch && core_rst_n === 1'b1 && lane_core_running_probe[l] === 1'b1) begin
       if (transmit_ready_probe[l] !== transmit_ready_last[l]) begin
-        change_at.push_back($realtime);
-        change_what.push_back($sformatf("lane %0d: transmit_ready went to %b", l, transmit_ready_probe[l]));
+        start_change_at.push_back($realtime);
+        start_change_what.push_back($sformatf("lane %0d: transmit_ready went to %b", l, transmit_ready_probe[l]));
       end
       if (receive_valid_probe[l] !== receive_valid_last[l]) begin
-        change_at.push_back($realtime);
-        change_what.push_back($sformatf("lane %0d: receive_valid went to %b", l, receive_valid_probe[l]));
+        start_change_at.push_back($realtime);
+        start_change_what.push_back($sformatf("lane %0d: receive_valid went to %b", l, receive_valid_probe[l]));
       end
     end
   end
@@ -186,11 +187,11 @@ end
 
 // Every change since the last falling edge must carry the time of the rising edge between
 always @(negedge core_clk) begin
-  while (change_at.size() > 0) begin
+  while (start_change_at.size() > 0) begin
     realtime at;
     string what;
-    at = change_at.pop_front();
-    what = change_what.pop_front();
+    at = start_change_at.pop_front();
+    what = start_change_what.pop_front();
     handshake_changes++;
     if (at != core_rise_at) begin
       realtime rise;
@@ -204,11 +205,11 @@ end
 `endif
 
 // Reset kinds of the reset cases
-localparam int RESET_TX = 0;
-localparam int RESET_RX = 1;
+localparam int START_RESET_TX = 0;
+localparam int START_RESET_RX = 1;
 
-task automatic drive_reset(int kind, int lane, logic value);
-  if (kind == RESET_TX)
+task automatic start_drive_reset(int kind, int lane, logic value);
+  if (kind == START_RESET_TX)
     tx_rst_n = value;
   else
     case (lane)
@@ -219,8 +220,8 @@ task automatic drive_reset(int kind, int lane, logic value);
     endcase
 endtask
 
-task automatic reset_domain_edge(int kind, int lane);
-  if (kind == RESET_TX)
+task automatic start_reset_edge(int kind, int lane);
+  if (kind == START_RESET_TX)
     @(posedge tx_clk);
   else
     case (lane)
@@ -231,19 +232,19 @@ task automatic reset_domain_edge(int kind, int lane);
     endcase
 endtask
 
-function automatic string reset_name(int kind, int lane);
-  return (kind == RESET_TX) ? "tx_rst_n" : $sformatf("rx_rst_n%0d", lane);
+function automatic string start_reset_name(int kind, int lane);
+  return (kind == START_RESET_TX) ? "tx_rst_n" : $sformatf("rx_rst_n%0d", lane);
 endfunction
 
-function automatic string handshake_name(int kind);
-  if (kind == RESET_TX)
+function automatic string start_handshake_name(int kind);
+  if (kind == START_RESET_TX)
     return "transmit_ready";
   return "receive_valid";
 endfunction
 
 // Assert the reset a fraction of a core_clk period after a rising edge, in a cycle in which the handshake
 // that the reset reaches is 1, so that a change that does not wait for the edge can be seen
-task automatic assert_reset_off_edge(int kind, int lane, real fraction, output string seen);
+task automatic start_assert_reset(int kind, int lane, real fraction, output string seen);
   bit high;
   seen = "";
   for (int tries = 0; tries < 400; tries++) begin
@@ -251,27 +252,27 @@ task automatic assert_reset_off_edge(int kind, int lane, real fraction, output s
     #(fraction * core_period);
     high = 1;
 `ifndef DATAFLOW_NETLIST_PROBES
-    high = (kind == RESET_TX) ? (transmit_ready_probe[lane] === 1'b1) : (receive_valid_probe[lane] === 1'b1);
-    seen = $sformatf(", %s 1 at the assertion", handshake_name(kind));
+    high = (kind == START_RESET_TX) ? (transmit_ready_probe[lane] === 1'b1) : (receive_valid_probe[lane] === 1'b1);
+    seen = $sformatf(", %s 1 at the assertion", start_handshake_name(kind));
 `endif
     if (high) begin
-      drive_reset(kind, lane, 1'b0);
+      start_drive_reset(kind, lane, 1'b0);
       return;
     end
   end
-  drive_reset(kind, lane, 1'b0);
-  seen = $sformatf(", %s never 1 at that offset in 400 cycles", handshake_name(kind));
+  start_drive_reset(kind, lane, 1'b0);
+  seen = $sformatf(", %s never 1 at that offset in 400 cycles", start_handshake_name(kind));
 endtask
 
 // Wait for the lane's frames both ways
-task automatic wait_frames_home(int lane, int limit, string what);
+task automatic start_frames_home(int lane, int limit, string what);
   `WAIT_CYCLES(to_host[lane].size() == 0 && to_remote[lane].size() == 0 && taken[lane].size() == 0
                && !axis_open[lane] && u_host_transmit.queue[lane].size() == 0 && u_host_transmit.current[lane] == null,
                limit, what)
 endtask
 
 // One reset in mid-traffic, then the lane back with clean frames both ways
-task automatic reset_case(int kind, int lane, real fraction);
+task automatic start_reset_case(int kind, int lane, real fraction);
   bit [31:0] value;
   int errors;
   int off_edge;
@@ -282,7 +283,7 @@ task automatic reset_case(int kind, int lane, real fraction);
   string seen;
   errors = error_count;
   off_edge = handshake_off_edge;
-  what = $sformatf("%s at %0.1f of a core_clk period after an edge, lane %0d", reset_name(kind, lane), fraction,
+  what = $sformatf("%s at %0.1f of a core_clk period after an edge, lane %0d", start_reset_name(kind, lane), fraction,
                    lane);
 
   // Frames both ways; a receive reset waits for a frame from the remote end, a transmit reset for one from the lane
@@ -298,19 +299,19 @@ task automatic reset_case(int kind, int lane, real fraction);
     do begin
       cycles(1);
       waited++;
-      if (kind == RESET_RX)
+      if (kind == START_RESET_RX)
         `LANE_REMOTE_GET(lane, moving, frame_active)
       else
         `LANE_REMOTE_GET(lane, moving, rx_in_frame)
     end while (!moving && waited < 4000);
-    if (kind == RESET_RX)
+    if (kind == START_RESET_RX)
       check(moving, $sformatf("%s: no frame from the remote end within 4000 cycles", what));
     else
       check(moving, $sformatf("%s: no frame from the lane within 4000 cycles", what));
   end
 
   // Assert the reset off the edge, then treat every frame in flight as possibly lost
-  assert_reset_off_edge(kind, lane, fraction, seen);
+  start_assert_reset(kind, lane, fraction, seen);
   asserted = cycle;
   mark_disturbed(TO_HOST, lane);
   retire_all(TO_REMOTE, lane);
@@ -325,10 +326,10 @@ task automatic reset_case(int kind, int lane, real fraction);
   cycles(200);
 
   // Release the reset just after an edge of its own clock
-  reset_domain_edge(kind, lane);
+  start_reset_edge(kind, lane);
   #0.2;
   lane_expected_down[lane] = 0;
-  drive_reset(kind, lane, 1'b1);
+  start_drive_reset(kind, lane, 1'b1);
   wait_link(lane, 1, 400);
   `LANE_REMOTE(lane, reset_link_state())
   `LANE_REMOTE(lane, paused = 0)
@@ -349,7 +350,7 @@ task automatic reset_case(int kind, int lane, real fraction);
   void'(remote_frame(lane, 37));
   void'(host_frame(lane, 64));
   void'(host_frame(lane, 21));
-  wait_frames_home(lane, 8000, $sformatf("%s: clean frames both ways after the reset", what));
+  start_frames_home(lane, 8000, $sformatf("%s: clean frames both ways after the reset", what));
   `WAIT_CYCLES(u_host_transmit.credit_words[lane] == CREDIT_WORDS, 400,
                $sformatf("%s: host transmit credit after the clean frames", what))
   begin
@@ -387,8 +388,8 @@ task automatic run_link_start();
     lane = rate;
     while (!lanes_run[lane])
       lane = (lane + 1) % 4;
-    idle_start_case(lane, 1, rate);
-    idle_start_case(lane, 0, rate);
+    start_idle_case(lane, 1, rate);
+    start_idle_case(lane, 0, rate);
   end
 
   // Each reset alone in mid-traffic, at offsets inside a core_clk cycle
@@ -398,9 +399,9 @@ task automatic run_link_start();
     if (lanes_run[l]) begin
       lane_setup(l);
       for (int f = 0; f < 4; f++)
-        reset_case(RESET_RX, l, fractions[f]);
+        start_reset_case(START_RESET_RX, l, fractions[f]);
       for (int f = 0; f < 4; f++)
-        reset_case(RESET_TX, l, fractions[f]);
+        start_reset_case(START_RESET_TX, l, fractions[f]);
 
       // Leave the lane down for the next lane's turn
       reg_write(lane_reg(l, LANE_CTRL), 32'h0);
