@@ -23,8 +23,8 @@ and the model self-test pass.
      - A reset on one side of a frame FIFO leaves the other side's pointer in place, so stale dwords are
        read again.
      - serious
-     - Each FIFO is reset as one unit, each side's reset is synchronized into the other, and neither side
-       moves data until both are out of reset.
+     - Each FIFO is reset as one unit: each side learns of a reset of the other from its synchronized active
+       flag, and neither side moves data until both are active again.
      - test=resets
      - passes
    * - DR-2

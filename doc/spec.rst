@@ -305,8 +305,11 @@ modes.
 
 Each domain has its own reset, asserted asynchronously and released through a two-flop reset synchronizer.
 Every other register resets synchronously, because ASAP7 has no scan flop with an asynchronous reset. A
-dual-clock FIFO is reset as one unit: each side's reset, and the lane's link-down reset, is carried through
-a reset synchronizer into the other side, and neither side moves data until both are out of reset. tx_rst_n
+dual-clock FIFO is reset as one unit. Each side is reset by its own domain's reset and the lane's link-down
+reset, through a reset synchronizer of its own, and learns of a reset of the other side from that side's active
+flag, which crosses through a two-flop synchronizer. Neither side moves data until both are active again, and
+write_ready and read_valid come from registers on the side that reads them, so no reset reaches the logic of
+another domain except through a synchronizer. tx_rst_n
 serves all four lanes, so each lane derives a transmit-path reset of its own from its link-down reset.
 
 The link-state chain is the link_ok register (rx_clk), a two-flop synchronizer into core_clk, and four delay
