@@ -149,6 +149,7 @@ module spl_link_layer
 
   // Turn, received entry and its events
   logic        receive_turn;
+  logic        receive_allowed;
   logic        take;
   logic        got_open_accept;
   logic        got_open_reject;
@@ -218,6 +219,7 @@ module spl_link_layer
   logic [7:0]  sent_device;
 
   // Incoming OPEN
+  logic        open_decoding;
   logic        open_valid;
   logic [7:0]  open_reject_reason;
   logic        open_stp;
@@ -360,17 +362,21 @@ module spl_link_layer
   end
 
   // Take a received entry on every other cycle, transmit on the others
+  // Entries behind an incoming OPEN wait until the connection state has acted on the OPEN, so that
+  // every entry is taken in the order in which it arrived.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       receive_turn <= 1'b0;
+      receive_allowed <= 1'b0;
     end else begin
       receive_turn <= ~receive_turn;
+      receive_allowed <= ~receive_turn & ~open_decoding & ~open_valid & ~open_pending;
     end
   end
 
   assign transmit_turn = ~receive_turn;
-  assign receive_ready = receive_turn;
-  assign take = receive_turn & receive_valid;
+  assign receive_ready = receive_allowed;
+  assign take = receive_allowed & receive_valid;
 
   // Decode the registered class of the entry
   assign got_open_accept = take & (receive_class == CLASS_OPEN_ACCEPT);
@@ -424,6 +430,7 @@ module spl_link_layer
     .affiliated_address (affiliated_address),
     .lane_rate          (lane_rate),
     .sata_mode          (lane_sata),
+    .open_decoding      (open_decoding),
     .open_valid         (open_valid),
     .reject_reason      (open_reject_reason),
     .open_stp           (open_stp),
@@ -440,7 +447,10 @@ module spl_link_layer
     fail_count_next = 4'd1;
 
     if (state[IDLE]) begin
-      if (lane_sata) begin
+      if (got_break & answer_pending) begin
+        state_next = '0;
+        state_next[BREAKING] = 1'b1;
+      end else if (lane_sata) begin
         state_next = '0;
         state_next[SATA] = 1'b1;
       end else if (open_pending) begin
@@ -549,7 +559,10 @@ module spl_link_layer
       end
     end
 
-    if (state[ANSWER] & state_previous[ANSWER] & ~answer_pending) begin
+    if (state[ANSWER] & got_break) begin
+      state_next = '0;
+      state_next[BREAKING] = 1'b1;
+    end else if (state[ANSWER] & state_previous[ANSWER] & ~answer_pending) begin
       if (answer_reason != 8'h00) begin
         state_next = '0;
         state_next[IDLE] = 1'b1;
@@ -1107,7 +1120,7 @@ module spl_link_layer
       end else if (state[ANSWER] & ~answer_pending & (answer_reason == 8'h00) & answer_timeout) begin
         answer_pending <= 1'b1;
         answer_accept <= 1'b0;
-      end else if (write_answer) begin
+      end else if (write_answer | state[BREAKING]) begin
         answer_pending <= 1'b0;
       end
 

@@ -20,6 +20,7 @@ module spl_open_decode
   input  logic [1:0]    lane_rate,
   input  logic          sata_mode,
 
+  output logic          open_decoding,
   output logic          open_valid,
   output logic [7:0]    reject_reason,
   output logic          open_stp,
@@ -116,6 +117,9 @@ module spl_open_decode
       open_rate <= 2'(4'hC - open_rate_field);
     end
   end
+
+  // Flag an OPEN still on its way to open_valid
+  assign open_decoding = complete | compared;
 
   // Rank the checks in the order the answers are defined
   always_ff @(posedge clk) begin
