@@ -579,9 +579,11 @@ module spl_link_layer
       if (got_break) begin
         state_next = '0;
         state_next[BREAKING] = 1'b1;
-        fail_event = unanswered != 4'd0;
+        fail_event = (unanswered != 4'd0) | host[HOST_SENDING] | framing[FRAMING_STATUS]
+                   | (smp_connection & smp_request_sent);
         fail_reason_next = FAIL_BREAK;
-        fail_count_next = unanswered;
+        fail_count_next = (unanswered != 4'd0) ? unanswered : 4'd1;
+        discard_host = host[HOST_SENDING];
       end else if (answer_timeout & ~host[HOST_SENDING]
                    & ((unanswered != 4'd0) | done_sent
                       | framing[FRAMING_REQUEST] | framing[FRAMING_STATUS]
@@ -727,6 +729,7 @@ module spl_link_layer
   assign smp_frame_begin = host[HOST_READY] & state[CONNECTED] & smp_connection & host_served;
   assign frame_begin = ssp_frame_begin | smp_frame_begin | (host[HOST_READY] & framing[FRAMING_SENDING]);
 
+  // No frame starts in the cycle of a BREAK, and the BREAK discards the rest of the frame being sent
   always_comb begin
     host_next = host;
     if (host[HOST_EMPTY] & take_host_dword & host_dword_sof) begin
@@ -741,10 +744,14 @@ module spl_link_layer
       if (discard_host) begin
         host_next = '0;
         host_next[HOST_DISCARD] = 1'b1;
-      end else if (frame_begin) begin
+      end else if (frame_begin & ~got_break) begin
         host_next = '0;
         host_next[HOST_SENDING] = 1'b1;
       end
+    end
+    if (host[HOST_SENDING] & discard_host) begin
+      host_next = '0;
+      host_next[HOST_DISCARD] = 1'b1;
     end
     if (stream_end | (host[HOST_DISCARD] & take_host_dword & host_dword_eof)) begin
       host_next = '0;
@@ -1136,7 +1143,7 @@ module spl_link_layer
              | (credit_blocked & (transmit_credit == 4'd0))
              | idle_expired)) begin
         done_pending <= 1'b1;
-      end else if (write_done) begin
+      end else if (write_done | state[BREAKING] | state[IDLE]) begin
         done_pending <= 1'b0;
       end
 
@@ -1146,6 +1153,8 @@ module spl_link_layer
       end else if (write_close) begin
         close_pending <= 1'b0;
         close_written <= 1'b1;
+      end else if (state[BREAKING]) begin
+        close_pending <= 1'b0;
       end else if (state[IDLE]) begin
         close_written <= 1'b0;
       end
@@ -1185,10 +1194,11 @@ module spl_link_layer
   end
 
   // Pick one transmit entry per transmit turn
+  // BREAK does not wait for the end of a frame, since it ends a frame cut in the transmit FIFO
   assign open_turn = transmit_turn & transmit_ready & ~frame_open & ~state[OPEN_SEND];
   assign write_stream  = stream_dword;
   assign write_address = transmit_turn & transmit_ready & state[OPEN_SEND];
-  assign write_break   = open_turn
+  assign write_break   = transmit_turn & transmit_ready & ~state[OPEN_SEND]
                        & break_pending;
   assign write_answer  = open_turn
                        & ~break_pending & answer_pending;
@@ -1240,7 +1250,7 @@ module spl_link_layer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       frame_open <= 1'b0;
-    end else if (stream_end | (write_address & (address_index == 3'd5))) begin
+    end else if (stream_end | write_break | (write_address & (address_index == 3'd5))) begin
       frame_open <= 1'b0;
     end else if (write_stream | write_address) begin
       frame_open <= 1'b1;

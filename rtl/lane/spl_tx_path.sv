@@ -339,6 +339,11 @@ module spl_tx_path
       SEND_DATA: begin
         if ((frame_type == FRAME_SATA) & remote_hold_seen) begin
           due_source = DUE_HOLDA;
+        end else if (head_valid & (head.kind != TRANSMIT_FRAME)) begin
+          // A primitive behind a cut frame: close the frame with an inverted CRC, so that no receiver takes it
+          send_scrambled = 1'b1;
+          scrambled_value = ~crc_dword;
+          state_next = SEND_END;
         end else if (head_valid) begin
           send_scrambled = 1'b1;
           take_frame_data = real_slot;
