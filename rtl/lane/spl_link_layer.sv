@@ -301,6 +301,7 @@ module spl_link_layer
   logic [7:0]  idle_timer_high;
   logic        idle_low_wraps;
   logic        idle_expired;
+  logic        idle_timeout;
   logic        claim_retry;
   logic        idle_restart;
 
@@ -1141,7 +1142,7 @@ module spl_link_layer
              | (host[HOST_READY] & ~host_served)
              | (done_received & ~host_served)
              | (credit_blocked & (transmit_credit == 4'd0))
-             | idle_expired)) begin
+             | idle_timeout)) begin
         done_pending <= 1'b1;
       end else if (write_done | state[BREAKING] | state[IDLE]) begin
         done_pending <= 1'b0;
@@ -1408,7 +1409,9 @@ module spl_link_layer
                        | (framing != framing_previous) | timer_event | state[IDLE]
                        | (state[OPEN_WAIT] & (opens_queued != 2'd0));
   assign answer_timeout = answer_expired & ~timer_restart;
-  assign idle_restart = state_changed | timer_event | stream_dword;
+  // Hold the idle timer while a frame arrives and while the lane's OPEN waits for its answer
+  assign idle_restart = state_changed | timer_event | stream_dword | delivering | state[OPEN_WAIT];
+  assign idle_timeout = idle_expired & ~idle_restart;
 
   // Split each timer, with the carry into the upper half registered a cycle ahead
   always_ff @(posedge clk) begin
@@ -1445,7 +1448,7 @@ module spl_link_layer
         idle_timer_high <= idle_timer_high + {7'd0, idle_low_wraps};
         idle_low_wraps <= idle_timer_low == 8'hFE;
         idle_expired <= idle_expired | ({idle_timer_high, idle_timer_low} >= lane_idle_close);
-        claim_retry <= idle_timer_low[5:0] == 6'd62;
+        claim_retry <= (idle_timer_low[5:0] == 6'd62) & state[CLAIM_WAIT];
       end
     end
   end
