@@ -155,6 +155,7 @@ module spl_lane
     .cfg_idle_close        (cfg_idle_close),
     .transmit_level        (transmit_level),
     .open_sent             (open_sent),
+    .frame_sent            (sts_frame_tx),
     .receive_valid         (receive_valid),
     .receive_ready         (receive_ready),
     .receive_data_valid    (receive_data_valid),

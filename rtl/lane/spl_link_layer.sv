@@ -15,6 +15,7 @@ module spl_link_layer
   input  logic [15:0]      cfg_idle_close,
   input  logic [LEVEL_WIDTH-1:0] transmit_level,
   input  logic             open_sent,
+  input  logic             frame_sent,
 
   input  logic             receive_valid,
   output logic             receive_ready,
@@ -294,6 +295,8 @@ module spl_link_layer
   logic        timer_restart;
   logic        timer_event;
   logic [1:0]  opens_queued;
+  logic [3:0]  frames_queued;
+  logic        frame_waiting;
   logic [STATES-1:0]   state_previous;
   logic [FRAMINGS-1:0] framing_previous;
   logic        state_changed;
@@ -1402,15 +1405,32 @@ module spl_link_layer
     end
   end
 
+  // Count frames written into the transmit FIFO whose end has not yet been sent. While one waits there in a
+  // connection or in native SATA, both timers stay in restart, so the wait for an answer counts from the
+  // frame's end on phy_txL, also while the remote end holds the frame with HOLD.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      frames_queued <= '0;
+      frame_waiting <= 1'b0;
+    end else begin
+      if (stream_end & ~frame_sent) begin
+        frames_queued <= frames_queued + {3'd0, frames_queued != 4'hF};
+      end else if (frame_sent & ~stream_end) begin
+        frames_queued <= frames_queued - {3'd0, frames_queued != 4'd0};
+      end
+      frame_waiting <= (frames_queued != 4'd0) & (state[CONNECTED] | state[CLOSING] | state[SATA]);
+    end
+  end
+
   assign state_changed = state != state_previous;
   assign timer_restart = (state_changed
                           & ~(state_previous[TRACKER] & state[CLAIM_WAIT])
                           & ~(state_previous[CLAIM_WAIT] & state[TRACKER]))
                        | (framing != framing_previous) | timer_event | state[IDLE]
-                       | (state[OPEN_WAIT] & (opens_queued != 2'd0));
+                       | (state[OPEN_WAIT] & (opens_queued != 2'd0)) | frame_waiting;
   assign answer_timeout = answer_expired & ~timer_restart;
-  // Hold the idle timer while a frame arrives and while the lane's OPEN waits for its answer
-  assign idle_restart = state_changed | timer_event | stream_dword | delivering | state[OPEN_WAIT];
+  // Hold the idle timer while a frame arrives or waits to be sent, and while the lane's OPEN waits for its answer
+  assign idle_restart = state_changed | timer_event | stream_dword | delivering | state[OPEN_WAIT] | frame_waiting;
   assign idle_timeout = idle_expired & ~idle_restart;
 
   // Split each timer, with the carry into the upper half registered a cycle ahead
