@@ -709,6 +709,12 @@ module spl_link_layer
         if (got_x_rdy) begin
           framing_next = '0;
           framing_next[FRAMING_OFFER] = 1'b1;
+        end else if (got_frame_start & got_frame_end) begin
+          framing_next = '0;
+          framing_next[FRAMING_END] = 1'b1;
+        end else if (got_frame_start) begin
+          framing_next = '0;
+          framing_next[FRAMING_RECEIVE] = 1'b1;
         end else if (take & (receive_class != CLASS_NONE) & (receive_class != CLASS_WTRM)
                      & (receive_class != CLASS_HOLD) & (receive_class != CLASS_HOLDA)) begin
           framing_next = '0;
@@ -1509,7 +1515,8 @@ module spl_link_layer
                     | (receive_sof
                        & (((receive_frame_type == FRAME_SAS) & state[CONNECTED]
                            & (ssp_connection | smp_connection))
-                          | ((receive_frame_type == FRAME_SATA) & framing[FRAMING_READY]))));
+                          | ((receive_frame_type == FRAME_SATA)
+                             & (framing[FRAMING_READY] | framing[FRAMING_END])))));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
