@@ -900,6 +900,11 @@ module spl_link_layer
       if (framing[FRAMING_REQUEST] & got_r_rdy) begin
         fis_close <= host_close & stp_connection;
       end
+
+      // Withdraw a due release when another close-bit FIS goes to the device before the connection ends
+      if (framing[FRAMING_REQUEST] & got_r_rdy & host_close & stp_connection) begin
+        release_due <= 1'b0;
+      end
       if (framing[FRAMING_STATUS] & (got_r_ok | got_r_err) & fis_close) begin
         release_armed <= 1'b1;
       end
