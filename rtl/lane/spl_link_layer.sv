@@ -890,7 +890,7 @@ module spl_link_layer
     end
   end
 
-  // Keep the affiliation after a close-bit FIS until the device's next FIS has arrived
+  // Keep the affiliation after a close-bit FIS answered with R_OK until the device's next FIS has arrived
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fis_close <= 1'b0;
@@ -905,9 +905,18 @@ module spl_link_layer
       if (framing[FRAMING_REQUEST] & got_r_rdy & host_close & stp_connection) begin
         release_due <= 1'b0;
       end
-      if (framing[FRAMING_STATUS] & (got_r_ok | got_r_err) & fis_close) begin
+
+      if (framing[FRAMING_STATUS] & got_r_ok & fis_close) begin
         release_armed <= 1'b1;
       end
+
+      // Release at once when a close-bit FIS fails after it was committed (R_ERR, timeout or BREAK)
+      if (fis_close & ((framing[FRAMING_STATUS] & got_r_err)
+                       | ((framing[FRAMING_SENDING] | framing[FRAMING_STATUS])
+                          & state[CONNECTED] & state_next[BREAKING]))) begin
+        release_due <= 1'b1;
+      end
+
       if (release_armed & framing[FRAMING_END]) begin
         release_armed <= 1'b0;
         release_due <= 1'b1;
