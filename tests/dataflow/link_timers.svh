@@ -9,6 +9,9 @@ localparam int TIMERS_DRIVE = 1;
 localparam int TIMERS_INCOMING = 255;
 localparam int TIMERS_LINK_IDLE = 0;
 
+// Set by this run alone, so that its monitors and receive scripts stay out of the other runs
+bit timers_active = 1'b0;
+
 // Primitives seen on a lane's SerDes buses, ALIGN, NOTIFY and AIP left out
 typedef struct {
   realtime at;
@@ -20,7 +23,7 @@ timers_primitive timers_received[4][$];
 
 function automatic void timers_watch(bit from_lane, int lane, logic valid, logic [31:0] data, logic [3:0] k);
   timers_primitive entry;
-  if (valid !== 1'b1 || k !== 4'b0001)
+  if (!timers_active || valid !== 1'b1 || k !== 4'b0001)
     return;
   if (data === PRIM_ALIGN || data === PRIM_NOTIFY || data === PRIM_AIP)
     return;
@@ -152,28 +155,29 @@ realtime timers_ack_due[4] = '{-1.0, -1.0, -1.0, -1.0};
 int timers_remote_quiet[4];
 
 `define TIMERS_SCRIPT(L) \
-  always @(posedge rx_clk``L) begin \
-    bit [31:0] script_data; \
-    bit [3:0] script_k; \
-    bit script_valid; \
-    timers_remote_quiet[L] = (remote_rx``L``_valid === 1'b1) ? 0 : timers_remote_quiet[L] + 1; \
-    if (timers_ack_due[L] >= 0.0 && $realtime + timers_rx_period(L) >= timers_ack_due[L] \
-        && timers_remote_quiet[L] + 1 < (1 << u_remote``L.rate)) begin \
-      timers_ack_due[L] = -1.0; \
-      inject_on[L] <= 1'b1; \
-      inject_data[L] <= PRIM_ACK; \
-      inject_k[L] <= 4'b0001; \
-      inject_valid[L] <= 1'b1; \
-    end else begin \
-      inject_on[L] <= timers_scripted[L]; \
-      if (timers_scripted[L]) begin \
-        timers_next(L, script_data, script_k, script_valid); \
-        inject_data[L] <= script_data; \
-        inject_k[L] <= script_k; \
-        inject_valid[L] <= script_valid; \
+  always @(posedge rx_clk``L) \
+    if (timers_active) begin \
+      bit [31:0] script_data; \
+      bit [3:0] script_k; \
+      bit script_valid; \
+      timers_remote_quiet[L] = (remote_rx``L``_valid === 1'b1) ? 0 : timers_remote_quiet[L] + 1; \
+      if (timers_ack_due[L] >= 0.0 && $realtime + timers_rx_period(L) >= timers_ack_due[L] \
+          && timers_remote_quiet[L] + 1 < (1 << u_remote``L.rate)) begin \
+        timers_ack_due[L] = -1.0; \
+        inject_on[L] <= 1'b1; \
+        inject_data[L] <= PRIM_ACK; \
+        inject_k[L] <= 4'b0001; \
+        inject_valid[L] <= 1'b1; \
+      end else begin \
+        inject_on[L] <= timers_scripted[L]; \
+        if (timers_scripted[L]) begin \
+          timers_next(L, script_data, script_k, script_valid); \
+          inject_data[L] <= script_data; \
+          inject_k[L] <= script_k; \
+          inject_valid[L] <= script_valid; \
+        end \
       end \
-    end \
-  end
+    end
 
 `TIMERS_SCRIPT(0)
 `TIMERS_SCRIPT(1)
@@ -801,6 +805,7 @@ task automatic timers_close_r_err(int lane, int other);
 endtask
 
 task automatic run_link_timers();
+  timers_active = 1'b1;
   note("link_timers: times are core_clk cycles measured at the quad's SerDes ports unless given in ns");
   timers_late_answer(0, 300, "idle close A, answer 300 cycles after the EOAF");
   timers_late_answer(0, 248, "idle close A, answer 8 cycles under IDLE_CLOSE");
