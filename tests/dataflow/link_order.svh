@@ -11,6 +11,9 @@
   localparam int ORDER_FAIL_BREAK = 8'h14;
   localparam realtime ORDER_RX_PERIOD = 1.667;
 
+  // A received BREAK is answered at once: core_clk cycles allowed from phy_rx to the lane's BREAK on phy_tx
+  localparam int ORDER_BREAK_ANSWER = 60;
+
   // Scripted receive dwords, one entry {valid, k, data} per rx_clk cycle, then the idle primitive
   bit        order_driving [4] = '{default: 1'b0};
   bit [36:0] order_script [4][$];
@@ -723,12 +726,17 @@
   // A target's SSP OPEN to the lane, then BREAK a number of rx_clk cycles after its EOAF
   task automatic order_open_break_case(int lane, int device, int delay);
     bit [31:0] words[$];
+    realtime eoaf_at;
+    realtime accept_at;
+    string timing;
     realtime started;
     realtime break_at;
     realtime answer_at;
     realtime upto;
+    realtime ended;
     int errors;
     int answered;
+    int crossed;
     string where;
     errors = error_count;
     where = $sformatf("BREAK behind an incoming OPEN, lane %0d rate %0d, %0d rx_clk cycles after the EOAF", lane,
@@ -742,27 +750,41 @@
       order_raw(lane, i % order_spacing[lane] == 0, 4'b0000, pattern_word(lane, i));
     order_raw(lane, 1'b1, 4'b0001, PRIM_BREAK);
     order_wait(lane, 0, PRIM_BREAK, started, 400, break_at);
+    answer_at = -1.0;
     if (break_at < 0.0) begin
       fail($sformatf("%s: the scripted BREAK did not reach phy_rx", where));
     end else begin
-      order_wait(lane, 1, PRIM_BREAK, break_at, 300, answer_at);
-      check(answer_at >= 0.0, $sformatf("%s: no BREAK from the lane within 300 cycles of the target's BREAK", where));
+      order_wait(lane, 1, PRIM_BREAK, break_at, ORDER_BREAK_ANSWER, answer_at);
+      check(answer_at >= 0.0, $sformatf("%s: no BREAK from the lane within %0d cycles of the target's BREAK", where,
+                                        ORDER_BREAK_ANSWER));
     end
     cycles(800);
     upto = $realtime;
-    answered = order_count(lane, 1, PRIM_OPEN_ACCEPT, started, upto);
+
+    // An answer that left ahead of the lane's own BREAK crossed the target's BREAK inside the lane
+    ended = (answer_at >= 0.0) ? answer_at : started;
+    crossed = order_count(lane, 1, PRIM_OPEN_ACCEPT, started, ended) + order_count(lane, 1, PRIM_RRDY, started, ended);
+    answered = order_count(lane, 1, PRIM_OPEN_ACCEPT, ended, upto);
     check(answered == 0, $sformatf("%s: the lane sent %0d OPEN_ACCEPT after the request ended", where, answered));
     check(order_count(lane, 1, PRIM_OPEN_REJECT, started, upto) == 0,
           $sformatf("%s: the lane sent OPEN_REJECT after the request ended", where));
-    answered = order_count(lane, 1, PRIM_RRDY, started, upto);
-    check(answered == 0, $sformatf("%s: the lane sent %0d RRDY without a connection", where, answered));
+    answered = order_count(lane, 1, PRIM_RRDY, ended, upto);
+    check(answered == 0, $sformatf("%s: the lane sent %0d RRDY after the request ended", where, answered));
     check(order_count(lane, 1, PRIM_DONE, started, upto) == 0 && order_count(lane, 1, PRIM_CLOSE, started, upto) == 0,
           $sformatf("%s: the lane sent DONE or CLOSE without a connection", where));
     order_check_idle(lane, where);
-    order_case_end(where, errors, $sformatf("%0d OPEN_ACCEPT, %0d RRDY, %0d BREAK from the lane",
+    order_wait(lane, 0, PRIM_EOAF, started, 0, eoaf_at);
+    order_wait(lane, 1, PRIM_OPEN_ACCEPT, started, 0, accept_at);
+    timing = "";
+    if (answer_at >= 0.0)
+      timing = $sformatf(", its BREAK %0.1f ns after the target's reached phy_rx", answer_at - break_at);
+    if (accept_at >= 0.0)
+      timing = $sformatf("%s, OPEN_ACCEPT %0.1f ns after the EOAF and %0.1f ns after the BREAK (%0d crossed it)", timing,
+                         accept_at - eoaf_at, accept_at - break_at, crossed);
+    order_case_end(where, errors, $sformatf("%0d OPEN_ACCEPT, %0d RRDY, %0d BREAK from the lane%s",
                                             order_count(lane, 1, PRIM_OPEN_ACCEPT, started, upto),
                                             order_count(lane, 1, PRIM_RRDY, started, upto),
-                                            order_count(lane, 1, PRIM_BREAK, started, upto)));
+                                            order_count(lane, 1, PRIM_BREAK, started, upto), timing));
     order_restart(lane);
   endtask
 
