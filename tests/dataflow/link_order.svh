@@ -581,8 +581,9 @@
             $sformatf("%s: the lane answered the FIS with %s, its CRC is %s", where, primitive_name(answer),
                       bad_crc ? "bad" : "good"));
       early = order_count(lane, 1, PRIM_R_OK, start_at, end_at) + order_count(lane, 1, PRIM_R_ERR, start_at, end_at);
-      check(early == 0, $sformatf("%s: the lane sent %0d R_OK or R_ERR while the FIS arrived, R_IP is due from SATA_SOF on",
-                                  where, early));
+      check(early == 0, $sformatf("%s: the lane sent %0d R_OK and %0d R_ERR while the FIS arrived, R_IP is due from SATA_SOF on",
+                                  where, order_count(lane, 1, PRIM_R_OK, start_at, end_at),
+                                  order_count(lane, 1, PRIM_R_ERR, start_at, end_at)));
     end
     order_sata_exchange(lane, later, 0, 0, where, later_answer, later_start, later_end);
     if (later_end >= 0.0)
@@ -803,6 +804,8 @@
     int reason;
     int failed_device;
     int rest;
+    int extra;
+    string sent_after;
     string where;
     string fate;
     errors = error_count;
@@ -837,6 +840,8 @@
         open = 0;
     check(open, $sformatf("%s: no frame was being sent when the BREAK arrived", where));
     rest = 0;
+    extra = 0;
+    sent_after = "";
     for (int i = 0; i < order_log_size(lane, 1); i++)
       if (order_log_time(lane, 1, i) > break_at && order_log_time(lane, 1, i) < answer_at) begin
         word = order_log_word(lane, 1, i);
@@ -845,11 +850,15 @@
         end else if (order_is(word, PRIM_SAS_EOF) && open) begin
           open = 0;
         end else begin
-          fail($sformatf("%s: the lane sent %s after the rest of the cut frame (%0d dwords) and before its BREAK", where,
-                         word[35:32] == 4'b0001 ? primitive_name(word[31:0]) : "a frame dword", rest));
-          break;
+          extra++;
+          if (word[35:32] == 4'b0001)
+            sent_after = {sent_after, " ", primitive_name(word[31:0])};
+          else if (extra == 1 || order_log_word(lane, 1, i - 1)[35:32] != 4'b0000)
+            sent_after = {sent_after, " data"};
         end
       end
+    check(extra == 0, $sformatf("%s: after the rest of the cut frame (%0d dwords) and before its BREAK the lane sent%s",
+                                where, rest, sent_after));
 
     // The second frame goes in a connection of its own, or is reported failed
     order_wait(lane, 0, PRIM_OPEN_ACCEPT, answer_at, 3000, accept_at);
