@@ -987,9 +987,10 @@ and tests the lanes where they stand. It has at most twelve runs.
      - The last live link dropped at each cycle offset around a descriptor's handshake on each lane, with the
        host's credit words and the TX_DISCARD and STEER_DROP counts checked for every frame
 
-Runs that the cluster arrangement needs and the locked testbench does not hold are in a bench of their own in
-``tests/dataflow``, which reuses the testbench's models and runs at RTL and on the final netlist
-(``make dataflow-bench``, ``make dataflow-bench-netlist``). CI runs it at RTL.
+Runs that the locked testbench does not hold are in a bench of their own in ``tests/dataflow``, which reuses
+the testbench's models, adds scripted receive dwords in place of a remote end's, and judges at the quad's ports.
+CI runs every run at RTL (``make dataflow-bench``, ``make dataflow-link``), and ``make checks`` runs rx_drop on
+the final netlists as well (``make dataflow-bench-netlist``).
 
 .. list-table:: Data-flow bench runs
    :header-rows: 1
@@ -1002,3 +1003,17 @@ Runs that the cluster arrangement needs and the locked testbench does not hold a
        the landing buffer, at each cycle offset across a grant. Every frame reaches m_axis whole, or ended
        with tuser set as the interface document's Link down and link up section says, with no beat repeated or
        lost, and the lane's reservations and the host's transmit credit are counted exactly.
+   * - link_timers
+     - The idle-close and answer timers and the STP affiliation after a close-bit FIS: an OPEN answered just
+       under, just over and well past IDLE_CLOSE, an incoming connection of long frames with valid gaps, a
+       frame and two FISes answered at once after a slow fill or a drive's HOLD at TIMEOUT 300, a close-bit FIS
+       sent in the device's own connection, and one answered with R_ERR.
+   * - link_order
+     - Received dwords acted on in their order: a SATA start primitive followed by another, OPENs that cross
+       with OPEN_REJECT, OPEN_ACCEPT or BREAK right behind the target's EOAF, BREAK right after an incoming
+       OPEN, and BREAK into a frame sent at a slower connection rate, into STP and SMP connections and right
+       after an ACK.
+   * - link_start
+     - The transmit slots from link up on native SATA and SAS lanes at every rate, and each lane's receive reset
+       and tx_rst_n asserted at four points inside a core_clk cycle in mid-traffic, then recovery. At RTL an
+       assertion checks that the link layer's FIFO handshakes change only at core_clk edges.
