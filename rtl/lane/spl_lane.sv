@@ -90,6 +90,7 @@ module spl_lane
   logic             receive_fifo_hold;
 
   logic             open_sent;
+  logic             frame_end_sent;
   logic             transmit_valid;
   logic             transmit_ready;
   transmit_kind_t   transmit_kind;
@@ -155,7 +156,7 @@ module spl_lane
     .cfg_idle_close        (cfg_idle_close),
     .transmit_level        (transmit_level),
     .open_sent             (open_sent),
-    .frame_sent            (sts_frame_tx),
+    .frame_sent            (frame_end_sent),
     .receive_valid         (receive_valid),
     .receive_ready         (receive_ready),
     .receive_data_valid    (receive_data_valid),
@@ -232,6 +233,7 @@ module spl_lane
     .remote_hold          (remote_hold),
     .receive_fifo_hold    (receive_fifo_hold),
     .frame_sent           (sts_frame_tx),
+    .frame_end_sent       (frame_end_sent),
     .address_sent         (open_sent),
     .hold_sent            (sts_hold_tx),
     .phy_tx_data          (phy_tx_data),

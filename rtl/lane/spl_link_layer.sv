@@ -912,8 +912,8 @@ module spl_link_layer
 
       // Release at once when a close-bit FIS fails after it was committed (R_ERR, timeout or BREAK)
       if (fis_close & ((framing[FRAMING_STATUS] & got_r_err)
-                       | ((framing[FRAMING_SENDING] | framing[FRAMING_STATUS])
-                          & state[CONNECTED] & state_next[BREAKING]))) begin
+                       | ((framing_previous[FRAMING_SENDING] | framing_previous[FRAMING_STATUS])
+                          & state_previous[CONNECTED] & state[BREAKING]))) begin
         release_due <= 1'b1;
       end
 

@@ -28,6 +28,7 @@ module spl_tx_path
   input  logic                   remote_hold,
   input  logic                   receive_fifo_hold,
   output logic                   frame_sent,
+  output logic                   frame_end_sent,
   output logic                   address_sent,
   output logic                   hold_sent,
 
@@ -569,6 +570,7 @@ module spl_tx_path
   end
 
   // Report sent frames, sent address frames (their EOAF) and HOLD runs as core_clk pulses
+  // The link layer takes its own copy of the frame pulse, so that the status register drives only its port.
   spl_sync #(
     .WIDTH (3)
   ) u_event_sync (
@@ -584,6 +586,7 @@ module spl_tx_path
       address_toggle_last <= 1'b0;
       hold_toggle_last <= 1'b0;
       frame_sent <= 1'b0;
+      frame_end_sent <= 1'b0;
       address_sent <= 1'b0;
       hold_sent <= 1'b0;
     end else begin
@@ -591,6 +594,7 @@ module spl_tx_path
       address_toggle_last <= address_toggle_seen;
       hold_toggle_last <= hold_toggle_seen;
       frame_sent <= frame_toggle_seen ^ frame_toggle_last;
+      frame_end_sent <= frame_toggle_seen ^ frame_toggle_last;
       address_sent <= address_toggle_seen ^ address_toggle_last;
       hold_sent <= hold_toggle_seen ^ hold_toggle_last;
     end
