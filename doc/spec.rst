@@ -101,6 +101,11 @@ the bound includes the wait for a slot and an ALIGN pair that falls due first. A
 (514.3 cycles) and on a half-rate lane behind the tail of a slower frame (516.3 cycles, window 512 to 526), and
 the reg_race run checks it on lanes 2 and 3 at full rate (512.3 cycles).
 
+The wait for the answer to a frame or FIS counts from its EOF or SATA_EOF on phy_txL in the same way. The
+transmit path returns a pulse at each frame end through the same kind of crossing, and the answer timer stays in
+restart while a frame written into the FIFO has not ended on the wire, so neither the fill of a slower
+connection nor a drive's HOLD counts against TIMEOUT.
+
 .. list-table:: Top units
    :header-rows: 1
    :widths: 26 74
