@@ -386,7 +386,8 @@ SAS frames
 
 An SSP or SMP frame is sent as SOF, the frame dwords, the CRC dword and EOF. The frame dwords are the frame
 exactly as the host supplies it (for SSP the 24-byte frame header and the information unit). Byte 4n of the
-frame is bits 7:0 of frame dword n. Frames are whole dwords.
+frame is bits 7:0 of frame dword n. Frames are whole dwords. A frame cut short by a received BREAK ends with
+the inverted CRC of the dwords sent and EOF (see `Closing a connection`_).
 
 Address frames
 ~~~~~~~~~~~~~~
