@@ -88,10 +88,10 @@ count, holds that frame's protocol through the first cycle in the state. The ans
 first cycle and its expiry is registered, so a timeout ends the wait no earlier than TIMEOUT + 2 cycles after
 the entry, and the reservation wins at any TIMEOUT of 4 or more.
 
-The OPEN decoder reports an OPEN three cycles after its EOAF. Until the OPEN has been acted on (answered,
-discarded, or left waiting for the tracker or for room in the transmit FIFO), the link layer takes no received
-dword behind it, so a primitive right behind an OPEN, a BREAK or an OPEN_REJECT among them, is acted on after
-it. The receive FIFO holds those dwords meanwhile.
+The OPEN decoder reports an OPEN three cycles after its EOAF. Until the OPEN has been answered or discarded,
+also while it waits for the tracker or for room in the transmit FIFO, the link layer takes no received dword
+behind it, so a primitive right behind an OPEN, a BREAK or an OPEN_REJECT among them, is acted on after it. The
+receive FIFO holds those dwords meanwhile.
 
 The lane's own OPEN is timed from its EOAF on phy_txL, not from its entry into the transmit FIFO, where it can
 wait behind the tail of a frame of a slower connection. The transmit path reports the EOAF with a toggle that
