@@ -118,7 +118,10 @@ set_max_delay -ignore_clock_latency $rx_core -from [get_clocks core_clk] -to [ge
 # Asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
-# Transmit FIFO write pointer and words, the rate and native SATA setting, the HOLD request and the link reset, core_clk into tx_clk
+# Transmit FIFO write pointer and words, the rate and native SATA setting, the HOLD request, the BREAK flush level
+# and the link reset, core_clk into tx_clk
+# The flush level changes a core_clk cycle before the pointer code of its BREAK, so with this bound it reaches
+# tx_clk at most one cycle after that code, which the transmit path allows for.
 set_max_delay -ignore_clock_latency $tx_core -from [get_clocks core_clk] -to [get_clocks tx_clk]
 # Asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]

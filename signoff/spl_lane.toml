@@ -73,7 +73,7 @@ reason = "the lane rate and native SATA setting are static while the lane is ena
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_layer.hold_request", "u_link_layer.receive_smp", "u_link_state.link_ok", "u_rx_path.receive_fifo_hold", "u_rx_path.u_primitive_decode.remote_hold", "u_rx_path.u_receive_fifo.read_code", "u_rx_path.u_receive_fifo.write_code", "u_tx_path.address_toggle", "u_tx_path.frame_toggle", "u_tx_path.hold_toggle", "u_tx_path.u_transmit_fifo.read_code", "u_tx_path.u_transmit_fifo.write_code"]
+from = ["u_link_layer.break_flush", "u_link_layer.hold_request", "u_link_layer.receive_smp", "u_link_state.link_ok", "u_rx_path.receive_fifo_hold", "u_rx_path.u_primitive_decode.remote_hold", "u_rx_path.u_receive_fifo.read_code", "u_rx_path.u_receive_fifo.write_code", "u_tx_path.address_toggle", "u_tx_path.frame_toggle", "u_tx_path.hold_toggle", "u_tx_path.u_transmit_fifo.read_code", "u_tx_path.u_transmit_fifo.write_code"]
 reason = "single-bit levels and toggles, and frame FIFO pointer codes that change one bit a step"
 
 [[crossing]]

@@ -100,6 +100,7 @@ module spl_lane
   logic [1:0]       transmit_rate;
   logic [31:0]      transmit_data;
   logic             hold_request;
+  logic             break_flush;
   logic [$clog2(FRAME_FIFO_DEPTH + 1)-1:0] transmit_level;
 
   // Scan chains are stitched after placement
@@ -177,6 +178,7 @@ module spl_lane
     .transmit_rate         (transmit_rate),
     .transmit_data         (transmit_data),
     .hold_request          (hold_request),
+    .break_flush           (break_flush),
     .rxb_valid             (rxb_valid),
     .rxb_data              (rxb_data),
     .rxb_sof               (rxb_sof),
@@ -230,6 +232,7 @@ module spl_lane
     .transmit_data        (transmit_data),
     .transmit_level       (transmit_level),
     .hold_request         (hold_request),
+    .break_flush          (break_flush),
     .remote_hold          (remote_hold),
     .receive_fifo_hold    (receive_fifo_hold),
     .frame_sent           (sts_frame_tx),

@@ -38,6 +38,7 @@ module spl_link_layer
   output logic [1:0]       transmit_rate,
   output logic [31:0]      transmit_data,
   output logic             hold_request,
+  output logic             break_flush,
 
   output logic             rxb_valid,
   output logic [31:0]      rxb_data,
@@ -251,6 +252,11 @@ module spl_link_layer
 
   // Pending transmit entries
   logic        break_pending;
+  logic        flush_used;
+  logic [1:0]  flush_count;
+  logic        flush_settled;
+  logic        flush_raise;
+  logic        flush_lower;
   logic        answer_pending;
   logic        answer_accept;
   logic        done_pending;
@@ -1201,6 +1207,31 @@ module spl_link_layer
     end
   end
 
+  // Raise the flush level before each BREAK entry and hold it for four cycles after the entry, then keep it low
+  // for four cycles, so that the transmit path's synchronizer sees one rising edge for each BREAK entry
+  assign flush_settled = flush_count == 2'd3;
+  assign flush_raise = ~break_flush & flush_settled & (break_pending | (state_next[BREAKING] & ~state[BREAKING]));
+  assign flush_lower = flush_settled & flush_used;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      break_flush <= 1'b0;
+      flush_used <= 1'b0;
+      flush_count <= 2'd3;
+    end else if (flush_raise | flush_lower) begin
+      break_flush <= flush_raise;
+      flush_used <= 1'b0;
+      flush_count <= 2'd0;
+    end else begin
+      if (write_break) begin
+        flush_used <= 1'b1;
+      end
+      if (~flush_settled) begin
+        flush_count <= flush_count + 1'b1;
+      end
+    end
+  end
+
   // Answer received SSP frames in order, ACK or NAK
   assign reply_push = deliver & receive_eof & ssp_connection & (receive_frame_type == FRAME_SAS);
 
@@ -1218,12 +1249,13 @@ module spl_link_layer
   end
 
   // Pick one transmit entry per transmit turn
-  // BREAK does not wait for the end of a frame, since it ends a frame cut in the transmit FIFO
+  // BREAK does not wait for the end of a frame, since it ends a frame cut in the transmit FIFO. It is written
+  // only under a fresh flush level, which the level's register shows a cycle ahead of the FIFO pointer.
   assign open_turn = transmit_turn & transmit_ready & ~frame_open & ~state[OPEN_SEND];
   assign write_stream  = stream_dword;
   assign write_address = transmit_turn & transmit_ready & state[OPEN_SEND];
   assign write_break   = transmit_turn & transmit_ready & ~state[OPEN_SEND]
-                       & break_pending;
+                       & break_pending & break_flush & ~flush_used;
   assign write_answer  = open_turn
                        & ~break_pending & answer_pending;
   assign write_reply   = open_turn
@@ -1415,8 +1447,12 @@ module spl_link_layer
 
   // Count OPENs written into the transmit FIFO whose EOAF has not yet been sent. While one waits there, the
   // answer timer stays in restart, so the timeout counts from the cycle after the OPEN's EOAF is reported sent.
+  // The transmit path drops the entries queued behind a BREAK's cut without reporting them, so the count starts
+  // again in BREAKING.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      opens_queued <= '0;
+    end else if (state[BREAKING]) begin
       opens_queued <= '0;
     end else if ((write_address & (address_index == 3'd5)) & ~open_sent) begin
       opens_queued <= opens_queued + {1'b0, opens_queued != 2'd3};
@@ -1427,13 +1463,15 @@ module spl_link_layer
 
   // Count frames written into the transmit FIFO whose end has not yet been sent. While one waits there in a
   // connection or in native SATA, both timers stay in restart, so the wait for an answer counts from the
-  // frame's end on phy_txL, also while the remote end holds the frame with HOLD.
+  // frame's end on phy_txL, also while the remote end holds the frame with HOLD. It starts again in BREAKING too.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       frames_queued <= '0;
       frame_waiting <= 1'b0;
     end else begin
-      if (stream_end & ~frame_sent) begin
+      if (state[BREAKING]) begin
+        frames_queued <= '0;
+      end else if (stream_end & ~frame_sent) begin
         frames_queued <= frames_queued + {3'd0, frames_queued != 4'hF};
       end else if (frame_sent & ~stream_end) begin
         frames_queued <= frames_queued - {3'd0, frames_queued != 4'd0};

@@ -25,6 +25,7 @@ module spl_tx_path
   output logic [LEVEL_WIDTH-1:0] transmit_level,
 
   input  logic                   hold_request,
+  input  logic                   break_flush,
   input  logic                   remote_hold,
   input  logic                   receive_fifo_hold,
   output logic                   frame_sent,
@@ -53,6 +54,14 @@ module spl_tx_path
   logic            fifo_hold_seen;
   logic            remote_hold_seen;
   logic            local_hold;
+  logic            flush_seen;
+  logic            flush_last;
+  logic            flush_rise;
+  logic [1:0]      breaks_owed;
+  logic            flushing;
+  logic            head_break;
+  logic            drop;
+  logic            head_kept;
 
   transmit_entry_t write_entry;
   transmit_entry_t head;
@@ -195,6 +204,14 @@ module spl_tx_path
 
   assign local_hold = request_seen | fifo_hold_seen;
 
+  // Bring the link layer's flush level into tx_clk
+  spl_sync u_flush_sync (
+    .clk      (tx_clk),
+    .reset_n  (tx_reset_n),
+    .data_in  (break_flush),
+    .data_out (flush_seen)
+  );
+
   // Queue the link layer's entries
   assign write_entry.kind = transmit_kind;
   assign write_entry.eof = transmit_eof;
@@ -221,6 +238,24 @@ module spl_tx_path
     .read_ready    (pop),
     .read_data     (head)
   );
+
+  // Drop every entry queued behind the frame being sent, up to the BREAK that the flush level announced
+  // The rising edge counts at once, since the BREAK's pointer may cross a tx_clk cycle after the level.
+  assign flush_rise = flush_seen & ~flush_last;
+  assign flushing = (breaks_owed != 2'd0) | flush_rise;
+  assign head_break = (head.kind == TRANSMIT_PRIMITIVE) & (head.data == PRIMITIVE_BREAK);
+  assign drop = flushing & head_valid & ~head_break & (state == SEND_IDLE);
+  assign head_kept = head_valid & ~drop;
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_reset_n) begin
+      flush_last <= 1'b0;
+      breaks_owed <= '0;
+    end else begin
+      flush_last <= flush_seen;
+      breaks_owed <= breaks_owed + {1'b0, flush_rise} - {1'b0, flushing & pop & head_break};
+    end
+  end
 
   // Pace the slots by the lane rate, from the cycle its synchronizer has filled after reset
   assign rate_mask = {lane_rate == 2'd3, lane_rate[1], lane_rate != 2'd0};
@@ -322,11 +357,11 @@ module spl_tx_path
     state_next = state;
     case (state)
       SEND_IDLE: begin
-        if (head_valid & (head.kind == TRANSMIT_FRAME)) begin
+        if (head_kept & (head.kind == TRANSMIT_FRAME)) begin
           due_source = DUE_START;
           start_frame = real_slot;
           state_next = SEND_DATA;
-        end else if (head_valid) begin
+        end else if (head_kept) begin
           due_source = DUE_HEAD;
           set_filler = head.kind == TRANSMIT_IDLE;
           apply_rate = real_slot & head.rate_change;
@@ -378,6 +413,11 @@ module spl_tx_path
       pop = 1'b0;
       take_frame_data = 1'b0;
       state_next = state;
+    end
+
+    // Drop a flushed entry in any cycle, not only in a slot
+    if (drop) begin
+      pop = 1'b1;
     end
   end
 
@@ -443,6 +483,13 @@ module spl_tx_path
       // Send the protocol's idle filler until the link layer names one
       if (~filler_named) begin
         filler <= idle_filler;
+      end
+
+      // Keep the filler that a dropped entry names, as the link layer counts it written
+      if (drop & (head.kind == TRANSMIT_IDLE)) begin
+        filler <= head.data;
+        filler_named <= 1'b1;
+        filler_receiving <= head.data == PRIMITIVE_R_IP;
       end
       if (real_slot) begin
         state <= state_next;
@@ -580,6 +627,8 @@ module spl_tx_path
     .data_out ({frame_toggle_seen, address_toggle_seen, hold_toggle_seen})
   );
 
+  // Register the sent-frame pulse twice, so that the FRAME_TX port's register drives the port alone and the
+  // link layer's count reads its own copy
   always_ff @(posedge core_clk) begin
     if (!core_side_reset_n) begin
       frame_toggle_last <= 1'b0;
