@@ -585,7 +585,7 @@ of that dword, from cycle x-1, covers edges from x+3 on.
        before the gate closes, so its code and active flag are 0 while the other side is held in reset, and
        neither side moves data until both have announced themselves active again.
    * - lane core
-     - receive_smp, hold_request
+     - receive_smp, hold_request, break_flush
      - two-flop synchronizers into rx_clk and tx_clk
      - Levels that the link reset clears before the gate closes, while their readers are held in reset.
    * - lane core reset synchronizer
