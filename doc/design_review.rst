@@ -578,8 +578,8 @@ close while that signal is in use.
      - test=resets, test=link_updown (as DR-1)
      - no change
    * - G-12
-     - Lane receive_smp, hold_request and break_flush into their rx_clk and tx_clk synchronizers. No failing case: levels that
-       the link reset clears at edge L-1, while their readers are held in reset.
+     - Lane receive_smp, hold_request and break_flush into their rx_clk and tx_clk synchronizers. No failing case:
+       levels that the link reset clears at edge L-1, while their readers are held in reset.
      - none
      - None needed.
      - the argument; no run targets it

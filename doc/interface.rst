@@ -630,7 +630,8 @@ DONE, and the wait for CLOSE from its own CLOSE.
 
 Whenever the lane sends BREAK, on a timeout or in answer to the remote end's, the entries that it had queued
 behind the frame being sent (a DONE, RRDY or CLOSE, an answer to an OPEN, the start of a next frame) are
-dropped, so the BREAK follows the rest of that frame directly. A dropped frame fails with reason 0x14.
+dropped, so the BREAK follows the rest of that frame directly. A dropped frame fails with the connection's
+unanswered frames.
 
 A BREAK received in a connection ends it at once. The lane answers with BREAK, and nothing but that BREAK
 follows the rest of a frame that it is sending. A frame being received is delivered with the aborted status.
