@@ -121,6 +121,7 @@ module spl_frame_assembly
         close_class = in_class;
       end else if (start) begin
         close_frame = 1'b1;
+        close_class = in_class;
       end else if (in_valid & in_is_data & overlength) begin
         close_frame = 1'b1;
       end

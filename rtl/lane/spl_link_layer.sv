@@ -276,6 +276,7 @@ module spl_link_layer
   logic [1:0]  rate_sent;
   logic [1:0]  rate_wanted;
   logic        frame_status_good;
+  logic        frame_cut;
 
   // Transmit write selection
   logic        transmit_turn;
@@ -1336,6 +1337,11 @@ module spl_link_layer
       if (framing[FRAMING_END]) begin
         filler_wanted = frame_status_good ? PRIMITIVE_R_OK : PRIMITIVE_R_ERR;
       end
+
+      // Answer no frame that a new start cut, because the next FIS is already arriving
+      if (framing[FRAMING_END] & frame_cut) begin
+        filler_wanted = PRIMITIVE_R_IP;
+      end
     end
     rate_wanted = rate_active ? connection_rate : lane_rate;
   end
@@ -1343,8 +1349,10 @@ module spl_link_layer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       frame_status_good <= 1'b1;
+      frame_cut <= 1'b0;
     end else if (got_frame_end) begin
       frame_status_good <= frame_good;
+      frame_cut <= receive_class == CLASS_SATA_SOF;
     end
   end
 
@@ -1425,7 +1433,8 @@ module spl_link_layer
     if (!reset_n) begin
       hold_request <= 1'b0;
     end else begin
-      hold_request <= rxb_hold & (framing[FRAMING_READY] | framing[FRAMING_RECEIVE]);
+      hold_request <= rxb_hold & (framing[FRAMING_READY] | framing[FRAMING_RECEIVE]
+                                  | (framing[FRAMING_END] & frame_cut));
     end
   end
 
