@@ -352,18 +352,28 @@
   endfunction
 
   // The remote end drives at the rising edge, so a flag set at the falling edge is taken at the next one
+  // Its queued primitives are dropped with the BREAK. Left queued, the model sends one after its BREAK, takes that as
+  // the end of the BREAK exchange, and answers the lane's BREAK with a second BREAK that breaks the lane's next OPEN.
   always @(negedge rx_clk0)
-    if (order_watch(0, phy_rx0_valid === 1'b1, phy_rx0_k, phy_rx0_data))
+    if (order_watch(0, phy_rx0_valid === 1'b1, phy_rx0_k, phy_rx0_data)) begin
       u_remote0.break_now = 1;
+      u_remote0.primitive_queue.delete();
+    end
   always @(negedge rx_clk1)
-    if (order_watch(1, phy_rx1_valid === 1'b1, phy_rx1_k, phy_rx1_data))
+    if (order_watch(1, phy_rx1_valid === 1'b1, phy_rx1_k, phy_rx1_data)) begin
       u_remote1.break_now = 1;
+      u_remote1.primitive_queue.delete();
+    end
   always @(negedge rx_clk2)
-    if (order_watch(2, phy_rx2_valid === 1'b1, phy_rx2_k, phy_rx2_data))
+    if (order_watch(2, phy_rx2_valid === 1'b1, phy_rx2_k, phy_rx2_data)) begin
       u_remote2.break_now = 1;
+      u_remote2.primitive_queue.delete();
+    end
   always @(negedge rx_clk3)
-    if (order_watch(3, phy_rx3_valid === 1'b1, phy_rx3_k, phy_rx3_data))
+    if (order_watch(3, phy_rx3_valid === 1'b1, phy_rx3_k, phy_rx3_data)) begin
       u_remote3.break_now = 1;
+      u_remote3.primitive_queue.delete();
+    end
 
   function automatic void order_arm(int lane, bit [31:0] code, int delay);
     order_arm_primitive[lane] = code;
