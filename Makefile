@@ -51,7 +51,7 @@ ci:
 	$(MAKE) -j 4 --output-sync=target ci-all
 	@echo "CI PASS"
 
-ci-all: tools-present ci-rtl fifo-test dataflow-bench ci-lane-place ci-lane-eq ci-floorplan ci-early
+ci-all: tools-present ci-rtl fifo-test dataflow-bench dataflow-link ci-lane-place ci-lane-eq ci-floorplan ci-early
 
 # Rebuild every level to GDS, then run sign-off at each level and the project's own checks
 # Pass SIGNOFF_FLAGS=--record to renew runs/signoff.csv from these runs, and --release for the release bars.
