@@ -155,7 +155,7 @@ def test_tracker():
     check("owner releases", tracker.lane_request(3, OP_RELEASE, 9)[0] and tracker.current_owner(9) is None)
     tracker.lane_request(1, OP_CLAIM, 9)
     tracker.register_command(9, 2)
-    check("register read sees the whole entry", tracker.staging == state_word(1, 2, 2, 1, 1, 0))
+    check("register read sees the whole entry", tracker.staging == state_word(1, 2, 2, 1, 1, 1))
     tracker.staging = state_word(0, 2, 1)
     tracker.register_command(9, 3)
     check("register write keeps the affiliation", tracker.current_owner(9) == 1)
@@ -171,7 +171,7 @@ def test_tracker():
     check("sweep clears the stale affiliation", tracker.states[9] == state_word(1, 2, 2))
     for _ in range(65536):
         tracker.link_down(3)
-    check("16-bit generation wraps only after 65,536 falls", tracker.generations[3] == 0)
+    check("16-bit generation returns to its value only after 65,536 falls", tracker.generations[3] == 1)
 
 
 # Host credit over many odd-length frames, and link-down discard

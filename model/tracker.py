@@ -34,13 +34,14 @@ class Tracker:
     def __init__(self):
         self.addresses = [None] * DEVICES
         self.states = [None] * DEVICES
-        self.generations = [0] * LANES
+        self.generations = [1] * LANES
         self.staging = 0
 
     # Clear every state word after core reset; addresses stay as they were
+    # Each lane's link_up falls inside the core-reset hold-off, so its generation count is 1 when the hold-off ends.
     def reset(self):
         self.states = [0] * DEVICES
-        self.generations = [0] * LANES
+        self.generations = [1] * LANES
 
     def link_down(self, lane):
         self.generations[lane] = (self.generations[lane] + 1) & GENERATION_MASK
