@@ -30,7 +30,7 @@ endef
 
 # Lane
 $(eval $(call back_stage_rules,spl_lane,6_cts,flow/lane/cts.tcl,5_place,$(LANE_SETTINGS) constraints/spl_lane.sdc flow/common/scan_order.tcl))
-$(eval $(call back_stage_rules,spl_lane,7_route,flow/lane/route.tcl,6_cts,$(LANE_SETTINGS) constraints/spl_lane.sdc))
+$(eval $(call back_stage_rules,spl_lane,7_route,flow/lane/route.tcl,6_cts,$(LANE_SETTINGS) constraints/spl_lane.sdc tools/routed_repair.tcl))
 $(eval $(call back_stage_rules,spl_lane,8_finish,flow/lane/finish.tcl,7_route,$(LANE_SETTINGS) constraints/spl_lane.sdc))
 $(eval $(call gds_rules,spl_lane,,))
 

@@ -46,6 +46,15 @@ if {[file exists $reports/7_route_drc.rpt]} {
     set router_violations [regexp -all -line {^\s*violation type} [read [open $reports/7_route_drc.rpt]]]
 }
 puts "route: $router_violations violations left by the router"
+
+# Repair setup on the extracted routes, and hold only where it fails
+# The repair keeps 8 ps of hold, because the flat quad reads hold inside a lane a few picoseconds worse than the
+# lane alone, and detailed routing took the 10 ps kept at global route down to 3.6 ps.
+if {$router_violations == 0} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    source [file join [file dirname [info script]] .. .. tools routed_repair.tcl]
+    repair_on_routes 10 8
+}
 check_antennas -report_file $reports/7_route_antennas.rpt
 
 # Save before extraction, which drops the router's patches
