@@ -787,7 +787,7 @@ dwords at 2,300 ppm, and the round trip of its pointers through the two synchron
 `HOLD budget`_). A receive entry holds 47 bits and a transmit entry 40, so each step of two entries changes the
 lane by about 325 cells. No logic is added to bring the lane to the 24,000 cells first estimated for it.
 
-The lane synthesizes to 23,099 cells and the top to 26,653 cells of its own (`make lane-synth`,
+The lane synthesizes to 16,973 cells and the top to 28,355 cells of its own (`make lane-synth`,
 `make top-synth`). ``scripts/size_breakdown.py`` counts them by unit, giving each logic cell the unit of the
 nearest register or SRAM that it feeds (``--level lane`` for the lane). The scan stage then takes most
 register output inverters into their readers (see below), and the last columns count the netlist that the
@@ -804,54 +804,54 @@ stage writes beside its database (``build/LEVEL/2_scan/LEVEL_absorbed.v``).
      - output inverters after the scan stage
      - cells after the scan stage
    * - receive frame FIFO
-     - 2,482
-     - 2,410
-     - 3,741
-     - 8,633
-     - 209
-     - 6,473
+     - 1,688
+     - 499
+     - 2,623
+     - 4,810
+     - 335
+     - 4,657
    * - receive path
      - 260
-     - 179
-     - 907
-     - 1,346
-     - 176
-     - 1,342
+     - 175
+     - 926
+     - 1,361
+     - 175
+     - 1,352
    * - transmit frame FIFO
-     - 2,139
-     - 2,098
-     - 3,472
-     - 7,709
-     - 229
-     - 5,859
+     - 1,457
+     - 1,226
+     - 2,468
+     - 5,151
+     - 259
+     - 4,213
    * - transmit path
-     - 285
-     - 233
-     - 1,367
-     - 1,885
-     - 233
-     - 1,885
+     - 296
+     - 232
+     - 1,464
+     - 1,992
+     - 232
+     - 1,991
    * - link and port layer
-     - 834
-     - 598
-     - 2,055
-     - 3,487
+     - 845
+     - 603
+     - 2,172
+     - 3,620
      - 585
-     - 3,494
+     - 3,626
    * - link state and glue
      - 13
      - 6
      - 20
      - 39
      - 6
-     - 48
+     - 41
    * - total
-     - 6,013
-     - 5,524
-     - 11,562
-     - 23,099
-     - 1,438
-     - 19,101
+     - 4,559
+     - 2,741
+     - 9,673
+     - 16,973
+     - 1,592
+     - 15,880
 
 .. list-table:: Top cells by unit (release 1.3 RTL)
    :header-rows: 1
@@ -938,7 +938,7 @@ Synthesis maps every register to a flop with only an inverted output (DFFHQN), b
 polarity by name so that sign-off can pair it with the RTL. A register that logic reads in its true value
 therefore gets an inverter on QN. Synthesis maps the logic before it maps the registers, so it never sees
 that QN is free and the true value costs a cell. Most of these readers are the hold multiplexers of enabled
-registers (``q & ~e | d & e``), above all the 4,176 storage bits of a lane's two frame FIFOs.
+registers (``q & ~e | d & e``), above all the 2,784 storage bits of a lane's two frame FIFOs.
 
 The scan stage (``flow/common/absorb_inverters.tcl``) removes such an inverter wherever every cell that reads
 it is an AND-OR or OR-AND gate with an inverting twin of the same pins (AND2, OR2, AO21, AO22, OA21, OA22,
@@ -947,7 +947,7 @@ register, and for each other input a net that already holds its complement or on
 is taken only if each new inverter it needs is shared with another register, which holds for the FIFO
 storage, whose selects and write data are shared by whole rows and columns. The function of every net stays
 the same, registers keep their names and polarity, and the placed netlist is proved equal to the RTL. On the
-lane this removes 4,106 inverters for 108 new ones. The top gains less (360 for 73), because most of its
+lane this removes 1,186 inverters for 93 new ones. The top gains less (360 for 73), because most of its
 readers are AO32 gates with three different inputs in one product, whose twin exists only in a drive
 strength that the flow bars, or have inputs of their own (SRAM read data) with no complement to share.
 
