@@ -30,6 +30,13 @@ foreach port {test_mode scan_en} {
 set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 repair_design
 
+# Repair the test controls with their case analysis lifted
+# Repair passes over constant nets, and the scan_en tree then reached 323 ps of slew against the 320 ps limit once
+# routed, so its wires are repaired a third inside the limit.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 30
+read_constraints
+
 # Repair setup by sizing, buffering and threshold swaps
 repair_timing -setup
 
