@@ -77,3 +77,56 @@ the exchange and answered the lane's BREAK with a second one, which broke the la
 drops the model's queued primitives with its BREAK; the case still fails on the RTL before the repair.
 
 Some cases pass before the repair as well and guard rather than reproduce (tests/dataflow/README.rst, Limits).
+
+Frame FIFO depth and outline
+----------------------------
+
+FRAME_FIFO_DEPTH went from 48 to the planned 32. The needs it serves (the spread-spectrum backlog of about 12
+dwords and the pointer round trip) are met at 24, and 48 had been chosen only to bring the lane near its first
+estimate of 24,000 cells. The trial build outline_a (depth 32 on release 1.3's RTL, release 1.3's outline) gave
+the lane 16,483 synthesized cells and 3,034 um2 of cells, 44.7% of the old core. The new lane core, 2,233 sites by
+166 rows, was split so that the quad, whose bands above the lanes are fixed by the SRAMs, keeps 3.5 to 1.
+
+.. list-table:: Trial builds of the new outline (flow's figures at the slow and fast corners)
+   :header-rows: 1
+
+   * - build
+     - content
+     - lane setup / hold (ps)
+     - quad setup / hold (ps)
+     - notes
+   * - outline_a
+     - depth 32 on release 1.3's RTL, new outlines, quad's routed hold margin 8 ps
+     - +27.6 / +13.4
+     - 0.0 (lockup latches) / +12.8
+     - sign-off slack, electrical and clocks pass on the quad, hold +12.0 ps; core_clk skew 58.3 ps; 20 of 20
+       clock targets; flat timing passes
+   * - outline_b
+     - spare grids 5 by 3 (lane) and 12 by 11 (quad)
+     - as outline_a
+     - 0.0 / +8.4
+     - spares 1.07% (lane) and 0.96% (quad) of placed cells
+   * - trial
+     - link-layer repairs without the BREAK flush and the cut-frame status
+     - +31.8 / +8.6
+     - +18.0 / +12.3
+     - sign-off lane setup +40.3, hold +8.8 ps; quad repair buffers 7,114, hold buffers 5,176
+
+Release 1.4 build
+-----------------
+
+release_9 is a fresh clone at 2f4a874 with an empty build folder. Both levels reached GDS in four minutes. The
+lane's hold after detailed routing was 3.6 ps (flow), so 7628d63 gives the lane the quad's routed repair (setup
+10 ps, hold 8 ps), which added 6 hold buffers and left hold at 15.0 ps. The lane's first whole sign-off run at
+0283f7d then failed two checks::
+
+    FAIL  electrical   11 of 13 items passed, 62 s
+            fail slew/func/SS: 3 pins over; worst max_cap4433/A 0.323 ns (at most 0.32), max_cap4456/A 0.3225 ns (at most 0.32)
+    FAIL  drc          3 of 4 items passed, 507 s
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (103.76, 19.04) in spl_lane; stock blocks have none
+
+The three buffers are on the scan_en tree, which repair passes over while scan_en is held by case analysis. 2fa7366
+repairs the lane's test controls with the case analysis lifted and a 30% slew margin, as the quad's placement
+already did. The lane and then the quad were made again from their placement (the quad from the changed views);
+the DRC marker, in the dense CRC logic, did not come back in the new routes. The SerDes abstract was regenerated
+from the quad's DEF (0283f7d), since the south pins follow the outline and the netlist.
