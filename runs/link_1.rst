@@ -130,3 +130,16 @@ repairs the lane's test controls with the case analysis lifted and a 30% slew ma
 already did. The lane and then the quad were made again from their placement (the quad from the changed views);
 the DRC marker, in the dense CRC logic, did not come back in the new routes. The SerDes abstract was regenerated
 from the quad's DEF (0283f7d), since the south pins follow the outline and the netlist.
+
+Mutants
+-------
+
+The repaired RTL changes the mutant draw at both levels. On release_9 the lane catches 26 of 30 (control 17 of 20),
+with survivors 11, 18, 26 and 32, and the quad 25 of 30 (control 18 of 20), with survivors 9, 10, 18, 21 and 29,
+one short of the specification's 26 (``signoff/pending``). Checks that catch lane mutant 32 (a native SATA lane's
+third ALIGN) and a lost OPEN dword behind a cut slow frame were written into the testbench and passed every run,
+but sign-off's lock check failed on them, because the testbench's run and top files are locked, and they were taken
+out again. A check that long FISes arrive without HOLD while the host takes every beat was tried on quad mutant 10
+with the check's mutated bench and passed on it, because the read pointer seen by the receive FIFO's write side
+lags by its synchronizer, so the level shifted by two never reaches the watermark. The data-flow bench's link_start
+run catches mutant 32, but that bench is not part of the check.
