@@ -103,7 +103,7 @@ at half the core_clk frequency, BREAK leaves phy_txL more than TIMEOUT + 12 and 
 core_clk cycles after the EOAF. S is the slot spacing in core_clk cycles (2 at full rate, 4 at half rate), and
 the bound includes the wait for a slot and an ALIGN pair that falls due first. At full rate and a TIMEOUT of
 500 the window is 512 to 520 cycles. The testbench's errors run checks it on a full-rate lane with an empty FIFO
-(514.3 cycles) and on a half-rate lane behind the tail of a slower frame (516.3 cycles, window 512 to 526), and
+(514.3 cycles) and on a half-rate lane behind the tail of a slower frame (512.3 cycles, window 512 to 526), and
 the reg_race run checks it on lanes 2 and 3 at full rate (512.3 cycles).
 
 The wait for the answer to a frame or FIS counts from its EOF or SATA_EOF on phy_txL in the same way. The
