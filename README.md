@@ -127,8 +127,8 @@ specification (Signals leaving gated regions) with the reason why its gate canno
 matters.
 
 ECO 1 was a script on release 1.1's finished quad, with the RTL fix and the bench run `link_drop` as patches that
-make applied to a copy. Its patches, stage and sign-off configuration (`ecrins_spl_eco1`) stay at 11baac4, which
-rebuilds release 1.2, and its run record (ECO 1) stays here. The fix is now part of the RTL, and `link_drop` is in
+make applied to a copy. Its patches, stage and sign-off configuration (`ecrins_spl_eco1`) are kept in `eco/eco1`,
+outside the build and CI, and run at 11baac4, which rebuilds release 1.2. Its run record (ECO 1) stays here. The fix is now part of the RTL, and `link_drop` is in
 the locked testbench and the quad's bench list.
 
 An earlier release rebuilt from its own commit is compared with the testbench locked at its time. Its `signoff
