@@ -58,7 +58,7 @@ $(LANE_VIEWS) &: $(BUILD)/spl_lane/final/spl_lane.gds flow/lane/views.tcl flow/c
 		DESIGN_NAME=spl_lane BUILD_DIR=$(BUILD)/spl_lane SDC_FILE=constraints/spl_lane.sdc LIB_FILES="$$libs" VIEW_CORNER=$$corner \
 			PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -log $(BUILD)/spl_lane/views_$$corner.log flow/lane/views.tcl || exit 1; \
 	done
-	python3 flow/common/lef_pin_windows.py $(BUILD)/spl_lane/views/spl_lane.lef
+	python3 flow/common/lef_pin_windows.py --def $(BUILD)/spl_lane/final/spl_lane.def $(BUILD)/spl_lane/views/spl_lane.lef
 .PHONY: lane-views
 lane-views: $(LANE_VIEWS)
 

@@ -26,11 +26,67 @@ def subtract(rect, hole):
     return pieces
 
 
+def block_wires(def_file, windows):
+    """The routed block's shapes that lie in a window, split into each edge pin's own net and all others."""
+    text = open(def_file).read()
+    unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    half = {"M5": 0.012}
+    via_top = {"VIA45": ("M5", 0.012, 0.023)}
+    pins_of = {}
+    pin_section = text[text.index("\nPINS"):text.index("END PINS")]
+    for found in re.finditer(r"- (\S+) \+ NET (\S+)", pin_section):
+        pins_of[found.group(2)] = found.group(1)
+    pin_rects = {}
+    other_rects = {}
+    nets = text[text.index("\nNETS"):text.index("END NETS")]
+    for net in re.finditer(r"^\s*- (\S+) (.*?);\s*$", nets, re.M | re.S):
+        name, body = net.group(1), net.group(2)
+        shapes = []
+        for part in re.split(r"\+ ROUTED|NEW", body)[1:]:
+            tokens = part.split()
+            if not tokens:
+                continue
+            layer = tokens[0]
+            points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", part)
+            if "VIA45" in tokens and points:
+                x, y = (float(v) / unit for v in points[0])
+                lay, hx, hy = via_top["VIA45"]
+                shapes.append((lay, (x - hx, y - hy, x + hx, y + hy)))
+                continue
+            if layer not in half:
+                continue
+            rect = re.search(r"RECT \( (\S+) (\S+) (\S+) (\S+) \)", part)
+            if rect and points:
+                x, y = (float(v) / unit for v in points[0])
+                dx1, dy1, dx2, dy2 = (float(v) / unit for v in rect.groups())
+                shapes.append((layer, (x + dx1, y + dy1, x + dx2, y + dy2)))
+                continue
+            last = None
+            for px, py in points:
+                x = last[0] if px == "*" else float(px) / unit
+                y = last[1] if py == "*" else float(py) / unit
+                if last is not None:
+                    w = half[layer]
+                    shapes.append((layer, (min(last[0], x) - w, min(last[1], y) - w, max(last[0], x) + w, max(last[1], y) + w)))
+                last = (x, y)
+        for layer, (x1, y1, x2, y2) in shapes:
+            inside = any(not (wx1 >= x2 or wx2 <= x1 or wy1 >= y2 or wy2 <= y1)
+                         for wx1, wy1, wx2, wy2 in windows.get(layer, []))
+            if not inside:
+                continue
+            if name in pins_of:
+                pin_rects.setdefault(pins_of[name], []).append((x1, y1, x2, y2))
+            else:
+                other_rects.setdefault(layer, []).append((x1, y1, x2, y2))
+    return pin_rects, other_rects
+
+
 def main():
     parser = argparse.ArgumentParser(description="Open the obstructions of a block abstract over its edge pins")
     parser.add_argument("lef")
     parser.add_argument("--clearance", type=float, default=0.1, help="microns kept clear beside each pin")
     parser.add_argument("--depth", type=float, default=0.25, help="microns kept clear beyond each pin's inner end")
+    parser.add_argument("--def", dest="def_file", help="the block's routed DEF, whose wires in the windows are shown")
     args = parser.parse_args()
 
     text = open(args.lef).read()
@@ -92,11 +148,27 @@ def main():
         opened += 1
         for x1, y1, x2, y2 in pieces:
             lines.append(f"     RECT  {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;")
+    # Show the block's own wires inside the windows: the pin's own net as more of the pin, any other net as an
+    # obstruction, so that the top neither lands another net on them nor connects where the block has no metal
+    shown = 0
+    if args.def_file:
+        pin_rects, other_rects = block_wires(args.def_file, windows)
+        for name, rects in pin_rects.items():
+            port = re.search(r"(^  PIN " + re.escape(name) + r"\n.*?LAYER (\S+) ;\n)", text, re.M | re.S)
+            extra = "".join(f"        RECT  {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;\n" for x1, y1, x2, y2 in rects)
+            text = text[:port.end()] + extra + text[port.end():]
+            shown += len(rects)
+        obstruction = re.search(r"^  OBS\n(.*?)^  END\n", text, re.M | re.S)
+        for layer, rects in other_rects.items():
+            lines.append(f"    LAYER {layer} ;")
+            lines.extend(f"     RECT  {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;" for x1, y1, x2, y2 in rects)
+            shown += len(rects)
     new_obstruction = "  OBS\n" + "\n".join(lines) + "\n  END\n"
     text = text[:obstruction.start()] + new_obstruction + text[obstruction.end():]
     open(args.lef, "w").write(text)
     count = sum(len(found) for found in windows.values())
-    print(f"pin windows: {count} edge pins opened in {opened} obstructions on {' '.join(sorted(windows))}")
+    print(f"pin windows: {count} edge pins opened in {opened} obstructions on {' '.join(sorted(windows))}, "
+          f"{shown} block wire shapes shown in them")
     return 0
 
 
