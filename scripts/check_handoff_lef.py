@@ -2,6 +2,8 @@
 # Abstract pins against the finished layout's DEF
 
 import argparse
+import importlib.util
+import os
 import re
 import sys
 
@@ -58,6 +60,17 @@ def lef_pins(path):
     return pins
 
 
+def net_wires(path):
+    """{pin: {layer: set of rects in nanometres}} of the wires of each pin's own net, as the pin window script reads them."""
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "common", "lef_pin_windows.py")
+    spec = importlib.util.spec_from_file_location("lef_pin_windows", script)
+    windows = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(windows)
+    everywhere = {"M5": [(-1.0e6, -1.0e6, 1.0e6, 1.0e6)]}
+    pin_rects, _ = windows.block_wires(path, everywhere)
+    return {name: {"M5": {tuple(round(value * 1000) for value in rect) for rect in rects}} for name, rects in pin_rects.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the pins of a block abstract with those of its DEF")
     parser.add_argument("--lef", required=True)
@@ -67,6 +80,7 @@ def main():
 
     layout = def_pins(args.def_file)
     abstract = lef_pins(args.lef)
+    wires = net_wires(args.def_file)
     failures = []
     for name in sorted(set(layout) - set(abstract)):
         failures.append(f"{name} is in the DEF only")
@@ -84,8 +98,10 @@ def main():
                 shapes += 1
                 if not any(all(abs(a - b) <= args.tolerance for a, b in zip(rect, other)) for other in abstract[name][layer]):
                     failures.append(f"{name} shape {rect} nm on {layer} is missing from the abstract")
+            # A pin may also show its own net's wires in the windows over the block's edge
+            own_wires = wires.get(name, {}).get(layer, set())
             for rect in abstract[name][layer]:
-                if not any(all(abs(a - b) <= args.tolerance for a, b in zip(rect, other)) for other in rects):
+                if not any(all(abs(a - b) <= args.tolerance for a, b in zip(rect, other)) for other in rects | own_wires):
                     failures.append(f"{name} shape {rect} nm on {layer} of the abstract is not in the DEF")
 
     layers = sorted({layer for pin in layout.values() for layer in pin})

@@ -94,9 +94,9 @@ fault-handoff-sdc:
 FAULT_TIMING_SDC := $(HANDOFF)/ecrins_spl_shift_fast.sdc
 fault-handoff-timing:
 	$(call fault_inputs,handoff-timing,$(FAULT_TIMING_SDC) $(TOP_FINAL_DIR)/ecrins_spl.odb $(TOP_FINAL_DIR)/ecrins_spl.spef)
-	$(call fault_start,handoff-timing,quad shift fast constraints with tx_clk counted from its pin)
+	$(call fault_start,handoff-timing,quad shift fast constraints with core_clk's hold uncertainty at 40 ps)
 	@dir=$(FAULTS_DIR)/handoff-timing; \
-	sed -f tests/cases/sdc_pin_reference.sed $(FAULT_TIMING_SDC) > $$dir/ecrins_spl_shift_fast.sdc; \
+	sed -f tests/cases/sdc_hold_uncertainty.sed $(FAULT_TIMING_SDC) > $$dir/ecrins_spl_shift_fast.sdc; \
 	if cmp -s $(FAULT_TIMING_SDC) $$dir/ecrins_spl_shift_fast.sdc; then echo "fault-handoff-timing: the recipe changed nothing"; exit 1; fi; \
 	echo "fault-handoff-timing: timing the quad at the fast corner"; \
 	DATABASE=$(TOP_FINAL_DIR)/ecrins_spl.odb SPEF=$(TOP_FINAL_DIR)/ecrins_spl.spef LIB_FILES="$(HANDOFF_LIBS_ecrins_spl_fast)" \
@@ -105,7 +105,7 @@ fault-handoff-timing:
 	  || { echo "fault-handoff-timing: the timing session failed, see $$dir/slacks.log"; exit 1; }; \
 	python3 scripts/check_handoff_timing.py --level ecrins_spl --slacks shift fast $$dir/slacks.txt \
 	  > $$dir/check.log 2>&1; echo $$? > $$dir/status
-	$(call fault_verdict,handoff-timing,^timing check ecrins_spl shift fast: hold -[0-9.]+ ps in tx_clk$(comma) VIOLATED,^TIMING CHECK FAIL ecrins_spl)
+	$(call fault_verdict,handoff-timing,^timing check ecrins_spl shift fast: hold -[0-9.]+ ps in core_clk$(comma) VIOLATED,^TIMING CHECK FAIL ecrins_spl)
 
 # SerDes views whose receive buses are valid 1400 ps after rx_clk, timed with the hand-off quad models
 fault-integration:
