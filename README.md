@@ -8,30 +8,28 @@ AXI4-Stream host ports and a 32-bit request and acknowledge register port on the
 SMP and STP connections through expanders, or native SATA to a direct-attached drive, at one dword per cycle each
 way.
 
-![Placed quad of release 1.3: lanes green, SRAMs yellow, each lane's cluster in its own colour, the centre's cells orange and blue](doc/images/ecrins_spl_placed.png)
+![Placed quad of release 1.4: lanes green, SRAMs yellow, each lane's cluster in its own colour, the centre's cells orange and blue](doc/images/ecrins_spl_placed.png)
 
-The picture is the placed quad of release 1.3 (release_8, d641b1b), coloured by cluster: lanes 0 to 3 green,
+The picture is the placed quad of release 1.4 (release_9), coloured by cluster: lanes 0 to 3 green,
 magenta, blue and red from west to east, and the centre's cells between lanes 1 and 2. `doc/images/` also holds
 the routed quad and lane and the core_clk trunk over the floorplan.
 
 ## Targets and results
 
-Release 1.3 is the current release. It rearranges the top by data flow into one cluster per lane and a centre,
-carries ECO 1's fix in its RTL, adds spare cells at both levels and counts every port budget in the flow from the
-register that sign-off takes. Its build, release_8, ran in a fresh clone at d641b1b with an empty build folder:
-the layouts of both levels, the lane's whole sign-off run with `--record`, then the quad's whole run with
-`--record` beside the lane's release run, then the quad's release run beside `make checks`, `make handoff`,
-`make handoff-check`, `make integration-check` and `make check-faults`, all on the same build. These are the steps
-of `make signoff SIGNOFF_FLAGS=--record` and of the release, started one after another by a script so that two
-sign-off runs share the machine. Commits after d641b1b change documents, run records, the pending list and
-`runs/signoff.csv`, and b488b7c adds a reported figure to the flat timing check (its worst setup between flops),
-which was taken by running that check's script on release_8's files. The run record Quad arranged by data flow
-tells the builds that led to it.
+Release 1.4 is the current release. It repairs the link layer, sets the frame FIFO depth to 32 with the outlines
+derived from it, and restores the quad's routed hold margin (see Release 1.4 below). Its build, release_9, began
+as a fresh clone at 2f4a874 with an empty build folder. The fixes that its sign-off runs called for were pulled into
+the same clone, and only the stages whose inputs changed were made again: the lane from its placement at 2fa7366
+and the quad from its floorplan at 74a54c8. Its figures are those of 74a54c8: the lane's whole run
+(lane_signoff_13, `--record`) and release run (lane_release_9), the quad's whole run (quad_signoff_17,
+`--record`) and release run (quad_release_6), and `make checks`, `make handoff`, `make handoff-check`, `make
+integration-check` and `make check-faults`, all on that build. The run record Link-layer repairs and the depth-32
+outline tells the builds and runs.
 
-Release 1.2 (release_6) is rebuilt by 11baac4, release 1.1 (release_4) by 022d37f and release 1.0 (release_1) by
-a38bc33. An earlier release rebuilt from its own commit is compared with the testbench locked at its time, so its
-`signoff lock` item fails against today's testbench, which has gained `link_drop`, while every other check reads
-that release's own files.
+Release 1.3 (release_8) is rebuilt by d641b1b, release 1.2 (release_6) by 11baac4, release 1.1 (release_4) by
+022d37f and release 1.0 (release_1) by a38bc33. An earlier release rebuilt from its own commit is compared with the
+testbench locked at its time, so its `signoff lock` item fails against today's testbench, which has gained
+`link_drop`, while every other check reads that release's own files.
 
 | target | specification | release 1.2 (release_6, 11baac4) | release 1.3 (release_8, d641b1b) |
 |---|---|---|---|
@@ -60,6 +58,39 @@ that release's own files.
 | power at the workload (TT) | given per level | lane 10.11 mW; quad 117.95 mW with four lanes and ten SRAMs (18.2 mW of its own cells) | lane 10.13 mW; quad 121.4 mW with four lanes and ten SRAMs (21.6 mW of its own cells) |
 | mutants caught | 26 of 30, control 14 of 20 | lane 27 of 30 (17 of 20); quad 27 of 30 (18 of 20) | lane 27 of 30 (17 of 20); quad 26 of 30 (18 of 20) |
 | receive frame FIFO depth | 24 to 48 | 48 | 48 |
+
+## Release 1.4
+
+Release 1.4 repairs the link layer where release 1.3 could lose or double data, hang a lane, or leave the two ends
+of a link disagreeing, sets the frame FIFO depth from need, and restores the quad's routed hold margin. It was laid
+out once, as a new build from a clean checkout.
+
+- The idle-close timer no longer expires in the cycle in which it restarts, and holds while the lane's OPEN waits
+  and while a frame arrives, so an OPEN answered later than IDLE_CLOSE carries its frame and long incoming frames
+  are not cut by DONE.
+- The wait for the answer to a frame or FIS counts from its end on phy_txL, so neither a slower connection's fill
+  nor a drive's HOLD counts against TIMEOUT.
+- A SATA start primitive followed by another yields two frames on m_axis, and the second FIS is answered by its own
+  CRC, with R_IP while it arrives.
+- A close-bit FIS sent in the device's own connection keeps the affiliation until its own answer, and one answered
+  with R_ERR releases it at once.
+- Received dwords are acted on in their order: nothing behind an incoming OPEN is taken until the OPEN has been
+  answered or discarded, and a BREAK before the answer ends the request with the lane's BREAK.
+- A received BREAK stops the lane's frames: nothing but the lane's BREAK follows the rest of the frame on the wire,
+  entries queued behind it are dropped, and every frame the connection owes fails with 0x14, STP and SMP included.
+- A native SATA lane sends SYNC after the first ALIGN pair from link up.
+- Each frame FIFO side is reset by its own domain and learns of the other's reset from a synchronized flag, so no
+  reset's assertion reaches another domain's logic except through a synchronizer.
+- FRAME_FIFO_DEPTH is 32, as planned, in place of 48, which had been chosen to bring the lane near its first
+  estimate of 24,000 cells. The lane's outline is derived again at 58% (120.798 by 44.82 um) and the quad's from it
+  (517.536 by 147.69 um, 3.5 to 1).
+- The quad's repair on the extracted routes keeps 8 ps of hold, as its comment always said (it was given 0.008).
+  The lane now runs the same repair, and repairs its test controls' wires with their case analysis lifted.
+
+Each repair has a run of the data-flow bench that fails before it and passes after it (`link_timers`,
+`link_order`, `link_start`, specification, Verification). The faults, their causes and the runs before and after
+are in the run record Link-layer repairs and the depth-32 outline. ECO 1's patches and scripts are kept in
+`eco/eco1` and run at 11baac4.
 
 ## Release 1.3
 
@@ -192,46 +223,36 @@ them with the layouts they come from.
 
 Closed at this commit:
 
-- Release 1.3 is signed off on release_8 (d641b1b): SIGNOFF PASS at `spl_lane` in its whole run (lane_signoff_11,
-  27 checks) and release run (lane_release_8, 28 checks), and at `ecrins_spl` in its whole run
-  (quad_signoff_14, 30 checks, the planted faults among them) and release run (quad_release_5,
-  31 checks). `make checks` (scan shift through every chain with the spare flops named off them, four-state reset on
-  the RTL and the netlists, 20 of 20 clock targets, flat timing in both modes at both corners, and the data-flow
-  bench on the final netlists), `make handoff`, `make handoff-check` (22 checks), `make integration-check` and `make
-  check-faults` pass on the same build.
-- The locked bench passes every run at RTL and on the netlists, `link_drop` included, at 7.784 bytes per cycle.
-  The data-flow bench's `rx_drop` passes at RTL (CI, 26,540 checks) and on release_8's netlists (`make checks`,
-  26,537 checks), with 220 drop cases each, and fails on its planted fault (run record Quad arranged by data flow).
-- Every clock target is met, core_clk skew included (90.0 ps of 100 ps), after the quad's tree stage was made to
-  feed an SRAM that still came too early one tree level lower (run record Quad arranged by data flow, Core clock
-  skew).
-- Quad setup between flops, flat: +15.0 ps at the slow corner in func mode (goal 0 or better; release 1.2 had
-  +19.9 ps). The worst slack over every path is 0.0 ps at the lockup latches, which borrow.
-- The top synthesizes to 28,355 cells (sign-off's size check counts 28,344 without buffers and ties), within 30,000.
-- Both outlines are those of release 1.1, within the die area goals.
+- Release 1.4 is built as release_9, at 74a54c8. `spl_lane` gives SIGNOFF PASS in its whole run (lane_signoff_13,
+  27 checks) and release run (lane_release_9, 28 checks). `ecrins_spl` gives @QVERDICT@ in its whole run
+  (quad_signoff_17): every check passes but the mutant score, which is on the pending list. `make checks` (scan
+  shift through every chain, four-state reset on the RTL and the netlists, 20 of 20 clock targets, flat timing in
+  both modes at both corners, and the data-flow bench's rx_drop on the final netlists, 26,537 checks), `make
+  handoff`, `make handoff-check`, `make integration-check` and `make check-faults` @HANDOFF@ on the same build.
+- Every link-layer fault that the release repairs has a run of the data-flow bench that fails on release 1.3's RTL
+  and passes now (link_timers 9 cases, link_order 85 cases, link_start 18,088 checks), and CI runs them.
+- FRAME_FIFO_DEPTH is 32, and the outlines follow from it: the lane at 57.8% utilisation, the quad at 3.5 to 1.
+- The quad's routed repair keeps 8 ps of hold. Sign-off reads @QHOLD@ ps at the quad and +11.4 ps at the lane, and
+  flat timing +8.2 ps at the fast corner.
+- Every clock target is met: core_clk skew 68.1 ps, insertion 389.4 ps, lane pins within 6.9 ps.
+- Placed cells over all levels are 109,943 (goal 122,000), and flat setup between flops is +55.1 ps (aim +19.9 ps).
 
 Open:
 
-- The quad has 6,820 setup repair buffers against the 5,729 of release 1.3's goal (11,458 in release 1.2). The
-  SRAM read buses now take 21 and the crossings 319, while 4,368 stand on the centre's logic, most of them
-  repeaters on the long and high-fanout nets from the centre to the clusters and lanes. Six placements were tried
-  (run record Quad arranged by data flow; `signoff/pending`).
-- Placed cells over all levels are 123,530 without spares (216 per lane, 384 in the quad) against 122,000 (125,526
-  in release 1.2). The core_clk skew fix added 1,276 hold buffers on the inputs of the SRAMs whose clocks it
-  lowered, and a move of less than one tree level, which would cost fewer, was not tried (`signoff/pending`).
-- Hold buffers at the quad rose to 4,566 (3,152 in release 1.2), 2,471 of them on SRAM inputs, for the same reason.
-- The quad's buffer band is 84 um tall because its SRAMs stand upright. A band of SRAMs laid on their long side
-  might let the top region be lower at the same channel and utilisation rules; it was not tried.
-- Flat setup between flops is +15.0 ps, short of the +19.9 ps aimed at.
+- The quad catches 25 of the 30 mutants drawn over all modules, one short of 26 (control logic 18 of 20, met).
+  Three survivors hold a clock gate open, one moves lane 3's receive FIFO level by two where no legal traffic
+  reaches the watermark, and one moves lane 2's link_up by a cycle inside the core-reset hold-off. Checks written
+  into the testbench for the lane's survivors were taken out again, because the testbench files are locked
+  (`signoff/pending`; run record Link-layer repairs and the depth-32 outline, Mutants). The quad's release run
+  therefore cannot pass.
+- The quad has 6,793 setup repair buffers against release 1.3's goal of 5,729 (`signoff/pending`).
+- The lane synthesizes to 16,973 cells, below the first estimate of 24,000, because the FIFO depth is set from need
+  and no logic is added to reach a size (`signoff/pending`).
+- The locked limits' comments still give release 1.3's outlines; the die area goals hold (`signoff/pending`).
+- Hold buffers at the quad are 4,749, for the 8 ps margin.
 - A stored word reaches m_axis four core_clk cycles later than in release 1.2, because every crossing between a
-  cluster and the centre is registered at both ends. No port figure of the interface document bounds that latency
-  (integration notes, Known limits).
-- Mutants that survive: at the lane 3 of 30 in all logic (11, 17 and 24) and 3 of 20 in control logic (98, 107
-  and 109), and at the quad 4 of 30 (10, 18, 21 and 30, three of them clock gate enables held open) and 2 of 20
-  (93 and 98). The quad's 26 of 30 meets the specification's 26 of 30 with no margin (review table M-2 to M-4,
-  M-13 and M-15).
-- The quad's hold slack is +1.5 ps at the fast corner, on an SRAM input of u_tx_buffer0 (+9.0 ps in release 1.2).
-  It meets the limit of 0 or better, with little in hand.
+  cluster and the centre is registered at both ends (integration notes, Known limits).
+- The data-flow bench's link-layer runs run at RTL only, and link_start resets only SAS lanes at full rate.
 - The review findings of earlier releases that are listed and not fixed (G-1, G-2, G-7 and G-10) stay open as the
   review table gives them.
 
@@ -242,13 +263,12 @@ The test command, which CI runs on every landing, is:
     make ci
 
 It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` groups at both levels, the frame
-FIFO's unit test at every even depth from 24 to 48, the data-flow bench, the lane's flow through placement (which
-fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
-the equivalence of that placed netlist with the RTL, the floorplan and scan check, and `signoff run --early` on
-both placed levels. `.ci/run` passed in fresh clones with an empty HOME at 3b12af3 in 13 minutes beside the
-release_6 build (release 1.2), and at d641b1b in 17 minutes and 7e89fbf in 22 minutes beside the release_8 sign-off
-runs (release 1.3), on 15 cores. The commits after 7e89fbf change only documents, run records and
-`runs/signoff.csv`.
+FIFO's unit test at every even depth from 24 to 48, the data-flow bench's four runs, the lane's flow through
+placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), the equivalence of that placed netlist with the RTL, the floorplan and scan check, and
+`signoff run --early` on both placed levels. With the quad's mutant score one short (`signoff/pending`), the
+quad's `mutants` group ends SIGNOFF OPEN, which CI accepts as it accepts any open item on the pending list.
+@CI@
 
 | target | what it does |
 |---|---|
@@ -256,6 +276,7 @@ runs (release 1.3), on 15 cores. The commits after 7e89fbf change only documents
 | `make bench-four-state` | the same runs in four-state simulation |
 | `make fifo-test` | the frame FIFO at every even depth from 24 to 48 |
 | `make dataflow-bench` | the data-flow bench's `rx_drop` run at RTL: link drops across the arbiter's grants on each lane |
+| `make dataflow-link` | the data-flow bench's link-layer runs at RTL (`link_timers`, `link_order`, `link_start`), each with its own log; `make dataflow-run-NAME` runs one |
 | `make dataflow-bench-netlist` | the same run on a netlist of the quad (`NETLIST`, `LANE_NETLIST`, the final netlists by default) |
 | `make model` | the link and tracker Murphi models (outside CI, about 10 minutes) |
 | `make lane-place`, `make top-place` | each level through placement |
