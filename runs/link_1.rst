@@ -143,3 +143,85 @@ out again. A check that long FISes arrive without HOLD while the host takes ever
 with the check's mutated bench and passed on it, because the read pointer seen by the receive FIFO's write side
 lags by its synchronizer, so the level shifted by two never reaches the watermark. The data-flow bench's link_start
 run catches mutant 32, but that bench is not part of the check.
+
+Sign-off runs
+-------------
+
+lane_signoff_13, ``signoff run signoff/spl_lane.toml -j 8 --record`` at 2fa7366, gave SIGNOFF PASS with 27 checks,
+and lane_release_9 after it, with ``--release``, SIGNOFF PASS with 28 checks and the record's 16 figures within
+their tolerances. The quad's first whole run (quad_signoff_15) was stopped after its lock check failed on two
+testbench files that had been changed (see Mutants). The second (quad_signoff_16, at 6b5e3e9) failed LVS::
+
+    FAIL  lvs          6 of 7 items passed, 398 s
+            fail shorts: 2 shorts: _09699_ to _09747_ to net59818 to the inside of u_lane2, _07964_ to the inside of u_lane3
+
+The abstract opens the lane's M5 obstruction over each edge pin, 0.1 um to each side and 0.25 um past its inner
+end, so that the top's router can reach the pin. The lane's own wire into each pin runs inside that window, but the
+abstract showed nothing there, and the top's router landed a via of lane 3's aff_op[0] net in the window of another
+pin 3.6 um away, on that pin's wire. With the narrower pins of the 120.798 um lane, 249 of the 324 north pins stand
+on neighbouring tracks. A window of only the pin's own width left 4,147 router violations at the top, one that
+stops at the pin's end 33, and one that keeps the pin's width past its end 56. 74a54c8 instead shows the lane's
+wires inside the windows: the pin's own net as more of the pin, any other net as an obstruction (851 shapes), and
+the top routes clean. quad_signoff_17 at 74a54c8 then gave SIGNOFF OPEN, every check passing but mutants, which
+is on the pending list::
+
+    figures: bench_host_bytes_per_cycle=7.784 synth_cells=28355 die_area_um2=76435 core_area_um2=76403 cell_area_um2=6192.3 wire_length_um=5.1136e+05 power_mw=112.38 period_ns=0.833 setup_slack_ns=0.060242 hold_slack_ns=0.007336 timed_endpoints=35395 exceptions=14 excepted_endpoints=150 max_delays_ns=12.5
+    SIGNOFF OPEN ecrins_spl (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, record
+
+Its worst hold, +7.3 ps into u_tx_buffer3's SRAM (a typical-only model), is short of the 8 ps that the routed
+repair keeps in the flow's own extraction (+8.2 ps); it is listed in ``signoff/pending``. ``make checks`` passed on
+the same build: 20 of 20 clock targets (core_clk skew 68.1 ps), flat timing with +39.4 ps of setup at the slow
+corner (+55.1 ps between flops) and +8.2 ps of hold at the fast corner, and rx_drop on the final netlists with
+26,537 checks. ``make handoff`` and ``make integration-check`` passed. ``make handoff-check`` first failed on the
+lane abstract's new pin shapes, and ``make check-faults`` on two planted faults that no longer failed their checks;
+0426ecf teaches the abstract check the pin's own wires and gives the hand-off timing check a fault that fails on
+this layout (core_clk's hold uncertainty at 40 ps, hold -21.8 ps).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (release_8)
+     - release 1.4 (release_9)
+   * - FRAME_FIFO_DEPTH
+     - 48
+     - 32
+   * - lane synthesized cells
+     - 23,099
+     - 16,973
+   * - lane outline
+     - 129.384 by 54.27 um (7,021.7 um2)
+     - 120.798 by 44.82 um (5,414.2 um2)
+   * - quad outline
+     - 551.88 by 157.14 um (86,722.4 um2)
+     - 517.536 by 147.69 um (76,434.9 um2)
+   * - placed cells over all levels, spares aside
+     - 123,530
+     - 109,943
+   * - quad setup repair buffers
+     - 6,820
+     - 6,793
+   * - quad hold buffers
+     - 4,566
+     - 4,749
+   * - quad routed wire (sign-off)
+     - 517.1 mm
+     - 511.4 mm
+   * - setup and hold at sign-off, lane
+     - +93.3 / +8.5 ps
+     - +67.4 / +11.4 ps
+   * - setup and hold at sign-off, quad
+     - 0.0 (lockup latch) / +1.5 ps
+     - +60.2 / +7.3 ps
+   * - core_clk skew
+     - 90.0 ps
+     - 68.1 ps
+   * - power at the workload, TT: lane / quad
+     - 10.13 / 121.4 mW
+     - 7.86 / 112.4 mW
+   * - mutants caught, lane / quad
+     - 27 / 26 of 30
+     - 26 / 25 of 30

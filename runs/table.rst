@@ -593,6 +593,94 @@ the fast corner, and routed rows are timed on their extraction. DRC counts the r
      - 6,148
      - dataflow_1.rst
 
+   * - lane_outline_a
+     - spl_lane
+     - 12e03f1's settings on b91bf44's RTL with depth 32 (outline_a)
+     - final
+     - +27.6 (flow)
+     - 0
+     - 13.4
+     - 0
+     - 0
+     - 3,034
+     - link_1.rst
+   * - quad_outline_a
+     - ecrins_spl
+     - the same (outline_a)
+     - final; sign-off slack, electrical and clocks PASS
+     - 0.0
+     - 0
+     - 12.0
+     - 0
+     - 0
+     - 5,665
+     - link_1.rst
+   * - lane_signoff_12
+     - spl_lane
+     - 0283f7d, release_9
+     - whole sign-off, SIGNOFF FAIL (electrical, drc)
+     - +74.1
+     - 0
+     - 14.7
+     - 0
+     - 1
+     - 3,121
+     - link_1.rst
+   * - lane_signoff_13
+     - spl_lane
+     - 2fa7366, release_9
+     - whole sign-off, SIGNOFF PASS
+     - +67.4
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - 3,124
+     - link_1.rst
+   * - lane_release_9
+     - spl_lane
+     - 6b5e3e9 (lane of 2fa7366), release_9
+     - release sign-off, SIGNOFF PASS
+     - +67.4
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - 3,124
+     - link_1.rst
+   * - quad_signoff_15
+     - ecrins_spl
+     - 62edaf5, release_9
+     - whole sign-off, stopped after lock FAIL (locked testbench changed)
+     -
+     -
+     -
+     -
+     -
+     -
+     - link_1.rst
+   * - quad_signoff_16
+     - ecrins_spl
+     - 6b5e3e9, release_9
+     - whole sign-off, stopped after lvs FAIL (2 shorts into u_lane2, u_lane3)
+     -
+     -
+     -
+     -
+     -
+     -
+     - link_1.rst
+   * - quad_signoff_17
+     - ecrins_spl
+     - 74a54c8, release_9
+     - whole sign-off, SIGNOFF OPEN (mutants)
+     - +60.2
+     - 0
+     - 7.3
+     - 0
+     - 0
+     - 6,192
+     - link_1.rst
 Some records hold runs that are not rows of this table: quad_hold_1.rst counts the quad's hold buffers by endpoint
 class on the e71baf2 build, on the rebuilt lane and on release_1, handoff_1.rst checks the hand-off views,
 lane_release_1.rst and quad_release_1.rst are the release runs on release_1 (SIGNOFF PASS at both), and repeat_1.rst
@@ -603,4 +691,5 @@ the buffer regions and the placer's early repairs, and release_2.rst holds the r
 release_3 and release_4), their release runs (lane_release_2, lane_release_3, lane_release_4, quad_release_2) and
 the before-and-after table. eco_1.rst holds ECO 1 and the release 1.2 builds (release_5 and release_6), and
 dataflow_1.rst the placements of the quad arranged by data flow and the release 1.3 builds (release_7, lost with
-its machine, and release_8).
+its machine, and release_8), and link_1.rst the link-layer repairs, the depth-32 outline trials and the release 1.4
+build (release_9).

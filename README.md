@@ -31,33 +31,33 @@ Release 1.3 (release_8) is rebuilt by d641b1b, release 1.2 (release_6) by 11baac
 testbench locked at its time, so its `signoff lock` item fails against today's testbench, which has gained
 `link_drop`, while every other check reads that release's own files.
 
-| target | specification | release 1.2 (release_6, 11baac4) | release 1.3 (release_8, d641b1b) |
+| target | specification | release 1.3 (release_8, d641b1b) | release 1.4 (release_9, 74a54c8) |
 |---|---|---|---|
-| core_clk setup and hold at SS and FF, both modes | slack of 0 or more | lane +93.0 / +9.4 ps; quad +19.9 / +9.0 ps | lane +93.3 / +8.5 ps (lane_signoff_11); quad 0.0 ps (a lockup latch that borrows) / +1.5 ps (quad_signoff_14) |
-| worst setup between flops at the quad, flat | 0 or better, aiming at +19.9 ps | +19.9 ps | +15.0 ps (u_lane0/u_link_state.link_delay[3] into u_rx_buffer0.assembly[30], func mode at SS) |
-| core_clk insertion to every sink | 595 ps | 406.1 ps | 415.6 ps |
-| core_clk skew over both levels | 100 ps (budget 80 ps) | 90.8 ps | 90.0 ps (earliest u_tx_buffer3's SRAM at 325.6 ps) |
-| trunk delay to each gate output | 260 ps | 110.3 ps (buffer gate), 208.1 to 208.7 ps (lane gates) | 114.2 ps (buffer gate), 202.2 to 205.9 ps (lane gates) |
-| the four lane clock pins | 175 ps, within 15 ps | spread 0.6 ps | 148.4 to 152.1 ps, spread 3.6 ps |
-| lane core_clk sinks behind the lane gate | all but the link-state synchronizer | all but its 6 stages | all but its 6 stages (3,015 of 3,021) |
-| tx_clk insertion and skew | 595 ps, 100 ps | 315.8 ps, 31.2 ps | 315.8 ps, 34.4 ps |
-| rx_clk insertion and skew | 350 ps, 80 ps | 156.7 ps, 7.5 ps | 156.7 to 157.2 ps, 6.4 ps |
-| port budgets (SerDes 750 / 830 ps, host 330 ps, register 460 ps) | met | met; quad and SerDes views: receive setup 627.4 ps, hold 23.1 ps, transmit setup 348.2 ps | met in lane_signoff_11 and quad_signoff_14; quad and SerDes views: receive setup 621.5 ps, hold 22.8 ps, transmit setup 338.1 ps; hand-off constraints without violation in any mode or corner (`make handoff-check`, 22 checks) |
-| HOLD on the transmit bus after the watermark | 10 tx_clk cycles | lane RTL of release 1.0, at most 6.9 ns (4.1 cycles) | lane RTL unchanged, not measured again |
-| host throughput | 7.6 bytes per core_clk cycle | 7.784 | 7.784 (locked bench with link_drop, 20 of 20 items) |
-| lane utilisation | 58% | 57.2% | 57.1% (4,003 um2 of cells in 7,009.9 um2) |
+| core_clk setup and hold at SS and FF, both modes | slack of 0 or more | lane +93.3 / +8.5 ps (lane_signoff_11); quad 0.0 ps (a lockup latch that borrows) / +1.5 ps (quad_signoff_14) | lane +67.4 / +11.4 ps (lane_signoff_13); quad +60.2 / +7.3 ps (quad_signoff_17; hold into u_tx_buffer3's SRAM, whose model is typical only) |
+| worst setup between flops at the quad, flat | 0 or better, aiming at +19.9 ps | +15.0 ps (u_lane0/u_link_state.link_delay[3] into u_rx_buffer0.assembly[30], func mode at SS) | +55.1 ps (u_tx_buffer0.active_address[4] into u_tx_buffer0.words_held[8], func mode at SS) |
+| core_clk insertion to every sink | 595 ps | 415.6 ps | 389.4 ps |
+| core_clk skew over both levels | 100 ps (budget 80 ps) | 90.0 ps (earliest u_tx_buffer3's SRAM at 325.6 ps) | 68.1 ps (earliest u_lane3's receive FIFO read data at 321.3 ps) |
+| trunk delay to each gate output | 260 ps | 114.2 ps (buffer gate), 202.2 to 205.9 ps (lane gates) | 106.3 ps (buffer gate), 198.2 to 205.0 ps (lane gates) |
+| the four lane clock pins | 175 ps, within 15 ps | 148.4 to 152.1 ps, spread 3.6 ps | 142.8 to 149.7 ps, spread 6.9 ps |
+| lane core_clk sinks behind the lane gate | all but the link-state synchronizer | all but its 6 stages (3,015 of 3,021) | all but its 6 stages (2,339 of 2,345) |
+| tx_clk insertion and skew | 595 ps, 100 ps | 315.8 ps, 34.4 ps | 274.7 ps, 15.3 ps |
+| rx_clk insertion and skew | 350 ps, 80 ps | 156.7 to 157.2 ps, 6.4 ps | 150.7 to 150.9 ps, 7.3 ps |
+| port budgets (SerDes 750 / 830 ps, host 330 ps, register 460 ps) | met | met in lane_signoff_11 and quad_signoff_14; quad and SerDes views: receive setup 621.5 ps, hold 22.8 ps, transmit setup 338.1 ps; hand-off constraints without violation in any mode or corner (`make handoff-check`, 22 checks) | met in lane_signoff_13 and quad_signoff_17; quad and SerDes views: receive setup 637.4 ps, hold 24.1 ps, transmit setup 312.1 ps |
+| HOLD on the transmit bus after the watermark | 10 tx_clk cycles | lane RTL unchanged, not measured again | asserted in the locked bench's sata_hold run, which passes at RTL and on the netlists |
+| host throughput | 7.6 bytes per core_clk cycle | 7.784 (locked bench with link_drop, 20 of 20 items) | 7.784 (locked bench, 20 of 20 items) |
+| lane utilisation | 58% | 57.1% (4,003 um2 of cells in 7,009.9 um2) | 57.8% (3,124.2 um2 of cells in 5,404.5 um2) |
 | top channels | 12 um or less | 7.99 um | 7.99 um |
 | SLVT share | 28% or less | 0% | 0% |
 | routing layers | lane M1 to M5, top up to M7 | held | held |
-| static IR drop per rail | 1% lane, 2% top, 3% together | 0.19% lane, 1.62% top | 0.15% lane, 1.43% top |
-| lane cells | planned 24,000, ceiling 48,000 | 23,099 synthesized, 20,854 placed | 23,099 synthesized, 21,021 placed (20,805 and 216 spare cells) |
-| top cells of its own | planned 28,500, ceiling 30,000 | 26,318 synthesized, 42,110 placed | 28,355 synthesized, 40,694 placed (40,310 and 384 spare cells) |
-| placed cells over all levels, spares aside | 122,000 for release 1.3 | 125,526 | 123,530 (missed, `signoff/pending`) |
-| quad setup repair buffers | 5,729 for release 1.3 | 11,458 | 6,820 (missed, `signoff/pending`) |
-| outline (die area goals) | 7,022 um2 lane, 86,723 um2 quad | 7,021.7 and 86,722.4 um2 | unchanged, 7,021.7 and 86,722.4 um2 |
-| power at the workload (TT) | given per level | lane 10.11 mW; quad 117.95 mW with four lanes and ten SRAMs (18.2 mW of its own cells) | lane 10.13 mW; quad 121.4 mW with four lanes and ten SRAMs (21.6 mW of its own cells) |
-| mutants caught | 26 of 30, control 14 of 20 | lane 27 of 30 (17 of 20); quad 27 of 30 (18 of 20) | lane 27 of 30 (17 of 20); quad 26 of 30 (18 of 20) |
-| receive frame FIFO depth | 24 to 48 | 48 | 48 |
+| static IR drop per rail | 1% lane, 2% top, 3% together | 0.15% lane, 1.43% top | 0.20% lane, 1.42% top |
+| lane cells | planned 24,000, ceiling 48,000 | 23,099 synthesized, 21,021 placed (20,805 and 216 spare cells) | 16,973 synthesized, 17,540 placed (17,360 and 180 spare cells); the first estimate of 24,000 is not padded to (`signoff/pending`) |
+| top cells of its own | planned 28,500, ceiling 30,000 | 28,355 synthesized, 40,694 placed (40,310 and 384 spare cells) | 28,355 synthesized, 40,839 placed (40,503 and 336 spare cells) |
+| placed cells over all levels, spares aside | 122,000 for release 1.3 | 123,530 (missed, `signoff/pending`) | 109,943 |
+| quad setup repair buffers | 5,729 for release 1.3 | 6,820 (missed, `signoff/pending`) | 6,793 (missed, `signoff/pending`) |
+| outline (die area goals) | 7,022 um2 lane, 86,723 um2 quad | unchanged, 7,021.7 and 86,722.4 um2 | 5,414.2 and 76,434.9 um2 (120.798 by 44.82 um, 517.536 by 147.69 um) |
+| power at the workload (TT) | given per level | lane 10.13 mW; quad 121.4 mW with four lanes and ten SRAMs (21.6 mW of its own cells) | lane 7.86 mW; quad 112.4 mW with four lanes and ten SRAMs |
+| mutants caught | 26 of 30, control 14 of 20 | lane 27 of 30 (17 of 20); quad 26 of 30 (18 of 20) | lane 26 of 30 (17 of 20); quad 25 of 30 (18 of 20), missed (`signoff/pending`) |
+| receive frame FIFO depth | 24 to 48 | 48 | 32 |
 
 ## Release 1.4
 
@@ -224,7 +224,7 @@ them with the layouts they come from.
 Closed at this commit:
 
 - Release 1.4 is built as release_9, at 74a54c8. `spl_lane` gives SIGNOFF PASS in its whole run (lane_signoff_13,
-  27 checks) and release run (lane_release_9, 28 checks). `ecrins_spl` gives @QVERDICT@ in its whole run
+  27 checks) and release run (lane_release_9, 28 checks). `ecrins_spl` gives SIGNOFF OPEN in its whole run
   (quad_signoff_17): every check passes but the mutant score, which is on the pending list. `make checks` (scan
   shift through every chain, four-state reset on the RTL and the netlists, 20 of 20 clock targets, flat timing in
   both modes at both corners, and the data-flow bench's rx_drop on the final netlists, 26,537 checks), `make
@@ -232,8 +232,7 @@ Closed at this commit:
 - Every link-layer fault that the release repairs has a run of the data-flow bench that fails on release 1.3's RTL
   and passes now (link_timers 9 cases, link_order 85 cases, link_start 18,088 checks), and CI runs them.
 - FRAME_FIFO_DEPTH is 32, and the outlines follow from it: the lane at 57.8% utilisation, the quad at 3.5 to 1.
-- The quad's routed repair keeps 8 ps of hold. Sign-off reads @QHOLD@ ps at the quad and +11.4 ps at the lane, and
-  flat timing +8.2 ps at the fast corner.
+- The lane's hold at sign-off is +11.4 ps, and flat timing reads +8.2 ps of hold at the fast corner.
 - Every clock target is met: core_clk skew 68.1 ps, insertion 389.4 ps, lane pins within 6.9 ps.
 - Placed cells over all levels are 109,943 (goal 122,000), and flat setup between flops is +55.1 ps (aim +19.9 ps).
 
@@ -245,6 +244,9 @@ Open:
   into the testbench for the lane's survivors were taken out again, because the testbench files are locked
   (`signoff/pending`; run record Link-layer repairs and the depth-32 outline, Mutants). The quad's release run
   therefore cannot pass.
+- The quad's routed repair keeps 8 ps of hold in the flow's extraction (+8.2 ps), but sign-off reads +7.3 ps, on an
+  input of u_tx_buffer3's SRAM whose model is typical only. It meets the limit of 0 or more, not the 8 ps margin
+  (`signoff/pending`); no ECO was run to widen it.
 - The quad has 6,793 setup repair buffers against release 1.3's goal of 5,729 (`signoff/pending`).
 - The lane synthesizes to 16,973 cells, below the first estimate of 24,000, because the FIFO depth is set from need
   and no logic is added to reach a size (`signoff/pending`).
