@@ -84,8 +84,10 @@ out once, as a new build from a clean checkout.
 - FRAME_FIFO_DEPTH is 32, as planned, in place of 48, which had been chosen to bring the lane near its first
   estimate of 24,000 cells. The lane's outline is derived again at 58% (120.798 by 44.82 um) and the quad's from it
   (517.536 by 147.69 um, 3.5 to 1).
-- The quad's repair on the extracted routes keeps 8 ps of hold, as its comment always said (it was given 0.008).
+- The quad's repair on the extracted routes keeps 8 ps of hold, its margin now given in ps like the flow's others.
   The lane now runs the same repair, and repairs its test controls' wires with their case analysis lifted.
+- The lane abstract shows the lane's own wires inside the windows that it opens over each edge pin, so that the top
+  lands no other net on them.
 
 Each repair has a run of the data-flow bench that fails before it and passes after it (`link_timers`,
 `link_order`, `link_start`, specification, Verification). The faults, their causes and the runs before and after
