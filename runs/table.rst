@@ -681,6 +681,7 @@ the fast corner, and routed rows are timed on their extraction. DRC counts the r
      - 0
      - 6,192
      - link_1.rst
+
 Some records hold runs that are not rows of this table: quad_hold_1.rst counts the quad's hold buffers by endpoint
 class on the e71baf2 build, on the rebuilt lane and on release_1, handoff_1.rst checks the hand-off views,
 lane_release_1.rst and quad_release_1.rst are the release runs on release_1 (SIGNOFF PASS at both), and repeat_1.rst
