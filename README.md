@@ -225,12 +225,13 @@ them with the layouts they come from.
 
 Closed at this commit:
 
-- Release 1.4 is built as release_9, at 74a54c8. `spl_lane` gives SIGNOFF PASS in its whole run (lane_signoff_13,
-  27 checks) and release run (lane_release_9, 28 checks). `ecrins_spl` gives SIGNOFF OPEN in its whole run
+- Release 1.4 is built as release_9, at 74a54c8. `spl_lane` gives SIGNOFF PASS in its whole run (lane_signoff_13, 27
+  checks) and release run (lane_release_9, 28 checks). `ecrins_spl` gives SIGNOFF OPEN in its whole run
   (quad_signoff_17): every check passes but the mutant score, which is on the pending list. `make checks` (scan
   shift through every chain, four-state reset on the RTL and the netlists, 20 of 20 clock targets, flat timing in
   both modes at both corners, and the data-flow bench's rx_drop on the final netlists, 26,537 checks), `make
-  handoff`, `make handoff-check` (22 checks), `make integration-check` and `make check-faults` (11 of 11 checks fail on their bad inputs) pass on the same build.
+  handoff`, `make handoff-check` (22 checks), `make integration-check` and `make check-faults` (11 of 11 checks fail
+  on their bad inputs) pass on the same build.
 - Every link-layer fault that the release repairs has a run of the data-flow bench that fails on release 1.3's RTL
   and passes now (link_timers 9 cases, link_order 85 cases, link_start 18,088 checks), and CI runs them.
 - FRAME_FIFO_DEPTH is 32, and the outlines follow from it: the lane at 57.8% utilisation, the quad at 3.5 to 1.
