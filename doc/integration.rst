@@ -1,25 +1,24 @@
 Ecrins-SPL integration notes
 ============================
 
-Ecrins-SPL is one quad of a SAS and SATA initiator link and port layer, a hard block of 551.88 by 157.14 um in
+Ecrins-SPL is one quad of a SAS and SATA initiator link and port layer, a hard block of 517.536 by 147.69 um in
 ASAP7 with four hardened lanes and ten SRAMs. The storage controller places four quads for its 16 ports, each
 between a four-lane SerDes on its south side and the protocol engine on its north side. These notes give you what
 you need to place and connect the four quads. The ports, registers and protocol are specified in the interface
 document (Ecrins-SPL interface), and the design in the specification (Ecrins-SPL specification).
 
-Release 1.3 arranges the top by data flow. Each lane's cluster, its two frame buffers with their SRAMs, stands
-above that lane, and the centre between the clusters holds the host ports' logic, the tracker, the register
-block and the clock and reset unit (specification, Clusters and the centre, and Floorplan). The outline and the
-lanes' places are those of release 1.2, while the pins of the north edge have moved. In release_8, 42 pins of the
-south edge have also moved, by 0.096 to 0.576 um, beside the quad's M5 straps, which now come every 5.4 um. No
-pin of release_8 lies closer than 0.324 um to a strap's centre (see PHY views).
+Release 1.4 arranges the top by data flow, as release 1.3 does. Each lane's cluster, its two frame buffers with
+their SRAMs, stands above that lane, and the centre between the clusters holds the host ports' logic, the tracker,
+the register block and the clock and reset unit (specification, Clusters and the centre, and Floorplan). The frame
+FIFOs hold 32 entries in place of 48, and the lane's outline and the quad's are derived from that depth, so the
+outline, the lanes' places and every pin differ from release 1.3. The pins sit beside the quad's M5 straps, which
+come every 5.4 um (see PHY views).
 
-Every figure below that was measured names its source. Most come from the release 1.3 build of a fresh clone at
-d641b1b, called release_8 below. They were taken with ``make integration-figures`` (pin
-map, supply pins and scan chains), ``make checks`` (scan chains and clock targets), ``make trunk-latencies``
-(clock arrivals), ``make handoff-check`` (the hand-off constraints timed on the quad) and ``make
-integration-check`` (the SerDes and quad timed together). The quad's power and static drop are sign-off's
-figures and are given with their runs.
+Every figure below that was measured names its source. Most come from the release 1.4 build at 74a54c8, called
+release_9 below. They were taken with ``make integration-figures`` (pin map, supply pins and scan chains), ``make
+checks`` (scan chains and clock targets), ``make handoff`` (port reference registers and mean clock arrivals),
+``make handoff-check`` (the hand-off constraints timed on the quad) and ``make integration-check`` (the SerDes and
+quad timed together). The quad's power and static drop are sign-off's figures and are given with their runs.
 
 Placement
 ---------
@@ -35,11 +34,11 @@ the lane order against the SerDes, and the views do not cover that.
    * - item
      - value
    * - size
-     - 551.88 by 157.14 um (86,722 um2), origin at the south-west corner
+     - 517.536 by 147.69 um (76,434.9 um2), origin at the south-west corner
    * - lanes
-     - u_lane0 to u_lane3 at x 5.184, 142.56, 279.936 and 417.312 um, y 3.24 um, each 129.384 by 54.27 um
+     - u_lane0 to u_lane3 at x 5.184, 133.974, 262.764 and 391.554 um, y 3.24 um, each 120.798 by 44.82 um
    * - rows
-     - 582 rows of 0.27 um from the south edge to the north edge, 0.108 um inside the west and east edges
+     - 547 rows of 0.27 um from the south edge to the north edge, 0.108 um inside the west and east edges
    * - layers used by the quad
      - M1 to M7 over the whole outline
    * - abstract
@@ -54,7 +53,7 @@ Pins
 ----
 
 Every signal pin is a 0.024 by 0.084 um shape on M5 that touches the south or the north edge. The table gives the
-centre x of each pin, or the range of a bus, as read from the DEF of release_8 by
+centre x of each pin, or the range of a bus, as read from the DEF of release_9 by
 ``make integration-figures``. The bits of a bus are not in bit order along the edge, so take the exact place of
 each bit from the hand-off abstract or from the SerDes abstract, which ``make phy-views`` regenerates from the
 same DEF.
@@ -69,71 +68,71 @@ same DEF.
      - lane 1
      - lane 2
      - lane 3
-   * - rx_clk0 to rx_clk3
-     - in
-     - 1
-     - 36.300
-     - 173.676
-     - 311.340
-     - 448.428
    * - phy_rxL_data
      - in
      - 32
-     - 39.372 to 58.188
-     - 176.748 to 195.564
-     - 314.124 to 333.228
-     - 451.692 to 470.316
+     - 31.980 to 48.780
+     - 160.812 to 177.612
+     - 289.740 to 306.348
+     - 418.188 to 435.660
+   * - rx_clk0 to rx_clk3
+     - in
+     - 1
+     - 34.188
+     - 163.020
+     - 291.756
+     - 420.588
    * - phy_rxL_k
      - in
      - 4
-     - 59.052 to 59.436
-     - 196.428 to 196.812
-     - 333.804 to 334.188
-     - 471.180 to 471.564
+     - 49.836 to 50.124
+     - 178.668 to 178.956
+     - 307.404 to 307.692
+     - 436.236 to 436.524
    * - phy_rxL_valid
      - in
      - 1
-     - 60.588
-     - 197.964
-     - 335.340
-     - 472.236
+     - 51.084
+     - 180.204
+     - 308.940
+     - 437.772
    * - phy_rxL_ready
      - in
      - 1
-     - 63.756
-     - 201.132
-     - 338.508
-     - 475.884
+     - 60.684
+     - 189.516
+     - 318.252
+     - 447.084
    * - rx_rst_n0 to rx_rst_n3
      - in
      - 1
-     - 67.212
-     - 204.588
-     - 341.964
-     - 479.340
-   * - phy_txL_k
-     - out
-     - 4
-     - 104.940 to 120.108
-     - 242.796 to 257.484
-     - 380.172 to 394.860
-     - 517.548 to 532.716
+     - 63.084
+     - 191.436
+     - 320.652
+     - 449.484
    * - phy_txL_data
      - out
      - 32
-     - 110.316 to 120.012
-     - 247.692 to 257.388
-     - 385.068 to 394.764
-     - 522.444 to 531.660
+     - 117.612 to 123.564
+     - 245.484 to 252.300
+     - 374.604 to 380.460
+     - 503.820 to 509.868
+   * - phy_txL_k
+     - out
+     - 4
+     - 118.380 to 120.684
+     - 247.212 to 249.516
+     - 376.332 to 378.252
+     - 504.588 to 507.084
    * - phy_txL_valid
      - out
      - 1
-     - 118.284
-     - 255.660
-     - 393.036
-     - 530.412
+     - 120.396
+     - 249.228
+     - 377.964
+     - 506.796
 
-tx_clk (x 278.892 um) and tx_rst_n (x 274.284 um) sit on the south edge between lanes 1 and 2. The bit order
+tx_clk (x 261.612 um) and tx_rst_n (x 261.516 um) sit on the south edge between lanes 1 and 2. The bit order
 along the edge differs slightly from lane to lane, because the pin placer sets each lane's pins on its own.
 
 .. list-table:: North edge, M5
@@ -146,119 +145,119 @@ along the edge differs slightly from lane to lane, because the pin placer sets e
    * - scan_in[8:0]
      - in
      - 9
-     - 220.908 to 331.116
+     - 207.180 to 310.284
    * - m_axis_tdata
      - out
      - 64
-     - 231.564 to 247.212
+     - 220.236 to 236.076
    * - m_axis_tkeep
      - out
      - 8
-     - 237.516 to 244.716
-   * - m_axis_tlast
-     - out
-     - 1
-     - 244.236
-   * - m_axis_tuser
-     - out
-     - 1
-     - 244.524
-   * - m_axis_tid
-     - out
-     - 2
-     - 244.812 to 244.908
+     - 225.900 to 233.676
    * - m_axis_tready
      - in
      - 1
-     - 245.004
+     - 231.564
    * - m_axis_tvalid
      - out
      - 1
-     - 245.100
+     - 231.660
+   * - m_axis_tuser
+     - out
+     - 1
+     - 233.196
+   * - m_axis_tid
+     - out
+     - 2
+     - 233.772 to 234.060
+   * - m_axis_tlast
+     - out
+     - 1
+     - 233.964
    * - reg_wdata
      - in
      - 32
-     - 257.292 to 283.212
+     - 239.628 to 266.508
    * - reg_req
      - in
      - 1
-     - 258.924
+     - 241.548
    * - reg_ack
      - out
      - 1
-     - 259.884
+     - 241.644
    * - reg_rdata
      - out
      - 32
-     - 260.844 to 304.428
+     - 244.716 to 287.532
    * - scan_out[8:0]
      - out
      - 9
-     - 270.924 to 280.236
+     - 253.932 to 263.916
    * - core_clk
      - in
      - 1
-     - 273.612
+     - 258.156
    * - reg_irq
      - out
      - 1
-     - 282.252
+     - 264.780
    * - reg_we
      - in
      - 1
-     - 284.460
+     - 266.700
    * - reg_addr
      - in
      - 12
-     - 284.940 to 298.476
-   * - core_rst_n
-     - in
-     - 1
-     - 285.228
-   * - s_axis_tuser
-     - in
-     - 1
-     - 287.052
-   * - s_axis_tkeep
-     - in
-     - 8
-     - 287.148 to 385.836
-   * - s_axis_tready
-     - out
-     - 1
-     - 287.628
-   * - s_axis_tvalid
-     - in
-     - 1
-     - 287.724
-   * - s_axis_tdata
-     - in
-     - 64
-     - 287.820 to 385.548
-   * - s_axis_credit
-     - out
-     - 4
-     - 288.108 to 294.060
-   * - s_axis_tdest
-     - in
-     - 2
-     - 288.204 to 288.492
-   * - s_axis_tlast
-     - in
-     - 1
-     - 288.396
-   * - test_mode
-     - in
-     - 1
-     - 290.892
+     - 266.796 to 281.004
    * - scan_en
      - in
      - 1
-     - 307.500
+     - 268.620
+   * - s_axis_tdata
+     - in
+     - 64
+     - 269.196 to 361.740
+   * - s_axis_tready
+     - out
+     - 1
+     - 270.540
+   * - s_axis_tvalid
+     - in
+     - 1
+     - 270.636
+   * - s_axis_credit
+     - out
+     - 4
+     - 270.828 to 277.356
+   * - s_axis_tlast
+     - in
+     - 1
+     - 271.116
+   * - s_axis_tdest
+     - in
+     - 2
+     - 271.212 to 271.308
+   * - test_mode
+     - in
+     - 1
+     - 291.852
+   * - core_rst_n
+     - in
+     - 1
+     - 293.484
+   * - s_axis_tkeep
+     - in
+     - 8
+     - 352.524 to 362.220
+   * - s_axis_tuser
+     - in
+     - 1
+     - 360.012
 
-The north pins moved in release 1.3. The pin placer sets them within the interval that the floorplan gives each
-group, and their places follow the netlist and the floorplan, so take them from this release's abstract. A bus
-may spread over much of its interval (scan_in, s_axis_tdata and s_axis_tkeep each span about 100 um).
+The pin placer sets the north pins within the interval that the floorplan gives each group, and their places
+follow the netlist and the floorplan, so take them from this release's abstract. A bus may spread over much of
+its interval (scan_in and s_axis_tdata each span about 100 um).
 
 Every port meets a buffer inside the quad before any lane pin.
 
@@ -281,41 +280,40 @@ fast corner with the 5% early derate.
    * - core_clk
      - 833 ps
      - chip PLL
-     - north, x 273.612 um
-     - 165.6 to 415.6 ps
-     - 90.0 ps at the slow corner
+     - north, x 258.156 um
+     - latest 389.4 ps
+     - 68.1 ps at the slow corner
    * - tx_clk
      - 1667 ps
      - SerDes transmit PLL, spread spectrum allowed
-     - south, x 278.892 um
-     - latest 315.8 ps
-     - 34.4 ps
+     - south, x 261.612 um
+     - latest 274.7 ps
+     - 15.3 ps
    * - rx_clk0 to rx_clk3
      - 1667 ps
      - recovered by SerDes lane L
      - south, with lane L
-     - latest 157.2 ps
-     - 6.4 ps
+     - latest 150.9 ps
+     - 7.3 ps
 
-The core_clk insertion comes from ``make trunk-latencies`` on release_8, read flat with its lanes' parasitics,
-and runs from the earliest sink at the fast corner, a flop of u_rx_buffer1, to the latest at the slow corner. The
-skew and the tx_clk and rx_clk figures come from the clock target check (``make checks``) on the same build, at
-the slow corner. The core_clk skew runs from u_tx_buffer3's SRAM clock pin at 325.6 ps to the latest sink at
-415.6 ps, within the specification's 100 ps target but above its 80 ps budget. That SRAM is one of the four
-outer frame buffer SRAMs, which the tree stage did not feed one level lower (core_clk trunk document).
+The insertion and skew figures come from the clock target check (``make checks``) on release_9, read flat with
+the lanes' parasitics at the slow corner. The core_clk skew runs from a receive FIFO flop of u_lane3 at 321.3 ps
+to the latest sink, a flop of u_tx_buffer3, at 389.4 ps, within both the specification's 100 ps target and its
+80 ps budget. The earliest core_clk arrival at the fast corner has not been measured on release_9, because ``make
+trunk-latencies`` was not run on that layout.
 
 The host-stream and register neighbours balance their core_clk against the mean arrival at the quad's own
-flops, from which those port budgets count. ``make trunk-latencies`` gives it on release_8:
+registers, from which those port budgets count. ``make handoff`` gives it on release_9:
 
-.. list-table:: Mean core_clk arrival at the quad's own flops (7,621 flops, midway between early and late)
+.. list-table:: Mean core_clk arrival at the quad's own registers (7,643 registers, midway between early and late)
    :header-rows: 1
 
    * - corner
      - mean arrival
    * - slow
-     - 332.5 ps
+     - 331.3 ps
    * - fast
-     - 196.9 ps
+     - 198.0 ps
 
 The quad has no flop of its own on tx_clk or rx_clk0 to rx_clk3, because every register of those domains is in a
 lane. Its only tx_clk registers are the three lockup latches of the tx_clk scan chain, from which the tx_clk port
@@ -332,11 +330,11 @@ Resets
      - domain
      - what it resets
    * - core_rst_n
-     - north, x 285.228 um
+     - north, x 293.484 um
      - core_clk
      - register block, tracker, frame buffers, host logic, every lane's core logic, and every lane's link
    * - tx_rst_n
-     - south, x 274.284 um
+     - south, x 261.516 um
      - tx_clk
      - transmit path and transmit FIFO of every lane, and every lane's link
    * - rx_rst_n0 to rx_rst_n3
@@ -387,7 +385,7 @@ Sign-off and the hand-off constraints count each budget from the clock pin of th
 nearest the mean arrival of that clock's flops and latches, each taken midway between early and late with the lanes
 and SRAMs left out, and choose that register at each corner. The quad's only tx_clk registers are the lockup
 latches u_lane1_lockup_4, u_lane2_lockup_4 and u_lane3_lockup_4, and the phy_txL, scan_in[4] and scan_out[4]
-budgets count from one of them, about 270 ps down the tx_clk tree at the slow corner. rx_clk0 to rx_clk3 reach no
+budgets count from one of them, about 250 ps down the tx_clk tree at the slow corner. rx_clk0 to rx_clk3 reach no
 register of the quad, and their budgets count from the clock edge at the pin. The layout flow counts from the same
 kind of register in every stage from the clock tree on, so that it repairs the port paths that sign-off judges. Its
 stages hold the slow and fast corners together, so the flow takes the register whose worst distance from its
@@ -408,7 +406,7 @@ and the comment at the head of the file names that register for each clock with 
 with its own file, because the register and its arrival change with the corner. The hand-off takes both levels
 from the build's own final layouts.
 
-.. list-table:: Quad port reference registers, the same in both modes (make handoff on release_8)
+.. list-table:: Quad port reference registers, the same in both modes (make handoff on release_9)
    :header-rows: 1
 
    * - corner
@@ -417,33 +415,33 @@ from the build's own final layouts.
      - tx_clk register
      - arrival (mean)
    * - slow
-     - u_tx_buffer3.active_address[7]
-     - 332.6 ps (332.6 ps)
+     - u_rx_buffer2.frame_first_address[4]
+     - 331.3 ps (331.3 ps)
      - u_lane2_lockup_4
-     - 271.5 ps (282.3 ps)
+     - 245.8 ps (252.8 ps)
    * - typical
-     - u_lane0_lockup_0
-     - 245.5 ps (245.5 ps)
+     - u_tracker.clearing
+     - 245.7 ps (245.7 ps)
      - u_lane2_lockup_4
-     - 204.5 ps (212.1 ps)
+     - 187.0 ps (195.3 ps)
    * - fast
-     - u_reg_block.counter[299]
-     - 196.9 ps (196.9 ps)
-     - u_lane2_lockup_4
-     - 166.6 ps (172.6 ps)
+     - u_host_rx_arbiter.m_axis_tdata[38]
+     - 198.0 ps (198.0 ps)
+     - u_lane3_lockup_4
+     - 154.6 ps (162.4 ps)
 
 The lockup latches are open while tx_clk is low. Their mean is therefore taken at the falling edge, and it lies
-6 to 11 ps above the rising arrival at the chosen latch. Sign-off extracts the layout afresh, so its register may
-differ from the flow's. On release 1.1's quad (release_4) it took u_lane3_lockup_4 at every corner, and its
-choice on release_8 is not given here. On the flow's extraction of release_8 the three latches take tx_clk
-within 7.5 ps of each other at the slow corner (281.4 to 288.9 ps, ``make checks``), which bounds the shift in the
-tx_clk budgets that the choice makes. The core_clk register may differ from sign-off's for the same reason.
+7.0 to 8.3 ps above the rising arrival at the chosen latch. Sign-off extracts the layout afresh, so its register
+may differ from the flow's, and its choice on release_9 is not given here. On the flow's extraction of release_9
+the three latches take tx_clk within 2.8 ps of each other at the slow corner (259.3 to 262.2 ps, ``make
+checks``), which bounds the shift in the tx_clk budgets that the choice makes. The core_clk register may differ
+from sign-off's for the same reason.
 
 ``make handoff-timing``, which ``make handoff-check`` runs, times each level with each of its hand-off files on
 the level's own finished database and SPEF, one session for each mode and corner, and fails on any negative setup
 or hold slack. The quad passes at every mode and corner:
 
-.. list-table:: Worst slack of the quad under its hand-off constraints (make handoff-check on release_8)
+.. list-table:: Worst slack of the quad under its hand-off constraints (make handoff-check on release_9)
    :header-rows: 1
 
    * - mode
@@ -452,47 +450,43 @@ or hold slack. The quad passes at every mode and corner:
      - hold
    * - func
      - slow
-     - 0.0 ps
-     - 32.8 ps
+     - 49.5 ps
+     - 24.9 ps
    * - func
      - typical
-     - 43.2 ps
-     - 22.0 ps
+     - 167.2 ps
+     - 16.7 ps
    * - func
      - fast
-     - 127.2 ps
-     - 2.7 ps
+     - 211.8 ps
+     - 8.2 ps
    * - shift
      - slow
-     - 4426.9 ps
-     - 32.8 ps
+     - 4613.1 ps
+     - 24.9 ps
    * - shift
      - typical
-     - 4597.3 ps
-     - 22.0 ps
+     - 4723.9 ps
+     - 16.7 ps
    * - shift
      - fast
-     - 4690.2 ps
-     - 2.7 ps
+     - 4786.2 ps
+     - 8.2 ps
 
-In func mode the worst setup at every corner ends at a core_clk lockup latch of u_lane2, on the scan path out of
-u_lane1. At the slow corner that latch borrows 13.1 ps of its open phase, which the timer reports as a slack of
-0.0 ps. The worst setup into an edge-triggered register in func mode is 14.7, 179.4 and 219.3 ps at the slow,
-typical and fast corners (u_rx_buffer0 at the slow corner, u_reg_block at the others), from a path report under
-the same files.
+In func mode the worst setup at every corner is on core_clk paths, and in shift mode on tx_clk paths (path
+groups of ``make handoff-check``). The endpoints of these paths have not been reported on release_9.
 
-The worst hold is on core_clk paths in both modes. With the same files, the worst tx_clk hold is 105.8, 65.0 and
-41.2 ps at the slow, typical and fast corners (tx_clk group of ``make handoff-check``), at the phy_tx0 outputs at
-the slow corner and the phy_tx1 outputs at the others by a path report. The hold from scan_in[4] into u_lane0,
-which release 1.1's hand-off missed by up to 36.4 ps while it counted the tx_clk budgets from the tx_clk pin, is
-met by 271.8, 176.0 and 121.0 ps in shift mode (a path report from scan_in[4] under the same files). The lane's
-hand-off files pass the same check, with a worst setup of 86.4 ps and a worst hold of 8.8 ps over all modes and
-corners.
+The worst hold is on core_clk paths in both modes. With the same files, the worst tx_clk hold is 108.3, 69.0 and
+45.1 ps at the slow, typical and fast corners (tx_clk group of ``make handoff-check``). No path report from
+scan_in[4] has been made on release_9, so the hold from scan_in[4] into u_lane0, which release 1.1's hand-off
+missed while it counted the tx_clk budgets from the tx_clk pin, is covered here only by the tx_clk group's worst
+hold above. The lane's hand-off files pass the same check, with a worst setup of 61.0 ps and a worst hold of
+11.75 ps over all modes and corners.
 
 Supplies and grid
 -----------------
 
-.. list-table:: Supply pins (release_8)
+.. list-table:: Supply pins (release_9)
    :header-rows: 1
 
    * - net
@@ -503,45 +497,45 @@ Supplies and grid
      - centres
    * - VDD
      - M7
-     - 26
+     - 24
      - 0.288 um
      - 21.6 um
-     - x 5.892 to 545.892 um, full height
+     - x 5.892 to 502.692 um, full height
    * - VSS
      - M7
-     - 26
+     - 24
      - 0.288 um
      - 21.6 um
-     - x 5.508 to 545.508 um, full height
+     - x 5.508 to 502.308 um, full height
 
 The supply is 0.63 V at the slow corner. Connect every M7 stripe to your M8 straps. The quad's static drop
 figures cover the quad alone, so the drop in your grid down to the M7 stripes comes on top of them. The limits are
 2% in the top, 1% in a lane and 3% together.
 
-.. list-table:: Static drop and power at the bench's workload (release_8)
+.. list-table:: Static drop and power at the bench's workload (release_9)
    :header-rows: 1
 
    * - figure
      - value
      - run
    * - static drop in the top
-     - 1.43% (VSS), 1.31% (VDD)
-     - quad_signoff_14
+     - 1.42% (VSS), 0.95% (VDD)
+     - quad_signoff_17
    * - static drop in a lane
-     - 0.15% (VSS), 0.14% (VDD)
-     - lane_signoff_11
+     - 0.19% (VSS), 0.20% (VDD)
+     - lane_signoff_13
    * - power of the quad
-     - 121.4 mW
-     - quad_signoff_14
+     - 112.4 mW
+     - quad_signoff_17
    * - of which the top's own cells
      - 21.6 mW
-     - quad_signoff_14 (its power check's instance table, SRAMs and lanes aside)
+     - quad_signoff_17 (its power check's clock, sequential and combinational groups, SRAMs and lanes aside)
    * - of which each lane
-     - 10.13 mW
-     - lane_signoff_11
+     - 7.86 mW
+     - lane_signoff_13
    * - of which the SRAMs, by difference
      - about 59.3 mW
-     - quad_signoff_14 and lane_signoff_11
+     - quad_signoff_17 and lane_signoff_13
 
 Scan
 ----
@@ -551,7 +545,7 @@ In shift, test_mode holds every clock gate open and every reset synchronizer rel
 at any value. scan_en drives a buffer tree inside the quad. Each chain stays in one clock domain, and the
 core_clk chains and the tx_clk chain pass through the four lanes with a lockup latch at each join.
 
-.. list-table:: Chains (release_8, 31,531 flops)
+.. list-table:: Chains (release_9, 25,739 flops)
    :header-rows: 1
 
    * - chain
@@ -561,32 +555,37 @@ core_clk chains and the tx_clk chain pass through the four lanes with a lockup l
      - scan_out
    * - 0
      - core_clk
-     - 4,884
+     - 4,216
      - 4
      - true
-   * - 1 to 3
+   * - 1 and 3
      - core_clk
-     - 4,889 each
+     - 4,221 each
+     - 4
+     - inverted
+   * - 2
+     - core_clk
+     - 4,217
      - 4
      - inverted
    * - 4
      - tx_clk
-     - 1,556
+     - 1,520
      - 3
      - true
    * - 5 to 8
      - rx_clk0 to rx_clk3
-     - 2,606 each
+     - 1,836 each
      - 0
      - true
 
 A core_clk chain holds 1,896 (chain 0) or 1,897 flops of the quad's own and one segment of each lane, in order
 u_lane0 to u_lane3. The tx_clk chain holds the four lanes' tx_clk segments, and chain 5 + L is lane L's rx_clk
 segment. An inverted chain gives at scan_out the complement of the bit shifted in at scan_in. The figures come
-from the scan check (``make checks``) on release_8, which shifts a random pattern through every chain of the
+from the scan check (``make checks``) on release_9, which shifts a random pattern through every chain of the
 finished netlist and passes, and ``make integration-figures`` gives the same lengths and polarities. Only shift
 is timed and simulated, and capture is not. The spare flops (Spare cells, below) are plain flops on no chain, and
-the scan check lists them as spares (32 in the quad's own logic and 18 in each lane).
+the scan check lists them as spares (28 in the quad's own logic and 15 in each lane).
 
 Spare cells
 -----------
@@ -607,17 +606,17 @@ places the same groups in the same places.
      - groups
      - spare cells
    * - spl_lane, in each lane
-     - 6 by 3
-     - 21.6 by 18.1 um
-     - 18
-     - 216
+     - 5 by 3
+     - 24.1 by 14.9 um
+     - 15
+     - 180
    * - ecrins_spl, the quad's own
-     - 12 by 9
-     - 46.0 by 17.5 um
-     - 32
-     - 384
+     - 12 by 11
+     - 43.1 by 13.4 um
+     - 28
+     - 336
 
-The spares are 1.05% of the lane's placed cells and 1.10% of the quad's (placement stage of release_8), 1,248
+The spares are 1.04% of the lane's placed cells and 0.94% of the quad's (placement stage of release_9), 1,056
 cells over the quad and its four lanes, and the placement report counts them apart from the function's cells.
 Each group holds one cell of each kind below, named ``spare_NN_KIND``. NN numbers the groups from 00 at the
 south-west point, west to east along each grid row and then row by row to the north. All cells are RVT.
@@ -657,24 +656,23 @@ under dont_touch, which keeps repair from sizing or removing them.
 To make a metal-only change with the spares, find the groups nearest the logic to change. The placement stage
 lists every spare cell with its legalized place in ``build/LEVEL/reports/spares.txt``, and the final DEF holds
 the same places. Away from the macros, every point of the core lies within half a grid pitch of a group in each
-direction (10.8 by 9.0 um in a lane, 23.0 by 8.7 um in the quad). Lift the dont_touch of the cells and tie nets
+direction (12.1 by 7.5 um in a lane, 21.6 by 6.7 um in the quad). Lift the dont_touch of the cells and tie nets
 that you rewire, take their inputs off the tie net and connect them, and connect the outputs. Inputs that the
 change does not use stay on the tie net, and a tie cell may stay with no load. Route only the changed nets, and
 keep every other net's wiring. Such a change leaves the cells and their places as they are and changes only
 metal and vias, which sign-off's frozen check holds with base_layers kept.
 
 Sign-off needs no entry for the spares. On layouts with them in place, its structure, equiv, rtl, crossings,
-placement, electrical, slack, clocks, constrained and gatesim checks pass at both levels, as every check of
-release_8's whole and release runs does (lane_signoff_11 and quad_signoff_14).
+placement, electrical, slack, clocks, constrained and gatesim checks pass at both levels in the whole runs of
+release_9 (lane_signoff_13 and quad_signoff_17).
 
 PHY views
 ---------
 
 ``views/phy/`` holds views of one four-lane SerDes, ``serdes_x4``, for chip timing and connectivity.
 ``scripts/phy_views.py`` generates the Verilog, Liberty and LEF views from the quad's south pins, and the views
-in the repository were regenerated by ``make phy-views`` from release_8's DEF (d641b1b). Against the views of
-release 1.2 the Verilog and Liberty views are the same byte for byte, and 42 pins of ``serdes_x4.lef`` moved with
-the quad's south pins, by 0.096 to 0.576 um (see Pins). Regenerate the views from your own build's DEF if it
+in the repository were regenerated by ``make phy-views`` from release_9's DEF. The pins of ``serdes_x4.lef``
+follow the quad's south pins of release 1.4 (see Pins). Regenerate the views from your own build's DEF if it
 differs from the release.
 ``serdes_x4.sdc`` is written by hand.
 
@@ -710,9 +708,9 @@ vendor's views, which must meet the same arcs, before chip sign-off.
 (``QUAD_LIB_slow`` and ``QUAD_LIB_fast``, by default the hand-off's ``ecrins_spl_slow.lib`` and
 ``ecrins_spl_fast.lib``) with the SerDes model, and times every bit of the receive and transmit buses of each
 lane at the slow and fast corners, one session a corner. It fails on any negative slack, on a bus bit that is
-not timed, or on a missing model. On the hand-off models of release_8 it passes:
+not timed, or on a missing model. On the hand-off models of release_9 it passes:
 
-.. list-table:: Worst slack over the four lanes (``make integration-check``, release_8)
+.. list-table:: Worst slack over the four lanes (``make integration-check``, release_9)
    :header-rows: 1
 
    * - bus
@@ -721,49 +719,49 @@ not timed, or on a missing model. On the hand-off models of release_8 it passes:
      - setup, fast
      - hold, fast
    * - receive, phy_rxL into the quad
-     - 621.5 ps
-     - 93.1 ps
-     - 761.7 ps
-     - 22.8 ps
+     - 637.4 ps
+     - 96.5 ps
+     - 767.2 ps
+     - 24.1 ps
    * - transmit, phy_txL into the SerDes
-     - 338.1 ps
-     - 400.2 ps
-     - 534.7 ps
-     - 222.0 ps
+     - 312.1 ps
+     - 367.7 ps
+     - 533.1 ps
+     - 209.1 ps
 
 ECO 1
 -----
 
 Release 1.2 was release 1.1 with ECO 1, a change made on release 1.1's finished quad. Each transmit buffer's
 empty flag counts a beat that arrives in the same cycle, so a transmit word is no longer counted twice when a
-lane's link falls just as a frame for it reaches its buffer (run record ECO 1). Release 1.3 carries the fix in
-its RTL (specification, Signals leaving gated regions), so the hand-off now takes the quad's own final build, as
+lane's link falls just as a frame for it reaches its buffer (run record ECO 1). Releases 1.3 and 1.4 carry the fix
+in their RTL (specification, Signals leaving gated regions), so the hand-off now takes the quad's own final build, as
 it takes the lane's.
 
 Known limits
 ------------
 
-The list below holds for release 1.3.
+The list below holds for release 1.4.
 
-- Four mutants survive the quad's mutants check in all logic, in the quad's whole run of release_8
-  (quad_signoff_14, survivors 10, 18, 21 and 30). Three hold a clock-gate enable open, lane 3's (10) or the buffer
-  region's (21 and 30), and one changes a link-state preset inside the reset hold-off (18). These are the cases
-  of review table M-2 to M-4, none of which changes what the ports see. Of the control-logic mutants, two survive
-  at the quad in the same run (93 and 98), a receive FIFO's load that ignores whether its write side was seen
-  active and a frame assembly's older word loaded from a stale newer word (review table M-13 and M-15). Neither
-  changes what the ports see. Three survive at the lane, whose RTL release 1.3 keeps (run record Bench checks for
-  the control-logic survivors), and one of them delays a lane's first OPEN after link up by one tracker round
-  trip.
+- The quad's mutants check is open in its whole run of release_9 (quad_signoff_17). It catches 25 of 30 mutants
+  in all logic, below the 85% that it requires, while the control-logic score (18 of 20) is met. Three survivors
+  hold a clock-gate enable open, lane 3's (9) or the buffer region's (21 and 29), and only keep a clock running
+  on logic that is idle or in reset. One moves lane 3's receive FIFO level, as its write side sees it, by two (10),
+  which no legal traffic brings near the watermark or to full. One moves lane 2's link_up fall by one cycle inside
+  the core-reset hold-off (18), where no register can be read. The control-logic survivors are a frame assembly's
+  older word (97) and a reset synchronizer's test_mode bypass (109). The lane's mutants check passes in
+  lane_signoff_13 with 26 of 30 caught, and three control-logic mutants survive there (94, 98 and 108).
 - A stored word reaches m_axis four core_clk cycles later than in release 1.2, because every crossing between a
   lane's cluster and the centre is registered at both ends (specification, Clusters and the centre). No port
   figure of the interface document bounds that latency.
-- The quad carries 4,566 hold buffers on release_8 (3,152 in releases 1.1 and 1.2): 2,471 on
+- The quad carries 4,749 hold buffers on release_9 (4,566 on release_8, 3,152 in releases 1.1 and 1.2), counted
+  by cell kind on the final DEF. Their classes have not been counted on release_9. On release_8 they were 2,471 on
   SRAM inputs, 630 on lane input pins (627 of them phy_rx pins), 235 on scan paths and 1,230 on host, register
   and lane-output paths (``make hold-classes HOLD_LEVEL=ecrins_spl HOLD_STAGE=8_finish``). The SRAM class grew
-  from release 1.2's 1,328 because the tree stage now feeds the four inner frame buffer SRAMs and the two tracker
+  from release 1.2's 1,328 because the tree stage feeds the four inner frame buffer SRAMs and the two tracker
   SRAMs one level lower to keep the core_clk skew within its target, and their later clocks cost hold margin on
-  their inputs. Those six SRAMs carry 1,989 of the 2,471. Each phy_rx input carries four to six hold buffers at
-  the quad, because its capture register sits about 150 ps down the lane's rx_clk tree.
+  their inputs. Those six SRAMs carried 1,989 of the 2,471, and each phy_rx input four to six hold buffers at the
+  quad, because its capture register sits about 150 ps down the lane's rx_clk tree.
 - A rebuild reproduces the release layouts: the run record Repeatability of the layout stages rebuilt release
   1.1's quad from its floorplan to its final netlist byte for byte, and the lane's stages agree over three builds.
   A placement once thought not to repeat had been made with an older lane timing model, which the quad's stages
