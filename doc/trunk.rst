@@ -1,7 +1,7 @@
 core_clk trunk
 ==============
 
-core_clk enters at the north pin (x 258.060 um, M5) and reaches the four lanes and the top through an H-tree that
+core_clk enters at the north pin (x 258.156 um, M5) and reaches the four lanes and the top through an H-tree that
 the flow builds before any clock tree. Five LVT buffers form it, with five clock gates below: one in each lane
 beside its clock pin, and the buffer region's gate in the spine channel. The branches are equal by construction,
 so the four lane clock pins take core_clk together, and the top's own trees are built below its taps.
@@ -24,7 +24,7 @@ M6 and M7 but at the pins, and timing repair leaves them and their buffers alone
      - place (um)
    * - core_clk_trunk_root_buffer
      - BUFx12f_ASAP7_75t_L
-     - 258.012, 144.720
+     - 258.120, 144.720
    * - core_clk_trunk_centre_buffer
      - BUFx16f_ASAP7_75t_L
      - 259.902, 53.190
@@ -42,48 +42,47 @@ would otherwise take its clock less than 30 ps ahead of the flops that write it 
 of the gated tree's leaves at placement (routed SRAM clocks come 25 to 42 ps earlier). An SRAM whose clock then
 still comes more than 25 ps before the mean arrival at the gated tree's leaf buffers is fed one level lower, from
 the net above the leaf buffer nearest it, to keep the core_clk skew within its target. On release_9 this moved the
-two tracker SRAMs and every frame buffer SRAM but u_tx_buffer3 and u_rx_buffer0. Each gate's enable comes from a
+two tracker SRAMs, u_tx_buffer1, u_tx_buffer3 and u_rx_buffer1. Each gate's enable comes from a
 flop beside it, and test_mode holds every gate open in scan shift.
 
-.. list-table:: core_clk arrival in ps (release_9, 2fa7366, ``make trunk-latencies``)
+.. list-table:: core_clk arrival in ps (release_9, 74a54c8, ``make trunk-latencies``)
    :header-rows: 1
 
    * - tap
      - slow, latest
      - fast, earliest
    * - root buffer output
-     - 33.7
-     - 14.8
+     - 33.4
+     - 14.7
    * - centre buffer output
-     - 76.2
-     - 38.5
+     - 77.0
+     - 38.7
    * - branch outputs, west and east
-     - 138.3, 140.2
-     - 76.7, 78.6
+     - 139.9, 134.6
+     - 77.7, 73.7
    * - lane clock pins
-     - 173.5 to 174.3
-     - 97.8 to 99.0
+     - 167.6 to 175.1
+     - 93.1 to 98.8
    * - lane gate outputs
-     - 198.5 to 199.3
-     - 109.2 to 110.4
+     - 192.5 to 200.1
+     - 104.5 to 110.2
    * - buffer region gate output
-     - 122.7
-     - 59.4
+     - 106.3
+     - 53.9
    * - top tap buffer output
-     - 199.8
-     - 100.0
-   * - earliest sink (a flop)
-     - 321.8
-     - 160.2
+     - 200.6
+     - 100.6
+   * - earliest sink
+     - 315.8
+     - 165.3
    * - latest sink
-     - 394.7
-     - 216.2
+     - 389.4
+     - 217.2
 
-Against the specification's budgets, the lane gate outputs come at most 199.3 ps after the pin (260 ps), the
-four lane clock pins lie within 0.8 ps (15 ps), and the latest sink arrives at 394.7 ps (595 ps). Each corner is
+Against the specification's budgets, the lane gate outputs come at most 200.1 ps after the pin (260 ps), the
+four lane clock pins lie within 7.5 ps (15 ps), and the latest sink arrives at 389.4 ps (595 ps). Each corner is
 timed flat, with the lanes' netlists and parasitics, in a session of its own, under 5% early and late derates.
-The earliest sink in the table is the sink with the earliest early arrival at each corner, a flop of lane 1's
-receive FIFO at the slow corner and of u_tx_buffer2 at the fast corner. The clock target check (``make checks``)
-has not been run on release_9. On release_8 it gave 90.0 ps of skew over all sinks at the slow corner, from
-u_tx_buffer3's SRAM clock pin at 325.6 ps to that build's latest sink, within the 100 ps target but above the
-80 ps budget.
+The earliest sink in the table is the sink with the earliest early arrival at each corner, a flop of lane 3's
+receive FIFO at the slow corner and u_tx_buffer2's SRAM clock pin at the fast corner. The clock target check
+(``make checks``) gives 68.1 ps of skew over all sinks at the slow corner, from a flop of lane 3's receive FIFO at
+321.3 ps to the latest sink, within the 100 ps target and the 80 ps budget.
