@@ -175,7 +175,9 @@ corner (+55.1 ps between flops) and +8.2 ps of hold at the fast corner, and rx_d
 26,537 checks. ``make handoff`` and ``make integration-check`` passed. ``make handoff-check`` first failed on the
 lane abstract's new pin shapes, and ``make check-faults`` on two planted faults that no longer failed their checks;
 0426ecf teaches the abstract check the pin's own wires and gives the hand-off timing check a fault that fails on
-this layout (core_clk's hold uncertainty at 40 ps, hold -21.8 ps).
+this layout (core_clk's hold uncertainty at 40 ps, hold -21.8 ps). Both then passed (22 checks, 11 of 11 faults
+caught). The quad's release run, quad_release_6 at 0fd18df, gave SIGNOFF FAIL on the mutant score alone, since a
+release allows nothing open; its other 30 checks passed, the record's 16 figures among them.
 
 Before and after
 ----------------

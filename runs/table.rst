@@ -681,6 +681,17 @@ the fast corner, and routed rows are timed on their extraction. DRC counts the r
      - 0
      - 6,192
      - link_1.rst
+   * - quad_release_6
+     - ecrins_spl
+     - 0fd18df (quad of 74a54c8), release_9
+     - release sign-off, SIGNOFF FAIL (mutants)
+     - +60.2
+     - 0
+     - 7.3
+     - 0
+     - 0
+     - 6,192
+     - link_1.rst
 
 Some records hold runs that are not rows of this table: quad_hold_1.rst counts the quad's hold buffers by endpoint
 class on the e71baf2 build, on the rebuilt lane and on release_1, handoff_1.rst checks the hand-off views,

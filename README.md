@@ -227,11 +227,12 @@ Closed at this commit:
 
 - Release 1.4 is built as release_9, at 74a54c8. `spl_lane` gives SIGNOFF PASS in its whole run (lane_signoff_13, 27
   checks) and release run (lane_release_9, 28 checks). `ecrins_spl` gives SIGNOFF OPEN in its whole run
-  (quad_signoff_17): every check passes but the mutant score, which is on the pending list. `make checks` (scan
-  shift through every chain, four-state reset on the RTL and the netlists, 20 of 20 clock targets, flat timing in
-  both modes at both corners, and the data-flow bench's rx_drop on the final netlists, 26,537 checks), `make
-  handoff`, `make handoff-check` (22 checks), `make integration-check` and `make check-faults` (11 of 11 checks fail
-  on their bad inputs) pass on the same build.
+  (quad_signoff_17): every check passes but the mutant score, which is on the pending list, and its release run
+  (quad_release_6) gives SIGNOFF FAIL on that score alone (30 checks pass, the record's figures among them). `make
+  checks` (scan shift through every chain, four-state reset on the RTL and the netlists, 20 of 20 clock targets,
+  flat timing in both modes at both corners, and the data-flow bench's rx_drop on the final netlists, 26,537
+  checks), `make handoff`, `make handoff-check` (22 checks), `make integration-check` and `make check-faults` (11 of
+  11 checks fail on their bad inputs) pass on the same build.
 - Every link-layer fault that the release repairs has a run of the data-flow bench that fails on release 1.3's RTL
   and passes now (link_timers 9 cases, link_order 85 cases, link_start 18,088 checks), and CI runs them.
 - FRAME_FIFO_DEPTH is 32, and the outlines follow from it: the lane at 57.8% utilisation, the quad at 3.5 to 1.
@@ -246,7 +247,7 @@ Open:
   reaches the watermark, and one moves lane 2's link_up by a cycle inside the core-reset hold-off. Checks written
   into the testbench for the lane's survivors were taken out again, because the testbench files are locked
   (`signoff/pending`; run record Link-layer repairs and the depth-32 outline, Mutants). The quad's release run
-  therefore cannot pass.
+  fails on it, since a release allows nothing open.
 - The quad's routed repair keeps 8 ps of hold in the flow's extraction (+8.2 ps), but sign-off reads +7.3 ps, on an
   input of u_tx_buffer3's SRAM whose model is typical only. It meets the limit of 0 or more, not the 8 ps margin
   (`signoff/pending`); no ECO was run to widen it.
