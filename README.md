@@ -273,8 +273,9 @@ FIFO's unit test at every even depth from 24 to 48, the data-flow bench's four r
 placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence of that placed netlist with the RTL, the floorplan and scan check, and
 `signoff run --early` on both placed levels. With the quad's mutant score one short (`signoff/pending`), the
-quad's `mutants` group ends SIGNOFF OPEN, which CI accepts as it accepts any open item on the pending list.
-@CI@
+quad's run of these groups ends SIGNOFF PARTIAL with mutants open, which exits 0 as any listed open item does.
+`.ci/run` passed in a fresh clone with an empty HOME at 0fd18df in 14 minutes, on 15 cores beside the quad's release
+run (release 1.4). The commits after 0fd18df change documents, pictures, run records and `runs/signoff.csv`.
 
 | target | what it does |
 |---|---|
