@@ -95,7 +95,7 @@ load_ff = 4.0
 figure = "bench_host_bytes_per_cycle"
 min = 7.6
 
-# Quad outline after area recovery: 551.88 by 157.14 um, about 3.5 to 1
+# Quad outline from the depth-32 lane: 517.536 by 147.69 um, about 3.5 to 1
 [[goal]]
 figure = "die_area_um2"
-max = 86723
+max = 76435

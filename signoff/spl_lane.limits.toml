@@ -53,7 +53,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.050]
 
-# Lane outline after area recovery: 129.384 by 54.27 um at 58% utilisation
+# Lane outline at FRAME_FIFO_DEPTH 32: 120.798 by 44.82 um at 58% utilisation
 [[goal]]
 figure = "die_area_um2"
-max = 7022
+max = 5415
