@@ -227,3 +227,44 @@ Before and after
    * - mutants caught, lane / quad
      - 27 / 26 of 30
      - 26 / 25 of 30
+
+Die-area goals of the depth-32 outlines
+---------------------------------------
+
+The specification's limits now give the depth-32 outlines in their comments and take them as the die-area goals:
+at most 5,415 um2 for the lane and 76,435 um2 for the quad, in place of release 1.3's 7,022 and 86,723 um2. They
+were copied into ``signoff/`` at 8d508e4, and both levels were signed off again on release_9's finished layouts
+(74a54c8), in a clone at 8d508e4 over release_9's build folder, with no stage of the layout made again.
+
+``make lane-finish lane-views top-finish`` in that clone streamed both GDS files and wrote the lane's views again,
+because those two steps follow file dates rather than content, and a fresh clone's scripts are newer than the
+build. The DEF, netlist and SPEF of both levels and every stage database stayed as they were, but the lane's new
+GDS differs in its bytes from the one that lane_signoff_13 judged.
+
+lane_signoff_14 (``signoff run signoff/spl_lane.toml -j 6 --record --out build/signoff/spl_lane.goals``) and
+quad_signoff_18 (``-j 8 --record --out build/signoff/ecrins_spl.goals``) ran side by side. The lane gave SIGNOFF PASS
+with 27 checks, its figures the same as lane_signoff_13's, and its goal met::
+
+    PASS  goals        1 of 1 items passed, 0 s            (die_area_um2: 5414.2, at most 5415)
+
+The quad met both goals (die_area_um2 76435, at most 76435; bench_host_bytes_per_cycle 7.784, at least 7.6) but
+failed levels, because the lane's run that it reads stands in build/signoff/spl_lane, and that one had judged the
+GDS before it was streamed again::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail spl_lane: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL ecrins_spl (not signed off): 28 passed; failed: levels; open: mutants; not applicable: frozen, antenna, rebuilt, record
+
+Without the lanes' own runs it also counted the quad's power without them, 80.95 mW against 112.38 mW.
+
+lane_signoff_15 (``signoff run signoff/spl_lane.toml -j 8 --record``, in the default folder) then judged the new GDS
+and gave SIGNOFF PASS with 27 checks and the same figures, and quad_signoff_19 after it (``-j 12 --record``) gave
+SIGNOFF OPEN with every check passing but mutants, which is on the pending list, as quad_signoff_17 did::
+
+    PASS  levels       1 of 1 items passed, 0 s            (build/signoff/spl_lane/report.json says PASS)
+    PASS  goals        2 of 2 items passed, 0 s            (die_area_um2: 76435, at most 76435)
+    figures: bench_host_bytes_per_cycle=7.784 synth_cells=28355 die_area_um2=76435 core_area_um2=76403 cell_area_um2=6192.3 wire_length_um=5.1136e+05 power_mw=112.38 period_ns=0.833 setup_slack_ns=0.060242 hold_slack_ns=0.007336 timed_endpoints=35395 exceptions=14 excepted_endpoints=150 max_delays_ns=12.5
+    SIGNOFF OPEN ecrins_spl (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, record
+
+The quad's figures are those of quad_signoff_17, and ``runs/signoff.csv`` did not change. Both goals are met on
+release_9's layouts: 5,414.2 of 5,415 um2 and 76,434.9 of 76,435 um2.

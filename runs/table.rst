@@ -692,6 +692,50 @@ the fast corner, and routed rows are timed on their extraction. DRC counts the r
      - 0
      - 6,192
      - link_1.rst
+   * - lane_signoff_14
+     - spl_lane
+     - 8d508e4 (lane of 2fa7366), release_9
+     - whole sign-off, SIGNOFF PASS (die-area goal 5,415 um2)
+     - +67.4
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - 3,124
+     - link_1.rst
+   * - quad_signoff_18
+     - ecrins_spl
+     - 8d508e4 (quad of 74a54c8), release_9
+     - whole sign-off, SIGNOFF FAIL (levels: lane GDS streamed again)
+     - +60.2
+     - 0
+     - 7.3
+     - 0
+     - 0
+     - 6,192
+     - link_1.rst
+   * - lane_signoff_15
+     - spl_lane
+     - 8d508e4 (lane of 2fa7366), release_9
+     - whole sign-off, SIGNOFF PASS (die-area goal 5,415 um2)
+     - +67.4
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - 3,124
+     - link_1.rst
+   * - quad_signoff_19
+     - ecrins_spl
+     - 8d508e4 (quad of 74a54c8), release_9
+     - whole sign-off, SIGNOFF OPEN (mutants; die-area goal 76,435 um2 met)
+     - +60.2
+     - 0
+     - 7.3
+     - 0
+     - 0
+     - 6,192
+     - link_1.rst
 
 Some records hold runs that are not rows of this table: quad_hold_1.rst counts the quad's hold buffers by endpoint
 class on the e71baf2 build, on the rebuilt lane and on release_1, handoff_1.rst checks the hand-off views,
