@@ -279,8 +279,9 @@ placement (which fails on an unconstrained endpoint, a constraint that matches n
 unconnected supply), the equivalence of that placed netlist with the RTL, the floorplan and scan check, and
 `signoff run --early` on both placed levels. With the quad's mutant score one short (`signoff/pending`), the
 quad's run of these groups ends SIGNOFF PARTIAL with mutants open, which exits 0 as any listed open item does.
-`.ci/run` passed in a fresh clone with an empty HOME at 0fd18df in 14 minutes, on 15 cores beside the quad's release
-run (release 1.4). The commits after 0fd18df change documents, pictures, run records and `runs/signoff.csv`.
+Where no copy of the specification's lock stands beside the checkout, as in CI, the `lock` group reports not
+applicable and compares nothing; it passed (3 of 3 items) in lane_signoff_15 and quad_signoff_19. `.ci/run` passed
+in a fresh clone with an empty HOME at 98d6b8e in 13 minutes.
 
 | target | what it does |
 |---|---|
