@@ -552,7 +552,9 @@ module spl_link_layer
         fail_event = 1'b1;
         discard_host = 1'b1;
         fail_reason_next = {5'd0, receive_reject_reason};
-      end else if (got_break) begin
+      end else if (got_break & (opens_queued == 2'd0)) begin
+        // A BREAK that arrives before the OPEN's EOAF has been reported sent cannot answer it: it crossed the
+        // lane's CLOSE of the connection before, and is not answered
         state_next = '0;
         state_next[BREAKING] = 1'b1;
         fail_event = 1'b1;

@@ -491,6 +491,12 @@ module spl_tx_path
         filler_named <= 1'b1;
         filler_receiving <= head.data == PRIMITIVE_R_IP;
       end
+      // Keep a slower rate that a dropped entry carries, as the link layer counts it written, so that the BREAK
+      // behind it keeps to the fill. A faster rate comes only with a CLOSE or OPEN_REJECT, and the fill does not
+      // end on one that was dropped, so the BREAK sets the lane rate when it is sent.
+      if (drop & (head.kind != TRANSMIT_FRAME) & head.rate_change & (head.rate > connection_rate)) begin
+        connection_rate <= head.rate;
+      end
       if (real_slot) begin
         state <= state_next;
         if (start_frame) begin
