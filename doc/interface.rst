@@ -520,10 +520,15 @@ for the answer.
      - The frame fails with reason 0x14
 
 The timeout for an OPEN counts from the OPEN's EOAF on phy_txL, not from when the lane queued the frame, so an
-OPEN that waits behind a frame of a slower connection still gets its full time. When nothing answers, BREAK
-leaves phy_txL more than TIMEOUT + 12 and at most TIMEOUT + 14 + 3S core_clk cycles after the EOAF, where S is
-the lane's slot spacing in core_clk cycles (2 at full rate, 4 at half rate), with tx_clk at half the core_clk
-frequency.
+OPEN that waits behind a frame of a slower connection still gets its full time. In the same way, a BREAK that
+arrives on phy_rxL before the OPEN's EOAF has left phy_txL is not the OPEN's answer and is not answered, such as
+one that crossed the lane's CLOSE of the connection before. A BREAK that arrives less than 3.3 ns after the EOAF
+may be treated in the same way, because the lane sees the two buses through different clock domains, and no
+remote end can answer that soon. A later one is the OPEN's answer.
+
+When nothing answers, BREAK leaves phy_txL more than TIMEOUT + 12 and at most TIMEOUT + 14 + 3S core_clk cycles
+after the EOAF, where S is the lane's slot spacing in core_clk cycles (2 at full rate, 4 at half rate), with
+tx_clk at half the core_clk frequency.
 
 When an OPEN address frame arrives while the lane waits for the answer to its own, the two source addresses
 are compared as unsigned 64-bit numbers. When the incoming source address is higher, the lane gives way. It

@@ -91,6 +91,12 @@ module spl_link_layer
   localparam int SATA       = 10;
   localparam int STATES     = 11;
 
+  // A BREAK reaches the state register 7.6 to 9.2 ns after it arrives on phy_rx, and an OPEN's EOAF is reported
+  // up to 0.8 ns before it leaves phy_tx. BREAK is not taken as the OPEN's answer for 13 cycles (10.8 ns) after
+  // the report, so that one that arrived before the EOAF left is never taken. One that arrives up to 3.2 ns after
+  // the EOAF is not taken either, and cannot be an answer, since the remote end has not yet received the EOAF.
+  localparam int OPEN_SETTLE_CYCLES = 13;
+
   // SATA framing states, one-hot
   localparam int FRAMING_IDLE     = 0;
   localparam int FRAMING_REQUEST  = 1;
@@ -302,6 +308,8 @@ module spl_link_layer
   logic        timer_restart;
   logic        timer_event;
   logic [1:0]  opens_queued;
+  logic [3:0]  open_settle;
+  logic        open_left;
   logic [3:0]  frames_queued;
   logic        frame_waiting;
   logic [STATES-1:0]   state_previous;
@@ -552,9 +560,7 @@ module spl_link_layer
         fail_event = 1'b1;
         discard_host = 1'b1;
         fail_reason_next = {5'd0, receive_reject_reason};
-      end else if (got_break & (opens_queued == 2'd0)) begin
-        // A BREAK that arrives before the OPEN's EOAF has been reported sent cannot answer it: it crossed the
-        // lane's CLOSE of the connection before, and is not answered
+      end else if (got_break & open_left) begin
         state_next = '0;
         state_next[BREAKING] = 1'b1;
         fail_event = 1'b1;
@@ -1469,6 +1475,19 @@ module spl_link_layer
       opens_queued <= opens_queued + {1'b0, opens_queued != 2'd3};
     end else if (open_sent & ~(write_address & (address_index == 3'd5))) begin
       opens_queued <= opens_queued - {1'b0, opens_queued != 2'd0};
+    end
+  end
+
+  // Hold off a BREAK that arrived before the OPEN left, as one that crossed the lane's CLOSE
+  assign open_left = (opens_queued == 2'd0) & (open_settle == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      open_settle <= '0;
+    end else if (open_sent) begin
+      open_settle <= 4'(OPEN_SETTLE_CYCLES);
+    end else if (open_settle != 4'd0) begin
+      open_settle <= open_settle - 4'd1;
     end
   end
 
