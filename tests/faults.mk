@@ -107,11 +107,11 @@ fault-handoff-timing:
 	  > $$dir/check.log 2>&1; echo $$? > $$dir/status
 	$(call fault_verdict,handoff-timing,^timing check ecrins_spl shift fast: hold -[0-9.]+ ps in core_clk$(comma) VIOLATED,^TIMING CHECK FAIL ecrins_spl)
 
-# SerDes views whose receive buses are valid 1400 ps after rx_clk, timed with the hand-off quad models
+# SerDes views whose receive buses are valid 1600 ps after rx_clk, 850 ps past the budget, timed with the hand-off quad models
 fault-integration:
 	$(call fault_inputs,integration,$(PHY_VIEWS_DEF) $(QUAD_LIB_slow) $(QUAD_LIB_fast))
-	$(call fault_start,integration,SerDes views with a 1400 ps receive arc)
-	@python3 scripts/phy_views.py --def $(PHY_VIEWS_DEF) --receive-valid-ps 1400 --out $(FAULTS_DIR)/integration/phy \
+	$(call fault_start,integration,SerDes views with a 1600 ps receive arc)
+	@python3 scripts/phy_views.py --def $(PHY_VIEWS_DEF) --receive-valid-ps 1600 --out $(FAULTS_DIR)/integration/phy \
 	  > $(FAULTS_DIR)/integration/views.log
 	@$(MAKE) --no-print-directory integration-check INTEGRATION_DIR=$(FAULTS_DIR)/integration/timing \
 	  PHY_VERILOG=$(FAULTS_DIR)/integration/phy/serdes_x4.v PHY_LIB=$(FAULTS_DIR)/integration/phy/serdes_x4.lib \
