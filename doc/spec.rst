@@ -1027,3 +1027,7 @@ the final netlists as well (``make dataflow-bench-netlist``).
      - The transmit slots from link up on native SATA and SAS lanes at every rate, and each lane's receive reset
        and tx_rst_n asserted at four points inside a core_clk cycle in mid-traffic, then recovery. At RTL an
        assertion checks that the link layer's FIFO handshakes change only at core_clk edges.
+   * - link_break
+     - BREAK right after OPEN_ACCEPT in SSP and STP connections slower than the lane, with every transmit slot
+       judged against the rate fill up to the lane's BREAK, and a target's CLOSE and BREAK that cross the
+       lane's CLOSE while the OPEN for the next frame is queued or on its way, on lanes at every rate.

@@ -8,9 +8,11 @@ DATAFLOW_GRANT ?= grant
 # The RTL's assertions run unless DATAFLOW_ASSERT=off, which leaves a fault to the bench's own checks
 DATAFLOW_ASSERT ?= on
 DATAFLOW_FILES := $(filter-out tb/ecrins_spl_tb.sv,$(BENCH_FILES)) tests/dataflow/dataflow_tb.sv
-DATAFLOW_INCLUDES := tests/dataflow/link_timers.svh tests/dataflow/link_order.svh tests/dataflow/link_start.svh
-# Link-layer runs of the same bench
-DATAFLOW_LINK_RUNS := link_timers link_order link_start
+DATAFLOW_INCLUDES := tests/dataflow/link_timers.svh tests/dataflow/link_order.svh tests/dataflow/link_start.svh \
+  tests/dataflow/link_break.svh
+# Link-layer runs of the same bench, and plusargs for them
+DATAFLOW_LINK_RUNS := link_timers link_order link_start link_break
+DATAFLOW_LINK_ARGS ?=
 DATAFLOW_BIN := $(DATAFLOW_DIR)/verilator_$(DATAFLOW_GRANT)_assert_$(DATAFLOW_ASSERT)/dataflow_tb
 
 NETLIST ?= $(BUILD)/ecrins_spl/final/ecrins_spl.v
@@ -83,7 +85,7 @@ dataflow-run-%: $(DATAFLOW_BIN)
 	@echo "dataflow-bench: running $* on CPUs $(DATAFLOW_CPUS)"
 	@start=$$(date +%s); \
 	taskset -c $(DATAFLOW_CPUS) $< +test=$* +verilator+rand+reset+2 +verilator+seed+7 \
-	  +period_ns=$(BENCH_PERIOD) 2>&1 | tee $(DATAFLOW_DIR)/$*.log \
+	  +period_ns=$(BENCH_PERIOD) $(DATAFLOW_LINK_ARGS) 2>&1 | tee $(DATAFLOW_DIR)/$*.log \
 	  | grep --line-buffered -E 'bench: $*|BENCH ERROR' | sed -u 's/^/dataflow-bench: /'; \
 	echo "dataflow-bench: $* $$(( $$(date +%s) - start )) s elapsed"
 	$(call dataflow_verdict,dataflow-bench,$(DATAFLOW_DIR)/$*.log,$*)

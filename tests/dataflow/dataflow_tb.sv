@@ -945,6 +945,7 @@ module dataflow_tb;
   `include "link_timers.svh"
   `include "link_order.svh"
   `include "link_start.svh"
+  `include "link_break.svh"
 
   // Verdict
   task automatic finish_run();
@@ -1032,6 +1033,8 @@ module dataflow_tb;
       run_link_order();
     else if (test_name == "link_start")
       run_link_start();
+    else if (test_name == "link_break")
+      run_link_break();
     else
       fail($sformatf("unknown run %s", test_name));
     finish_run();
