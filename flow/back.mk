@@ -42,12 +42,15 @@ lane-finish: $(BUILD)/spl_lane/final/spl_lane.gds
 # Quad, after the lane is finished and its views are written
 $(eval $(call back_stage_rules,ecrins_spl,6_cts,flow/top/cts.tcl,5_place,$(TOP_SETTINGS) constraints/ecrins_spl.sdc flow/common/scan_order.tcl flow/top/trunk_report.tcl tools/back_net_layers.tcl tools/repair_price.tcl $(LANE_VIEWS)))
 $(eval $(call back_stage_rules,ecrins_spl,7_route,flow/top/route.tcl,6_cts,$(TOP_SETTINGS) constraints/ecrins_spl.sdc tools/back_net_layers.tcl tools/repair_price.tcl tools/routed_repair.tcl))
-$(eval $(call back_stage_rules,ecrins_spl,8_finish,flow/top/finish.tcl,7_route,$(TOP_SETTINGS) constraints/ecrins_spl.sdc flow/top/trunk_report.tcl))
+# The ECO stage answers the sign-off DRC markers listed in flow/top/eco_markers.txt on the routed database
+$(eval $(call back_stage_rules,ecrins_spl,7_eco,flow/top/eco.tcl,7_route,$(TOP_SETTINGS) constraints/ecrins_spl.sdc flow/top/eco_markers.txt))
+$(eval $(call back_stage_rules,ecrins_spl,8_finish,flow/top/finish.tcl,7_eco,$(TOP_SETTINGS) constraints/ecrins_spl.sdc flow/top/trunk_report.tcl))
 $(eval $(call gds_rules,ecrins_spl,$(SRAM_LEFS) $(BUILD)/spl_lane/views/spl_lane.lef,$(BUILD)/spl_lane/final/spl_lane.gds))
 
-.PHONY: top-cts top-route top-finish
+.PHONY: top-cts top-route top-eco top-finish
 top-cts: $(BUILD)/ecrins_spl/6_cts/ecrins_spl.odb
 top-route: $(BUILD)/ecrins_spl/7_route/ecrins_spl.odb
+top-eco: $(BUILD)/ecrins_spl/7_eco/ecrins_spl.odb
 top-finish: $(BUILD)/ecrins_spl/final/ecrins_spl.gds
 
 # Hold buffers of a saved stage by endpoint class: HOLD_LEVEL (default the quad) and HOLD_STAGE (default finished)

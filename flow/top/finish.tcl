@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] .. common corners.tcl]
 source [file join [file dirname [info script]] trunk_report.tcl]
-open_stage_corners 7_route 1
+open_stage_corners 7_eco 1
 
 # Fill the gaps in the rows, each threshold's implant with its own fillers
 # Plain fillers only, because decap cells added after routing can break spacing to the wires.
