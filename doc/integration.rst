@@ -7,18 +7,21 @@ between a four-lane SerDes on its south side and the protocol engine on its nort
 you need to place and connect the four quads. The ports, registers and protocol are specified in the interface
 document (Ecrins-SPL interface), and the design in the specification (Ecrins-SPL specification).
 
-Release 1.4 arranges the top by data flow, as release 1.3 does. Each lane's cluster, its two frame buffers with
-their SRAMs, stands above that lane, and the centre between the clusters holds the host ports' logic, the tracker,
-the register block and the clock and reset unit (specification, Clusters and the centre, and Floorplan). The frame
-FIFOs hold 32 entries in place of 48, and the lane's outline and the quad's are derived from that depth, so the
-outline, the lanes' places and every pin differ from release 1.3. The pins sit beside the quad's M5 straps, which
-come every 5.4 um (see PHY views).
+Release 1.5 keeps the floorplan of release 1.4, which arranges the top by data flow as release 1.3 does. Each
+lane's cluster, its two frame buffers with their SRAMs, stands above that lane, and the centre between the clusters
+holds the host ports' logic, the tracker, the register block and the clock and reset unit (specification, Clusters
+and the centre, and Floorplan). The frame FIFOs hold 32 entries in place of release 1.3's 48, and the lane's
+outline and the quad's are derived from that depth. Release 1.5 changes only the lane's RTL, in how a lane answers
+a BREAK (interface document, Opening a connection), so the outline and the lanes' places are those of release 1.4,
+while the pin placer has moved most pins of both edges. The pins sit beside the quad's M5 straps, which come every
+5.4 um (see PHY views).
 
-Every figure below that was measured names its source. Most come from the release 1.4 build at 74a54c8, called
-release_9 below. They were taken with ``make integration-figures`` (pin map, supply pins and scan chains), ``make
-checks`` (scan chains and clock targets), ``make handoff`` (port reference registers and mean clock arrivals),
-``make handoff-check`` (the hand-off constraints timed on the quad) and ``make integration-check`` (the SerDes and
-quad timed together). The quad's power and static drop are sign-off's figures and are given with their runs.
+Every figure below that was measured names its source. Most come from the release 1.5 build, called release_10
+below, begun at 7fb6eb1 and finished with the quad's ECO stage at 8484686. They were taken on the finished build
+with ``make integration-figures`` (pin map, supply pins and scan chains), ``make checks`` (scan chains and clock
+targets), ``make handoff`` (port reference registers and mean clock arrivals), ``make handoff-check`` (the hand-off
+constraints timed on the quad) and ``make integration-check`` (the SerDes and quad timed together). The quad's
+power and static drop are sign-off's figures and are given with their runs.
 
 Placement
 ---------
@@ -36,7 +39,7 @@ the lane order against the SerDes, and the views do not cover that.
    * - size
      - 517.536 by 147.69 um (76,434.9 um2), origin at the south-west corner
    * - lanes
-     - u_lane0 to u_lane3 at x 5.184, 133.974, 262.764 and 391.554 um, y 3.24 um, each 120.798 by 44.82 um
+     - u_lane0 to u_lane3 at x 5.184, 134.016, 262.800 and 391.584 um, y 3.24 um, each 120.798 by 44.82 um
    * - rows
      - 547 rows of 0.27 um from the south edge to the north edge, 0.108 um inside the west and east edges
    * - layers used by the quad
@@ -53,7 +56,7 @@ Pins
 ----
 
 Every signal pin is a 0.024 by 0.084 um shape on M5 that touches the south or the north edge. The table gives the
-centre x of each pin, or the range of a bus, as read from the DEF of release_9 by
+centre x of each pin, or the range of a bus, as read from the DEF of release_10 by
 ``make integration-figures``. The bits of a bus are not in bit order along the edge, so take the exact place of
 each bit from the hand-off abstract or from the SerDes abstract, which ``make phy-views`` regenerates from the
 same DEF.
@@ -68,13 +71,6 @@ same DEF.
      - lane 1
      - lane 2
      - lane 3
-   * - phy_rxL_data
-     - in
-     - 32
-     - 31.980 to 48.780
-     - 160.812 to 177.612
-     - 289.740 to 306.348
-     - 418.188 to 435.660
    * - rx_clk0 to rx_clk3
      - in
      - 1
@@ -82,27 +78,34 @@ same DEF.
      - 163.020
      - 291.756
      - 420.588
+   * - phy_rxL_data
+     - in
+     - 32
+     - 34.860 to 50.124
+     - 163.884 to 178.956
+     - 292.620 to 307.692
+     - 421.452 to 436.524
    * - phy_rxL_k
      - in
      - 4
-     - 49.836 to 50.124
-     - 178.668 to 178.956
-     - 307.404 to 307.692
-     - 436.236 to 436.524
+     - 50.796 to 51.084
+     - 179.820 to 180.108
+     - 308.556 to 308.844
+     - 437.388 to 437.676
    * - phy_rxL_valid
      - in
      - 1
-     - 51.084
-     - 180.204
-     - 308.940
-     - 437.772
+     - 52.140
+     - 180.588
+     - 309.324
+     - 438.156
    * - phy_rxL_ready
      - in
      - 1
-     - 60.684
-     - 189.516
-     - 318.252
-     - 447.084
+     - 59.532
+     - 188.364
+     - 317.100
+     - 446.316
    * - rx_rst_n0 to rx_rst_n3
      - in
      - 1
@@ -113,27 +116,28 @@ same DEF.
    * - phy_txL_data
      - out
      - 32
-     - 117.612 to 123.564
-     - 245.484 to 252.300
-     - 374.604 to 380.460
-     - 503.820 to 509.868
-   * - phy_txL_k
-     - out
-     - 4
-     - 118.380 to 120.684
-     - 247.212 to 249.516
-     - 376.332 to 378.252
-     - 504.588 to 507.084
+     - 69.228 to 78.060
+     - 198.060 to 206.892
+     - 326.316 to 335.628
+     - 455.628 to 464.460
    * - phy_txL_valid
      - out
      - 1
-     - 120.396
-     - 249.228
-     - 377.964
-     - 506.796
+     - 70.092
+     - 198.924
+     - 327.756
+     - 456.012
+   * - phy_txL_k
+     - out
+     - 4
+     - 72.396 to 89.964
+     - 201.228 to 218.220
+     - 329.964 to 346.956
+     - 458.796 to 475.788
 
-tx_clk (x 261.612 um) and tx_rst_n (x 261.516 um) sit on the south edge between lanes 1 and 2. The bit order
-along the edge differs slightly from lane to lane, because the pin placer sets each lane's pins on its own.
+tx_clk (x 261.612 um) and tx_rst_n (x 261.132 um) sit on the south edge between lanes 1 and 2. The pins come in
+the same order along the edge in every lane, but their places within the lane differ slightly from lane to lane,
+because the pin placer sets each lane's pins on its own.
 
 .. list-table:: North edge, M5
    :header-rows: 1
@@ -149,35 +153,35 @@ along the edge differs slightly from lane to lane, because the pin placer sets e
    * - m_axis_tdata
      - out
      - 64
-     - 220.236 to 236.076
+     - 219.852 to 235.884
    * - m_axis_tkeep
      - out
      - 8
-     - 225.900 to 233.676
+     - 225.804 to 235.692
    * - m_axis_tready
      - in
      - 1
-     - 231.564
+     - 233.004
    * - m_axis_tvalid
      - out
      - 1
-     - 231.660
-   * - m_axis_tuser
-     - out
-     - 1
-     - 233.196
-   * - m_axis_tid
-     - out
-     - 2
-     - 233.772 to 234.060
+     - 233.100
    * - m_axis_tlast
      - out
      - 1
-     - 233.964
+     - 233.292
+   * - m_axis_tuser
+     - out
+     - 1
+     - 233.484
+   * - m_axis_tid
+     - out
+     - 2
+     - 234.444 to 234.540
    * - reg_wdata
      - in
      - 32
-     - 239.628 to 266.508
+     - 239.628 to 266.700
    * - reg_req
      - in
      - 1
@@ -185,7 +189,7 @@ along the edge differs slightly from lane to lane, because the pin placer sets e
    * - reg_ack
      - out
      - 1
-     - 241.644
+     - 242.220
    * - reg_rdata
      - out
      - 32
@@ -193,11 +197,11 @@ along the edge differs slightly from lane to lane, because the pin placer sets e
    * - scan_out[8:0]
      - out
      - 9
-     - 253.932 to 263.916
+     - 254.220 to 264.396
    * - core_clk
      - in
      - 1
-     - 258.156
+     - 257.772
    * - reg_irq
      - out
      - 1
@@ -205,19 +209,15 @@ along the edge differs slightly from lane to lane, because the pin placer sets e
    * - reg_we
      - in
      - 1
-     - 266.700
+     - 266.796
    * - reg_addr
      - in
      - 12
-     - 266.796 to 281.004
-   * - scan_en
-     - in
-     - 1
-     - 268.620
+     - 266.988 to 281.004
    * - s_axis_tdata
      - in
      - 64
-     - 269.196 to 361.740
+     - 269.196 to 362.124
    * - s_axis_tready
      - out
      - 1
@@ -229,7 +229,7 @@ along the edge differs slightly from lane to lane, because the pin placer sets e
    * - s_axis_credit
      - out
      - 4
-     - 270.828 to 277.356
+     - 271.020 to 277.260
    * - s_axis_tlast
      - in
      - 1
@@ -237,19 +237,23 @@ along the edge differs slightly from lane to lane, because the pin placer sets e
    * - s_axis_tdest
      - in
      - 2
-     - 271.212 to 271.308
-   * - test_mode
-     - in
-     - 1
-     - 291.852
+     - 271.212 to 271.404
    * - core_rst_n
      - in
      - 1
-     - 293.484
+     - 272.364
+   * - test_mode
+     - in
+     - 1
+     - 276.684
+   * - scan_en
+     - in
+     - 1
+     - 288.588
    * - s_axis_tkeep
      - in
      - 8
-     - 352.524 to 362.220
+     - 352.908 to 362.220
    * - s_axis_tuser
      - in
      - 1
@@ -280,30 +284,30 @@ fast corner with the 5% early derate.
    * - core_clk
      - 833 ps
      - chip PLL
-     - north, x 258.156 um
-     - latest 389.4 ps
-     - 68.1 ps at the slow corner
+     - north, x 257.772 um
+     - latest 409.0 ps
+     - 93.8 ps at the slow corner
    * - tx_clk
      - 1667 ps
      - SerDes transmit PLL, spread spectrum allowed
      - south, x 261.612 um
-     - latest 274.7 ps
-     - 15.3 ps
+     - latest 287.2 ps
+     - 25.8 ps
    * - rx_clk0 to rx_clk3
      - 1667 ps
      - recovered by SerDes lane L
      - south, with lane L
-     - latest 150.9 ps
-     - 7.3 ps
+     - latest 149.0 ps
+     - 4.6 ps
 
-The insertion and skew figures come from the clock target check (``make checks``) on release_9, read flat with
-the lanes' parasitics at the slow corner. The core_clk skew runs from a receive FIFO flop of u_lane3 at 321.3 ps
-to the latest sink, a flop of u_tx_buffer3, at 389.4 ps, within both the specification's 100 ps target and its
-80 ps budget. The earliest core_clk arrival at the fast corner is 165.3 ps, at u_tx_buffer2's SRAM clock pin
-(``make trunk-latencies``).
+The insertion and skew figures come from the clock target check (``make checks``) on release_10, read flat with
+the lanes' parasitics at the slow corner. The core_clk skew runs from u_tx_buffer3's SRAM clock pin at 315.2 ps to
+the latest sink, a flop of u_rx_buffer0, at 409.0 ps. It is within the specification's 100 ps target but 13.8 ps
+over its 80 ps budget. The earliest core_clk arrival at the fast corner is 162.9 ps, also at u_tx_buffer3's SRAM
+clock pin (``make trunk-latencies``).
 
 The host-stream and register neighbours balance their core_clk against the mean arrival at the quad's own
-registers, from which those port budgets count. ``make handoff`` gives it on release_9:
+registers, from which those port budgets count. ``make handoff`` gives it on release_10:
 
 .. list-table:: Mean core_clk arrival at the quad's own registers (7,643 registers, midway between early and late)
    :header-rows: 1
@@ -311,9 +315,9 @@ registers, from which those port budgets count. ``make handoff`` gives it on rel
    * - corner
      - mean arrival
    * - slow
-     - 331.3 ps
+     - 327.5 ps
    * - fast
-     - 198.0 ps
+     - 193.7 ps
 
 The quad has no flop of its own on tx_clk or rx_clk0 to rx_clk3, because every register of those domains is in a
 lane. Its only tx_clk registers are the three lockup latches of the tx_clk scan chain, from which the tx_clk port
@@ -330,11 +334,11 @@ Resets
      - domain
      - what it resets
    * - core_rst_n
-     - north, x 293.484 um
+     - north, x 272.364 um
      - core_clk
      - register block, tracker, frame buffers, host logic, every lane's core logic, and every lane's link
    * - tx_rst_n
-     - south, x 261.516 um
+     - south, x 261.132 um
      - tx_clk
      - transmit path and transmit FIFO of every lane, and every lane's link
    * - rx_rst_n0 to rx_rst_n3
@@ -406,7 +410,7 @@ and the comment at the head of the file names that register for each clock with 
 with its own file, because the register and its arrival change with the corner. The hand-off takes both levels
 from the build's own final layouts.
 
-.. list-table:: Quad port reference registers, the same in both modes (make handoff on release_9)
+.. list-table:: Quad port reference registers, the same in both modes (make handoff on release_10)
    :header-rows: 1
 
    * - corner
@@ -415,25 +419,25 @@ from the build's own final layouts.
      - tx_clk register
      - arrival (mean)
    * - slow
-     - u_rx_buffer2.frame_first_address[4]
-     - 331.3 ps (331.3 ps)
-     - u_lane2_lockup_4
-     - 245.8 ps (252.8 ps)
+     - u_reg_block.counter[503]
+     - 327.5 ps (327.5 ps)
+     - u_lane1_lockup_4
+     - 245.8 ps (257.1 ps)
    * - typical
-     - u_tracker.clearing
-     - 245.7 ps (245.7 ps)
-     - u_lane2_lockup_4
-     - 187.0 ps (195.3 ps)
+     - u_host_tx_steering.dropping[0]
+     - 241.6 ps (241.6 ps)
+     - u_lane1_lockup_4
+     - 185.5 ps (194.1 ps)
    * - fast
-     - u_host_rx_arbiter.m_axis_tdata[38]
-     - 198.0 ps (198.0 ps)
-     - u_lane3_lockup_4
-     - 154.6 ps (162.4 ps)
+     - u_reg_block.counter[520]
+     - 193.7 ps (193.7 ps)
+     - u_lane1_lockup_4
+     - 151.3 ps (158.2 ps)
 
 The lockup latches are open while tx_clk is low. Their mean is therefore taken at the falling edge, and it lies
-7.0 to 8.3 ps above the rising arrival at the chosen latch. Sign-off extracts the layout afresh, so its register
-may differ from the flow's, and its choice on release_9 is not given here. On the flow's extraction of release_9
-the three latches take tx_clk within 2.8 ps of each other at the slow corner (259.3 to 262.2 ps, ``make
+6.9 to 11.3 ps above the rising arrival at the chosen latch. Sign-off extracts the layout afresh, so its register
+may differ from the flow's, and its choice on release_10 is not given here. On the flow's extraction of release_10
+the three latches take tx_clk within 0.4 ps of each other at the slow corner (261.4 to 261.8 ps, ``make
 checks``), which bounds the shift in the tx_clk budgets that the choice makes. The core_clk register may differ
 from sign-off's for the same reason.
 
@@ -441,7 +445,7 @@ from sign-off's for the same reason.
 the level's own finished database and SPEF, one session for each mode and corner, and fails on any negative setup
 or hold slack. The quad passes at every mode and corner:
 
-.. list-table:: Worst slack of the quad under its hand-off constraints (make handoff-check on release_9)
+.. list-table:: Worst slack of the quad under its hand-off constraints (make handoff-check on release_10)
    :header-rows: 1
 
    * - mode
@@ -450,43 +454,43 @@ or hold slack. The quad passes at every mode and corner:
      - hold
    * - func
      - slow
-     - 49.5 ps
-     - 24.9 ps
+     - 35.1 ps
+     - 27.9 ps
    * - func
      - typical
-     - 167.2 ps
-     - 16.7 ps
+     - 145.6 ps
+     - 20.3 ps
    * - func
      - fast
-     - 211.8 ps
-     - 8.2 ps
+     - 205.5 ps
+     - 9.4 ps
    * - shift
      - slow
-     - 4613.1 ps
-     - 24.9 ps
+     - 4532.1 ps
+     - 27.9 ps
    * - shift
      - typical
-     - 4723.9 ps
-     - 16.7 ps
+     - 4664.2 ps
+     - 20.3 ps
    * - shift
      - fast
-     - 4786.2 ps
-     - 8.2 ps
+     - 4738.9 ps
+     - 9.4 ps
 
 In func mode the worst setup at every corner is on core_clk paths, and in shift mode on tx_clk paths (path
-groups of ``make handoff-check``). The endpoints of these paths have not been reported on release_9.
+groups of ``make handoff-check``). The endpoints of these paths have not been reported on release_10.
 
-The worst hold is on core_clk paths in both modes. With the same files, the worst tx_clk hold is 108.3, 69.0 and
-45.1 ps at the slow, typical and fast corners (tx_clk group of ``make handoff-check``). No path report from
-scan_in[4] has been made on release_9, so the hold from scan_in[4] into u_lane0, which release 1.1's hand-off
+The worst hold is on core_clk paths in both modes. With the same files, the worst tx_clk hold is 91.2, 59.0 and
+40.8 ps at the slow, typical and fast corners (tx_clk group of ``make handoff-check``). No path report from
+scan_in[4] has been made on release_10, so the hold from scan_in[4] into u_lane0, which release 1.1's hand-off
 missed while it counted the tx_clk budgets from the tx_clk pin, is covered here only by the tx_clk group's worst
-hold above. The lane's hand-off files pass the same check, with a worst setup of 61.0 ps and a worst hold of
-11.75 ps over all modes and corners.
+hold above. The lane's hand-off files pass the same check, with a worst setup of 69.1 ps and a worst hold of
+11.0 ps over all modes and corners.
 
 Supplies and grid
 -----------------
 
-.. list-table:: Supply pins (release_9)
+.. list-table:: Supply pins (release_10)
    :header-rows: 1
 
    * - net
@@ -512,30 +516,30 @@ The supply is 0.63 V at the slow corner. Connect every M7 stripe to your M8 stra
 figures cover the quad alone, so the drop in your grid down to the M7 stripes comes on top of them. The limits are
 2% in the top, 1% in a lane and 3% together.
 
-.. list-table:: Static drop and power at the bench's workload (release_9)
+.. list-table:: Static drop and power at the bench's workload (release_10)
    :header-rows: 1
 
    * - figure
      - value
      - run
    * - static drop in the top
-     - 1.42% (VSS), 0.95% (VDD)
-     - quad_signoff_17
+     - 1.42% (VSS), 0.99% (VDD)
+     - quad_signoff_22
    * - static drop in a lane
-     - 0.19% (VSS), 0.20% (VDD)
-     - lane_signoff_13
+     - 0.18% (VSS), 0.16% (VDD)
+     - lane_signoff_18
    * - power of the quad
-     - 112.4 mW
-     - quad_signoff_17
+     - 112.3 mW
+     - quad_signoff_22
    * - of which the top's own cells
-     - 21.6 mW
-     - quad_signoff_17 (its power check's clock, sequential and combinational groups, SRAMs and lanes aside)
+     - 21.4 mW
+     - quad_signoff_22 (its power check's clock, sequential and combinational groups, SRAMs and lanes aside)
    * - of which each lane
-     - 7.86 mW
-     - lane_signoff_13
+     - 7.90 mW
+     - lane_signoff_18
    * - of which the SRAMs, by difference
      - about 59.3 mW
-     - quad_signoff_17 and lane_signoff_13
+     - quad_signoff_22 and lane_signoff_18
 
 Scan
 ----
@@ -545,7 +549,7 @@ In shift, test_mode holds every clock gate open and every reset synchronizer rel
 at any value. scan_en drives a buffer tree inside the quad. Each chain stays in one clock domain, and the
 core_clk chains and the tx_clk chain pass through the four lanes with a lockup latch at each join.
 
-.. list-table:: Chains (release_9, 25,739 flops)
+.. list-table:: Chains (release_10, 25,755 flops)
    :header-rows: 1
 
    * - chain
@@ -555,17 +559,17 @@ core_clk chains and the tx_clk chain pass through the four lanes with a lockup l
      - scan_out
    * - 0
      - core_clk
-     - 4,216
+     - 4,220
      - 4
      - true
    * - 1 and 3
      - core_clk
-     - 4,221 each
+     - 4,225 each
      - 4
      - inverted
    * - 2
      - core_clk
-     - 4,217
+     - 4,221
      - 4
      - inverted
    * - 4
@@ -582,7 +586,7 @@ core_clk chains and the tx_clk chain pass through the four lanes with a lockup l
 A core_clk chain holds 1,896 (chain 0) or 1,897 flops of the quad's own and one segment of each lane, in order
 u_lane0 to u_lane3. The tx_clk chain holds the four lanes' tx_clk segments, and chain 5 + L is lane L's rx_clk
 segment. An inverted chain gives at scan_out the complement of the bit shifted in at scan_in. The figures come
-from the scan check (``make checks``) on release_9, which shifts a random pattern through every chain of the
+from the scan check (``make checks``) on release_10, which shifts a random pattern through every chain of the
 finished netlist and passes, and ``make integration-figures`` gives the same lengths and polarities. Only shift
 is timed and simulated, and capture is not. The spare flops (Spare cells, below) are plain flops on no chain, and
 the scan check lists them as spares (28 in the quad's own logic and 15 in each lane).
@@ -592,10 +596,17 @@ Spare cells
 
 Both levels carry spare cells for metal-only changes. The placement stage adds them after global placement, one
 group of twelve cells at each point of a regular grid over the core, and legalization then places them among the
-other cells, within 1.5 um of their points. A grid point that falls on a macro with its 2 um halo, on a
-placement blockage or outside the rows gets no group, so the quad's groups lie between its SRAMs, in the lane
-clusters and the centre, and in the strips above and below the buffer band. Every build of the same floorplan
-places the same groups in the same places.
+other cells. A grid point that falls on a macro with its 2 um halo, on a placement blockage or outside the rows
+gets no group. In a lane every group stays within 1.5 um of its point. The quad's 28 groups stand in four grid
+columns above the lanes, two in the centre on either side of the tracker SRAMs and one between the SRAMs of each of
+the clusters of lanes 0 and 3, and the clusters of lanes 1 and 2 get none, because their points fall on SRAM halos.
+The cells of those two clusters are held in placement regions (cluster0 and cluster3), and legalization pushes the
+spares out of them. The 14 groups of the centre therefore stay at their points, while the 14 of the two clusters
+end at the regions' edges: groups 00, 04, 08 and 12 together below cluster0 (x 60 to 69 um, y 55 um), groups 03,
+07, 11 and 15 together below cluster3 (x 447 to 457 um, y 55 um), and groups 16, 20 and 24, and 19, 23 and 27, each
+split between the west and east edges of its region near the north edge (x 27 and 103 um, and x 414 and 490 um).
+These places come from the placement stage of release_10, and release_9 has the same pattern. Every build of the
+same floorplan puts the same groups at the same points.
 
 .. list-table:: Spare groups
    :header-rows: 1
@@ -616,7 +627,7 @@ places the same groups in the same places.
      - 28
      - 336
 
-The spares are 1.04% of the lane's placed cells and 0.94% of the quad's (placement stage of release_9), 1,056
+The spares are 1.05% of the lane's placed cells and 0.96% of the quad's (placement stage of release_10), 1,056
 cells over the quad and its four lanes, and the placement report counts them apart from the function's cells.
 Each group holds one cell of each kind below, named ``spare_NN_KIND``. NN numbers the groups from 00 at the
 south-west point, west to east along each grid row and then row by row to the north. All cells are RVT.
@@ -653,26 +664,28 @@ tree builder balances the spare flops with the other registers, so a register ad
 route, while one on another clock has its clock pin moved to that clock's tree. Every spare cell and tie net is
 under dont_touch, which keeps repair from sizing or removing them.
 
-To make a metal-only change with the spares, find the groups nearest the logic to change. The placement stage
-lists every spare cell with its legalized place in ``build/LEVEL/reports/spares.txt``, and the final DEF holds
-the same places. Away from the macros, every point of the core lies within half a grid pitch of a group in each
-direction (12.1 by 7.5 um in a lane, 21.6 by 6.7 um in the quad). Lift the dont_touch of the cells and tie nets
-that you rewire, take their inputs off the tie net and connect them, and connect the outputs. Inputs that the
-change does not use stay on the tie net, and a tie cell may stay with no load. Route only the changed nets, and
-keep every other net's wiring. Such a change leaves the cells and their places as they are and changes only
-metal and vias, which sign-off's frozen check holds with base_layers kept.
+To make a metal-only change with the spares, find the groups nearest the logic to change. The placement stage lists
+every spare cell with its legalized place in ``build/LEVEL/reports/spares.txt``. The later stages move some of them
+a little (on release_10, 96 of the quad's 336 spare cells by up to 4.1 um and 3 of a lane's 180 by up to 0.3 um),
+so take the places from the final DEF. Away from the macros, every point of a lane's core lies within half a grid
+pitch of a group in each direction (12.1 by 7.5 um). In the quad that holds only in the centre (21.6 by 6.7 um),
+and a change in a lane cluster must take the groups at the cluster's edges or in the centre. Lift the dont_touch of
+the cells and tie nets that you rewire, take their inputs off the tie net and connect them, and connect the
+outputs. Inputs that the change does not use stay on the tie net, and a tie cell may stay with no load. Route only
+the changed nets, and keep every other net's wiring. Such a change leaves the cells and their places as they are
+and changes only metal and vias, which sign-off's frozen check holds with base_layers kept.
 
 Sign-off needs no entry for the spares. On layouts with them in place, its structure, equiv, rtl, crossings,
 placement, electrical, slack, clocks, constrained and gatesim checks pass at both levels in the whole runs of
-release_9 (lane_signoff_13 and quad_signoff_17).
+release_10 (lane_signoff_18 and quad_signoff_22).
 
 PHY views
 ---------
 
 ``views/phy/`` holds views of one four-lane SerDes, ``serdes_x4``, for chip timing and connectivity.
 ``scripts/phy_views.py`` generates the Verilog, Liberty and LEF views from the quad's south pins, and the views
-in the repository were regenerated by ``make phy-views`` from release_9's DEF. The pins of ``serdes_x4.lef``
-follow the quad's south pins of release 1.4 (see Pins). Regenerate the views from your own build's DEF if it
+in the repository were regenerated by ``make phy-views`` from release_10's DEF. The pins of ``serdes_x4.lef``
+follow the quad's south pins of release 1.5 (see Pins). Regenerate the views from your own build's DEF if it
 differs from the release.
 ``serdes_x4.sdc`` is written by hand.
 
@@ -708,9 +721,9 @@ vendor's views, which must meet the same arcs, before chip sign-off.
 (``QUAD_LIB_slow`` and ``QUAD_LIB_fast``, by default the hand-off's ``ecrins_spl_slow.lib`` and
 ``ecrins_spl_fast.lib``) with the SerDes model, and times every bit of the receive and transmit buses of each
 lane at the slow and fast corners, one session a corner. It fails on any negative slack, on a bus bit that is
-not timed, or on a missing model. On the hand-off models of release_9 it passes:
+not timed, or on a missing model. On the hand-off models of release_10 it passes:
 
-.. list-table:: Worst slack over the four lanes (``make integration-check``, release_9)
+.. list-table:: Worst slack over the four lanes (``make integration-check``, release_10)
    :header-rows: 1
 
    * - bus
@@ -719,49 +732,51 @@ not timed, or on a missing model. On the hand-off models of release_9 it passes:
      - setup, fast
      - hold, fast
    * - receive, phy_rxL into the quad
-     - 637.4 ps
-     - 96.5 ps
-     - 767.2 ps
-     - 24.1 ps
+     - 657.5 ps
+     - 92.6 ps
+     - 775.5 ps
+     - 24.0 ps
    * - transmit, phy_txL into the SerDes
-     - 312.1 ps
-     - 367.7 ps
-     - 533.1 ps
-     - 209.1 ps
+     - 349.9 ps
+     - 348.9 ps
+     - 546.2 ps
+     - 200.1 ps
 
 ECO 1
 -----
 
 Release 1.2 was release 1.1 with ECO 1, a change made on release 1.1's finished quad. Each transmit buffer's
 empty flag counts a beat that arrives in the same cycle, so a transmit word is no longer counted twice when a
-lane's link falls just as a frame for it reaches its buffer (run record ECO 1). Releases 1.3 and 1.4 carry the fix
+lane's link falls just as a frame for it reaches its buffer (run record ECO 1). Releases 1.3 to 1.5 carry the fix
 in their RTL (specification, Signals leaving gated regions), so the hand-off now takes the quad's own final build, as
 it takes the lane's.
 
 Known limits
 ------------
 
-The list below holds for release 1.4.
+The list below holds for release 1.5.
 
-- The quad's mutants check is open in its whole run of release_9 (quad_signoff_17). It catches 25 of 30 mutants
+- The quad's mutants check is open in its whole run of release_10 (quad_signoff_22). It catches 25 of 30 mutants
   in all logic, below the 85% that it requires, while the control-logic score (18 of 20) is met. Three survivors
   hold a clock-gate enable open, lane 3's (9) or the buffer region's (21 and 29), and only keep a clock running
   on logic that is idle or in reset. One moves lane 3's receive FIFO level, as its write side sees it, by two (10),
   which no legal traffic brings near the watermark or to full. One moves lane 2's link_up fall by one cycle inside
   the core-reset hold-off (18), where no register can be read. The control-logic survivors are a frame assembly's
-  older word (97) and a reset synchronizer's test_mode bypass (109). The lane's mutants check passes in
-  lane_signoff_13 with 26 of 30 caught, and three control-logic mutants survive there (94, 98 and 108).
+  older word (97) and the link layer's BREAK hold-off counter held at its top (99), which the data-flow bench's
+  link_order run catches. The lane's mutants check passes in lane_signoff_18 with 26 of 30 caught, and three
+  control-logic mutants survive there (94, 98 and 108).
 - A stored word reaches m_axis four core_clk cycles later than in release 1.2, because every crossing between a
   lane's cluster and the centre is registered at both ends (specification, Clusters and the centre). No port
   figure of the interface document bounds that latency.
-- The quad carries 4,749 hold buffers on release_9 (4,566 on release_8, 3,152 in releases 1.1 and 1.2), counted
-  by cell kind on the final DEF. Their classes have not been counted on release_9. On release_8 they were 2,471 on
-  SRAM inputs, 630 on lane input pins (627 of them phy_rx pins), 235 on scan paths and 1,230 on host, register
-  and lane-output paths (``make hold-classes HOLD_LEVEL=ecrins_spl HOLD_STAGE=8_finish``). The SRAM class grew
-  from release 1.2's 1,328 because the tree stage feeds the four inner frame buffer SRAMs and the two tracker
-  SRAMs one level lower to keep the core_clk skew within its target, and their later clocks cost hold margin on
-  their inputs. Those six SRAMs carried 1,989 of the 2,471, and each phy_rx input four to six hold buffers at the
-  quad, because its capture register sits about 150 ps down the lane's rx_clk tree.
+- The quad carries 4,690 hold buffers on release_10 (4,749 on release_9, 4,566 on release_8, 3,152 in releases 1.1
+  and 1.2), counted by cell kind on the final DEF. Their classes have not been counted on release_10 or release_9.
+  On release_8 they were 2,471 on SRAM inputs, 630 on lane input pins (627 of them phy_rx pins), 235 on scan paths
+  and 1,230 on host, register and lane-output paths (``make hold-classes HOLD_LEVEL=ecrins_spl
+  HOLD_STAGE=8_finish``). The SRAM class grew from release 1.2's 1,328 because on release_8 the tree stage fed the
+  four inner frame buffer SRAMs and the two tracker SRAMs one level lower to keep the core_clk skew within its
+  target, and their later clocks cost hold margin on their inputs. Those six SRAMs carried 1,989 of the 2,471, and
+  each phy_rx input four to six hold buffers at the quad, because its capture register sits about 150 ps down the
+  lane's rx_clk tree.
 - A rebuild reproduces the release layouts: the run record Repeatability of the layout stages rebuilt release
   1.1's quad from its floorplan to its final netlist byte for byte, and the lane's stages agree over three builds.
   A placement once thought not to repeat had been made with an older lane timing model, which the quad's stages
