@@ -736,6 +736,94 @@ the fast corner, and routed rows are timed on their extraction. DRC counts the r
      - 0
      - 6,192
      - link_1.rst
+   * - lane_signoff_16
+     - spl_lane
+     - d522542, trial build
+     - whole sign-off, SIGNOFF FAIL (mutants 25 of 30)
+     - +42.0
+     - 0
+     - 15.0
+     - 0
+     - 0
+     - 3,119
+     - link_2.rst
+   * - quad_signoff_20
+     - ecrins_spl
+     - d522542, trial build
+     - whole sign-off, SIGNOFF FAIL (levels, record; mutants open)
+     - +35.7
+     - 0
+     - 11.1
+     - 0
+     - 0
+     - 6,262
+     - link_2.rst
+   * - lane_signoff_17
+     - spl_lane
+     - d4220a4 (lane of 7fb6eb1), release_10
+     - whole sign-off, SIGNOFF FAIL (a pending row with nothing under it)
+     - +76.4
+     - 0
+     - 11.1
+     - 0
+     - 0
+     - 3,130
+     - link_2.rst
+   * - lane_signoff_18
+     - spl_lane
+     - 7e7e97f (lane of 7fb6eb1), release_10
+     - whole sign-off, SIGNOFF PASS
+     - +76.4
+     - 0
+     - 11.1
+     - 0
+     - 0
+     - 3,130
+     - link_2.rst
+   * - lane_release_10
+     - spl_lane
+     - e4db056 (lane of 7fb6eb1), release_10
+     - release sign-off, SIGNOFF PASS
+     - +76.4
+     - 0
+     - 11.1
+     - 0
+     - 0
+     - 3,130
+     - link_2.rst
+   * - quad_signoff_21
+     - ecrins_spl
+     - e4db056 (quad of 7fb6eb1), release_10
+     - whole sign-off, SIGNOFF FAIL (drc, 1 marker; mutants open)
+     - +39.7
+     - 0
+     - 8.0
+     - 0
+     - 0
+     - 6,138
+     - link_2.rst
+   * - quad_signoff_22
+     - ecrins_spl
+     - 8484686, release_10
+     - whole sign-off, SIGNOFF OPEN (mutants), after the ECO stage
+     - +39.7
+     - 0
+     - 8.0
+     - 0
+     - 0
+     - 6,138
+     - link_2.rst
+   * - quad_release_7
+     - ecrins_spl
+     - 8484686, release_10
+     - release sign-off, SIGNOFF FAIL (mutants), after the ECO stage
+     - +39.7
+     - 0
+     - 8.0
+     - 0
+     - 0
+     - 6,138
+     - link_2.rst
 
 Some records hold runs that are not rows of this table: quad_hold_1.rst counts the quad's hold buffers by endpoint
 class on the e71baf2 build, on the rebuilt lane and on release_1, handoff_1.rst checks the hand-off views,
@@ -748,4 +836,5 @@ release_3 and release_4), their release runs (lane_release_2, lane_release_3, la
 the before-and-after table. eco_1.rst holds ECO 1 and the release 1.2 builds (release_5 and release_6), and
 dataflow_1.rst the placements of the quad arranged by data flow and the release 1.3 builds (release_7, lost with
 its machine, and release_8), and link_1.rst the link-layer repairs, the depth-32 outline trials and the release 1.4
-build (release_9).
+build (release_9), and link_2.rst the repairs at a BREAK, their trial build and the release 1.5 build (release_10)
+with its ECO stage.
