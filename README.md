@@ -8,57 +8,76 @@ AXI4-Stream host ports and a 32-bit request and acknowledge register port on the
 SMP and STP connections through expanders, or native SATA to a direct-attached drive, at one dword per cycle each
 way.
 
-![Placed quad of release 1.4: lanes green, SRAMs yellow, each lane's cluster in its own colour, the centre's cells orange and blue](doc/images/ecrins_spl_placed.png)
+![Placed quad of release 1.5: lanes green, SRAMs yellow, each lane's cluster in its own colour, the centre's cells orange and blue](doc/images/ecrins_spl_placed.png)
 
-The picture is the placed quad of release 1.4 (release_9), coloured by cluster: lanes 0 to 3 green,
+The picture is the placed quad of release 1.5 (release_10), coloured by cluster: lanes 0 to 3 green,
 magenta, blue and red from west to east, and the centre's cells between lanes 1 and 2. `doc/images/` also holds
 the routed quad and lane and the core_clk trunk over the floorplan.
 
 ## Targets and results
 
-Release 1.4 is the current release. It repairs the link layer, sets the frame FIFO depth to 32 with the outlines
-derived from it, and restores the quad's routed hold margin (see Release 1.4 below). Its build, release_9, began
-as a fresh clone at 2f4a874 with an empty build folder. The fixes that its sign-off runs called for were pulled into
-the same clone, and only the stages whose inputs changed were made again: the lane from its placement at 2fa7366
-and the quad from its floorplan at 74a54c8. Its figures are those of 74a54c8: the lane's whole run
-(lane_signoff_13, `--record`) and release run (lane_release_9), the quad's whole run (quad_signoff_17,
-`--record`) and release run (quad_release_6), and `make checks`, `make handoff`, `make handoff-check`, `make
-integration-check` and `make check-faults`, all on that build. Whole runs of both levels at 8d508e4 on the same
-layouts (lane_signoff_15, quad_signoff_19) read the die-area goals and give the same figures. The run record
-Link-layer repairs and the depth-32 outline tells the builds and runs.
+Release 1.5 is the current release. It repairs two faults of the lane's link layer at a BREAK (see Release 1.5
+below). Its build, release_10, is a fresh clone at 7fb6eb1 with an empty build folder. The quad's first whole run
+found one DRC marker, and the ECO stage that answers it (8484686) was pulled into the same clone, so the quad was
+made again from its routed database, and the lane not at all. Its figures are those of 8484686: the lane's whole
+run (lane_signoff_18, `--record`) and release run (lane_release_10), the quad's whole run (quad_signoff_22,
+`--record`) and release run (quad_release_7), and `make checks`, `make handoff`, `make handoff-check`, `make
+integration-check` and `make check-faults`, all on that build. The run record BREAK at the rate fill and across
+the lane's CLOSE tells the build and runs.
 
-Release 1.3 (release_8) is rebuilt by d641b1b, release 1.2 (release_6) by 11baac4, release 1.1 (release_4) by
-022d37f and release 1.0 (release_1) by a38bc33. An earlier release rebuilt from its own commit is compared with the
-testbench locked at its time, so its `signoff lock` item fails against today's testbench, which has gained
-`link_drop`, while every other check reads that release's own files.
+Release 1.4 (release_9) is rebuilt by df2aa23, release 1.3 (release_8) by d641b1b, release 1.2 (release_6) by
+11baac4, release 1.1 (release_4) by 022d37f and release 1.0 (release_1) by a38bc33. An earlier release rebuilt
+from its own commit is compared with the testbench locked at its time, so its `signoff lock` item fails against
+today's testbench, which has gained `link_drop`, while every other check reads that release's own files.
 
-| target | specification | release 1.3 (release_8, d641b1b) | release 1.4 (release_9, 74a54c8) |
+| target | specification | release 1.4 (release_9, 74a54c8) | release 1.5 (release_10, 8484686) |
 |---|---|---|---|
-| core_clk setup and hold at SS and FF, both modes | slack of 0 or more | lane +93.3 / +8.5 ps (lane_signoff_11); quad 0.0 ps (a lockup latch that borrows) / +1.5 ps (quad_signoff_14) | lane +67.4 / +11.4 ps (lane_signoff_13); quad +60.2 / +7.3 ps (quad_signoff_17; hold into u_tx_buffer3's SRAM, whose model is typical only) |
-| worst setup between flops at the quad, flat | 0 or better, aiming at +19.9 ps | +15.0 ps (u_lane0/u_link_state.link_delay[3] into u_rx_buffer0.assembly[30], func mode at SS) | +55.1 ps (u_tx_buffer0.active_address[4] into u_tx_buffer0.words_held[8], func mode at SS) |
-| core_clk insertion to every sink | 595 ps | 415.6 ps | 389.4 ps |
-| core_clk skew over both levels | 100 ps (budget 80 ps) | 90.0 ps (earliest u_tx_buffer3's SRAM at 325.6 ps) | 68.1 ps (earliest u_lane3's receive FIFO read data at 321.3 ps) |
-| trunk delay to each gate output | 260 ps | 114.2 ps (buffer gate), 202.2 to 205.9 ps (lane gates) | 106.3 ps (buffer gate), 198.2 to 205.0 ps (lane gates) |
-| the four lane clock pins | 175 ps, within 15 ps | 148.4 to 152.1 ps, spread 3.6 ps | 142.8 to 149.7 ps, spread 6.9 ps |
-| lane core_clk sinks behind the lane gate | all but the link-state synchronizer | all but its 6 stages (3,015 of 3,021) | all but its 6 stages (2,339 of 2,345) |
-| tx_clk insertion and skew | 595 ps, 100 ps | 315.8 ps, 34.4 ps | 274.7 ps, 15.3 ps |
-| rx_clk insertion and skew | 350 ps, 80 ps | 156.7 to 157.2 ps, 6.4 ps | 150.7 to 150.9 ps, 7.3 ps |
-| port budgets (SerDes 750 / 830 ps, host 330 ps, register 460 ps) | met | met in lane_signoff_11 and quad_signoff_14; quad and SerDes views: receive setup 621.5 ps, hold 22.8 ps, transmit setup 338.1 ps; hand-off constraints without violation in any mode or corner (`make handoff-check`, 22 checks) | met in lane_signoff_13 and quad_signoff_17; quad and SerDes views: receive setup 637.4 ps, hold 24.1 ps, transmit setup 312.1 ps |
-| HOLD on the transmit bus after the watermark | 10 tx_clk cycles | lane RTL unchanged, not measured again | asserted in the locked bench's sata_hold run, which passes at RTL and on the netlists |
-| host throughput | 7.6 bytes per core_clk cycle | 7.784 (locked bench with link_drop, 20 of 20 items) | 7.784 (locked bench, 20 of 20 items) |
-| lane utilisation | 58% | 57.1% (4,003 um2 of cells in 7,009.9 um2) | 57.8% (3,124.2 um2 of cells in 5,404.5 um2) |
+| core_clk setup and hold at SS and FF, both modes | slack of 0 or more | lane +67.4 / +11.4 ps (lane_signoff_13); quad +60.2 / +7.3 ps (quad_signoff_17; hold into u_tx_buffer3's SRAM, whose model is typical only) | lane +76.4 / +11.1 ps (lane_signoff_18); quad +39.7 / +8.0 ps (quad_signoff_22; hold into u_tx_buffer0's SRAM, whose model is typical only) |
+| worst setup between flops at the quad, flat | 0 or better, aiming at +19.9 ps | +55.1 ps (u_tx_buffer0.active_address[4] into u_tx_buffer0.words_held[8], func mode at SS) | +35.1 ps (u_tx_buffer0.frame_open into u_tx_buffer0.words_held[7], func mode at SS) |
+| core_clk insertion to every sink | 595 ps | 389.4 ps | 409.0 ps |
+| core_clk skew over both levels | 100 ps (budget 80 ps) | 68.1 ps (earliest u_lane3's receive FIFO read data at 321.3 ps) | 93.8 ps (earliest u_tx_buffer3's SRAM at 315.2 ps), over the budget |
+| trunk delay to each gate output | 260 ps | 106.3 ps (buffer gate), 198.2 to 205.0 ps (lane gates) | 122.2 ps (buffer gate), 196.1 to 197.3 ps (lane gates) |
+| the four lane clock pins | 175 ps, within 15 ps | 142.8 to 149.7 ps, spread 6.9 ps | 144.6 to 145.8 ps, spread 1.2 ps |
+| lane core_clk sinks behind the lane gate | all but the link-state synchronizer | all but its 6 stages (2,339 of 2,345) | all but its 6 stages (2,343 of 2,349) |
+| tx_clk insertion and skew | 595 ps, 100 ps | 274.7 ps, 15.3 ps | 287.2 ps, 25.8 ps |
+| rx_clk insertion and skew | 350 ps, 80 ps | 150.7 to 150.9 ps, 7.3 ps | 148.7 to 149.0 ps, 4.6 ps |
+| port budgets (SerDes 750 / 830 ps, host 330 ps, register 460 ps) | met | met in lane_signoff_13 and quad_signoff_17; quad and SerDes views: receive setup 637.4 ps, hold 24.1 ps, transmit setup 312.1 ps | met in lane_signoff_18 and quad_signoff_22; quad and SerDes views: receive setup 657.5 ps, hold 24.0 ps, transmit setup 349.9 ps |
+| HOLD on the transmit bus after the watermark | 10 tx_clk cycles | asserted in the locked bench's sata_hold run, which passes at RTL and on the netlists | as in release 1.4 |
+| host throughput | 7.6 bytes per core_clk cycle | 7.784 (locked bench, 20 of 20 items) | 7.784 (locked bench, 20 of 20 items) |
+| lane utilisation | 58% | 57.8% (3,124.2 um2 of cells in 5,404.5 um2) | 57.9% (3,130.2 um2 of cells in 5,404.5 um2) |
 | top channels | 12 um or less | 7.99 um | 7.99 um |
 | SLVT share | 28% or less | 0% | 0% |
 | routing layers | lane M1 to M5, top up to M7 | held | held |
-| static IR drop per rail | 1% lane, 2% top, 3% together | 0.15% lane, 1.43% top | 0.20% lane, 1.42% top |
-| lane cells | planned 24,000, ceiling 48,000 | 23,099 synthesized, 21,021 placed (20,805 and 216 spare cells) | 16,973 synthesized, 17,540 placed (17,360 and 180 spare cells), within the ceiling |
-| top cells of its own | planned 28,500, ceiling 30,000 | 28,355 synthesized, 40,694 placed (40,310 and 384 spare cells) | 28,355 synthesized, 40,839 placed (40,503 and 336 spare cells) |
-| placed cells over all levels, spares aside | 122,000 for release 1.3 | 123,530 (missed, `signoff/pending`) | 109,943 |
-| quad setup repair buffers | 5,729 for release 1.3 | 6,820 (missed, `signoff/pending`) | 6,793 (missed, `signoff/pending`) |
-| outline (die area goals) | 5,415 um2 lane, 76,435 um2 quad | 7,021.7 and 86,722.4 um2 (release 1.3's outlines) | 5,414.2 and 76,434.9 um2 (120.798 by 44.82 um, 517.536 by 147.69 um), met in lane_signoff_15 and quad_signoff_19 |
-| power at the workload (TT) | given per level | lane 10.13 mW; quad 121.4 mW with four lanes and ten SRAMs (21.6 mW of its own cells) | lane 7.86 mW; quad 112.4 mW with four lanes and ten SRAMs |
-| mutants caught | 26 of 30, control 14 of 20 | lane 27 of 30 (17 of 20); quad 26 of 30 (18 of 20) | lane 26 of 30 (17 of 20); quad 25 of 30 (18 of 20), missed (`signoff/pending`) |
-| receive frame FIFO depth | 24 to 48 | 48 | 32 |
+| static IR drop per rail | 1% lane, 2% top, 3% together | 0.20% lane, 1.42% top | 0.18% lane, 1.42% top |
+| lane cells | planned 24,000, ceiling 48,000 | 16,973 synthesized, 17,540 placed (17,360 and 180 spare cells), within the ceiling | 16,719 synthesized, 17,603 placed (17,423 and 180 spare cells), within the ceiling |
+| top cells of its own | planned 28,500, ceiling 30,000 | 28,355 synthesized, 40,839 placed (40,503 and 336 spare cells) | 28,355 synthesized, 40,383 placed (40,047 and 336 spare cells) |
+| placed cells over all levels, spares aside | 122,000 for release 1.3 | 109,943 | 109,739 |
+| quad setup repair buffers | 5,729 for release 1.3 | 6,793 (missed, `signoff/pending`) | 6,363 (missed, `signoff/pending`) |
+| outline (die area goals) | 5,415 um2 lane, 76,435 um2 quad | 5,414.2 and 76,434.9 um2 (120.798 by 44.82 um, 517.536 by 147.69 um), met in lane_signoff_15 and quad_signoff_19 | the same outlines, met in lane_signoff_18 and quad_signoff_22 |
+| power at the workload (TT) | given per level | lane 7.86 mW; quad 112.4 mW with four lanes and ten SRAMs | lane 7.90 mW; quad 112.3 mW with four lanes and ten SRAMs |
+| mutants caught | 26 of 30, control 14 of 20 | lane 26 of 30 (17 of 20); quad 25 of 30 (18 of 20), missed (`signoff/pending`) | lane 26 of 30 (17 of 20); quad 25 of 30 (18 of 20), missed (`signoff/pending`) |
+| receive frame FIFO depth | 24 to 48 | 32 | 32 |
+
+## Release 1.5
+
+Release 1.5 repairs two faults of the lane's link layer, both met when the remote end's BREAK arrives as a
+connection starts or ends. It was laid out once, as a new build from a clean checkout, and the quad's routed
+database then took one ECO.
+
+- A BREAK from the target in the first cycles after its OPEN_ACCEPT is answered on the rate fill of the slower
+  connection. The transmit path keeps the slower rate of an entry that the BREAK's flush drops, as it already
+  kept that entry's filler.
+- A target's BREAK that crossed the lane's CLOSE is not answered and fails no frame, also when the lane's next
+  OPEN is queued or on its way. The lane takes a BREAK as the OPEN's answer only 13 core_clk cycles after the
+  OPEN's EOAF is reported sent, which covers every BREAK that arrived before the EOAF left phy_txL (interface
+  document, Opening a connection).
+- The quad's flow has an ECO stage on the routed database (`flow/top/eco.tcl`). It moves the cell under each
+  sign-off DRC marker listed in `flow/top/eco_markers.txt` by an odd number of sites and lets the router mend its
+  pins. release_10 had one marker, where the router's M1 wire lay 3 nm beside a cell pin's V0.
+
+Both faults are cases of the data-flow bench's new run `link_break`, which fails on release 1.4's RTL (87 of 249
+cases) and passes now (specification, Verification). The faults, their causes and the runs are in the run record
+BREAK at the rate fill and across the lane's CLOSE.
 
 ## Release 1.4
 
@@ -226,40 +245,43 @@ them with the layouts they come from.
 
 Closed at this commit:
 
-- Release 1.4 is built as release_9, at 74a54c8. `spl_lane` gives SIGNOFF PASS in its whole run (lane_signoff_13, 27
-  checks) and release run (lane_release_9, 28 checks). `ecrins_spl` gives SIGNOFF OPEN in its whole run
-  (quad_signoff_17): every check passes but the mutant score, which is on the pending list, and its release run
-  (quad_release_6) gives SIGNOFF FAIL on that score alone (30 checks pass, the record's figures among them). `make
-  checks` (scan shift through every chain, four-state reset on the RTL and the netlists, 20 of 20 clock targets,
-  flat timing in both modes at both corners, and the data-flow bench's rx_drop on the final netlists, 26,537
-  checks), `make handoff`, `make handoff-check` (22 checks), `make integration-check` and `make check-faults` (11 of
-  11 checks fail on their bad inputs) pass on the same build.
-- Every link-layer fault that the release repairs has a run of the data-flow bench that fails on release 1.3's RTL
-  and passes now (link_timers 9 cases, link_order 85 cases, link_start 18,088 checks), and CI runs them.
-- FRAME_FIFO_DEPTH is 32, and the outlines follow from it: the lane at 57.8% utilisation, the quad at 3.5 to 1.
-  They meet the die-area goals, 5,414.2 of 5,415 um2 and 76,434.9 of 76,435 um2, in lane_signoff_15 (SIGNOFF PASS,
-  27 checks) and quad_signoff_19 (SIGNOFF OPEN, 29 checks pass, the mutant score open), run at 8d508e4 on
-  release_9's layouts.
-- The lane's hold at sign-off is +11.4 ps, and flat timing reads +8.2 ps of hold at the fast corner.
-- Every clock target is met: core_clk skew 68.1 ps, insertion 389.4 ps, lane pins within 6.9 ps.
-- Placed cells over all levels are 109,943 (goal 122,000), and flat setup between flops is +55.1 ps (aim +19.9 ps).
+- Release 1.5 is built as release_10, at 8484686. `spl_lane` gives SIGNOFF PASS in its whole run (lane_signoff_18, 27
+  checks) and release run (lane_release_10, 28 checks). `ecrins_spl` gives SIGNOFF OPEN in its whole run
+  (quad_signoff_22): every check passes but the mutant score, which is on the pending list. Its release run
+  (quad_release_7) gives SIGNOFF FAIL on that score alone (30 checks pass, the record's figures among them). `make
+  checks` (scan shift through every chain, four-state reset on the RTL and the netlists, 20 of 20 clock targets, flat
+  timing in both modes at both corners, and the data-flow bench's rx_drop on the final netlists, 26,537 checks),
+  `make handoff`, `make handoff-check` (22 checks), `make integration-check` and `make check-faults` (11 of 11 checks
+  fail on their bad inputs) pass on the same build.
+- Both link-layer faults that the release repairs are cases of the data-flow bench's link_break run, which fails
+  on release 1.4's RTL (87 of 249 cases) and passes now (249 cases, 2,178 checks). The link-layer runs of release
+  1.4 (link_timers, link_order, link_start) pass as before, and CI runs all four.
+- The quad's worst hold at sign-off is +8.0 ps (8.045 ps, into u_tx_buffer0's SRAM, whose model is typical only, so
+  the figure is an estimate), which meets the 8 ps margin that the routed repair keeps.
+- The lane's hold at sign-off is +11.1 ps, and flat timing reads +9.4 ps of hold at the fast corner.
+- Every clock target is met: core_clk skew 93.8 ps, insertion 409.0 ps, lane pins within 1.2 ps.
+- Placed cells over all levels are 109,739 (goal 122,000), and flat setup between flops is +35.1 ps (aim +19.9 ps).
+- Both outlines meet their die-area goals in lane_signoff_18 and quad_signoff_22.
 
 Open:
 
 - The quad catches 25 of the 30 mutants drawn over all modules, one short of 26 (control logic 18 of 20, met).
   Three survivors hold a clock gate open, one moves lane 3's receive FIFO level by two where no legal traffic
-  reaches the watermark, and one moves lane 2's link_up by a cycle inside the core-reset hold-off. Checks written
-  into the testbench for the lane's survivors were taken out again, because the testbench files are locked
-  (`signoff/pending`; run record Link-layer repairs and the depth-32 outline, Mutants). The quad's release run
-  fails on it, since a release allows nothing open.
-- The quad's routed repair keeps 8 ps of hold in the flow's extraction (+8.2 ps), but sign-off reads +7.3 ps, on an
-  input of u_tx_buffer3's SRAM whose model is typical only. It meets the limit of 0 or more, not the 8 ps margin
-  (`signoff/pending`); no ECO was run to widen it.
-- The quad has 6,793 setup repair buffers against release 1.3's goal of 5,729 (`signoff/pending`).
-- Hold buffers at the quad are 4,749, for the 8 ps margin.
+  reaches the watermark, and one moves lane 2's link_up by a cycle inside the core-reset hold-off. The locked
+  testbench, which alone the check runs, cannot be extended (`signoff/pending`; run record BREAK at the rate fill
+  and across the lane's CLOSE, Mutants). The quad's release run fails on it, since a release allows nothing open.
+- The quad has 6,363 setup repair buffers against release 1.3's goal of 5,729 (`signoff/pending`).
+- core_clk skew, 93.8 ps, meets the target of 100 ps but not the budget of 80 ps (specification, Clock plan).
+  The earliest sink is u_tx_buffer3's SRAM clock pin, which the tree feeds ahead of the flops that write it
+  (trunk plan).
+- Hold buffers at the quad are 4,690, for the 8 ps margin.
 - A stored word reaches m_axis four core_clk cycles later than in release 1.2, because every crossing between a
   cluster and the centre is registered at both ends (integration notes, Known limits).
 - The data-flow bench's link-layer runs run at RTL only, and link_start resets only SAS lanes at full rate.
+  link_break's crossing cases end one rx_clk cycle before the next OPEN's EOAF, so the 3.3 ns after it, in which
+  the lane may also leave a BREAK unanswered, is not judged.
+- The quad's ECO stage reads the sign-off DRC markers of release_10 from `flow/top/eco_markers.txt`. A build
+  whose layout differs stops there until the list is brought up to date.
 - The GDS stream and the lane's views follow file dates, not content as every stage of the layout does: in a fresh
   clone over a finished build, whose scripts are newer, they are made again, and the new GDS differs in its bytes,
   so the lane's sign-off must be run again before the quad's levels check accepts it (run record Link-layer repairs
@@ -274,13 +296,13 @@ The test command, which CI runs on every landing, is:
     make ci
 
 It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` groups at both levels, the frame
-FIFO's unit test at every even depth from 24 to 48, the data-flow bench's four runs, the lane's flow through
+FIFO's unit test at every even depth from 24 to 48, the data-flow bench's five runs, the lane's flow through
 placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence of that placed netlist with the RTL, the floorplan and scan check, and
 `signoff run --early` on both placed levels. With the quad's mutant score one short (`signoff/pending`), the
 quad's run of these groups ends SIGNOFF PARTIAL with mutants open, which exits 0 as any listed open item does.
 Where no copy of the specification's lock stands beside the checkout, as in CI, the `lock` group reports not
-applicable and compares nothing; it passed (3 of 3 items) in lane_signoff_15 and quad_signoff_19. `.ci/run` passed
+applicable and compares nothing; it passed (3 of 3 items) in lane_signoff_18 and quad_signoff_22. `.ci/run` passed
 in a fresh clone with an empty HOME at 98d6b8e in 13 minutes.
 
 | target | what it does |
@@ -289,11 +311,11 @@ in a fresh clone with an empty HOME at 98d6b8e in 13 minutes.
 | `make bench-four-state` | the same runs in four-state simulation |
 | `make fifo-test` | the frame FIFO at every even depth from 24 to 48 |
 | `make dataflow-bench` | the data-flow bench's `rx_drop` run at RTL: link drops across the arbiter's grants on each lane |
-| `make dataflow-link` | the data-flow bench's link-layer runs at RTL (`link_timers`, `link_order`, `link_start`), each with its own log; `make dataflow-run-NAME` runs one |
+| `make dataflow-link` | the data-flow bench's link-layer runs at RTL (`link_timers`, `link_order`, `link_start`, `link_break`), each with its own log; `make dataflow-run-NAME` runs one |
 | `make dataflow-bench-netlist` | the same run on a netlist of the quad (`NETLIST`, `LANE_NETLIST`, the final netlists by default) |
 | `make model` | the link and tracker Murphi models (outside CI, about 10 minutes) |
 | `make lane-place`, `make top-place` | each level through placement |
-| `make lane-finish`, `make lane-views`, `make top-finish` | clock trees, routing, fill, GDS and the lane's views |
+| `make lane-finish`, `make lane-views`, `make top-finish` | clock trees, routing, the quad's ECO stage, fill, GDS and the lane's views |
 | `make checks` | scan shift, four-state reset, clock target and flat timing checks |
 | `make check-faults` | each of the project's own checks on a bad input from `tests/cases`, passing only if every check fails with its own message (needs a finished build and `make handoff`) |
 | `make signoff` | every level from a clean checkout to GDS, sign-off of `spl_lane` and `ecrins_spl`, then `make checks`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` sets the sign-off's cores |
