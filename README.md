@@ -303,7 +303,7 @@ unconnected supply), the equivalence of that placed netlist with the RTL, the fl
 quad's run of these groups ends SIGNOFF PARTIAL with mutants open, which exits 0 as any listed open item does.
 Where no copy of the specification's lock stands beside the checkout, as in CI, the `lock` group reports not
 applicable and compares nothing; it passed (3 of 3 items) in lane_signoff_18 and quad_signoff_22. `.ci/run` passed
-in a fresh clone with an empty HOME at 98d6b8e in 13 minutes.
+in a fresh clone with an empty HOME at 922f7b9 in 10 minutes.
 
 | target | what it does |
 |---|---|
